@@ -1,0 +1,188 @@
+Foyer-T2 specification
+======================
+
+Foyer-T2 is the rate allocator and Tier-2 packet builder of the encoder. It
+runs at 83.3 MHz on sky130 (``sky130_fd_sc_hd`` and eight OpenRAM SRAM
+macros of the PDK), as one flat level named ``foyer_t2``, in two revisions:
+``cinema`` without packet-length markers and ``archive`` with a PLT table.
+What is seen at the pins and registers is in the interface note
+(doc/interface.rst). This document is the plan made exact: the units, their
+internal interfaces, the memories, the clocking, the floorplan and the main
+sizes and margins.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   ingN --> ingest port --> hull builder --+--> histogram arbiter --> bank pipelines (A0 A1 | B0 B1)
+                                           |                                  |
+                                           +--> spill writer --> AXI master <-+-- threshold search --> frame queue
+                                                                      |                                    |
+              hdr/dsc <-- header output <-- header coder <-- precinct engine <-- readback and layer assignment
+                               |                  |                 |                     |
+                          staging SRAM       state SRAM        readback SRAM          spill SRAM (stall buffer)
+
+   ring_in --> ring node (ring_clk) --> handshake crossing --> committed configuration (clk)
+
+Ingest of frame ``f+1`` overlaps packing of frame ``f``. Each frame latches
+the committed configuration when its ingest starts and carries it through
+the search, the frame queue and packing.
+
+Units
+-----
+
+The RTL is grouped in four subsystems, each a module of its own, under the
+top ``foyer_t2``, which also holds the eight SRAM wrappers, the reset
+synchronizers and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - subsystem
+     - units (one module per file)
+   * - ``rate_allocator``
+     - ``ingest_port`` (4), ``hull_builder`` (4), ``hist_arbiter``,
+       ``hist_bank`` (2 pipelines), ``threshold_search``, ``frame_control``,
+       ``frame_queue``, ``prefix_adder``
+   * - ``dram_interface``
+     - ``spill_writer``, ``axi_master``, ``readback``
+   * - ``packet_builder``
+     - ``precinct_engine``, ``header_coder``, ``bit_packer``,
+       ``header_output``
+   * - ``ring_config``
+     - ``ring_node``, ``config_crossing``
+   * - (top)
+     - ``foyer_t2``, ``reset_sync`` (2), ``sram_256x32`` (5),
+       ``sram_512x32`` (3), and the shared ``clock_gate``, ``synchronizer``
+       and ``foyer_t2_pkg``
+
+Memories
+--------
+
+All eight memories use port 0 for writes and port 1 for reads, through the
+wrappers ``sram_256x32`` and ``sram_512x32``. A read issued in cycle ``t``
+returns data in cycle ``t+2`` (the macro drives it after the falling edge of
+cycle ``t+1`` and the wrapper registers it). No user reads an address in the
+cycle in which it is written. Chip selects are low only in the cycles that
+use the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - wrapper
+     - contents
+     - written by
+     - read by
+   * - ``u_hist_a0``, ``u_hist_a1``
+     - ``sram_256x32``
+     - histogram A, even and odd bins
+     - bank pipelines, search (clear)
+     - bank pipelines, search
+   * - ``u_hist_b0``, ``u_hist_b1``
+     - ``sram_256x32``
+     - histogram B, even and odd bins
+     - bank pipelines, search (clear)
+     - bank pipelines, search
+   * - ``u_spill_ram``
+     - ``sram_512x32``
+     - spill beats held while the write channel stalls, 256 beats
+     - spill writer
+     - spill writer
+   * - ``u_readback_ram``
+     - ``sram_512x32``
+     - layer ends, two halves of 48 code-blocks by 5 words
+     - readback
+     - precinct engine
+   * - ``u_staging_ram``
+     - ``sram_512x32``
+     - header bytes and descriptor words, circular
+     - header coder
+     - header output
+   * - ``u_state_ram``
+     - ``sram_256x32``
+     - code-block coding state, two halves of 48 words
+     - readback (set-up), precinct engine (write-back)
+     - precinct engine
+
+Bin ``b`` of a histogram lives in memory ``b[0]`` (0 even, 1 odd) at address
+``b[8:1]``. Histogram A collects even frames and histogram B odd frames.
+
+A readback record is 160 bits at address ``240*half + 5*index``, word ``w``
+holding record bits ``32w+31:32w``. Layer ``l``'s end occupies record bits
+``18l+17:18l``, passes in the upper 6 bits and length in the lower 12. Bits
+159:144 are zero.
+
+A state word, at address ``48*half + index``, holds the first inclusion layer
+``v`` in bits 30:27, the zero bit-plane count in 26:22, Lblock in 21:18, and
+the passes and length at the end of the last coded layer in 17:12 and 11:0.
+The set-up write gives ``v``, the zero bit-planes, Lblock 3 and zeros.
+
+Internal interfaces
+-------------------
+
+Signals cross between subsystems only as listed here. All are on ``clk`` and
+use valid and ready where both are listed.
+
+``ring_config`` to the others
+  ``cfg`` (``frame_cfg_t`` of ``foyer_t2_pkg``) is the committed
+  configuration, changed in one cycle by a handshake. ``cfg_valid`` rises
+  after the first handshake since ``rst_n`` and stays high.
+
+Status to ``ring_config``
+  ``axi_wr_error`` and ``axi_rd_error`` (sticky, from ``dram_interface``) and
+  ``frames_packed[7:0]`` (from ``packet_builder``).
+
+``rate_allocator`` to ``dram_interface``: spill beats
+  For each hull builder ``n``: ``spill_valid[n]``, ``spill_ready[n]``,
+  ``spill_cb[n][14:0]``, ``spill_data[n][63:0]`` and ``spill_last[n]``, one
+  slot per code-block, beats in order. ``spill_base[31:0]`` and
+  ``spill_parity`` are those of the ingest frame. They change only when the
+  ports reopen, after every beat of the previous frame has been taken.
+
+``rate_allocator`` to the packing side: frame queue head
+  ``fq_valid``, ``fq_cfg`` (the frame's latched configuration),
+  ``fq_thresholds[7:0][9:0]`` (``T_l``) and ``fq_parity``. ``fq_pop`` from
+  ``packet_builder`` is a one-cycle pulse when the frame's last descriptor or
+  header word has been taken.
+
+``packet_builder`` to ``dram_interface``: precinct fetch
+  ``fetch_valid``, ``fetch_ready``, ``fetch_cb_first[14:0]``,
+  ``fetch_count[5:0]`` (1 to 48) and ``fetch_half``. The readback unit reads
+  the slots of code-blocks ``fetch_cb_first`` onwards, in order, from the
+  head frame's spill area, writes their records into the half, sends one
+  set-up word for each, and then pulses ``fetch_done`` with
+  ``fetch_done_half``. It issues no read of the head frame before its spill
+  area is idle (every burst of that parity answered).
+
+``dram_interface`` to ``packet_builder``: set-up words
+  ``setup_valid``, ``setup_ready``, ``setup_half``, ``setup_index[5:0]``,
+  ``setup_incl[3:0]`` (``v``) and ``setup_zbp[4:0]``. The precinct engine
+  writes the state word and keeps the minimum of the leaves for the inner
+  tag-tree nodes of that half.
+
+``dram_interface``: PLT write source
+  ``plt_aw_valid``, ``plt_aw_ready``, ``plt_aw_addr[31:0]``,
+  ``plt_aw_len[7:0]``, ``plt_w_valid``, ``plt_w_ready``,
+  ``plt_w_data[63:0]`` and ``plt_w_last``, tied off in ``cinema``.
+
+Clocking, reset and test
+------------------------
+
+Every register sits behind one level of ``clock_gate`` (``sdlclkp``), with
+``scan_en`` as test enable. A register group that loads on a condition has a
+gate with that condition as enable, boundary registers included (gated by
+their own valid or enable). Registers that change in most cycles share their
+unit's gate. Gated and free branches therefore have the same depth, which
+keeps the port registers near the mean clock arrival.
+
+Resets are active low, asserted asynchronously and released by
+``reset_sync`` in each domain (two flip-flops, bypassed when ``test_mode`` is
+high). Control registers have an asynchronous reset. Wide data registers
+whose validity is held in a reset register may go without one.
+
+The ring registers cross to ``clk`` by a request and acknowledge handshake on
+two-flop synchronizers (``synchronizer``). The data crosses as a held
+holding register, qualified by the synchronized request, so no multi-bit
+value is sampled while it changes.
