@@ -167,6 +167,59 @@ Status to ``ring_config``
   ``plt_aw_len[7:0]``, ``plt_w_valid``, ``plt_w_ready``,
   ``plt_w_data[63:0]`` and ``plt_w_last``, tied off in ``cinema``.
 
+Sizes and margins
+-----------------
+
+Timing window
+  At the slow corner the 12.0 ns period loses 0.36 ns to uncertainty, about
+  0.2 ns to the scan multiplexer, up to 0.6 ns to skew and about 0.2 ns to
+  OCV on the unshared part of the tree. 5% OCV on the path itself takes about
+  0.5 ns more, which leaves about 10.1 ns from clock-to-Q to setup, or about
+  eight full-adder or 4:1 multiplexer delays (1.2 ns each at ss). Ingest
+  inputs have 12.0 - 4.8 - 0.36 = 6.8 ns to their first register and the
+  east outputs 7.4 ns from their register, so every port is registered at
+  the boundary.
+
+Tight loops
+  The histogram read-modify-write (forwarding compare, 32-bit add, write
+  data setup) is one cycle per bank. The adder is a parallel-prefix adder,
+  after the Kogge-Stone and Han-Carlson trade-offs in "Design and
+  Performance Analysis of Single Precision Floating Point Multiplier Using
+  Parallel Prefix Adders", section IV. The bit packer's position and
+  stuffing update is one cycle by definition. The hull pop loop and the
+  slope computation are pipelined, and the threshold search compares a
+  two-bin running sum against eight budgets per cycle.
+
+Memory sizing
+  The histogram holds 512 bins of 32 bits, split by bin parity into two
+  256-word memories per histogram, so each bank pipeline takes one update
+  per cycle. The spill memory holds 256 beats, 32 slots of 8 beats, while the
+  write channel stalls. The readback memory holds two precincts of 48
+  code-blocks at five words each, 480 of 512 words. The state memory holds
+  two halves of 48 words. A packet of 48 contributing code-blocks has at
+  most about 560 header bytes (140 words) and 48 descriptor words, so the
+  staging memory holds two such packets in 512 words.
+
+Throughput
+  The header coder codes one code-block-layer every two cycles. A 4K frame
+  of 25,920 code-blocks in eight layers is 207,360 code-block-layers, or
+  414,720 cycles, within the goal of 2.025 cycles per code-block-layer
+  (419,904 cycles). A packet of 48 code-blocks takes 96 cycles and a
+  precinct of eight packets 768 cycles, in which the readback reads the
+  next precinct's 48 slots, 384 beats. So the read channel is about half
+  busy at eight layers, and the write channel carries about 207,000 spill
+  beats a frame. Packet starts, flushes and precinct changes overlap the
+  neighbouring code-block-layers and cost no cycles.
+
+Clock trunk estimate
+  The ``clk`` pin is at the southeast corner and the farthest registers
+  (northwest) are about 3.5 mm of wire away along the streets. With a
+  ``clkbuf_16`` about every 400 um on met3 and met4, the trunk has about
+  nine stages of about 0.3 ns at ss, and the leaf trees below the taps add
+  about 0.5 ns, so insertion is estimated at 3.2 ns against the limit of
+  3.5 ns. The trunk is placed by script in the streets and bands and never
+  crosses a macro.
+
 Clocking, reset and test
 ------------------------
 

@@ -1,0 +1,166 @@
+Foyer-T2 design review
+======================
+
+The plan was reviewed twice before the RTL, by reviewers who had only the
+requirements and the plan and who worked concrete cases through it. The
+first review gave R1 to R14, the second S1 to S5. Each finding below has the
+fix now in the specification and the testbench run or flow run that covers
+it. Runs are named by their ``+test`` argument (doc/verification.rst); the
+status of each run is in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A precinct of 48 code-blocks at 16 points each needs 768 readback
+       words, and storing every point keeps the readback memory's ports 100%
+       busy at 16 points and 124% at 20.
+     - serious
+     - Layers are assigned on the AXI4 read beats. Only the eight layer ends
+       (five words) are stored, two precincts in 480 words.
+     - ``workload`` (``cycles_per_cbl`` goal, full 48-code-block precincts),
+       ``full_hulls``
+   * - R2
+     - Spilling through the 32-bit memory port stores one point per cycle,
+       416,000 cycles a frame at 16 points.
+     - serious
+     - Beats of two points go straight from the hull stacks to the write
+       channel. The spill memory holds beats only while the channel stalls.
+     - ``full_hulls`` (ingest cycles per code-block), ``backpressure``
+   * - R3
+     - An 80-byte slot puts code-block 51 across a 4 KB boundary.
+     - minor
+     - Slots of 64 bytes up to 16 points and 128 bytes above, aligned.
+     - the bench's AXI4 model fails any burst across 4 KB, in every run
+   * - R4
+     - Header bytes are not counted, so layers exceed their budgets.
+     - serious
+     - 11 bytes per hull point in the histogram and 12 bytes per packet taken
+       off each budget, both derived as bounds in the interface note.
+     - every run checks each frame's header and body bytes of layers 0 to
+       ``l`` against budget ``l``; the model asserts the same
+   * - R5
+     - One extra slot per packet costs about 5,700 cycles a frame.
+     - minor
+     - Packet start, flush and precinct set-up overlap coding.
+     - ``workload`` (``cycles_per_cbl`` at most 2.025)
+   * - R6
+     - Ingest two frames ahead overwrites thresholds and spill areas still in
+       use, and a short frame swaps onto a bank still being cleared.
+     - serious
+     - Two-entry frame queue. Ingest of frame ``f`` waits for packing of
+       ``f-2`` and a clear bank.
+     - ``short_frames`` (``hdr_ready`` low for long stretches, frames of 1 to
+       10 code-blocks)
+   * - R7
+     - The histogram memories hold garbage after power-up or ``rst_n``.
+     - serious
+     - All four are written to zero after ``rst_n`` before the ports open.
+     - ``reset_clk``, ``reset_both`` (random start state)
+   * - R8
+     - Budgets written during a frame reach its search late, and a frame
+       start between two halves of a budget gives non-nested budgets.
+     - serious
+     - Shadow registers and one commit write. The committed set is latched
+       per frame (see S3). Thresholds are forced monotonic.
+     - ``ring_midframe``
+   * - R9
+     - ``ring_rst_n`` just after a request clears the data that ``clk``
+       still samples, and ``rst_n`` alone loses the ``clk`` copy.
+     - serious
+     - The holding register keeps its data until the acknowledge falls.
+       After ``rst_n`` the ``clk`` side asks for a full copy before the ports
+       open.
+     - ``reset_ring``, ``reset_clk``
+   * - R10
+     - ``rst_n`` in a write burst leaves the DRAM controller waiting for
+       beats.
+     - serious
+     - ``rst_n`` is ARESETn and the controller's port is reset with it
+       (interface note and integration notes).
+     - ``reset_clk`` (AXI4 model reset with ``rst_n``)
+   * - R11
+     - The plan's core gives 39% utilization, and a 47% outline cannot hold
+       three macro rows with 50 um streets.
+     - serious
+     - Outline derived from the measured area, macro arrangement fitted to
+       it.
+     - floorplan check in CI, congestion at placement (runs/)
+   * - R12
+     - The core centre lies inside a macro and an H-tree crosses macros,
+       with about 3.2 ns of insertion before detours.
+     - serious
+     - Fishbone trunk in the streets from a root in the southeast.
+     - clock script after clock tree synthesis (not yet built)
+   * - R13
+     - Gated sinks arrive 0.5 ns after free ones and move the mean arrival
+       by 0.33 ns.
+     - serious
+     - Every register behind one gate level, boundary registers gated by
+       their own enable.
+     - sign-off clocks check and the port-register script (not yet built)
+   * - R14
+     - The logic window left out skew and OCV.
+     - minor
+     - Window taken as 10.1 ns.
+     - placed timing at the slow corner (runs/)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A code-block with no passes, or fewer points than in an earlier frame
+       of the same spill area, is packed with the old frame's points.
+     - serious
+     - One record per code-block, empty ones included. The whole slot is
+       always written, zero words after the last point, and zero words are
+       not points on readback.
+     - ``ring_midframe`` and ``short_frames`` (spill areas reused with fewer
+       points)
+   * - S2
+     - A port that ends its frame early sends records of the next frame into
+       the current histogram.
+     - serious
+     - A port's ``ready`` stays low after its frame-end record until all four
+       have ended and the last update is written.
+     - every multi-frame run; ports end frames at different times
+   * - S3
+     - Two sentences give a budget written during a frame to different
+       frames, and the progression order could change under a queued frame.
+     - serious
+     - The whole committed set is latched when a frame's ingest starts and
+       travels with the frame through the frame queue.
+     - ``ring_midframe``
+   * - S4
+     - Descriptors waiting behind their header need 192 accesses in 96
+       cycles on the staging memory's one port.
+     - serious
+     - Staging is written on port 0 and read on port 1, one word per
+       descriptor. Every memory now uses both ports, so every macro has a
+       street on its north and south edges.
+     - ``workload`` (``cycles_per_cbl``), floorplan check
+   * - S5
+     - One read and one write per code-block-layer fill port 0 of the state
+       memory, leaving no cycles for precinct set-up.
+     - serious
+     - The state memory is read on port 1 and written on port 0 (write-back
+       and set-up), with same-address forwarding.
+     - ``workload``, ``orders`` (one-code-block precincts)
