@@ -1,0 +1,187 @@
+// Request and acknowledge crossing of the committed configuration from ring_clk to clk.
+module config_crossing
+  import foyer_t2_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        scan_en,
+
+  // RING SIDE
+  input  frame_cfg_t  shadow,
+  input  logic        commit_pending,
+  input  logic        commit_copy,
+  output logic        commit_take,
+  output logic        handshake_busy,
+  output logic        status_load,
+  output logic [10:0] status_return,
+
+  // CLK SIDE
+  output frame_cfg_t  cfg,
+  output logic        cfg_valid,
+  input  logic        axi_wr_error,
+  input  logic        axi_rd_error,
+  input  logic [7:0]  frames_packed
+);
+
+  logic       req;
+  logic       ack;
+  logic       copy_request;
+  frame_cfg_t holding;
+  logic       holding_copy;                 // the clk side replaces cfg with holding
+
+  // RING SIDE HANDSHAKE
+  // The request side is reset only when both domains are, so that a reset of either
+  // domain alone lets a handshake in flight finish on the holding register it started with.
+  logic crossing_rst_n;
+  logic ring_ctrl_clk;
+  logic ack_seen;
+  logic copy_seen;
+  logic armed;
+  logic holding_stale;                      // ring_rst_n seen, holding still to take the reset values
+  logic idle;
+  logic take;
+  logic holding_load;
+
+  assign crossing_rst_n = ring_rst_n | rst_n;
+
+  synchronizer u_ack_sync (
+    .clk   (ring_clk),
+    .rst_n (crossing_rst_n),
+    .d     (ack),
+    .q     (ack_seen)
+  );
+
+  synchronizer u_copy_sync (
+    .clk   (ring_clk),
+    .rst_n (crossing_rst_n),
+    .d     (copy_request),
+    .q     (copy_seen)
+  );
+
+  assign idle        = ~armed & ~req & ~ack_seen;
+  assign take        = idle & ~holding_stale & (commit_pending | copy_seen);
+  assign commit_take = take;
+
+  clock_gate u_ring_ctrl_gate (
+    .clk         (ring_clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (ring_ctrl_clk)
+  );
+
+  // The holding register is loaded one cycle before the request rises. A ring reset
+  // in that cycle drops the request, so a set torn by the reset is never sent.
+  always_ff @(posedge ring_ctrl_clk or negedge crossing_rst_n)
+    if (!crossing_rst_n) begin
+      armed <= 1'b0;
+      req   <= 1'b0;
+    end else begin
+      armed <= take;
+      if (req)
+        req <= ~ack_seen;
+      else
+        req <= armed & ~holding_stale;
+    end
+
+  always_ff @(posedge ring_ctrl_clk or negedge ring_rst_n)
+    if (!ring_rst_n)
+      holding_stale <= 1'b1;
+    else
+      holding_stale <= holding_stale & ~idle;
+
+  // HOLDING REGISTER
+  logic holding_clk;
+  logic holding_copy_clk;
+
+  assign holding_load = (take & commit_pending & commit_copy) | (idle & holding_stale);
+
+  clock_gate u_holding_gate (
+    .clk         (ring_clk),
+    .enable      (holding_load),
+    .test_enable (scan_en),
+    .gated_clk   (holding_clk)
+  );
+
+  always_ff @(posedge holding_clk)
+    holding <= shadow;
+
+  clock_gate u_holding_copy_gate (
+    .clk         (ring_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (holding_copy_clk)
+  );
+
+  always_ff @(posedge holding_copy_clk)
+    holding_copy <= copy_seen | (commit_pending & commit_copy);
+
+  assign status_load    = req & ack_seen;
+  assign handshake_busy = ~idle;
+
+  // CLK SIDE HANDSHAKE
+  logic clk_ctrl_clk;
+  logic req_seen;
+  logic copied;
+  logic copy_now;
+
+  synchronizer u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_seen)
+  );
+
+  clock_gate u_clk_ctrl_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_ctrl_clk)
+  );
+
+  assign copy_now = req_seen & ~copied & ~ack;
+
+  // After rst_n the copy request is already raised, so cfg_valid waits for a full copy.
+  always_ff @(posedge clk_ctrl_clk or negedge rst_n)
+    if (!rst_n) begin
+      copied       <= 1'b0;
+      ack          <= 1'b0;
+      cfg_valid    <= 1'b0;
+      copy_request <= 1'b1;
+    end else begin
+      copied       <= copy_now;
+      ack          <= ack ? req_seen : copied;
+      cfg_valid    <= cfg_valid | (copy_now & holding_copy);
+      copy_request <= copy_request & ~(copy_now & holding_copy);
+    end
+
+  // COMMITTED CONFIGURATION AND STATUS
+  // holding and holding_copy are stable while the synchronized request is high.
+  logic cfg_clk;
+  logic status_clk;
+
+  clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (copy_now & holding_copy),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n)
+    if (!rst_n)
+      cfg <= '0;
+    else
+      cfg <= holding;
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (copy_now),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk)
+    status_return <= {frames_packed, cfg_valid | holding_copy, axi_rd_error, axi_wr_error};
+
+endmodule
