@@ -37,6 +37,7 @@ class Style:
     max_passes: int = 63
     convex: bool = False
     decay: tuple = (0.25, 0.55)
+    start: tuple = None
     empty_share: float = 0.08
 
 
@@ -67,7 +68,8 @@ def pass_count(rng, style):
 def pass_data(rng, count, style):
     """Cumulative (length, distortion) of each pass."""
     convex = style.convex
-    rate = 2.0 ** rng.uniform(9, 17) if convex else 2.0 ** rng.uniform(4, 17)
+    start = style.start or ((9, 17) if convex else (4, 17))
+    rate = 2.0 ** rng.uniform(*start)
     length = 0
     distortion = 0
     passes = []
@@ -138,6 +140,7 @@ class Frame:
     budget_plan: tuple = ("spread", 0.5)
     read_errors: list = field(default_factory=list)
     write_errors: list = field(default_factory=list)
+    redraw_style: Style = None
 
 
 def geometry_config(layers, order, components, resolutions, precincts, widths, heights, **bases):
@@ -181,6 +184,10 @@ def plan_budgets(rng, frame, hull_points):
         share = frame.budget_plan[1]
         budgets = [int(total * share * (layer + 1) / layers) + allowance(layer)
                    for layer in range(layers)]
+    elif kind == "spread_then_all":
+        share = frame.budget_plan[1]
+        budgets = [int(total * share * (layer + 1) / layers) + allowance(layer)
+                   for layer in range(layers - 1)] + [ALL_BYTES]
     elif kind == "tiny":
         budgets = sorted(rng.randint(0, 40) for _ in range(layers))
     elif kind == "shuffled":
@@ -235,6 +242,23 @@ def error_entries(frames):
         entries += [(model.ERROR_WRITE << 28) | (index << 16) | codeblock
                     for codeblock in sorted(frame.write_errors)]
     return entries
+
+
+def closes_with_ff(rng, frame, hull_points):
+    plan_budgets(rng, frame, hull_points)
+    ports = distribute(random.Random(0), [frame], False)
+    result = model.run_case(ports, config_writes([frame]), (), hull_points)[0]
+    return any(packet.header[-2:] == b"\xff\x00" for packet in result.packets)
+
+
+def redraw_until_ff_close(rng, frame, style, hull_points, attempts=5000):
+    """Redraw a frame's code-blocks until a packet header ends in 0xFF 0x00."""
+    total = len(frame.codeblocks)
+    for _ in range(attempts):
+        if closes_with_ff(rng, frame, hull_points):
+            return
+        frame.codeblocks = make_codeblocks(rng, total, style)
+    raise RuntimeError("no packet header closed by 0xFF 0x00")
 
 
 # CASES
@@ -292,8 +316,10 @@ def errors(rng):
         with_points = [codeblock.index for codeblock in frame.codeblocks
                        if len(codeblock.passes) > 3]
         empty = [codeblock.index for codeblock in frame.codeblocks if not codeblock.passes]
-        read_count, write_count = (3, 2) if index == 0 else (2, 3)
-        frame.read_errors = rng.sample(with_points, read_count - 1) + rng.sample(empty, 1)
+        frame.read_errors = rng.sample(with_points, 2)
+        if index == 0:
+            frame.read_errors += rng.sample(empty, 1)
+        write_count = 2 if index == 0 else 3
         remaining = sorted(set(range(len(frame.codeblocks))) - set(frame.read_errors))
         frame.write_errors = rng.sample(remaining, write_count)
     return frames, True
@@ -316,19 +342,24 @@ def short_frames(rng):
         config = geometry_config(layers, order, components, resolutions, precincts, widths,
                                  heights, spill_base0=0x08000000, spill_base1=0x08001000)
         total = model.Geometry(config).codeblocks
+        redraw = None
         if kind == "long":
-            codeblocks = make_codeblocks(rng, total, Style(min_passes=20, max_planes=12,
-                                                           empty_share=0))
+            codeblocks = make_codeblocks(rng, total, Style(min_passes=40, max_passes=60,
+                                                           max_planes=21, empty_share=0))
         elif kind == "empty":
             codeblocks = [Codeblock(index, zero_planes(rng)) for index in range(total)]
         elif kind == "flat":
             # Passes whose distortion never grows leave the hull, and the slot, empty.
             codeblocks = [Codeblock(0, zero_planes(rng), [(4 * n + 3, 0) for n in range(5)])]
         else:
-            codeblocks = make_codeblocks(rng, total, Style(max_planes=6, empty_share=0.2))
+            style = Style(max_planes=6, empty_share=0.2)
+            codeblocks = make_codeblocks(rng, total, style)
             if kind == "first_empty":
                 codeblocks[0].passes = []
-        frames.append(Frame(config, codeblocks, plan))
+            if plan == ("exact",):
+                # Long code-blocks, so a packet can end on eight length bits of ones.
+                redraw = Style(min_passes=12, max_planes=14, empty_share=0)
+        frames.append(Frame(config, codeblocks, plan, redraw_style=redraw))
     return frames, True
 
 
@@ -338,13 +369,13 @@ def full_hulls(rng):
     steep = Style(min_passes=24, max_passes=50, max_planes=17, convex=True, empty_share=0)
     # Nearly collinear passes: lg() rounding then lets a forced pop be followed by an ordinary one.
     collinear = Style(min_passes=40, max_passes=60, max_planes=21, convex=True,
-                      decay=(0.0, 0.12), empty_share=0)
+                      decay=(0.0, 0.12), start=(8, 12), empty_share=0)
     codeblocks = []
     for index in range(model.Geometry(config).codeblocks):
         style = collinear if rng.random() < 0.25 else steep
         codeblocks += make_codeblocks(rng, 1, style)
         codeblocks[-1].index = index
-    return [Frame(config, codeblocks, ("spread", 0.6))], False
+    return [Frame(config, codeblocks, ("spread_then_all", 0.4))], False
 
 
 def ring_midframe(rng):
@@ -399,7 +430,10 @@ def write_case(name, hull_points, out):
     rng = random.Random(SEEDS[name])
     frames, noise = CASES[name](rng)
     for frame in frames:
-        plan_budgets(rng, frame, hull_points)
+        if frame.redraw_style:
+            redraw_until_ff_close(rng, frame, frame.redraw_style, hull_points)
+        else:
+            plan_budgets(rng, frame, hull_points)
     ports = distribute(rng, frames, noise)
     writes = config_writes(frames)
     entries = error_entries(frames)
