@@ -1,0 +1,256 @@
+// Packet builder: precinct order, header coding and the header and descriptor streams.
+module packet_builder import foyer_t2_pkg::*; (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // FRAME QUEUE HEAD
+  input  logic        fq_valid,
+  input  frame_cfg_t  fq_cfg,
+  output logic        fq_pop,
+
+  // PRECINCT FETCH
+  output logic        fetch_valid,
+  input  logic        fetch_ready,
+  output logic [14:0] fetch_cb_first,
+  output logic [5:0]  fetch_count,
+  output logic        fetch_half,
+  input  logic        fetch_done,
+  input  logic        fetch_done_half,
+
+  // SET-UP WORDS
+  input  logic        setup_valid,
+  output logic        setup_ready,
+  input  logic        setup_half,
+  input  logic [5:0]  setup_index,
+  input  logic [3:0]  setup_incl,
+  input  logic [4:0]  setup_zbp,
+
+  // READBACK MEMORY READ PORT
+  output logic        rb_rd_en,
+  output logic [8:0]  rb_rd_addr,
+  input  logic [31:0] rb_rd_data,
+
+  // STATE MEMORY
+  output logic        st_wr_en,
+  output logic [7:0]  st_wr_addr,
+  output logic [31:0] st_wr_data,
+  output logic        st_rd_en,
+  output logic [7:0]  st_rd_addr,
+  input  logic [31:0] st_rd_data,
+
+  // STAGING MEMORY
+  output logic        sg_wr_en,
+  output logic [8:0]  sg_wr_addr,
+  output logic [31:0] sg_wr_data,
+  output logic        sg_rd_en,
+  output logic [8:0]  sg_rd_addr,
+  input  logic [31:0] sg_rd_data,
+
+  // HEADER AND DESCRIPTOR STREAMS
+  output logic        hdr_valid,
+  input  logic        hdr_ready,
+  output logic [63:0] hdr_data,
+  output logic [3:0]  hdr_bytes,
+  output logic        hdr_last,
+  output logic [5:0]  hdr_count,
+  output logic        hdr_eof,
+  output logic        dsc_valid,
+  input  logic        dsc_ready,
+  output logic [51:0] dsc_data,
+
+  // STATUS
+  output logic [7:0]  frames_packed
+);
+
+  // ENGINE TO CODER
+  logic        cbl_valid;
+  logic [2:0]  cbl_layer;
+  logic [5:0]  cbl_index;
+  logic [7:0]  cbl_state_addr;
+  logic [1:0]  cbl_depth;
+  logic [1:0]  cbl_band;
+  logic [1:0]  cbl_mid;
+  logic [3:0]  cbl_root_incl;
+  logic [4:0]  cbl_root_zbp;
+  logic [3:0]  cbl_mid_incl;
+  logic [4:0]  cbl_mid_zbp;
+  logic        cbl_packet_start;
+  logic        cbl_packet_end;
+  logic        cbl_precinct_start;
+  logic        cbl_precinct_end;
+  logic        cbl_frame_end;
+  logic        cbl_forward;
+  logic        cbl_forward_second;
+  logic [14:0] cbl_cb_first;
+  logic        wb_valid;
+  logic [7:0]  wb_addr;
+  logic [31:0] wb_data;
+  logic        wb_precinct_end;
+  logic        credit_return;
+
+  // CODER TO PACKER AND OUTPUT
+  logic        field_valid;
+  logic [47:0] field_data;
+  logic [5:0]  field_len;
+  logic        field_end;
+  logic [24:0] field_info;
+  logic        field_accept;
+  logic        desc_valid;
+  logic [29:0] desc_data;
+  logic        desc_grant;
+
+  // PACKER TO OUTPUT
+  logic        word_valid;
+  logic [31:0] word_data;
+  logic [2:0]  word_bytes;
+  logic        word_last;
+  logic [24:0] word_info;
+  logic        word_grant;
+
+  precinct_engine u_precinct_engine (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .fq_valid           (fq_valid),
+    .fq_cfg             (fq_cfg),
+    .frame_done         (fq_pop),
+    .fetch_valid        (fetch_valid),
+    .fetch_ready        (fetch_ready),
+    .fetch_cb_first     (fetch_cb_first),
+    .fetch_count        (fetch_count),
+    .fetch_half         (fetch_half),
+    .fetch_done         (fetch_done),
+    .fetch_done_half    (fetch_done_half),
+    .setup_valid        (setup_valid),
+    .setup_ready        (setup_ready),
+    .setup_half         (setup_half),
+    .setup_index        (setup_index),
+    .setup_incl         (setup_incl),
+    .setup_zbp          (setup_zbp),
+    .rb_rd_en           (rb_rd_en),
+    .rb_rd_addr         (rb_rd_addr),
+    .st_rd_en           (st_rd_en),
+    .st_rd_addr         (st_rd_addr),
+    .st_wr_en           (st_wr_en),
+    .st_wr_addr         (st_wr_addr),
+    .st_wr_data         (st_wr_data),
+    .cbl_valid          (cbl_valid),
+    .cbl_layer          (cbl_layer),
+    .cbl_index          (cbl_index),
+    .cbl_state_addr     (cbl_state_addr),
+    .cbl_depth          (cbl_depth),
+    .cbl_band           (cbl_band),
+    .cbl_mid            (cbl_mid),
+    .cbl_root_incl      (cbl_root_incl),
+    .cbl_root_zbp       (cbl_root_zbp),
+    .cbl_mid_incl       (cbl_mid_incl),
+    .cbl_mid_zbp        (cbl_mid_zbp),
+    .cbl_packet_start   (cbl_packet_start),
+    .cbl_packet_end     (cbl_packet_end),
+    .cbl_precinct_start (cbl_precinct_start),
+    .cbl_precinct_end   (cbl_precinct_end),
+    .cbl_frame_end      (cbl_frame_end),
+    .cbl_forward        (cbl_forward),
+    .cbl_forward_second (cbl_forward_second),
+    .cbl_cb_first       (cbl_cb_first),
+    .wb_valid           (wb_valid),
+    .wb_addr            (wb_addr),
+    .wb_data            (wb_data),
+    .wb_precinct_end    (wb_precinct_end),
+    .credit_return      (credit_return)
+  );
+
+  header_coder u_header_coder (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .cbl_valid          (cbl_valid),
+    .cbl_layer          (cbl_layer),
+    .cbl_index          (cbl_index),
+    .cbl_state_addr     (cbl_state_addr),
+    .cbl_depth          (cbl_depth),
+    .cbl_band           (cbl_band),
+    .cbl_mid            (cbl_mid),
+    .cbl_root_incl      (cbl_root_incl),
+    .cbl_root_zbp       (cbl_root_zbp),
+    .cbl_mid_incl       (cbl_mid_incl),
+    .cbl_mid_zbp        (cbl_mid_zbp),
+    .cbl_packet_start   (cbl_packet_start),
+    .cbl_packet_end     (cbl_packet_end),
+    .cbl_precinct_start (cbl_precinct_start),
+    .cbl_precinct_end   (cbl_precinct_end),
+    .cbl_frame_end      (cbl_frame_end),
+    .cbl_forward        (cbl_forward),
+    .cbl_forward_second (cbl_forward_second),
+    .cbl_cb_first       (cbl_cb_first),
+    .st_rd_data         (st_rd_data),
+    .rb_rd_data         (rb_rd_data),
+    .wb_valid           (wb_valid),
+    .wb_addr            (wb_addr),
+    .wb_data            (wb_data),
+    .wb_precinct_end    (wb_precinct_end),
+    .credit_return      (credit_return),
+    .field_valid        (field_valid),
+    .field_data         (field_data),
+    .field_len          (field_len),
+    .field_end          (field_end),
+    .field_info         (field_info),
+    .field_accept       (field_accept),
+    .desc_valid         (desc_valid),
+    .desc_data          (desc_data),
+    .desc_accept        (desc_grant)
+  );
+
+  bit_packer u_bit_packer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .field_valid  (field_valid),
+    .field_data   (field_data),
+    .field_len    (field_len),
+    .field_end    (field_end),
+    .field_info   (field_info),
+    .field_accept (field_accept),
+    .word_valid   (word_valid),
+    .word_data    (word_data),
+    .word_bytes   (word_bytes),
+    .word_last    (word_last),
+    .word_info    (word_info),
+    .word_grant   (word_grant)
+  );
+
+  header_output u_header_output (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .word_valid    (word_valid),
+    .word_data     (word_data),
+    .word_bytes    (word_bytes),
+    .word_last     (word_last),
+    .word_info     (word_info),
+    .word_grant    (word_grant),
+    .desc_valid    (desc_valid),
+    .desc_data     (desc_data),
+    .desc_grant    (desc_grant),
+    .sg_wr_en      (sg_wr_en),
+    .sg_wr_addr    (sg_wr_addr),
+    .sg_wr_data    (sg_wr_data),
+    .sg_rd_en      (sg_rd_en),
+    .sg_rd_addr    (sg_rd_addr),
+    .sg_rd_data    (sg_rd_data),
+    .hdr_valid     (hdr_valid),
+    .hdr_ready     (hdr_ready),
+    .hdr_data      (hdr_data),
+    .hdr_bytes     (hdr_bytes),
+    .hdr_last      (hdr_last),
+    .hdr_count     (hdr_count),
+    .hdr_eof       (hdr_eof),
+    .dsc_valid     (dsc_valid),
+    .dsc_ready     (dsc_ready),
+    .dsc_data      (dsc_data),
+    .fq_pop        (fq_pop),
+    .frames_packed (frames_packed)
+  );
+
+endmodule
