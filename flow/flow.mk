@@ -10,8 +10,11 @@ export PDK_ROOT FLOW_HOME
 FLOW_DIR    := build/flow
 DESIGN_JSON := designs/foyer_t2_$(REVISION).json
 
-# The stand-in top serves only until rtl/foyer_t2.sv is written.
-RTL_STUB ?= $(if $(wildcard rtl/foyer_t2.sv),,$(wildcard $(FLOW_DIR)/stub/foyer_t2.sv))
+# The RTL list is the design file's. A stand-in top with the memory wrappers serves only
+# until rtl/foyer_t2.sv is written.
+RTL_STUB  ?= $(if $(wildcard rtl/foyer_t2.sv),,$(wildcard $(FLOW_DIR)/stub/foyer_t2.sv))
+RTL_FILES := $(if $(RTL_STUB),rtl/foyer_t2_pkg.sv rtl/clock_gate.sv rtl/sram_256x32.sv rtl/sram_512x32.sv $(RTL_STUB),\
+               $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
 
 # KIT VIEWS
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -51,15 +54,76 @@ $(FLOW_DIR)/lib/%.lef: $(SRAM_DIR)/lef/%.lef
 
 # SYNTHESIS
 SYNTH_DIR    := $(FLOW_DIR)/synth
-SYNTH_INPUTS := flow/synth.tcl $(DESIGN_JSON) $(wildcard rtl/*.sv rtl/*.svh) $(RTL_STUB) $(LIB_MACROS)
+SYNTH_INPUTS := flow/synth.tcl $(RTL_FILES) $(wildcard rtl/*.svh) $(LIB_MACROS)
 
 $(SYNTH_DIR)/synth.key: FORCE | $(LIB_MACROS)
-	$(call write_key,$(SYNTH_INPUTS),HULL_POINTS REVISION RTL_STUB)
+	$(call write_key,$(SYNTH_INPUTS),HULL_POINTS REVISION)
 
 $(SYNTH_DIR)/foyer_t2.v: $(SYNTH_DIR)/synth.key
-	SYNTH_DIR=$(SYNTH_DIR) DESIGN_JSON=$(DESIGN_JSON) HULL_POINTS=$(HULL_POINTS) RTL_STUB=$(RTL_STUB) \
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" HULL_POINTS=$(HULL_POINTS) \
 	LIB_MACROS="$(LIB_MACROS)" TMPDIR=/tmp yosys -c flow/synth.tcl -l $(SYNTH_DIR)/synth.log > /dev/null
 	python3 flow/cell_report.py $(SYNTH_DIR)/stat.rpt $(SYNTH_DIR)/stat_cells.rpt $(SYNTH_DIR)/cells.rpt
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/foyer_t2.v
+
+# FLOORPLAN
+# The outline is set from the archive estimate of the placed standard-cell area, with scan and
+# taps, at the archive utilization (derived in the specification, section Floorplan).
+CELL_AREA_ESTIMATE := 497500
+UTILIZATION        := 0.47
+ASPECT             := 1.5
+MACRO_HALO         := 10
+FLOORPLAN_INPUTS   := flow/floorplan.py flow/pins.py $(SYNTH_DIR)/foyer_t2.v $(LEF_MACROS)
+export CELL_AREA_ESTIMATE UTILIZATION ASPECT MACRO_HALO
+
+$(FLOW_DIR)/floorplan.key: FORCE | $(SYNTH_DIR)/foyer_t2.v $(LEF_MACROS)
+	$(call write_key,$(FLOORPLAN_INPUTS),CELL_AREA_ESTIMATE UTILIZATION ASPECT MACRO_HALO)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
+	NETLIST=$(SYNTH_DIR)/foyer_t2.v LEF_MACROS="$(LEF_MACROS)" OUTPUT_DB=$@ \
+	openroad -python -exit -no_splash flow/floorplan.py > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
+	@grep -E "^(floorplan|pins):" $(FLOW_DIR)/floorplan.log
+
+.PHONY: floorplan
+floorplan: $(FLOW_DIR)/floorplan.odb
+
+# OPENROAD STAGES
+# Each stage reads the database of the one before and writes its own.
+OPENROAD_ENV = THREADS=$(THREADS) LEF_MACROS="$(LEF_MACROS)" LIB_MACROS="$(LIB_MACROS)"
+define run_openroad
+	$(OPENROAD_ENV) INPUT_DB=$(1) OUTPUT_DB=$@ $(3) \
+	openroad -exit -no_splash -no_init -threads $(THREADS) $(2) > $(@:.odb=.log) 2>&1 \
+	  || (tail -30 $(@:.odb=.log); exit 1)
+endef
+
+# SCAN REPLACEMENT
+$(FLOW_DIR)/scan.key: FORCE | $(FLOW_DIR)/floorplan.odb
+	$(call write_key,flow/scan_replace.py $(FLOW_DIR)/floorplan.odb,)
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.key
+	$(call run_openroad,$(FLOW_DIR)/floorplan.odb,-python flow/scan_replace.py)
+	@grep "^scan:" $(@:.odb=.log) | tail -1
+
+# TAPS AND POWER GRID
+$(FLOW_DIR)/pdn.key: FORCE | $(FLOW_DIR)/scan.odb
+	$(call write_key,flow/pdn.tcl flow/common.tcl $(FLOW_DIR)/scan.odb,MACRO_HALO)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.key
+	$(call run_openroad,$(FLOW_DIR)/scan.odb,flow/pdn.tcl)
+
+.PHONY: pdn
+pdn: $(FLOW_DIR)/pdn.odb
+
+# GLOBAL PLACEMENT
+PLACE_DENSITY := 0.60
+SDC_FUNC      := constraints/func.sdc
+
+$(FLOW_DIR)/gplace.key: FORCE | $(FLOW_DIR)/pdn.odb
+	$(call write_key,flow/global_place.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/pdn.odb,PLACE_DENSITY)
+
+$(FLOW_DIR)/gplace.odb: $(FLOW_DIR)/gplace.key
+	$(call run_openroad,$(FLOW_DIR)/pdn.odb,flow/global_place.tcl,SDC=$(SDC_FUNC) PLACE_DENSITY=$(PLACE_DENSITY))
+
+.PHONY: gplace
+gplace: $(FLOW_DIR)/gplace.odb

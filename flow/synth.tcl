@@ -1,5 +1,4 @@
 yosys -import
-package require json
 
 set top foyer_t2
 set out_dir $::env(SYNTH_DIR)
@@ -8,19 +7,7 @@ set lib_macros $::env(LIB_MACROS)
 set hull_points $::env(HULL_POINTS)
 
 # SOURCES
-# The design file lists the RTL in compile order. A stand-in top may replace rtl/foyer_t2.sv
-# while the subsystems are being written, and then only the files that exist are read.
-set design [json::json2dict [read [open $::env(DESIGN_JSON)]]]
-set sources {}
-foreach file [dict get $design files] {
-  if {[info exists ::env(RTL_STUB)] && $::env(RTL_STUB) ne ""} {
-    if {$file eq "rtl/foyer_t2.sv" || ![file exists $file]} continue
-  }
-  lappend sources $file
-}
-if {[info exists ::env(RTL_STUB)] && $::env(RTL_STUB) ne ""} {
-  lappend sources $::env(RTL_STUB)
-}
+set sources $::env(RTL_FILES)
 
 # LIBRARIES AS BLACK BOXES
 read_liberty -overwrite -setattr liberty_cell -lib $lib_cells

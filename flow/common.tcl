@@ -1,0 +1,28 @@
+set_thread_count $::env(THREADS)
+
+# DESIGN, LIBRARIES AND CONSTRAINTS
+read_db $::env(INPUT_DB)
+read_liberty $::env(LIB_SLOW)
+foreach lib $::env(LIB_MACROS) {
+  read_liberty $lib
+}
+if {[info exists ::env(SDC)]} {
+  read_sdc $::env(SDC)
+}
+
+# WIRE PARASITICS
+# Per-micron values for sky130 met1 to met4 at minimum width, as correlated to extraction for
+# the sky130hd platform of OpenROAD-flow-scripts. Signals are estimated on met2, clocks on met3.
+set_layer_rc -layer met1 -resistance 8.929e-04 -capacitance 1.72375e-04
+set_layer_rc -layer met2 -resistance 8.929e-04 -capacitance 1.36233e-04
+set_layer_rc -layer met3 -resistance 1.567e-04 -capacitance 2.14962e-04
+set_layer_rc -layer met4 -resistance 1.567e-04 -capacitance 1.48128e-04
+set_layer_rc -via via -resistance 4.5e-03
+set_layer_rc -via via2 -resistance 3.368786e-03
+set_layer_rc -via via3 -resistance 3.76635e-04
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+
+# ROUTING LAYERS
+# met5 belongs to the chip's power grid, so signals and clocks stay on met1 to met4.
+set_routing_layers -signal met1-met4 -clock met3-met4
