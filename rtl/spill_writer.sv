@@ -156,6 +156,7 @@ module spill_writer #(
   logic             pop;
   logic             queue_room;
   logic             reading;
+  logic             fifo_empty;
   logic             direct;
   logic             to_fifo;
   logic             read_low;
@@ -166,9 +167,13 @@ module spill_writer #(
   assign pop        = w_valid && w_ready;
   assign queue_room = (allocated != 2'd2) || pop;
   assign reading    = read_phase || (|arrival);
-  assign direct     = beat_valid && !beat_phase && (words == '0) && !reading && queue_room;
-  assign to_fifo    = beat_valid && !beat_phase && !direct && stall_seen
+  assign fifo_empty = (words == '0) && !reading;
+
+  // The FIFO write is decided from registers alone, so a beat that meets a full queue
+  // after a stall goes to the FIFO even if the queue drains in that cycle.
+  assign to_fifo    = beat_valid && !beat_phase && stall_seen && !(fifo_empty && allocated != 2'd2)
                       && (words <= 10'(FIFO_WORDS - 2));
+  assign direct     = beat_valid && !beat_phase && fifo_empty && queue_room && !to_fifo;
   assign read_low   = !read_phase && (words != '0) && queue_room;
   assign fill_low   = arrival[1] && !arrival_high[1];
   assign fill_high  = arrival[1] && arrival_high[1];
@@ -183,6 +188,7 @@ module spill_writer #(
   logic       beat_valid_next;
   logic       beat_phase_next;
   logic [9:0] words_next;
+  logic       empty_next;
   logic       reading_next;
   logic [1:0] allocated_next;
   logic       beat_free_next;
@@ -191,13 +197,15 @@ module spill_writer #(
   assign beat_valid_next = beat_taken || (beat_valid && !direct && !beat_phase);
   assign beat_phase_next = to_fifo;
   assign words_next      = words + 10'(sp_wr_en) - 10'(sp_rd_en);
+  assign empty_next      = ((words == 10'd0) && (sp_wr_en == sp_rd_en))
+                           || ((words == 10'd1) && sp_rd_en && !sp_wr_en);
   assign reading_next    = read_low || sp_rd_en || arrival[0];
   assign allocated_next  = allocated + 2'(direct || read_low) - 2'(pop);
 
   // A new beat can be taken when the input register will be empty, will finish its FIFO
   // write, or will surely move to the queue in the next cycle.
   assign beat_free_next = !beat_valid_next || beat_phase_next
-                          || ((words_next == '0) && !reading_next && (allocated_next != 2'd2));
+                          || (empty_next && !reading_next && (allocated_next != 2'd2));
   assign ready_next     = slot_open_next && beat_free_next && !(first_beat_next && aw_valid_next);
 
   always_ff @(posedge unit_clk or negedge rst_n)
