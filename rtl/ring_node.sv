@@ -292,10 +292,8 @@ module ring_node
     else
       plt_high <= ring_out_data;
 
-  for (genvar layer = 0; layer < 8; layer++) begin : g_shadow_budget
-    assign shadow.budgets[layer] = {budget_word[2 * layer + 1], budget_word[2 * layer]};
-  end
-
+  // Word 2l is the low half of budget l, so the word array already has the budget layout
+  assign shadow.budgets     = budget_word;
   assign shadow.spill_base0 = {base0_high, base0_low, 12'h000};
   assign shadow.spill_base1 = {base1_high, base1_low, 12'h000};
   assign shadow.plt_base    = {plt_high, plt_low};
