@@ -311,6 +311,158 @@ def test_sender_rules_are_checked():
         model.run_case([[end], [end], [end], [end]], config)
 
 
+# HEADER DECODING
+
+class BitReader:
+    def __init__(self, data):
+        self.data = data
+        self.position = 0
+        self.buffer = 0
+        self.left = 0
+
+    def _byte_in(self):
+        self.buffer = (self.buffer << 8) & 0xFFFF
+        self.left = 7 if self.buffer == 0xFF00 else 8
+        if self.position < len(self.data):
+            self.buffer |= self.data[self.position]
+        self.position += 1
+
+    def bit(self):
+        if self.left == 0:
+            self._byte_in()
+        self.left -= 1
+        return (self.buffer >> self.left) & 1
+
+    def bits(self, width):
+        value = 0
+        for _ in range(width):
+            value = (value << 1) | self.bit()
+        return value
+
+    def bytes_used(self):
+        if (self.buffer & 0xFF) == 0xFF:
+            self._byte_in()
+        return self.position
+
+
+class TagTreeDecoder:
+    def __init__(self, width, height):
+        self.path = model.TagTree(width, height).path
+        size = len(model.TagTree(width, height).parent)
+        self.value = [model.TAG_TREE_UNBOUNDED] * size
+        self.low = [0] * size
+
+    def decode(self, reader, leaf, threshold):
+        low = 0
+        for node in self.path(leaf):
+            low = max(low, self.low[node])
+            while low < threshold and low < self.value[node]:
+                if reader.bit():
+                    self.value[node] = low
+                else:
+                    low += 1
+            self.low[node] = low
+        return self.value[leaf] < threshold
+
+
+def decode_pass_count(reader):
+    if not reader.bit():
+        return 1
+    if not reader.bit():
+        return 2
+    value = reader.bits(2)
+    if value != 3:
+        return 3 + value
+    value = reader.bits(5)
+    if value != 31:
+        return 6 + value
+    return 37 + reader.bits(7)
+
+
+def decode_frame_packets(result, words, zero_planes):
+    """Decode a frame's headers; yields layer, code-blocks, last word and contributions."""
+    geometry = result.geometry
+    for component, resolution, precinct in geometry.precinct_order(result.config.order):
+        subbands = geometry.precinct_subbands(component, resolution, precinct)
+        trees = [(TagTreeDecoder(*shape), TagTreeDecoder(*shape)) for shape, _ in subbands]
+        state = {}
+        for layer in range(result.config.layers):
+            header = b""
+            while True:
+                word = next(words)
+                header += word.data.to_bytes(8, "big")[:word.count]
+                if word.last:
+                    break
+            reader = BitReader(header)
+            assert reader.bit() == 1
+            contributions = []
+            for (_, codeblocks), (inclusion, planes) in zip(subbands, trees):
+                for leaf, index in enumerate(codeblocks):
+                    codeblock = state.setdefault(index, {"lblock": 3, "length": 0})
+                    if "zero_planes" in codeblock:
+                        included = reader.bit()
+                    else:
+                        included = inclusion.decode(reader, leaf, layer + 1)
+                    if not included:
+                        continue
+                    if "zero_planes" not in codeblock:
+                        threshold = 0
+                        while not planes.decode(reader, leaf, threshold):
+                            threshold += 1
+                        codeblock["zero_planes"] = threshold - 1
+                        assert codeblock["zero_planes"] == zero_planes[index]
+                    passes = decode_pass_count(reader)
+                    while reader.bit():
+                        codeblock["lblock"] += 1
+                    length = reader.bits(codeblock["lblock"] + passes.bit_length() - 1)
+                    contributions.append((index, codeblock["length"], length, passes))
+                    codeblock["length"] += length
+            assert reader.bytes_used() == len(header)
+            order = [index for _, codeblocks in subbands for index in codeblocks]
+            yield layer, order, word, contributions
+
+
+@pytest.mark.parametrize("folder", CASES, ids=[folder.name for folder in CASES])
+def test_headers_decode_to_layer_assignment(folder):
+    # Decode every header with the decoder's side of Annex B and compare with
+    # hulls rebuilt from the ingest records, the search result and the descriptors.
+    case = model.read_case(folder)
+    hull_points = case["counts"][9]
+    results = model.run_case(case["ports"], case["config"], case["errors"], hull_points)
+    words = iter(model.HeaderWord.decode(word) for word in case["header"])
+    descriptors = iter(model.Descriptor.decode(word) for word in case["descriptors"])
+    read_errors = {(word >> 16) & 0xFF: set() for word in case["errors"]}
+    for word in case["errors"]:
+        if word >> 28 == model.ERROR_READ:
+            read_errors[(word >> 16) & 0xFF].add(word & 0xFFFF)
+    for result, records in zip(results, model.split_frames(case["ports"])):
+        codeblocks = model.collect_codeblocks(records, result.geometry.codeblocks)
+        zero_planes = {index: planes for index, (planes, _) in codeblocks.items()}
+        ends = {}
+        for index, (_, passes) in codeblocks.items():
+            hull = [] if index in read_errors.get(result.index, ()) else \
+                model.build_hull(passes, hull_points)
+            ends[index] = [(0, 0)]
+            for threshold in result.thresholds:
+                included = [point for point in hull if point.slope >= threshold]
+                ends[index].append((included[-1].passes, included[-1].length) if included
+                                   else (0, 0))
+        for layer, order, last_word, contributions in decode_frame_packets(result, words,
+                                                                            zero_planes):
+            expected = [(index, ends[index][layer][1],
+                         ends[index][layer + 1][1] - ends[index][layer][1],
+                         ends[index][layer + 1][0] - ends[index][layer][0])
+                        for index in order if ends[index][layer + 1] != ends[index][layer]]
+            assert contributions == expected
+            assert last_word.descriptors == len(contributions)
+            for number, (index, offset, length, _) in enumerate(contributions):
+                descriptor = next(descriptors)
+                assert descriptor == model.Descriptor(number == len(contributions) - 1, layer,
+                                                      index, offset, length)
+    assert next(words, None) is None
+    assert next(descriptors, None) is None
+
+
 # COMMITTED CASES
 
 @pytest.mark.parametrize("folder", CASES, ids=[folder.name for folder in CASES])
