@@ -1,0 +1,1445 @@
+`timescale 1ns / 1ps
+
+module foyer_t2_tb;
+
+  // LIMITS
+  localparam int PORTS = 4;
+  localparam int MAX_FRAMES = 64;
+  localparam int MAX_CASE_FRAMES = 32;
+  localparam int MAX_RECORDS = 1 << 18;        // per port
+  localparam int MAX_HEADER_WORDS = 1 << 18;
+  localparam int MAX_DESCRIPTORS = 1 << 18;
+  localparam int MAX_CONFIG = 4096;
+  localparam int ERROR_SLOTS = 64;
+  localparam int REGISTERS = 26;               // 0x00 to 0x19
+  localparam int FAILURE_LIMIT = 20;
+  localparam int CLOSED_AFTER_RESET = 256;     // histogram clear before the ports open
+  localparam int HANDSHAKE_POLLS = 200;
+  localparam realtime DRIVE_SKEW = 1.0;
+
+  // RING REGISTERS
+  localparam logic [5:0] NODE = 6'h11;
+  localparam logic [7:0] ADDR_SPILL_BASE0_LOW = 8'h10;
+  localparam logic [7:0] ADDR_SPILL_BASE0_HIGH = 8'h11;
+  localparam logic [7:0] ADDR_SPILL_BASE1_LOW = 8'h12;
+  localparam logic [7:0] ADDR_SPILL_BASE1_HIGH = 8'h13;
+  localparam logic [7:0] ADDR_FRAME = 8'h14;
+  localparam logic [7:0] ADDR_PRECINCTS = 8'h15;
+  localparam logic [7:0] ADDR_GRID_HIGH = 8'h17;
+  localparam logic [7:0] ADDR_COMMIT = 8'h1E;
+  localparam logic [7:0] ADDR_STATUS = 8'h1F;
+  localparam logic [7:0] ADDR_ID = 8'h20;
+  localparam logic [15:0] ID_VALUE = 16'hF072;
+
+  // Bases chosen by the bench in the reset runs, away from the reset values,
+  // so that a frame spilling to the reset bases is caught.
+  localparam logic [15:0] OWN_BASE0_HIGH = 16'h3000;
+  localparam logic [15:0] OWN_BASE1_HIGH = 16'h3040;
+  localparam logic [15:0] DECOY_BASE0_HIGH = 16'h5000;
+  localparam logic [15:0] DECOY_BASE1_HIGH = 16'h5040;
+
+  // CLOCKS, RESETS AND TEST PINS
+  logic        clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        rst_n;
+  logic        rst_n_sequence = 1'b0;
+  logic        rst_n_pulse = 1'b1;
+  logic        ring_rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  logic [7:0]  scan_out;
+
+  assign rst_n = rst_n_sequence & rst_n_pulse;
+
+  // INGEST PINS
+  logic        ing0_valid, ing1_valid, ing2_valid, ing3_valid;
+  logic        ing0_ready, ing1_ready, ing2_ready, ing3_ready;
+  logic [76:0] ing0_data, ing1_data, ing2_data, ing3_data;
+
+  // AXI PINS
+  logic [3:0]  axi_awid;
+  logic [31:0] axi_awaddr;
+  logic [7:0]  axi_awlen;
+  logic [2:0]  axi_awsize;
+  logic [1:0]  axi_awburst;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [63:0] axi_wdata;
+  logic [7:0]  axi_wstrb;
+  logic        axi_wlast;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [3:0]  axi_bid;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [3:0]  axi_arid;
+  logic [31:0] axi_araddr;
+  logic [7:0]  axi_arlen;
+  logic [2:0]  axi_arsize;
+  logic [1:0]  axi_arburst;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [3:0]  axi_rid;
+  logic [63:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rlast;
+  logic        axi_rvalid;
+  logic        axi_rready;
+
+  // EAST AND NORTH PINS
+  logic        hdr_valid;
+  logic        hdr_ready;
+  logic [63:0] hdr_data;
+  logic [3:0]  hdr_bytes;
+  logic        hdr_last;
+  logic [5:0]  hdr_count;
+  logic        hdr_eof;
+  logic        dsc_valid;
+  logic        dsc_ready;
+  logic [51:0] dsc_data;
+  logic        ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+
+  foyer_t2 dut (.*);
+
+  // TEST SETTINGS
+  string  test_name = "";
+  string  case_name = "";
+  int     seed = 1;
+  int     passes = 1;
+  int     ingest_gap_percent = 0;
+  int     header_stall_percent = 0;
+  bit     header_long_stalls = 1'b0;
+  int     descriptor_stall_percent = 0;
+  int     axi_ready_percent = 100;
+  int     axi_latency_max = 1;
+  int     ring_gap_percent = 0;
+  bit     ring_jitter = 1'b0;
+  bit     own_bases = 1'b0;
+  bit     late_commits = 1'b0;
+  longint watchdog_cycles = 0;
+
+  // CLOCK GENERATION
+  real clk_half_ns = 6.0;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) clk_half_ns = period_ns / 2.0;
+    forever #(clk_half_ns) clk = ~clk;
+  end
+
+  // The ring clock starts 7.3 ns late, so its edges drift across the clk
+  // period. Jitter, when enabled, keeps every period within 0.9% of 40 ns.
+  initial begin
+    #(7.3);
+    forever begin
+      real half_ns;
+      half_ns = 20.0;
+      if (ring_jitter) half_ns = half_ns + (real'(int'($urandom % 361)) - 180.0) / 1000.0;
+      ring_clk = ~ring_clk;
+      #(half_ns);
+    end
+  end
+
+  // CASE DATA
+  logic [31:0] counts [10];
+  logic [76:0] ing_records [PORTS * MAX_RECORDS];
+  logic [75:0] expected_headers [MAX_HEADER_WORDS];
+  logic [51:0] expected_descriptors [MAX_DESCRIPTORS];
+  logic [31:0] config_entries [MAX_CONFIG];
+  logic [31:0] error_entries [ERROR_SLOTS];
+  logic [31:0] budgets [MAX_CASE_FRAMES * 8];
+  logic [31:0] layer_info [MAX_CASE_FRAMES];
+
+  int case_frames = 0;
+  int record_count [PORTS];
+  int header_total = 0;
+  int descriptor_total = 0;
+  int config_total = 0;
+  int error_total = 0;
+  int hull_points = 16;
+  int slot_bytes = 64;
+  int port_start [PORTS][MAX_CASE_FRAMES];
+  int body_records [MAX_CASE_FRAMES];
+  int codeblocks [MAX_CASE_FRAMES];
+  int header_start [MAX_CASE_FRAMES + 1];
+  int descriptor_start [MAX_CASE_FRAMES + 1];
+  logic [15:0] case_registers [MAX_CASE_FRAMES][REGISTERS];
+  logic [15:0] reset_value [REGISTERS];
+
+  // RING REGISTER MODEL
+  logic [15:0] shadow [REGISTERS];
+  logic [15:0] holding [REGISTERS];
+
+  // RUN STATE
+  longint cycle = 0;
+  int     failure_count = 0;
+  bit     checking = 1'b0;
+  bit     random_phase = 1'b0;
+  bit     driving = 1'b0;
+  int     epoch = 0;
+  int     total_frames = 0;
+  int     frame_end_gate = 0;
+  int     configure_active = 0;
+  bit     run_over = 1'b0;
+  longint release_cycle = 0;
+  bit     rst_n_seen = 1'b0;
+  bit     reset_output_fault = 1'b0;
+  bit     unknown_fault = 1'b0;
+  longint ports_open_cycle = -1;
+
+  // clk reset pulses requested by the reset_clk run
+  int     clk_reset_trigger = 0;
+  int     clk_reset_left = 0;
+  int     clk_resets_done = 0;
+  logic   rst_n_pulse_next = 1'b1;
+
+  // frames of the current epoch
+  bit     frame_started [MAX_FRAMES];
+  bit     frame_packed [MAX_FRAMES];
+  int     body_accepted [MAX_FRAMES];
+  longint first_record_cycle = -1;
+  longint last_record_cycle = -1;
+
+  // ingest drivers
+  int          port_pointer [PORTS];
+  int          port_frame [PORTS];
+  logic        ing_valid_drive [PORTS];
+  logic [76:0] ing_data_drive [PORTS];
+  logic        ing_valid_next [PORTS];
+  logic [76:0] ing_data_next [PORTS];
+  logic        ing_ready_pin [PORTS];
+  logic        ing_valid_pin [PORTS];
+
+  assign ing_ready_pin[0] = ing0_ready;
+  assign ing_ready_pin[1] = ing1_ready;
+  assign ing_ready_pin[2] = ing2_ready;
+  assign ing_ready_pin[3] = ing3_ready;
+  assign ing_valid_pin[0] = ing0_valid;
+  assign ing_valid_pin[1] = ing1_valid;
+  assign ing_valid_pin[2] = ing2_valid;
+  assign ing_valid_pin[3] = ing3_valid;
+
+  // output checker
+  int     out_frame = 0;
+  int     out_header = 0;
+  int     out_descriptor = 0;
+  int     out_pending = 0;
+  int     out_packet = 0;
+  bit     out_eof = 1'b0;
+  bit     out_phase_fault = 1'b0;
+  longint layer_bytes [8];
+  int     budget_layers_checked = 0;
+  int     budget_layers_skipped = 0;
+  longint pack_first_cycle = -1;
+  longint pack_last_cycle = -1;
+  int     out_words_in_frame = 0;
+
+  // output streams, previous edge
+  logic        hdr_hold = 1'b0;
+  logic [75:0] hdr_hold_word = '0;
+  logic        dsc_hold = 1'b0;
+  logic [51:0] dsc_hold_word = '0;
+  logic        aw_hold = 1'b0;
+  logic [48:0] aw_hold_word = '0;
+  logic        w_hold = 1'b0;
+  logic [72:0] w_hold_word = '0;
+  logic        ar_hold = 1'b0;
+  logic [48:0] ar_hold_word = '0;
+
+  // AXI observation
+  int          w_beats_in_burst = 0;
+  logic [3:0]  aw_ids [$];
+  int          w_bursts_ahead = 0;
+
+  // stall drivers
+  logic hdr_ready_drive = 1'b0;
+  logic dsc_ready_drive = 1'b0;
+  logic hdr_ready_next = 1'b0;
+  logic dsc_ready_next = 1'b0;
+  int   header_stretch = 0;
+  bit   header_stretch_low = 1'b0;
+
+  // inputs driven at random before the first reset of reset_both
+  logic        random_ing_valid [PORTS];
+  logic [76:0] random_ing_data [PORTS];
+  logic [15:0] random_axi = '0;
+  logic [63:0] random_axi_data = '0;
+  logic        random_ring_valid = 1'b0;
+  logic [15:0] random_ring_data = '0;
+
+  // MEMORY AND RING MASTER
+  logic        mem_awready, mem_wready, mem_arready;
+  logic [3:0]  mem_bid, mem_rid;
+  logic [1:0]  mem_bresp, mem_rresp;
+  logic        mem_bvalid, mem_rvalid, mem_rlast;
+  logic [63:0] mem_rdata;
+  int          memory_failures;
+  logic        memory_idle;
+  logic [31:0] memory_error_address [ERROR_SLOTS];
+  logic [1:0]  memory_error_kind [ERROR_SLOTS];
+
+  logic        master_ring_valid;
+  logic [15:0] master_ring_data;
+  logic        ring_release_next = 1'b0;
+  int          ring_failures;
+  logic        ring_idle;
+
+  axi_memory u_memory (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .checking      (checking),
+    .ready_percent (axi_ready_percent),
+    .latency_max   (axi_latency_max),
+    .error_address (memory_error_address),
+    .error_kind    (memory_error_kind),
+    .axi_awid      (axi_awid),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (mem_awready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (mem_wready),
+    .axi_bid       (mem_bid),
+    .axi_bresp     (mem_bresp),
+    .axi_bvalid    (mem_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_arid      (axi_arid),
+    .axi_araddr    (axi_araddr),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (mem_arready),
+    .axi_rid       (mem_rid),
+    .axi_rdata     (mem_rdata),
+    .axi_rresp     (mem_rresp),
+    .axi_rlast     (mem_rlast),
+    .axi_rvalid    (mem_rvalid),
+    .axi_rready    (axi_rready),
+    .failures      (memory_failures),
+    .idle          (memory_idle)
+  );
+
+  ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .release_next   (ring_release_next),
+    .checking       (checking),
+    .gap_percent    (ring_gap_percent),
+    .ring_in_valid  (master_ring_valid),
+    .ring_in_data   (master_ring_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .failures       (ring_failures),
+    .idle           (ring_idle)
+  );
+
+  // INPUT SELECTION
+  assign ing0_valid = random_phase ? random_ing_valid[0] : ing_valid_drive[0];
+  assign ing1_valid = random_phase ? random_ing_valid[1] : ing_valid_drive[1];
+  assign ing2_valid = random_phase ? random_ing_valid[2] : ing_valid_drive[2];
+  assign ing3_valid = random_phase ? random_ing_valid[3] : ing_valid_drive[3];
+  assign ing0_data = random_phase ? random_ing_data[0] : ing_data_drive[0];
+  assign ing1_data = random_phase ? random_ing_data[1] : ing_data_drive[1];
+  assign ing2_data = random_phase ? random_ing_data[2] : ing_data_drive[2];
+  assign ing3_data = random_phase ? random_ing_data[3] : ing_data_drive[3];
+
+  assign axi_awready = random_phase ? random_axi[0] : mem_awready;
+  assign axi_wready = random_phase ? random_axi[1] : mem_wready;
+  assign axi_arready = random_phase ? random_axi[2] : mem_arready;
+  assign axi_bvalid = random_phase ? random_axi[3] : mem_bvalid;
+  assign axi_bid = random_phase ? random_axi[7:4] : mem_bid;
+  assign axi_bresp = random_phase ? random_axi[9:8] : mem_bresp;
+  assign axi_rvalid = random_phase ? random_axi[10] : mem_rvalid;
+  assign axi_rlast = random_phase ? random_axi[11] : mem_rlast;
+  assign axi_rid = random_phase ? random_axi[15:12] : mem_rid;
+  assign axi_rresp = random_phase ? random_axi[9:8] : mem_rresp;
+  assign axi_rdata = random_phase ? random_axi_data : mem_rdata;
+
+  assign hdr_ready = random_phase ? random_axi[13] : hdr_ready_drive;
+  assign dsc_ready = random_phase ? random_axi[14] : dsc_ready_drive;
+
+  assign ring_in_valid = random_phase ? random_ring_valid : master_ring_valid;
+  assign ring_in_data = random_phase ? random_ring_data : master_ring_data;
+
+  // REPORTING
+  function automatic int total_failures();
+    return failure_count + memory_failures + ring_failures;
+  endfunction
+
+  function automatic void finish_run();
+    if (run_over) return;
+    run_over = 1'b1;
+    if (total_failures() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures in run %s (case %s): bench %0d, memory %0d, ring %0d", total_failures(),
+               test_name, case_name, failure_count, memory_failures, ring_failures);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string text);
+    failure_count++;
+    $display("BENCH FAIL cycle %0d run %s case %s: %s", cycle, test_name, case_name, text);
+    if (total_failures() >= FAILURE_LIMIT) begin
+      $display("stopping after %0d failures", total_failures());
+      finish_run();
+    end
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return percent >= 100 || int'($urandom % 100) < percent;
+  endfunction
+
+  // CASE LOADING
+  function automatic string case_path(input string file);
+    return {"tests/cases/", case_name, "/", file};
+  endfunction
+
+  function automatic void set_reset_values();
+    for (int r = 0; r < 16; r++) reset_value[r] = 16'hFFFF;
+    for (int r = 16; r < REGISTERS; r++) reset_value[r] = 16'h0000;
+    reset_value[ADDR_SPILL_BASE1_HIGH] = 16'h0040;
+    reset_value[ADDR_FRAME] = 16'h0001;
+    reset_value[ADDR_PRECINCTS] = 16'h0001;
+  endfunction
+
+  task automatic load_case();
+    logic [15:0] registers [REGISTERS];
+    int frame;
+    int descriptors;
+
+    $readmemh(case_path("counts.hex"), counts);
+    case_frames = int'(counts[0]);
+    for (int n = 0; n < PORTS; n++) record_count[n] = int'(counts[1 + n]);
+    header_total = int'(counts[5]);
+    descriptor_total = int'(counts[6]);
+    config_total = int'(counts[7]);
+    error_total = int'(counts[8]);
+    hull_points = int'(counts[9]);
+    slot_bytes = hull_points <= 16 ? 64 : 128;
+
+    if (case_frames < 1 || case_frames > MAX_CASE_FRAMES || header_total < 1 || header_total > MAX_HEADER_WORDS
+        || descriptor_total > MAX_DESCRIPTORS || config_total > MAX_CONFIG || error_total > ERROR_SLOTS
+        || hull_points < 12 || hull_points > 20) begin
+      fail($sformatf("counts.hex of case %s is out of the bench's range", case_name));
+      finish_run();
+    end
+    for (int n = 0; n < PORTS; n++)
+      if (record_count[n] < case_frames || record_count[n] > MAX_RECORDS) begin
+        fail($sformatf("counts.hex gives %0d records on port %0d", record_count[n], n));
+        finish_run();
+      end
+
+    $readmemh(case_path("ing0.hex"), ing_records, 0 * MAX_RECORDS, 0 * MAX_RECORDS + record_count[0] - 1);
+    $readmemh(case_path("ing1.hex"), ing_records, 1 * MAX_RECORDS, 1 * MAX_RECORDS + record_count[1] - 1);
+    $readmemh(case_path("ing2.hex"), ing_records, 2 * MAX_RECORDS, 2 * MAX_RECORDS + record_count[2] - 1);
+    $readmemh(case_path("ing3.hex"), ing_records, 3 * MAX_RECORDS, 3 * MAX_RECORDS + record_count[3] - 1);
+    $readmemh(case_path("hdr.hex"), expected_headers, 0, header_total - 1);
+    if (descriptor_total > 0) $readmemh(case_path("dsc.hex"), expected_descriptors, 0, descriptor_total - 1);
+    if (config_total > 0) $readmemh(case_path("config.hex"), config_entries, 0, config_total - 1);
+    if (error_total > 0) $readmemh(case_path("errors.hex"), error_entries, 0, error_total - 1);
+    $readmemh(case_path("budgets.hex"), budgets, 0, case_frames * 8 - 1);
+    $readmemh(case_path("layers.hex"), layer_info, 0, case_frames - 1);
+
+    for (int f = 0; f < case_frames; f++)
+      if (layer_info[f][31:28] < 4'd1 || layer_info[f][31:28] > 4'd8 || layer_info[f][27:0] == 28'd0) begin
+        fail($sformatf("layers.hex line %0d gives %0d layers and %0d packets per layer", f + 1, layer_info[f][31:28],
+                       layer_info[f][27:0]));
+        finish_run();
+      end
+
+    // frames on each port
+    for (int f = 0; f < MAX_CASE_FRAMES; f++) begin
+      body_records[f] = 0;
+      codeblocks[f] = 0;
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      frame = 0;
+      port_start[n][0] = 0;
+      for (int i = 0; i < record_count[n]; i++) begin
+        logic [1:0] kind = ing_records[n * MAX_RECORDS + i][76:75];
+        if (frame >= case_frames) begin
+          fail($sformatf("port %0d has records after its last frame-end record", n));
+          break;
+        end
+        if (kind == 2'd3) begin
+          frame++;
+          if (frame < case_frames) port_start[n][frame] = i + 1;
+        end else begin
+          body_records[frame]++;
+          if (kind != 2'd0) codeblocks[frame]++;
+        end
+      end
+      if (frame != case_frames) fail($sformatf("port %0d ends %0d frames, counts.hex gives %0d", n, frame, case_frames));
+    end
+
+    // frames in the expected output
+    frame = 0;
+    descriptors = 0;
+    header_start[0] = 0;
+    descriptor_start[0] = 0;
+    for (int h = 0; h < header_total; h++) begin
+      logic [75:0] word = expected_headers[h];
+      if (word[74]) descriptors += int'(word[73:68]);
+      if (word[75]) begin
+        frame++;
+        if (frame <= case_frames) begin
+          header_start[frame] = h + 1;
+          descriptor_start[frame] = descriptors;
+        end
+      end
+    end
+    if (frame != case_frames || descriptors != descriptor_total)
+      fail($sformatf("hdr.hex holds %0d frames and announces %0d descriptors; counts.hex gives %0d and %0d",
+                     frame, descriptors, case_frames, descriptor_total));
+
+    // configuration in force for each frame
+    set_reset_values();
+    for (int r = 0; r < REGISTERS; r++) registers[r] = reset_value[r];
+    for (int f = 0; f < case_frames; f++) begin
+      for (int i = 0; i < config_total; i++)
+        if (int'(config_entries[i][31:24]) == f) begin
+          if (config_entries[i][23:16] >= 8'(REGISTERS))
+            fail($sformatf("config.hex line %0d writes address 0x%02h, not a configuration register", i, config_entries[i][23:16]));
+          else
+            registers[config_entries[i][23:16]] = config_entries[i][15:0];
+        end
+      for (int r = 0; r < REGISTERS; r++) case_registers[f][r] = registers[r];
+    end
+
+    $display("case %s: %0d frames, records %0d %0d %0d %0d, %0d header words, %0d descriptors, %0d configuration writes, %0d error entries, HULL_POINTS %0d",
+             case_name, case_frames, record_count[0], record_count[1], record_count[2], record_count[3], header_total,
+             descriptor_total, config_total, error_total, hull_points);
+  endtask
+
+  // CONFIGURATION OF A FRAME
+  function automatic logic [15:0] desired(input int frame, input int register);
+    if (own_bases && register == int'(ADDR_SPILL_BASE0_LOW)) return 16'h0000;
+    if (own_bases && register == int'(ADDR_SPILL_BASE0_HIGH)) return OWN_BASE0_HIGH;
+    if (own_bases && register == int'(ADDR_SPILL_BASE1_LOW)) return 16'h0000;
+    if (own_bases && register == int'(ADDR_SPILL_BASE1_HIGH)) return OWN_BASE1_HIGH;
+    return case_registers[frame % case_frames][register];
+  endfunction
+
+  function automatic logic [15:0] decoy(input int frame, input int register);
+    if (register == int'(ADDR_SPILL_BASE0_HIGH)) return DECOY_BASE0_HIGH;
+    if (register == int'(ADDR_SPILL_BASE1_HIGH)) return DECOY_BASE1_HIGH;
+    return desired(frame, register);
+  endfunction
+
+  function automatic logic [31:0] spill_base(input int frame);
+    int low = frame % 2 == 0 ? int'(ADDR_SPILL_BASE0_LOW) : int'(ADDR_SPILL_BASE1_LOW);
+    logic [15:0] low_value = desired(frame, low);
+    logic [15:0] high_value = desired(frame, low + 1);
+    return {high_value, low_value[15:12], 12'h000};
+  endfunction
+
+  function automatic int frame_layers(input int frame);
+    return int'(layer_info[frame % case_frames][31:28]);
+  endfunction
+
+  function automatic int frame_packets(input int frame);
+    return int'(layer_info[frame % case_frames][27:0]);
+  endfunction
+
+  // Readback of shadow registers: the low base words keep bits 15:12 only,
+  // and FRAME, PRECINCTS and GRID_HIGH only their defined fields.
+  function automatic logic [15:0] read_mask(input int register);
+    if (register == int'(ADDR_SPILL_BASE0_LOW) || register == int'(ADDR_SPILL_BASE1_LOW)) return 16'hF000;
+    if (register == int'(ADDR_FRAME)) return 16'h733F;
+    if (register == int'(ADDR_PRECINCTS)) return 16'h0FFF;
+    if (register == int'(ADDR_GRID_HIGH)) return 16'h00FF;
+    return 16'hFFFF;
+  endfunction
+
+  // SPILL AREAS
+  // A spill write belongs to a frame from its ingest start until the ingest
+  // of the next frame of the same parity starts. A read belongs to it until
+  // its last output word.
+  function automatic int spill_frame(input logic [31:0] address, input bit read);
+    for (int f = total_frames - 1; f >= 0; f--) begin
+      longint offset;
+      if (!frame_started[f]) continue;
+      if (read && frame_packed[f]) continue;
+      if (!read && f + 2 < total_frames && frame_started[f + 2]) continue;
+      offset = longint'(address) - longint'(spill_base(f));
+      if (offset >= 0 && offset < longint'(codeblocks[f % case_frames]) * slot_bytes && offset % slot_bytes == 0) return f;
+    end
+    return -1;
+  endfunction
+
+  function automatic void update_error_slots();
+    for (int e = 0; e < ERROR_SLOTS; e++) begin
+      logic [1:0] kind = 2'd0;
+      logic [31:0] address = '0;
+      if (e < error_total) begin
+        int frame = int'(error_entries[e][23:16]);
+        int codeblock = int'(error_entries[e][15:0]);
+        int error_type = int'(error_entries[e][31:28]);
+        if (frame < total_frames && frame_started[frame]) begin
+          address = spill_base(frame) + 32'(codeblock * slot_bytes);
+          if (error_type == 1 && !frame_packed[frame]) kind = 2'd1;
+          if (error_type == 2 && !(frame + 2 < total_frames && frame_started[frame + 2])) kind = 2'd2;
+        end
+      end
+      memory_error_kind[e] <= kind;
+      memory_error_address[e] <= address;
+    end
+  endfunction
+
+  // EPOCHS
+  // Every rst_n starts the case again from frame 0.
+  function automatic void begin_epoch();
+    epoch++;
+    driving = 1'b0;
+    frame_end_gate = 0;
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_started[f] = 1'b0;
+      frame_packed[f] = 1'b0;
+      body_accepted[f] = 0;
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      port_pointer[n] = port_start[n][0];
+      port_frame[n] = 0;
+      ing_valid_next[n] = 1'b0;
+    end
+    first_record_cycle = -1;
+    last_record_cycle = -1;
+    out_frame = 0;
+    out_header = 0;
+    out_descriptor = 0;
+    out_pending = 0;
+    out_packet = 0;
+    out_eof = 1'b0;
+    out_phase_fault = 1'b0;
+    out_words_in_frame = 0;
+    for (int l = 0; l < 8; l++) layer_bytes[l] = 0;
+    pack_first_cycle = -1;
+    pack_last_cycle = -1;
+    w_beats_in_burst = 0;
+    aw_ids.delete();
+    w_bursts_ahead = 0;
+    ports_open_cycle = -1;
+    reset_output_fault = 1'b0;
+  endfunction
+
+  // INGEST
+  function automatic void accept_record(input int n);
+    logic [76:0] record = ing_records[n * MAX_RECORDS + port_pointer[n]];
+    int frame = port_frame[n];
+    if (!frame_started[frame]) frame_started[frame] = 1'b1;
+    if (frame == 0) begin
+      if (first_record_cycle < 0) first_record_cycle = cycle;
+      last_record_cycle = cycle;
+    end
+    if (record[76:75] == 2'd3) begin
+      port_frame[n]++;
+      port_pointer[n] = port_start[n][port_frame[n] % case_frames];
+    end else begin
+      body_accepted[frame]++;
+      port_pointer[n]++;
+    end
+  endfunction
+
+  function automatic void step_ingest();
+    for (int n = 0; n < PORTS; n++) begin
+      logic [76:0] record = {$urandom, $urandom, $urandom};
+      bit offer = 1'b0;
+      bit took = ing_valid_drive[n] && ing_ready_pin[n];
+      if (took && driving) accept_record(n);
+      if (ing_valid_drive[n] && !took && driving) begin
+        offer = 1'b1;
+        record = ing_data_drive[n];
+      end else if (driving && port_frame[n] < total_frames) begin
+        logic [76:0] next_record = ing_records[n * MAX_RECORDS + port_pointer[n]];
+        bit held = next_record[76:75] == 2'd3 && frame_end_gate <= port_frame[n];
+        if (!held && !(ingest_gap_percent > 0 && chance(ingest_gap_percent))) begin
+          offer = 1'b1;
+          record = next_record;
+        end
+      end
+      ing_valid_next[n] = offer;
+      ing_data_next[n] = record;
+    end
+  endfunction
+
+  function automatic bit frame_body_done(input int frame);
+    return body_accepted[frame] >= body_records[frame % case_frames];
+  endfunction
+
+  // OUTPUT CHECKS
+  function automatic string header_text(input logic [75:0] word);
+    return $sformatf("eof %0d last %0d count %0d bytes %0d data 0x%016h", word[75], word[74], word[73:68], word[67:64], word[63:0]);
+  endfunction
+
+  function automatic void end_frame();
+    int frame_case = out_frame % case_frames;
+    int layers = frame_layers(out_frame);
+    longint total = 0;
+    bit nested = 1'b1;
+    if (out_packet != layers * frame_packets(out_frame))
+      fail($sformatf("frame %0d had %0d packets, expected %0d layers x %0d", out_frame, out_packet, layers, frame_packets(out_frame)));
+    if (out_header != header_start[frame_case + 1] || out_descriptor != descriptor_start[frame_case + 1])
+      fail($sformatf("frame %0d ended after header word %0d and descriptor %0d, expected %0d and %0d", out_frame,
+                     out_header, out_descriptor, header_start[frame_case + 1], descriptor_start[frame_case + 1]));
+    for (int l = 0; l < layers; l++) begin
+      longint budget = longint'(budgets[frame_case * 8 + l]);
+      total += layer_bytes[l];
+      if (l > 0 && budgets[frame_case * 8 + l] < budgets[frame_case * 8 + l - 1]) nested = 1'b0;
+      if (nested && budget >= 12 * longint'(frame_packets(out_frame)) * (l + 1)) begin
+        budget_layers_checked++;
+        if (total > budget)
+          fail($sformatf("frame %0d layers 0 to %0d carry %0d header and body bytes, over the budget of %0d", out_frame, l,
+                         total, budget));
+      end else begin
+        budget_layers_skipped++;
+      end
+    end
+    frame_packed[out_frame] = 1'b1;
+    out_frame++;
+    out_packet = 0;
+    out_eof = 1'b0;
+    out_words_in_frame = 0;
+    for (int l = 0; l < 8; l++) layer_bytes[l] = 0;
+    out_header = header_start[out_frame % case_frames];
+    out_descriptor = descriptor_start[out_frame % case_frames];
+  endfunction
+
+  function automatic void take_header(input logic [75:0] word);
+    int frame_case = out_frame % case_frames;
+    int layer;
+    if (out_frame >= total_frames) begin
+      fail($sformatf("header word after the last frame: %s", header_text(word)));
+      return;
+    end
+    if (out_header >= header_start[frame_case + 1]) begin
+      fail($sformatf("frame %0d packet %0d: header word beyond the frame's %0d expected words: %s", out_frame, out_packet,
+                     header_start[frame_case + 1] - header_start[frame_case], header_text(word)));
+    end else if (word != expected_headers[out_header]) begin
+      fail($sformatf("frame %0d packet %0d header word %0d (hdr.hex line %0d): expected %s, got %s", out_frame, out_packet,
+                     out_header - header_start[frame_case], out_header + 1, header_text(expected_headers[out_header]),
+                     header_text(word)));
+    end
+    if (out_frame == 0) begin
+      if (pack_first_cycle < 0) pack_first_cycle = cycle;
+      pack_last_cycle = cycle;
+    end
+    layer = out_packet % frame_layers(out_frame);
+    layer_bytes[layer] += longint'(word[67:64]);
+    out_header++;
+    out_words_in_frame++;
+    if (word[74]) begin
+      out_pending = int'(word[73:68]);
+      out_eof = word[75];
+      out_packet++;
+      if (out_pending == 0 && out_eof) end_frame();
+    end
+  endfunction
+
+  function automatic void take_descriptor(input logic [51:0] word);
+    int frame_case = out_frame % case_frames;
+    int layer;
+    if (out_pending == 0 || out_frame >= total_frames) begin
+      fail($sformatf("descriptor 0x%013h that no packet header announced", word));
+      return;
+    end
+    if (out_descriptor >= descriptor_start[frame_case + 1]) begin
+      fail($sformatf("frame %0d packet %0d: descriptor beyond the frame's expected ones: 0x%013h", out_frame, out_packet - 1, word));
+    end else if (word != expected_descriptors[out_descriptor]) begin
+      fail($sformatf("frame %0d packet %0d descriptor %0d (dsc.hex line %0d): expected 0x%013h, got 0x%013h", out_frame,
+                     out_packet - 1, out_descriptor - descriptor_start[frame_case], out_descriptor + 1,
+                     expected_descriptors[out_descriptor], word));
+    end
+    if (out_frame == 0) pack_last_cycle = cycle;
+    layer = (out_packet - 1) % frame_layers(out_frame);
+    layer_bytes[layer] += longint'(word[15:0]);
+    out_descriptor++;
+    out_words_in_frame++;
+    out_pending--;
+    if (out_pending == 0 && out_eof) end_frame();
+  endfunction
+
+  // AXI OBSERVATION
+  function automatic void observe_write_address();
+    int frame;
+    if (w_bursts_ahead > 0) w_bursts_ahead--;
+    else aw_ids.push_back(axi_awid);
+    if (axi_awsize != 3'd3 || axi_awburst != 2'b01)
+      fail($sformatf("write burst at 0x%08h has awsize %0d and awburst %0d", axi_awaddr, axi_awsize, axi_awburst));
+    if (axi_awid == 4'd1) begin
+      if (axi_awlen > 8'd15) fail($sformatf("PLT burst at 0x%08h has awlen %0d", axi_awaddr, axi_awlen));
+      return;
+    end
+    if (axi_awid != 4'd0) begin
+      fail($sformatf("write burst at 0x%08h with awid %0d", axi_awaddr, axi_awid));
+      return;
+    end
+    if (int'(axi_awlen) != slot_bytes / 8 - 1)
+      fail($sformatf("spill burst at 0x%08h has awlen %0d, expected %0d", axi_awaddr, axi_awlen, slot_bytes / 8 - 1));
+    frame = spill_frame(axi_awaddr, 1'b0);
+    if (frame < 0)
+      fail($sformatf("spill write at 0x%08h is not a code-block slot of a frame being ingested (bases 0x%08h 0x%08h)",
+                     axi_awaddr, spill_base(0), spill_base(1)));
+  endfunction
+
+  function automatic void observe_write_data();
+    logic [3:0] id = aw_ids.size() > 0 ? aw_ids[0] : 4'd0;
+    if (aw_ids.size() > 0 && id == 4'd0 && axi_wstrb != 8'hFF)
+      fail($sformatf("spill write beat with wstrb 0x%02h", axi_wstrb));
+    w_beats_in_burst++;
+    if (axi_wlast) begin
+      w_beats_in_burst = 0;
+      if (aw_ids.size() > 0) void'(aw_ids.pop_front());
+      else w_bursts_ahead++;
+    end
+  endfunction
+
+  function automatic void observe_read_address();
+    if (axi_arid != 4'd0 || axi_arsize != 3'd3 || axi_arburst != 2'b01 || int'(axi_arlen) != slot_bytes / 8 - 1)
+      fail($sformatf("read burst at 0x%08h has arid %0d, arsize %0d, arburst %0d, arlen %0d", axi_araddr, axi_arid,
+                     axi_arsize, axi_arburst, axi_arlen));
+    if (spill_frame(axi_araddr, 1'b1) < 0)
+      fail($sformatf("read at 0x%08h is not a code-block slot of a frame waiting to be packed", axi_araddr));
+  endfunction
+
+  // PROTOCOL CHECKS
+  function automatic void check_protocol(input bit took_header, input bit took_descriptor);
+    logic [75:0] header_word = {hdr_eof, hdr_last, hdr_count, hdr_bytes, hdr_data};
+    logic [48:0] aw_word = {axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst};
+    logic [72:0] w_word = {axi_wdata, axi_wstrb, axi_wlast};
+    logic [48:0] ar_word = {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst};
+
+    if (!rst_n) begin
+      if (!reset_output_fault && (ing0_ready || ing1_ready || ing2_ready || ing3_ready || axi_awvalid || axi_wvalid
+          || axi_arvalid || axi_bready || axi_rready || hdr_valid || dsc_valid)) begin
+        reset_output_fault = 1'b1;
+        fail($sformatf("during rst_n: ready %b%b%b%b awvalid %b wvalid %b arvalid %b bready %b rready %b hdr_valid %b dsc_valid %b",
+                       ing0_ready, ing1_ready, ing2_ready, ing3_ready, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready,
+                       axi_rready, hdr_valid, dsc_valid));
+      end
+      hdr_hold = 1'b0;
+      dsc_hold = 1'b0;
+      aw_hold = 1'b0;
+      w_hold = 1'b0;
+      ar_hold = 1'b0;
+      return;
+    end
+
+    if (!unknown_fault && $isunknown({ing0_ready, ing1_ready, ing2_ready, ing3_ready, axi_awvalid, axi_wvalid, axi_wlast,
+                                      axi_arvalid, axi_bready, axi_rready, hdr_valid, hdr_last, hdr_eof, dsc_valid,
+                                      ring_out_valid})) begin
+      unknown_fault = 1'b1;
+      fail("unknown value on a control output after reset");
+    end
+
+    if (cycle - release_cycle < longint'(CLOSED_AFTER_RESET) && (ing0_ready || ing1_ready || ing2_ready || ing3_ready))
+      fail($sformatf("an ingest port opened %0d cycles after rst_n, before the histogram memories can be cleared", cycle - release_cycle));
+    if (ports_open_cycle < 0 && (ing0_ready || ing1_ready || ing2_ready || ing3_ready)) ports_open_cycle = cycle;
+
+    if (hdr_hold && (!hdr_valid || header_word != hdr_hold_word))
+      fail($sformatf("hdr_valid or header word changed before hdr_ready: held %s, now valid %0d %s", header_text(hdr_hold_word),
+                     hdr_valid, header_text(header_word)));
+    if (dsc_hold && (!dsc_valid || dsc_data != dsc_hold_word))
+      fail($sformatf("dsc_valid or descriptor changed before dsc_ready: held 0x%013h, now valid %0d 0x%013h", dsc_hold_word,
+                     dsc_valid, dsc_data));
+    if (aw_hold && (!axi_awvalid || aw_word != aw_hold_word))
+      fail("axi_awvalid or the write address changed before axi_awready");
+    if (w_hold && (!axi_wvalid || w_word != w_hold_word))
+      fail("axi_wvalid or the write data changed before axi_wready");
+    if (ar_hold && (!axi_arvalid || ar_word != ar_hold_word))
+      fail("axi_arvalid or the read address changed before axi_arready");
+
+    hdr_hold = hdr_valid && !hdr_ready;
+    hdr_hold_word = header_word;
+    dsc_hold = dsc_valid && !dsc_ready;
+    dsc_hold_word = dsc_data;
+    aw_hold = axi_awvalid && !axi_awready;
+    aw_hold_word = aw_word;
+    w_hold = axi_wvalid && !axi_wready;
+    w_hold_word = w_word;
+    ar_hold = axi_arvalid && !axi_arready;
+    ar_hold_word = ar_word;
+
+    // A packet's descriptors follow its last header word and come before
+    // the next packet's first header word.
+    if (!out_phase_fault && hdr_valid && out_pending > 0) begin
+      out_phase_fault = 1'b1;
+      fail($sformatf("hdr_valid while %0d descriptors of frame %0d packet %0d are still due", out_pending, out_frame, out_packet - 1));
+    end
+    if (!out_phase_fault && dsc_valid && out_pending == 0) begin
+      out_phase_fault = 1'b1;
+      fail($sformatf("dsc_valid while frame %0d packet %0d is in its header", out_frame, out_packet));
+    end
+  endfunction
+
+  // STALLS
+  function automatic void step_stalls();
+    if (header_long_stalls) begin
+      if (header_stretch == 0) begin
+        header_stretch_low = !header_stretch_low;
+        header_stretch = header_stretch_low ? 1500 + int'($urandom % 2500) : 100 + int'($urandom % 400);
+      end
+      header_stretch--;
+      hdr_ready_next = !header_stretch_low;
+    end else begin
+      hdr_ready_next = !chance(header_stall_percent);
+    end
+    dsc_ready_next = !chance(descriptor_stall_percent);
+  endfunction
+
+  // clk RESET PULSES
+  // A pulse is held exactly four cycles: asserted just after the trigger
+  // edge and released just after the fourth edge that follows.
+  function automatic bit reset_trigger_met(input bit took_header, input bit took_descriptor, input bit took_w);
+    int target_frame = total_frames > 1 ? 1 : 0;
+    case (clk_reset_trigger)
+      1: return frame_started[0] && body_accepted[0] * 2 >= body_records[0];
+      2: return took_w && w_beats_in_burst == 3;
+      3: return out_frame == target_frame && out_words_in_frame >= 3
+                && ((took_header && !hdr_last) || (took_descriptor && out_pending > 0));
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic void step_clk_reset(input bit took_header, input bit took_descriptor, input bit took_w);
+    if (clk_reset_left > 0) begin
+      clk_reset_left--;
+      if (clk_reset_left == 0) begin
+        rst_n_pulse_next = 1'b1;
+        driving = 1'b1;
+        clk_resets_done++;
+      end
+    end else if (clk_reset_trigger != 0 && driving && reset_trigger_met(took_header, took_descriptor, took_w)) begin
+      $display("rst_n pulse %0d at cycle %0d: frame %0d, %0d records of frame 0 taken, %0d beats into a write burst, output frame %0d word %0d",
+               clk_reset_trigger, cycle, out_frame, body_accepted[0], w_beats_in_burst, out_frame, out_words_in_frame);
+      clk_reset_trigger = 0;
+      clk_reset_left = 4;
+      rst_n_pulse_next = 1'b0;
+      begin_epoch();
+    end
+  endfunction
+
+  // MAIN CLOCKED PROCESS
+  always @(posedge clk) begin : main_process
+    bit took_header;
+    bit took_descriptor;
+    bit took_w;
+    took_header = hdr_valid && hdr_ready;
+    took_descriptor = dsc_valid && dsc_ready;
+    took_w = axi_wvalid && axi_wready;
+    cycle++;
+
+    if (rst_n && !rst_n_seen) release_cycle = cycle;
+    rst_n_seen = rst_n;
+
+    if (checking && !run_over) begin
+      check_protocol(took_header, took_descriptor);
+      if (rst_n) begin
+        if (axi_awvalid && axi_awready) observe_write_address();
+        if (took_w) observe_write_data();
+        if (axi_arvalid && axi_arready) observe_read_address();
+        if (took_header) take_header({hdr_eof, hdr_last, hdr_count, hdr_bytes, hdr_data});
+        if (took_descriptor) take_descriptor(dsc_data);
+      end
+      if (watchdog_cycles > 0 && cycle >= watchdog_cycles) begin
+        fail($sformatf("watchdog after %0d cycles: epoch %0d, ports at frames %0d %0d %0d %0d, output frame %0d header word %0d descriptor %0d of %0d frames",
+                       cycle, epoch, port_frame[0], port_frame[1], port_frame[2], port_frame[3], out_frame, out_header,
+                       out_descriptor, total_frames));
+        finish_run();
+      end
+    end
+
+    step_clk_reset(took_header, took_descriptor, took_w);
+    step_ingest();
+    step_stalls();
+    update_error_slots();
+  end
+
+  // INPUTS, DRIVEN AFTER THE EDGE
+  always begin
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    for (int n = 0; n < PORTS; n++) begin
+      ing_valid_drive[n] = ing_valid_next[n];
+      ing_data_drive[n] = ing_data_next[n];
+      random_ing_valid[n] = 1'($urandom);
+      random_ing_data[n] = {$urandom, $urandom, $urandom};
+    end
+    hdr_ready_drive = hdr_ready_next;
+    dsc_ready_drive = dsc_ready_next;
+    rst_n_pulse = rst_n_pulse_next;
+    random_axi = 16'($urandom);
+    random_axi_data = {$urandom, $urandom};
+  end
+
+  always begin
+    @(posedge ring_clk);
+    #(DRIVE_SKEW);
+    random_ring_valid = 1'($urandom);
+    random_ring_data = 16'($urandom);
+  end
+
+  // RING ACCESS
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] value);
+    bit lost;
+    u_ring.write(address, value, lost);
+    if (lost) fail($sformatf("ring write of 0x%04h to 0x%02h was lost", value, address));
+    if (address < 8'(REGISTERS)) shadow[address[4:0]] = value;
+  endtask
+
+  // Writes of a frame's configuration are queued back to back and then
+  // waited for, since one pair at a time would not fit before the ports
+  // open after a reset.
+  int posted_pairs [$];
+  logic [7:0] posted_addresses [$];
+
+  function automatic void ring_post(input logic [7:0] address, input logic [15:0] value);
+    posted_pairs.push_back(u_ring.queue_pair({2'b00, NODE, address}, value, 16'h0, 16'h0, 1'b0));
+    posted_addresses.push_back(address);
+    if (address < 8'(REGISTERS)) shadow[address[4:0]] = value;
+  endfunction
+
+  task automatic ring_settle();
+    logic [15:0] data;
+    bit lost;
+    while (posted_pairs.size() > 0) begin
+      u_ring.wait_pair(posted_pairs[0], data, lost);
+      if (lost) fail($sformatf("ring write to 0x%02h was lost", posted_addresses[0]));
+      void'(posted_pairs.pop_front());
+      void'(posted_addresses.pop_front());
+    end
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, input logic [15:0] expected, input logic [15:0] mask,
+                           output logic [15:0] value);
+    bit lost;
+    u_ring.read(address, expected, mask, value, lost);
+    if (lost) fail($sformatf("ring read of 0x%02h was lost", address));
+  endtask
+
+  task automatic ring_commit();
+    ring_write(ADDR_COMMIT, 16'h0001);
+    for (int r = 0; r < REGISTERS; r++) holding[r] = shadow[r];
+  endtask
+
+  // Poll STATUS until the handshake busy bit clears.
+  task automatic wait_handshake(output logic [15:0] status);
+    for (int poll = 0; poll < HANDSHAKE_POLLS; poll++) begin
+      ring_read(ADDR_STATUS, 16'h0, 16'h0, status);
+      if (!status[0]) return;
+    end
+    fail($sformatf("STATUS still shows the handshake busy after %0d reads", HANDSHAKE_POLLS));
+  endtask
+
+  function automatic bit needs_commit(input int frame);
+    for (int r = 0; r < REGISTERS; r++)
+      if (holding[r] != desired(frame, r)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The case's own writes for the frame go first, in file order, then
+  // whatever else differs from the shadow registers.
+  task automatic write_frame_registers(input int frame, input int ep, input bit use_decoy);
+    for (int i = 0; i < config_total; i++) begin
+      int address = int'(config_entries[i][23:16]);
+      if (int'(config_entries[i][31:24]) == frame % case_frames && address < REGISTERS)
+        ring_post(8'(address), use_decoy ? decoy(frame, address) : desired(frame, address));
+    end
+    for (int r = 0; r < REGISTERS; r++) begin
+      logic [15:0] value = use_decoy ? decoy(frame, r) : desired(frame, r);
+      if (shadow[r] != value) ring_post(8'(r), value);
+    end
+    ring_settle();
+  endtask
+
+  task automatic commit_frame(input int frame, input int ep);
+    logic [15:0] status;
+    write_frame_registers(frame, ep, 1'b0);
+    if (epoch != ep) return;
+    ring_commit();
+    wait_handshake(status);
+  endtask
+
+  // Half of the next frame's writes go into the shadow registers before
+  // the current frame starts, to show that they stay out of it.
+  task automatic prewrite_frame(input int frame, input int ep);
+    int written = 0;
+    int wanted = 0;
+    for (int i = 0; i < config_total; i++)
+      if (int'(config_entries[i][31:24]) == frame % case_frames && config_entries[i][23:16] < 8'(REGISTERS)) wanted++;
+    wanted = wanted / 2;
+    for (int i = 0; i < config_total && written < wanted; i++) begin
+      int address = int'(config_entries[i][23:16]);
+      if (int'(config_entries[i][31:24]) == frame % case_frames && address < REGISTERS) begin
+        ring_post(8'(address), desired(frame, address));
+        written++;
+      end
+    end
+    ring_settle();
+  endtask
+
+  // ring_rst_n pulse of exactly four ring_clk cycles, asserted just after a
+  // ring_clk edge, with a read of ID offered in the first cycle after it.
+  // A word offered there may be dropped as a whole pair, but never half.
+  task automatic ring_reset_pulse();
+    logic [15:0] value;
+    bit lost;
+    int pair;
+    ring_rst_n = 1'b0;
+    for (int r = 0; r < REGISTERS; r++) begin
+      shadow[r] = reset_value[r];
+      holding[r] = reset_value[r];
+    end
+    pair = u_ring.queue_pair({2'b10, NODE, ADDR_ID}, 16'h0000, ID_VALUE, 16'hFFFF, 1'b1);
+    repeat (3) @(posedge ring_clk);
+    #(DRIVE_SKEW);
+    ring_release_next = 1'b1;
+    @(posedge ring_clk);
+    #(DRIVE_SKEW);
+    ring_rst_n = 1'b1;
+    ring_release_next = 1'b0;
+    u_ring.wait_pair(pair, value, lost);
+    if (lost) $display("ring word in the first ring_clk cycle after ring_rst_n: dropped with its pair");
+    else $display("ring word in the first ring_clk cycle after ring_rst_n: answered");
+  endtask
+
+  // R9: ring_rst_n while the commit handshake of the frame's configuration
+  // runs. A decoy with other spill bases is committed first, so a lost
+  // handshake shows as spill writes outside the frame's area. The reset
+  // points step one ring_clk cycle per frame, from the last cycle before
+  // the COMMIT pair can have left the node (so the handshake has started)
+  // onwards.
+  task automatic commit_under_ring_reset(input int frame, input int ep);
+    logic [15:0] status;
+    logic [15:0] data;
+    bit lost;
+    int pair;
+    int offset = frame - 1;
+    longint target;
+    write_frame_registers(frame, ep, 1'b1);
+    if (epoch != ep) return;
+    ring_commit();
+    wait_handshake(status);
+    write_frame_registers(frame, ep, 1'b0);
+    if (epoch != ep) return;
+    pair = u_ring.queue_pair({2'b00, NODE, ADDR_COMMIT}, 16'h0001, 16'h0, 16'h0, 1'b0);
+    for (int r = 0; r < REGISTERS; r++) holding[r] = shadow[r];
+    do begin
+      @(posedge ring_clk);
+      #(0.1);
+    end while (!u_ring.drive_cycle.exists(pair));
+    target = u_ring.drive_cycle[pair] + longint'(u_ring.latency_low - 1 + offset);
+    if (target <= u_ring.drive_cycle[pair]) target = u_ring.drive_cycle[pair] + 1;
+    while (u_ring.cycle < target) begin
+      @(posedge ring_clk);
+      #(0.1);
+    end
+    #(DRIVE_SKEW - 0.1);
+    $display("ring_rst_n %0d ring_clk cycles after the COMMIT data word of frame %0d went out (ring latency %0d)",
+             target - u_ring.drive_cycle[pair], frame, u_ring.latency_low);
+    ring_reset_pulse();
+    u_ring.wait_pair(pair, data, lost);
+    wait_handshake(status);
+    repeat (8) @(posedge ring_clk);
+  endtask
+
+  // Configuration of frame f is committed while frame f-1 is ingested, and
+  // frame f-1's frame-end records wait for the handshake to end.
+  task automatic configure(input int ep);
+    configure_active++;
+    for (int f = 1; f <= total_frames; f++) begin
+      if (f < total_frames) begin
+        while (epoch == ep && !frame_started[f - 1]) @(posedge clk);
+        while (epoch == ep && late_commits && !frame_body_done(f - 1)) @(posedge clk);
+        if (epoch != ep) break;
+        if (test_name == "reset_ring") commit_under_ring_reset(f, ep);
+        else if (needs_commit(f)) commit_frame(f, ep);
+        if (late_commits && f + 1 < total_frames) prewrite_frame(f + 1, ep);
+      end
+      if (epoch != ep) break;
+      frame_end_gate = f;
+    end
+    configure_active--;
+  endtask
+
+  // Frame 0 after a reset: commit whatever its configuration needs, before
+  // the ports open about 300 cycles after rst_n.
+  task automatic configure_frame_zero(input int ep);
+    while (configure_active > 0) @(posedge ring_clk);
+    if (needs_commit(0)) commit_frame(0, ep);
+  endtask
+
+  // RING CHECKS AFTER THE FIRST RESET
+  task automatic check_ring_registers();
+    logic [15:0] value;
+    bit lost;
+    ring_read(ADDR_ID, ID_VALUE, 16'hFFFF, value);
+    ring_write(ADDR_ID, 16'h1234);
+    ring_read(ADDR_ID, ID_VALUE, 16'hFFFF, value);
+    ring_read(8'h21, 16'h0000, 16'hFFFF, value);
+    ring_read(8'h3C, 16'h0000, 16'hFFFF, value);
+    ring_read(ADDR_COMMIT, 16'h0000, 16'hFFFF, value);
+    for (int r = 0; r < REGISTERS; r++) ring_read(8'(r), reset_value[r], read_mask(r), value);
+    u_ring.pass_through(6'h12, lost);
+    if (lost) fail("a pair for node 0x12 did not come back");
+    u_ring.pass_through(6'h00, lost);
+    if (lost) fail("a pair for node 0x00 did not come back");
+  endtask
+
+  task automatic read_back_registers(input int frame);
+    logic [15:0] value;
+    for (int r = 0; r < REGISTERS; r++) ring_read(8'(r), desired(frame, r), read_mask(r), value);
+  endtask
+
+  // RESET SEQUENCES
+  task automatic first_reset();
+    checking = 1'b1;
+    rst_n_sequence = 1'b0;
+    ring_rst_n = 1'b0;
+    begin_epoch();
+    repeat (2) @(posedge ring_clk);
+    #(DRIVE_SKEW);
+    ring_reset_pulse();
+    check_ring_registers();
+    write_frame_registers(0, epoch, 1'b0);
+    read_back_registers(0);
+    ring_commit();
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    driving = 1'b1;
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    rst_n_sequence = 1'b1;
+  endtask
+
+  // Both resets at once from a random point, after random inputs.
+  task automatic random_start();
+    int cycles = 20 + int'($urandom % 60);
+    int point_ps = int'($urandom % 12000);
+    rst_n_sequence = 1'b1;
+    ring_rst_n = 1'b1;
+    random_phase = 1'b1;
+    repeat (cycles) @(posedge clk);
+    #(point_ps * 1ps);
+    $display("both resets at %0d ps after clk edge %0d, following %0d cycles of random inputs", point_ps, cycle, cycles);
+    rst_n_sequence = 1'b0;
+    ring_rst_n = 1'b0;
+    random_phase = 1'b0;
+    checking = 1'b1;
+    begin_epoch();
+    @(posedge ring_clk);
+    #(DRIVE_SKEW);
+    fork
+      ring_reset_pulse();
+      begin
+        @(posedge ring_rst_n);
+        rst_n_sequence = 1'b1;
+        driving = 1'b1;
+      end
+    join
+  endtask
+
+  // rst_n alone, three times in mid-traffic, each followed by the case
+  // from frame 0 again.
+  task automatic clk_reset_points();
+    logic [15:0] value;
+    for (int point = 1; point <= 3; point++) begin
+      int old_epoch = epoch;
+      clk_reset_trigger = point;
+      while (epoch == old_epoch) begin
+        @(posedge clk);
+        if (frame_packed[total_frames - 1]) begin
+          fail($sformatf("rst_n point %0d was never reached", point));
+          return;
+        end
+      end
+      while (!rst_n) @(posedge clk);
+      ring_read(ADDR_STATUS, 16'h0, 16'h0, value);
+      configure_frame_zero(epoch);
+      fork
+        configure(epoch);
+      join_none
+    end
+  endtask
+
+  // END OF RUN
+  task automatic final_checks();
+    logic [15:0] status;
+    logic [15:0] expected = 16'h0008;
+    for (int e = 0; e < error_total; e++) begin
+      if (error_entries[e][31:28] == 4'd2) expected[1] = 1'b1;
+      if (error_entries[e][31:28] == 4'd1) expected[2] = 1'b1;
+    end
+    expected[15:8] = 8'(total_frames);
+    repeat (200) @(posedge clk);
+    if (!memory_idle) fail("AXI transactions still open after the last frame");
+    ring_write(ADDR_COMMIT, 16'h0000);
+    wait_handshake(status);
+    ring_read(ADDR_STATUS, expected, 16'hFF0F, status);
+    $display("STATUS 0x%04h, expected 0x%04h", status, expected);
+    $display("budget check on %0d layers; %0d layers with budgets that are not nested or below the packet allowance", budget_layers_checked,
+             budget_layers_skipped);
+    if (!u_ring.idle) fail("ring words still in flight at the end");
+    if (test_name == "workload") begin
+      $display("FIGURE pack_cycles %0d", pack_last_cycle - pack_first_cycle + 1);
+      $display("FIGURE pack_cbls %0d", codeblocks[0] * frame_layers(0));
+    end
+    if (test_name == "full_hulls" && codeblocks[0] > 0) begin
+      longint hundredths = (last_record_cycle - first_record_cycle + 1) * 100 / longint'(codeblocks[0]);
+      $display("FIGURE ingest_cycles_per_cb %0d.%02d", hundredths / 100, hundredths % 100);
+    end
+  endtask
+
+  // TEST SELECTION
+  function automatic bit select_test();
+    case (test_name)
+      "workload": begin
+        case_name = "workload";
+        axi_latency_max = 1;
+        watchdog_cycles = 3_000_000;
+      end
+      "orders": begin
+        case_name = "orders";
+        axi_latency_max = 4;
+        watchdog_cycles = 2_000_000;
+      end
+      "backpressure": begin
+        case_name = "small";
+        ingest_gap_percent = 30;
+        header_stall_percent = 40;
+        descriptor_stall_percent = 40;
+        axi_ready_percent = 60;
+        axi_latency_max = 24;
+        ring_gap_percent = 30;
+        ring_jitter = 1'b1;
+        watchdog_cycles = 2_000_000;
+      end
+      "axi_errors": begin
+        case_name = "errors";
+        axi_latency_max = 8;
+        watchdog_cycles = 2_000_000;
+      end
+      "reset_clk": begin
+        case_name = "small";
+        own_bases = 1'b1;
+        axi_latency_max = 8;
+        watchdog_cycles = 3_000_000;
+      end
+      "reset_ring": begin
+        case_name = "small";
+        own_bases = 1'b1;
+        passes = 5;
+        ring_jitter = 1'b1;
+        axi_latency_max = 4;
+        watchdog_cycles = 3_000_000;
+      end
+      "reset_both": begin
+        case_name = "small";
+        own_bases = 1'b1;
+        ring_jitter = 1'b1;
+        axi_ready_percent = 80;
+        axi_latency_max = 8;
+        watchdog_cycles = 2_000_000;
+      end
+      "ring_midframe": begin
+        case_name = "ring_midframe";
+        late_commits = 1'b1;
+        ring_gap_percent = 20;
+        ring_jitter = 1'b1;
+        axi_latency_max = 4;
+        watchdog_cycles = 2_000_000;
+      end
+      "short_frames": begin
+        case_name = "short_frames";
+        header_long_stalls = 1'b1;
+        axi_latency_max = 4;
+        watchdog_cycles = 2_000_000;
+      end
+      "full_hulls": begin
+        case_name = "full_hulls";
+        axi_latency_max = 1;
+        watchdog_cycles = 2_000_000;
+      end
+      default: return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  // RUN
+  initial begin
+    for (int n = 0; n < PORTS; n++) begin
+      ing_valid_drive[n] = 1'b0;
+      ing_data_drive[n] = '0;
+      ing_valid_next[n] = 1'b0;
+      ing_data_next[n] = '0;
+      random_ing_valid[n] = 1'b0;
+      random_ing_data[n] = '0;
+      port_pointer[n] = 0;
+      port_frame[n] = 0;
+    end
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_started[f] = 1'b0;
+      frame_packed[f] = 1'b0;
+      body_accepted[f] = 0;
+    end
+    for (int e = 0; e < ERROR_SLOTS; e++) begin
+      memory_error_kind[e] = 2'd0;
+      memory_error_address[e] = '0;
+    end
+    for (int l = 0; l < 8; l++) layer_bytes[l] = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!select_test()) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    $display("run %s, case %s, seed %0d", test_name, case_name, seed);
+
+    load_case();
+    total_frames = case_frames * passes;
+    if (total_frames > MAX_FRAMES) begin
+      fail("too many frames for the bench");
+      finish_run();
+    end
+    set_reset_values();
+    for (int r = 0; r < REGISTERS; r++) begin
+      shadow[r] = reset_value[r];
+      holding[r] = reset_value[r];
+    end
+
+    if (test_name == "reset_both") begin
+      random_start();
+      configure_frame_zero(epoch);
+    end else begin
+      first_reset();
+    end
+    fork
+      configure(epoch);
+    join_none
+
+    if (test_name == "reset_both" && ports_open_cycle >= 0)
+      fail($sformatf("an ingest port opened at cycle %0d, before the frame 0 commit had ended", ports_open_cycle));
+
+    if (test_name == "reset_clk") clk_reset_points();
+
+    while (!frame_packed[total_frames - 1] || configure_active > 0) @(posedge clk);
+    for (int n = 0; n < PORTS; n++)
+      if (port_frame[n] != total_frames) fail($sformatf("port %0d stopped at frame %0d", n, port_frame[n]));
+    final_checks();
+    finish_run();
+  end
+
+endmodule
