@@ -29,7 +29,6 @@ ERROR_WRITE = 2
 RECORD_BITS = 77
 HEADER_WORD_BITS = 76
 DESCRIPTOR_BITS = 52
-WORD_BITS = 32
 
 
 class ModelError(Exception):
@@ -674,7 +673,7 @@ class FrameResult:
     header_bytes: list = field(default_factory=list)
     body_bytes: list = field(default_factory=list)
     checked_layers: list = field(default_factory=list)
-    hull_points: int = 0
+    points: int = 0
     read_errors: int = 0
 
     def cumulative_bytes(self):
@@ -712,7 +711,7 @@ def run_frame(index, config, port_records, read_errors, hull_points, memory):
     packets_per_layer = geometry.packets_per_layer
     thresholds = search_thresholds(histogram, config.budgets, config.layers, packets_per_layer)
     result = FrameResult(index, config, geometry, histogram, thresholds,
-                         hull_points=hull_total, read_errors=len(read_errors))
+                         points=hull_total, read_errors=len(read_errors))
 
     # READBACK AND LAYER ASSIGNMENT
     states = {}
@@ -869,7 +868,7 @@ def frame_summary(result):
     config = result.config
     cumulative = result.cumulative_bytes()
     lines = [f"frame {result.index}: {result.geometry.codeblocks} code-blocks, "
-             f"{result.hull_points} hull points, {ORDER_NAMES[config.order]}, "
+             f"{result.points} hull points, {ORDER_NAMES[config.order]}, "
              f"{config.layers} layers, {len(result.packets)} packets, "
              f"{len(result.header_words)} header words, {len(result.descriptors)} descriptors"]
     for layer in range(config.layers):
