@@ -178,11 +178,18 @@ module axi_master #(
     .gated_clk   (aw_skid_clk)
   );
 
-  always_ff @(posedge aw_out_clk) begin
-    axi_awaddr  <= aw_skid_valid ? aw_skid_addr : aw_in_addr;
-    axi_awlen   <= aw_skid_valid ? aw_skid_len : aw_in_len;
-    aw_out_plt  <= aw_skid_valid ? aw_skid_plt : grant_plt;
-  end
+  always_ff @(posedge aw_out_clk)
+    axi_awaddr <= aw_skid_valid ? aw_skid_addr : aw_in_addr;
+
+  // Burst length and ID are reset so that no AW qualifier is unknown after reset
+  always_ff @(posedge aw_out_clk or negedge rst_n)
+    if (!rst_n) begin
+      axi_awlen  <= 8'd0;
+      aw_out_plt <= 1'b0;
+    end else begin
+      axi_awlen  <= aw_skid_valid ? aw_skid_len : aw_in_len;
+      aw_out_plt <= aw_skid_valid ? aw_skid_plt : grant_plt;
+    end
 
   assign axi_awid = {3'b000, aw_out_plt};
 
@@ -232,10 +239,14 @@ module axi_master #(
     .gated_clk   (w_skid_clk)
   );
 
-  always_ff @(posedge w_out_clk) begin
+  always_ff @(posedge w_out_clk)
     axi_wdata <= w_skid_valid ? w_skid_data : w_in_data;
-    axi_wlast <= w_skid_valid ? w_skid_last : w_in_last;
-  end
+
+  always_ff @(posedge w_out_clk or negedge rst_n)
+    if (!rst_n)
+      axi_wlast <= 1'b0;
+    else
+      axi_wlast <= w_skid_valid ? w_skid_last : w_in_last;
 
   always_ff @(posedge w_skid_clk) begin
     w_skid_data <= w_in_data;

@@ -205,16 +205,21 @@ module readback
     .gated_clk   (beat_clk)
   );
 
-  always_ff @(posedge beat_clk) begin
-    for (int layer = 0; layer < 8; layer++) begin
-      if (present1 && ({1'b0, point1[31:23]} >= fq_thresholds[layer]))
-        ends[layer] <= {point1[22:17], point1[11:0]};
-      else if (present0 && ({1'b0, point0[31:23]} >= fq_thresholds[layer]))
-        ends[layer] <= {point0[22:17], point0[11:0]};
-      else if (beat_first)
-        ends[layer] <= 18'd0;
-    end
+  for (genvar layer = 0; layer < 8; layer++) begin : g_end
+    logic [17:0] layer_end;
 
+    always_ff @(posedge beat_clk)
+      if (present1 && ({1'b0, point1[31:23]} >= fq_thresholds[layer]))
+        layer_end <= {point1[22:17], point1[11:0]};
+      else if (present0 && ({1'b0, point0[31:23]} >= fq_thresholds[layer]))
+        layer_end <= {point0[22:17], point0[11:0]};
+      else if (beat_first)
+        layer_end <= 18'd0;
+
+    assign ends[layer] = layer_end;
+  end
+
+  always_ff @(posedge beat_clk) begin
     if (beat_first || !zbp_found) begin
       if (present0)
         zbp <= point0[16:12];
@@ -230,19 +235,23 @@ module readback
   // RECORD
   // Layers from fq_cfg.layers up are zero, and a slot with an error beat is empty.
   logic [143:0] record;
+  logic [7:0]   included;
   logic [3:0]   first_layer;
   logic         record_load;
 
+  for (genvar layer = 0; layer < 8; layer++) begin : g_record
+    logic kept;
+
+    assign kept                   = (fq_cfg.layers > 4'(layer)) && !slot_error;
+    assign record[18*layer +: 18] = kept ? ends[layer] : 18'd0;
+    assign included[layer]        = kept && (ends[layer][17:12] != 6'd0);
+  end
+
   always_comb begin
     first_layer = 4'd15;
-    for (int layer = 7; layer >= 0; layer--) begin
-      if (4'(layer) < fq_cfg.layers && !slot_error) begin
-        record[18*layer +: 18] = ends[layer];
-        if (ends[layer][17:12] != 6'd0)
-          first_layer = 4'(layer);
-      end else
-        record[18*layer +: 18] = 18'd0;
-    end
+    for (int layer = 7; layer >= 0; layer--)
+      if (included[layer])
+        first_layer = 4'(layer);
   end
 
   // RECORD WRITE
