@@ -274,10 +274,10 @@ Budgets and thresholds
 ----------------------
 
 At frame end the finished histogram ``h[0..511]`` is searched once for each
-layer ``l`` of the frame's ``L`` layers. With ``P`` packets per layer
-(components x resolutions x precincts), the effective budget is
+layer ``l`` of the frame's ``L`` layers. With ``K`` packets per layer
+(``K = C * R * P``, see Geometry), the effective budget is
 
-``E_l = BUDGET_l - 12 * P * (l + 1)``
+``E_l = BUDGET_l - 12 * K * (l + 1)``
 
 and the raw threshold ``R_l`` is the smallest ``b`` in 0 to 512 for which the
 bins ``b`` to 511 sum to at most ``E_l`` (512 when ``E_l < 0``). Thresholds
@@ -287,11 +287,14 @@ point belongs to layers ``l`` and above when its slope is at least ``T_l``.
 The header bits of a packet's code-blocks that add nothing, its first bit,
 padding, bit stuffing and the closing byte are bounded by 12 bytes per packet.
 The header bits that a contribution adds (inclusion, zero bit-planes, pass
-count, Lblock and length) are bounded by 11 bytes per hull point. With
-nested budgets (``BUDGET_l`` not decreasing) the header and body bytes of all
-packets of layers 0 to ``l`` therefore never exceed ``BUDGET_l``. Budgets
-that are not nested give monotonic thresholds, and then only the smallest
-budget from ``l`` upwards is kept.
+count, Lblock and length) are bounded by 11 bytes per hull point. So the
+header and body bytes of all packets of layers 0 to ``l`` never exceed
+``BUDGET_l`` when the budgets are nested with room for the packet
+allowance, that is ``BUDGET_0 >= 12 * K`` and
+``BUDGET_l >= BUDGET_(l-1) + 12 * K``. Budgets below the allowance include
+nothing, and their packets still have their header bytes. A layer never
+includes fewer points than the layer before it, so a budget below an
+earlier one is not met.
 
 Layer assignment
 ----------------
