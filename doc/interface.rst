@@ -307,7 +307,10 @@ there is none. In layer ``l`` the code-block adds
 ``n_l = passes_l - passes_(l-1)`` passes and
 ``length_l - length_(l-1)`` bytes (with ``passes_(-1) = length_(-1) = 0``).
 If any beat of a code-block's slot returns an AXI4 error, the code-block is
-taken as empty.
+taken as empty. The zero bit-plane count of a code-block comes from its
+points, and is 0 for a code-block without points (an empty one, one whose
+passes were all dropped, or one with a read error), since it still sits in
+the zero bit-plane tree.
 
 Geometry
 --------
