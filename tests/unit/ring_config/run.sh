@@ -34,8 +34,31 @@ sources=(
   tests/unit/ring_config/tb_ring_config.sv
 )
 
+# ICARUS, FOUR-STATE START
 iverilog -g2012 -o "$out_dir/tb_ring_config.vvp" -s tb_ring_config \
   "$out_dir/sdlclkp_standin.v" "${sources[@]}"
-vvp -n "$out_dir/tb_ring_config.vvp" | tee "$out_dir/sim.log"
+vvp -n "$out_dir/tb_ring_config.vvp" > "$out_dir/icarus.log"
+grep -E '^(test|pass|fail|FAIL|  )' "$out_dir/icarus.log" || true
 
-grep -q '^ring_config: [0-9]* passed, 0 failed$' "$out_dir/sim.log"
+status=0
+grep -q '^ring_config: [0-9]* passed, 0 failed$' "$out_dir/icarus.log" || status=1
+grep '^ring_config:' "$out_dir/icarus.log" | sed 's/^ring_config:/icarus:/'
+
+# VERILATOR, RANDOM START STATES
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique -Mdir "$out_dir/verilator" \
+  --top-module tb_ring_config "$out_dir/sdlclkp_standin.v" "${sources[@]}" \
+  > "$out_dir/verilator_build.log" 2>&1
+for seed in 1 2 3; do
+  "$out_dir/verilator/Vtb_ring_config" +verilator+rand+reset+2 +verilator+seed+$seed \
+    > "$out_dir/verilator_seed$seed.log" 2>&1 || true
+  grep -q '^ring_config: [0-9]* passed, 0 failed$' "$out_dir/verilator_seed$seed.log" || status=1
+  grep '^ring_config:' "$out_dir/verilator_seed$seed.log" | sed "s/^ring_config:/seed$seed:/"
+done
+
+if [[ $status -eq 0 ]]; then
+  echo "4 passed, 0 failed"
+else
+  echo "ring_config unit test failed, see $out_dir"
+fi
+exit $status

@@ -446,11 +446,11 @@ module tb_ring_config;
     legal[2] = cfg_of_set(1'b1);
     write_set(1'b1);
     ring_write(8'h1E, 16'h0001);
-    ring_write(8'h00, 16'h0F0F);
-    legal[2] = cfg_of_model();
     read_status(status);
     if (status[0] !== 1'b1)
       fail("STATUS not busy right after a commit");
+    ring_write(8'h00, 16'h0F0F);
+    legal[2] = cfg_of_model();
     ring_write(8'h1E, 16'h0001);
     wait_idle();
     check_cfg(cfg_of_model(), "second commit");
@@ -682,13 +682,14 @@ module tb_ring_config;
     legal[2]  = reset_set;
     cfg_last  = '0;
 
+    // Both resets at their minimum length from the start state
     test_begin("power-up");
-    #(3 * RING_HALF_PERIOD);
+    #(CLK_RESET_NS);
     if (cfg_valid !== 1'b0 || ring_out_valid !== 1'b0)
-      fail("cfg_valid or ring_out_valid high in reset");
-    ring_rst_n_pin = 1'b1;
-    #(7 * CLK_HALF_PERIOD);
+      fail("cfg_valid or ring_out_valid not low in reset");
     rst_n_pin = 1'b1;
+    #(RING_RESET_NS - CLK_RESET_NS);
+    ring_rst_n_pin = 1'b1;
     ring_open_wait();
     wait_cfg_valid();
     wait_idle();
