@@ -41,13 +41,14 @@ $(BUILD)/sky130_sram_2kbyte_1rw1r_32x512_8.v: $(SRAM_MODEL)
 	cp $< $@
 
 lint: $(BUILD)/sdlclkp_standin.sv
-	for points in $(HULL_POINTS); do \
+	@for points in $(HULL_POINTS); do \
 	  verilator $(LINT_FLAGS) -GHULL_POINTS=$$points --top-module dram_interface \
-	    $(BUILD)/sdlclkp_standin.sv $(UNITS) || exit 1; \
+	    $(BUILD)/sdlclkp_standin.sv $(UNITS) > $(BUILD)/lint_hp$$points.log 2>&1 || { cat $(BUILD)/lint_hp$$points.log; exit 1; }; \
+	  echo "lint HULL_POINTS=$$points: clean"; \
 	done
 
 synth: $(BUILD)/blackbox_stubs.sv
-	cd $(REPO) && for points in $(HULL_POINTS); do \
+	@cd $(REPO) && for points in $(HULL_POINTS); do \
 	  TMPDIR=/tmp yosys -q -l $(BUILD)/synth_hp$$points.log \
 	    -p "read_slang -G HULL_POINTS=$$points $(BUILD)/blackbox_stubs.sv $(UNITS); hierarchy -top dram_interface; synth -top dram_interface; tee -o $(BUILD)/synth_hp$$points.stat stat" \
 	    || exit 1; \

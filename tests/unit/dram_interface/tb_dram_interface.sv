@@ -886,6 +886,8 @@ module tb_dram_interface;
              setups_checked, spill_ram_writes, spill_ram_peak, both_waiting_grants);
     if (setups_checked != 4 * 300)
       fail("not every code-block was read back");
+    if (read_bursts_of_area[0] == 0 || read_bursts_of_area[1] == 0)
+      fail("reads did not reach both spill areas");
     if (axi_wr_error != (write_errors_answered != 0))
       fail("axi_wr_error does not match the error responses");
     if (axi_rd_error != (read_failed.size() != 0))
