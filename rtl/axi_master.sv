@@ -73,6 +73,7 @@ module axi_master #(
 
   localparam logic [7:0] SLOT_LEN    = (HULL_POINTS > 16) ? 8'd15 : 8'd7;
   localparam int         ORDER_DEPTH = 32;   // write bursts granted ahead of their data
+  localparam int         ORDER_BITS  = $clog2(ORDER_DEPTH) + 1;
 
   logic unit_clk;
 
@@ -95,20 +96,20 @@ module axi_master #(
   // WRITE ARBITRATION
   // Whole bursts are granted on AW, alternating when both sources wait. The source of each
   // granted burst is queued so that the write data follows the address order.
-  logic [ORDER_DEPTH-1:0]     order;          // 1 for a PLT burst, head in bit 0
-  logic [$clog2(ORDER_DEPTH):0] order_count;
-  logic                       last_was_plt;
-  logic                       aw_skid_valid;
-  logic                       grant_room;
-  logic                       grant_plt;
-  logic                       grant_spill;
-  logic                       grant;
-  logic                       order_valid;
-  logic                       w_skid_valid;
-  logic                       w_take;
-  logic                       w_take_last;
+  logic [ORDER_DEPTH-1:0] order;          // 1 for a PLT burst, head in bit 0
+  logic [ORDER_BITS-1:0]  order_count;
+  logic                   last_was_plt;
+  logic                   aw_skid_valid;
+  logic                   grant_room;
+  logic                   grant_plt;
+  logic                   grant_spill;
+  logic                   grant;
+  logic                   order_valid;
+  logic                   w_skid_valid;
+  logic                   w_take;
+  logic                   w_take_last;
 
-  assign grant_room     = !aw_skid_valid && (order_count != ($clog2(ORDER_DEPTH)+1)'(ORDER_DEPTH));
+  assign grant_room     = !aw_skid_valid && (order_count != ORDER_BITS'(ORDER_DEPTH));
   assign grant_plt      = grant_room && plt_aw_valid && (!spill_aw_valid || !last_was_plt);
   assign grant_spill    = grant_room && spill_aw_valid && !grant_plt;
   assign grant          = grant_plt || grant_spill;
@@ -128,19 +129,18 @@ module axi_master #(
       order_count  <= '0;
       last_was_plt <= 1'b0;
     end else begin
-      order_count <= order_count + ($clog2(ORDER_DEPTH)+1)'(grant)
-                                 - ($clog2(ORDER_DEPTH)+1)'(w_take_last);
+      order_count <= order_count + ORDER_BITS'(grant) - ORDER_BITS'(w_take_last);
       if (grant)
         last_was_plt <= grant_plt;
       for (int slot = 0; slot < ORDER_DEPTH; slot++) begin
         if (w_take_last) begin
-          if (grant && order_count == ($clog2(ORDER_DEPTH)+1)'(slot + 1))
+          if (grant && order_count == ORDER_BITS'(slot + 1))
             order[slot] <= grant_plt;
           else if (slot < ORDER_DEPTH - 1)
             order[slot] <= order[slot + 1];
           else
             order[slot] <= 1'b0;
-        end else if (grant && order_count == ($clog2(ORDER_DEPTH)+1)'(slot))
+        end else if (grant && order_count == ORDER_BITS'(slot))
           order[slot] <= grant_plt;
       end
     end

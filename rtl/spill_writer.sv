@@ -139,29 +139,29 @@ module spill_writer #(
   // The output queue holds two beats, filled either straight from the input beat or from
   // the spill memory. An input beat goes to the memory only after the write channel has
   // refused a full queue, and while the memory holds beats every later beat follows them.
-  logic [8:0]       write_pointer;
-  logic [8:0]       read_pointer;
-  logic [9:0]       words;
-  logic             read_phase;
-  logic [1:0]       arrival;        // read in flight, one and two cycles old
-  logic [1:0]       arrival_high;
-  logic [1:0]       queue_full;
-  logic [1:0]       allocated;
-  logic             allocate_pointer;
-  logic             fill_pointer;
-  logic             head_pointer;
-  logic             stall_seen;
+  logic [8:0]           write_pointer;
+  logic [8:0]           read_pointer;
+  logic [9:0]           words;
+  logic                 read_phase;
+  logic [1:0]           arrival;        // read in flight, one and two cycles old
+  logic [1:0]           arrival_high;
+  logic [1:0]           queue_full;
+  logic [1:0]           allocated;
+  logic                 allocate_pointer;
+  logic                 fill_pointer;
+  logic                 head_pointer;
+  logic                 stall_seen;
   logic [BEAT_BITS-1:0] out_beat;
 
-  logic             pop;
-  logic             queue_room;
-  logic             reading;
-  logic             fifo_empty;
-  logic             direct;
-  logic             to_fifo;
-  logic             read_low;
-  logic             fill_low;
-  logic             fill_high;
+  logic                 pop;
+  logic                 queue_room;
+  logic                 reading;
+  logic                 fifo_empty;
+  logic                 direct;
+  logic                 to_fifo;
+  logic                 read_low;
+  logic                 fill_low;
+  logic                 fill_high;
 
   assign w_valid    = queue_full[head_pointer];
   assign pop        = w_valid && w_ready;
