@@ -40,25 +40,35 @@ iverilog -g2012 -o "$out_dir/tb_ring_config.vvp" -s tb_ring_config \
 vvp -n "$out_dir/tb_ring_config.vvp" > "$out_dir/icarus.log"
 grep -E '^(test|pass|fail|FAIL|  )' "$out_dir/icarus.log" || true
 
-status=0
-grep -q '^ring_config: [0-9]* passed, 0 failed$' "$out_dir/icarus.log" || status=1
+runs_passed=0
+runs_failed=0
+if grep -q '^ring_config: [0-9]* passed, 0 failed$' "$out_dir/icarus.log"; then
+  runs_passed=$((runs_passed + 1))
+else
+  runs_failed=$((runs_failed + 1))
+fi
 grep '^ring_config:' "$out_dir/icarus.log" | sed 's/^ring_config:/icarus:/'
 
 # VERILATOR, RANDOM START STATES
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  --x-initial unique --x-assign unique -Mdir "$out_dir/verilator" \
-  --top-module tb_ring_config "$out_dir/sdlclkp_standin.v" "${sources[@]}" \
-  > "$out_dir/verilator_build.log" 2>&1
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique -Mdir "$out_dir/verilator" \
+    --top-module tb_ring_config "$out_dir/sdlclkp_standin.v" "${sources[@]}" \
+    > "$out_dir/verilator_build.log" 2>&1; then
+  tail -n 20 "$out_dir/verilator_build.log"
+  runs_failed=$((runs_failed + 3))
+  echo "$runs_passed passed, $runs_failed failed"
+  exit 1
+fi
 for seed in 1 2 3; do
   "$out_dir/verilator/Vtb_ring_config" +verilator+rand+reset+2 +verilator+seed+$seed \
     > "$out_dir/verilator_seed$seed.log" 2>&1 || true
-  grep -q '^ring_config: [0-9]* passed, 0 failed$' "$out_dir/verilator_seed$seed.log" || status=1
+  if grep -q '^ring_config: [0-9]* passed, 0 failed$' "$out_dir/verilator_seed$seed.log"; then
+    runs_passed=$((runs_passed + 1))
+  else
+    runs_failed=$((runs_failed + 1))
+  fi
   grep '^ring_config:' "$out_dir/verilator_seed$seed.log" | sed "s/^ring_config:/seed$seed:/"
 done
 
-if [[ $status -eq 0 ]]; then
-  echo "4 passed, 0 failed"
-else
-  echo "ring_config unit test failed, see $out_dir"
-fi
-exit $status
+echo "$runs_passed passed, $runs_failed failed"
+[[ $runs_failed -eq 0 ]]
