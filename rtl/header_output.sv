@@ -370,8 +370,12 @@ module header_output (
       turn_dsc <= turn_dsc_next;
       if (hdr_load)
         hdr_valid <= hdr_skid_valid || hdr_push;
+      else if (hdr_take)
+        hdr_valid <= 1'b0;
       if (dsc_load)
         dsc_valid <= dsc_skid_valid || dsc_push;
+      else if (dsc_take)
+        dsc_valid <= 1'b0;
       hdr_skid_valid <= hdr_push ? !(hdr_load && !hdr_skid_valid) : (hdr_skid_valid && !hdr_load);
       dsc_skid_valid <= dsc_push ? !(dsc_load && !dsc_skid_valid) : (dsc_skid_valid && !dsc_load);
     end
