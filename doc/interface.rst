@@ -110,10 +110,11 @@ synchronizers are bypassed.
 
 The minimum lengths cover the two-flop synchronizer of each domain and the
 asynchronous assertion of every register. No port accepts a transfer while
-the logic behind it is in reset or initializing: ``ingN_ready``,
-``axi_bready``, ``axi_rready``, ``axi_awvalid``, ``axi_wvalid``,
-``axi_arvalid``, ``hdr_valid`` and ``dsc_valid`` are low during ``rst_n``
-and until the first register copy has arrived, and ``ring_out_valid`` is low
+the logic behind it is in reset or initializing. ``ingN_ready``,
+``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``hdr_valid`` and
+``dsc_valid`` are low during ``rst_n`` and until the first register copy has
+arrived, ``axi_bready`` and ``axi_rready`` are low during ``rst_n`` (no
+response can be due before the first request), and ``ring_out_valid`` is low
 during ``ring_rst_n``. A transfer offered in the first cycle after either
 reset ends is simply not accepted until the port opens.
 
@@ -454,9 +455,9 @@ AXI4 master
      - ``arid = 0``
      - one INCR burst per code-block slot, ``arsize = 3``, ``arlen`` 7 or 15
 
-- Write data follows the address order of the bursts. ``axi_bready`` and
-  ``axi_rready`` are high whenever the block is out of reset and
-  initialized.
+- Write data follows the address order of the bursts, and may reach the
+  pins before its address. ``axi_bready`` and ``axi_rready`` are high
+  whenever the block is out of reset.
 - A BRESP other than OKAY sets the sticky write-error bit. The frame goes on,
   and the slot is read back as memory holds it.
 - An RRESP other than OKAY on any beat of a slot sets the sticky read-error
