@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/lint.sh [extra source files]
+# Usage: [TOP=module] [OUT_DIR=folder] scripts/lint.sh [extra source files]
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -83,7 +83,7 @@ fi
 
 # YOSYS
 echo "lint: yosys read_slang, hierarchy and proc on $top"
-if ! yosys -q -l "$out_dir/yosys.log" -p "read_slang $out_dir/black_boxes.sv ${sources[*]}; hierarchy -check -top $top; proc; check -assert" \
+if ! yosys -q -l "$out_dir/yosys.log" -p "read_slang --top $top $out_dir/black_boxes.sv ${sources[*]}; hierarchy -check -top $top; proc; check -assert" \
     > /dev/null 2>&1; then
   status=1
   tail -n 20 "$out_dir/yosys.log"
