@@ -120,8 +120,6 @@ module packet_builder import foyer_t2_pkg::*; (
     .fetch_cb_first     (fetch_cb_first),
     .fetch_count        (fetch_count),
     .fetch_half         (fetch_half),
-    .fetch_done         (fetch_done),
-    .fetch_done_half    (fetch_done_half),
     .setup_valid        (setup_valid),
     .setup_ready        (setup_ready),
     .setup_half         (setup_half),

@@ -15,8 +15,6 @@ module precinct_engine import foyer_t2_pkg::*; (
   output logic [14:0] fetch_cb_first,
   output logic [5:0]  fetch_count,
   output logic        fetch_half,
-  input  logic        fetch_done,
-  input  logic        fetch_done_half,
 
   // SET-UP WORDS
   input  logic        setup_valid,
@@ -76,7 +74,6 @@ module precinct_engine import foyer_t2_pkg::*; (
   typedef enum logic [1:0] {
     HALF_FREE,
     HALF_FETCH,
-    HALF_READY,
     HALF_CODE
   } half_state_t;
 
@@ -326,7 +323,8 @@ module precinct_engine import foyer_t2_pkg::*; (
 
   // FETCH REQUESTS
   fetch_state_t fetch_state;
-  half_state_t  half_state [2];
+  half_state_t  half_state    [2];
+  logic         half_free_now [2];
   logic [2:0]   fetch_res;
   logic         fetch_last;
   logic         fetch_calc_clk;
@@ -347,7 +345,7 @@ module precinct_engine import foyer_t2_pkg::*; (
         FETCH_CALC:
           fetch_state <= FETCH_WAIT;
         FETCH_WAIT:
-          if (half_state[fetch_half] == HALF_FREE) begin
+          if (half_free_now[fetch_half]) begin
             fetch_valid <= 1'b1;
             fetch_state <= FETCH_OFFER;
           end
@@ -379,8 +377,6 @@ module precinct_engine import foyer_t2_pkg::*; (
   logic [2:0]  rec_res      [2];
   logic        rec_last     [2];
   logic [14:0] rec_cb_first [2];
-  logic        done_seen    [2];
-  logic        setup_busy   [2];
 
   for (genvar h = 0; h < 2; h++) begin : g_record
     logic        record_clk;
@@ -407,45 +403,56 @@ module precinct_engine import foyer_t2_pkg::*; (
   end
 
   // HALF STATES
-  logic code_half;                 // half coded now or next
-  logic release_half;              // half whose write-backs finish next
-  logic cur_active;
+  // A half is fetched again as soon as its last code-block-layer has been
+  // issued: the readback cannot write a record earlier than three cycles
+  // after the fetch handshake, and the last reads of the half are done by
+  // then. Its state words are still written back for five more cycles, so
+  // set-up writes into the half wait for wb_precinct_end (write_back_busy).
+  logic       code_half;           // half coded now or next
+  logic       release_half;        // half whose write-backs finish next
+  logic       cur_active;
+  logic       issue_last;
+  logic       write_back_busy [2];
+  logic       node_clear_due  [2];
+  logic [5:0] setup_folded    [2];  // set-up words folded since the fetch
+  logic       setup_pop;
+  logic       fold_half;
+
+  always_comb
+    for (int h = 0; h < 2; h++)
+      half_free_now[h] = (half_state[h] == HALF_FREE) || (issue_last && (code_half == 1'(h)));
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
-      half_state[0] <= HALF_FREE;
-      half_state[1] <= HALF_FREE;
-      done_seen[0]  <= 1'b0;
-      done_seen[1]  <= 1'b0;
-      release_half  <= 1'b0;
-    end else if (run_start) begin
-      half_state[0] <= HALF_FREE;
-      half_state[1] <= HALF_FREE;
-      done_seen[0]  <= 1'b0;
-      done_seen[1]  <= 1'b0;
-      release_half  <= 1'b0;
+      for (int h = 0; h < 2; h++) begin
+        half_state[h]      <= HALF_FREE;
+        write_back_busy[h] <= 1'b0;
+        node_clear_due[h]  <= 1'b0;
+        setup_folded[h]    <= 6'd0;
+      end
+      release_half <= 1'b0;
     end else begin
       if (wb_precinct_end)
         release_half <= !release_half;
       for (int h = 0; h < 2; h++) begin
-        if (fetch_handshake && (fetch_half == 1'(h)))
-          done_seen[h] <= 1'b0;
-        else if (fetch_done && (fetch_done_half == 1'(h)))
-          done_seen[h] <= 1'b1;
-        case (half_state[h])
-          HALF_FREE:
-            if (fetch_handshake && (fetch_half == 1'(h)))
-              half_state[h] <= HALF_FETCH;
-          HALF_FETCH:
-            if (done_seen[h] && !setup_busy[h])
-              half_state[h] <= HALF_READY;
-          HALF_READY:
-            if (issue && !cur_active && (code_half == 1'(h)))
-              half_state[h] <= HALF_CODE;
-          default:
-            if (wb_precinct_end && (release_half == 1'(h)))
-              half_state[h] <= HALF_FREE;
-        endcase
+        if (fetch_handshake && (fetch_half == 1'(h))) begin
+          half_state[h]     <= HALF_FETCH;
+          node_clear_due[h] <= 1'b1;
+          setup_folded[h]   <= 6'd0;
+        end else begin
+          if (issue && !cur_active && (code_half == 1'(h)))
+            half_state[h] <= HALF_CODE;
+          if (issue_last && (code_half == 1'(h)))
+            half_state[h] <= HALF_FREE;
+          if (setup_pop && (fold_half == 1'(h))) begin
+            node_clear_due[h] <= 1'b0;
+            setup_folded[h]   <= setup_folded[h] + 6'd1;
+          end
+        end
+        if (issue_last && (code_half == 1'(h)))
+          write_back_busy[h] <= 1'b1;
+        else if (wb_precinct_end && (release_half == 1'(h)))
+          write_back_busy[h] <= 1'b0;
       end
     end
 
@@ -468,7 +475,6 @@ module precinct_engine import foyer_t2_pkg::*; (
   logic [1:0]   setup_count;
   logic [1:0]   setup_count_next;
   logic         setup_push;
-  logic         setup_pop;
   logic [1:0]   setup_wm1;
   logic [1:0]   setup_hm1;
   logic [4:0]   setup_area;
@@ -482,7 +488,8 @@ module precinct_engine import foyer_t2_pkg::*; (
   logic         load_tail;
 
   assign setup_push = setup_valid && setup_ready;
-  assign setup_pop  = (setup_count != 2'd0) && !wb_valid;
+  assign setup_pop  = (setup_count != 2'd0) && !wb_valid && !write_back_busy[setup_head.half];
+  assign fold_half  = setup_head.half;
 
   assign setup_wm1  = width_m1_of(fq_cfg.grid, rec_res[setup_half]);
   assign setup_hm1  = height_m1_of(fq_cfg.grid, rec_res[setup_half]);
@@ -547,11 +554,6 @@ module precinct_engine import foyer_t2_pkg::*; (
   always_ff @(posedge setup_tail_clk)
     setup_tail <= setup_new;
 
-  always_comb
-    for (int h = 0; h < 2; h++)
-      setup_busy[h] = ((setup_count != 2'd0) && (setup_head.half == 1'(h))) ||
-                      ((setup_count == 2'd2) && (setup_tail.half == 1'(h)));
-
   // STATE MEMORY WRITE PORT
   // The header coder's write-back has priority. A set-up write waits in the queue.
   assign st_wr_en   = wb_valid || setup_pop;
@@ -575,36 +577,38 @@ module precinct_engine import foyer_t2_pkg::*; (
     logic [3:0] half_mid_incl  [3][4];
     logic [4:0] half_mid_zbp   [3][4];
 
-    assign node_clear = fetch_handshake && (fetch_half == 1'(h));
+    // The clear waits for the first set-up word of the new fetch, so the
+    // last code-block-layers of the previous precinct still see its nodes.
     assign node_fold  = setup_pop && (setup_head.half == 1'(h));
+    assign node_clear = node_clear_due[h];
 
     clock_gate u_node_gate (
       .clk         (clk),
-      .enable      (node_clear || node_fold),
+      .enable      (node_fold),
       .test_enable (scan_en),
       .gated_clk   (node_clk)
     );
 
     always_ff @(posedge node_clk)
       for (int b = 0; b < 3; b++) begin
-        if (node_clear) begin
+        if (setup_head.band == 2'(b)) begin
+          if (node_clear || (setup_head.incl < half_root_incl[b]))
+            half_root_incl[b] <= setup_head.incl;
+          if (node_clear || (setup_head.zbp < half_root_zbp[b]))
+            half_root_zbp[b] <= setup_head.zbp;
+        end else if (node_clear) begin
           half_root_incl[b] <= 4'hF;
           half_root_zbp[b]  <= 5'h1F;
-        end else if (setup_head.band == 2'(b)) begin
-          if (setup_head.incl < half_root_incl[b])
-            half_root_incl[b] <= setup_head.incl;
-          if (setup_head.zbp < half_root_zbp[b])
-            half_root_zbp[b] <= setup_head.zbp;
         end
         for (int m = 0; m < 4; m++) begin
-          if (node_clear) begin
+          if ((setup_head.band == 2'(b)) && (setup_head.mid == 2'(m))) begin
+            if (node_clear || (setup_head.incl < half_mid_incl[b][m]))
+              half_mid_incl[b][m] <= setup_head.incl;
+            if (node_clear || (setup_head.zbp < half_mid_zbp[b][m]))
+              half_mid_zbp[b][m] <= setup_head.zbp;
+          end else if (node_clear) begin
             half_mid_incl[b][m] <= 4'hF;
             half_mid_zbp[b][m]  <= 5'h1F;
-          end else if ((setup_head.band == 2'(b)) && (setup_head.mid == 2'(m))) begin
-            if (setup_head.incl < half_mid_incl[b][m])
-              half_mid_incl[b][m] <= setup_head.incl;
-            if (setup_head.zbp < half_mid_zbp[b][m])
-              half_mid_zbp[b][m] <= setup_head.zbp;
           end
         end
       end
@@ -631,7 +635,10 @@ module precinct_engine import foyer_t2_pkg::*; (
   logic       issue_phase;
   logic [1:0] code_wm1;
   logic [1:0] code_hm1;
+  logic [4:0] code_area;
   logic [5:0] code_cbs;
+  logic [5:0] band_end;
+  logic       band_ready;
   logic       x_last;
   logic       y_last;
   logic       band_last;
@@ -643,6 +650,7 @@ module precinct_engine import foyer_t2_pkg::*; (
 
   assign code_wm1      = width_m1_of(fq_cfg.grid, rec_res[code_half]);
   assign code_hm1      = height_m1_of(fq_cfg.grid, rec_res[code_half]);
+  assign code_area     = area_of(code_wm1, code_hm1);
   assign code_cbs      = cbs_of(fq_cfg.grid, rec_res[code_half]);
   assign x_last        = cur_x == code_wm1;
   assign y_last        = cur_y == code_hm1;
@@ -652,8 +660,21 @@ module precinct_engine import foyer_t2_pkg::*; (
   assign precinct_last = cb_last && layer_last;
   assign forward       = (cur_layer != 3'd0) && (code_cbs <= 6'd2);
 
-  assign issue = (frame_state == FRAME_RUN) && !issue_phase && (credits != 3'd0) &&
-                 (cur_active || (half_state[code_half] == HALF_READY));
+  // Layer 0 of a band starts once the set-up words of all its code-blocks
+  // have been folded into the tag-tree nodes. The readback sends them in
+  // index order, each after its record, so coding overlaps the rest of the
+  // fetch and fetch_done is not needed.
+  always_comb
+    case (cur_band)
+      2'd0:    band_end = {1'b0, code_area};
+      2'd1:    band_end = {code_area, 1'b0};
+      default: band_end = code_cbs;
+    endcase
+
+  assign band_ready = (cur_layer != 3'd0) || (setup_folded[code_half] >= band_end);
+  assign issue = (frame_state == FRAME_RUN) && !issue_phase && (credits != 3'd0) && band_ready &&
+                 (cur_active || (half_state[code_half] == HALF_FETCH));
+  assign issue_last      = issue && precinct_last;
   assign issue_frame_end = precinct_last && rec_last[code_half];
 
   always_ff @(posedge unit_clk or negedge rst_n)
