@@ -474,8 +474,12 @@ Register ring
 The ring is a chain of nodes on ``ring_clk``. Each word on
 ``ring_in_data`` with ``ring_in_valid`` high leaves on ``ring_out_data`` one
 ``ring_clk`` cycle later. Words go in pairs, a command word and a data word,
-with any number of idle cycles between words. After ``ring_rst_n`` the next
-word is a command word.
+with any number of idle cycles between words. The ring has no back-pressure.
+After ``ring_rst_n`` is released the node ignores ``ring_in`` for two
+``ring_clk`` cycles, while its reset synchronizer releases, so a ring master
+sends its first word no earlier than the third rising edge after the
+release. Words sent earlier are lost. The first word after reset is a
+command word.
 
 .. list-table::
    :header-rows: 1
