@@ -54,9 +54,10 @@ for test in $tests; do
   case $test in
     bit_packer)
       build tb_bit_packer $rtl $packer "$here/tb_bit_packer.sv"
-      for seed in 1 2 3; do
-        "$work/obj_tb_bit_packer/tb_bit_packer" +seed=$seed > "$work/bit_packer_$seed.log" 2>&1 || true
-        check "$work/bit_packer_$seed.log"
+      for run in "1 90" "2 90" "3 97" "4 60"; do
+        set -- $run
+        "$work/obj_tb_bit_packer/tb_bit_packer" +seed=$1 +ones=$2 > "$work/bit_packer_$1.log" 2>&1 || true
+        check "$work/bit_packer_$1.log"
       done
       ;;
     header_coder)
