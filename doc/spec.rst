@@ -239,3 +239,152 @@ The ring registers cross to ``clk`` by a request and acknowledge handshake on
 two-flop synchronizers (``synchronizer``). The data crosses as a held
 holding register, qualified by the synchronized request, so no multi-bit
 value is sampled while it changes.
+
+Floorplan
+---------
+
+The block is a rectangle of 1.5:1, long east-west, with the eight memories in
+three rows between a logic band on the west and one on the east. The data
+flows from the ingest pins on the west edge through the hull builders in the
+west band into the histogram banks, out to DRAM over the AXI4 pins at the
+southeast, back into the readback memory and on to the header coder in the
+east band, whose streams leave on the east edge.
+
+Outline
+~~~~~~~
+
+We set the outline from the measured ``cinema`` area at ``HULL_POINTS`` = 12,
+taken 8% larger for ``archive``, at the ``archive`` utilization of 47%.
+Utilization is the placed standard-cell area (taps included, fill and decap
+excluded) over the core less the macros and their 10 um halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - ``cinema`` logic cells after synthesis
+     - 44,783 (no buffers, ties or macros)
+   * - ``cinema`` standard-cell area after synthesis
+     - 419,876 um2
+   * - with scan flip-flops and taps, before placement
+     - 514,880 um2
+   * - ``archive`` estimate (x 1.08)
+     - 556,000 um2
+   * - free area at 47%
+     - 1,183,000 um2
+   * - macros with halos (5 x 499.78 x 417.50, 3 x 703.10 x 436.54)
+     - 1,964,085 um2
+   * - core
+     - 2,170.74 x 1,449.76 um (533 rows), aspect 1.50
+   * - die (core margin 10.12 um east and west, 10.88 um north and south)
+     - 2,190.98 x 1,471.52 um
+   * - ``cinema`` utilization at this outline
+     - 43.5%
+
+The outline is computed by ``flow/floorplan.py`` from the ``archive``
+estimate in ``flow/flow.mk`` and is frozen at RTL freeze. Taps, scan and
+repair buffers are expected to add 7 to 10 points of utilization by the end
+of the flow.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every memory is written on port 0 (data and mask on the south edge, address
+and selects on the lower west edge) and read on port 1 (data and clock on the
+north edge, select at the upper east corner, address on the east, north and
+south edges). So each memory needs a street on its north and its south edge,
+and its side edges face a street or a band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - instances, west to east
+     - orientation
+   * - north
+     - ``u_hist_a0``, ``u_hist_a1``, ``u_staging_ram``
+     - R0, R0, MY
+   * - middle
+     - ``u_hist_b0``, ``u_hist_b1``, ``u_state_ram``
+     - R0, R0, MY
+   * - south
+     - ``u_spill_ram``, ``u_readback_ram``
+     - R0, MY
+
+- The rows start 300 um from the west core edge, which leaves the west band
+  to the ingest ports, hull builders and histogram arbiter.
+- Macros in a row are 30 um apart. The row pieces left between their halos
+  are 10 um long, too short for a tap, so they are removed and a soft
+  blockage keeps the placer out of these vertical streets.
+- The staging, state and readback memories are mirrored (MY), so that their
+  port 0 address faces the east band, where their writers sit.
+- The three rows are 1,230.58 um high together. The remaining 219.2 um make
+  four horizontal streets of 54.8 um (south, two between rows, north). Each
+  macro is then moved down until its top edge is 0.8 um above a multiple of
+  6.9 um, which costs a street up to 6.9 um.
+- The east band is 168 um wide beside the staging memory, 371 um beside the
+  state memory and 475 um beside the readback memory. It holds the precinct
+  engine and header coder, and the AXI4 master and the clock entry in its
+  southern part.
+- Each macro has a hard placement blockage over its 10 um halo, and no row
+  runs under it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pins, in order
+     - layer
+     - field
+   * - west
+     - ``ing0_*`` to ``ing3_*`` (316), north to south
+     - met3
+     - whole edge, 20 um from the corners
+   * - north
+     - ``ring_*`` (36)
+     - met2
+     - over the west band, 20 to 300 um from the west core edge
+   * - east
+     - ``hdr_*`` then ``dsc_*`` (132), north to south
+     - met3
+     - 4.08 um pitch, centred on the middle macro row
+   * - south
+     - ``axi_*`` (258), then ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out`` (18), then ``rst_n`` and ``clk``
+     - met2
+     - 1.38 um pitch, ending with ``clk`` 12 um from the southeast corner
+
+The south field spans about 383 um under the southeast logic region, east of
+the readback memory.
+
+Power grid
+~~~~~~~~~~
+
+- met1 rails (0.48 um) along the rows.
+- met4 straps (1.6 um) every 54.4 um, cut at the macro halos.
+- met5 straps (1.6 um) every 27.2 um across the whole block, over the
+  memories too. They are the block's supply pins ``VDD`` and ``VSS``, where
+  the chip grid lands.
+- Each memory has ``vccd1`` and ``vssd1`` rings on met3 and met4 at its edge.
+  The met5 straps that cross it land on the met4 sides of its rings.
+- Signals and clocks route on met1 to met4 only.
+
+Placement
+~~~~~~~~~
+
+Taps (``tapvpwrvgnd_1``) are placed every 14 um in each row, and each row
+piece ends in a ``decap_3``, since the kit has no end-cap cell. Every
+flip-flop is swapped for its scan twin after the floorplan, and the eight
+chains are stitched by location after global placement. Global placement is
+timing-driven at a target density of 0.60.
+
+``scripts/check_floorplan.py`` holds a placed database and the flow settings
+to this section: utilization (38 to 47% for ``cinema``, 40 to 50% for
+``archive``), the aspect ratio, macro orientations, streets, halos and top
+edges, the side and layer of every pin, the clock and reset at the southeast
+corner, taps in every row, scan on every flip-flop, and routing on met1 to
+met4.

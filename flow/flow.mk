@@ -1,6 +1,6 @@
 # SETTINGS
 REVISION    ?= cinema
-HULL_POINTS ?= 16
+HULL_POINTS ?= 12
 THREADS     ?= 8
 
 PDK_ROOT  ?= /opt/pdk
@@ -70,7 +70,7 @@ synth: $(SYNTH_DIR)/foyer_t2.v
 # FLOORPLAN
 # The outline is set from the archive estimate of the placed standard-cell area, with scan and
 # taps, at the archive utilization (derived in the specification, section Floorplan).
-CELL_AREA_ESTIMATE := 497500
+CELL_AREA_ESTIMATE := 556000
 UTILIZATION        := 0.47
 ASPECT             := 1.5
 MACRO_HALO         := 10
@@ -127,3 +127,28 @@ $(FLOW_DIR)/gplace.odb: $(FLOW_DIR)/gplace.key
 
 .PHONY: gplace
 gplace: $(FLOW_DIR)/gplace.odb
+
+# SCAN CHAINS
+$(FLOW_DIR)/stitch.key: FORCE | $(FLOW_DIR)/gplace.odb
+	$(call write_key,flow/scan_stitch.py $(FLOW_DIR)/gplace.odb,)
+
+$(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/stitch.key
+	$(call run_openroad,$(FLOW_DIR)/gplace.odb,-python flow/scan_stitch.py,CHAIN_FILE=$(FLOW_DIR)/scan_chains.txt)
+	@grep "^scan:" $(@:.odb=.log)
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+$(FLOW_DIR)/resize.key: FORCE | $(FLOW_DIR)/stitch.odb
+	$(call write_key,flow/resize.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/stitch.odb,)
+
+$(FLOW_DIR)/resize.odb: $(FLOW_DIR)/resize.key
+	$(call run_openroad,$(FLOW_DIR)/stitch.odb,flow/resize.tcl,SDC=$(SDC_FUNC))
+
+# DETAILED PLACEMENT
+$(FLOW_DIR)/dplace.key: FORCE | $(FLOW_DIR)/resize.odb
+	$(call write_key,flow/detail_place.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/resize.odb,)
+
+$(FLOW_DIR)/dplace.odb: $(FLOW_DIR)/dplace.key
+	$(call run_openroad,$(FLOW_DIR)/resize.odb,flow/detail_place.tcl,SDC=$(SDC_FUNC))
+
+.PHONY: place
+place: $(FLOW_DIR)/dplace.odb

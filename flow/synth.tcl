@@ -41,6 +41,10 @@ opt -purge
 select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr t:\$_DLATCH_* t:\$_DLATCHSR_*
 
 # FLIP-FLOPS
+# Registers take the names of the signals they drive, so that reports and equivalence
+# checks can tell them apart.
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 # Only flip-flops with a scan twin that keeps the timing of the plain cell are allowed.
 set dont_use {}
 foreach pattern {*__edf* *__sedf* *__dfxbp* *__dfrbp* *__dfsbp* *__dfbbn* *__dfrtn* *__sdf*
