@@ -145,13 +145,9 @@ module header_output (
     .gated_clk   (info_clk)
   );
 
-  always_ff @(posedge info_clk) begin
-    info[info_alloc[1:0]].bytes    <= packet_bytes + {7'd0, word_bytes};
-    info[info_alloc[1:0]].count    <= word_info[24:19];
-    info[info_alloc[1:0]].layer    <= word_info[18:16];
-    info[info_alloc[1:0]].cb_first <= word_info[15:1];
-    info[info_alloc[1:0]].eof      <= word_info[0];
-  end
+  // word_info has the field order of packet_info_t below the byte count
+  always_ff @(posedge info_clk)
+    info[info_alloc[1:0]] <= {packet_bytes + {7'd0, word_bytes}, word_info};
 
   // STAGING READS
   // Reads follow the stream order: a packet's header words, then its

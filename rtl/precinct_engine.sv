@@ -353,7 +353,10 @@ module precinct_engine import foyer_t2_pkg::*; (
           if (fetch_ready) begin
             fetch_valid <= 1'b0;
             fetch_half  <= !fetch_half;
-            fetch_state <= fetch_last ? FETCH_END : FETCH_CALC;
+            if (fetch_last)
+              fetch_state <= FETCH_END;
+            else
+              fetch_state <= FETCH_CALC;
           end
         default: ;
       endcase
