@@ -200,8 +200,8 @@ module precinct_engine import foyer_t2_pkg::*; (
     end
 
   // PRECINCT ORDER GENERATOR
-  // off_r holds base_r + p * S_r for each resolution, so a precinct's first
-  // code-block is c * N + off_r and every step is a single add.
+  // res_offset[r] holds base_r + p * S_r, so a precinct's first code-block
+  // is c * N + res_offset[r] and every step is a single add.
   logic [14:0]  res_offset [MAX_RESOLUTIONS];
   logic [1:0]   gen_comp;
   logic [2:0]   gen_res;
@@ -406,11 +406,11 @@ module precinct_engine import foyer_t2_pkg::*; (
   end
 
   // HALF STATES
-  // A half is fetched again as soon as its last code-block-layer has been
-  // issued: the readback cannot write a record earlier than three cycles
-  // after the fetch handshake, and the last reads of the half are done by
-  // then. Its state words are still written back for five more cycles, so
-  // set-up writes into the half wait for wb_precinct_end (write_back_busy).
+  // A half is offered to the next fetch once its last code-block-layer is
+  // issued. Its last readback words are read in that cycle and the next,
+  // and the readback needs an AXI read round trip before it writes a record.
+  // The state words are written back for five more cycles, so set-up writes
+  // into the half wait for wb_precinct_end (write_back_busy).
   logic       code_half;           // half coded now or next
   logic       release_half;        // half whose write-backs finish next
   logic       cur_active;

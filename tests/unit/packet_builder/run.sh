@@ -87,6 +87,11 @@ for test in $tests; do
       check "$work/pb_dense_stall.log"
       "$run" +case=$work/cases/dense +cbcycles=6 > "$work/pb_dense.log" 2>&1 || true
       check "$work/pb_dense.log"
+      # long stalls on the streams fill the staging rings and the packet queue
+      "$run" +case=$work/cases/orders +stall=90 +latency=3 +cbcycles=5 > "$work/pb_orders_hold.log" 2>&1 || true
+      check "$work/pb_orders_hold.log"
+      "$run" +case=$work/cases/dense +stall=85 +cbcycles=5 > "$work/pb_dense_hold.log" 2>&1 || true
+      check "$work/pb_dense_hold.log"
       ;;
     *)
       echo "unknown test $test"

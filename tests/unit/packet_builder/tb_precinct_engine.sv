@@ -176,9 +176,21 @@ module tb_precinct_engine;
         for (int d = 0; d < ((f.order == 0) ? f.comps : f.ress); d++) begin
           precinct_t q;
           case (f.order)
-            0: begin r = a; p = b; c = d; end
-            1: begin p = a; c = b; r = d; end
-            default: begin c = a; p = b; r = d; end
+            0: begin
+              r = a;
+              p = b;
+              c = d;
+            end
+            1: begin
+              p = a;
+              c = b;
+              r = d;
+            end
+            default: begin
+              c = a;
+              p = b;
+              r = d;
+            end
           endcase
           q.cb_first = c * per_component + base[r] + p * cbs_of(f, r);
           q.count    = cbs_of(f, r);
