@@ -12,7 +12,7 @@ module foyer_t2_tb;
   localparam int MAX_CONFIG = 4096;
   localparam int ERROR_SLOTS = 64;
   localparam int REGISTERS = 26;               // 0x00 to 0x19
-  localparam int FAILURE_LIMIT = 20;
+  localparam int FAILURE_LIMIT = 50;
   localparam int CLOSED_AFTER_RESET = 256;     // histogram clear before the ports open
   localparam int HANDSHAKE_POLLS = 200;
   localparam realtime DRIVE_SKEW = 1.0;
@@ -42,9 +42,9 @@ module foyer_t2_tb;
   logic        clk = 1'b0;
   logic        ring_clk = 1'b0;
   logic        rst_n;
-  logic        rst_n_sequence = 1'b0;
+  logic        rst_n_sequence = 1'b1;
   logic        rst_n_pulse = 1'b1;
-  logic        ring_rst_n = 1'b0;
+  logic        ring_rst_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_in = 8'h00;
@@ -252,6 +252,12 @@ module foyer_t2_tb;
   logic [48:0] ar_hold_word = '0;
 
   // AXI observation
+  int          aw_taken = 0;
+  int          w_taken = 0;
+  int          b_taken = 0;
+  int          ar_taken = 0;
+  int          r_taken = 0;
+  int          records_taken = 0;
   int          w_beats_in_burst = 0;
   logic [3:0]  aw_ids [$];
   int          w_bursts_ahead = 0;
@@ -639,6 +645,7 @@ module foyer_t2_tb;
   function automatic void accept_record(input int n);
     logic [76:0] record = ing_records[n * MAX_RECORDS + port_pointer[n]];
     int frame = port_frame[n];
+    records_taken++;
     if (!frame_started[frame]) frame_started[frame] = 1'b1;
     if (frame == 0) begin
       if (first_record_cycle < 0) first_record_cycle = cycle;
@@ -947,6 +954,11 @@ module foyer_t2_tb;
     if (checking && !run_over) begin
       check_protocol(took_header, took_descriptor);
       if (rst_n) begin
+        if (axi_awvalid && axi_awready) aw_taken++;
+        if (took_w) w_taken++;
+        if (axi_bvalid && axi_bready) b_taken++;
+        if (axi_arvalid && axi_arready) ar_taken++;
+        if (axi_rvalid && axi_rready) r_taken++;
         if (axi_awvalid && axi_awready) observe_write_address();
         if (took_w) observe_write_data();
         if (axi_arvalid && axi_arready) observe_read_address();
@@ -954,6 +966,9 @@ module foyer_t2_tb;
         if (took_descriptor) take_descriptor(dsc_data);
       end
       if (watchdog_cycles > 0 && cycle >= watchdog_cycles) begin
+        $display("at the watchdog: records taken %0d; AXI since the first reset: AW %0d, W %0d, B %0d, AR %0d, R %0d; ready %b%b%b%b, hdr_valid %b, dsc_valid %b",
+                 records_taken, aw_taken, w_taken, b_taken, ar_taken, r_taken, ing0_ready, ing1_ready, ing2_ready, ing3_ready,
+                 hdr_valid, dsc_valid);
         fail($sformatf("watchdog after %0d cycles: epoch %0d, ports at frames %0d %0d %0d %0d, output frame %0d header word %0d descriptor %0d of %0d frames",
                        cycle, epoch, port_frame[0], port_frame[1], port_frame[2], port_frame[3], out_frame, out_header,
                        out_descriptor, total_frames));
@@ -964,7 +979,7 @@ module foyer_t2_tb;
     step_clk_reset(took_header, took_descriptor, took_w);
     step_ingest();
     step_stalls();
-    update_error_slots();
+    if (error_total > 0) update_error_slots();
   end
 
   // INPUTS, DRIVEN AFTER THE EDGE
@@ -1204,7 +1219,10 @@ module foyer_t2_tb;
   endtask
 
   // RESET SEQUENCES
+  // Both resets start high and fall 1 ns in, so that every register sees an
+  // asynchronous reset edge, also those behind a clock gate that is off.
   task automatic first_reset();
+    #(1.0);
     checking = 1'b1;
     rst_n_sequence = 1'b0;
     ring_rst_n = 1'b0;
@@ -1308,12 +1326,12 @@ module foyer_t2_tb;
       "workload": begin
         case_name = "workload";
         axi_latency_max = 1;
-        watchdog_cycles = 3_000_000;
+        watchdog_cycles = 300_000;
       end
       "orders": begin
         case_name = "orders";
         axi_latency_max = 4;
-        watchdog_cycles = 2_000_000;
+        watchdog_cycles = 200_000;
       end
       "backpressure": begin
         case_name = "small";
@@ -1324,18 +1342,18 @@ module foyer_t2_tb;
         axi_latency_max = 24;
         ring_gap_percent = 30;
         ring_jitter = 1'b1;
-        watchdog_cycles = 2_000_000;
+        watchdog_cycles = 200_000;
       end
       "axi_errors": begin
         case_name = "errors";
         axi_latency_max = 8;
-        watchdog_cycles = 2_000_000;
+        watchdog_cycles = 200_000;
       end
       "reset_clk": begin
         case_name = "small";
         own_bases = 1'b1;
         axi_latency_max = 8;
-        watchdog_cycles = 3_000_000;
+        watchdog_cycles = 200_000;
       end
       "reset_ring": begin
         case_name = "small";
@@ -1343,7 +1361,7 @@ module foyer_t2_tb;
         passes = 5;
         ring_jitter = 1'b1;
         axi_latency_max = 4;
-        watchdog_cycles = 3_000_000;
+        watchdog_cycles = 200_000;
       end
       "reset_both": begin
         case_name = "small";
@@ -1351,7 +1369,7 @@ module foyer_t2_tb;
         ring_jitter = 1'b1;
         axi_ready_percent = 80;
         axi_latency_max = 8;
-        watchdog_cycles = 2_000_000;
+        watchdog_cycles = 200_000;
       end
       "ring_midframe": begin
         case_name = "ring_midframe";
@@ -1359,18 +1377,18 @@ module foyer_t2_tb;
         ring_gap_percent = 20;
         ring_jitter = 1'b1;
         axi_latency_max = 4;
-        watchdog_cycles = 2_000_000;
+        watchdog_cycles = 200_000;
       end
       "short_frames": begin
         case_name = "short_frames";
         header_long_stalls = 1'b1;
         axi_latency_max = 4;
-        watchdog_cycles = 2_000_000;
+        watchdog_cycles = 200_000;
       end
       "full_hulls": begin
         case_name = "full_hulls";
         axi_latency_max = 1;
-        watchdog_cycles = 2_000_000;
+        watchdog_cycles = 200_000;
       end
       default: return 1'b0;
     endcase
@@ -1406,6 +1424,8 @@ module foyer_t2_tb;
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
+    void'($value$plusargs("axi_ready_percent=%d", axi_ready_percent));
+    void'($value$plusargs("axi_latency=%d", axi_latency_max));
     $display("run %s, case %s, seed %0d", test_name, case_name, seed);
 
     load_case();
@@ -1432,6 +1452,7 @@ module foyer_t2_tb;
 
     if (test_name == "reset_both" && ports_open_cycle >= 0)
       fail($sformatf("an ingest port opened at cycle %0d, before the frame 0 commit had ended", ports_open_cycle));
+    if (test_name == "reset_both") $display("frame 0 commit ended at cycle %0d, %0d cycles after rst_n", cycle, cycle - release_cycle);
 
     if (test_name == "reset_clk") clk_reset_points();
 
