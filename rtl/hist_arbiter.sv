@@ -15,40 +15,49 @@ module hist_arbiter (
   output logic             idle
 );
 
-  logic [1:0][3:0] request;
-  logic [1:0][3:0] grant;
-  logic [1:0][1:0] last_grant;
-  logic [1:0][1:0] grant_index;
-  logic [1:0]      any_request;
-  logic            control_clk;
+  logic [7:0]  address [4];
+  logic [12:0] weight [4];
+  logic [3:0]  grant [2];
+  logic [1:0]  any_request;
+  logic        control_clk;
 
-  // GRANT
-  // The search starts one place after the last grant of the same pipeline.
-  always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int port = 0; port < 4; port++)
-        request[bank][port] = upd_valid[port] & (upd_bin[port][0] == 1'(bank));
-
-      grant[bank]       = 4'd0;
-      grant_index[bank] = last_grant[bank];
-      for (int offset = 4; offset >= 1; offset--) begin
-        if (request[bank][2'(last_grant[bank] + 2'(offset))]) begin
-          grant[bank]       = 4'd0;
-          grant_index[bank] = 2'(last_grant[bank] + 2'(offset));
-          grant[bank][grant_index[bank]] = 1'b1;
-        end
-      end
-      any_request[bank] = |request[bank];
-    end
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    assign address[port] = upd_bin[port][8:1];
+    assign weight[port]  = upd_weight[port];
   end
 
   assign upd_ready = grant[0] | grant[1];
   assign idle      = ~|bank_valid;
 
-  // PIPELINE INPUT REGISTERS
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic data_clk;
+    logic [3:0]  request;
+    logic [1:0]  last_grant;
+    logic [1:0]  grant_index;
+    logic [1:0]  candidate;
+    logic        data_clk;
+    logic [7:0]  address_hold;
+    logic [12:0] weight_hold;
+    logic        valid_hold;
 
+    for (genvar port = 0; port < 4; port++) begin : g_request
+      assign request[port] = upd_valid[port] & (upd_bin[port][0] == 1'(bank));
+    end
+
+    // GRANT
+    // The search starts one place after the last grant of this pipeline.
+    always_comb begin
+      grant_index = last_grant;
+      for (int offset = 4; offset >= 1; offset--) begin
+        candidate = last_grant + 2'(offset);
+        if (request[candidate])
+          grant_index = candidate;
+      end
+    end
+
+    assign any_request[bank] = |request;
+    assign grant[bank]       = any_request[bank] ? (4'd1 << grant_index) : 4'd0;
+
+    // PIPELINE INPUT REGISTER
     clock_gate u_data_gate (
       .clk         (clk),
       .enable      (any_request[bank]),
@@ -56,35 +65,32 @@ module hist_arbiter (
       .gated_clk   (data_clk)
     );
 
-    logic [7:0]  address;
-    logic [12:0] weight;
-
     always_ff @(posedge data_clk) begin
-      address <= upd_bin[grant_index[bank]][8:1];
-      weight  <= upd_weight[grant_index[bank]];
+      address_hold <= address[grant_index];
+      weight_hold  <= weight[grant_index];
     end
 
-    assign bank_address[bank] = address;
-    assign bank_weight[bank]  = weight;
+    assign bank_valid[bank]   = valid_hold;
+    assign bank_address[bank] = address_hold;
+    assign bank_weight[bank]  = weight_hold;
+
+    // CONTROL
+    always_ff @(posedge control_clk or negedge rst_n)
+      if (!rst_n) begin
+        valid_hold <= 1'b0;
+        last_grant <= 2'd0;
+      end else begin
+        valid_hold <= any_request[bank];
+        if (any_request[bank])
+          last_grant <= grant_index;
+      end
   end
 
-  // CONTROL
   clock_gate u_control_gate (
     .clk         (clk),
     .enable      ((|upd_valid) | (|bank_valid)),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
-
-  always_ff @(posedge control_clk or negedge rst_n)
-    if (!rst_n) begin
-      bank_valid <= '0;
-      last_grant <= '0;
-    end else begin
-      bank_valid <= any_request;
-      for (int bank = 0; bank < 2; bank++)
-        if (any_request[bank])
-          last_grant[bank] <= grant_index[bank];
-    end
 
 endmodule

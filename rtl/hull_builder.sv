@@ -466,7 +466,10 @@ module hull_builder
           if (drop) begin
             read_index <= '0;
             issue_done <= 1'b0;
-            state      <= record_last ? EMIT : IDLE;
+            if (record_last)
+              state <= EMIT;
+            else
+              state <= IDLE;
           end else if (pop) begin
             count       <= count - 1'b1;
             stack_empty <= (count == COUNT_BITS'(1));
@@ -482,7 +485,10 @@ module hull_builder
           stack_empty <= 1'b0;
           read_index <= '0;
           issue_done <= 1'b0;
-          state      <= record_last ? EMIT : IDLE;
+          if (record_last)
+            state <= EMIT;
+          else
+            state <= IDLE;
         end
         EMIT: begin
           if (read_fire) begin

@@ -47,6 +47,7 @@ module threshold_search
   logic [22:0] product;          // 4 * P, then 12 * P
   logic [22:0] cumulative;       // 12 * P * (l + 1)
   logic [31:0] budget;
+  logic [31:0] layer_budget [8];
   logic signed [32:0] difference;
   logic signed [32:0] effective [8];
   logic signed [32:0] effective_next;
@@ -94,6 +95,10 @@ module threshold_search
     assign mem_wr_en[m] = clear_valid & (~init_done | (histogram == 1'(m / 2)));
   end
 
+  for (genvar l = 0; l < 8; l++) begin : g_budget
+    assign layer_budget[l] = frame_cfg.budgets[l];
+  end
+
   // EFFECTIVE BUDGETS
   // E_l = BUDGET_l - 12 * P * (l + 1), kept as the running maximum over
   // layers 0 to l, which gives the monotonic thresholds directly.
@@ -125,7 +130,7 @@ module threshold_search
       default:
         cumulative <= cumulative + product;
     endcase
-    budget     <= frame_cfg.budgets[step[2:0]];
+    budget     <= layer_budget[step[2:0]];
     difference <= $signed({1'b0, budget}) - $signed({10'd0, cumulative});
   end
 

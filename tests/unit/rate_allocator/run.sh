@@ -44,6 +44,11 @@ module sky130_fd_sc_hd__sdlclkp_1 (
 endmodule
 EOF
 
+# Icarus needs the model's memory array declared before its first use.
+sed -e '/^reg \[DATA_WIDTH-1:0\]    mem \[0:RAM_DEPTH-1\];/d' \
+    -e 's/^  parameter T_HOLD = 1 ;.*/&\n  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];/' \
+    "$models/sky130_sram_1kbyte_1rw1r_32x256_8.v" > "$models/sram_1kbyte_icarus.v"
+
 # Cell modules for lint (a transparent gate) and for yosys (a black box)
 cat > "$models/lint_cells.v" <<'EOF'
 module sky130_fd_sc_hd__sdlclkp_1 (input CLK, input GATE, input SCE, output GCLK);
@@ -57,9 +62,12 @@ endmodule
 EOF
 
 lint() {
-  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-    "$models/lint_cells.v" "${rtl[@]}" --top-module rate_allocator
-  echo "lint: clean"
+  local points
+  for points in 12 16 20; do
+    verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+      -GHULL_POINTS=$points "$models/lint_cells.v" "${rtl[@]}" --top-module rate_allocator
+    echo "lint HULL_POINTS=$points: clean"
+  done
 }
 
 synth() {
@@ -87,15 +95,25 @@ simulate() {
   grep -q "^PASS" "$out.log"
 }
 
+four_state() {
+  iverilog -g2012 -o "$work/tb_four_state.vvp" -s tb_four_state \
+    "$models/sdlclkp_standin.v" "$models/sram_1kbyte_icarus.v" "${rtl[@]}" rtl/sram_256x32.sv \
+    "$here/tb_four_state.sv" 2> "$work/tb_four_state.build.log" \
+    || { cat "$work/tb_four_state.build.log"; return 1; }
+  vvp -n "$work/tb_four_state.vvp" | tee "$work/tb_four_state.log"
+  grep -q "^PASS" "$work/tb_four_state.log"
+}
+
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(lint synth tb_prefix_adder tb_hist_bank tb_hull_builder tb_rate_allocator)
+  tests=(lint synth tb_prefix_adder tb_hist_bank tb_hull_builder tb_rate_allocator tb_four_state)
 fi
 
 for t in "${tests[@]}"; do
   case "$t" in
     lint)  lint ;;
     synth) synth ;;
+    tb_four_state) four_state ;;
     *)     simulate "$t" ;;
   esac
 done
