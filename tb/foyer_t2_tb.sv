@@ -714,6 +714,10 @@ module foyer_t2_tb;
         budget_layers_skipped++;
       end
     end
+    if (out_frame == 0 && test_name == "workload" && total_failures() == 0) begin
+      $display("FIGURE pack_cycles %0d", pack_last_cycle - pack_first_cycle + 1);
+      $display("FIGURE pack_cbls %0d", codeblocks[0] * frame_layers(0));
+    end
     frame_packed[out_frame] = 1'b1;
     out_frame++;
     out_packet = 0;
@@ -1219,10 +1223,13 @@ module foyer_t2_tb;
   endtask
 
   // RESET SEQUENCES
-  // Both resets start high and fall 1 ns in, so that every register sees an
-  // asynchronous reset edge, also those behind a clock gate that is off.
+  // Both resets start released and fall after four ring_clk cycles, once
+  // the reset synchronizers have shifted in ones. From an all-zero start the
+  // synchronized resets would otherwise never fall, and registers behind a
+  // clock gate that is off would never be reset in a two-state simulator.
   task automatic first_reset();
-    #(1.0);
+    repeat (4) @(posedge ring_clk);
+    #(DRIVE_SKEW);
     checking = 1'b1;
     rst_n_sequence = 1'b0;
     ring_rst_n = 1'b0;
@@ -1310,10 +1317,6 @@ module foyer_t2_tb;
     $display("budget check on %0d layers; %0d layers with budgets that are not nested or below the packet allowance", budget_layers_checked,
              budget_layers_skipped);
     if (!u_ring.idle) fail("ring words still in flight at the end");
-    if (test_name == "workload") begin
-      $display("FIGURE pack_cycles %0d", pack_last_cycle - pack_first_cycle + 1);
-      $display("FIGURE pack_cbls %0d", codeblocks[0] * frame_layers(0));
-    end
     if (test_name == "full_hulls" && codeblocks[0] > 0) begin
       longint hundredths = (last_record_cycle - first_record_cycle + 1) * 100 / longint'(codeblocks[0]);
       $display("FIGURE ingest_cycles_per_cb %0d.%02d", hundredths / 100, hundredths % 100);

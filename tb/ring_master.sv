@@ -198,7 +198,10 @@ module ring_master (
 
     valid_next = 1'b0;
     data_next = 16'($urandom);
-    if ((ring_rst_n || release_next) && send_word.size() > 0 && (gap_percent == 0 || int'($urandom % 100) >= gap_percent)) begin
+    // The pair offered right after ring_rst_n goes out back to back, so the
+    // node's reset release drops it whole or takes it whole.
+    if ((ring_rst_n || release_next) && send_word.size() > 0
+        && (send_optional[0] || gap_percent == 0 || int'($urandom % 100) >= gap_percent)) begin
       valid_next = 1'b1;
       data_next = send_word[0];
       flight_expect.push_back(send_expect[0]);
