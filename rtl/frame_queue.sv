@@ -41,8 +41,10 @@ module frame_queue
 
   // SLOT CONTENTS
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic cfg_clk;
-    logic thresholds_clk;
+    logic            cfg_clk;
+    logic            thresholds_clk;
+    frame_cfg_t      stored_cfg;
+    logic [7:0][9:0] stored_thresholds;
 
     clock_gate u_cfg_gate (
       .clk         (clk),
@@ -50,9 +52,6 @@ module frame_queue
       .test_enable (scan_en),
       .gated_clk   (cfg_clk)
     );
-
-    frame_cfg_t      stored_cfg;
-    logic [7:0][9:0] stored_thresholds;
 
     always_ff @(posedge cfg_clk)
       stored_cfg <= cfg;

@@ -19,8 +19,9 @@ module hist_bank (
   output logic        idle
 );
 
-  // Stage n holds the update that entered n cycles ago. Stage 2 adds, stage 3
-  // writes, and stages 3 to 5 keep the last three sums for forwarding.
+  // Stage n holds an update n cycles after it left the arbiter register.
+  // Stage 2 adds, stage 3 writes, and stages 3 to 5 keep the last three sums
+  // for forwarding.
   logic        valid1;
   logic        valid2;
   logic        valid3;

@@ -36,7 +36,6 @@ module hull_builder
   localparam int WORDS      = 2 * BEATS;
   localparam int INDEX_BITS = $clog2(WORDS);
   localparam int COUNT_BITS = $clog2(HULL_POINTS + 1);
-  localparam int POINT_BITS = 9 + 6 + 12 + 32;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -185,8 +184,9 @@ module hull_builder
   end
 
   // LEADING-ONE DETECT, FIRST HALF
-  // Normalizing shifts of 16 and 8 (distortion) and 8 and 4 (length); the
-  // bits kept are the ones the remaining shifts can still bring under the MSB.
+  // Normalizing shifts of 16 and 8 for the distortion step, 8 and 4 for the
+  // length step. Only the bits that the later shifts can still bring under
+  // the MSB are kept.
   logic        detect_clk;
   logic [31:0] distortion_shift16;
   logic [31:0] distortion_shift8;
@@ -287,7 +287,7 @@ module hull_builder
       slope <= slope_raw[8:0];
 
   // STACK
-  // Step 3 pops while the new slope is at least the top's; step 4 pops a full stack anyway.
+  // Pop while the new slope is at least the top's, and pop a full stack anyway.
   assign pop = (~stack_empty & (slope >= top.slope)) | stack_full;
 
   assign new_point.slope      = slope;
@@ -296,7 +296,8 @@ module hull_builder
   assign new_point.distortion = record_distortion;
 
   for (genvar k = 0; k < HULL_POINTS; k++) begin : g_point
-    logic point_clk;
+    logic   point_clk;
+    point_t stored;
 
     clock_gate u_point_gate (
       .clk         (clk),
@@ -304,8 +305,6 @@ module hull_builder
       .test_enable (scan_en),
       .gated_clk   (point_clk)
     );
-
-    point_t stored;
 
     always_ff @(posedge point_clk)
       stored <= new_point;
@@ -358,7 +357,7 @@ module hull_builder
     read_slope  <= stack_read.slope;
     read_passes <= stack_read.passes;
     read_length <= stack_read.length;
-    read_point  <= (COUNT_BITS'(read_index) < count) && (int'(read_index) < HULL_POINTS);
+    read_point  <= (int'(read_index) < int'(count));
     read_odd    <= read_index[0];
     read_last   <= (read_index == INDEX_BITS'(WORDS - 1));
     read_first  <= (read_index == '0);
@@ -441,14 +440,14 @@ module hull_builder
               KIND_EMPTY: begin
                 count       <= '0;
                 stack_empty <= 1'b1;
-                read_index <= '0;
-                issue_done <= 1'b0;
-                state      <= EMIT;
+                read_index  <= '0;
+                issue_done  <= 1'b0;
+                state       <= EMIT;
               end
               KIND_FRAME_END: begin
                 count       <= '0;
                 stack_empty <= 1'b1;
-                frame_done <= 1'b1;
+                frame_done  <= 1'b1;
               end
               default:
                 state <= SUBTRACT;
@@ -473,8 +472,8 @@ module hull_builder
           end else if (pop) begin
             count       <= count - 1'b1;
             stack_empty <= (count == COUNT_BITS'(1));
-            read_index <= INDEX_BITS'(count - 2'd2);
-            state      <= LOAD;
+            read_index  <= INDEX_BITS'(count - 2'd2);
+            state       <= LOAD;
           end else begin
             state <= PUSH;
           end
@@ -483,8 +482,8 @@ module hull_builder
         PUSH: begin
           count       <= count + 1'b1;
           stack_empty <= 1'b0;
-          read_index <= '0;
-          issue_done <= 1'b0;
+          read_index  <= '0;
+          issue_done  <= 1'b0;
           if (record_last)
             state <= EMIT;
           else

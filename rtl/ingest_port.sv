@@ -39,12 +39,13 @@ module ingest_port
   logic       control_clk;
 
   assign incoming = {ing_data[76:49], ing_data[43:0]};
-  assign push = ing_valid & ing_ready;
-  assign pop  = rec_valid & rec_ready;
+  assign push     = ing_valid & ing_ready;
+  assign pop      = rec_valid & rec_ready;
 
   // ENTRIES
   for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic entry_clk;
+    logic                   entry_clk;
+    logic [RECORD_BITS-1:0] stored;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -52,8 +53,6 @@ module ingest_port
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
-
-    logic [RECORD_BITS-1:0] stored;
 
     always_ff @(posedge entry_clk)
       stored <= incoming;

@@ -43,9 +43,9 @@ module threshold_search
 
   // effective budgets
   logic [4:0]  factor_shift;     // C * R
-  logic [19:0] base_shift;       // 4 * precincts
-  logic [22:0] product;          // 4 * P, then 12 * P
-  logic [22:0] cumulative;       // 12 * P * (l + 1)
+  logic [19:0] base_shift;       // 4 * P
+  logic [22:0] product;          // 4 * K, then 12 * K
+  logic [22:0] cumulative;       // 12 * K * (l + 1)
   logic [31:0] budget;
   logic [31:0] layer_budget [8];
   logic signed [32:0] difference;
@@ -95,14 +95,15 @@ module threshold_search
     assign mem_wr_en[m] = clear_valid & (~init_done | (histogram == 1'(m / 2)));
   end
 
+  // EFFECTIVE BUDGETS
+  // E_l = BUDGET_l - 12 * K * (l + 1), with K = C * R * P packets per layer,
+  // kept as the running maximum over layers 0 to l. The thresholds of the
+  // running maximum are already monotonic.
+  logic prepare_clk;
+
   for (genvar l = 0; l < 8; l++) begin : g_budget
     assign layer_budget[l] = frame_cfg.budgets[l];
   end
-
-  // EFFECTIVE BUDGETS
-  // E_l = BUDGET_l - 12 * P * (l + 1), kept as the running maximum over
-  // layers 0 to l, which gives the monotonic thresholds directly.
-  logic prepare_clk;
 
   clock_gate u_prepare_gate (
     .clk         (clk),
@@ -116,8 +117,8 @@ module threshold_search
       BASE: begin
         factor_shift <= {3'd0, frame_cfg.components} * {2'd0, frame_cfg.resolutions};
         base_shift   <= {6'd0, frame_cfg.precincts, 2'd0};
-        product    <= '0;
-        cumulative <= '0;
+        product      <= '0;
+        cumulative   <= '0;
       end
       MULTIPLY: begin
         factor_shift <= factor_shift >> 1;
@@ -231,7 +232,8 @@ module threshold_search
   // THRESHOLDS
   // A layer crossed on bin 2k+1 gets 2k+2, one crossed on bin 2k gets 2k+1.
   for (genvar l = 0; l < 8; l++) begin : g_layer
-    logic raw_clk;
+    logic       raw_clk;
+    logic [9:0] value;
 
     clock_gate u_raw_gate (
       .clk         (clk),
@@ -239,8 +241,6 @@ module threshold_search
       .test_enable (scan_en),
       .gated_clk   (raw_clk)
     );
-
-    logic [9:0] value;
 
     always_ff @(posedge raw_clk)
       value <= exceed_odd[l] ? {compare_address + 9'd1, 1'b0} : {1'b0, compare_address, 1'b1};

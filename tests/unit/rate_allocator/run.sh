@@ -78,7 +78,7 @@ synth() {
       hierarchy -top rate_allocator;
       synth -top rate_allocator;
       stat" > /dev/null
-    echo "synth HULL_POINTS=$points: $(grep -m1 -E 'cells$' "$work/synth_hp$points.log" | tail -1)"
+    echo "yosys HULL_POINTS=$points: elaborated, $(grep -m1 -E 'cells$' "$work/synth_hp$points.log" | awk '{print $1}') generic cells"
   done
 }
 
