@@ -4,7 +4,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=$root/build/rtl_c/unit
+work=${OUT_DIR:-$root/build/unit/packet_builder}
 mkdir -p "$work"
 
 # Behavioural clock gate cell and the PDK's SRAM models, as run-time copies
