@@ -78,6 +78,9 @@ module bit_packer (
   end
 
   // HANDSHAKES
+  // A word drains only while more than 32 bits wait, so acc never runs empty
+  // before the packet's end and its last word always holds a byte. The
+  // header output counts a packet's staging words from its byte count.
   // A field joins acc while at most 48 bits wait. During a flush, a field of
   // the next packet is taken only when at most 22 bits remain, because three
   // bytes then always hold them and the fourth covers a closing 0x00, so the
@@ -88,7 +91,7 @@ module bit_packer (
   logic accept_flush;
 
   assign out_free      = !word_valid || word_grant;
-  assign drain         = out_free && (end_pending || (count >= 7'd32));
+  assign drain         = out_free && (end_pending || (count > 7'd32));
   assign accept_normal = field_valid && !end_pending && (count <= 7'd48);
   assign accept_flush  = field_valid && end_pending && (count <= 7'd22) && out_free;
   assign field_accept  = accept_normal || accept_flush;

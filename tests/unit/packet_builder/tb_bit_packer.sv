@@ -78,6 +78,7 @@ module tb_bit_packer;
   int            seed;
   int            ff_bytes;
   int            stuffed_zero_ends;
+  int            empty_word_ends;
   bit            field_taken;
 
   // FIELDS
@@ -87,6 +88,8 @@ module tb_bit_packer;
     end else if (!field_valid || field_taken) begin
       field_valid = ($urandom_range(99) < 80);
       field_len   = ($urandom_range(9) == 0) ? 6'd48 : 6'($urandom_range(48));
+      if (packet_bits.size() < 32 && $urandom_range(99) < 10)
+        field_len = 6'(32 - packet_bits.size());
       // every packet opens with a 1, as the header coder's first bit
       if (packet_bits.size() == 0 && field_len == 6'd0)
         field_len = 6'd1;
@@ -95,6 +98,12 @@ module tb_bit_packer;
       if (packet_bits.size() == 0)
         field_data[47] = 1'b1;
       field_end  = ($urandom_range(99) < 12);
+      // a packet whose bits fill whole words, closed by an empty field
+      if (packet_bits.size() != 0 && packet_bits.size() % 32 == 0 && $urandom_range(99) < 30) begin
+        field_len  = 6'd0;
+        field_data = 48'd0;
+        field_end  = 1'b1;
+      end
       field_info = 25'($urandom);
     end
     word_grant = ($urandom_range(99) < 75);
@@ -104,6 +113,8 @@ module tb_bit_packer;
       for (int i = 0; i < int'(field_len); i++)
         packet_bits.push_back(field_data[47 - i]);
       if (field_end) begin
+        if (field_len == 6'd0 && packet_bits.size() % 32 == 0)
+          empty_word_ends++;
         expected.push_back(stuff(packet_bits));
         expected_info.push_back(field_info);
         packet_bits.delete();
@@ -162,6 +173,7 @@ module tb_bit_packer;
     packets_checked   = 0;
     ff_bytes          = 0;
     stuffed_zero_ends = 0;
+    empty_word_ends   = 0;
     field_valid       = 1'b0;
     field_taken       = 1'b0;
     word_grant        = 1'b0;
@@ -180,9 +192,13 @@ module tb_bit_packer;
       $display("ERROR no packet ended on 0xFF 0x00");
       errors++;
     end
+    if (empty_word_ends == 0) begin
+      $display("ERROR no packet closed by an empty field after whole words");
+      errors++;
+    end
     if (errors == 0)
-      $display("PASS bit_packer seed %0d, %0d%% ones: %0d packets, %0d 0xFF bytes, %0d closing 0x00 after 0xFF",
-               seed, ones_percent, packets_checked, ff_bytes, stuffed_zero_ends);
+      $display("PASS bit_packer seed %0d, %0d%% ones: %0d packets, %0d 0xFF bytes, %0d closing 0x00 after 0xFF, %0d empty closing fields after whole words",
+               seed, ones_percent, packets_checked, ff_bytes, stuffed_zero_ends, empty_word_ends);
     else
       $display("FAIL bit_packer seed %0d: %0d errors", seed, errors);
     $finish;
