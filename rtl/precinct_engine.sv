@@ -410,9 +410,11 @@ module precinct_engine import foyer_t2_pkg::*; (
   // issued. Its last readback words are read in that cycle and the next,
   // and the readback needs an AXI read round trip before it writes a record.
   // The state words are written back for five more cycles, so set-up writes
-  // into the half wait for wb_precinct_end (write_back_busy).
+  // into the half wait for wb_precinct_end (write_back_busy). The half that
+  // ends is read from the write-back address, because every frame starts
+  // coding in half 0 whatever half the last one ended in.
   logic       code_half;           // half coded now or next
-  logic       release_half;        // half whose write-backs finish next
+  logic       release_half;        // half of the last write-back
   logic       cur_active;
   logic       issue_last;
   logic       write_back_busy [2];
@@ -420,6 +422,8 @@ module precinct_engine import foyer_t2_pkg::*; (
   logic [5:0] setup_folded    [2];  // set-up words folded since the fetch
   logic       setup_pop;
   logic       fold_half;
+
+  assign release_half = wb_addr >= 8'd48;
 
   always_comb
     for (int h = 0; h < 2; h++)
@@ -433,10 +437,7 @@ module precinct_engine import foyer_t2_pkg::*; (
         node_clear_due[h]  <= 1'b0;
         setup_folded[h]    <= 6'd0;
       end
-      release_half <= 1'b0;
     end else begin
-      if (wb_precinct_end)
-        release_half <= !release_half;
       for (int h = 0; h < 2; h++) begin
         if (fetch_handshake && (fetch_half == 1'(h))) begin
           half_state[h]     <= HALF_FETCH;

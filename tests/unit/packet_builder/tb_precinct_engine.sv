@@ -455,6 +455,10 @@ module tb_precinct_engine;
     frames.push_back(frame(1, 0, 1, 5, '{1}, '{1}));
     frames.push_back(frame(8, 1, 1, 3, '{1, 2}, '{1, 1}));
     frames.push_back(frame(4, 2, 3, 1, '{2, 4, 1, 3, 2, 1}, '{2, 4, 1, 1, 3, 4}));
+    // odd precinct counts, so a frame starts on the half that the last one released
+    frames.push_back(frame(3, 0, 1, 1, '{2}, '{1}));
+    frames.push_back(frame(2, 1, 3, 1, '{1}, '{1}));
+    frames.push_back(frame(1, 0, 1, 1, '{1}, '{1}));
     #1 rst_n = 1'b0;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
