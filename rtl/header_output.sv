@@ -404,11 +404,35 @@ module header_output (
     .gated_clk   (dsc_skid_clk)
   );
 
+  // The sideband and the last and end-of-frame flags have a reset, so no
+  // control pin is unknown before the first word. The data bits go without.
+  logic [75:0] hdr_pin_next;
+  logic [52:0] dsc_pin_next;
+  logic        dsc_last;
+  logic [50:0] dsc_fields;          // layer, code-block, offset, bytes
+
+  assign hdr_pin_next = hdr_skid_valid ? hdr_skid : hdr_item;
+  assign dsc_pin_next = dsc_skid_valid ? dsc_skid : dsc_item;
+
   always_ff @(posedge hdr_pin_clk)
-    {hdr_data, hdr_bytes, hdr_last, hdr_count, hdr_eof} <= hdr_skid_valid ? hdr_skid : hdr_item;
+    hdr_data <= hdr_pin_next[75:12];
+
+  always_ff @(posedge hdr_pin_clk or negedge rst_n)
+    if (!rst_n)
+      {hdr_bytes, hdr_last, hdr_count, hdr_eof} <= 12'd0;
+    else
+      {hdr_bytes, hdr_last, hdr_count, hdr_eof} <= hdr_pin_next[11:0];
 
   always_ff @(posedge dsc_pin_clk)
-    {dsc_data, dsc_eof} <= dsc_skid_valid ? dsc_skid : dsc_item;
+    dsc_fields <= dsc_pin_next[51:1];
+
+  always_ff @(posedge dsc_pin_clk or negedge rst_n)
+    if (!rst_n)
+      {dsc_last, dsc_eof} <= 2'b00;
+    else
+      {dsc_last, dsc_eof} <= {dsc_pin_next[52], dsc_pin_next[0]};
+
+  assign dsc_data = {dsc_last, dsc_fields};
 
   always_ff @(posedge hdr_skid_clk)
     hdr_skid <= hdr_item;

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit tests of the packet builder: run.sh [bit_packer|header_coder|precinct_engine|packet_builder ...]
+# Unit tests of the packet builder: run.sh [bit_packer|header_coder|precinct_engine|packet_builder|reset ...]
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -49,7 +49,7 @@ check() {
   fi
 }
 
-tests=${*:-bit_packer header_coder precinct_engine packet_builder}
+tests=${*:-bit_packer header_coder precinct_engine packet_builder reset}
 for test in $tests; do
   case $test in
     bit_packer)
@@ -92,6 +92,14 @@ for test in $tests; do
       check "$work/pb_orders_hold.log"
       "$run" +case=$work/cases/dense +stall=85 +cbcycles=5 > "$work/pb_dense_hold.log" 2>&1 || true
       check "$work/pb_dense_hold.log"
+      ;;
+    reset)
+      # four-state, so Icarus rather than Verilator
+      iverilog -g2012 -s tb_reset -o "$work/tb_reset.vvp" $rtl $engine $coder $packer $output \
+        "$root/rtl/packet_builder.sv" "$here/tb_reset.sv" > "$work/tb_reset.build.log" 2>&1 \
+        || { grep -v 'sorry: constant selects' "$work/tb_reset.build.log" | sort -u | head -20; exit 1; }
+      vvp -n "$work/tb_reset.vvp" > "$work/reset.log" 2>&1 || true
+      check "$work/reset.log"
       ;;
     *)
       echo "unknown test $test"
