@@ -32,24 +32,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "foyer_t2_tb",
-    "files": ["tb/foyer_t2_tb.sv"],
+    "files": [
+      "tb/axi_memory.sv",
+      "tb/ring_master.sv",
+      "tb/foyer_t2_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=orders",
+      "+test=backpressure +seed=3",
+      "+test=axi_errors",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=reset_both +seed=5",
+      "+test=ring_midframe",
+      "+test=short_frames",
+      "+test=full_hulls"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/foyer_t2_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cycles_per_cbl", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Design and Performance Analysis of Single Precision Floating Point Multiplier Using Parallel Prefix Adders"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_cbl",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design and Performance Analysis of Single Precision Floating Point Multiplier Using Parallel Prefix Adders"
+    ]
+  }
 }
