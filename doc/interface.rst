@@ -581,7 +581,11 @@ handshake to ``clk``, where the whole set replaces the committed
 configuration in one cycle. The ``clk`` side returns its status with the
 acknowledge, and ``STATUS`` bits 1, 2, 3 and 15:8 are the values of the last
 completed handshake. A ``COMMIT`` written while a handshake is busy is held
-and runs when the handshake ends. After ``rst_n`` the ``clk`` side asks for a
+and runs when the handshake ends. A ``COMMIT`` counts as taken at the
+``ring_clk`` edge that samples its data word from ``ring_in_data`` (a held one
+at the first edge after the busy handshake ends), so a ``ring_rst_n`` asserted
+after that edge lets its handshake complete with the set copied there, and one
+asserted before it drops the commit. After ``rst_n`` the ``clk`` side asks for a
 copy of the holding register, and the ring side runs a handshake for it
 without changing the holding register.
 

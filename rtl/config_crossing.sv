@@ -10,7 +10,7 @@ module config_crossing
 
   // RING SIDE
   input  frame_cfg_t  shadow,
-  input  logic        commit_pending,
+  input  logic        commit_request,
   input  logic        commit_copy,
   output logic        commit_take,
   output logic        handshake_busy,
@@ -61,7 +61,7 @@ module config_crossing
   );
 
   assign idle        = ~armed & ~req & ~ack_seen;
-  assign take        = idle & ~holding_stale & (commit_pending | copy_seen);
+  assign take        = idle & (commit_request | copy_seen);
   assign commit_take = take;
 
   clock_gate u_ring_ctrl_gate (
@@ -71,8 +71,8 @@ module config_crossing
     .gated_clk   (ring_ctrl_clk)
   );
 
-  // The holding register is loaded one cycle before the request rises. A ring reset
-  // in that cycle drops the request, so a set torn by the reset is never sent.
+  // The holding register is loaded with armed, one cycle before the request rises. Neither
+  // is cleared by ring_rst_n alone, so a commit once taken always completes.
   always_ff @(posedge ring_ctrl_clk or negedge crossing_rst_n)
     if (!crossing_rst_n) begin
       armed <= 1'b0;
@@ -82,7 +82,7 @@ module config_crossing
       if (req)
         req <= ~ack_seen;
       else
-        req <= armed & ~holding_stale;
+        req <= armed;
     end
 
   always_ff @(posedge ring_ctrl_clk or negedge ring_rst_n)
@@ -95,7 +95,7 @@ module config_crossing
   logic holding_clk;
   logic holding_copy_clk;
 
-  assign holding_load = (take & commit_pending & commit_copy) | (idle & holding_stale);
+  assign holding_load = (take & commit_copy) | (idle & holding_stale);
 
   clock_gate u_holding_gate (
     .clk         (ring_clk),
@@ -115,7 +115,7 @@ module config_crossing
   );
 
   always_ff @(posedge holding_copy_clk)
-    holding_copy <= copy_seen | (commit_pending & commit_copy);
+    holding_copy <= copy_seen | commit_copy;
 
   assign status_load    = req & ack_seen;
   assign handshake_busy = ~idle;

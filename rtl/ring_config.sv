@@ -22,7 +22,7 @@ module ring_config
 );
 
   frame_cfg_t  shadow;
-  logic        commit_pending;
+  logic        commit_request;
   logic        commit_copy;
   logic        commit_take;
   logic        handshake_busy;
@@ -38,7 +38,7 @@ module ring_config
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .shadow         (shadow),
-    .commit_pending (commit_pending),
+    .commit_request (commit_request),
     .commit_copy    (commit_copy),
     .commit_take    (commit_take),
     .handshake_busy (handshake_busy),
@@ -53,7 +53,7 @@ module ring_config
     .ring_rst_n     (ring_rst_n),
     .scan_en        (scan_en),
     .shadow         (shadow),
-    .commit_pending (commit_pending),
+    .commit_request (commit_request),
     .commit_copy    (commit_copy),
     .commit_take    (commit_take),
     .handshake_busy (handshake_busy),

@@ -12,8 +12,8 @@ module ring_node
   output logic [15:0] ring_out_data,
 
   output frame_cfg_t  shadow,
-  output logic        commit_pending,
-  output logic        commit_copy,        // pending commit also copies the shadows
+  output logic        commit_request,     // COMMIT on ring_in now, or held
+  output logic        commit_copy,        // that commit also copies the shadows
   input  logic        commit_take,
   input  logic        handshake_busy,
   input  logic        status_load,
@@ -305,26 +305,32 @@ module ring_node
   assign shadow.grid        = {grid_high, grid_low};
 
   // COMMIT REQUEST
-  // A commit that arrives while the handshake is busy waits here until the crossing takes it.
+  // A COMMIT is decoded from ring_in, so that the crossing takes it on the edge that puts its
+  // data word on ring_out with the response bit. A ring reset after that edge then finds the
+  // handshake already started. Only a COMMIT that meets a busy handshake waits in commit_held.
   logic commit_clk;
-  logic commit_write;
+  logic commit_now;
+  logic commit_held;
+  logic commit_held_copy;
 
-  assign commit_write = write_pending & (pair_address == ADDR_COMMIT);
+  assign commit_now     = ring_in_valid & expect_data & pair_hit & ~pair_read & (pair_address == ADDR_COMMIT);
+  assign commit_request = commit_now | commit_held;
+  assign commit_copy    = (commit_now & ring_in_data[0]) | commit_held_copy;
 
   clock_gate u_commit_gate (
     .clk         (ring_clk),
-    .enable      (commit_write | commit_take),
+    .enable      (commit_now | commit_take),
     .test_enable (scan_en),
     .gated_clk   (commit_clk)
   );
 
   always_ff @(posedge commit_clk or negedge ring_rst_n)
     if (!ring_rst_n) begin
-      commit_pending <= 1'b0;
-      commit_copy    <= 1'b0;
+      commit_held      <= 1'b0;
+      commit_held_copy <= 1'b0;
     end else begin
-      commit_pending <= commit_write | (commit_pending & ~commit_take);
-      commit_copy    <= (commit_write & ring_out_data[0]) | (commit_copy & ~commit_take);
+      commit_held      <= commit_request & ~commit_take;
+      commit_held_copy <= commit_copy & ~commit_take;
     end
 
   // STATUS
@@ -360,7 +366,7 @@ module ring_node
         ADDR_GRID_HIGH:  read_value = {8'h00, grid_high};
         ADDR_PLT_LOW:    read_value = plt_low;
         ADDR_PLT_HIGH:   read_value = plt_high;
-        ADDR_STATUS:     read_value = {status_word[10:3], 4'h0, status_word[2:0], commit_pending | handshake_busy};
+        ADDR_STATUS:     read_value = {status_word[10:3], 4'h0, status_word[2:0], commit_held | handshake_busy};
         ADDR_ID:         read_value = ID_VALUE;
         default:         read_value = 16'h0000;
       endcase
