@@ -50,7 +50,7 @@ fi
 grep '^ring_config:' "$out_dir/icarus.log" | sed 's/^ring_config:/icarus:/'
 
 # VERILATOR, RANDOM START STATES
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique -Mdir "$out_dir/verilator" \
     --top-module tb_ring_config "$out_dir/sdlclkp_standin.v" "${sources[@]}" \
     > "$out_dir/verilator_build.log" 2>&1; then

@@ -538,25 +538,126 @@ module tb_ring_config;
     test_end("ring_rst_n while rst_n holds the clk side");
   endtask
 
+  // COMMIT AGAINST RING_RST_N
+  // ring_rst_n is asserted 1 ns after a ring_clk edge, as a ring master on ring_clk would. Point 0 is
+  // the data word's drive, before the edge that samples it; point n >= 1 is n - 1 edges after that
+  // edge. From point 2 on, the pair has returned with its response before the reset.
+  task automatic commit_at_ring_reset(input int point, input int round);
+    logic        command_valid;
+    logic [15:0] command_out;
+    logic        data_valid;
+    logic [15:0] data_out;
+    string       where;
+    where = $sformatf("point %0d round %0d", point, round);
+    legal[0] = reset_set;
+    legal[1] = a_set;
+    legal[2] = b_set;
+    full_reset();
+    prepare_b();
+    drive_word(16'h111E, command_valid, command_out);
+    if (!command_valid || command_out !== 16'h511E)
+      fail($sformatf("%s: COMMIT command left as %h", where, command_out));
+    drive_idle($urandom_range(0, 1));
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data  = 16'h0001;
+    fork
+      begin
+        @(posedge ring_clk);
+        #0.5;
+        data_valid = ring_out_valid;
+        data_out   = ring_out_data;
+        drive_idle(12);
+      end
+      begin
+        if (point == 0) begin
+          #1;
+        end else begin
+          repeat (point) @(posedge ring_clk);
+          #1;
+        end
+        ring_reset_pulse();
+      end
+    join
+    if (point >= 2 && (!data_valid || data_out !== 16'h0001))
+      fail($sformatf("%s: COMMIT data word did not leave before the reset", where));
+    ring_open_wait();
+    wait_idle();
+    if (point == 0)
+      check_cfg(a_set, $sformatf("A (%s, reset before the data word was sampled)", where));
+    else
+      check_cfg(b_set, $sformatf("B (%s, reset after the commit was taken)", where));
+    for (int index = 0; index < 8; index++)
+      ring_read_check(set_address[index]);
+
+    // The holding register takes the reset values once the handshake is over.
+    legal[1] = reset_set;
+    clk_reset_pulse();
+    wait_cfg_valid();
+    wait_idle();
+    check_cfg(reset_set, $sformatf("reset (%s, holding register after ring_rst_n)", where));
+  endtask
+
+  task automatic test_commit_at_ring_reset();
+    test_begin("ring_rst_n 0 to 5 cycles after the COMMIT data word");
+    for (int point = 0; point <= 5; point++)
+      for (int round = 0; round < 4; round++)
+        commit_at_ring_reset(point, round);
+    test_end("ring_rst_n 0 to 5 cycles after the COMMIT data word");
+  endtask
+
+  // A COMMIT held behind a busy handshake has copied nothing yet, so ring_rst_n drops it and
+  // only the handshake already running completes.
+  task automatic test_ring_reset_of_held_commit();
+    logic        out_valid;
+    logic [15:0] out_word;
+    test_begin("ring_rst_n while a commit is held");
+    legal[0] = reset_set;
+    legal[1] = a_set;
+    legal[2] = b_set;
+    full_reset();
+    prepare_b();
+
+    // Status refresh, then the commit of set B back to back
+    drive_word(16'h111E, out_valid, out_word);
+    drive_word(16'h0000, out_valid, out_word);
+    drive_word(16'h111E, out_valid, out_word);
+    drive_word(16'h0001, out_valid, out_word);
+    drive_idle(1);
+    if (dut.u_ring_node.commit_held !== 1'b1)
+      fail("second COMMIT not held behind the status refresh");
+    if (dut.u_config_crossing.holding !== a_set)
+      fail("holding register changed while a commit was held");
+    ring_reset_pulse();
+    ring_open_wait();
+    wait_idle();
+    check_cfg(a_set, "A (held commit dropped by ring_rst_n)");
+    legal[1] = reset_set;
+    clk_reset_pulse();
+    wait_cfg_valid();
+    wait_idle();
+    check_cfg(reset_set, "reset (holding register after ring_rst_n)");
+    test_end("ring_rst_n while a commit is held");
+  endtask
+
   // RESET SWEEPS
   // Each reset kind is applied at every 3 ns over the whole handshake of the commit of set B.
   // The phase of each side at the moment of the reset is counted, and every phase must be hit.
   int outcome_a;
   int outcome_b;
-  int ring_phase_hits [0:6];
+  int ring_phase_hits [0:4];
   int reset_phase;
   int clk_phase_hits  [0:4];
 
+  // The sweep starts after the edge that takes the commit, so no phase before it appears here.
   function automatic int ring_phase();
-    if (dut.u_ring_node.write_pending)
-      return 6;
     if (dut.u_config_crossing.armed)
-      return 1;
+      return 0;
     if (dut.u_config_crossing.req)
-      return dut.u_config_crossing.ack_seen ? 3 : 2;
+      return dut.u_config_crossing.ack_seen ? 2 : 1;
     if (dut.u_config_crossing.ack_seen)
-      return 4;
-    return dut.commit_pending ? 0 : 5;
+      return 3;
+    return 4;
   endfunction
 
   function automatic int clk_phase();
@@ -576,7 +677,7 @@ module tb_ring_config;
   task automatic check_phases(input string name);
     string line;
     line = "";
-    for (int phase = 0; phase < 7; phase++) begin
+    for (int phase = 0; phase < 5; phase++) begin
       line = {line, $sformatf(" %0d", ring_phase_hits[phase])};
       if (ring_phase_hits[phase] == 0)
         fail($sformatf("%s never hit ring phase %0d", name, phase));
@@ -587,14 +688,14 @@ module tb_ring_config;
       if (clk_phase_hits[phase] == 0)
         fail($sformatf("%s never hit clk phase %0d", name, phase));
     end
-    $display("  phases hit (ring: pending armed request acknowledged ack-falling idle writing | clk: idle copy copied ack ack-falling):%s", line);
+    $display("  phases hit (ring: armed request acknowledged ack-falling idle | clk: idle copy copied ack ack-falling):%s", line);
   endtask
 
   task automatic sweep(input int kind, input string name);
     test_begin(name);
     outcome_a = 0;
     outcome_b = 0;
-    for (int phase = 0; phase < 7; phase++)
+    for (int phase = 0; phase < 5; phase++)
       ring_phase_hits[phase] = 0;
     for (int phase = 0; phase < 5; phase++)
       clk_phase_hits[phase] = 0;
@@ -624,16 +725,13 @@ module tb_ring_config;
         fail($sformatf("offset %0d: cfg_valid low", offset));
       case (kind)
         0: begin
-          // A commit not yet requested is dropped, a request already raised completes.
-          if (reset_phase == 0 || reset_phase == 1 || reset_phase == 6) begin
+          // The commit was taken on the edge that sampled its data word, so it always completes.
+          if (cfg === a_set)
             outcome_a++;
-            if (cfg !== a_set)
-              fail($sformatf("offset %0d: cfg is not A after ring_rst_n before the request", offset));
-          end else begin
+          if (cfg === b_set)
             outcome_b++;
-            if (cfg !== b_set)
-              fail($sformatf("offset %0d: cfg is not B after ring_rst_n during the handshake", offset));
-          end
+          if (cfg !== b_set)
+            fail($sformatf("offset %0d, ring phase %0d: cfg is not B after ring_rst_n", offset, reset_phase));
           for (int index = 0; index < 8; index++)
             ring_read_check(set_address[index]);
           legal[0] = cfg;
@@ -705,6 +803,8 @@ module tb_ring_config;
     test_first_cycle_after_ring_reset();
     test_first_cycle_after_clk_reset();
     test_ring_reset_while_clk_in_reset();
+    test_commit_at_ring_reset();
+    test_ring_reset_of_held_commit();
 
     sweep(0, "ring_rst_n alone during a commit");
     sweep(1, "rst_n alone during a commit");
