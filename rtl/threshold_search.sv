@@ -61,6 +61,7 @@ module threshold_search
   logic        scan_valid3;
   logic        scan_valid4;
   logic        scan_valid5;
+  logic        scan_valid6;
   logic [31:0] odd_bin;
   logic [31:0] even_bin;
   logic [31:0] pair_low;
@@ -82,7 +83,8 @@ module threshold_search
   logic [9:0]  raw [8];
 
   assign idle = (state == IDLE) & init_done;
-  assign done = (state == DRAIN) & ~(clear_valid | scan_valid2 | scan_valid3 | scan_valid4 | scan_valid5);
+  assign done = (state == DRAIN)
+              & ~(clear_valid | scan_valid2 | scan_valid3 | scan_valid4 | scan_valid5 | scan_valid6);
 
   // MEMORY REQUESTS
   // Each address is cleared one cycle after its read, so a read and a write
@@ -153,8 +155,21 @@ module threshold_search
   end
 
   // PAIR OF BINS
-  assign odd_bin  = histogram ? mem_rd_data[3] : mem_rd_data[1];
-  assign even_bin = histogram ? mem_rd_data[2] : mem_rd_data[0];
+  // The histogram select fans out to 64 bits, so the selected words are
+  // registered before the add.
+  logic bins_clk;
+
+  clock_gate u_bins_gate (
+    .clk         (clk),
+    .enable      (scan_valid2),
+    .test_enable (scan_en),
+    .gated_clk   (bins_clk)
+  );
+
+  always_ff @(posedge bins_clk) begin
+    odd_bin  <= histogram ? mem_rd_data[3] : mem_rd_data[1];
+    even_bin <= histogram ? mem_rd_data[2] : mem_rd_data[0];
+  end
 
   prefix_adder #(.WIDTH(32)) u_pair_adder (
     .a         (odd_bin),
@@ -168,7 +183,7 @@ module threshold_search
 
   clock_gate u_pair_gate (
     .clk         (clk),
-    .enable      (scan_valid2),
+    .enable      (scan_valid3),
     .test_enable (scan_en),
     .gated_clk   (pair_clk)
   );
@@ -201,7 +216,7 @@ module threshold_search
 
   clock_gate u_running_gate (
     .clk         (clk),
-    .enable      (scan_valid3 | (state == BASE)),
+    .enable      (scan_valid4 | (state == BASE)),
     .test_enable (scan_en),
     .gated_clk   (running_clk)
   );
@@ -218,7 +233,7 @@ module threshold_search
 
   clock_gate u_exceed_gate (
     .clk         (clk),
-    .enable      (scan_valid4),
+    .enable      (scan_valid5),
     .test_enable (scan_en),
     .gated_clk   (exceed_clk)
   );
@@ -237,7 +252,7 @@ module threshold_search
 
     clock_gate u_raw_gate (
       .clk         (clk),
-      .enable      (scan_valid5 & ~crossed[l] & (exceed_odd[l] | exceed_even[l])),
+      .enable      (scan_valid6 & ~crossed[l] & (exceed_odd[l] | exceed_even[l])),
       .test_enable (scan_en),
       .gated_clk   (raw_clk)
     );
@@ -275,6 +290,7 @@ module threshold_search
       scan_valid3     <= 1'b0;
       scan_valid4     <= 1'b0;
       scan_valid5     <= 1'b0;
+      scan_valid6     <= 1'b0;
       compare_address <= 8'd255;
       crossed         <= 8'd0;
     end else begin
@@ -292,8 +308,9 @@ module threshold_search
       scan_valid3 <= scan_valid2;
       scan_valid4 <= scan_valid3;
       scan_valid5 <= scan_valid4;
+      scan_valid6 <= scan_valid5;
 
-      if (scan_valid5) begin
+      if (scan_valid6) begin
         compare_address <= compare_address - 8'd1;
         crossed         <= crossed | exceed_odd | exceed_even;
       end
