@@ -72,8 +72,10 @@ if {$::env(FULL) eq "1"} {
   if {$open_pins} {
     lappend failures "$open_pins supply pins are on no net"
   }
+  # Cells are not legalized yet, so their rail pins do not touch the rails. The grid, the
+  # memory rings and the block pins are checked here, and every cell's supply pin by its net.
   foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
       lappend failures "$net: $message"
     }
   }

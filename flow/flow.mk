@@ -152,3 +152,46 @@ $(FLOW_DIR)/dplace.odb: $(FLOW_DIR)/dplace.key
 
 .PHONY: place
 place: $(FLOW_DIR)/dplace.odb
+
+# TIMING REPORTS
+# make report STAGE=gplace (or dplace), MODE=func or shift, at the slow corner.
+STAGE ?= dplace
+MODE  ?= func
+.PHONY: report
+report: $(FLOW_DIR)/$(STAGE).odb
+	@mkdir -p $(FLOW_DIR)/reports
+	$(OPENROAD_ENV) INPUT_DB=$< SDC=constraints/$(MODE).sdc STAGE=$(STAGE) MODE=$(MODE) REPORT_DIR=$(FLOW_DIR)/reports \
+	openroad -exit -no_splash -no_init -threads $(THREADS) flow/report_timing.tcl > $(FLOW_DIR)/reports/$(STAGE)_$(MODE).log 2>&1 \
+	  || (tail -30 $(FLOW_DIR)/reports/$(STAGE)_$(MODE).log; exit 1)
+	@cat $(FLOW_DIR)/reports/$(STAGE)_$(MODE).summary
+
+# PLACEMENT PICTURE
+.PHONY: image
+image: $(FLOW_DIR)/$(STAGE).odb
+	openroad -python -exit -no_splash flow/placement_image.py dump $< $(FLOW_DIR)/$(STAGE).shapes.json > /dev/null 2>&1
+	python3 flow/placement_image.py draw $(FLOW_DIR)/$(STAGE).shapes.json $(FLOW_DIR)/$(STAGE).png
+	@echo $(FLOW_DIR)/$(STAGE).png
+
+# CI CHECKS
+# Synthesis through global placement and scan stitching, then the flow's own checks in each
+# mode, sign-off's early run and the floorplan check. Any miss fails. The checks read the
+# stitched database, because open scan pins would be unconstrained endpoints.
+CI_DIR := $(FLOW_DIR)/ci
+define ci_checks
+	@mkdir -p $(CI_DIR)
+	$(OPENROAD_ENV) INPUT_DB=$(FLOW_DIR)/stitch.odb SDC=constraints/$(1).sdc FULL=$(2) \
+	openroad -exit -no_splash -no_init -threads $(THREADS) flow/ci_checks.tcl > $(CI_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	awk '/^ci: reading/ {on = 1} /^ci: read / {on = 0} on && /WARNING STA-/' $(CI_DIR)/$(1).log > $(CI_DIR)/$(1).unmatched; \
+	grep -E "^(ci:|Warning)" $(CI_DIR)/$(1).log; \
+	if [ -s $(CI_DIR)/$(1).unmatched ]; then echo "ci: FAIL constraints that match nothing in $(1):"; cat $(CI_DIR)/$(1).unmatched; fi; \
+	test $$status -eq 0 -a ! -s $(CI_DIR)/$(1).unmatched
+endef
+
+.PHONY: ci-flow
+ci-flow: $(FLOW_DIR)/stitch.odb $(LEF_MACROS)
+	$(call ci_checks,func,1)
+	$(call ci_checks,shift,0)
+	signoff run signoff/foyer_t2.toml --early $(FLOW_DIR)/stitch.odb
+	REVISION=$(REVISION) openroad -python -exit -no_splash scripts/check_floorplan.py $(FLOW_DIR)/stitch.odb 2>&1 | grep "^check:"; \
+	  exit $${PIPESTATUS[0]}

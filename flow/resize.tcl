@@ -3,18 +3,8 @@ source flow/common.tcl
 # SUPPLIES OF NEW CELLS
 global_connect
 
-# PORT BUFFERS
-# Every switching port gets its own buffer beside the pin. The test pins are held by case
-# analysis, which buffer_ports skips, so they get theirs by insert_buffer.
-estimate_parasitics -placement
-buffer_ports
-foreach port {scan_en test_mode} {
-  set net [get_nets -of_objects [get_ports $port]]
-  insert_buffer -net [get_full_name $net] -buffer_cell sky130_fd_sc_hd__buf_4 \
-    -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
-
 # ELECTRICAL REPAIR
+estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI

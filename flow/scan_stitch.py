@@ -168,6 +168,51 @@ for index, chain in enumerate(chains):
             if all(iterm.getNet() is None for iterm in driver.getITerms() if iterm.isOutputSignal()):
                 odb.dbInst_destroy(driver)
 
+# SCAN ENABLE TREE
+# The scan enable pins are clustered by location into groups of at most 32, each driven by a
+# buf_4 at its centre. The leaf buffers are grouped the same way under buf_8 branches, which
+# the port buffer drives. Repair then sizes the tree with the rest of the design.
+def clusters(members, limit):
+    if len(members) <= limit:
+        return [members]
+    xs = [point for _, point in members]
+    width = max(x for x, _ in xs) - min(x for x, _ in xs)
+    height = max(y for _, y in xs) - min(y for _, y in xs)
+    axis = 0 if width >= height else 1
+    ordered = sorted(members, key=lambda member: member[1][axis])
+    half = len(ordered) // 2
+    return clusters(ordered[:half], limit) + clusters(ordered[half:], limit)
+
+
+def drive(groups, master_name, prefix):
+    master = db.findMaster(master_name)
+    drivers = []
+    for index, group in enumerate(groups):
+        buffer = odb.dbInst_create(block, master, f"{prefix}_{index}")
+        net = odb.dbNet_create(block, f"{prefix}_{index}")
+        buffer.findITerm("X").connect(net)
+        for iterm, _ in group:
+            iterm.connect(net)
+        x = sum(point[0] for _, point in group) / len(group)
+        y = sum(point[1] for _, point in group) / len(group)
+        buffer.setLocation(int(x), int(y))
+        buffer.setPlacementStatus("PLACED")
+        drivers.append((buffer.findITerm("A"), (x, y)))
+    return drivers
+
+
+port_net = block.findBTerm("scan_en").getNet()
+port_buffers = [iterm.getInst() for iterm in port_net.getITerms() if iterm.getInst().getName().startswith("scan_en_buffer")]
+if not port_buffers:
+    sys.exit("scan: no port buffer on scan_en")
+root = port_buffers[0].findITerm("X").getNet()
+pins = [(inst.findITerm("SCE"), location(inst)) for inst in flops]
+leaves = drive(clusters(pins, 32), "sky130_fd_sc_hd__buf_4", "scan_enable_leaf")
+branches = drive(clusters(leaves, 20), "sky130_fd_sc_hd__buf_8", "scan_enable_branch")
+for iterm, _ in branches:
+    iterm.connect(root)
+print(f"scan: enable tree of {len(branches)} branches and {len(leaves)} leaves")
+
 # RECORD
 chain_file = os.environ["CHAIN_FILE"]
 with open(chain_file, "w") as record:
@@ -177,4 +222,5 @@ with open(chain_file, "w") as record:
 for index, chain in enumerate(chains):
     print(f"scan: chain {index} has {len(chain)} flip-flops")
 
+design.evalTclString("global_connect")
 design.writeDb(os.environ["OUTPUT_DB"])

@@ -70,3 +70,24 @@ input_ns = [0.0, 20.0]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 20.0]
+
+# Scan ports: half the period in each mode; idle in functional mode.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 25.0]
