@@ -77,7 +77,8 @@
       "+test=reset_both +seed=5",
       "+test=ring_midframe",
       "+test=short_frames",
-      "+test=full_hulls"
+      "+test=full_hulls",
+      "+test=slow_memory"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,6 +6,8 @@ module axi_memory (
   input  logic        checking,              // judge the master only after the first reset
   input  int          ready_percent,         // AW, W and AR acceptance per cycle
   input  int          latency_max,           // B and R latency, 0 to this many cycles
+  input  int          write_backlog,         // bursts kept waiting for their response, 0 for none
+  input  logic        w_hold,                // axi_wready held low
   input  logic [31:0] error_address [64],
   input  logic [1:0]  error_kind [64],       // 1 read error, 2 write error, 0 none
 
@@ -80,7 +82,10 @@ module axi_memory (
   int          r_beat = 0;
   int          r_pause = 0;
 
+  localparam int BACKLOG_DRAIN = 1000;        // cycles without a write address before a backlog drains
+
   longint      cycle = 0;
+  longint      last_write_address = 0;
   int          failure_count = 0;
 
   // NEXT OUTPUT VALUES
@@ -169,6 +174,7 @@ module axi_memory (
     aw_size.push_back(axi_awsize);
     aw_id.push_back(axi_awid);
     aw_resp.push_back(resp);
+    last_write_address = cycle;
     pending_start.push_back(axi_awaddr);
     pending_end.push_back(axi_awaddr + 32'(bytes));
   endfunction
@@ -268,7 +274,10 @@ module axi_memory (
         void'(pending_end.pop_front());
         bvalid_next = 1'b0;
       end
-      if (!bvalid_next && b_id.size() > 0 && b_due[0] <= cycle) begin
+      // A backlog keeps that many bursts unanswered while writes keep
+      // coming, and drains once they stop.
+      if (!bvalid_next && b_id.size() > 0 && b_due[0] <= cycle
+          && (write_backlog == 0 || pending_start.size() > write_backlog || cycle - last_write_address >= BACKLOG_DRAIN)) begin
         bvalid_next = 1'b1;
         bid_next = b_id[0];
         bresp_next = b_resp[0];
@@ -297,7 +306,7 @@ module axi_memory (
       end
 
       awready_next = checking && chance(ready_percent);
-      wready_next = checking && w_data.size() < W_BUFFER && chance(ready_percent);
+      wready_next = checking && !w_hold && w_data.size() < W_BUFFER && chance(ready_percent);
       arready_next = checking && chance(ready_percent);
     end
   end

@@ -15,6 +15,7 @@ module foyer_t2_tb;
   localparam int FAILURE_LIMIT = 50;
   localparam int CLOSED_AFTER_RESET = 256;     // histogram clear before the ports open
   localparam int HANDSHAKE_POLLS = 200;
+  localparam int SPILL_STALL_BEATS = 256;      // spill memory, filled only while W stalls
   localparam realtime DRIVE_SKEW = 1.0;
 
   // RING REGISTERS
@@ -121,6 +122,10 @@ module foyer_t2_tb;
   bit     ring_jitter = 1'b0;
   bit     own_bases = 1'b0;
   bit     late_commits = 1'b0;
+  int     write_backlog = 0;
+  int     write_hold_every = 0;
+  int     write_hold_cycles = 0;
+  int     waiting_writes_min = 0;
   longint watchdog_cycles = 0;
 
   // CLOCK GENERATION
@@ -191,6 +196,7 @@ module foyer_t2_tb;
   bit     reset_output_fault = 1'b0;
   bit     unknown_fault = 1'b0;
   longint ports_open_cycle = -1;
+  bit     scan_release_check = 1'b0;
 
   // clk reset pulses requested by the reset_clk run
   int     clk_reset_trigger = 0;
@@ -202,6 +208,10 @@ module foyer_t2_tb;
   bit     frame_started [MAX_FRAMES];
   bit     frame_packed [MAX_FRAMES];
   int     body_accepted [MAX_FRAMES];
+  int     codeblocks_accepted [MAX_FRAMES];
+  int     writes_open [MAX_FRAMES];
+  int     writes_open_peak [MAX_FRAMES];
+  int     write_frames [$];                    // frame of each spill burst waiting for its response
   longint first_record_cycle = -1;
   longint last_record_cycle = -1;
 
@@ -270,6 +280,15 @@ module foyer_t2_tb;
   int   header_stretch = 0;
   bit   header_stretch_low = 1'b0;
 
+  // write channel holds
+  logic w_hold_next = 1'b0;
+  logic w_hold_drive = 1'b0;
+  int   w_hold_left = 0;
+  int   w_hold_countdown = 0;
+  int   w_hold_bursts = 0;
+  bit   w_hold_judged = 1'b0;
+  int   w_holds_judged = 0;
+
   // inputs driven at random before the first reset of reset_both
   logic        random_ing_valid [PORTS];
   logic [76:0] random_ing_data [PORTS];
@@ -301,6 +320,8 @@ module foyer_t2_tb;
     .checking      (checking),
     .ready_percent (axi_ready_percent),
     .latency_max   (axi_latency_max),
+    .write_backlog (write_backlog),
+    .w_hold        (w_hold_drive),
     .error_address (memory_error_address),
     .error_kind    (memory_error_kind),
     .axi_awid      (axi_awid),
@@ -615,7 +636,13 @@ module foyer_t2_tb;
       frame_started[f] = 1'b0;
       frame_packed[f] = 1'b0;
       body_accepted[f] = 0;
+      codeblocks_accepted[f] = 0;
+      writes_open[f] = 0;
     end
+    write_frames.delete();
+    w_hold_next = 1'b0;
+    w_hold_left = 0;
+    w_hold_judged = 1'b0;
     for (int n = 0; n < PORTS; n++) begin
       port_pointer[n] = port_start[n][0];
       port_frame[n] = 0;
@@ -656,6 +683,7 @@ module foyer_t2_tb;
       port_pointer[n] = port_start[n][port_frame[n] % case_frames];
     end else begin
       body_accepted[frame]++;
+      if (record[76:75] != 2'd0) codeblocks_accepted[frame]++;
       port_pointer[n]++;
     end
   endfunction
@@ -787,6 +815,14 @@ module foyer_t2_tb;
     int frame;
     if (w_bursts_ahead > 0) w_bursts_ahead--;
     else aw_ids.push_back(axi_awid);
+    if (axi_awid == 4'd0) frame = spill_frame(axi_awaddr, 1'b0);
+    else frame = -1;
+    write_frames.push_back(frame);
+    if (frame >= 0) begin
+      writes_open[frame]++;
+      if (writes_open[frame] > writes_open_peak[frame]) writes_open_peak[frame] = writes_open[frame];
+    end
+    if (w_hold_drive && axi_awid == 4'd0) w_hold_bursts++;
     if (axi_awsize != 3'd3 || axi_awburst != 2'b01)
       fail($sformatf("write burst at 0x%08h has awsize %0d and awburst %0d", axi_awaddr, axi_awsize, axi_awburst));
     if (axi_awid == 4'd1) begin
@@ -799,7 +835,6 @@ module foyer_t2_tb;
     end
     if (int'(axi_awlen) != slot_bytes / 8 - 1)
       fail($sformatf("spill burst at 0x%08h has awlen %0d, expected %0d", axi_awaddr, axi_awlen, slot_bytes / 8 - 1));
-    frame = spill_frame(axi_awaddr, 1'b0);
     if (frame < 0)
       fail($sformatf("spill write at 0x%08h is not a code-block slot of a frame being ingested (bases 0x%08h 0x%08h)",
                      axi_awaddr, spill_base(0), spill_base(1)));
@@ -815,6 +850,12 @@ module foyer_t2_tb;
       if (aw_ids.size() > 0) void'(aw_ids.pop_front());
       else w_bursts_ahead++;
     end
+  endfunction
+
+  function automatic void observe_write_response();
+    if (write_frames.size() == 0) return;
+    if (write_frames[0] >= 0) writes_open[write_frames[0]]--;
+    void'(write_frames.pop_front());
   endfunction
 
   function automatic void observe_read_address();
@@ -910,13 +951,83 @@ module foyer_t2_tb;
     dsc_ready_next = !chance(descriptor_stall_percent);
   endfunction
 
+  // WRITE CHANNEL HOLDS
+  // While axi_wready is held low the block parks spill beats in its spill
+  // memory and keeps taking slots, each of which shows as a burst address.
+  // A hold is judged only when the ingest frame has enough code-blocks left
+  // to fill the memory twice over.
+  function automatic int stall_slots();
+    return SPILL_STALL_BEATS / (slot_bytes / 8);
+  endfunction
+
+  function automatic int ingest_frame();
+    int frame = port_frame[0];
+    for (int n = 1; n < PORTS; n++)
+      if (port_frame[n] < frame) frame = port_frame[n];
+    return frame;
+  endfunction
+
+  function automatic void start_write_hold(input int cycles, input bit judge);
+    int frame = ingest_frame();
+    w_hold_next = 1'b1;
+    w_hold_left = cycles;
+    w_hold_bursts = 0;
+    w_hold_judged = judge && frame < total_frames && frame_started[frame]
+                    && codeblocks[frame % case_frames] - codeblocks_accepted[frame] >= 2 * stall_slots();
+  endfunction
+
+  function automatic void end_write_hold();
+    if (w_hold_judged) begin
+      w_holds_judged++;
+      if (w_hold_bursts < stall_slots() / 2)
+        fail($sformatf("axi_wready held low and only %0d spill bursts taken; the spill memory holds %0d slots", w_hold_bursts,
+                       stall_slots()));
+    end
+    w_hold_next = 1'b0;
+    w_hold_left = 0;
+    w_hold_judged = 1'b0;
+  endfunction
+
+  function automatic void step_write_hold();
+    if (w_hold_left > 0) begin
+      w_hold_left--;
+      if (w_hold_left == 0) begin
+        if (clk_reset_trigger == 1) fail("rst_n point 1: the four ingest skid buffers never filled while axi_wready was held low");
+        end_write_hold();
+      end
+    end else if (write_hold_every > 0 && driving) begin
+      w_hold_countdown++;
+      if (w_hold_countdown >= write_hold_every) begin
+        w_hold_countdown = 0;
+        start_write_hold(write_hold_cycles, 1'b1);
+      end
+    end
+  endfunction
+
+  // An open port whose ready is low while it offers a record has both skid
+  // entries full.
+  function automatic bit skid_buffers_full();
+    for (int n = 0; n < PORTS; n++)
+      if (!ing_valid_drive[n] || ing_ready_pin[n] || port_frame[n] != 0) return 1'b0;
+    return ports_open_cycle >= 0;
+  endfunction
+
   // clk RESET PULSES
   // A pulse is held exactly four cycles: asserted just after the trigger
   // edge and released just after the fourth edge that follows.
   function automatic bit reset_trigger_met(input bit took_header, input bit took_descriptor, input bit took_w);
     int target_frame = total_frames > 1 ? 1 : 0;
     case (clk_reset_trigger)
-      1: return frame_started[0] && body_accepted[0] * 2 >= body_records[0];
+      // W is held from a quarter of frame 0 on, so that every builder stops
+      // and all four ports hold records in their skid buffers
+      1: begin
+        if (w_hold_left == 0 && frame_started[0] && body_accepted[0] * 4 >= body_records[0]) start_write_hold(4000, 1'b0);
+        if (w_hold_left > 0 && skid_buffers_full()) begin
+          end_write_hold();
+          return 1'b1;
+        end
+        return 1'b0;
+      end
       2: return took_w && w_beats_in_burst == 3;
       3: return out_frame == target_frame && out_words_in_frame >= 3
                 && ((took_header && !hdr_last) || (took_descriptor && out_pending > 0));
@@ -933,8 +1044,9 @@ module foyer_t2_tb;
         clk_resets_done++;
       end
     end else if (clk_reset_trigger != 0 && driving && reset_trigger_met(took_header, took_descriptor, took_w)) begin
-      $display("rst_n pulse %0d at cycle %0d: frame %0d, %0d records of frame 0 taken, %0d beats into a write burst, output frame %0d word %0d",
-               clk_reset_trigger, cycle, out_frame, body_accepted[0], w_beats_in_burst, out_frame, out_words_in_frame);
+      $display("rst_n pulse %0d at cycle %0d: frame %0d, %0d records of frame 0 taken, %0d beats into a write burst, output frame %0d word %0d, ready %b%b%b%b",
+               clk_reset_trigger, cycle, out_frame, body_accepted[0], w_beats_in_burst, out_frame, out_words_in_frame,
+               ing0_ready, ing1_ready, ing2_ready, ing3_ready);
       clk_reset_trigger = 0;
       clk_reset_left = 4;
       rst_n_pulse_next = 1'b0;
@@ -954,13 +1066,21 @@ module foyer_t2_tb;
 
     if (rst_n && !rst_n_seen) release_cycle = cycle;
     rst_n_seen = rst_n;
+    if (scan_release_check && rst_n && cycle == release_cycle + 1) begin
+      scan_release_check = 1'b0;
+      if (!axi_bready || !axi_rready)
+        fail($sformatf("scan test: axi_bready %b and axi_rready %b at the second clk edge after rst_n", axi_bready, axi_rready));
+    end
 
     if (checking && !run_over) begin
       check_protocol(took_header, took_descriptor);
       if (rst_n) begin
         if (axi_awvalid && axi_awready) aw_taken++;
         if (took_w) w_taken++;
-        if (axi_bvalid && axi_bready) b_taken++;
+        if (axi_bvalid && axi_bready) begin
+          b_taken++;
+          observe_write_response();
+        end
         if (axi_arvalid && axi_arready) ar_taken++;
         if (axi_rvalid && axi_rready) r_taken++;
         if (axi_awvalid && axi_awready) observe_write_address();
@@ -980,6 +1100,7 @@ module foyer_t2_tb;
       end
     end
 
+    step_write_hold();
     step_clk_reset(took_header, took_descriptor, took_w);
     step_ingest();
     step_stalls();
@@ -998,6 +1119,7 @@ module foyer_t2_tb;
     end
     hdr_ready_drive = hdr_ready_next;
     dsc_ready_drive = dsc_ready_next;
+    w_hold_drive = w_hold_next;
     rst_n_pulse = rst_n_pulse_next;
     random_axi = 16'($urandom);
     random_axi_data = {$urandom, $urandom};
@@ -1112,7 +1234,9 @@ module foyer_t2_tb;
   // ring_rst_n pulse of exactly four ring_clk cycles, asserted just after a
   // ring_clk edge, with a read of ID offered in the first cycle after it.
   // A word offered there may be dropped as a whole pair, but never half.
-  task automatic ring_reset_pulse();
+  // In scan test the node has no synchronizer to wait for, so the pair must
+  // be answered.
+  task automatic ring_reset_pulse(input bit must_answer = 1'b0);
     logic [15:0] value;
     bit lost;
     int pair;
@@ -1121,7 +1245,7 @@ module foyer_t2_tb;
       shadow[r] = reset_value[r];
       holding[r] = reset_value[r];
     end
-    pair = u_ring.queue_pair({2'b10, NODE, ADDR_ID}, 16'h0000, ID_VALUE, 16'hFFFF, 1'b1);
+    pair = u_ring.queue_pair({2'b10, NODE, ADDR_ID}, 16'h0000, ID_VALUE, 16'hFFFF, !must_answer);
     repeat (3) @(posedge ring_clk);
     #(DRIVE_SKEW);
     ring_release_next = 1'b1;
@@ -1130,6 +1254,7 @@ module foyer_t2_tb;
     ring_rst_n = 1'b1;
     ring_release_next = 1'b0;
     u_ring.wait_pair(pair, value, lost);
+    if (lost && must_answer) fail("ring read offered in the first ring_clk cycle after ring_rst_n in scan test was lost");
     if (lost) $display("ring word in the first ring_clk cycle after ring_rst_n: dropped with its pair");
     else $display("ring word in the first ring_clk cycle after ring_rst_n: answered");
   endtask
@@ -1299,6 +1424,38 @@ module foyer_t2_tb;
     end
   endtask
 
+  // SCAN TEST MODE RESETS
+  // With test_mode high both synchronizers are bypassed, so each domain
+  // leaves reset at the first edge of its clock after the pin rises. The
+  // registered axi_bready and axi_rready are then high by the second clk
+  // edge, where the synchronized path needs four.
+  task automatic scan_mode_resets();
+    logic [15:0] value;
+    @(posedge ring_clk);
+    #(DRIVE_SKEW);
+    rst_n_sequence = 1'b0;
+    ring_rst_n = 1'b0;
+    begin_epoch();
+    @(posedge ring_clk);
+    #(DRIVE_SKEW);
+    test_mode = 1'b1;
+    repeat (3) @(posedge clk);
+    #(DRIVE_SKEW);
+    scan_release_check = 1'b1;
+    rst_n_sequence = 1'b1;
+    repeat (4) @(posedge clk);
+    if (scan_release_check) fail("axi_bready and axi_rready were not checked after rst_n in scan test");
+    @(posedge ring_clk);
+    #(DRIVE_SKEW);
+    ring_reset_pulse(1'b1);
+    ring_read(ADDR_ID, ID_VALUE, 16'hFFFF, value);
+    ring_read(ADDR_FRAME, reset_value[ADDR_FRAME], read_mask(int'(ADDR_FRAME)), value);
+    ring_write(ADDR_PRECINCTS, 16'h0123);
+    ring_read(ADDR_PRECINCTS, 16'h0123, read_mask(int'(ADDR_PRECINCTS)), value);
+    if (!u_ring.idle) fail("ring words still in flight after the scan test resets");
+    $display("scan test resets: test_mode high, both resets pulsed, ring answered from the first cycle");
+  endtask
+
   // END OF RUN
   task automatic final_checks();
     logic [15:0] status;
@@ -1317,6 +1474,18 @@ module foyer_t2_tb;
     $display("budget check on %0d layers; %0d layers with budgets that are not nested or below the packet allowance", budget_layers_checked,
              budget_layers_skipped);
     if (!u_ring.idle) fail("ring words still in flight at the end");
+    if (write_hold_every > 0) begin
+      $display("%0d axi_wready holds judged against the spill memory", w_holds_judged);
+      if (w_holds_judged == 0) fail("no axi_wready hold came while a frame had enough code-blocks left");
+    end
+    if (waiting_writes_min > 0) begin
+      int peak = 0;
+      for (int f = 0; f < total_frames; f++)
+        if (writes_open_peak[f] > peak) peak = writes_open_peak[f];
+      $display("at most %0d spill bursts of one frame waited for their write response", peak);
+      if (peak < waiting_writes_min)
+        fail($sformatf("at most %0d spill bursts of one frame waited for a response, the run needs %0d", peak, waiting_writes_min));
+    end
     if (test_name == "full_hulls" && codeblocks[0] > 0) begin
       longint hundredths = (last_record_cycle - first_record_cycle + 1) * 100 / longint'(codeblocks[0]);
       $display("FIGURE ingest_cycles_per_cb %0d.%02d", hundredths / 100, hundredths % 100);
@@ -1388,6 +1557,15 @@ module foyer_t2_tb;
         axi_latency_max = 4;
         watchdog_cycles = 200_000;
       end
+      "slow_memory": begin
+        case_name = "workload";
+        write_backlog = 1_100;
+        axi_latency_max = 32;
+        write_hold_every = 2_500;
+        write_hold_cycles = 600;
+        waiting_writes_min = 1_025;
+        watchdog_cycles = 400_000;
+      end
       "full_hulls": begin
         case_name = "full_hulls";
         axi_latency_max = 1;
@@ -1414,6 +1592,9 @@ module foyer_t2_tb;
       frame_started[f] = 1'b0;
       frame_packed[f] = 1'b0;
       body_accepted[f] = 0;
+      codeblocks_accepted[f] = 0;
+      writes_open[f] = 0;
+      writes_open_peak[f] = 0;
     end
     for (int e = 0; e < ERROR_SLOTS; e++) begin
       memory_error_kind[e] = 2'd0;
@@ -1429,6 +1610,7 @@ module foyer_t2_tb;
     end
     void'($value$plusargs("axi_ready_percent=%d", axi_ready_percent));
     void'($value$plusargs("axi_latency=%d", axi_latency_max));
+    void'($value$plusargs("write_backlog=%d", write_backlog));
     $display("run %s, case %s, seed %0d", test_name, case_name, seed);
 
     load_case();
@@ -1463,6 +1645,7 @@ module foyer_t2_tb;
     for (int n = 0; n < PORTS; n++)
       if (port_frame[n] != total_frames) fail($sformatf("port %0d stopped at frame %0d", n, port_frame[n]));
     final_checks();
+    if (test_name == "reset_both") scan_mode_resets();
     finish_run();
   end
 
