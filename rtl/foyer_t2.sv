@@ -2,7 +2,7 @@
 module foyer_t2
   import foyer_t2_pkg::*;
 #(
-  parameter int HULL_POINTS = 16
+  parameter int HULL_POINTS = 12
 ) (
   // CLOCK AND RESET
   input  logic        clk,
