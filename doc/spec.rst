@@ -378,13 +378,17 @@ Placement
 
 Taps (``tapvpwrvgnd_1``) are placed every 14 um in each row, and each row
 piece ends in a ``decap_3``, since the kit has no end-cap cell. Every
-flip-flop is swapped for its scan twin after the floorplan, and the eight
-chains are stitched by location after global placement. Global placement is
-timing-driven at a target density of 0.60.
+flip-flop is swapped for its scan twin after the floorplan, with its scan
+pins left open. After global placement the eight chains are stitched by
+location, and the scan enable reaches the flip-flops through a tree built by
+location (groups of at most 32 pins under a ``buf_4``, at most 20 of those
+under a ``buf_8``). Global placement is timing-driven at a target density of
+0.60, after every port has its own ``buf_4``.
 
 ``scripts/check_floorplan.py`` holds a placed database and the flow settings
-to this section: utilization (38 to 47% for ``cinema``, 40 to 50% for
-``archive``), the aspect ratio, macro orientations, streets, halos and top
+to this section: utilization (40 to 50% for ``cinema``, 43 to 54% for
+``archive``, which allows the start value and the repair buffers of global
+placement), the aspect ratio, macro orientations, streets, halos and top
 edges, the side and layer of every pin, the clock and reset at the southeast
 corner, taps in every row, scan on every flip-flop, and routing on met1 to
 met4.

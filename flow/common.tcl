@@ -10,6 +10,10 @@ if {[info exists ::env(SDC)]} {
   read_sdc $::env(SDC)
 }
 
+# CELLS NOT TO USE
+# Probe cells carry metal on every layer, and the low-power cells need supplies of their own.
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
 # WIRE PARASITICS
 # Per-micron values for sky130 met1 to met4 at minimum width, as correlated to extraction for
 # the sky130hd platform of OpenROAD-flow-scripts. Signals are estimated on met2, clocks on met3.

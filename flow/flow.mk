@@ -153,22 +153,25 @@ $(FLOW_DIR)/dplace.odb: $(FLOW_DIR)/dplace.key
 .PHONY: place
 place: $(FLOW_DIR)/dplace.odb
 
-# TIMING REPORTS
-# make report STAGE=gplace (or dplace), MODE=func or shift, at the slow corner.
+# REPORTS
+# make report, image or congestion with STAGE=gplace or dplace and MODE=func or shift read an
+# existing database and rebuild nothing.
 STAGE ?= dplace
 MODE  ?= func
 .PHONY: report
-report: $(FLOW_DIR)/$(STAGE).odb
+report:
+	@test -f $(FLOW_DIR)/$(STAGE).odb || (echo "no $(FLOW_DIR)/$(STAGE).odb: make it first"; exit 1)
 	@mkdir -p $(FLOW_DIR)/reports
-	$(OPENROAD_ENV) INPUT_DB=$< SDC=constraints/$(MODE).sdc STAGE=$(STAGE) MODE=$(MODE) REPORT_DIR=$(FLOW_DIR)/reports \
+	$(OPENROAD_ENV) INPUT_DB=$(FLOW_DIR)/$(STAGE).odb SDC=constraints/$(MODE).sdc STAGE=$(STAGE) MODE=$(MODE) REPORT_DIR=$(FLOW_DIR)/reports \
 	openroad -exit -no_splash -no_init -threads $(THREADS) flow/report_timing.tcl > $(FLOW_DIR)/reports/$(STAGE)_$(MODE).log 2>&1 \
 	  || (tail -30 $(FLOW_DIR)/reports/$(STAGE)_$(MODE).log; exit 1)
 	@cat $(FLOW_DIR)/reports/$(STAGE)_$(MODE).summary
 
 # PLACEMENT PICTURE
 .PHONY: image
-image: $(FLOW_DIR)/$(STAGE).odb
-	openroad -python -exit -no_splash flow/placement_image.py dump $< $(FLOW_DIR)/$(STAGE).shapes.json > /dev/null 2>&1
+image:
+	@test -f $(FLOW_DIR)/$(STAGE).odb || (echo "no $(FLOW_DIR)/$(STAGE).odb: make it first"; exit 1)
+	openroad -python -exit -no_splash flow/placement_image.py dump $(FLOW_DIR)/$(STAGE).odb $(FLOW_DIR)/$(STAGE).shapes.json > /dev/null 2>&1
 	python3 flow/placement_image.py draw $(FLOW_DIR)/$(STAGE).shapes.json $(FLOW_DIR)/$(STAGE).png
 	@echo $(FLOW_DIR)/$(STAGE).png
 
@@ -195,3 +198,14 @@ ci-flow: $(FLOW_DIR)/stitch.odb $(LEF_MACROS)
 	signoff run signoff/foyer_t2.toml --early $(FLOW_DIR)/stitch.odb
 	REVISION=$(REVISION) openroad -python -exit -no_splash scripts/check_floorplan.py $(FLOW_DIR)/stitch.odb 2>&1 | grep "^check:"; \
 	  exit $${PIPESTATUS[0]}
+
+# TRIAL GLOBAL ROUTE
+.PHONY: congestion
+CONGESTION_ITERATIONS ?= 10
+congestion:
+	@test -f $(FLOW_DIR)/$(STAGE).odb || (echo "no $(FLOW_DIR)/$(STAGE).odb: make it first"; exit 1)
+	@mkdir -p $(FLOW_DIR)/reports
+	$(OPENROAD_ENV) INPUT_DB=$(FLOW_DIR)/$(STAGE).odb STAGE=$(STAGE) REPORT_DIR=$(FLOW_DIR)/reports CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) \
+	openroad -exit -no_splash -no_init -threads $(THREADS) flow/congestion.tcl > $(FLOW_DIR)/reports/$(STAGE)_congestion.log 2>&1 \
+	  || (tail -30 $(FLOW_DIR)/reports/$(STAGE)_congestion.log; exit 1)
+	@grep -A12 "Final congestion report" $(FLOW_DIR)/reports/$(STAGE)_congestion.log

@@ -21,7 +21,15 @@ puts $summary [format "setup WNS %.3f ns TNS %.2f ns" [sta::time_sta_ui $setup_w
 puts $summary [format "hold WNS %.3f ns TNS %.2f ns" [sta::time_sta_ui $hold_wns] [sta::time_sta_ui $hold_tns]]
 puts $summary [format "setup violating endpoints %d" [sta::endpoint_violation_count max]]
 puts $summary [format "hold violating endpoints %d" [sta::endpoint_violation_count min]]
-puts $summary [format "standard-cell area %.0f um2" [rsz::design_area]]
+set cell_area 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match *decap* [$master getName]]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+  }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+puts $summary [format "standard-cell area %.0f um2 (taps included, decap excluded)" [expr {$cell_area / $dbu / $dbu}]]
 close $summary
 
 # WORST PATHS
@@ -44,7 +52,7 @@ proc unit_of {pin} {
 set units [open $prefix.units w]
 puts $units [format "%-8s %-40s %-40s %s" slack "start unit" "end unit" "endpoint"]
 set ends [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
-foreach path_end $ends {
+foreach path_end [lrange $ends 0 9] {
   set start [get_property $path_end startpoint]
   set end [get_property $path_end endpoint]
   puts $units [format "%-8.3f %-40s %-40s %s" [get_property $path_end slack] [unit_of $start] [unit_of $end] [get_full_name $end]]

@@ -30,8 +30,11 @@ for inst in flops:
     connections = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()
                    if iterm.getNet() is not None and iterm.getMTerm().getSigType() not in ("POWER", "GROUND")}
     name = inst.getName()
+    group = inst.getGroup()
     odb.dbInst_destroy(inst)
     new = odb.dbInst_create(block, twin, name)
+    if group is not None:
+        group.addInst(new)
     for pin, net in connections.items():
         new.findITerm(pin).connect(net)
     if connections.get("Q") is None:
