@@ -1,0 +1,75 @@
+Runs
+====
+
+Every run is of the ``cinema`` revision at the slow corner (ss, 1.60 V,
+100 C), with the SRAMs on their typical view derated by 10%, so all timing
+figures here are estimates. Timing at placement uses ideal clocks and
+placement parasitics, with 0.36 ns of setup uncertainty and 5% OCV. Overflow
+is the final global placement overflow, or the trial global route where one
+was run. No run has reached detailed routing, so no DRC count exists yet.
+The placement of the first full run is in ``first-placement.png`` (cells of
+the rate allocator blue, DRAM interface orange, packet builder green, ring
+configuration purple, unnamed logic grey, memories dark, pins red).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `hull-points`_
+     - 1712233 and after
+     - synthesis at ``HULL_POINTS`` 12, 16, 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 419,876 / 447,053 / 473,664
+   * - `placement-repair`_
+     - 1712233
+     - global placement, stopped in its first timing-driven repair
+     - 
+     - 
+     - 
+     - 0.63 when stopped
+     - 
+     - 
+   * - `first-placement`_
+     - 8503253
+     - detailed placement and a trial global route
+     - +0.729
+     - 0.00
+     - +0.244
+     - 87,818 (10 iterations), 118,079 (50)
+     - not routed
+     - 568,686
+   * - `first-placement`_, fence attempt
+     - 8503253
+     - global placement, stopped by RSZ-2008
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `ci-flow`_
+     - 8503253 (timing), 0420f83 (clean run)
+     - global placement and stitching, CI checks pass
+     - +0.786 (global placement)
+     - 0.00
+     - +0.271
+     - 0.0995 (placement)
+     - 
+     - 561,306
+
+.. _hull-points: hull-points.rst
+.. _placement-repair: placement-repair.rst
+.. _first-placement: first-placement.rst
+.. _ci-flow: ci-flow.rst
