@@ -123,7 +123,10 @@ repair inside timing-driven placement stopped both times with::
 
    [CRITICAL RSZ-2008] buffering pin _66579_/Y: wire step options empty
 
-The region is therefore not in the flow. Scan replacement now keeps any group
+A third try, outside the flow on the power grid database with plain (not
+timing-driven) global placement, so that no repair runs inside the placer,
+diverged twice (``GPL-0307`` at the default settings, ``GPL-0305`` with
+``-max_phi_coef 1.02``). The region is therefore not in the flow. Scan replacement now keeps any group
 membership, so a region can be tried again without that change.
 
 Next

@@ -30,6 +30,11 @@ lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
 reason = "The memory Liberty sets 0.04 ns on its address and mask pins, outside what any cell drives and at the top of its own tables, whose values are flat. The SDC limit of 0.75 ns holds them."
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "The lockup latch between the last clk flip-flop of scan chain 0 and the ring_clk flip-flops that end it, open while clk is low, so that shifting across the two clocks has no hold race."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
