@@ -283,9 +283,9 @@ excluded) over the core less the macros and their 10 um halos.
      - 43.5%
 
 The outline is computed by ``flow/floorplan.py`` from the ``archive``
-estimate in ``flow/flow.mk`` and is frozen at RTL freeze. Taps, scan and
-repair buffers are expected to add 7 to 10 points of utilization by the end
-of the flow.
+estimate in ``flow/flow.mk`` and is frozen at RTL freeze. Port, repair,
+clock tree and hold buffers add to the utilization as the flow goes on. The
+first detailed placement of ``cinema`` ended at 48.1%.
 
 Macro placement
 ~~~~~~~~~~~~~~~
