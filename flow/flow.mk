@@ -19,14 +19,13 @@ RTL_FILES := $(if $(RTL_STUB),rtl/foyer_t2_pkg.sv rtl/clock_gate.sv rtl/sram_256
 # KIT VIEWS
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 LIB_SLOW   := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
-LIB_FAST   := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF   := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SC_LEF     := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SRAM_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 MACROS     := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 LIB_MACROS := $(MACROS:%=$(FLOW_DIR)/lib/%.lib)
 LEF_MACROS := $(MACROS:%=$(FLOW_DIR)/lib/%.lef)
-export LIB_SLOW LIB_FAST TECH_LEF SC_LEF
+export LIB_SLOW TECH_LEF SC_LEF
 
 # STAGE KEYS
 # A key holds the hash of a stage's inputs and settings. It is rewritten only when that
@@ -135,6 +134,9 @@ $(FLOW_DIR)/stitch.key: FORCE | $(FLOW_DIR)/gplace.odb
 $(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/stitch.key
 	$(call run_openroad,$(FLOW_DIR)/gplace.odb,-python flow/scan_stitch.py,CHAIN_FILE=$(FLOW_DIR)/scan_chains.txt)
 	@grep "^scan:" $(@:.odb=.log)
+
+.PHONY: stitch
+stitch: $(FLOW_DIR)/stitch.odb
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 $(FLOW_DIR)/resize.key: FORCE | $(FLOW_DIR)/stitch.odb

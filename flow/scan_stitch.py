@@ -221,6 +221,7 @@ with open(chain_file, "w") as record:
             record.write(f"{index} {inst.getName()}\n")
 for index, chain in enumerate(chains):
     print(f"scan: chain {index} has {len(chain)} flip-flops")
+print(f"scan: chain 0 ends with {len(ring)} ring_clk flip-flops behind scan_lockup")
 
 design.evalTclString("global_connect")
 design.writeDb(os.environ["OUTPUT_DB"])
