@@ -2,3 +2,4 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include ci.mk
