@@ -73,3 +73,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _placement-repair: placement-repair.rst
 .. _first-placement: first-placement.rst
 .. _ci-flow: ci-flow.rst
+
+The function runs (bench, mutants, coverage) are recorded in `bench`_.
+
+.. _bench: bench.rst
