@@ -142,10 +142,38 @@ Status to ``ring_config``
   ports reopen, after every beat of the previous frame has been taken.
 
 ``rate_allocator`` to the packing side: frame queue head
-  ``fq_valid``, ``fq_cfg`` (the frame's latched configuration),
-  ``fq_thresholds[7:0][9:0]`` (``T_l``) and ``fq_parity``. ``fq_pop`` from
-  ``packet_builder`` is a one-cycle pulse when the frame's last descriptor or
-  header word has been taken.
+  ``fq_valid``, ``fq_job`` (``frame_job_t`` of ``foyer_t2_pkg``, 179 bits)
+  and ``fq_parity``. ``fq_pop`` from ``packet_builder`` is a one-cycle pulse
+  when the frame's last descriptor or header word has been taken. The entry
+  carries the thresholds and only the part of the frame's latched
+  configuration that packing uses:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - field
+       - bits
+       - content
+     * - ``thresholds``
+       - 80
+       - ``T_l`` for layers 0 to 7, 512 from layer ``L`` up
+     * - ``spill_base``
+       - 20
+       - bits 31:12 of the frame's own spill base (``SPILL_BASE0`` for an
+         even frame, ``SPILL_BASE1`` for an odd one)
+     * - ``plt_base``
+       - 32
+       - ``PLT_BASE``, for the PLT coder of ``archive``, which writes each
+         frame's table on the packing side. Unused in ``cinema``
+     * - ``layers``, ``order``, ``components``, ``resolutions``,
+         ``precincts``, ``grid``
+       - 47
+       - as in ``frame_cfg_t``
+
+  The budgets stay in ``rate_allocator``, where the frame queue keeps them
+  beside each entry for the threshold search. An entry and its budgets are
+  loaded when the frame's ingest starts, and its thresholds when the search
+  ends.
 
 ``packet_builder`` to ``dram_interface``: precinct fetch
   ``fetch_valid``, ``fetch_ready``, ``fetch_cb_first[14:0]``,

@@ -19,8 +19,7 @@ module dram_interface
 
   // FRAME QUEUE HEAD
   input  logic             fq_valid,
-  input  frame_cfg_t       fq_cfg,
-  input  logic [7:0][9:0]  fq_thresholds,
+  input  frame_job_t       fq_job,
   input  logic             fq_parity,
 
   // PRECINCT FETCH
@@ -218,8 +217,7 @@ module dram_interface
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .fq_valid        (fq_valid),
-    .fq_cfg          (fq_cfg),
-    .fq_thresholds   (fq_thresholds),
+    .fq_job          (fq_job),
     .fq_parity       (fq_parity),
     .area_idle       (area_idle),
     .fetch_valid     (fetch_valid),

@@ -122,8 +122,7 @@ module foyer_t2
   logic             spill_parity;
 
   logic             fq_valid;
-  frame_cfg_t       fq_cfg;
-  logic [7:0][9:0]  fq_thresholds;
+  frame_job_t       fq_job;
   logic             fq_parity;
   logic             fq_pop;
 
@@ -211,8 +210,7 @@ module foyer_t2
     .spill_base    (spill_base),
     .spill_parity  (spill_parity),
     .fq_valid      (fq_valid),
-    .fq_cfg        (fq_cfg),
-    .fq_thresholds (fq_thresholds),
+    .fq_job        (fq_job),
     .fq_parity     (fq_parity),
     .fq_pop        (fq_pop)
   );
@@ -232,8 +230,7 @@ module foyer_t2
     .spill_base      (spill_base),
     .spill_parity    (spill_parity),
     .fq_valid        (fq_valid),
-    .fq_cfg          (fq_cfg),
-    .fq_thresholds   (fq_thresholds),
+    .fq_job          (fq_job),
     .fq_parity       (fq_parity),
     .fetch_valid     (fetch_valid),
     .fetch_ready     (fetch_ready),
@@ -303,7 +300,7 @@ module foyer_t2
     .rst_n           (rst_sync_n),
     .scan_en         (scan_en),
     .fq_valid        (fq_valid),
-    .fq_cfg          (fq_cfg),
+    .fq_job          (fq_job),
     .fq_pop          (fq_pop),
     .fetch_valid     (fetch_valid),
     .fetch_ready     (fetch_ready),

@@ -35,4 +35,19 @@ package foyer_t2_pkg;
     logic [23:0]      grid;           // resolution r: [4r+1:4r] width-1, [4r+3:4r+2] height-1
   } frame_cfg_t;
 
+  // Frame queue entry: the part of a frame's latched configuration that packing
+  // uses, and its thresholds. Keep the thresholds the top field, because the
+  // frame queue loads them apart from the rest.
+  typedef struct packed {
+    logic [7:0][9:0] thresholds;      // T_l, 512 for the unused layers
+    logic [31:12]    spill_base;      // the frame's own, SPILL_BASE0 or SPILL_BASE1
+    logic [31:0]     plt_base;        // archive revision only
+    logic [3:0]      layers;
+    logic [1:0]      order;
+    logic [1:0]      components;
+    logic [2:0]      resolutions;
+    logic [11:0]     precincts;
+    logic [23:0]     grid;
+  } frame_job_t;
+
 endpackage

@@ -6,7 +6,7 @@ module packet_builder import foyer_t2_pkg::*; (
 
   // FRAME QUEUE HEAD
   input  logic        fq_valid,
-  input  frame_cfg_t  fq_cfg,
+  input  frame_job_t  fq_job,
   output logic        fq_pop,
 
   // PRECINCT FETCH
@@ -113,7 +113,7 @@ module packet_builder import foyer_t2_pkg::*; (
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .fq_valid           (fq_valid),
-    .fq_cfg             (fq_cfg),
+    .fq_job             (fq_job),
     .frame_done         (fq_pop),
     .fetch_valid        (fetch_valid),
     .fetch_ready        (fetch_ready),

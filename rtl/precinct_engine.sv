@@ -6,7 +6,7 @@ module precinct_engine import foyer_t2_pkg::*; (
 
   // FRAME QUEUE HEAD
   input  logic        fq_valid,
-  input  frame_cfg_t  fq_cfg,
+  input  frame_job_t  fq_job,
   input  logic        frame_done,
 
   // PRECINCT FETCH
@@ -133,10 +133,10 @@ module precinct_engine import foyer_t2_pkg::*; (
   logic [2:0]  res_max;
   logic [11:0] prec_max;
 
-  assign layer_max = fq_cfg.layers[2:0] - 3'd1;
-  assign comp_max  = fq_cfg.components - 2'd1;
-  assign res_max   = fq_cfg.resolutions - 3'd1;
-  assign prec_max  = fq_cfg.precincts - 12'd1;
+  assign layer_max = fq_job.layers[2:0] - 3'd1;
+  assign comp_max  = fq_job.components - 2'd1;
+  assign res_max   = fq_job.resolutions - 3'd1;
+  assign prec_max  = fq_job.precincts - 12'd1;
 
   // UNIT CLOCK
   frame_state_t frame_state;
@@ -163,8 +163,8 @@ module precinct_engine import foyer_t2_pkg::*; (
   logic        issue;
   logic        issue_frame_end;
 
-  assign init_cbs       = cbs_of(fq_cfg.grid, init_res);
-  assign init_addend    = init_cbs[init_bit] ? ({3'b000, fq_cfg.precincts} << init_bit) : 15'd0;
+  assign init_cbs       = cbs_of(fq_job.grid, init_res);
+  assign init_addend    = init_cbs[init_bit] ? ({3'b000, fq_job.precincts} << init_bit) : 15'd0;
   assign init_step_last = (init_bit == 3'd5) && (init_res == res_max);
   assign run_start      = (frame_state == FRAME_INIT) && init_step_last;
 
@@ -220,14 +220,14 @@ module precinct_engine import foyer_t2_pkg::*; (
   logic         offset_clk;
   logic         fetch_handshake;
 
-  assign gen_cbs       = cbs_of(fq_cfg.grid, gen_res);
+  assign gen_cbs       = cbs_of(fq_job.grid, gen_res);
   assign gen_comp_last = gen_comp == comp_max;
   assign gen_res_last  = gen_res == res_max;
   assign gen_prec_last = gen_prec == prec_max;
   assign gen_final     = gen_comp_last && gen_res_last && gen_prec_last;
   assign gen_advance   = fetch_handshake;
-  assign offset_add    = gen_advance && ((fq_cfg.order == ORDER_CPRL) || gen_comp_last);
-  assign offset_shift  = gen_advance && (fq_cfg.order == ORDER_CPRL) && gen_res_last && gen_prec_last;
+  assign offset_add    = gen_advance && ((fq_job.order == ORDER_CPRL) || gen_comp_last);
+  assign offset_shift  = gen_advance && (fq_job.order == ORDER_CPRL) && gen_res_last && gen_prec_last;
   assign gen_load      = run_start || gen_advance;
 
   clock_gate u_gen_gate (
@@ -249,7 +249,7 @@ module precinct_engine import foyer_t2_pkg::*; (
       gen_prec      <= 12'd0;
       gen_comp_base <= 15'd0;
     end else begin
-      case (fq_cfg.order)
+      case (fq_job.order)
         ORDER_PCRL: begin
           if (!gen_res_last) begin
             gen_res <= gen_res + 3'd1;
@@ -495,8 +495,8 @@ module precinct_engine import foyer_t2_pkg::*; (
   assign setup_pop  = (setup_count != 2'd0) && !wb_valid && !write_back_busy[setup_head.half];
   assign fold_half  = setup_head.half;
 
-  assign setup_wm1  = width_m1_of(fq_cfg.grid, rec_res[setup_half]);
-  assign setup_hm1  = height_m1_of(fq_cfg.grid, rec_res[setup_half]);
+  assign setup_wm1  = width_m1_of(fq_job.grid, rec_res[setup_half]);
+  assign setup_hm1  = height_m1_of(fq_job.grid, rec_res[setup_half]);
   assign setup_area = area_of(setup_wm1, setup_hm1);
 
   always_comb begin
@@ -652,10 +652,10 @@ module precinct_engine import foyer_t2_pkg::*; (
   logic       forward;
   logic       cbl_half;
 
-  assign code_wm1      = width_m1_of(fq_cfg.grid, rec_res[code_half]);
-  assign code_hm1      = height_m1_of(fq_cfg.grid, rec_res[code_half]);
+  assign code_wm1      = width_m1_of(fq_job.grid, rec_res[code_half]);
+  assign code_hm1      = height_m1_of(fq_job.grid, rec_res[code_half]);
   assign code_area     = area_of(code_wm1, code_hm1);
-  assign code_cbs      = cbs_of(fq_cfg.grid, rec_res[code_half]);
+  assign code_cbs      = cbs_of(fq_job.grid, rec_res[code_half]);
   assign x_last        = cur_x == code_wm1;
   assign y_last        = cur_y == code_hm1;
   assign band_last     = cur_band == ((rec_res[code_half] == 3'd0) ? 2'd0 : 2'd2);

@@ -34,8 +34,7 @@ module rate_allocator
 
   // frame queue head
   output logic             fq_valid,
-  output frame_cfg_t       fq_cfg,
-  output logic [7:0][9:0]  fq_thresholds,
+  output frame_job_t       fq_job,
   output logic             fq_parity,
   input  logic             fq_pop
 );
@@ -80,7 +79,8 @@ module rate_allocator
   logic [7:0]       search_wr_addr;
   logic [3:0]       search_rd_en;
   logic [7:0]       search_rd_addr;
-  frame_cfg_t       search_cfg;
+  logic [7:0][31:0] search_budgets;
+  frame_job_t       search_job;
   logic [1:0]       slot_free;
   logic [1:0]       slot_ended;
 
@@ -189,11 +189,15 @@ module rate_allocator
     .scan_en         (scan_en),
     .start           (search_start),
     .start_histogram (search_parity),
-    .frame_cfg       (search_cfg),
     .init_done       (init_done),
     .idle            (search_idle),
     .done            (search_done),
     .thresholds      (search_thresholds),
+    .budgets         (search_budgets),
+    .layers          (search_job.layers),
+    .components      (search_job.components),
+    .resolutions     (search_job.resolutions),
+    .precincts       (search_job.precincts),
     .mem_wr_en       (search_wr_en),
     .mem_wr_addr     (search_wr_addr),
     .mem_rd_en       (search_rd_en),
@@ -237,10 +241,10 @@ module rate_allocator
     .search_thresholds (search_thresholds),
     .slot_free         (slot_free),
     .slot_ended        (slot_ended),
-    .search_cfg        (search_cfg),
+    .search_budgets    (search_budgets),
+    .search_job        (search_job),
     .fq_valid          (fq_valid),
-    .fq_cfg            (fq_cfg),
-    .fq_thresholds     (fq_thresholds),
+    .fq_job            (fq_job),
     .fq_parity         (fq_parity),
     .fq_pop            (fq_pop)
   );

@@ -10,8 +10,7 @@ module readback
 
   // FRAME QUEUE HEAD
   input  logic            fq_valid,
-  input  frame_cfg_t      fq_cfg,
-  input  logic [7:0][9:0] fq_thresholds,
+  input  frame_job_t      fq_job,
   input  logic            fq_parity,
   input  logic [1:0]      area_idle,
 
@@ -103,12 +102,10 @@ module readback
 
   // READ ADDRESS
   // Spill bases are 4 KB aligned, so only the page number takes part in the add.
-  logic [31:0] area_base;
   logic [19:0] page;
   logic        address_clk;
 
-  assign area_base = fq_parity ? fq_cfg.spill_base1 : fq_cfg.spill_base0;
-  assign page      = area_base[31:12] + 20'(command_cb[14:PAGE_SHIFT]);
+  assign page = fq_job.spill_base + 20'(command_cb[14:PAGE_SHIFT]);
 
   clock_gate u_address_gate (
     .clk         (clk),
@@ -209,9 +206,9 @@ module readback
     logic [17:0] layer_end;
 
     always_ff @(posedge beat_clk)
-      if (present1 && ({1'b0, point1[31:23]} >= fq_thresholds[layer]))
+      if (present1 && ({1'b0, point1[31:23]} >= fq_job.thresholds[layer]))
         layer_end <= {point1[22:17], point1[11:0]};
-      else if (present0 && ({1'b0, point0[31:23]} >= fq_thresholds[layer]))
+      else if (present0 && ({1'b0, point0[31:23]} >= fq_job.thresholds[layer]))
         layer_end <= {point0[22:17], point0[11:0]};
       else if (beat_first)
         layer_end <= 18'd0;
@@ -233,7 +230,7 @@ module readback
   end
 
   // RECORD
-  // Layers from fq_cfg.layers up are zero, and a slot with an error beat is empty.
+  // Layers from fq_job.layers up are zero, and a slot with an error beat is empty.
   logic [143:0] record;
   logic [7:0]   included;
   logic [3:0]   first_layer;
@@ -242,7 +239,7 @@ module readback
   for (genvar layer = 0; layer < 8; layer++) begin : g_record
     logic kept;
 
-    assign kept                   = (fq_cfg.layers > 4'(layer)) && !slot_error;
+    assign kept                   = (fq_job.layers > 4'(layer)) && !slot_error;
     assign record[18*layer +: 18] = kept ? ends[layer] : 18'd0;
     assign included[layer]        = kept && (ends[layer][17:12] != 6'd0);
   end

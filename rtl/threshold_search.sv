@@ -8,11 +8,17 @@ module threshold_search
 
   input  logic             start,
   input  logic             start_histogram,   // 0 A, 1 B
-  input  frame_cfg_t       frame_cfg,         // the searched frame's, stable while busy
   output logic             init_done,
   output logic             idle,
   output logic             done,
   output logic [7:0][9:0]  thresholds,
+
+  // searched frame, stable while busy
+  input  logic [7:0][31:0] budgets,
+  input  logic [3:0]       layers,
+  input  logic [1:0]       components,
+  input  logic [2:0]       resolutions,
+  input  logic [11:0]      precincts,
 
   // histogram memories, index 0 A even, 1 A odd, 2 B even, 3 B odd
   output logic [3:0]       mem_wr_en,
@@ -104,7 +110,7 @@ module threshold_search
   logic prepare_clk;
 
   for (genvar l = 0; l < 8; l++) begin : g_budget
-    assign layer_budget[l] = frame_cfg.budgets[l];
+    assign layer_budget[l] = budgets[l];
   end
 
   clock_gate u_prepare_gate (
@@ -117,8 +123,8 @@ module threshold_search
   always_ff @(posedge prepare_clk) begin
     case (state)
       BASE: begin
-        factor_shift <= {3'd0, frame_cfg.components} * {2'd0, frame_cfg.resolutions};
-        base_shift   <= {6'd0, frame_cfg.precincts, 2'd0};
+        factor_shift <= {3'd0, components} * {2'd0, resolutions};
+        base_shift   <= {6'd0, precincts, 2'd0};
         product      <= '0;
         cumulative   <= '0;
       end
@@ -262,7 +268,7 @@ module threshold_search
 
     assign raw[l] = value;
 
-    assign thresholds[l] = (l >= int'(frame_cfg.layers)) ? 10'd512 : (crossed[l] ? raw[l] : 10'd0);
+    assign thresholds[l] = (l >= int'(layers)) ? 10'd512 : (crossed[l] ? raw[l] : 10'd0);
   end
 
   // CONTROL

@@ -25,8 +25,7 @@ module tb_dram_interface;
   logic [31:0]      spill_base = '0;
   logic             spill_parity = 1'b0;
   logic             fq_valid = 1'b0;
-  frame_cfg_t       fq_cfg = '0;
-  logic [7:0][9:0]  fq_thresholds = '0;
+  frame_job_t       fq_job = '0;
   logic             fq_parity = 1'b0;
   logic             fetch_valid = 1'b0;
   logic             fetch_ready;
@@ -104,8 +103,7 @@ module tb_dram_interface;
     .spill_base      (spill_base),
     .spill_parity    (spill_parity),
     .fq_valid        (fq_valid),
-    .fq_cfg          (fq_cfg),
-    .fq_thresholds   (fq_thresholds),
+    .fq_job          (fq_job),
     .fq_parity       (fq_parity),
     .fetch_valid     (fetch_valid),
     .fetch_ready     (fetch_ready),
@@ -612,7 +610,7 @@ module tb_dram_interface;
           int           base;
           cb   = half_first[half] + half_setups[half];
           base = 240 * half + 5 * half_setups[half];
-          reference(slot_key(readback_frame, cb), layers, fq_thresholds, record, first, zero_planes);
+          reference(slot_key(readback_frame, cb), layers, fq_job.thresholds, record, first, zero_planes);
           if (setup_incl != first || setup_zbp != zero_planes)
             fail($sformatf("code-block %0d: set-up v %0d zbp %0d, expected %0d %0d",
                            cb, setup_incl, setup_zbp, first, zero_planes));
@@ -739,10 +737,9 @@ module tb_dram_interface;
     int              left;
     readback_frame = frame;
     layers         = random_between(1, 8);
-    fq_cfg         = '0;
-    fq_cfg.spill_base0 = area_base[0];
-    fq_cfg.spill_base1 = area_base[1];
-    fq_cfg.layers      = 4'(layers);
+    fq_job            = '0;
+    fq_job.spill_base = area_base[frame % 2][31:12];
+    fq_job.layers     = 4'(layers);
     fq_parity      = 1'(frame % 2);
     thresholds[0] = 10'(random_between(0, 3) == 0 ? random_between(0, 512) : random_between(150, 450));
     for (int layer = 1; layer < 8; layer++) begin
@@ -750,7 +747,7 @@ module tb_dram_interface;
       value = int'(thresholds[layer - 1]) - random_between(0, 70);
       thresholds[layer] = (layer >= layers) ? 10'($urandom_range(1023)) : (value < 0) ? 10'd0 : 10'(value);
     end
-    fq_thresholds = thresholds;
+    fq_job.thresholds = thresholds;
     fq_valid = 1'b1;
     first    = frame_first_cb[frame];
     left     = frame_cbs[frame];

@@ -29,7 +29,7 @@ module tb_packet_builder;
 
   // DUT SIGNALS
   logic        fq_valid;
-  frame_cfg_t  fq_cfg;
+  frame_job_t  fq_job;
   logic        fq_pop;
   logic        fetch_valid;
   logic        fetch_ready;
@@ -79,7 +79,7 @@ module tb_packet_builder;
     .rst_n           (rst_n),
     .scan_en         (1'b0),
     .fq_valid        (fq_valid),
-    .fq_cfg          (fq_cfg),
+    .fq_job          (fq_job),
     .fq_pop          (fq_pop),
     .fetch_valid     (fetch_valid),
     .fetch_ready     (fetch_ready),
@@ -156,17 +156,16 @@ module tb_packet_builder;
   // FRAME QUEUE
   int frame_index;
 
-  function automatic frame_cfg_t cfg_of(input logic [63:0] packed_cfg);
-    frame_cfg_t cfg;
-    cfg             = '0;
-    cfg.budgets     = '1;
-    cfg.layers      = packed_cfg[62:59];
-    cfg.order       = packed_cfg[58:57];
-    cfg.components  = packed_cfg[56:55];
-    cfg.resolutions = packed_cfg[54:52];
-    cfg.precincts   = packed_cfg[51:40];
-    cfg.grid        = packed_cfg[39:16];
-    return cfg;
+  function automatic frame_job_t job_of(input logic [63:0] packed_cfg);
+    frame_job_t job;
+    job             = '0;
+    job.layers      = packed_cfg[62:59];
+    job.order       = packed_cfg[58:57];
+    job.components  = packed_cfg[56:55];
+    job.resolutions = packed_cfg[54:52];
+    job.precincts   = packed_cfg[51:40];
+    job.grid        = packed_cfg[39:16];
+    return job;
   endfunction
 
   always @(negedge clk)
@@ -174,7 +173,7 @@ module tb_packet_builder;
       frame_index <= frame_index + 1;
 
   assign fq_valid = rst_n && (frame_index < frame_count);
-  assign fq_cfg   = cfg_of(frames_mem[frame_index < frame_count ? frame_index : 0]);
+  assign fq_job   = job_of(frames_mem[frame_index < frame_count ? frame_index : 0]);
 
   // READBACK MODEL
   // One fetch at a time: a latency, then per code-block its five record

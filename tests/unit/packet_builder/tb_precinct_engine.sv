@@ -10,7 +10,7 @@ module tb_precinct_engine;
 
   // DUT SIGNALS
   logic        fq_valid;
-  frame_cfg_t  fq_cfg;
+  frame_job_t  fq_job;
   logic        frame_done;
   logic        fetch_valid;
   logic        fetch_ready;
@@ -60,7 +60,7 @@ module tb_precinct_engine;
     .rst_n              (rst_n),
     .scan_en            (1'b0),
     .fq_valid           (fq_valid),
-    .fq_cfg             (fq_cfg),
+    .fq_job             (fq_job),
     .frame_done         (frame_done),
     .fetch_valid        (fetch_valid),
     .fetch_ready        (fetch_ready),
@@ -134,17 +134,17 @@ module tb_precinct_engine;
     return f;
   endfunction
 
-  function automatic frame_cfg_t cfg_of(input frame_t f);
-    frame_cfg_t cfg;
-    cfg             = '0;
-    cfg.layers      = 4'(f.layers);
-    cfg.order       = 2'(f.order);
-    cfg.components  = 2'(f.comps);
-    cfg.resolutions = 3'(f.ress);
-    cfg.precincts   = 12'(f.precs);
+  function automatic frame_job_t job_of(input frame_t f);
+    frame_job_t job;
+    job             = '0;
+    job.layers      = 4'(f.layers);
+    job.order       = 2'(f.order);
+    job.components  = 2'(f.comps);
+    job.resolutions = 3'(f.ress);
+    job.precincts   = 12'(f.precs);
     for (int r = 0; r < 6; r++)
-      cfg.grid[4 * r +: 4] = {2'(f.height[r] - 1), 2'(f.width[r] - 1)};
-    return cfg;
+      job.grid[4 * r +: 4] = {2'(f.height[r] - 1), 2'(f.width[r] - 1)};
+    return job;
   endfunction
 
   // REFERENCE
@@ -438,7 +438,7 @@ module tb_precinct_engine;
     cbls_checked        = 0;
     now                 = 0;
     fq_valid            = 1'b0;
-    fq_cfg              = '0;
+    fq_job              = '0;
     frame_done          = 1'b0;
     pending_odd         = 1'b0;
     layer               = 0;
@@ -474,7 +474,7 @@ module tb_precinct_engine;
         total += coded[i].count * frames[frame_number].layers;
       cbls = 0;
       @(negedge clk);
-      fq_cfg   = cfg_of(frames[frame_number]);
+      fq_job   = job_of(frames[frame_number]);
       fq_valid = 1'b1;
       fork
         wait (frame_done);

@@ -44,7 +44,7 @@ module tb_reset;
     .rst_n           (rst_n),
     .scan_en         (1'b0),
     .fq_valid        (1'b0),
-    .fq_cfg          ('x),
+    .fq_job          ('x),
     .fq_pop          (fq_pop),
     .fetch_valid     (fetch_valid),
     .fetch_ready     (1'b1),

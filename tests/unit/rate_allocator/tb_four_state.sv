@@ -23,8 +23,7 @@ module tb_four_state;
   logic [31:0]      spill_base;
   logic             spill_parity;
   logic             fq_valid;
-  frame_cfg_t       fq_cfg;
-  logic [7:0][9:0]  fq_thresholds;
+  frame_job_t       fq_job;
   logic             fq_parity;
   logic             fq_pop;
   int               errors;
@@ -57,8 +56,7 @@ module tb_four_state;
     .spill_base    (spill_base),
     .spill_parity  (spill_parity),
     .fq_valid      (fq_valid),
-    .fq_cfg        (fq_cfg),
-    .fq_thresholds (fq_thresholds),
+    .fq_job        (fq_job),
     .fq_parity     (fq_parity),
     .fq_pop        (fq_pop)
   );
@@ -94,7 +92,7 @@ module tb_four_state;
           $display("ERROR %0t: unknown control output, ready %b wr %b rd %b spill %b %b queue %b %b", $time,
                    ing_ready, hist_wr_en, hist_rd_en, spill_valid, spill_parity, fq_valid, fq_parity);
       end
-      if (fq_valid && unknown({fq_thresholds, fq_cfg})) begin
+      if (fq_valid && unknown(fq_job)) begin
         errors++;
         $display("ERROR %0t: frame queue head unknown", $time);
       end

@@ -29,8 +29,7 @@ module tb_rate_allocator;
   logic [31:0]      spill_base;
   logic             spill_parity;
   logic             fq_valid;
-  frame_cfg_t       fq_cfg;
-  logic [7:0][9:0]  fq_thresholds;
+  frame_job_t       fq_job;
   logic             fq_parity;
   logic             fq_pop;
 
@@ -57,8 +56,7 @@ module tb_rate_allocator;
     .spill_base    (spill_base),
     .spill_parity  (spill_parity),
     .fq_valid      (fq_valid),
-    .fq_cfg        (fq_cfg),
-    .fq_thresholds (fq_thresholds),
+    .fq_job        (fq_job),
     .fq_parity     (fq_parity),
     .fq_pop        (fq_pop)
   );
@@ -357,24 +355,27 @@ module tb_rate_allocator;
         errors++;
         $display("ERROR frame queue parity %b for frame %0d", fq_parity, pops);
       end
-      if (fq_cfg != c) begin
+      if (fq_job.spill_base != (pops % 2 == 0 ? c.spill_base0[31:12] : c.spill_base1[31:12]) ||
+          fq_job.plt_base != c.plt_base || fq_job.layers != c.layers || fq_job.order != c.order ||
+          fq_job.components != c.components || fq_job.resolutions != c.resolutions ||
+          fq_job.precincts != c.precincts || fq_job.grid != c.grid) begin
         errors++;
-        $display("ERROR frame %0d queue configuration differs from the one latched at its start", pops);
+        $display("ERROR frame %0d queue entry differs from the configuration latched at its start", pops);
       end
       for (int l = 0; l < 8; l++)
         budgets[l] = longint'(c.budgets[l]);
       packets = longint'(c.components) * longint'(c.resolutions) * longint'(c.precincts);
       thresholds(histograms[pops], budgets, int'(c.layers), packets, result);
       for (int l = 0; l < 8; l++)
-        if (int'(fq_thresholds[l]) != result[l]) begin
+        if (int'(fq_job.thresholds[l]) != result[l]) begin
           errors++;
-          $display("ERROR frame %0d layer %0d threshold %0d, expected %0d", pops, l, fq_thresholds[l], result[l]);
+          $display("ERROR frame %0d layer %0d threshold %0d, expected %0d", pops, l, fq_job.thresholds[l], result[l]);
         end
       if (queue_heads == pops) begin
         queue_heads++;
         $display("frame %0d: layers %0d, thresholds %0d %0d %0d %0d %0d %0d %0d %0d", pops, c.layers,
-                 fq_thresholds[0], fq_thresholds[1], fq_thresholds[2], fq_thresholds[3], fq_thresholds[4],
-                 fq_thresholds[5], fq_thresholds[6], fq_thresholds[7]);
+                 fq_job.thresholds[0], fq_job.thresholds[1], fq_job.thresholds[2], fq_job.thresholds[3], fq_job.thresholds[4],
+                 fq_job.thresholds[5], fq_job.thresholds[6], fq_job.thresholds[7]);
         fork
           begin
             automatic int delay = pop_delay;
