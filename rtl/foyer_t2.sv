@@ -169,8 +169,14 @@ module foyer_t2
   logic [8:0]       sg_rd_addr;
   logic [31:0]      sg_rd_data;
 
+  logic             plt_aw_valid;
   logic             plt_aw_ready;
+  logic [31:0]      plt_aw_addr;
+  logic [7:0]       plt_aw_len;
+  logic             plt_w_valid;
   logic             plt_w_ready;
+  logic [63:0]      plt_w_data;
+  logic             plt_w_last;
 
   logic             axi_wr_error;
   logic             axi_rd_error;
@@ -215,7 +221,6 @@ module foyer_t2
     .fq_pop        (fq_pop)
   );
 
-  // The PLT write source stays idle until the archive revision's coder is added.
   dram_interface #(
     .HULL_POINTS (HULL_POINTS)
   ) u_dram_interface (
@@ -254,14 +259,14 @@ module foyer_t2
     .sp_rd_en        (sp_rd_en),
     .sp_rd_addr      (sp_rd_addr),
     .sp_rd_data      (sp_rd_data),
-    .plt_aw_valid    (1'b0),
+    .plt_aw_valid    (plt_aw_valid),
     .plt_aw_ready    (plt_aw_ready),
-    .plt_aw_addr     (32'h0000_0000),
-    .plt_aw_len      (8'h00),
-    .plt_w_valid     (1'b0),
+    .plt_aw_addr     (plt_aw_addr),
+    .plt_aw_len      (plt_aw_len),
+    .plt_w_valid     (plt_w_valid),
     .plt_w_ready     (plt_w_ready),
-    .plt_w_data      (64'h0000_0000_0000_0000),
-    .plt_w_last      (1'b0),
+    .plt_w_data      (plt_w_data),
+    .plt_w_last      (plt_w_last),
     .axi_wr_error    (axi_wr_error),
     .axi_rd_error    (axi_rd_error),
     .axi_awid        (axi_awid),
@@ -340,6 +345,14 @@ module foyer_t2
     .dsc_valid       (dsc_valid),
     .dsc_ready       (dsc_ready),
     .dsc_data        (dsc_data),
+    .plt_aw_valid    (plt_aw_valid),
+    .plt_aw_ready    (plt_aw_ready),
+    .plt_aw_addr     (plt_aw_addr),
+    .plt_aw_len      (plt_aw_len),
+    .plt_w_valid     (plt_w_valid),
+    .plt_w_ready     (plt_w_ready),
+    .plt_w_data      (plt_w_data),
+    .plt_w_last      (plt_w_last),
     .frames_packed   (frames_packed)
   );
 

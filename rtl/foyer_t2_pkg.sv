@@ -1,6 +1,15 @@
 // Shared types and constants of the rate allocator and packet builder.
 package foyer_t2_pkg;
 
+  // REVISION
+  // Only the archive design file defines FOYER_T2_ARCHIVE. The PLT units are built under
+  // generate-if on this constant, so cinema synthesizes without them.
+`ifdef FOYER_T2_ARCHIVE
+  localparam bit PLT_MARKERS = 1'b1;
+`else
+  localparam bit PLT_MARKERS = 1'b0;
+`endif
+
   // HEADER COST BOUNDS, IN BYTES
   localparam int unsigned POINT_HEADER_BYTES  = 11;
   localparam int unsigned PACKET_HEADER_BYTES = 12;

@@ -59,6 +59,16 @@ module packet_builder import foyer_t2_pkg::*; (
   input  logic        dsc_ready,
   output logic [51:0] dsc_data,
 
+  // PLT WRITE SOURCE
+  output logic        plt_aw_valid,
+  input  logic        plt_aw_ready,
+  output logic [31:0] plt_aw_addr,
+  output logic [7:0]  plt_aw_len,
+  output logic        plt_w_valid,
+  input  logic        plt_w_ready,
+  output logic [63:0] plt_w_data,
+  output logic        plt_w_last,
+
   // STATUS
   output logic [7:0]  frames_packed
 );
@@ -107,6 +117,12 @@ module packet_builder import foyer_t2_pkg::*; (
   logic        word_last;
   logic [24:0] word_info;
   logic        word_grant;
+  logic        word_open;
+  logic        plt_hold;
+
+  // The PLT units of archive see every packet at the pins and can stop new header words
+  // entering staging, since the pins themselves must never be held for them.
+  assign word_open = word_valid && !plt_hold;
 
   precinct_engine u_precinct_engine (
     .clk                (clk),
@@ -222,7 +238,7 @@ module packet_builder import foyer_t2_pkg::*; (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .word_valid    (word_valid),
+    .word_valid    (word_open),
     .word_data     (word_data),
     .word_bytes    (word_bytes),
     .word_last     (word_last),
@@ -250,5 +266,89 @@ module packet_builder import foyer_t2_pkg::*; (
     .fq_pop        (fq_pop),
     .frames_packed (frames_packed)
   );
+
+  // PLT TABLE
+  if (PLT_MARKERS) begin : g_plt
+    logic        code_valid;
+    logic        code_ready;
+    logic [23:0] code_data;
+    logic [1:0]  code_count;
+    logic        code_last;
+    logic [31:3] frame_base;
+    logic        frame_done;
+    logic        queue_hold;
+    logic        frame_closing;         // last packet of a frame in staging, table not written
+
+    plt_coder u_plt_coder (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .hdr_take       (hdr_valid && hdr_ready),
+      .hdr_bytes      (hdr_bytes),
+      .hdr_last       (hdr_last),
+      .hdr_count      (hdr_count),
+      .hdr_eof        (hdr_eof),
+      .dsc_take       (dsc_valid && dsc_ready),
+      .dsc_bytes      (dsc_data[15:0]),
+      .dsc_last       (dsc_data[51]),
+      .plt_base       (fq_job.plt_base[31:3]),
+      .frame_base     (frame_base),
+      .packet_granted (word_grant && word_last),
+      .queue_hold     (queue_hold),
+      .code_valid     (code_valid),
+      .code_ready     (code_ready),
+      .code_data      (code_data),
+      .code_count     (code_count),
+      .code_last      (code_last)
+    );
+
+    plt_writer u_plt_writer (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .code_valid   (code_valid),
+      .code_ready   (code_ready),
+      .code_data    (code_data),
+      .code_count   (code_count),
+      .code_last    (code_last),
+      .frame_base   (frame_base),
+      .frame_done   (frame_done),
+      .plt_aw_valid (plt_aw_valid),
+      .plt_aw_ready (plt_aw_ready),
+      .plt_aw_addr  (plt_aw_addr),
+      .plt_aw_len   (plt_aw_len),
+      .plt_w_valid  (plt_w_valid),
+      .plt_w_ready  (plt_w_ready),
+      .plt_w_data   (plt_w_data),
+      .plt_w_last   (plt_w_last)
+    );
+
+    // One frame at a time: the next frame's words wait until this frame's count beat
+    // has gone out, so the table base and the beat counters never mix two frames.
+    logic hold_clk;
+
+    clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      ((word_grant && word_last && word_info[0]) || frame_done),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk or negedge rst_n)
+      if (!rst_n)
+        frame_closing <= 1'b0;
+      else
+        frame_closing <= !frame_done;
+
+    assign plt_hold = queue_hold || frame_closing;
+  end else begin : g_no_plt
+    assign plt_hold     = 1'b0;
+    assign plt_aw_valid = 1'b0;
+    assign plt_aw_addr  = 32'h0000_0000;
+    assign plt_aw_len   = 8'h00;
+    assign plt_w_valid  = 1'b0;
+    assign plt_w_data   = 64'h0000_0000_0000_0000;
+    assign plt_w_last   = 1'b0;
+  end
 
 endmodule
