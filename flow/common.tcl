@@ -2,10 +2,23 @@ set_thread_count $::env(THREADS)
 
 # DESIGN, LIBRARIES AND CONSTRAINTS
 read_db $::env(INPUT_DB)
-read_liberty $::env(LIB_SLOW)
-foreach lib $::env(LIB_MACROS) {
-  read_liberty $lib
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) eq "slow fast"} {
+  # Repair after the tree sees both corners, the memories' typical view in each.
+  define_corners slow fast
+  read_liberty -corner slow $::env(LIB_SLOW)
+  read_liberty -corner fast $::env(LIB_FAST)
+  foreach lib $::env(LIB_MACROS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+  }
+} else {
+  read_liberty $::env(LIB_SLOW)
+  foreach lib $::env(LIB_MACROS) {
+    read_liberty $lib
+  }
 }
+# Port budgets count from the mean arrival once the tree is built.
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 if {[info exists ::env(SDC)]} {
   read_sdc $::env(SDC)
 }

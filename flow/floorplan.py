@@ -18,18 +18,27 @@ site_width = 0.46
 row_height = 2.72
 core_margin_x = 22 * site_width
 core_margin_y = 4 * row_height
-west_band = 300.0
-vertical_street = 30.0
 top_grid, top_offset = 6.9, 0.8
 
-# Macro arrangement, south row first, west to east. The wrappers write on port 0 (south edge,
-# address on the west edge) and read on port 1 (north edge, select and address on the east edge).
-# Macros whose writer sits east of them are mirrored, so that their port 0 address faces it.
-arrangement = [
-    [("u_spill_ram", "R0"), ("u_readback_ram", "MY")],
-    [("u_hist_b0", "R0"), ("u_hist_b1", "R0"), ("u_state_ram", "MY")],
-    [("u_hist_a0", "R0"), ("u_hist_a1", "R0"), ("u_staging_ram", "MY")],
-]
+# Streets and margins, um. Every memory has pins on its north and south edge, so each row
+# keeps a street on its outer side. The south street holds the AXI master beside its pins, and
+# the east strip the header output beside the east pins.
+north_street = 50.0
+south_street = 60.0
+north_gap = 60.0
+south_gap = 40.0
+east_strip = 120.0
+
+# Macro arrangement, west to east. Two rows against the north and south edges leave one
+# centre band, across which all east-west traffic runs. Eight memories are 4,449 um wide in
+# all, more than two rows hold, so the state memory sits at the east end of the band beside
+# the precinct engine. The histogram memories face their read port (port 1) to the band. The
+# spill memory faces its read port to the AXI master in the south street, the readback
+# memory its write port, and the staging memory its read port to the band.
+north_row = [("u_hist_a0", "MX"), ("u_hist_b0", "MX"), ("u_hist_a1", "MX"), ("u_hist_b1", "MX")]
+south_row = [("u_spill_ram", "MX"), ("u_readback_ram", "R0"), ("u_staging_ram", "R0")]
+band_macro = ("u_state_ram", "MY")
+arrangement = [south_row, north_row, [band_macro]]
 
 # DESIGN
 tech = Tech()
@@ -95,27 +104,45 @@ for layer, x_offset, x_pitch, y_offset, y_pitch in [
                          f"-y_offset {y_offset} -y_pitch {y_pitch}")
 
 # MACRO ROWS
-# Streets of equal height run south of, between and north of the three macro rows, because
-# every memory has pins on both its north and south edge.
-row_heights = [max(size_of(name)[1] for name, _ in row) for row in arrangement]
-street = (core_height - sum(row_heights)) / (len(arrangement) + 1)
-print(f"floorplan: horizontal streets {street:.2f} um, vertical streets {vertical_street:.2f} um")
+# Each top edge sits 0.8 um above a multiple of 6.9 um, where the router reaches the pins
+# above the macro without blocking tracks.
+def grid_top(top, upward):
+    below = top - ((top - top_offset) % top_grid)
+    return below + top_grid if upward and below < top - 1e-6 else below
 
-row_bottom = core_margin_y + street
-for row, row_height_here in zip(arrangement, row_heights):
-    x = core_margin_x + west_band
-    for name, orient in row:
-        width, height = size_of(name)
-        # Each top edge sits 0.8 um above a multiple of 6.9 um, where the router reaches the
-        # pins above the macro without blocking tracks.
-        top = row_bottom + height
-        y = top - ((top - top_offset) % top_grid) - height
-        inst = macros[name]
-        inst.setOrient(orient)
-        inst.setLocation(to_dbu(snap(x, site_width)), to_dbu(snap(y, 0.005)))
-        inst.setPlacementStatus("FIRM")
-        x += width + vertical_street
-    row_bottom += row_height_here + street
+
+def place(name, orient, x, y):
+    inst = macros[name]
+    inst.setOrient(orient)
+    inst.setLocation(to_dbu(snap(x, site_width)), to_dbu(snap(y, 0.005)))
+    inst.setPlacementStatus("FIRM")
+
+
+def place_row(row, row_gap, bottom_of):
+    widths = [size_of(name)[0] for name, _ in row]
+    margin = (core_width - sum(widths) - row_gap * (len(row) - 1)) / 2
+    x = core_margin_x + margin
+    for (name, orient), width in zip(row, widths):
+        place(name, orient, x, bottom_of(size_of(name)[1]))
+        x += width + row_gap
+    return margin
+
+
+core_x1 = core_margin_x + core_width
+core_y1 = core_margin_y + core_height
+north_margin = place_row(north_row, north_gap, lambda height: grid_top(core_y1 - north_street, False) - height)
+south_margin = place_row(south_row, south_gap, lambda height: grid_top(core_margin_y + south_street + height, True) - height)
+if min(north_margin, south_margin) < 2 * halo:
+    sys.exit(f"floorplan: rows leave {north_margin:.1f} and {south_margin:.1f} um at the core edges")
+
+band_bottom = max(macros[name].getBBox().yMax() for name, _ in south_row) / dbu + halo
+band_top = min(macros[name].getBBox().yMin() for name, _ in north_row) / dbu - halo
+name, orient = band_macro
+width, height = size_of(name)
+top = grid_top((band_bottom + band_top + height) / 2, False)
+place(name, orient, core_x1 - east_strip - width, top - height)
+print(f"floorplan: centre band {band_bottom:.1f} to {band_top:.1f} um, {band_top - band_bottom:.1f} um high; "
+      f"row margins north {north_margin:.1f} um, south {south_margin:.1f} um")
 
 # HALOS AND ROWS
 # Rows are cut around each macro and its halo. Row pieces in the vertical streets are too
@@ -127,10 +154,10 @@ for inst in macros.values():
     odb.dbBlockage_create(block, box.xMin() - halo_dbu, box.yMin() - halo_dbu,
                           box.xMax() + halo_dbu, box.yMax() + halo_dbu)
 
-# STREET BLOCKAGES
-# The global placer fills the vertical streets between memories with logic, and global
-# routing then overflows at their mouths. Soft blockages keep them for wires.
-for row in arrangement:
+# GAP BLOCKAGES
+# The global placer fills the gaps between memories in a row with logic, and global routing
+# then overflows at their mouths. Soft blockages keep them for wires.
+for row in (north_row, south_row):
     boxes = sorted((macros[name].getBBox() for name, _ in row), key=lambda box: box.xMin())
     for west, east in zip(boxes, boxes[1:]):
         blockage = odb.dbBlockage_create(block, west.xMax(), min(west.yMin(), east.yMin()),

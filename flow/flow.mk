@@ -19,13 +19,14 @@ RTL_FILES := $(if $(RTL_STUB),rtl/foyer_t2_pkg.sv rtl/clock_gate.sv rtl/sram_256
 # KIT VIEWS
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 LIB_SLOW   := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST   := $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF   := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SC_LEF     := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SRAM_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 MACROS     := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 LIB_MACROS := $(MACROS:%=$(FLOW_DIR)/lib/%.lib)
 LEF_MACROS := $(MACROS:%=$(FLOW_DIR)/lib/%.lef)
-export LIB_SLOW TECH_LEF SC_LEF
+export LIB_SLOW LIB_FAST TECH_LEF SC_LEF
 
 # STAGE KEYS
 # A key holds the hash of a stage's inputs and settings. It is rewritten only when that
@@ -154,6 +155,90 @@ $(FLOW_DIR)/dplace.odb: $(FLOW_DIR)/dplace.key
 
 .PHONY: place
 place: $(FLOW_DIR)/dplace.odb
+
+# CLOCK TRUNK AND TREE
+# The trunk is placed by script from the floorplan, and clock tree synthesis builds the tree
+# below its taps and below every clock gate.
+$(FLOW_DIR)/cts.key: FORCE | $(FLOW_DIR)/dplace.odb
+	$(call write_key,flow/clock_tree.py flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/dplace.odb,MACRO_HALO)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
+	$(call run_openroad,$(FLOW_DIR)/dplace.odb,-python flow/clock_tree.py,SDC=$(SDC_FUNC))
+	@grep "^clock:" $(@:.odb=.log) | head -3
+
+.PHONY: cts
+cts: $(FLOW_DIR)/cts.odb
+
+# TIMING REPAIR AFTER THE TREE
+# The SDC is read again with the tree built. Setup is repaired at the slow corner and hold at
+# both, first against the functional constraints, then against the shift constraints.
+SETUP_MARGIN := 0.10
+HOLD_MARGIN  := 0.05
+SDC_SHIFT    := constraints/shift.sdc
+POST_CTS_ENV := CORNERS="slow fast" CLOCK_TREE_BUILT=1 SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+
+$(FLOW_DIR)/cts_repair.key: FORCE | $(FLOW_DIR)/cts.odb
+	$(call write_key,flow/cts_repair.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/cts.odb,SETUP_MARGIN HOLD_MARGIN)
+
+$(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_repair.key
+	$(call run_openroad,$(FLOW_DIR)/cts.odb,flow/cts_repair.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV))
+
+$(FLOW_DIR)/shift_hold.key: FORCE | $(FLOW_DIR)/cts_repair.odb
+	$(call write_key,flow/shift_hold.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/cts_repair.odb,HOLD_MARGIN)
+
+$(FLOW_DIR)/shift_hold.odb: $(FLOW_DIR)/shift_hold.key
+	$(call run_openroad,$(FLOW_DIR)/cts_repair.odb,flow/shift_hold.tcl,SDC=$(SDC_SHIFT) $(POST_CTS_ENV))
+
+# GLOBAL ROUTE
+$(FLOW_DIR)/grt.key: FORCE | $(FLOW_DIR)/shift_hold.odb
+	$(call write_key,flow/global_route.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN)
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
+	$(call run_openroad,$(FLOW_DIR)/shift_hold.odb,flow/global_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
+	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide)
+
+.PHONY: grt
+grt: $(FLOW_DIR)/grt.odb
+
+# DETAILED ROUTE AND FILL CELLS
+$(FLOW_DIR)/route.key: FORCE | $(FLOW_DIR)/grt.odb
+	$(call write_key,flow/detail_route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.guide,)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
+	$(call run_openroad,$(FLOW_DIR)/grt.odb,flow/detail_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
+	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide)
+
+.PHONY: route
+route: $(FLOW_DIR)/route.odb
+
+# METAL FILL AND FINAL VIEWS
+FILL_RULES := $(FLOW_HOME)/platforms/sky130hd/fill.json
+
+$(FLOW_DIR)/final.key: FORCE | $(FLOW_DIR)/route.odb
+	$(call write_key,flow/final.tcl flow/common.tcl $(FLOW_DIR)/route.odb,FILL_RULES)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
+	$(call run_openroad,$(FLOW_DIR)/route.odb,flow/final.tcl,FILL_RULES=$(FILL_RULES) \
+	  OUTPUT_DEF=$(FLOW_DIR)/final.def OUTPUT_NETLIST=$(FLOW_DIR)/final.v OUTPUT_PG_NETLIST=$(FLOW_DIR)/final_pg.v)
+
+# GDS
+# KLayout merges the cell and memory layouts into the routed DEF. The technology file is a
+# run-time copy of the platform's, whose LEF list is made absolute, since KLayout reads it
+# relative to the DEF.
+SC_GDS   := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
+
+$(FLOW_DIR)/foyer_t2.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	sed -e 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(abspath $(TECH_LEF) $(SC_LEF) $(LEF_MACROS)),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/foyer_t2.lyt
+	klayout -zz -rd design_name=foyer_t2 -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(SC_GDS) $(SRAM_GDS)" \
+	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(FLOW_DIR)/foyer_t2.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+	@grep -E "ERROR|orphan|matching" $(FLOW_DIR)/gds.log
+
+.PHONY: gds
+gds: $(FLOW_DIR)/final.gds
 
 # REPORTS
 # make report, image or congestion with STAGE=gplace or dplace and MODE=func or shift read an

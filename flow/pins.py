@@ -15,10 +15,10 @@ sizes = {"met2": (0.14, 1.0), "met3": (1.0, 0.30)}
 
 # FIELDS IN CORE COORDINATES, UM
 corner_clearance = 20.0
-north_field = (20.0, 300.0)            # over the west band
-east_field_centre_row = 1              # beside the state memory
-east_pitch = 4.08                      # six met3 tracks
-south_pitch = 1.38                     # three met2 tracks
+north_field = (20.0, 300.0)            # over the northwest corner
+band_clearance = 15.0                  # west and east pins stay inside the centre band
+east_pitch = 3.40                      # five met3 tracks
+south_pitch = 2.76                     # six met2 tracks, along the south street
 clock_corner_offset = 12.0             # clk from the southeast corner
 
 
@@ -46,11 +46,18 @@ def place(design, block):
     taken = set()
     locations = {}
 
-    # WEST, north to south over the whole edge
+    # CENTRE BAND
+    # The band lies between the macro rows on the north and south core edges.
+    macro_boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    middle = (core_y0 + core_y1) / 2
+    band_bottom = max(box.yMax() / dbu for box in macro_boxes if box.yMax() / dbu < middle)
+    band_top = min(box.yMin() / dbu for box in macro_boxes if box.yMin() / dbu > middle)
+
+    # WEST, north to south over the band
     west = [term for group in west_groups for term in ordered(bterms, group, taken)]
-    pitch = (core_y1 - core_y0 - 2 * corner_clearance) / max(len(west) - 1, 1)
+    pitch = (band_top - band_bottom - 2 * band_clearance) / max(len(west) - 1, 1)
     for index, term in enumerate(west):
-        locations[term] = ("west", core_y1 - corner_clearance - index * pitch)
+        locations[term] = ("west", band_top - band_clearance - index * pitch)
 
     # NORTH, west to east over the west band
     north = [term for group in north_groups for term in ordered(bterms, group, taken)]
@@ -59,13 +66,9 @@ def place(design, block):
     for index, term in enumerate(north):
         locations[term] = ("north", start + index * pitch)
 
-    # EAST, north to south, centred beside the middle macro row
+    # EAST, north to south, centred on the band
     east = [term for group in east_groups for term in ordered(bterms, group, taken)]
-    macro_boxes = sorted((inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()),
-                         key=lambda box: box.yMin())
-    row_centres = sorted({round((box.yMin() + box.yMax()) / 2 / dbu, -1) for box in macro_boxes})
-    centre = row_centres[east_field_centre_row] if len(row_centres) > 2 else (core_y0 + core_y1) / 2
-    top = centre + east_pitch * (len(east) - 1) / 2
+    top = (band_bottom + band_top) / 2 + east_pitch * (len(east) - 1) / 2
     for index, term in enumerate(east):
         locations[term] = ("east", top - index * east_pitch)
 

@@ -1,0 +1,23 @@
+source flow/common.tcl
+
+# TIMING REPAIR AFTER THE TREE
+# The SDC was read again with the tree built, so port budgets count from the mean arrival and
+# clocks are propagated. Setup is repaired at the slow corner and hold at both.
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_connect
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(OUTPUT_DB)

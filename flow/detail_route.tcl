@@ -1,0 +1,25 @@
+source flow/common.tcl
+file mkdir $::env(REPORT_DIR)
+
+# DETAILED ROUTE
+read_guides $::env(GUIDE_FILE)
+set_thread_count $::env(THREADS)
+detailed_route -output_drc $::env(REPORT_DIR)/drt_violations.rpt \
+  -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1
+
+# ANTENNAS AFTER ROUTING
+# A diode added here is routed again in the same way.
+check_antennas
+if {[ant::antenna_violation_count] > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+  detailed_route -output_drc $::env(REPORT_DIR)/drt_violations_antenna.rpt \
+    -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1
+  check_antennas
+}
+
+# FILL CELLS
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+write_db $::env(OUTPUT_DB)

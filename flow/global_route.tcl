@@ -1,0 +1,45 @@
+source flow/common.tcl
+file mkdir $::env(REPORT_DIR)
+
+# GLOBAL ROUTE
+# Layer adjustments as for a flat sky130 block with memories: met1 keeps room for pin access
+# under the rails, met2 for the vertical pin escapes.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $::env(REPORT_DIR)/grt_congestion.rpt
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR WITH ROUTED PARASITICS
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_incremental.rpt
+
+# ANTENNAS
+# The memory LEF copies carry a gate area on every input, so nets into them are judged too.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+check_antennas
+
+write_guides $::env(GUIDE_FILE)
+write_db $::env(OUTPUT_DB)
