@@ -748,6 +748,80 @@ def run_frame(index, config, port_records, read_errors, hull_points, memory):
     return result
 
 
+# PLT TABLE
+
+PLT_BLOCK_BYTES = 32
+
+
+def plt_code(length):
+    """Iplt bytes of one packet length: 7-bit groups, most significant first, bit 7 on all but the last."""
+    if length < 0:
+        raise ValueError(f"packet length {length}")
+    groups = [length & 0x7F]
+    length >>= 7
+    while length:
+        groups.append(length & 0x7F)
+        length >>= 7
+    groups.reverse()
+    return bytes([0x80 | group for group in groups[:-1]] + [groups[-1]])
+
+
+def plt_decode(data):
+    """Packet lengths back from Iplt bytes."""
+    lengths = []
+    value = 0
+    for byte in data:
+        value = (value << 7) | (byte & 0x7F)
+        if not byte & 0x80:
+            lengths.append(value)
+            value = 0
+    if value:
+        raise ValueError("Iplt bytes end inside a length")
+    return lengths
+
+
+def packet_length(packet):
+    return len(packet.header) + packet.body_bytes
+
+
+def plt_table(result):
+    return b"".join(plt_code(packet_length(packet)) for packet in result.packets)
+
+
+def plt_beats(base, table):
+    """Table beats by address: the byte count at the base, then the bytes, the last beat padded."""
+    base &= 0xFFFFFFF8
+    beats = {base: len(table)}
+    padded = table + bytes(-len(table) % 8)
+    for offset in range(0, len(padded), 8):
+        beats[base + 8 + offset] = int.from_bytes(padded[offset:offset + 8], "little")
+    return beats
+
+
+def plt_bursts(base, table):
+    """Write bursts of one table, (address, beats) in issue order, the count beat last."""
+    base &= 0xFFFFFFF8
+    address = base + 8
+    end = address + len(table) + (-len(table) % 8)
+    bursts = []
+    while address < end:
+        block_end = (address // PLT_BLOCK_BYTES + 1) * PLT_BLOCK_BYTES
+        stop = min(block_end, end)
+        bursts.append((address, (stop - address) // 8))
+        address = stop
+    bursts.append((base, 1))
+    return bursts
+
+
+def plt_lines(results):
+    """plt.hex: per frame, its byte count and then one line per byte."""
+    lines = []
+    for result in results:
+        table = plt_table(result)
+        lines += [len(table)] + list(table)
+    return lines
+
+
 def check_budgets(result):
     budgets = result.config.budgets
     packets = result.geometry.packets_per_layer
@@ -832,6 +906,7 @@ def read_case(folder):
         "descriptors": read_hex(folder / "dsc.hex"),
         "budgets": read_hex(folder / "budgets.hex"),
         "layers": read_hex(folder / "layers.hex"),
+        "plt": read_hex(folder / "plt.hex"),
     }
 
 
@@ -842,13 +917,18 @@ def check_case(folder):
     results = run_case(case["ports"], case["config"], case["errors"], hull_points=counts[9])
     header, descriptors = expected_streams(results)
     problems = []
+    plt = plt_lines(results)
     expected_counts = [len(results)] + [len(words) for words in case["ports"]] + [
-        len(header), len(descriptors), len(case["config"]), len(case["errors"])]
+        len(header), len(descriptors), len(case["config"]), len(case["errors"]), counts[9],
+        len(plt)]
+    if len(counts) != len(expected_counts):
+        problems.append(f"counts.hex has {len(counts)} lines, {len(expected_counts)} expected")
     for line, (stored, computed) in enumerate(zip(counts, expected_counts)):
         if stored != computed:
             problems.append(f"counts.hex line {line}: {stored} in the file, {computed} computed")
     for name, stored, computed in (("hdr.hex", case["header"], header),
-                                   ("dsc.hex", case["descriptors"], descriptors)):
+                                   ("dsc.hex", case["descriptors"], descriptors),
+                                   ("plt.hex", case["plt"], plt)):
         if stored != computed:
             mismatch = next((line for line, (a, b) in enumerate(zip(stored, computed)) if a != b),
                             min(len(stored), len(computed)))
@@ -870,7 +950,8 @@ def frame_summary(result):
     lines = [f"frame {result.index}: {result.geometry.codeblocks} code-blocks, "
              f"{result.points} hull points, {ORDER_NAMES[config.order]}, "
              f"{config.layers} layers, {len(result.packets)} packets, "
-             f"{len(result.header_words)} header words, {len(result.descriptors)} descriptors"]
+             f"{len(result.header_words)} header words, {len(result.descriptors)} descriptors, "
+             f"PLT table of {len(plt_table(result))} bytes at 0x{result.config.plt_base & 0xFFFFFFF8:08x}"]
     for layer in range(config.layers):
         mark = "checked" if layer in result.checked_layers else "not guaranteed"
         lines.append(f"  layer {layer}: threshold {result.thresholds[layer]:3d}, header "

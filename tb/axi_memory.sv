@@ -8,6 +8,7 @@ module axi_memory (
   input  int          latency_max,           // B and R latency, 0 to this many cycles
   input  int          write_backlog,         // bursts kept waiting for their response, 0 for none
   input  logic        w_hold,                // axi_wready held low
+  input  logic        aw_hold,               // axi_awready held low
   input  logic [31:0] error_address [64],
   input  logic [1:0]  error_kind [64],       // 1 read error, 2 write error, 0 none
 
@@ -305,7 +306,7 @@ module axi_memory (
         offer_read_beat();
       end
 
-      awready_next = checking && chance(ready_percent);
+      awready_next = checking && !aw_hold && chance(ready_percent);
       wready_next = checking && !w_hold && w_data.size() < W_BUFFER && chance(ready_percent);
       arready_next = checking && chance(ready_percent);
     end

@@ -16,6 +16,12 @@ module foyer_t2_tb;
   localparam int CLOSED_AFTER_RESET = 256;     // histogram clear before the ports open
   localparam int HANDSHAKE_POLLS = 200;
   localparam int SPILL_STALL_BEATS = 256;      // spill memory, filled only while W stalls
+  localparam int MAX_PLT_LINES = 1 << 16;
+  localparam int PLT_BLOCK_BYTES = 32;         // no PLT burst crosses this boundary
+  localparam int PLT_LATENCY = 8;              // cycles from a packet's last transfer to its PLT request
+  localparam int PLT_SPILL_AHEAD = 2;          // spill bursts granted before a waiting PLT burst
+  localparam int PLT_QUIET = 64;               // cycles after the previous PLT burst before one is judged
+  localparam bit ARCHIVE = foyer_t2_pkg::PLT_MARKERS;
   localparam realtime DRIVE_SKEW = 1.0;
 
   // RING REGISTERS
@@ -27,6 +33,8 @@ module foyer_t2_tb;
   localparam logic [7:0] ADDR_FRAME = 8'h14;
   localparam logic [7:0] ADDR_PRECINCTS = 8'h15;
   localparam logic [7:0] ADDR_GRID_HIGH = 8'h17;
+  localparam logic [7:0] ADDR_PLT_LOW = 8'h18;
+  localparam logic [7:0] ADDR_PLT_HIGH = 8'h19;
   localparam logic [7:0] ADDR_COMMIT = 8'h1E;
   localparam logic [7:0] ADDR_STATUS = 8'h1F;
   localparam logic [7:0] ADDR_ID = 8'h20;
@@ -126,6 +134,9 @@ module foyer_t2_tb;
   int     write_hold_every = 0;
   int     write_hold_cycles = 0;
   int     waiting_writes_min = 0;
+  int     aw_hold_every = 0;
+  int     aw_hold_cycles = 0;
+  int     plt_held_min = 0;
   longint watchdog_cycles = 0;
 
   // CLOCK GENERATION
@@ -151,7 +162,7 @@ module foyer_t2_tb;
   end
 
   // CASE DATA
-  logic [31:0] counts [10];
+  logic [31:0] counts [11];
   logic [76:0] ing_records [PORTS * MAX_RECORDS];
   logic [75:0] expected_headers [MAX_HEADER_WORDS];
   logic [51:0] expected_descriptors [MAX_DESCRIPTORS];
@@ -159,6 +170,7 @@ module foyer_t2_tb;
   logic [31:0] error_entries [ERROR_SLOTS];
   logic [31:0] budgets [MAX_CASE_FRAMES * 8];
   logic [31:0] layer_info [MAX_CASE_FRAMES];
+  logic [31:0] plt_entries [MAX_PLT_LINES];
 
   int case_frames = 0;
   int record_count [PORTS];
@@ -167,6 +179,8 @@ module foyer_t2_tb;
   int config_total = 0;
   int error_total = 0;
   int hull_points = 16;
+  int plt_total = 0;
+  int plt_start [MAX_CASE_FRAMES];             // plt.hex line of each frame's byte count
   int slot_bytes = 64;
   int port_start [PORTS][MAX_CASE_FRAMES];
   int body_records [MAX_CASE_FRAMES];
@@ -272,6 +286,29 @@ module foyer_t2_tb;
   logic [3:0]  aw_ids [$];
   int          w_bursts_ahead = 0;
 
+  // PLT table observation
+  longint plt_packet_bytes = 0;                // header and body bytes of the packet at the pins
+  int     plt_produced = 0;                    // table bytes of the output frame so far
+  int     plt_ready_offset = 0;                // table offset of the output frame's next burst
+  int     plt_frame = 0;                       // frame whose table bursts come next
+  int     plt_offset = 0;                      // table offset of that frame's next burst
+  longint plt_ready [$];                       // cycle each data burst had its bytes at the pins
+  bit     plt_ready_judged [$];
+  bit     plt_ready_held [$];
+  int     plt_bursts_ready = 0;
+  int     plt_data_bursts = 0;
+  longint plt_last_aw = -1;
+  longint spill_aw_cycles [$];
+  int     plt_judged = 0;
+  int     plt_judged_held = 0;
+  int     plt_bursts_total = 0;
+
+  // address channel holds
+  logic aw_hold_next = 1'b0;
+  logic aw_hold_drive = 1'b0;
+  int   aw_hold_left = 0;
+  int   aw_hold_countdown = 0;
+
   // stall drivers
   logic hdr_ready_drive = 1'b0;
   logic dsc_ready_drive = 1'b0;
@@ -322,6 +359,7 @@ module foyer_t2_tb;
     .latency_max   (axi_latency_max),
     .write_backlog (write_backlog),
     .w_hold        (w_hold_drive),
+    .aw_hold       (aw_hold_drive),
     .error_address (memory_error_address),
     .error_kind    (memory_error_kind),
     .axi_awid      (axi_awid),
@@ -455,11 +493,12 @@ module foyer_t2_tb;
     config_total = int'(counts[7]);
     error_total = int'(counts[8]);
     hull_points = int'(counts[9]);
+    plt_total = int'(counts[10]);
     slot_bytes = hull_points <= 16 ? 64 : 128;
 
     if (case_frames < 1 || case_frames > MAX_CASE_FRAMES || header_total < 1 || header_total > MAX_HEADER_WORDS
         || descriptor_total > MAX_DESCRIPTORS || config_total > MAX_CONFIG || error_total > ERROR_SLOTS
-        || hull_points < 12 || hull_points > 20) begin
+        || hull_points < 12 || hull_points > 20 || plt_total < case_frames || plt_total > MAX_PLT_LINES) begin
       fail($sformatf("counts.hex of case %s is out of the bench's range", case_name));
       finish_run();
     end
@@ -479,6 +518,16 @@ module foyer_t2_tb;
     if (error_total > 0) $readmemh(case_path("errors.hex"), error_entries, 0, error_total - 1);
     $readmemh(case_path("budgets.hex"), budgets, 0, case_frames * 8 - 1);
     $readmemh(case_path("layers.hex"), layer_info, 0, case_frames - 1);
+    $readmemh(case_path("plt.hex"), plt_entries, 0, plt_total - 1);
+
+    // each frame's table in plt.hex: its byte count, then the bytes
+    frame = 0;
+    for (int line = 0; line < plt_total && frame < case_frames; line += int'(plt_entries[line]) + 1) begin
+      plt_start[frame] = line;
+      frame++;
+      if (line + int'(plt_entries[line]) + 1 > plt_total) frame = case_frames + 1;
+    end
+    if (frame != case_frames) fail($sformatf("plt.hex does not hold %0d frame tables in %0d lines", case_frames, plt_total));
 
     for (int f = 0; f < case_frames; f++)
       if (layer_info[f][31:28] < 4'd1 || layer_info[f][31:28] > 4'd8 || layer_info[f][27:0] == 28'd0) begin
@@ -581,6 +630,36 @@ module foyer_t2_tb;
     return int'(layer_info[frame % case_frames][27:0]);
   endfunction
 
+  // PLT TABLES
+  function automatic logic [31:0] plt_base(input int frame);
+    return {desired(frame, int'(ADDR_PLT_HIGH)), desired(frame, int'(ADDR_PLT_LOW))} & 32'hFFFF_FFF8;
+  endfunction
+
+  function automatic int plt_size(input int frame);
+    return int'(plt_entries[plt_start[frame % case_frames]]);
+  endfunction
+
+  function automatic int plt_padded(input int frame);
+    return (plt_size(frame) + 7) / 8 * 8;
+  endfunction
+
+  // Table offset where the burst holding the byte at offset ends: the next 32-byte
+  // boundary of the address, or the end of the padded table.
+  function automatic int plt_burst_end(input int frame, input int offset);
+    longint first = longint'(plt_base(frame)) + 8;
+    longint boundary = ((first + longint'(offset)) / PLT_BLOCK_BYTES + 1) * PLT_BLOCK_BYTES;
+    int burst_end = int'(boundary - first);
+    return burst_end < plt_padded(frame) ? burst_end : plt_padded(frame);
+  endfunction
+
+  function automatic int plt_code(input longint length, output logic [7:0] coded [4]);
+    int groups = 1;
+    for (longint rest = length >> 7; rest != 0; rest = rest >> 7) groups++;
+    for (int k = 0; k < groups; k++)
+      coded[k] = 8'((length >> (7 * (groups - 1 - k))) & 127) | (k < groups - 1 ? 8'h80 : 8'h00);
+    return groups;
+  endfunction
+
   // Readback of shadow registers: the low base words keep bits 15:12 only,
   // and FRAME, PRECINCTS and GRID_HIGH only their defined fields.
   function automatic logic [15:0] read_mask(input int register);
@@ -664,6 +743,20 @@ module foyer_t2_tb;
     w_beats_in_burst = 0;
     aw_ids.delete();
     w_bursts_ahead = 0;
+    plt_packet_bytes = 0;
+    plt_produced = 0;
+    plt_ready_offset = 0;
+    plt_frame = 0;
+    plt_offset = 0;
+    plt_ready.delete();
+    plt_ready_judged.delete();
+    plt_ready_held.delete();
+    plt_bursts_ready = 0;
+    plt_data_bursts = 0;
+    plt_last_aw = -1;
+    spill_aw_cycles.delete();
+    aw_hold_next = 1'b0;
+    aw_hold_left = 0;
     ports_open_cycle = -1;
     reset_output_fault = 1'b0;
   endfunction
@@ -756,6 +849,39 @@ module foyer_t2_tb;
     out_descriptor = descriptor_start[out_frame % case_frames];
   endfunction
 
+  // Each packet's Iplt bytes against plt.hex, and the cycle at which each PLT data burst
+  // of the frame has all its bytes at the pins.
+  function automatic void plt_packet_end(input bit frame_last);
+    logic [7:0] coded [4];
+    int groups = plt_code(plt_packet_bytes, coded);
+    int line = plt_start[out_frame % case_frames] + 1;
+    for (int k = 0; k < groups; k++) begin
+      if (plt_produced + k >= plt_size(out_frame))
+        fail($sformatf("frame %0d packet %0d: its Iplt bytes run past the table of %0d bytes", out_frame, out_packet - 1,
+                       plt_size(out_frame)));
+      else if (plt_entries[line + plt_produced + k] != 32'(coded[k]))
+        fail($sformatf("frame %0d packet %0d of %0d bytes: Iplt byte %0d is 0x%02h, plt.hex line %0d has 0x%02h", out_frame,
+                       out_packet - 1, plt_packet_bytes, k, coded[k], line + plt_produced + k + 1, plt_entries[line + plt_produced + k]));
+    end
+    plt_produced += groups;
+    plt_packet_bytes = 0;
+    if (frame_last && plt_produced != plt_size(out_frame))
+      fail($sformatf("frame %0d: %0d Iplt bytes from the pins, plt.hex has %0d", out_frame, plt_produced, plt_size(out_frame)));
+    while (ARCHIVE && plt_ready_offset < plt_padded(out_frame)) begin
+      int burst_end = plt_burst_end(out_frame, plt_ready_offset);
+      if (!frame_last && burst_end > plt_produced) break;
+      plt_ready.push_back(cycle);
+      plt_ready_judged.push_back(plt_data_bursts == plt_bursts_ready && (plt_last_aw < 0 || cycle - plt_last_aw > PLT_QUIET));
+      plt_ready_held.push_back(aw_hold_drive);
+      plt_bursts_ready++;
+      plt_ready_offset = burst_end;
+    end
+    if (frame_last) begin
+      plt_ready_offset = 0;
+      plt_produced = 0;
+    end
+  endfunction
+
   function automatic void take_header(input logic [75:0] word);
     int frame_case = out_frame % case_frames;
     int layer;
@@ -777,12 +903,14 @@ module foyer_t2_tb;
     end
     layer = out_packet % frame_layers(out_frame);
     layer_bytes[layer] += longint'(word[67:64]);
+    plt_packet_bytes += longint'(word[67:64]);
     out_header++;
     out_words_in_frame++;
     if (word[74]) begin
       out_pending = int'(word[73:68]);
       out_eof = word[75];
       out_packet++;
+      if (out_pending == 0) plt_packet_end(out_eof);
       if (out_pending == 0 && out_eof) end_frame();
     end
   endfunction
@@ -804,9 +932,11 @@ module foyer_t2_tb;
     if (out_frame == 0) pack_last_cycle = cycle;
     layer = (out_packet - 1) % frame_layers(out_frame);
     layer_bytes[layer] += longint'(word[15:0]);
+    plt_packet_bytes += longint'(word[15:0]);
     out_descriptor++;
     out_words_in_frame++;
     out_pending--;
+    if (out_pending == 0) plt_packet_end(out_eof);
     if (out_pending == 0 && out_eof) end_frame();
   endfunction
 
@@ -826,9 +956,12 @@ module foyer_t2_tb;
     if (axi_awsize != 3'd3 || axi_awburst != 2'b01)
       fail($sformatf("write burst at 0x%08h has awsize %0d and awburst %0d", axi_awaddr, axi_awsize, axi_awburst));
     if (axi_awid == 4'd1) begin
-      if (axi_awlen > 8'd15) fail($sformatf("PLT burst at 0x%08h has awlen %0d", axi_awaddr, axi_awlen));
+      if (ARCHIVE) observe_plt_burst();
+      else fail($sformatf("PLT burst (awid 1) at 0x%08h in cinema", axi_awaddr));
       return;
     end
+    spill_aw_cycles.push_back(cycle);
+    if (spill_aw_cycles.size() > 64) void'(spill_aw_cycles.pop_front());
     if (axi_awid != 4'd0) begin
       fail($sformatf("write burst at 0x%08h with awid %0d", axi_awaddr, axi_awid));
       return;
@@ -838,6 +971,75 @@ module foyer_t2_tb;
     if (frame < 0)
       fail($sformatf("spill write at 0x%08h is not a code-block slot of a frame being ingested (bases 0x%08h 0x%08h)",
                      axi_awaddr, spill_base(0), spill_base(1)));
+  endfunction
+
+  // PLT bursts come in table order, each frame's data bursts and then its count beat.
+  // A data burst whose bytes all passed the pins while the PLT side was otherwise idle
+  // may wait behind at most two spill bursts, since the two sources alternate.
+  function automatic void observe_plt_burst();
+    logic [31:0] base = plt_base(plt_frame);
+    plt_bursts_total++;
+    if (plt_frame >= total_frames) begin
+      fail($sformatf("PLT burst at 0x%08h after the last frame's table", axi_awaddr));
+      return;
+    end
+    if (plt_offset < plt_padded(plt_frame)) begin
+      int burst_end = plt_burst_end(plt_frame, plt_offset);
+      logic [31:0] address = base + 32'(8 + plt_offset);
+      int beats = (burst_end - plt_offset) / 8;
+      if (axi_awaddr != address || int'(axi_awlen) != beats - 1)
+        fail($sformatf("frame %0d PLT data burst at 0x%08h awlen %0d, expected 0x%08h awlen %0d", plt_frame, axi_awaddr, axi_awlen,
+                       address, beats - 1));
+      plt_offset = burst_end;
+      plt_data_bursts++;
+      if (plt_ready.size() == 0) begin
+        fail($sformatf("frame %0d PLT burst at 0x%08h before its bytes left the pins", plt_frame, axi_awaddr));
+      end else begin
+        longint ready = plt_ready.pop_front();
+        bit judged = plt_ready_judged.pop_front();
+        bit held = plt_ready_held.pop_front();
+        if (judged) begin
+          int ahead = 0;
+          foreach (spill_aw_cycles[i]) if (spill_aw_cycles[i] > ready + PLT_LATENCY) ahead++;
+          plt_judged++;
+          if (held) plt_judged_held++;
+          if (ahead > PLT_SPILL_AHEAD)
+            fail($sformatf("frame %0d PLT burst at 0x%08h waited behind %0d spill bursts", plt_frame, axi_awaddr, ahead));
+        end
+      end
+    end else begin
+      if (axi_awaddr != base || axi_awlen != 8'd0)
+        fail($sformatf("frame %0d PLT count beat at 0x%08h awlen %0d, expected 0x%08h awlen 0", plt_frame, axi_awaddr, axi_awlen, base));
+      if (!frame_packed[plt_frame])
+        fail($sformatf("frame %0d PLT count beat before the frame's last descriptor", plt_frame));
+      plt_frame++;
+      plt_offset = 0;
+    end
+    plt_last_aw = cycle;
+  endfunction
+
+  // Every frame's table in memory: the byte count, the bytes and zero padding.
+  function automatic void check_plt_tables();
+    int bytes = 0;
+    for (int f = 0; f < case_frames; f++) begin
+      logic [31:0] base = plt_base(f);
+      int line = plt_start[f] + 1;
+      logic [63:0] count_beat = u_memory.words.exists(base[31:3]) ? u_memory.words[base[31:3]] : 64'hx;
+      if (count_beat !== 64'(plt_size(f)))
+        fail($sformatf("frame %0d PLT table at 0x%08h: count beat 0x%016h, expected %0d bytes", f, base, count_beat, plt_size(f)));
+      for (int offset = 0; offset < plt_padded(f); offset += 8) begin
+        logic [31:0] address = base + 32'(8 + offset);
+        logic [63:0] beat = u_memory.words.exists(address[31:3]) ? u_memory.words[address[31:3]] : 64'hx;
+        logic [63:0] expected = '0;
+        for (int b = 0; b < 8; b++)
+          if (offset + b < plt_size(f)) expected[8*b +: 8] = plt_entries[line + offset + b][7:0];
+        if (beat !== expected)
+          fail($sformatf("frame %0d PLT table beat at 0x%08h is 0x%016h, expected 0x%016h", f, address, beat, expected));
+      end
+      bytes += plt_size(f);
+    end
+    $display("PLT tables of %0d frames checked in memory, %0d bytes; %0d PLT bursts, %0d judged against spill bursts, %0d of them ready during an awready hold",
+             case_frames, bytes, plt_bursts_total, plt_judged, plt_judged_held);
   endfunction
 
   function automatic void observe_write_data();
@@ -1004,6 +1206,20 @@ module foyer_t2_tb;
     end
   endfunction
 
+  function automatic void step_aw_hold();
+    if (aw_hold_left > 0) begin
+      aw_hold_left--;
+      if (aw_hold_left == 0) aw_hold_next = 1'b0;
+    end else if (aw_hold_every > 0 && driving) begin
+      aw_hold_countdown++;
+      if (aw_hold_countdown >= aw_hold_every) begin
+        aw_hold_countdown = 0;
+        aw_hold_next = 1'b1;
+        aw_hold_left = aw_hold_cycles;
+      end
+    end
+  endfunction
+
   // An open port whose ready is low while it offers a record has both skid
   // entries full.
   function automatic bit skid_buffers_full();
@@ -1101,6 +1317,7 @@ module foyer_t2_tb;
     end
 
     step_write_hold();
+    step_aw_hold();
     step_clk_reset(took_header, took_descriptor, took_w);
     step_ingest();
     step_stalls();
@@ -1120,6 +1337,7 @@ module foyer_t2_tb;
     hdr_ready_drive = hdr_ready_next;
     dsc_ready_drive = dsc_ready_next;
     w_hold_drive = w_hold_next;
+    aw_hold_drive = aw_hold_next;
     rst_n_pulse = rst_n_pulse_next;
     random_axi = 16'($urandom);
     random_axi_data = {$urandom, $urandom};
@@ -1466,6 +1684,9 @@ module foyer_t2_tb;
     end
     expected[15:8] = 8'(total_frames);
     repeat (200) @(posedge clk);
+    // A write backlog is answered only 1,000 cycles after the last write address, which in
+    // archive is the last frame's PLT count beat.
+    for (int wait_cycles = 0; wait_cycles < 1_200 && write_backlog > 0 && !memory_idle; wait_cycles++) @(posedge clk);
     if (!memory_idle) fail("AXI transactions still open after the last frame");
     ring_write(ADDR_COMMIT, 16'h0000);
     wait_handshake(status);
@@ -1485,6 +1706,14 @@ module foyer_t2_tb;
       $display("at most %0d spill bursts of one frame waited for their write response", peak);
       if (peak < waiting_writes_min)
         fail($sformatf("at most %0d spill bursts of one frame waited for a response, the run needs %0d", peak, waiting_writes_min));
+    end
+    if (ARCHIVE) begin
+      check_plt_tables();
+      if (plt_frame != total_frames)
+        fail($sformatf("PLT count beats of %0d frames seen, %0d frames run", plt_frame, total_frames));
+      if (plt_judged_held < plt_held_min)
+        fail($sformatf("only %0d PLT bursts were judged after waiting through an awready hold, the run needs %0d",
+                       plt_judged_held, plt_held_min));
     end
     if (test_name == "full_hulls" && codeblocks[0] > 0) begin
       longint hundredths = (last_record_cycle - first_record_cycle + 1) * 100 / longint'(codeblocks[0]);
@@ -1565,6 +1794,13 @@ module foyer_t2_tb;
         write_hold_cycles = 600;
         waiting_writes_min = 1_025;
         watchdog_cycles = 400_000;
+      end
+      "plt_arbitration": begin
+        case_name = "workload";
+        aw_hold_every = 1_500;
+        aw_hold_cycles = 400;
+        plt_held_min = 5;
+        watchdog_cycles = 300_000;
       end
       "full_hulls": begin
         case_name = "full_hulls";

@@ -463,6 +463,107 @@ def test_headers_decode_to_layer_assignment(folder):
     assert next(descriptors, None) is None
 
 
+# PLT CODING AND TABLE
+
+@pytest.mark.parametrize("length, coded", [
+    (0, [0x00]),
+    (1, [0x01]),
+    (127, [0x7F]),
+    (128, [0x81, 0x00]),
+    (300, [0x82, 0x2C]),
+    (16383, [0xFF, 0x7F]),
+    (16384, [0x81, 0x80, 0x00]),
+    (2**21 - 1, [0xFF, 0xFF, 0x7F]),
+    (2**21, [0x81, 0x80, 0x80, 0x00]),
+    (2**28 - 1, [0xFF, 0xFF, 0xFF, 0x7F]),
+])
+def test_plt_code_examples(length, coded):
+    assert list(model.plt_code(length)) == coded
+    assert model.plt_decode(model.plt_code(length)) == [length]
+
+
+def test_plt_code_single_byte_range():
+    for length in range(128):
+        assert model.plt_code(length) == bytes([length])
+
+
+def test_plt_code_group_rules():
+    rng = random.Random(15444)
+    lengths = [rng.randrange(2**rng.randrange(1, 30)) for _ in range(2000)]
+    data = b"".join(model.plt_code(length) for length in lengths)
+    assert model.plt_decode(data) == lengths
+    for length in lengths:
+        coded = model.plt_code(length)
+        assert len(coded) == max(1, (length.bit_length() + 6) // 7)
+        assert all(byte & 0x80 for byte in coded[:-1]) and not coded[-1] & 0x80
+        assert coded[0] != 0x80 or len(coded) == 1
+
+
+def test_plt_code_rejects_negative():
+    with pytest.raises(ValueError):
+        model.plt_code(-1)
+
+
+def test_plt_beats_layout():
+    table = bytes(range(1, 12))
+    beats = model.plt_beats(0x1000_002D, table)
+    assert beats == {
+        0x1000_0028: 11,
+        0x1000_0030: 0x0807060504030201,
+        0x1000_0038: 0x00000000000B0A09,
+    }
+    assert model.plt_beats(0x40, b"") == {0x40: 0}
+
+
+@pytest.mark.parametrize("base, size, expected", [
+    (0x0000, 0, [(0x0000, 1)]),
+    (0x0000, 1, [(0x0008, 1), (0x0000, 1)]),
+    (0x0000, 24, [(0x0008, 3), (0x0000, 1)]),
+    (0x0000, 25, [(0x0008, 3), (0x0020, 1), (0x0000, 1)]),
+    (0x0018, 64, [(0x0020, 4), (0x0040, 4), (0x0018, 1)]),
+    (0x0FF0, 40, [(0x0FF8, 1), (0x1000, 4), (0x0FF0, 1)]),
+])
+def test_plt_bursts(base, size, expected):
+    bursts = model.plt_bursts(base, bytes(size))
+    assert bursts == expected
+    for address, beats in bursts:
+        assert 1 <= beats <= 4
+        assert address // 32 == (address + 8 * beats - 1) // 32
+    data_beats = sum(beats for _, beats in bursts[:-1])
+    assert data_beats == (size + 7) // 8
+
+
+@pytest.mark.parametrize("folder", CASES, ids=[folder.name for folder in CASES])
+def test_plt_table_matches_packets(folder):
+    # The table of each frame decodes to the header and body bytes of its packets,
+    # and each frame has a table base of its own.
+    case = model.read_case(folder)
+    results = model.run_case(case["ports"], case["config"], case["errors"], case["counts"][9])
+    words = iter(model.HeaderWord.decode(word) for word in case["header"])
+    descriptors = iter(model.Descriptor.decode(word) for word in case["descriptors"])
+    lines = iter(case["plt"])
+    bases = set()
+    for result in results:
+        lengths = []
+        for _ in result.packets:
+            total = 0
+            while True:
+                word = next(words)
+                total += word.count
+                if word.last:
+                    break
+            for _ in range(word.descriptors):
+                total += next(descriptors).length
+            lengths.append(total)
+        size = next(lines)
+        table = bytes(next(lines) for _ in range(size))
+        assert model.plt_decode(table) == lengths
+        assert max(lengths) < 2**18
+        bases.add(result.config.plt_base & 0xFFFFFFF8)
+    assert next(lines, None) is None
+    assert len(bases) == len(results)
+
+
 # COMMITTED CASES
 
 @pytest.mark.parametrize("folder", CASES, ids=[folder.name for folder in CASES])
