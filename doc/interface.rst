@@ -450,7 +450,8 @@ AXI4 master
        ``awlen`` 7 or 15, ``wstrb = 0xFF``
    * - PLT table writes (``archive``)
      - ``awid = 1``
-     - INCR, ``awsize = 3``, at most 16 beats, never across 4 KB
+     - INCR, ``awsize = 3``, ``wstrb = 0xFF``, 1 to 4 beats within one
+       32-byte block (see PLT table)
    * - readback
      - ``arid = 0``
      - one INCR burst per code-block slot, ``arsize = 3``, ``arlen`` 7 or 15
@@ -466,7 +467,62 @@ AXI4 master
   ``f`` has its response. Spill writes of frame ``f+1`` and readback of frame
   ``f`` use different areas and run together.
 - In ``archive``, when spill and PLT bursts both wait they alternate at
-  burst boundaries.
+  burst boundaries. The write data of a burst is never split by another
+  burst's beats.
+
+PLT table
+~~~~~~~~~
+
+In ``archive`` the block writes a table of packet lengths for every frame,
+from which the tile-part header's PLT marker segments (ISO/IEC 15444-1,
+section A.7.3) are built. Each frame is one tile-part, so its table holds
+the lengths of all of the frame's packets in codestream order. ``cinema``
+writes no table and never issues ``awid = 1``.
+
+The length of a packet is its header bytes (the sum of ``hdr_bytes`` over
+its header words) plus its body bytes (the sum of the bytes field of its
+descriptors). It is coded as an Iplt field: 7-bit groups, most significant
+group first, with bit 7 set in every byte but the last. So 127 is 0x7F, 128
+is 0x81 0x00 and 16384 is 0x81 0x80 0x00. A packet is shorter than 2^18
+bytes (48 code-blocks of 4,095 bytes and a header under 1 KB), so its length
+takes one to three bytes.
+
+The table of a frame starts at ``B``, the frame's ``PLT_BASE`` with bits 2:0
+taken as zero, from the configuration latched when the frame's ingest
+started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - contents
+   * - ``B`` to ``B+7``
+     - byte count ``N`` of the Iplt bytes in bits 31:0 of the beat, bits 63:32
+       zero
+   * - ``B+8`` to ``B+7+N``
+     - the Iplt bytes of every packet of the frame, in packet order
+   * - ``B+8+N`` to the end of its beat
+     - zero
+
+The byte at address ``A`` is in bits ``8*(A mod 8)+7`` to ``8*(A mod 8)`` of
+its beat, as AXI4 places bytes on a little-endian bus. The writes are:
+
+- Data bursts of 1 to 4 beats that end at the next 32-byte boundary or at
+  the table's last beat, so no burst crosses 4 KB. A burst is issued once
+  all of its bytes are known, and the bursts go in address order.
+- Then the count beat, a burst of one beat at ``B``. It is issued after the
+  frame's last descriptor (or last header word, when the last packet has no
+  descriptor) has been taken, after every data burst of the table, and
+  before any burst of the next frame's table.
+
+Write responses of one ID return in order, so the response to the count
+beat means that the whole table is in memory. A reader can set the count
+word to 0xFFFFFFFF before the frame starts and poll it, because ``N`` never
+exceeds 2^21. A BRESP other than OKAY on a table burst sets the sticky
+write-error bit, as for spill writes. A frame whose ``PLT_BASE`` equals the
+previous frame's overwrites that table, so each frame must have a base of
+its own unless the table is read before the next frame's packets leave. A
+``rst_n`` in the middle of a table leaves it without its count beat.
 
 Register ring
 -------------
@@ -553,8 +609,8 @@ addresses return 0.
    * - 0x18
      - ``PLT_BASE`` low
      - 0x0000
-     - ``archive`` only: PLT table base bits 15:0; in ``cinema`` it is held
-       and unused
+     - ``archive`` only: PLT table base bits 15:0 (bits 2:0 are ignored, see
+       PLT table); in ``cinema`` it is held and unused
    * - 0x19
      - ``PLT_BASE`` high
      - 0x0000
@@ -613,6 +669,8 @@ Order of meeting requests
      - independent; different spill areas
    * - spill against PLT writes (``archive``)
      - alternate at burst boundaries
+   * - PLT count beat of frame ``f`` against the table of frame ``f+1``
+     - the count beat is issued first
    * - ring write or commit during a frame
      - takes effect at the next frame whose ingest starts after the handshake
    * - commit during a busy handshake

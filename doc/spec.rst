@@ -49,13 +49,20 @@ synchronizers and nothing else.
      - ``spill_writer``, ``axi_master``, ``readback``
    * - ``packet_builder``
      - ``precinct_engine``, ``header_coder``, ``bit_packer``,
-       ``header_output``
+       ``header_output``, and in ``archive`` ``plt_coder`` and ``plt_writer``
    * - ``ring_config``
      - ``ring_node``, ``config_crossing``
    * - (top)
      - ``foyer_t2``, ``reset_sync`` (2), ``sram_256x32`` (5),
        ``sram_512x32`` (3), and the shared ``clock_gate``, ``synchronizer``
        and ``foyer_t2_pkg``
+
+Both revisions share the top module, its ports and every file but the two
+PLT units. ``foyer_t2_pkg`` sets ``PLT_MARKERS`` from the define
+``FOYER_T2_ARCHIVE``, which only the ``archive`` design file gives, and
+``packet_builder`` builds the PLT units under a generate-if on it. In
+``cinema`` the PLT write source is driven with constants, so synthesis
+removes the write arbitration's PLT side as well.
 
 Memories
 --------
@@ -190,10 +197,25 @@ Status to ``ring_config``
   writes the state word and keeps the minimum of the leaves for the inner
   tag-tree nodes of that half.
 
-``dram_interface``: PLT write source
+``packet_builder`` to ``dram_interface``: PLT write source
   ``plt_aw_valid``, ``plt_aw_ready``, ``plt_aw_addr[31:0]``,
   ``plt_aw_len[7:0]``, ``plt_w_valid``, ``plt_w_ready``,
-  ``plt_w_data[63:0]`` and ``plt_w_last``, tied off in ``cinema``.
+  ``plt_w_data[63:0]`` and ``plt_w_last``, constant zero in ``cinema``. In
+  ``archive`` the PLT writer offers a burst's address only when all of its
+  beats are packed, so its data never waits on the channel. The AXI master
+  grants whole bursts, alternating between spill and PLT when both wait, and
+  sends the write data in grant order.
+
+Inside ``packet_builder`` (``archive``)
+  The PLT coder measures every packet from the ``hdr`` and ``dsc``
+  transfers at the pins, so each length is exactly what the codestream
+  multiplexer received. The pins are never held for it. Instead,
+  ``packet_builder`` stops header words from entering the staging memory
+  (``word_valid`` to ``header_output``) while the coder's length queue could
+  not hold every packet already granted there, and from the grant of a
+  frame's last header word until that frame's count beat has been sent. The
+  table base is taken from ``fq_job.plt_base`` at the frame's first transfer
+  and held by the coder until the count beat.
 
 Sizes and margins
 -----------------
@@ -238,6 +260,17 @@ Throughput
   busy at eight layers, and the write channel carries about 207,000 spill
   beats a frame. Packet starts, flushes and precinct changes overlap the
   neighbouring code-block-layers and cost no cycles.
+
+PLT buffers
+  The coder keeps a queue of 8 packet lengths of 18 bits, which is more than
+  the packets that can sit between the staging intake and the pins (4 in
+  ``header_output``'s packet queue, up to 2 in its output registers and 2 in
+  the coder's own stages), so the intake hold does not act while the pins
+  run. The writer keeps 8 beats: a packet adds at most 3 bytes, so one beat,
+  and the frame's last one a padded beat after it, and two bursts of up to 4
+  beats fit while one drains. The bursts stop at 32-byte boundaries to keep
+  this buffer at 8 beats. A 4K frame of 4,872 packets has a table of about
+  10 KB, under 1% of the 1.7 MB of spill writes.
 
 Clock trunk estimate
   The ``clk`` pin is at the southeast corner and the farthest registers
