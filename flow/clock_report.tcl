@@ -1,5 +1,5 @@
 # LIMITS
-# The specification's limits in ns. The environment can tighten them to test the report.
+# The specification's limits in ns. The environment can set others to test the report.
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.5}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.6}]
 set port_limit [expr {[info exists ::env(PORT_REGISTER_LIMIT)] ? $::env(PORT_REGISTER_LIMIT) : 0.25}]

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a gate-level netlist in Verilator.
-
-Usage: scan_shift.py NETLIST CHAIN_FILE [--work DIR] [--margin N] [--seed N] [--jobs N]
-
-Exits 0 only when every chain passes.
-"""
+"""Scan shift simulation of a gate-level netlist in Verilator."""
 
 import argparse
 import os
