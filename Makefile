@@ -3,3 +3,5 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include ci.mk
+include signoff.mk
+include handoff.mk

@@ -1,0 +1,106 @@
+# SIGN-OFF
+# Every step runs even when one before it failed, and leaves its log and a one-line result in
+# OWN_DIR. The summary fails if any step failed.
+SIGNOFF_DIR ?= build/signoff/full
+OWN_DIR     ?= build/signoff/own
+FINAL_DB    := $(FLOW_DIR)/final.odb
+
+# The sign-off configuration names the files under build/flow.
+SIGNOFF_FLOW_DIR := build/flow
+
+# STEP RESULT
+# $(call step,NAME,COMMAND,PASS PATTERN,DETAIL PATTERN,OPEN PATTERN) runs COMMAND into NAME.log.
+# The step passes when the command exits 0 and its log has a line that matches the pass
+# pattern. It is open when it exits 0 with the open pattern instead. The detail is the last
+# three lines that match the detail pattern.
+define step
+	@mkdir -p $(OWN_DIR); echo "signoff: $(1)"; \
+	( $(2) ) > $(OWN_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	detail=$$(grep -E '$(4)' $(OWN_DIR)/$(1).log | tail -3 | paste -sd ';' | sed 's/;/; /g'); \
+	if [ $$status -eq 0 ] && grep -qE '$(3)' $(OWN_DIR)/$(1).log; then verdict=PASS; \
+	elif [ $$status -eq 0 ] && [ -n '$(5)' ] && grep -qE '$(5)' $(OWN_DIR)/$(1).log; then verdict=OPEN; \
+	else verdict=FAIL; detail="$${detail:-no result line} (exit $$status)"; fi; \
+	echo "$$verdict $$detail" > $(OWN_DIR)/$(1).result; \
+	echo "signoff: $(1) $$verdict"
+endef
+
+# SUMMARY
+# One line per step. Open means listed in signoff/pending, which is not signed off but is no
+# failure either.
+define summary
+	@failed=0; open=0; \
+	{ echo "signoff: revision $(REVISION), commit $$(git rev-parse --short HEAD)"; \
+	  printf '%-18s %-6s %s\n' step result detail; \
+	  for name in $(1); do \
+	    if [ -f $(OWN_DIR)/$$name.result ]; then read -r verdict detail < $(OWN_DIR)/$$name.result; \
+	    else verdict=FAIL; detail="did not run"; fi; \
+	    printf '%-18s %-6s %s\n' "$$name" "$$verdict" "$$detail"; \
+	    [ "$$verdict" = FAIL ] && failed=$$((failed + 1)); \
+	    [ "$$verdict" = OPEN ] && open=$$((open + 1)); \
+	  done; \
+	  if [ $$failed -gt 0 ]; then echo "signoff: FAIL, $$failed failed, $$open open"; \
+	  elif [ $$open -gt 0 ]; then echo "signoff: OPEN, $$open open, see signoff/pending"; \
+	  else echo "signoff: PASS"; fi; } > $(OWN_DIR)/summary.txt; \
+	cat $(OWN_DIR)/summary.txt; \
+	test $$failed -eq 0
+endef
+
+# SIGN-OFF COMMAND
+SIGNOFF_COMMAND = test "$(FLOW_DIR)" = $(SIGNOFF_FLOW_DIR) || { echo "signoff: the configuration reads $(SIGNOFF_FLOW_DIR), not $(FLOW_DIR)"; exit 1; }; \
+  signoff run signoff/foyer_t2.toml --out $(SIGNOFF_DIR) -j $(THREADS) -D revision=$(REVISION)
+
+define signoff_run_step
+	$(call step,signoff,$(SIGNOFF_COMMAND),^SIGNOFF PASS,^(SIGNOFF |signoff: the configuration),^SIGNOFF OPEN)
+endef
+
+# SCAN, FOUR-STATE AND CHAIN CHECKS
+SCAN_SHIFT_COMMAND = python3 scripts/scan_shift/scan_shift.py $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt \
+  --work $(OWN_DIR)/scan_shift --jobs $(THREADS)
+XCHECK_COMMAND     = OUT_DIR=$(OWN_DIR)/xcheck scripts/xcheck/run.sh
+FLOORPLAN_COMMAND  = REVISION=$(REVISION) openroad -python -exit -no_splash scripts/check_floorplan.py $(FINAL_DB)
+CHAINS_COMMAND     = python3 scripts/check_scan_chains.py $(FLOW_DIR)/scan_chains.txt --netlist $(FLOW_DIR)/final.v
+
+# CLOCK REPORT
+# One session for each mode and corner, on the SPEF that the sign-off run extracted for that
+# corner. A SPEF older than the database belongs to another layout and is not read, and the
+# report then gives placement estimates, which the result line says.
+SPEF_slow := $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
+SPEF_fast := $(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef
+
+clock_command = spef=$(SPEF_$(2)); \
+  if [ -f $$spef ] && [ $$spef -nt $(FINAL_DB) ]; then export SPEF=$$spef; echo "parasitics: $$spef"; \
+  else unset SPEF; echo "parasitics: placement estimate, no SPEF of this layout"; fi; \
+  INPUT_DB=$(FINAL_DB) SDC=constraints/$(1).sdc CORNER=$(2) LIB_MACROS="$(LIB_MACROS)" THREADS=$(THREADS) \
+  openroad -exit -no_splash -no_init flow/clock_report.tcl
+
+define own_steps
+	$(call step,scan_shift,$(SCAN_SHIFT_COMMAND),^SCAN SHIFT PASS,^(scan_shift: [0-9]+ chains|SCAN SHIFT))
+	$(call step,xcheck,$(XCHECK_COMMAND),^XCHECK PASS,^XCHECK)
+	$(call step,clock_func_slow,$(call clock_command,func,slow),^CLOCK REPORT PASS,^(parasitics:|CLOCK REPORT))
+	$(call step,clock_func_fast,$(call clock_command,func,fast),^CLOCK REPORT PASS,^(parasitics:|CLOCK REPORT))
+	$(call step,clock_shift_slow,$(call clock_command,shift,slow),^CLOCK REPORT PASS,^(parasitics:|CLOCK REPORT))
+	$(call step,clock_shift_fast,$(call clock_command,shift,fast),^CLOCK REPORT PASS,^(parasitics:|CLOCK REPORT))
+	$(call step,floorplan,$(FLOORPLAN_COMMAND),^check: PASS,^check: (core|PASS|FAIL))
+	$(call step,scan_chains,$(CHAINS_COMMAND),^SCAN CHAINS PASS,^(scan_chains: longest|SCAN CHAINS))
+endef
+
+OWN_STEPS := scan_shift xcheck clock_func_slow clock_func_fast clock_shift_slow clock_shift_fast floorplan scan_chains
+
+# TARGETS
+.PHONY: signoff signoff-run signoff-own
+signoff: $(FINAL_DB) $(FLOW_DIR)/final.gds
+	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/*.result
+	$(signoff_run_step)
+	$(own_steps)
+	$(call summary,signoff $(OWN_STEPS))
+
+signoff-run:
+	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/signoff.result
+	$(signoff_run_step)
+	$(call summary,signoff)
+
+signoff-own: $(LIB_MACROS)
+	@mkdir -p $(OWN_DIR); rm -f $(addprefix $(OWN_DIR)/,$(OWN_STEPS:=.result))
+	$(own_steps)
+	$(call summary,$(OWN_STEPS))
