@@ -453,3 +453,71 @@ placement), the aspect ratio, macro orientations, streets, halos and top
 edges, the side and layer of every pin, the clock and reset at the southeast
 corner, taps in every row, scan on every flip-flop, and routing on met1 to
 met4.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block that go to chip
+integration into ``build/handoff/REVISION/``. Every view is a make target of
+its own, so a failed stage is rerun alone. The GDS, DEF and netlists are
+copies of the final files that sign-off reads, and the other views are made
+from the same final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+   * - layout
+     - ``foyer_t2.gds``
+     - copy of the final GDS, which KLayout merges from the routed DEF and
+       the cell and SRAM layouts
+   * - netlist
+     - ``foyer_t2.v``
+     - copy of the final netlist (``write_verilog`` after fill)
+   * - power-aware netlist
+     - ``foyer_t2_pg.v``
+     - copy of the final netlist with supply connections
+       (``write_verilog -include_pwr_gnd``)
+   * - DEF
+     - ``foyer_t2.def``
+     - copy of the final DEF
+   * - abstract
+     - ``foyer_t2.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+   * - parasitics
+     - ``foyer_t2_CORNER.spef``
+     - OpenRCX with the PDK's ``calibre`` rules (max RC at ``ss_100C_1v60``,
+       nominal at ``tt_025C_1v80``, min at ``ff_n40C_1v95``) and the PDK's
+       via resistances
+   * - timing models
+     - ``foyer_t2_CORNER.lib``
+     - ``write_timing_model`` with the corner's cell Liberty, the typical SRAM
+       view and the corner's SPEF, in one OpenROAD session per corner
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - copies of ``constraints/``
+   * - pin order
+     - ``foyer_t2_pins.txt``
+     - ``scripts/pin_order.py`` on the final database
+
+The abstract obstructs met1 to met4 over the whole block, since they are
+nearly full, and leaves met5 open except for the ``VDD`` and ``VSS`` straps,
+which are the supply pins where the chip grid lands. The LEF stage fails
+unless every port of the pin table has a pin of the same direction on the
+same layer, every signal pin is on met2 or met3, and the supplies are on met5.
+
+The pin table lists every signal port once with its direction, side, layer
+and the centre of its pin in um, west and east edges north to south, north
+and south edges west to east. Each supply strap has a row of its own.
+
+The timing models are for the functional mode, with propagated clocks and the
+SDC's derates, so the clock insertion delay is inside their arcs. They are
+written from a run-time copy of ``func.sdc`` without ``set_driving_cell``,
+because the driver would otherwise be counted into every input arc and again
+by the chip's own timing. With more than one corner loaded in a session the
+fast model takes the slow clock-to-output, so ``make handoff`` fails when the
+first clock-to-output arc is equal in any two models. The SDC copies source
+the sign-off tool's ``sdc.tcl`` for the port budgets at the mean clock
+arrival, so they are read where that tool is installed.
