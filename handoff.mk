@@ -109,7 +109,7 @@ $(MODEL_SDC): constraints/func.sdc
 	sed -e '/^set_driving_cell /d' $< > $@
 	@! grep -q set_driving_cell $@ || (echo "$@ still sets a driving cell"; rm $@; exit 1)
 
-$(HANDOFF_DIR)/foyer_t2_%.lib: $(HANDOFF_DIR)/foyer_t2_%.spef $(MODEL_SDC) $(HANDOFF_DB) $(LIB_MACROS)
+$(HANDOFF_DIR)/foyer_t2_%.lib: $(HANDOFF_DIR)/foyer_t2_%.spef $(MODEL_SDC) $(HANDOFF_DB) flow/common.tcl $(LIB_MACROS)
 	@mkdir -p $(HANDOFF_LOG)
 	printf '%s\n' 'source flow/common.tcl' 'read_spef $<' \
 	  'write_timing_model -library_name foyer_t2_$* -cell_name foyer_t2 $@.new' > $(HANDOFF_LOG)/lib_$*.tcl
