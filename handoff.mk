@@ -68,9 +68,9 @@ $(HANDOFF_DIR)/foyer_t2_pins.txt: $(HANDOFF_DB) scripts/pin_order.py
 	mv $@.new $@
 
 # ABSTRACT LEF
-# A block abstract with every layer that carries more than pins obstructed whole, because met1
-# to met4 are nearly full over the block. The chip grid lands on the met5 straps, which are
-# the supply pins. The abstract must give every port of the pin table on its layer.
+# Every layer that the block uses is obstructed whole, met5 too, because the final layout has
+# metal fill between the straps there. The chip grid joins the met5 straps through the supply
+# pins. The abstract must give every port of the pin table on its layer.
 $(HANDOFF_DIR)/foyer_t2.lef: $(HANDOFF_DB) $(HANDOFF_DIR)/foyer_t2_pins.txt scripts/pin_order.py
 	@mkdir -p $(HANDOFF_LOG)
 	printf '%s\n' 'read_db $(HANDOFF_DB)' 'write_abstract_lef -bloat_occupied_layers $@.new' > $(HANDOFF_LOG)/lef.tcl

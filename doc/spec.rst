@@ -502,11 +502,12 @@ from the same final database.
      - ``foyer_t2_pins.txt``
      - ``scripts/pin_order.py`` on the final database
 
-The abstract obstructs met1 to met4 over the whole block, since they are
-nearly full, and leaves met5 open except for the ``VDD`` and ``VSS`` straps,
-which are the supply pins where the chip grid lands. The LEF stage fails
-unless every port of the pin table has a pin of the same direction on the
-same layer, every signal pin is on met2 or met3, and the supplies are on met5.
+The abstract obstructs every layer from the wells to met5 over the whole
+block. met1 to met4 are nearly full, and met5 holds metal fill between the
+``VDD`` and ``VSS`` straps, so the chip routes nothing across the block and
+its grid joins the straps through the supply pins. The LEF stage fails unless
+every port of the pin table has a pin of the same direction on the same
+layer, every signal pin is on met2 or met3, and the supplies are on met5.
 
 The pin table lists every signal port once with its direction, side, layer
 and the centre of its pin in um, west and east edges north to south, north
