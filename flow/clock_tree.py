@@ -1,20 +1,33 @@
 import math
 import os
 
-import openroad
+import odb
 from openroad import Design, Tech
 
 # SETTINGS
-root_cell = "sky130_fd_sc_hd__clkbuf_16"
+trunk_cell = "sky130_fd_sc_hd__clkbuf_16"
 tap_cell = "sky130_fd_sc_hd__clkbuf_16"
-sinks_per_tap = 24
+driver_cell = "sky130_fd_sc_hd__clkbuf_16"
+leaf_cell = "sky130_fd_sc_hd__clkbuf_8"
+gate_cell = "sky130_fd_sc_hd__sdlclkp_4"
+sections = 6                           # section drivers along the band
+leaves_per_driver = 8
+gates_per_tap = 10
+tap_diameter = 400.0                   # um, half perimeter
+flops_per_leaf = 20
+leaf_diameter = 150.0                  # um, half perimeter
 halo = float(os.environ["MACRO_HALO"])
 clearance = 4.0
 
-design = Design(Tech())
+# The database is read from Python, since read_db inside evalTclString crashes here. The rest
+# of the common set-up is the flow's own.
+tech = Tech()
+design = Design(tech)
+design.readDb(os.environ["INPUT_DB"])
 tcl = design.evalTclString
-tcl("source flow/common.tcl")
-block = openroad.get_db_block()
+tcl(open("flow/common.tcl").read().replace("read_db $::env(INPUT_DB)\n", ""))
+block = design.getBlock()
+db = design.getDb()
 dbu = block.getDbUnitsPerMicron()
 
 
@@ -24,7 +37,7 @@ def um(value):
 
 # FLOORPLAN BY QUERY
 # The macros stand in a north row and a south row, with one memory in the centre band between
-# them. Their halos are the keep-outs of every trunk buffer.
+# them. Their halos are the keep-outs of every clock buffer placed here.
 core = block.getCoreArea()
 core_x0, core_y0, core_x1, core_y1 = um(core.xMin()), um(core.yMin()), um(core.xMax()), um(core.yMax())
 middle = (core_y0 + core_y1) / 2
@@ -51,7 +64,7 @@ def region_of(y):
     return "band"
 
 
-def outside_keep_outs(x, y, region):
+def legal_point(x, y, region):
     # Move a point out of any halo to the nearest side that stays in its region.
     low, high = regions[region]
     x = min(max(x, core_x0 + clearance), core_x1 - clearance)
@@ -67,120 +80,202 @@ def outside_keep_outs(x, y, region):
     return x, y
 
 
-def location(inst):
-    box = inst.getBBox()
+def pin_location(iterm):
+    found, x, y = iterm.getAvgXY()
+    if found:
+        return um(x), um(y)
+    box = iterm.getInst().getBBox()
     return um(box.xMin() + box.xMax()) / 2, um(box.yMin() + box.yMax()) / 2
 
 
-def pin_location(iterm):
-    found, x, y = iterm.getAvgXY()
-    return (um(x), um(y)) if found else location(iterm.getInst())
+def centroid(iterms):
+    points = [pin_location(iterm) for iterm in iterms]
+    return sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)
 
 
-# SINKS OF THE TRUNK
-# The trunk ends at taps, and each tap drives the clock gates and memory clock pins nearest to
-# it in its own region. Clock tree synthesis then builds the tree below each tap and each gate.
+def split(iterms, size, diameter):
+    # Recursive bisection along the longer side, into groups of at most size pins that span
+    # at most the given diameter.
+    points = [(pin_location(iterm), iterm) for iterm in iterms]
+    xs = [x for (x, _), _ in points]
+    ys = [y for (_, y), _ in points]
+    if len(iterms) <= size and max(xs) - min(xs) + max(ys) - min(ys) <= diameter:
+        return [iterms]
+    if len(iterms) == 1:
+        return [iterms]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    points.sort(key=lambda point: point[0][axis])
+    groups = max(2, math.ceil(len(iterms) / size))
+    cut = max(1, len(points) * (groups // 2) // groups)
+    ordered = [iterm for _, iterm in points]
+    return split(ordered[:cut], size, diameter) + split(ordered[cut:], size, diameter)
+
+
+def split_points(items, size):
+    # The same bisection on (point, payload) pairs, by count alone.
+    if len(items) <= size:
+        return [items]
+    xs = [point[0] for point, _ in items]
+    ys = [point[1] for point, _ in items]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    items = sorted(items, key=lambda item: item[0][axis])
+    groups = math.ceil(len(items) / size)
+    cut = max(1, len(items) * (groups // 2) // groups)
+    return split_points(items[:cut], size) + split_points(items[cut:], size)
+
+
+# BUFFER INSERTION
+# Each buffer takes the given loads of the net that feeds it onto a net of its own.
+inserted = []
+
+
+def insert(feed, name, cell, x, y, loads=None):
+    master = db.findMaster(cell)
+    if loads is None:
+        loads = [iterm for iterm in feed.getITerms() if iterm.isInputSignal()]
+    inst = odb.dbInst_create(block, master, name)
+    net = odb.dbNet_create(block, name)
+    net.setSigType("CLOCK")
+    for iterm in loads:
+        iterm.disconnect()
+        iterm.connect(net)
+    inst.findITerm("A").connect(feed)
+    inst.findITerm("X").connect(net)
+    inst.setLocation(int(x * dbu - master.getWidth() / 2), int(y * dbu - master.getHeight() / 2))
+    inst.setPlacementStatus("PLACED")
+    inserted.append(inst)
+    return net
+
+
+def sink_pins(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+# CLOCK GATES
+# The RTL instantiates the smallest gate. Each one drives a register group through its leaf
+# buffers, so it is sized up before the leaves are built.
+gate_master = db.findMaster(gate_cell)
+gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdlclkp")]
+for inst in gates:
+    inst.swapMaster(gate_master)
+
+# A leaf is sized to its group, so that a group of one or two registers does not run ahead of
+# a full one.
+def leaf_size(count):
+    if count <= 4:
+        return "sky130_fd_sc_hd__clkbuf_2"
+    if count <= 10:
+        return "sky130_fd_sc_hd__clkbuf_4"
+    return leaf_cell
+
+
+# GATE DRIVERS AND LEAVES
+# Every gated net gets one level of drivers and one level of leaf buffers, each leaf for at most
+# 20 flip-flops within 150 um and each driver for at most eight leaves, the smallest groups too,
+# so every register sits at the same depth whatever the size of its group. The drivers stand
+# beside their gate, which then drives only a short net, and carry the long wires themselves.
+leaves = 0
+drivers = 0
+for gate in gates:
+    gated = gate.findITerm("GCLK").getNet()
+    if gated is None:
+        continue
+    flops = sink_pins(gated)
+    box = gate.getBBox()
+    gate_x, gate_y = um(box.xMin() + box.xMax()) / 2, um(box.yMin() + box.yMax()) / 2
+    groups = split(flops, flops_per_leaf, leaf_diameter)
+    centres = [centroid(group) for group in groups]
+    # Drivers take the leaves in clusters, found by the same bisection on the leaf centres.
+    order = {id(group): index for index, group in enumerate(groups)}
+    for driver_index, cluster in enumerate(split_points(list(zip(centres, groups)), leaves_per_driver)):
+        members = [iterm for _, group in cluster for iterm in group]
+        driven = insert(gated, f"{gated.getName()}_driver_{driver_index}", driver_cell,
+                        *legal_point(gate_x, gate_y, region_of(gate_y)), members)
+        drivers += 1
+        for (x, y), group in cluster:
+            insert(driven, f"{gated.getName()}_leaf_{order[id(group)]}", leaf_size(len(group)),
+                   *legal_point(x, y, region_of(y)), group)
+            leaves += 1
+print(f"clock: {len(gates)} gates sized to {gate_cell}, {drivers} drivers and {leaves} leaf buffers")
+
+
+# MEMORY CLOCK PINS
+# A memory clock pin has no gate, driver or leaf above it, so three buffers stand in for them
+# and bring it to the registers' depth.
+def pad_memory_pins(clock):
+    padded = 0
+    for iterm in sink_pins(clock):
+        if not iterm.getInst().getMaster().isBlock():
+            continue
+        x, y = pin_location(iterm)
+        point = legal_point(x, y, region_of(y))
+        name = f"{iterm.getInst().getName().split('.')[0]}_{iterm.getMTerm().getName()}"
+        net = clock
+        for index, cell in enumerate(["sky130_fd_sc_hd__clkbuf_4", driver_cell, leaf_cell]):
+            net = insert(net, f"{name}_pad_{index}", cell, *point, [iterm])
+        padded += 1
+    return padded
+
+
+# TRUNK OF clk
+# The root buffer sits beside the clk pin in the southeast corner and drives four section
+# drivers on the band centre line, one in each quarter of the band. A section driver drives
+# the taps of its quarter, those in the streets through the nearest gap, so every tap is at
+# the same depth. A tap drives at most ten gates or memory pads near each other.
 clk = block.findNet("clk")
-sinks = [iterm for iterm in clk.getITerms() if iterm.isInputSignal()]
-by_region = {name: [] for name in regions}
-for iterm in sinks:
-    x, y = pin_location(iterm)
-    by_region[region_of(y)].append((x, y, iterm))
+memory_pins = pad_memory_pins(clk)
+sinks = sink_pins(clk)
+pin_x, pin_y = (um(value) for value in block.findBTerm("clk").getBBox().ll())
+root_net = insert(clk, "clk_root", trunk_cell, *legal_point(pin_x - 20.0, pin_y + 20.0, "south street"))
 
-taps = []
-for region, members in by_region.items():
+width = (core_x1 - core_x0) / sections
+by_section = [[] for _ in range(sections)]
+for iterm in sinks:
+    x, _ = pin_location(iterm)
+    by_section[min(int((x - core_x0) / width), sections - 1)].append(iterm)
+taps = 0
+for section, members in enumerate(by_section):
     if not members:
         continue
-    members.sort(key=lambda member: member[0])
-    count = math.ceil(len(members) / sinks_per_tap)
-    for index in range(count):
-        group = members[index * len(members) // count:(index + 1) * len(members) // count]
-        x = sum(member[0] for member in group) / len(group)
-        y = band_centre if region == "band" else sum(member[1] for member in group) / len(group)
-        taps.append((region, *outside_keep_outs(x, y, region), [member[2] for member in group]))
+    section_x = core_x0 + (section + 0.5) * width
+    driver = insert(root_net, f"clk_section_{section}", trunk_cell, *legal_point(section_x, band_centre, "band"), members)
+    for region in regions:
+        in_region = [iterm for iterm in members if region_of(pin_location(iterm)[1]) == region]
+        for index, group in enumerate(split(in_region, gates_per_tap, tap_diameter) if in_region else []):
+            x, y = centroid(group)
+            insert(driver, f"clk_tap_{section}_{region.split()[0]}_{index}", tap_cell, *legal_point(x, y, region), group)
+            taps += 1
+print(f"clock: clk has {sections} section drivers, {taps} taps and {memory_pins} padded memory pins")
 
+# TRUNK OF ring_clk
+# ring_clk enters in the northwest and has only the ring node's gates, so a root and taps serve.
+ring = block.findNet("ring_clk")
+ring_x, ring_y = (um(value) for value in block.findBTerm("ring_clk").getBBox().ll())
+ring_sinks = sink_pins(ring)
+ring_root = insert(ring, "ring_clk_root", trunk_cell, *legal_point(*centroid(ring_sinks), "band"))
+for index, group in enumerate(split(ring_sinks, gates_per_tap, tap_diameter)):
+    x, y = centroid(group)
+    insert(ring_root, f"ring_clk_tap_{index}", tap_cell, *legal_point(x, y, region_of(y)), group)
 
-def pin_names(iterms):
-    return " ".join("{" + iterm.getInst().getName() + "/" + iterm.getMTerm().getName() + "}" for iterm in iterms)
-
-
-# ROOT, FEED AND SPINE
-# The root buffer sits beside the clk pin in the southeast corner. The feed climbs into the band
-# through the gap nearest the pin, and a single spine net runs along the band centre. Its wire
-# delay is a few picoseconds end to end, so every tap on it starts within that of the others.
-pin = block.findBTerm("clk")
-pin_x, pin_y = (um(value) for value in pin.getBBox().ll())
-root_x, root_y = outside_keep_outs(pin_x - 20.0, pin_y + 20.0, "south street")
-south_boxes = sorted((box for box in keep_outs if box[3] < middle), key=lambda box: box[0])
-gaps = [((west[2] + east[0]) / 2) for west, east in zip(south_boxes, south_boxes[1:])]
-feed_x = min(gaps, key=lambda x: abs(x - pin_x))
-entry_x, entry_y = outside_keep_outs(feed_x, south_row_top + 10.0, "band")
-spine_x, spine_y = outside_keep_outs((core_x0 + core_x1) / 2, band_centre, "band")
-
-tcl(f"insert_buffer -net clk -buffer_cell {root_cell} -location {{{root_x:.2f} {root_y:.2f}}} "
-    f"-buffer_name clk_root -net_name clk_root_net")
-tcl(f"insert_buffer -net clk_root_net -buffer_cell {root_cell} -location {{{entry_x:.2f} {entry_y:.2f}}} "
-    f"-buffer_name clk_entry -net_name clk_feed")
-tcl(f"insert_buffer -net clk_feed -buffer_cell {root_cell} -location {{{spine_x:.2f} {spine_y:.2f}}} "
-    f"-buffer_name clk_spine_driver -net_name clk_spine")
-print(f"clock: root at ({root_x:.1f}, {root_y:.1f}), entry at ({entry_x:.1f}, {entry_y:.1f}), "
-      f"spine driver at ({spine_x:.1f}, {spine_y:.1f}), spine at y = {band_centre:.1f} um")
-
-# TAPS
-tap_nets = []
-for index, (region, x, y, members) in enumerate(taps):
-    name = f"clk_tap_{index}"
-    tcl(f"insert_buffer -net clk_spine -buffer_cell {tap_cell} -location {{{x:.2f} {y:.2f}}} "
-        f"-load_pins [get_pins {{{pin_names(members)}}}] -buffer_name {name} -net_name {name}")
-    tap_nets.append(name)
-    print(f"clock: {name} in the {region} at ({x:.1f}, {y:.1f}), {len(members)} sinks")
-left = [iterm for iterm in block.findNet("clk_spine").getITerms()
-        if iterm.isInputSignal() and not iterm.getInst().getName().startswith("clk_tap_")]
-if left:
-    raise SystemExit(f"clock: {len(left)} sinks still on the spine")
-
-# The trunk is placed and kept. The legalizer moves each buffer to the nearest free site.
-trunk = ["clk_root", "clk_entry", "clk_spine_driver"] + tap_nets
-for name in trunk:
-    inst = block.findInst(name)
-    inst.setDoNotTouch(True)
+# LEGALIZATION AND BALANCING
+# The tree is legalized to the nearest free sites before the branches are balanced, and again
+# for the delay buffers, then fixed, so that later repair and legalization leave it in place.
+tcl("global_connect")
 tcl("set_placement_padding -global -left 0 -right 0")
 tcl("set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1")
 tcl("detailed_placement")
-for name in trunk:
-    inst = block.findInst(name)
-    inst.setPlacementStatus("FIRM")
-
-# CLOCK GATE DRIVE
-# The RTL instantiates the smallest gate. Each one drives a whole register group, so it is
-# sized up before the tree is built, to keep the slew at its own loads low.
-gate_master = openroad.get_db().findMaster("sky130_fd_sc_hd__sdlclkp_4")
-for inst in block.getInsts():
-    if inst.getMaster().getName() == "sky130_fd_sc_hd__sdlclkp_1":
-        inst.swapMaster(gate_master)
-
-# TREES BELOW THE TAPS
-# Every net below a tap is listed, those behind clock gates too, since a gated net that is
-# not listed gets no tree. ring_clk is small and gets a tree of its own from its pin.
-gated = []
-for inst in block.getInsts():
-    if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdlclkp"):
-        net = inst.findITerm("GCLK").getNet()
-        if net is not None:
-            gated.append(net.getName())
-clock_nets = tap_nets + ["ring_clk"] + gated
-tcl("set_wire_rc -clock -layer met3")
-tcl(f"clock_tree_synthesis -clk_nets {{{' '.join(clock_nets)}}} -root_buf {root_cell} "
-    f"-buf_list {{sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}} "
-    f"-sink_clustering_enable -apply_ndr none")
-tcl("set_propagated_clock [all_clocks]")
+tcl("source flow/clock_balance.tcl")
+tcl("global_connect")
 tcl("detailed_placement")
 tcl("check_placement -verbose")
-tcl("global_connect")
+tree = inserted + gates + [inst for inst in block.getInsts() if "_delay_" in inst.getName()]
+for inst in tree:
+    inst.setPlacementStatus("FIRM")
+    inst.setDoNotTouch(True)
 
 # REPORTS
+tcl("set_propagated_clock [all_clocks]")
 tcl("estimate_parasitics -placement")
-tcl("report_clock_latency -clock clk")
 tcl("report_clock_skew")
 tcl("report_worst_slack -max")
 tcl("report_worst_slack -min")

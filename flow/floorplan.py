@@ -24,9 +24,7 @@ top_grid, top_offset = 6.9, 0.8
 # keeps a street on its outer side. The south street holds the AXI master beside its pins, and
 # the east strip the header output beside the east pins.
 north_street = 50.0
-south_street = 60.0
-north_gap = 60.0
-south_gap = 40.0
+south_street = float(os.environ.get("SOUTH_STREET", 60.0))
 east_strip = 120.0
 
 # Macro arrangement, west to east. Two rows against the north and south edges leave one
@@ -118,22 +116,27 @@ def place(name, orient, x, y):
     inst.setPlacementStatus("FIRM")
 
 
-def place_row(row, row_gap, bottom_of):
+# A row is flush with the west and east core edges, where rows too short for a tap would
+# otherwise be left, and its gaps share the rest of the width for the nets between street
+# and band.
+def place_row(row, bottom_of):
     widths = [size_of(name)[0] for name, _ in row]
-    margin = (core_width - sum(widths) - row_gap * (len(row) - 1)) / 2
-    x = core_margin_x + margin
+    gap = (core_width - sum(widths)) / (len(row) - 1)
+    x = core_margin_x
     for (name, orient), width in zip(row, widths):
+        if name == row[-1][0]:
+            x = core_margin_x + core_width - width
         place(name, orient, x, bottom_of(size_of(name)[1]))
-        x += width + row_gap
-    return margin
+        x += width + gap
+    return gap
 
 
 core_x1 = core_margin_x + core_width
 core_y1 = core_margin_y + core_height
-north_margin = place_row(north_row, north_gap, lambda height: grid_top(core_y1 - north_street, False) - height)
-south_margin = place_row(south_row, south_gap, lambda height: grid_top(core_margin_y + south_street + height, True) - height)
-if min(north_margin, south_margin) < 2 * halo:
-    sys.exit(f"floorplan: rows leave {north_margin:.1f} and {south_margin:.1f} um at the core edges")
+north_gap = place_row(north_row, lambda height: grid_top(core_y1 - north_street, False) - height)
+south_gap = place_row(south_row, lambda height: grid_top(core_margin_y + south_street + height, True) - height)
+if min(north_gap, south_gap) < 4 * halo:
+    sys.exit(f"floorplan: row gaps of {north_gap:.1f} and {south_gap:.1f} um leave no room for wires")
 
 band_bottom = max(macros[name].getBBox().yMax() for name, _ in south_row) / dbu + halo
 band_top = min(macros[name].getBBox().yMin() for name, _ in north_row) / dbu - halo
@@ -142,7 +145,7 @@ width, height = size_of(name)
 top = grid_top((band_bottom + band_top + height) / 2, False)
 place(name, orient, core_x1 - east_strip - width, top - height)
 print(f"floorplan: centre band {band_bottom:.1f} to {band_top:.1f} um, {band_top - band_bottom:.1f} um high; "
-      f"row margins north {north_margin:.1f} um, south {south_margin:.1f} um")
+      f"row gaps north {north_gap:.1f} um, south {south_gap:.1f} um")
 
 # HALOS AND ROWS
 # Rows are cut around each macro and its halo. Row pieces in the vertical streets are too

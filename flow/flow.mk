@@ -7,7 +7,7 @@ PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-FLOW_DIR    := build/flow
+FLOW_DIR    ?= build/flow
 DESIGN_JSON := designs/foyer_t2_$(REVISION).json
 
 # The RTL list is the design file's. A stand-in top with the memory wrappers serves only
@@ -15,6 +15,8 @@ DESIGN_JSON := designs/foyer_t2_$(REVISION).json
 RTL_STUB  ?= $(if $(wildcard rtl/foyer_t2.sv),,$(wildcard $(FLOW_DIR)/stub/foyer_t2.sv))
 RTL_FILES := $(if $(RTL_STUB),rtl/foyer_t2_pkg.sv rtl/clock_gate.sv rtl/sram_256x32.sv rtl/sram_512x32.sv $(RTL_STUB),\
                $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))')
 
 # KIT VIEWS
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -57,10 +59,10 @@ SYNTH_DIR    := $(FLOW_DIR)/synth
 SYNTH_INPUTS := flow/synth.tcl $(RTL_FILES) $(wildcard rtl/*.svh) $(LIB_MACROS)
 
 $(SYNTH_DIR)/synth.key: FORCE | $(LIB_MACROS)
-	$(call write_key,$(SYNTH_INPUTS),HULL_POINTS REVISION)
+	$(call write_key,$(SYNTH_INPUTS),HULL_POINTS REVISION RTL_DEFINES)
 
 $(SYNTH_DIR)/foyer_t2.v: $(SYNTH_DIR)/synth.key
-	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" HULL_POINTS=$(HULL_POINTS) \
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" HULL_POINTS=$(HULL_POINTS) \
 	LIB_MACROS="$(LIB_MACROS)" TMPDIR=/tmp yosys -c flow/synth.tcl -l $(SYNTH_DIR)/synth.log > /dev/null
 	python3 flow/cell_report.py $(SYNTH_DIR)/stat.rpt $(SYNTH_DIR)/stat_cells.rpt $(SYNTH_DIR)/cells.rpt
 
@@ -74,11 +76,12 @@ CELL_AREA_ESTIMATE := 556000
 UTILIZATION        := 0.47
 ASPECT             := 1.5
 MACRO_HALO         := 10
+SOUTH_STREET       ?= 60
 FLOORPLAN_INPUTS   := flow/floorplan.py flow/pins.py $(SYNTH_DIR)/foyer_t2.v $(LEF_MACROS)
-export CELL_AREA_ESTIMATE UTILIZATION ASPECT MACRO_HALO
+export CELL_AREA_ESTIMATE UTILIZATION ASPECT MACRO_HALO SOUTH_STREET
 
 $(FLOW_DIR)/floorplan.key: FORCE | $(SYNTH_DIR)/foyer_t2.v $(LEF_MACROS)
-	$(call write_key,$(FLOORPLAN_INPUTS),CELL_AREA_ESTIMATE UTILIZATION ASPECT MACRO_HALO)
+	$(call write_key,$(FLOORPLAN_INPUTS),CELL_AREA_ESTIMATE UTILIZATION ASPECT MACRO_HALO SOUTH_STREET)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 	NETLIST=$(SYNTH_DIR)/foyer_t2.v LEF_MACROS="$(LEF_MACROS)" OUTPUT_DB=$@ \
@@ -116,7 +119,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.key
 pdn: $(FLOW_DIR)/pdn.odb
 
 # GLOBAL PLACEMENT
-PLACE_DENSITY := 0.60
+PLACE_DENSITY ?= 0.70
 SDC_FUNC      := constraints/func.sdc
 
 $(FLOW_DIR)/gplace.key: FORCE | $(FLOW_DIR)/pdn.odb

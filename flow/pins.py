@@ -18,7 +18,7 @@ corner_clearance = 20.0
 north_field = (20.0, 300.0)            # over the northwest corner
 band_clearance = 15.0                  # west and east pins stay inside the centre band
 east_pitch = 3.40                      # five met3 tracks
-south_pitch = 2.76                     # six met2 tracks, along the south street
+south_pitch = 4.14                     # nine met2 tracks, along the south street
 clock_corner_offset = 12.0             # clk from the southeast corner
 
 

@@ -15,6 +15,10 @@ read_liberty -overwrite -setattr liberty_cell -lib $lib_cells
 # ELABORATION
 # The memories' simulation models are read for their parameters and kept as black boxes.
 set slang_args [list -D SYNTHESIS --top $top -I rtl -G HULL_POINTS=$hull_points --ignore-assertions --allow-use-before-declare]
+# The revision's defines come from its design file (FOYER_T2_ARCHIVE selects the PLT logic).
+foreach define $::env(RTL_DEFINES) {
+  lappend slang_args -D $define
+}
 foreach name {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
   lappend slang_args --blackboxed-module $name
   lappend sources $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$name.v
