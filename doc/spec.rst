@@ -304,58 +304,78 @@ value is sampled while it changes.
 Floorplan
 ---------
 
-The block is a rectangle of 1.5:1, long east-west, with the eight memories in
-three rows between a logic band on the west and one on the east. The data
-flows from the ingest pins on the west edge through the hull builders in the
-west band into the histogram banks, out to DRAM over the AXI4 pins at the
-southeast, back into the readback memory and on to the header coder in the
-east band, whose streams leave on the east edge.
+The block is a rectangle of 1.5:1, long east-west. The eight memories stand
+in a north row and a south row against the core edges, and one centre band
+about 500 um high runs the whole width between them. The data flows from the
+ingest pins on the west edge through the hull builders in the west of the
+band to the histogram banks under the north row, out through the spill memory
+to DRAM over the AXI4 pins on the south edge, back into the readback memory
+and on to the precinct engine and header coder in the east of the band, whose
+streams leave on the east edge.
+
+A memory row is a wall. met1 to met4 are obstructed over 96% of each memory,
+so a net crosses a row only through its gaps. All east-west traffic
+(configuration, frame jobs, histogram results, descriptors) therefore runs in
+the band, and only the memory ports that face away from the band, the AXI4
+pins and their logic use the streets outside the rows.
 
 Outline
 ~~~~~~~
 
-We set the outline from the measured ``cinema`` area at ``HULL_POINTS`` = 12,
-taken 8% larger for ``archive``, at the ``archive`` utilization of 47%.
-Utilization is the placed standard-cell area (taps included, fill and decap
-excluded) over the core less the macros and their 10 um halos.
+The outline is set from the measured ``archive`` area at the floorplan
+stage, at the ``archive`` utilization of 47%. Utilization is the placed
+standard-cell area (taps included, fill and decap excluded) over the core
+less the macros and their 10 um halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - ``cinema``
+     - ``archive``
+   * - logic cells after synthesis (no buffers, ties or macros)
+     - 44,689
+     - 48,392
+   * - flip-flops
+     - 12,111
+     - 13,187
+   * - standard-cell area after synthesis
+     - 422,369 um2
+     - 457,912 um2
+   * - with scan flip-flops and taps, at the floorplan
+     - 518,410 um2
+     - 560,685 um2
+   * - utilization in the outline below
+     - 43.5%
+     - 47.0%
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - ``cinema`` logic cells after synthesis
-     - 44,783 (no buffers, ties or macros)
-   * - ``cinema`` standard-cell area after synthesis
-     - 419,876 um2
-   * - with scan flip-flops and taps, before placement
-     - 514,880 um2
-   * - ``archive`` estimate (x 1.08)
-     - 556,000 um2
-   * - free area at 47%
-     - 1,183,000 um2
+   * - free area at 47% (560,685 / 0.47)
+     - 1,192,947 um2
    * - macros with halos (5 x 499.78 x 417.50, 3 x 703.10 x 436.54)
      - 1,964,085 um2
    * - core
-     - 2,170.74 x 1,449.76 um (533 rows), aspect 1.50
+     - 2,177.64 x 1,449.76 um (533 rows), aspect 1.50
    * - die (core margin 10.12 um east and west, 10.88 um north and south)
-     - 2,190.98 x 1,471.52 um
-   * - ``cinema`` utilization at this outline
-     - 43.5%
+     - 2,197.88 x 1,471.52 um
 
-The outline is computed by ``flow/floorplan.py`` from the ``archive``
-estimate in ``flow/flow.mk`` and is frozen at RTL freeze. Port, repair,
-clock tree and hold buffers add to the utilization as the flow goes on. The
-first detailed placement of ``cinema`` ended at 48.1%.
+``flow/floorplan.py`` computes the outline from ``CELL_AREA_ARCHIVE`` in
+``flow/flow.mk``. The outline, the macro placement and the pins are frozen
+with the RTL and are the same for both revisions.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 Every memory is written on port 0 (data and mask on the south edge, address
 and selects on the lower west edge) and read on port 1 (data and clock on the
-north edge, select at the upper east corner, address on the east, north and
-south edges). So each memory needs a street on its north and its south edge,
-and its side edges face a street or a band.
+north edge, select at the upper east corner, address on the east edge). Both
+ports of every memory are used, so one of them faces a street outside its row
+whatever the orientation. The orientation puts the busier side toward the
+logic that uses it.
 
 .. list-table::
    :header-rows: 1
@@ -363,33 +383,43 @@ and its side edges face a street or a band.
    * - row
      - instances, west to east
      - orientation
+     - side facing the band
    * - north
-     - ``u_hist_a0``, ``u_hist_a1``, ``u_staging_ram``
-     - R0, R0, MY
-   * - middle
-     - ``u_hist_b0``, ``u_hist_b1``, ``u_state_ram``
-     - R0, R0, MY
+     - ``u_hist_a0``, ``u_hist_b0``, ``u_hist_a1``, ``u_hist_b1``
+     - MX
+     - port 1, the reads of the bank pipelines and the search
+   * - band
+     - ``u_state_ram``, 120 um from the east core edge
+     - MY
+     - its address on the west edge, toward the precinct engine
    * - south
-     - ``u_spill_ram``, ``u_readback_ram``
-     - R0, MY
+     - ``u_spill_ram``, ``u_readback_ram``, ``u_staging_ram``
+     - MX, R0, R0
+     - the spill write, the readback read and the staging read port; the
+       spill read and readback write face the AXI4 master in the south
+       street
 
-- The rows start 300 um from the west core edge, which leaves the west band
-  to the ingest ports, hull builders and histogram arbiter.
-- Macros in a row are 30 um apart. The row pieces left between their halos
-  are 10 um long, too short for a tap, so they are removed and a soft
-  blockage keeps the placer out of these vertical streets.
-- The staging, state and readback memories are mirrored (MY), so that their
-  port 0 address faces the east band, where their writers sit.
-- The three rows are 1,230.58 um high together. The remaining 219.2 um make
-  four horizontal streets of 54.8 um (south, two between rows, north). Each
-  macro is then moved down until its top edge is 0.8 um above a multiple of
-  6.9 um, which costs a street up to 6.9 um.
-- The east band is 168 um wide beside the staging memory, 371 um beside the
-  state memory and 475 um beside the readback memory. It holds the precinct
-  engine and header coder, and the AXI4 master and the clock entry in its
-  southern part.
+- Eight memories are 4,449 um wide in all, more than two rows of 2,178 um
+  hold. The state memory is the smallest and serves only the precinct
+  engine, so it stands at the east end of the band, with channels of about
+  40 um above and below it and a 120 um strip east of it for the header
+  output and the east pins.
+- The histogram memories of one bank pipeline sit side by side (a0 and b0,
+  then a1 and b1), so each pipeline reaches both of its memories.
+- Each row is flush with the west and east core edges, where rows too short
+  for a tap would otherwise be left, and its gaps share the rest of the
+  width: 85.9 um in the north row and 64.2 um in the south row. Soft
+  blockages keep the placer out of the gaps, which are for wires.
+- The north street is 50 um and the south street 60 um, to the top and
+  bottom edges of the rows. Each macro top edge is then moved to 0.8 um above
+  a multiple of 6.9 um, where the router reaches the pins above the macro.
 - Each macro has a hard placement blockage over its 10 um halo, and no row
   runs under it.
+
+The three-row arrangement of the plan was tried first and overflowed a trial
+global route by 87,818, and a wider south street or registers fixed at their
+memory pins made the two-row arrangement worse. The runs are recorded in
+``runs/first-placement.rst`` and ``runs/two-row-floorplan.rst``.
 
 Pins
 ~~~~
@@ -404,23 +434,23 @@ Pins
    * - west
      - ``ing0_*`` to ``ing3_*`` (316), north to south
      - met3
-     - whole edge, 20 um from the corners
+     - the height of the band, 15 um in from its edges
    * - north
      - ``ring_*`` (36)
      - met2
-     - over the west band, 20 to 300 um from the west core edge
+     - 20 to 300 um from the west core edge
    * - east
      - ``hdr_*`` then ``dsc_*`` (132), north to south
      - met3
-     - 4.08 um pitch, centred on the middle macro row
+     - 3.40 um pitch, centred on the band beside the east strip
    * - south
      - ``axi_*`` (258), then ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out`` (18), then ``rst_n`` and ``clk``
      - met2
-     - 1.38 um pitch, ending with ``clk`` 12 um from the southeast corner
+     - 4.14 um pitch, ending with ``clk`` 12 um from the southeast corner
 
-The south field spans about 383 um under the southeast logic region, east of
-the readback memory.
+The south field spans about 1,150 um under the readback and staging memories.
+The AXI4 master sits in the south street above it.
 
 Power grid
 ~~~~~~~~~~
@@ -444,7 +474,9 @@ pins left open. After global placement the eight chains are stitched by
 location, and the scan enable reaches the flip-flops through a tree built by
 location (groups of at most 32 pins under a ``buf_4``, at most 20 of those
 under a ``buf_8``). Global placement is timing-driven at a target density of
-0.60, after every port has its own ``buf_4``.
+0.70, after every port has its own ``buf_4``. At 0.60 the band alone could
+not hold the logic, and the placer spread it into the streets, whose nets
+then crossed the rows.
 
 ``scripts/check_floorplan.py`` holds a placed database and the flow settings
 to this section: utilization (40 to 50% for ``cinema``, 43 to 54% for

@@ -1,8 +1,8 @@
 # SKEW BALANCING
-# Register groups that are small or close to their gate arrive early. Each early gate driver,
-# and each memory pad chain, gets clock delay buffers ahead of its input until its latest
-# register is within the window below the latest branch of its clock. The buffers ahead of a
-# driver leave the slew at the registers as it was.
+# Register groups that are small or close to their gate arrive early. Each early leaf, and each
+# memory pad chain, gets clock delay buffers ahead of its input until its latest register is
+# within the window below the latest leaf of its clock. The buffers ahead of a leaf leave the
+# slew at the registers as it was.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -19,16 +19,13 @@ proc driver_of {pin} {
   return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
 }
 
-# The head of a register's branch is the gate driver above its leaf, or the first pad of a
-# memory pin. Drivers of one gate differ in load, so each is balanced on its own.
+# The head of a register's branch is its leaf buffer, or the last pad of a memory pin. Leaves
+# of one driver differ in load and wire, so each is balanced on its own.
 proc branch_head {pin} {
   set cell [driver_of $pin]
-  for {set level 0} {$level < 4} {incr level} {
-    set name [get_full_name $cell]
-    if {[string match *_driver_* $name] || [string match *_pad_0 $name]} {
-      return $cell
-    }
-    set cell [driver_of [get_pins -of_objects $cell -filter "direction == input"]]
+  set name [get_full_name $cell]
+  if {[string match *_leaf_* $name] || [string match *_pad_2 $name]} {
+    return $cell
   }
   return {}
 }

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pins  # noqa: E402
 
 # SETTINGS
-cell_area_estimate = float(os.environ["CELL_AREA_ESTIMATE"])  # archive cells, taps and scan, um2
+cell_area = float(os.environ["CELL_AREA_ARCHIVE"])  # archive cells, taps and scan, um2
 utilization = float(os.environ["UTILIZATION"])
 aspect = float(os.environ["ASPECT"])
 halo = float(os.environ["MACRO_HALO"])
@@ -80,7 +80,7 @@ def size_of(name):
 # OUTLINE
 # The core holds the macros with their halos and the cells at the target utilization.
 macro_area = sum((width + 2 * halo) * (height + 2 * halo) for width, height in map(size_of, wanted))
-core_area = cell_area_estimate / utilization + macro_area
+core_area = cell_area / utilization + macro_area
 core_height = round(math.sqrt(core_area / aspect) / row_height) * row_height
 core_width = round(core_area / core_height / site_width) * site_width
 die_width = core_width + 2 * core_margin_x

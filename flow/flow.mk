@@ -70,18 +70,19 @@ $(SYNTH_DIR)/foyer_t2.v: $(SYNTH_DIR)/synth.key
 synth: $(SYNTH_DIR)/foyer_t2.v
 
 # FLOORPLAN
-# The outline is set from the archive estimate of the placed standard-cell area, with scan and
-# taps, at the archive utilization (derived in the specification, section Floorplan).
-CELL_AREA_ESTIMATE := 556000
+# The outline is set from the archive revision's standard-cell area at the floorplan stage,
+# scan flip-flops and taps included, at the archive utilization (derived in the specification,
+# section Floorplan, from build/arch/pdn.odb of the archive synthesis at RTL 704e30f).
+CELL_AREA_ARCHIVE  := 560685
 UTILIZATION        := 0.47
 ASPECT             := 1.5
 MACRO_HALO         := 10
 SOUTH_STREET       ?= 60
 FLOORPLAN_INPUTS   := flow/floorplan.py flow/pins.py $(SYNTH_DIR)/foyer_t2.v $(LEF_MACROS)
-export CELL_AREA_ESTIMATE UTILIZATION ASPECT MACRO_HALO SOUTH_STREET
+export CELL_AREA_ARCHIVE UTILIZATION ASPECT MACRO_HALO SOUTH_STREET
 
 $(FLOW_DIR)/floorplan.key: FORCE | $(SYNTH_DIR)/foyer_t2.v $(LEF_MACROS)
-	$(call write_key,$(FLOORPLAN_INPUTS),CELL_AREA_ESTIMATE UTILIZATION ASPECT MACRO_HALO SOUTH_STREET)
+	$(call write_key,$(FLOORPLAN_INPUTS),CELL_AREA_ARCHIVE UTILIZATION ASPECT MACRO_HALO SOUTH_STREET)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.key
 	NETLIST=$(SYNTH_DIR)/foyer_t2.v LEF_MACROS="$(LEF_MACROS)" OUTPUT_DB=$@ \
@@ -163,7 +164,7 @@ place: $(FLOW_DIR)/dplace.odb
 # The trunk is placed by script from the floorplan, and clock tree synthesis builds the tree
 # below its taps and below every clock gate.
 $(FLOW_DIR)/cts.key: FORCE | $(FLOW_DIR)/dplace.odb
-	$(call write_key,flow/clock_tree.py flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/dplace.odb,MACRO_HALO)
+	$(call write_key,flow/clock_tree.py flow/clock_balance.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/dplace.odb,MACRO_HALO)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 	$(call run_openroad,$(FLOW_DIR)/dplace.odb,-python flow/clock_tree.py,SDC=$(SDC_FUNC))
