@@ -10,6 +10,17 @@ What is seen at the pins and registers is in the interface note
 internal interfaces, the memories, the clocking, the floorplan and the main
 sizes and margins.
 
+RTL freeze
+----------
+
+The RTL of both revisions is frozen as of commit 704e30f (the RTL itself last
+changed in 33e7b2a). ``cinema`` is the RTL without ``FOYER_T2_ARCHIVE``, and
+``archive`` the same files plus the PLT coder and writer with that define,
+as ``designs/foyer_t2_archive.json`` gives them. The outline, the macro
+placement and the pins were derived from the frozen ``archive`` area and are
+shared by both revisions. A later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit.
+
 Data flow
 ---------
 

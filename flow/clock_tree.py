@@ -218,15 +218,15 @@ def pad_memory_pins(clock):
 
 
 # TRUNK OF clk
-# The root buffer sits beside the clk pin in the southeast corner and drives four section
-# drivers on the band centre line, one in each quarter of the band. A section driver drives
-# the taps of its quarter, those in the streets through the nearest gap, so every tap is at
-# the same depth. A tap drives at most ten gates or memory pads near each other.
+# Three root buffers sit beside the clk pin in the southeast corner. Each drives, through the
+# south gap nearest the pin, two of the six section drivers on the band centre line, so that no
+# trunk net carries more than about 0.35 pF. A section driver drives the taps of its sixth of
+# the band, those in the streets through the nearest gap, so every tap is at the same depth.
+# A tap drives at most ten gates or memory pads near each other.
 clk = block.findNet("clk")
 memory_pins = pad_memory_pins(clk)
 sinks = sink_pins(clk)
 pin_x, pin_y = (um(value) for value in block.findBTerm("clk").getBBox().ll())
-root_net = insert(clk, "clk_root", trunk_cell, *legal_point(pin_x - 20.0, pin_y + 20.0, "south street"))
 
 width = (core_x1 - core_x0) / sections
 by_section = [[] for _ in range(sections)]
@@ -234,18 +234,26 @@ for iterm in sinks:
     x, _ = pin_location(iterm)
     by_section[min(int((x - core_x0) / width), sections - 1)].append(iterm)
 taps = 0
-for section, members in enumerate(by_section):
-    if not members:
-        continue
-    section_x = core_x0 + (section + 0.5) * width
-    driver = insert(root_net, f"clk_section_{section}", trunk_cell, *legal_point(section_x, band_centre, "band"), members)
-    for region in regions:
-        in_region = [iterm for iterm in members if region_of(pin_location(iterm)[1]) == region]
-        for index, group in enumerate(split(in_region, gates_per_tap, tap_diameter) if in_region else []):
-            x, y = centroid(group)
-            insert(driver, f"clk_tap_{section}_{region.split()[0]}_{index}", tap_cell, *legal_point(x, y, region), group)
-            taps += 1
-print(f"clock: clk has {sections} section drivers, {taps} taps and {memory_pins} padded memory pins")
+for pair in range(sections // 2):
+    pair_sinks = by_section[2 * pair] + by_section[2 * pair + 1]
+    root_net = insert(clk, f"clk_root_{pair}", trunk_cell,
+                      *legal_point(pin_x - 20.0 - 8.0 * pair, pin_y + 20.0, "south street"), pair_sinks)
+    for section in (2 * pair, 2 * pair + 1):
+        members = by_section[section]
+        if not members:
+            continue
+        section_x = core_x0 + (section + 0.5) * width
+        driver = insert(root_net, f"clk_section_{section}", trunk_cell,
+                        *legal_point(section_x, band_centre, "band"), members)
+        for region in regions:
+            in_region = [iterm for iterm in members if region_of(pin_location(iterm)[1]) == region]
+            for index, group in enumerate(split(in_region, gates_per_tap, tap_diameter) if in_region else []):
+                x, y = centroid(group)
+                insert(driver, f"clk_tap_{section}_{region.split()[0]}_{index}", tap_cell,
+                       *legal_point(x, y, region), group)
+                taps += 1
+print(f"clock: clk has {sections // 2} roots, {sections} section drivers, {taps} taps and "
+      f"{memory_pins} padded memory pins")
 
 # TRUNK OF ring_clk
 # ring_clk enters in the northwest and has only the ring node's gates, so a root and taps serve.
