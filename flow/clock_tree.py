@@ -15,7 +15,7 @@ leaves_per_driver = 8
 gates_per_tap = 10
 tap_diameter = 400.0                   # um, half perimeter
 flops_per_leaf = 20
-leaf_diameter = 150.0                  # um, half perimeter
+leaf_diameter = 100.0                  # um, half perimeter
 halo = float(os.environ["MACRO_HALO"])
 clearance = 4.0
 
@@ -159,14 +159,24 @@ gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startsw
 for inst in gates:
     inst.swapMaster(gate_master)
 
-# A leaf is sized to its group, so that a group of one or two registers does not run ahead of
-# a full one.
-def leaf_size(count):
-    if count <= 4:
-        return "sky130_fd_sc_hd__clkbuf_2"
-    if count <= 10:
-        return "sky130_fd_sc_hd__clkbuf_4"
-    return leaf_cell
+# A leaf is sized to its estimated load, the registers' clock pins and a wire of the group's
+# half perimeter on met3, so that the slew at the registers stays under 150 ps at the typical
+# corner and a small group does not run far ahead of a full one.
+pin_cap = 1.8e-3                       # pF, a scan flip-flop clock pin
+wire_cap = 2.15e-4                     # pF per um, met3
+leaf_sizes = [(0.015, "sky130_fd_sc_hd__clkbuf_2"), (0.028, "sky130_fd_sc_hd__clkbuf_4"),
+              (0.055, "sky130_fd_sc_hd__clkbuf_8")]
+
+
+def leaf_size(group):
+    points = [pin_location(iterm) for iterm in group]
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    load = len(group) * pin_cap + (max(xs) - min(xs) + max(ys) - min(ys)) * wire_cap
+    for limit, cell in leaf_sizes:
+        if load <= limit:
+            return cell
+    return "sky130_fd_sc_hd__clkbuf_16"
 
 
 # GATE DRIVERS AND LEAVES
@@ -193,7 +203,7 @@ for gate in gates:
                         *legal_point(gate_x, gate_y, region_of(gate_y)), members)
         drivers += 1
         for (x, y), group in cluster:
-            insert(driven, f"{gated.getName()}_leaf_{order[id(group)]}", leaf_size(len(group)),
+            insert(driven, f"{gated.getName()}_leaf_{order[id(group)]}", leaf_size(group),
                    *legal_point(x, y, region_of(y)), group)
             leaves += 1
 print(f"clock: {len(gates)} gates sized to {gate_cell}, {drivers} drivers and {leaves} leaf buffers")
@@ -218,15 +228,20 @@ def pad_memory_pins(clock):
 
 
 # TRUNK OF clk
-# Three root buffers sit beside the clk pin in the southeast corner. Each drives, through the
-# south gap nearest the pin, two of the six section drivers on the band centre line, so that no
-# trunk net carries more than about 0.35 pF. A section driver drives the taps of its sixth of
-# the band, those in the streets through the nearest gap, so every tap is at the same depth.
-# A tap drives at most ten gates or memory pads near each other.
+# The root buffer sits beside the clk pin in the southeast corner and drives, through the south
+# gap nearest the pin, three pair buffers at the band's mouth. Each pair buffer drives two of
+# the six section drivers on the band centre line, so that no trunk net is longer than about
+# 1.7 mm and every path shares the root. A section driver drives the taps of its sixth of the
+# band, those in the streets through the nearest gap, so every tap is at the same depth. A tap
+# drives at most ten gates or memory pads near each other.
 clk = block.findNet("clk")
 memory_pins = pad_memory_pins(clk)
 sinks = sink_pins(clk)
 pin_x, pin_y = (um(value) for value in block.findBTerm("clk").getBBox().ll())
+south_boxes = sorted((box for box in keep_outs if box[3] < middle), key=lambda box: box[0])
+mouth_x = min(((west[2] + east[0]) / 2 for west, east in zip(south_boxes, south_boxes[1:])),
+              key=lambda x: abs(x - pin_x))
+root_net = insert(clk, "clk_root", trunk_cell, *legal_point(pin_x - 20.0, pin_y + 20.0, "south street"))
 
 width = (core_x1 - core_x0) / sections
 by_section = [[] for _ in range(sections)]
@@ -236,14 +251,14 @@ for iterm in sinks:
 taps = 0
 for pair in range(sections // 2):
     pair_sinks = by_section[2 * pair] + by_section[2 * pair + 1]
-    root_net = insert(clk, f"clk_root_{pair}", trunk_cell,
-                      *legal_point(pin_x - 20.0 - 8.0 * pair, pin_y + 20.0, "south street"), pair_sinks)
+    pair_net = insert(root_net, f"clk_pair_{pair}", trunk_cell,
+                      *legal_point(mouth_x - 10.0 + 10.0 * pair, south_row_top + 12.0, "band"), pair_sinks)
     for section in (2 * pair, 2 * pair + 1):
         members = by_section[section]
         if not members:
             continue
         section_x = core_x0 + (section + 0.5) * width
-        driver = insert(root_net, f"clk_section_{section}", trunk_cell,
+        driver = insert(pair_net, f"clk_section_{section}", trunk_cell,
                         *legal_point(section_x, band_centre, "band"), members)
         for region in regions:
             in_region = [iterm for iterm in members if region_of(pin_location(iterm)[1]) == region]
@@ -252,7 +267,7 @@ for pair in range(sections // 2):
                 insert(driver, f"clk_tap_{section}_{region.split()[0]}_{index}", tap_cell,
                        *legal_point(x, y, region), group)
                 taps += 1
-print(f"clock: clk has {sections // 2} roots, {sections} section drivers, {taps} taps and "
+print(f"clock: clk has a root, {sections // 2} pair buffers, {sections} section drivers, {taps} taps and "
       f"{memory_pins} padded memory pins")
 
 # TRUNK OF ring_clk

@@ -102,12 +102,27 @@ for length in lengths:
 
 # ORDER
 # Each chain runs north through the west half of its slab and back south through the east
-# half, so that it starts and ends near the scan pins on the south edge.
+# half, so that it starts and ends near the scan pins on the south edge. Within a half it
+# sweeps east and west in turn across strips four rows high, so that each shift wire joins
+# neighbours rather than flip-flops at the same height on opposite sides of the half.
+strip_height = 4 * 2.72
+
+
+def serpentine(members, northward):
+    dbu = block.getDbUnitsPerMicron()
+    strips = {}
+    for inst in members:
+        strips.setdefault(int(location(inst)[1] / (strip_height * dbu)), []).append(inst)
+    order = []
+    for index, strip in enumerate(sorted(strips, reverse=not northward)):
+        order += sorted(strips[strip], key=lambda inst: location(inst)[0], reverse=index % 2 == 1)
+    return order
+
+
 def u_order(members):
     by_x = sorted(members, key=lambda inst: location(inst)[0])
     west, east = by_x[:len(by_x) // 2], by_x[len(by_x) // 2:]
-    return (sorted(west, key=lambda inst: location(inst)[1])
-            + sorted(east, key=lambda inst: -location(inst)[1]))
+    return serpentine(west, True) + serpentine(east, False)
 
 
 chains = [u_order(slab) for slab in slabs]
@@ -149,7 +164,7 @@ for index, chain in enumerate(chains):
         location_x, location_y = location(last)
         latch.setLocation(int(location_x), int(location_y))
         latch.setPlacementStatus("PLACED")
-        ring_order = end_safely(sorted(ring, key=lambda inst: location(inst)[1]))
+        ring_order = end_safely(serpentine(ring, True))
         for inst in ring_order:
             inst.findITerm("SCD").disconnect()
             inst.findITerm("SCD").connect(previous)
