@@ -164,3 +164,78 @@ Second review
      - The state memory is read on port 1 and written on port 0 (write-back
        and set-up), with same-address forwarding.
      - ``workload``, ``orders`` (one-code-block precincts)
+
+Review of the final drop, floorplan and clock tree
+--------------------------------------------------
+
+The ``archive`` revision, the two-row floorplan and the scripted clock tree
+changed the plan after the RTL was written, so they were reviewed the same
+way, by a reviewer who had only the requirements and the plan as it stood
+(this specification, the interface note and the trial run records). The
+PLT table layout, its bursts and the write arbitration were worked through
+and found sound. T1 to T6 are the faults it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The scripted tree has six cell levels from the pin to a register
+       (root, section, tap, gate, driver, leaf). Summed from the slow
+       Liberty at the trial loads they give about 4.2 ns, 4.4 ns with the
+       late derate, against 3.5 ns. The estimate of 3.2 ns in the
+       specification assumed a trunk of repeaters alone.
+     - serious
+     - The trunk was restructured (one root, pair buffers at the band's
+       mouth, section drivers, street feeders) and the estimate replaced by
+       the measured stage delays. The limit is not met and is listed in
+       ``signoff/pending``. Cloning each gate per leaf cluster would save
+       the driver level but changes the netlist's gates, and was not done.
+     - clock report in ``make signoff``
+   * - T2
+     - The root of section drivers 0 and 1 drove 2.7 mm of wire, 0.59 pF,
+       with 0.89 ns of slew at ss against the SDC's 0.75 ns.
+     - serious
+     - No trunk net is longer than about 1.7 mm: the root drives three pair
+       buffers at the band's mouth, and taps in a street hang from a feeder
+       at the gap.
+     - sign-off ``electrical``, clock report slew line
+   * - T3
+     - Leaves sized by register count alone could exceed 150 ps at the
+       typical corner (two registers 120 um apart on ``clkbuf_2``, about
+       167 ps).
+     - moderate
+     - Each leaf is sized to its estimated pin and wire load, and groups
+       span at most 100 um.
+     - sign-off ``clocks`` (clock-pin slew at typical)
+   * - T4
+     - Once the spill memory holds beats, every later beat goes through it
+       at one beat per two cycles in and out, so a long write stall is
+       recovered at about 0.006 beats per cycle.
+     - moderate
+     - Not changed, since the RTL is frozen and the goal is met. The
+       workload meets 2.0188 cycles per code-block-layer. The packing rate
+       under long write stalls is not measured, which the verification
+       notes state.
+     - ``workload``, ``backpressure``, ``slow_memory`` (function only)
+   * - T5
+     - The specification placed all of port 1's address on the east edge.
+       In the LEF, four to five bits sit on the south edge and one or two on
+       the north edge, so the orientation counts were wrong.
+     - minor
+     - Pin map corrected in section Floorplan, with the counts for MX and R0
+       in the north row. MX is kept.
+     - floorplan check (orientations), trial routes
+   * - T6
+     - With the trunk split at the pin, the unshared clock latency is the
+       whole insertion, and 5% OCV on about 4.5 ns is 0.45 ns against the
+       0.2 ns that the timing window allowed.
+     - minor
+     - One root buffer is shared by every path. The timing window in
+       section Sizes and margins is restated with the unshared latency.
+     - sign-off ``timing`` (setup with OCV)

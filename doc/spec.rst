@@ -233,13 +233,14 @@ Sizes and margins
 
 Timing window
   At the slow corner the 12.0 ns period loses 0.36 ns to uncertainty, about
-  0.2 ns to the scan multiplexer, up to 0.6 ns to skew and about 0.2 ns to
-  OCV on the unshared part of the tree. 5% OCV on the path itself takes about
-  0.5 ns more, which leaves about 10.1 ns from clock-to-Q to setup, or about
-  eight full-adder or 4:1 multiplexer delays (1.2 ns each at ss). Ingest
-  inputs have 12.0 - 4.8 - 0.36 = 6.8 ns to their first register and the
-  east outputs 7.4 ns from their register, so every port is registered at
-  the boundary.
+  0.2 ns to the scan multiplexer and up to 0.6 ns to skew. The paths share
+  only the clock root, so 5% OCV acts on about 4.5 ns of clock latency on
+  each side, about 0.45 ns, and 5% on the path itself about 0.5 ns more.
+  That leaves about 9.9 ns from clock-to-Q to setup, or about eight
+  full-adder or 4:1 multiplexer delays (1.2 ns each at ss). Ingest inputs
+  have 12.0 - 4.8 - 0.36 = 6.8 ns to their first register and the east
+  outputs 7.4 ns from their register, so every port is registered at the
+  boundary.
 
 Tight loops
   The histogram read-modify-write (forwarding compare, 32-bit add, write
@@ -283,14 +284,16 @@ PLT buffers
   this buffer at 8 beats. A 4K frame of 4,872 packets has a table of about
   10 KB, under 1% of the 1.7 MB of spill writes.
 
-Clock trunk estimate
+Clock insertion
   The ``clk`` pin is at the southeast corner and the farthest registers
-  (northwest) are about 3.5 mm of wire away along the streets. With a
-  ``clkbuf_16`` about every 400 um on met3 and met4, the trunk has about
-  nine stages of about 0.3 ns at ss, and the leaf trees below the taps add
-  about 0.5 ns, so insertion is estimated at 3.2 ns against the limit of
-  3.5 ns. The trunk is placed by script in the streets and bands and never
-  crosses a macro.
+  (northwest) are about 3.6 mm of wire away. The tree has one root beside
+  the pin, three pair buffers at the band's mouth, six section drivers on
+  the band centre line, taps, the clock gates, a driver beside each gate and
+  a leaf above at most 20 registers, then delay buffers that bring every
+  leaf to the latest. At ss each level takes 0.35 to 0.9 ns, so insertion
+  comes to about 4.5 to 5.0 ns, over the limit of 3.5 ns (runs/clock-tree.rst).
+  The plan's 3.2 ns counted a trunk of repeaters alone, without the gate,
+  driver and leaf levels that the gated register groups need.
 
 Clocking, reset and test
 ------------------------
@@ -381,12 +384,19 @@ with the RTL and are the same for both revisions.
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Every memory is written on port 0 (data and mask on the south edge, address
-and selects on the lower west edge) and read on port 1 (data and clock on the
-north edge, select at the upper east corner, address on the east edge). Both
-ports of every memory are used, so one of them faces a street outside its row
-whatever the orientation. The orientation puts the busier side toward the
-logic that uses it.
+Every memory is written on port 0 and read on port 1. Port 0 has its data,
+mask, clock and one address bit on the south edge and the rest of its address
+and selects on the lower west edge. Port 1 has its data and clock on the
+north edge and its select at the upper east corner, and its address is split
+over three edges (1 KB: four bits on the south edge near the east corner,
+three on the east edge, one on the north edge; 2 KB: five, two and two on the
+east, north and south edges). Both ports of every memory are used, so one of
+them faces a street outside its row whatever the orientation. The orientation
+puts the busier side toward the logic that uses it. In the north row, MX puts
+54 of each histogram memory's pins on the street side, against 35 for R0;
+the north gaps carry both with room to spare (trial routes showed under 50
+overflow per tile there), and MX keeps the read data, which must be
+registered close to the memory, in the band.
 
 .. list-table::
    :header-rows: 1

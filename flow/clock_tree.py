@@ -239,6 +239,9 @@ memory_pins = pad_memory_pins(clk)
 sinks = sink_pins(clk)
 pin_x, pin_y = (um(value) for value in block.findBTerm("clk").getBBox().ll())
 south_boxes = sorted((box for box in keep_outs if box[3] < middle), key=lambda box: box[0])
+north_boxes = sorted((box for box in keep_outs if box[1] > north_row_bottom - 1.0), key=lambda box: box[0])
+gaps = {"south street": [(west[2] + east[0]) / 2 for west, east in zip(south_boxes, south_boxes[1:])],
+        "north street": [(west[2] + east[0]) / 2 for west, east in zip(north_boxes, north_boxes[1:])]}
 mouth_x = min(((west[2] + east[0]) / 2 for west, east in zip(south_boxes, south_boxes[1:])),
               key=lambda x: abs(x - pin_x))
 root_net = insert(clk, "clk_root", trunk_cell, *legal_point(pin_x - 20.0, pin_y + 20.0, "south street"))
@@ -262,20 +265,32 @@ for pair in range(sections // 2):
                         *legal_point(section_x, band_centre, "band"), members)
         for region in regions:
             in_region = [iterm for iterm in members if region_of(pin_location(iterm)[1]) == region]
-            for index, group in enumerate(split(in_region, gates_per_tap, tap_diameter) if in_region else []):
+            if not in_region:
+                continue
+            # Taps in a street hang from a feeder at the band end of the nearest gap, so that
+            # the section net stays in the band.
+            feed = driver
+            if region != "band":
+                x, _ = centroid(in_region)
+                gap_x = min(gaps[region], key=lambda gap: abs(gap - x))
+                feed_y = north_row_bottom - 12.0 if region == "north street" else south_row_top + 12.0
+                feed = insert(driver, f"clk_feed_{section}_{region.split()[0]}", tap_cell,
+                              *legal_point(gap_x, feed_y, "band"), in_region)
+            for index, group in enumerate(split(in_region, gates_per_tap, tap_diameter)):
                 x, y = centroid(group)
-                insert(driver, f"clk_tap_{section}_{region.split()[0]}_{index}", tap_cell,
+                insert(feed, f"clk_tap_{section}_{region.split()[0]}_{index}", tap_cell,
                        *legal_point(x, y, region), group)
                 taps += 1
 print(f"clock: clk has a root, {sections // 2} pair buffers, {sections} section drivers, {taps} taps and "
       f"{memory_pins} padded memory pins")
 
 # TRUNK OF ring_clk
-# ring_clk enters in the northwest and has only the ring node's gates, so a root and taps serve.
+# ring_clk enters in the northwest and has only the ring node's gates, so a root beside its pin
+# and taps serve.
 ring = block.findNet("ring_clk")
 ring_x, ring_y = (um(value) for value in block.findBTerm("ring_clk").getBBox().ll())
 ring_sinks = sink_pins(ring)
-ring_root = insert(ring, "ring_clk_root", trunk_cell, *legal_point(*centroid(ring_sinks), "band"))
+ring_root = insert(ring, "ring_clk_root", trunk_cell, *legal_point(ring_x, ring_y - 20.0, "north street"))
 for index, group in enumerate(split(ring_sinks, gates_per_tap, tap_diameter)):
     x, y = centroid(group)
     insert(ring_root, f"ring_clk_tap_{index}", tap_cell, *legal_point(x, y, region_of(y)), group)
