@@ -315,6 +315,56 @@ two-flop synchronizers (``synchronizer``). The data crosses as a held
 holding register, qualified by the synchronized request, so no multi-bit
 value is sampled while it changes.
 
+Clock tree
+----------
+
+The tree is built by ``flow/clock_tree.py`` from the placed database, and the
+tool's clock tree synthesis is not used. Its own trees were balanced within
+each net but not across the 258 clock gates, whose register groups range
+from one register to 400 spread over a millimetre, and they left 1.8 ns of
+skew (runs/clock-tree.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - placed
+   * - root
+     - ``clkbuf_16``
+     - beside the ``clk`` pin in the southeast corner
+   * - pair buffers (3)
+     - ``clkbuf_16``
+     - at the band's mouth above the south gap nearest the pin
+   * - section drivers (6)
+     - ``clkbuf_16``
+     - on the band centre line, one in each sixth of the band
+   * - street feeders
+     - ``clkbuf_16``
+     - at the band end of the gap nearest a street's gates
+   * - taps
+     - ``clkbuf_16``
+     - at the centre of up to ten gates or memory pads within 400 um
+   * - clock gates
+     - ``sdlclkp_4`` (the RTL's ``sdlclkp_1``, sized up)
+     - where placement put them
+   * - gate drivers
+     - ``clkbuf_16``
+     - beside the gate, one for each eight leaves
+   * - leaves
+     - ``clkbuf_2`` to ``clkbuf_16`` by estimated load
+     - at the centre of up to 20 registers within 100 um
+
+No trunk wire crosses a macro, since met1 to met4 are obstructed over the
+memories and the trunk runs in the band, the gaps and the streets. A memory
+clock pin has three buffers above it in place of the gate, driver and leaf.
+After legalization, ``flow/clock_balance.tcl`` puts clock delay buffers
+(``clkdlybuf4s15``, ``s25``, ``s50``) ahead of every leaf whose latest
+register arrives more than 0.15 ns before the latest leaf of its clock, in
+up to five passes. ``ring_clk`` has a root beside its pin on the north edge,
+taps, and the same gate, driver and leaf levels. The tree is then fixed, and
+the SDC is read again with the tree built before timing repair.
+
 Floorplan
 ---------
 
