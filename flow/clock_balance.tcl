@@ -54,7 +54,7 @@ proc add_delay {head cell_name} {
   set name "[$inst getName]_delay_[clock_delay_count]"
   set master [[ord::get_db] findMaster $cell_name]
   set buffer [odb::dbInst_create $::block $master $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block "${name}_net"]
   $net setSigType CLOCK
   $iterm disconnect
   $iterm connect $net

@@ -134,7 +134,7 @@ def insert(feed, name, cell, x, y, loads=None):
     if loads is None:
         loads = [iterm for iterm in feed.getITerms() if iterm.isInputSignal()]
     inst = odb.dbInst_create(block, master, name)
-    net = odb.dbNet_create(block, name)
+    net = odb.dbNet_create(block, f"{name}_net")
     net.setSigType("CLOCK")
     for iterm in loads:
         iterm.disconnect()

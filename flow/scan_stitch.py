@@ -204,7 +204,7 @@ def drive(groups, master_name, prefix):
     drivers = []
     for index, group in enumerate(groups):
         buffer = odb.dbInst_create(block, master, f"{prefix}_{index}")
-        net = odb.dbNet_create(block, f"{prefix}_{index}")
+        net = odb.dbNet_create(block, f"{prefix}_{index}_net")
         buffer.findITerm("X").connect(net)
         for iterm, _ in group:
             iterm.connect(net)
