@@ -194,12 +194,14 @@ $(FLOW_DIR)/shift_hold.odb: $(FLOW_DIR)/shift_hold.key
 	$(call run_openroad,$(FLOW_DIR)/cts_repair.odb,flow/shift_hold.tcl,SDC=$(SDC_SHIFT) $(POST_CTS_ENV))
 
 # GLOBAL ROUTE
+GRT_ALLOW_CONGESTION ?= 0
+
 $(FLOW_DIR)/grt.key: FORCE | $(FLOW_DIR)/shift_hold.odb
-	$(call write_key,flow/global_route.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN)
+	$(call write_key,flow/global_route.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN GRT_ALLOW_CONGESTION)
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 	$(call run_openroad,$(FLOW_DIR)/shift_hold.odb,flow/global_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
-	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide)
+	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION))
 
 .PHONY: grt
 grt: $(FLOW_DIR)/grt.odb

@@ -8,7 +8,13 @@ set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-global_route -congestion_iterations 30 -verbose \
+
+# Clocks may use met2 too, since they cross the rows through the gaps with the signals.
+set_routing_layers -signal met1-met4 -clock met2-met4
+# GRT_ALLOW_CONGESTION = 1 lets a run with overflow go on to detailed routing, for a trial
+# whose overflow is written down. The default stops on overflow.
+set allow [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -congestion_iterations 50 -verbose {*}$allow \
   -congestion_report_file $::env(REPORT_DIR)/grt_congestion.rpt
 
 # TIMING AT GLOBAL ROUTE
@@ -25,7 +31,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_incremental.rpt
+global_route -end_incremental {*}$allow -congestion_report_file $::env(REPORT_DIR)/grt_incremental.rpt
 
 # ANTENNAS
 # The memory LEF copies carry a gate area on every input, so nets into them are judged too.
