@@ -26,8 +26,9 @@ report_tns
 # REPAIR WITH ROUTED PARASITICS
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# repair_design is left out here: on 59,000 nets with incremental routing it ran over 20
+# minutes without finishing a pass, and the slew and load repair before the tree stands.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -62,6 +62,13 @@ placement before repair.
      - +2.20
      - 2,484
      - 1,945
+   * - fpE
+     - flush
+     - 60 um
+     - 0.75
+     - +1.87
+     - 2,825
+     - 
 
 What decided it:
 
@@ -85,6 +92,32 @@ What decided it:
   the least overflow and the best slack, and it is the floorplan that went
   on to the clock tree and routing.
 
-Not done here: any run at the outline derived from the ``archive`` area
-(2,177.64 um wide, section Floorplan of the specification), which is 6.9 um
-wider.
+The trial route at global placement did not predict the routed result.
+On fpC the same trial gave 7,739 after scan stitching and detailed placement
+and 10,445 after the clock tree and hold repair, and the flow's own global
+route (30 iterations) ended at 14,637, nearly all of it over the south row
+and around the state memory. Three causes were found and changed before the
+final run:
+
+- The scan chains were sorted by height alone within each half slab, so
+  every shift wire crossed its half slab. Sweeping strips four rows high
+  cut the shift nets' half perimeter from 642 mm to 345 mm.
+- The header coder and output reached the east pins through the 41 um
+  channels beside the state memory (about 400 overflow per tile there). The
+  state memory now stands 400 um from the east edge, with those units east
+  of it.
+- Clock nets were limited to met3 and met4, and so crossed the rows on met4
+  alone. They may now use met2 as well.
+
+On the final outline (2,177.64 um, RTL 704e30f, flow 1fb0c82 and after)
+the trial route at the clock tree gave 1,315, and the flow's global route
+ended at 2,232 after 30 iterations and at 1,468 after 50, of which 1,123 over
+macros. Most of what remains is a few nets driven straight over a memory,
+each counted on every tile of its 460 um, such as the staging write data
+registers, which sit beside the memory's write port in the south street
+while their drivers are in the band above it.
+
+One more arrangement was tried for that: the staging memory 40 um from the
+east core edge, for a third way across the south row beside the header
+units (fpG). It narrows the two gaps to 44.2 um, and its global route ended
+at 4,670, so it was dropped.
