@@ -195,24 +195,30 @@ $(FLOW_DIR)/shift_hold.odb: $(FLOW_DIR)/shift_hold.key
 
 # GLOBAL ROUTE
 GRT_ALLOW_CONGESTION ?= 0
+GRT_REPAIR           ?= 1
 
 $(FLOW_DIR)/grt.key: FORCE | $(FLOW_DIR)/shift_hold.odb
-	$(call write_key,flow/global_route.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN GRT_ALLOW_CONGESTION)
+	$(call write_key,flow/global_route.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN GRT_ALLOW_CONGESTION GRT_REPAIR)
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 	$(call run_openroad,$(FLOW_DIR)/shift_hold.odb,flow/global_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
-	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION))
+	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION) \
+	  GRT_REPAIR=$(GRT_REPAIR))
 
 .PHONY: grt
 grt: $(FLOW_DIR)/grt.odb
 
 # DETAILED ROUTE AND FILL CELLS
+DRT_END_ITER       ?= 64
+DRT_ANTENNA_ROUNDS ?= 1
+
 $(FLOW_DIR)/route.key: FORCE | $(FLOW_DIR)/grt.odb
-	$(call write_key,flow/detail_route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.guide,)
+	$(call write_key,flow/detail_route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.guide,DRT_END_ITER DRT_ANTENNA_ROUNDS)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 	$(call run_openroad,$(FLOW_DIR)/grt.odb,flow/detail_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
-	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide)
+	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide \
+	  DRT_END_ITER=$(DRT_END_ITER) DRT_ANTENNA_ROUNDS=$(DRT_ANTENNA_ROUNDS))
 
 .PHONY: route
 route: $(FLOW_DIR)/route.odb

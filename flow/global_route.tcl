@@ -24,15 +24,18 @@ report_worst_slack -min
 report_tns
 
 # REPAIR WITH ROUTED PARASITICS
-set_placement_padding -global -left 0 -right 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# repair_design is left out here: on 59,000 nets with incremental routing it ran over 20
-# minutes without finishing a pass, and the slew and load repair before the tree stands.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental {*}$allow -congestion_report_file $::env(REPORT_DIR)/grt_incremental.rpt
+# GRT_REPAIR = 0 leaves the repair to after detailed routing: with incremental routing on
+# 59,000 nets, repair_design ran over 20 minutes without finishing a pass and repair_timing
+# over 10 minutes on its first move.
+if {$::env(GRT_REPAIR)} {
+  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental {*}$allow -congestion_report_file $::env(REPORT_DIR)/grt_incremental.rpt
+}
 
 # ANTENNAS
 # The memory LEF copies carry a gate area on every input, so nets into them are judged too.
