@@ -196,14 +196,15 @@ $(FLOW_DIR)/shift_hold.odb: $(FLOW_DIR)/shift_hold.key
 # GLOBAL ROUTE
 GRT_ALLOW_CONGESTION ?= 0
 GRT_REPAIR           ?= 1
+GRT_ANTENNA_ITERATIONS ?= 5
 
 $(FLOW_DIR)/grt.key: FORCE | $(FLOW_DIR)/shift_hold.odb
-	$(call write_key,flow/global_route.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN GRT_ALLOW_CONGESTION GRT_REPAIR)
+	$(call write_key,flow/global_route.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN GRT_ALLOW_CONGESTION GRT_REPAIR GRT_ANTENNA_ITERATIONS)
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 	$(call run_openroad,$(FLOW_DIR)/shift_hold.odb,flow/global_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
 	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION) \
-	  GRT_REPAIR=$(GRT_REPAIR))
+	  GRT_REPAIR=$(GRT_REPAIR) GRT_ANTENNA_ITERATIONS=$(GRT_ANTENNA_ITERATIONS))
 
 .PHONY: grt
 grt: $(FLOW_DIR)/grt.odb

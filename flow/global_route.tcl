@@ -39,7 +39,11 @@ if {$::env(GRT_REPAIR)} {
 
 # ANTENNAS
 # The memory LEF copies carry a gate area on every input, so nets into them are judged too.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# GRT_ANTENNA_ITERATIONS = 0 leaves them to sign-off: with overflow left, every reroute after
+# the diodes runs the whole congestion loop again (6,030 nets, over 15 minutes a round).
+if {$::env(GRT_ANTENNA_ITERATIONS) > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin 30
+}
 check_placement -verbose
 global_connect
 
