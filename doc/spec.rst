@@ -557,6 +557,22 @@ edges, the side and layer of every pin, the clock and reset at the southeast
 corner, taps in every row, scan on every flip-flop, and routing on met1 to
 met4.
 
+Routing
+~~~~~~~
+
+Signals route on met1 to met4 and clocks on met2 to met4, since both cross
+the memory rows only through the gaps. Global routing derates met1 by 30%,
+met2 by 20% and met3 and met4 by 10%, and runs 50 congestion iterations.
+Antenna repair puts ``diode_2`` cells and jumpers on the global routes (five
+rounds, 30% margin on the ratio). Detailed routing is followed by filler
+cells, the kit's metal fill rules (``fill.json`` of the platform) and a GDS
+that KLayout merges from the routed DEF and the cell and memory layouts,
+with the platform's layer map and a run-time copy of its technology file
+whose LEF list is made absolute. Settings that cut these steps short for a
+trial (``GRT_ALLOW_CONGESTION``, ``GRT_REPAIR``, ``GRT_ANTENNA_ITERATIONS``,
+``DRT_END_ITER``, ``DRT_ANTENNA_ROUNDS``) default to the full flow, and a
+run that uses them says so in its record.
+
 Hand-off views
 --------------
 

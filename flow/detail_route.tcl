@@ -2,10 +2,11 @@ source flow/common.tcl
 file mkdir $::env(REPORT_DIR)
 
 # DETAILED ROUTE
+# The layers are the ones that flow/common.tcl sets for signals and clocks.
 read_guides $::env(GUIDE_FILE)
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $::env(REPORT_DIR)/drt_violations.rpt \
-  -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+  -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 
 # ANTENNAS AFTER ROUTING
 # A diode added here is routed again in the same way. DRT_ANTENNA_ROUNDS = 0 leaves the
@@ -14,7 +15,7 @@ check_antennas
 if {$::env(DRT_ANTENNA_ROUNDS) > 0 && [ant::antenna_violation_count] > 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
   detailed_route -output_drc $::env(REPORT_DIR)/drt_violations_antenna.rpt \
-    -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+    -droute_end_iter $::env(DRT_END_ITER) -verbose 1
   check_antennas
 }
 
