@@ -221,12 +221,21 @@ port_buffers = [iterm.getInst() for iterm in port_net.getITerms() if iterm.getIn
 if not port_buffers:
     sys.exit("scan: no port buffer on scan_en")
 root = port_buffers[0].findITerm("X").getNet()
+# The clock gates' test enables hang on the port buffer from synthesis. They join the tree, since
+# case analysis hides this net from the repair and sign-off found 36 ns of slew on it.
+gate_pins = [iterm for iterm in root.getITerms() if iterm.isInputSignal()]
+for iterm in gate_pins:
+    iterm.disconnect()
 pins = [(inst.findITerm("SCE"), location(inst)) for inst in flops]
+pins += [(iterm, location(iterm.getInst())) for iterm in gate_pins]
 leaves = drive(clusters(pins, 32), "sky130_fd_sc_hd__buf_4", "scan_enable_leaf")
 branches = drive(clusters(leaves, 20), "sky130_fd_sc_hd__buf_8", "scan_enable_branch")
-for iterm, _ in branches:
+trunks = drive(clusters(branches, 6), "sky130_fd_sc_hd__buf_16", "scan_enable_trunk")
+for iterm, _ in trunks:
     iterm.connect(root)
-print(f"scan: enable tree of {len(branches)} branches and {len(leaves)} leaves")
+port_buffers[0].swapMaster(db.findMaster("sky130_fd_sc_hd__buf_16"))
+print(f"scan: enable tree of {len(trunks)} trunks, {len(branches)} branches and {len(leaves)} leaves, "
+      f"{len(gate_pins)} clock gate enables among them")
 
 # RECORD
 chain_file = os.environ["CHAIN_FILE"]

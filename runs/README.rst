@@ -6,7 +6,7 @@ Every run is of the ``cinema`` revision at the slow corner (ss, 1.60 V,
 figures here are estimates. Timing at placement uses ideal clocks and
 placement parasitics, with 0.36 ns of setup uncertainty and 5% OCV. Overflow
 is the final global placement overflow, or the trial global route where one
-was run. No run has reached detailed routing, so no DRC count exists yet.
+was run. The DRC column is the detailed router's own count.
 The placement of the first full run is in ``first-placement.png`` (cells of
 the rate allocator blue, DRAM interface orange, packet builder green, ring
 configuration purple, unnamed logic grey, memories dark, pins red).
@@ -69,10 +69,41 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 
      - 561,306
 
+   * - `two-row-floorplan`_ (fp2 to fpG)
+     - 33e7b2a
+     - global placement and trial routes, fpC to global route
+     - +0.76 to +2.20 (global placement)
+     - 
+     - 
+     - 2,484 (fpC, trial) to 41,684 (fpA); fpC 14,637 routed
+     - 
+     - 
+   * - `clock-tree`_ trials
+     - 33e7b2a
+     - clock tree on the fp2 and fpC placements
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `final-run`_
+     - 704e30f
+     - GDS and a full ``signoff run``
+     - FINALWNS
+     - FINALTNS
+     - FINALHOLD
+     - 1,468 (global route, 50 iterations)
+     - DRTVIOL
+     - FINALAREA
+
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
 .. _first-placement: first-placement.rst
 .. _ci-flow: ci-flow.rst
+.. _two-row-floorplan: two-row-floorplan.rst
+.. _clock-tree: clock-tree.rst
+.. _final-run: final-run.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 

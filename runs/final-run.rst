@@ -42,8 +42,12 @@ Stages
      - overflow 1,468 after 50 iterations (1,123 over macros); at global
        route parasitics WNS -1.58 ns, TNS -14.08 ns, hold -0.82 ns
    * - detailed route
-     - DRTRESULT
+     - six iterations after the first: 50,240, 32,841, 30,818, 10,729, then
+       2,481 and 1,851 violations left (1,309 shorts, 542 spacing), 2.86 m
+       of wire, 479,258 vias; 591 nets still break the antenna rules
    * - fill and GDS
-     - GDSRESULT
+     - 91,194 filler cells, 338,619 metal fill shapes on met1 to met5,
+       KLayout merge with no orphan or empty cell; standard-cell
+       utilization 52.9% (631,020 um2, taps included)
 
 SIGNOFFRESULT
