@@ -291,7 +291,9 @@ Clock insertion
   the band centre line, taps, the clock gates, a driver beside each gate and
   a leaf above at most 20 registers, then delay buffers that bring every
   leaf to the latest. At ss each level takes 0.35 to 0.9 ns, so insertion
-  comes to about 4.5 to 5.0 ns, over the limit of 3.5 ns (runs/clock-tree.rst).
+  comes to about 4.5 to 5.0 ns at placement, over the limit of 3.5 ns
+  (runs/clock-tree.rst), and the first routed tree measured 7.1 ns with
+  2.6 ns of skew (runs/final-run.rst).
   The plan's 3.2 ns counted a trunk of repeaters alone, without the gate,
   driver and leaf levels that the gated register groups need.
 

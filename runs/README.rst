@@ -90,12 +90,12 @@ configuration purple, unnamed logic grey, memories dark, pins red).
    * - `final-run`_
      - 704e30f
      - GDS and a full ``signoff run``
-     - FINALWNS
-     - FINALTNS
-     - FINALHOLD
+     - -1.274 (ss, sign-off)
+     - -13.64
+     - -1.636 (ss), -0.613 (ff)
      - 1,468 (global route, 50 iterations)
-     - DRTVIOL
-     - FINALAREA
+     - 1,831 (router), 1,371 (DRC deck)
+     - 610,711 (sign-off cell area)
 
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
