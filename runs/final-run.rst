@@ -60,6 +60,12 @@ fourteen jobs, about 20 minutes::
    antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen,
    rebuilt, levels, faults, record
 
+A second run on the same database with ``signoff/pending`` in place (six
+jobs, 20 minutes) gave ``SIGNOFF OPEN foyer_t2-cinema (not signed off): 23
+passed; open: routing, antenna, drc, lvs, slack, clocks, electrical``, so
+every failure is listed, and its figures agree with ``runs/signoff.csv``
+(record 19 of 19).
+
 Passed: lock, design, size, bench, structure, grid, placement, macros,
 crossings, equiv, rtl, parasitics, corners, coverage, gatesim, constrained,
 exceptions, sdc, power, mutants, ir, goals. The figures went to
