@@ -151,7 +151,19 @@ What the results say
   map sends fill to a datatype that sign-off does not read as fill (it
   expects datatype 28 on the met1 to met5 fill layers).
 
+Hand-off views
+--------------
+
+``make handoff`` with ``HANDOFF_DB`` and the other sources pointed at copies
+of the final files (so that make does not rebuild the route with the default
+settings) wrote every view in under three minutes: GDS, DEF, both netlists,
+the abstract LEF, SPEF at the three corners (58,967 nets each), a Liberty
+model per corner, the SDCs and the pin table. The first clock-to-output arc
+of the models is 6.04 ns at ss, 3.28 ns at tt and 2.11 ns at ff at the
+smallest load, which includes the 7 ns class insertion of this tree. They
+describe a block that is not signed off.
+
 Not run: timing repair and antenna repair after global routing (cut short
-for time, see the settings above), an ECO on the routed database, the
-``archive`` revision's layout, ``make handoff``.
+for time, see the settings above), an ECO on the routed database, and the
+``archive`` revision's layout.
 
