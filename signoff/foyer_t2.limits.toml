@@ -84,3 +84,10 @@ output_ns = [0.0, 20.0]
 figure = "cycles_per_cbl"
 value = "bench_pack_cycles / bench_pack_cbls"
 max = 2.025
+
+# OUTLINE
+# Fixed at RTL freeze from the archive revision's area at 47% starting utilization and 1.5:1
+# (core 2,177.64 x 1,449.76 um, die 2,197.88 x 1,471.52 um). Both revisions use this outline.
+[[goal]]
+figure = "die_area_um2"
+max = 3234300
