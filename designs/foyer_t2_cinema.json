@@ -78,7 +78,8 @@
       "+test=ring_midframe",
       "+test=short_frames",
       "+test=full_hulls",
-      "+test=slow_memory"
+      "+test=slow_memory",
+      "+test=s6_resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,6 +15,7 @@ module foyer_t2_tb;
   localparam int FAILURE_LIMIT = 50;
   localparam int CLOSED_AFTER_RESET = 256;     // histogram clear before the ports open
   localparam int HANDSHAKE_POLLS = 200;
+  localparam int CLOSED_WINDOW = 3000;         // ports closed after rst_n with no committed set
   localparam int SPILL_STALL_BEATS = 256;      // spill memory, filled only while W stalls
   localparam int MAX_PLT_LINES = 1 << 16;
   localparam int PLT_BLOCK_BYTES = 32;         // no PLT burst crosses this boundary
@@ -46,6 +47,8 @@ module foyer_t2_tb;
   localparam logic [15:0] OWN_BASE1_HIGH = 16'h3040;
   localparam logic [15:0] DECOY_BASE0_HIGH = 16'h5000;
   localparam logic [15:0] DECOY_BASE1_HIGH = 16'h5040;
+  localparam logic [15:0] SECOND_BASE0_HIGH = 16'h3800;
+  localparam logic [15:0] SECOND_BASE1_HIGH = 16'h3840;
 
   // CLOCKS, RESETS AND TEST PINS
   logic        clk = 1'b0;
@@ -129,6 +132,7 @@ module foyer_t2_tb;
   int     ring_gap_percent = 0;
   bit     ring_jitter = 1'b0;
   bit     own_bases = 1'b0;
+  bit     second_bases = 1'b0;
   bit     late_commits = 1'b0;
   int     write_backlog = 0;
   int     write_hold_every = 0;
@@ -137,6 +141,8 @@ module foyer_t2_tb;
   int     aw_hold_every = 0;
   int     aw_hold_cycles = 0;
   int     plt_held_min = 0;
+  int     stall_every = 0;
+  int     stall_cycles = 0;
   longint watchdog_cycles = 0;
 
   // CLOCK GENERATION
@@ -211,6 +217,7 @@ module foyer_t2_tb;
   bit     unknown_fault = 1'b0;
   longint ports_open_cycle = -1;
   bit     scan_release_check = 1'b0;
+  bit     expect_closed = 1'b0;
 
   // clk reset pulses requested by the reset_clk run
   int     clk_reset_trigger = 0;
@@ -325,6 +332,10 @@ module foyer_t2_tb;
   int   w_hold_bursts = 0;
   bit   w_hold_judged = 1'b0;
   int   w_holds_judged = 0;
+
+  // address and data holds of write_stalls
+  int     stall_phase = 0;
+  longint stall_starts [$];
 
   // inputs driven at random before the first reset of reset_both
   logic        random_ing_valid [PORTS];
@@ -602,6 +613,8 @@ module foyer_t2_tb;
 
   // CONFIGURATION OF A FRAME
   function automatic logic [15:0] desired(input int frame, input int register);
+    if (second_bases && frame % 2 == 1 && register == int'(ADDR_SPILL_BASE0_HIGH)) return SECOND_BASE0_HIGH;
+    if (second_bases && frame % 2 == 1 && register == int'(ADDR_SPILL_BASE1_HIGH)) return SECOND_BASE1_HIGH;
     if (own_bases && register == int'(ADDR_SPILL_BASE0_LOW)) return 16'h0000;
     if (own_bases && register == int'(ADDR_SPILL_BASE0_HIGH)) return OWN_BASE0_HIGH;
     if (own_bases && register == int'(ADDR_SPILL_BASE1_LOW)) return 16'h0000;
@@ -839,6 +852,10 @@ module foyer_t2_tb;
       $display("FIGURE pack_cycles %0d", pack_last_cycle - pack_first_cycle + 1);
       $display("FIGURE pack_cbls %0d", codeblocks[0] * frame_layers(0));
     end
+    if (out_frame == 0 && (test_name == "workload" || test_name == "write_stalls"))
+      $display("frame 0: ingest %0d cycles (cycles %0d to %0d), packing %0d cycles (cycles %0d to %0d) for %0d code-block-layers",
+               last_record_cycle - first_record_cycle + 1, first_record_cycle, last_record_cycle,
+               pack_last_cycle - pack_first_cycle + 1, pack_first_cycle, pack_last_cycle, codeblocks[0] * frame_layers(0));
     frame_packed[out_frame] = 1'b1;
     out_frame++;
     out_packet = 0;
@@ -1220,6 +1237,26 @@ module foyer_t2_tb;
     end
   endfunction
 
+  // WRITE STALLS
+  // axi_awready and axi_wready are held low together for the last
+  // stall_cycles of every stall_every cycles, counted from the first rst_n.
+  function automatic void step_write_stalls();
+    bit hold;
+    if (stall_every == 0 || !driving) return;
+    stall_phase = (stall_phase + 1) % stall_every;
+    hold = stall_phase >= stall_every - stall_cycles;
+    if (hold && !aw_hold_next) stall_starts.push_back(cycle);
+    aw_hold_next = hold;
+    w_hold_next = hold;
+  endfunction
+
+  function automatic int stalls_between(input longint first, input longint last);
+    int count = 0;
+    foreach (stall_starts[i])
+      if (stall_starts[i] + longint'(stall_cycles) > first && stall_starts[i] <= last) count++;
+    return count;
+  endfunction
+
   // An open port whose ready is low while it offers a record has both skid
   // entries full.
   function automatic bit skid_buffers_full();
@@ -1245,6 +1282,7 @@ module foyer_t2_tb;
         return 1'b0;
       end
       2: return took_w && w_beats_in_burst == 3;
+      4: return 1'b1;
       3: return out_frame == target_frame && out_words_in_frame >= 3
                 && ((took_header && !hdr_last) || (took_descriptor && out_pending > 0));
       default: return 1'b0;
@@ -1290,6 +1328,13 @@ module foyer_t2_tb;
 
     if (checking && !run_over) begin
       check_protocol(took_header, took_descriptor);
+      if (expect_closed && rst_n && (ing0_ready || ing1_ready || ing2_ready || ing3_ready || axi_awvalid || axi_wvalid
+          || axi_arvalid || hdr_valid || dsc_valid)) begin
+        fail($sformatf("%0d cycles after rst_n with no commit since ring_rst_n: ready %b%b%b%b awvalid %b wvalid %b arvalid %b hdr_valid %b dsc_valid %b",
+                       cycle - release_cycle, ing0_ready, ing1_ready, ing2_ready, ing3_ready, axi_awvalid, axi_wvalid,
+                       axi_arvalid, hdr_valid, dsc_valid));
+        finish_run();
+      end
       if (rst_n) begin
         if (axi_awvalid && axi_awready) aw_taken++;
         if (took_w) w_taken++;
@@ -1318,6 +1363,7 @@ module foyer_t2_tb;
 
     step_write_hold();
     step_aw_hold();
+    step_write_stalls();
     step_clk_reset(took_header, took_descriptor, took_w);
     step_ingest();
     step_stalls();
@@ -1642,6 +1688,87 @@ module foyer_t2_tb;
     end
   endtask
 
+  // RESETS BETWEEN CASE RUNS
+  task automatic wait_case_end();
+    while (!frame_packed[total_frames - 1] || configure_active > 0) @(posedge clk);
+    for (int wait_cycles = 0; wait_cycles < 1_200 && (wait_cycles < 200 || !memory_idle); wait_cycles++) @(posedge clk);
+    if (!memory_idle) fail("AXI transactions still open after the last frame");
+  endtask
+
+  task automatic clk_reset_pulse();
+    int old_epoch = epoch;
+    clk_reset_trigger = 4;
+    while (epoch == old_epoch) @(posedge clk);
+    while (rst_n) @(posedge clk);
+    while (!rst_n) @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  // STATUS bit 4 is set while the clk side holds a committed set. A COMMIT
+  // write of 0 refreshes STATUS without committing.
+  task automatic check_committed_status(input bit held, input string point);
+    logic [15:0] status;
+    ring_write(ADDR_COMMIT, 16'h0000);
+    wait_handshake(status);
+    $display("STATUS 0x%04h %s", status, point);
+    if (status[4] !== held) fail($sformatf("STATUS bit 4 is %b %s, expected %b", status[4], point, held));
+  endtask
+
+  // ring_rst_n sets the holding register to its reset values, so the copy
+  // that a later rst_n asks for holds no committed set. Every port must stay
+  // closed until software commits one.
+  task automatic reset_order_point();
+    wait_case_end();
+    ring_reset_pulse();
+    clk_reset_pulse();
+    $display("ring_rst_n, then rst_n at cycle %0d with no commit between", release_cycle);
+    expect_closed = 1'b1;
+    repeat (CLOSED_WINDOW) @(posedge clk);
+    check_committed_status(1'b0, "after rst_n with no commit since ring_rst_n");
+    expect_closed = 1'b0;
+    if (run_over) return;
+    $display("no ingest port open and no AXI request for %0d cycles after rst_n, up to cycle %0d", CLOSED_WINDOW, cycle);
+    configure_frame_zero(epoch);
+    check_committed_status(1'b1, "after the commit of frame 0");
+    fork
+      configure(epoch);
+    join_none
+  endtask
+
+  // rst_n while the shadow registers hold part of the next set. Frame 0
+  // must run on the last committed set (A, the case's frame 0), and frame 1
+  // on the next one (B, frame 1 with the second bases) once it is completed
+  // and committed.
+  task automatic half_written_point();
+    int partial;
+    wait_case_end();
+    commit_frame(0, epoch);
+    ring_post(ADDR_FRAME, desired(1, int'(ADDR_FRAME)));
+    ring_post(ADDR_SPILL_BASE0_HIGH, desired(1, int'(ADDR_SPILL_BASE0_HIGH)));
+    ring_post(ADDR_SPILL_BASE1_HIGH, desired(1, int'(ADDR_SPILL_BASE1_HIGH)));
+    ring_settle();
+    prewrite_frame(1, epoch);
+    partial = 0;
+    for (int r = 0; r < REGISTERS; r++)
+      if (shadow[r] != holding[r]) partial++;
+    $display("set B written to %0d shadow registers without a commit; FRAME 0x%04h against 0x%04h committed", partial,
+             shadow[ADDR_FRAME], holding[ADDR_FRAME]);
+    if (partial < 3) fail($sformatf("set B differs from set A in only %0d shadow registers", partial));
+    clk_reset_pulse();
+    $display("rst_n at cycle %0d with set B half written", release_cycle);
+    fork
+      configure(epoch);
+    join_none
+    while (ports_open_cycle < 0 && cycle - release_cycle < longint'(CLOSED_WINDOW)) @(posedge clk);
+    if (ports_open_cycle < 0) begin
+      fail($sformatf("no ingest port open %0d cycles after rst_n, with set A committed before it", CLOSED_WINDOW));
+      finish_run();
+    end else begin
+      $display("ports open %0d cycles after rst_n", ports_open_cycle - release_cycle);
+      check_committed_status(1'b1, "after rst_n with set A committed");
+    end
+  endtask
+
   // SCAN TEST MODE RESETS
   // With test_mode high both synchronizers are bypassed, so each domain
   // leaves reset at the first edge of its clock after the pin rises. The
@@ -1690,7 +1817,8 @@ module foyer_t2_tb;
     if (!memory_idle) fail("AXI transactions still open after the last frame");
     ring_write(ADDR_COMMIT, 16'h0000);
     wait_handshake(status);
-    ring_read(ADDR_STATUS, expected, 16'hFF0F, status);
+    if (test_name.substr(0, 2) == "s6_") expected[4] = 1'b1;
+    ring_read(ADDR_STATUS, expected, test_name.substr(0, 2) == "s6_" ? 16'hFF1F : 16'hFF0F, status);
     $display("STATUS 0x%04h, expected 0x%04h", status, expected);
     $display("budget check on %0d layers; %0d layers with budgets that are not nested or below the packet allowance", budget_layers_checked,
              budget_layers_skipped);
@@ -1715,11 +1843,33 @@ module foyer_t2_tb;
         fail($sformatf("only %0d PLT bursts were judged after waiting through an awready hold, the run needs %0d",
                        plt_judged_held, plt_held_min));
     end
+    if (stall_every > 0) write_stall_figures();
     if (test_name == "full_hulls" && codeblocks[0] > 0) begin
       longint hundredths = (last_record_cycle - first_record_cycle + 1) * 100 / longint'(codeblocks[0]);
       $display("FIGURE ingest_cycles_per_cb %0d.%02d", hundredths / 100, hundredths % 100);
     end
   endtask
+
+  // Packing rate under the write stall profile. It is measured, not judged.
+  function automatic void write_stall_figures();
+    longint ingest = last_record_cycle - first_record_cycle + 1;
+    longint packing = pack_last_cycle - pack_first_cycle + 1;
+    longint cbls = longint'(codeblocks[0] * frame_layers(0));
+    longint per_cbl = packing * 10_000 / cbls;
+    int ingest_stalls = stalls_between(first_record_cycle, last_record_cycle);
+    int packing_stalls = stalls_between(pack_first_cycle, pack_last_cycle);
+    $display("%0d holds of axi_awready and axi_wready, %0d cycles in every %0d; %0d overlap frame 0's ingest and %0d its packing",
+             stall_starts.size(), stall_cycles, stall_every, ingest_stalls, packing_stalls);
+    if (ingest_stalls == 0 || packing_stalls == 0) fail("no write hold came during frame 0's ingest or packing");
+    if (total_failures() > 0) return;
+    $display("FIGURE stall_ingest_cycles %0d", ingest);
+    $display("FIGURE stall_pack_cycles %0d", packing);
+    $display("FIGURE stall_pack_cbls %0d", cbls);
+    if (per_cbl <= 20_250)
+      $display("write stalls: %0d.%04d cycles per code-block-layer, the goal of 2.025 is met", per_cbl / 10_000, per_cbl % 10_000);
+    else
+      $display("write stalls: %0d.%04d cycles per code-block-layer, the goal of 2.025 is missed", per_cbl / 10_000, per_cbl % 10_000);
+  endfunction
 
   // TEST SELECTION
   function automatic bit select_test();
@@ -1802,6 +1952,20 @@ module foyer_t2_tb;
         plt_held_min = 5;
         watchdog_cycles = 300_000;
       end
+      "s6_reset_order", "s6_half_written", "s6_resets": begin
+        case_name = "small";
+        own_bases = 1'b1;
+        second_bases = 1'b1;
+        axi_latency_max = 4;
+        watchdog_cycles = 300_000;
+      end
+      "write_stalls": begin
+        case_name = "workload";
+        axi_latency_max = 1;
+        stall_every = 5_000;
+        stall_cycles = 500;
+        watchdog_cycles = 400_000;
+      end
       "full_hulls": begin
         case_name = "full_hulls";
         axi_latency_max = 1;
@@ -1876,6 +2040,8 @@ module foyer_t2_tb;
     if (test_name == "reset_both") $display("frame 0 commit ended at cycle %0d, %0d cycles after rst_n", cycle, cycle - release_cycle);
 
     if (test_name == "reset_clk") clk_reset_points();
+    if (test_name == "s6_reset_order" || test_name == "s6_resets") reset_order_point();
+    if (test_name == "s6_half_written" || test_name == "s6_resets") half_written_point();
 
     while (!frame_packed[total_frames - 1] || configure_active > 0) @(posedge clk);
     for (int n = 0; n < PORTS; n++)
