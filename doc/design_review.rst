@@ -218,11 +218,14 @@ and found sound. T1 to T6 are the faults it showed.
        at one beat per two cycles in and out, so a long write stall is
        recovered at about 0.006 beats per cycle.
      - moderate
-     - Not changed, since the RTL is frozen and the goal is met. The
-       workload meets 2.0188 cycles per code-block-layer. The packing rate
-       under long write stalls is not measured, which the verification
-       notes state.
-     - ``workload``, ``backpressure``, ``slow_memory`` (function only)
+     - Not changed, since the RTL is frozen and the goal is met. With
+       ``axi_awready`` and ``axi_wready`` held low for 500 cycles in every
+       5,000, packing takes 2.0188 cycles per code-block-layer, as in the
+       workload. The slow drain is paid by ingest instead, 38,950 cycles for
+       frame 0 against 35,941 (8.4% more), which the goal does not measure.
+       Longer holds are not measured.
+     - ``write_stalls`` (figure, not judged, not in CI), ``workload``,
+       ``backpressure``, ``slow_memory`` (function only)
    * - T5
      - The specification placed all of port 1's address on the east edge.
        In the LEF, four to five bits sit on the south edge and one or two on
