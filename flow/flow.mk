@@ -238,11 +238,21 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
 # KLayout merges the cell and memory layouts into the routed DEF. The technology file is a
 # run-time copy of the platform's, whose LEF list is made absolute, since KLayout reads it
 # relative to the DEF.
-SC_GDS   := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
-SRAM_GDS := $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
+SC_GDS       := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS     := $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
+PLATFORM_LYT := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 
-$(FLOW_DIR)/foyer_t2.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
-	sed -e 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(abspath $(TECH_LEF) $(SC_LEF) $(LEF_MACROS)),<lef-files>$(lef)</lef-files>)|' $< > $@
+# The platform's DEF layer map has no entry for fill, so KLayout would stream the fill to layer
+# numbers of its own. The copy maps the fill of met1 to met5 to the PDK's fill layers.
+GDS_FILL_LAYERS := met1.FILL:36/28 met2.FILL:41/28 met3.FILL:34/28 met4.FILL:51/28 met5.FILL:59/28
+
+$(FLOW_DIR)/gds.key: FORCE
+	$(call write_key,$(PLATFORM_LYT),GDS_FILL_LAYERS)
+
+$(FLOW_DIR)/foyer_t2.lyt: $(FLOW_DIR)/gds.key
+	sed -e 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(abspath $(TECH_LEF) $(SC_LEF) $(LEF_MACROS)),<lef-files>$(lef)</lef-files>)|' \
+	  -e "s|<layer-map>layer_map('|<layer-map>layer_map($(foreach layer,$(GDS_FILL_LAYERS),'$(layer)';)'|" $(PLATFORM_LYT) > $@
+	@test $$(grep -o "met[1-5].FILL:" $@ | wc -l) -eq $(words $(GDS_FILL_LAYERS)) || { echo "gds: fill layers not mapped in $@"; rm -f $@; exit 1; }
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/foyer_t2.lyt
 	klayout -zz -rd design_name=foyer_t2 -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(SC_GDS) $(SRAM_GDS)" \
