@@ -97,23 +97,32 @@ synchronizers are bypassed.
        must be reset with it, because a burst cut by a master reset alone
        cannot be completed. After release the four histogram memories are
        written to zero (256 cycles) and the ``clk`` side asks the ring side
-       for a copy of the committed registers. The ingest ports stay closed
-       until both are done, about 300 cycles after release. The next frame
-       is frame 0 of a new sequence.
+       for a copy of the holding register, which holds the last committed
+       set. Shadow writes not yet committed stay out of the copy. The ingest
+       ports stay closed until both are done, about 300 cycles after
+       release. The next frame is frame 0 of a new sequence.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Sets the shadow registers to their reset values and stops the ring
        node. The ``clk`` side keeps its committed configuration, so frames in
        progress are unaffected. A handshake in progress completes: the
        holding register keeps its contents until the acknowledge has fallen,
-       and only then takes the reset values.
+       and only then takes the reset values, with its committed flag clear.
+   * - ``ring_rst_n``, then ``rst_n`` with no ``COMMIT`` between, or both
+       together
+     - as each above
+     - The copy that ``rst_n`` asks for arrives without the committed flag.
+       The ``clk`` side does not take it, keeps every ``ingN_ready`` low and
+       starts no frame. A ``COMMIT`` with bit 0 set then runs a handshake
+       that carries the flag, and the ports open as after any copy, once the
+       histogram memories are clear. ``STATUS`` bit 4 is clear until then.
 
 The minimum lengths cover the two-flop synchronizer of each domain and the
 asynchronous assertion of every register. No port accepts a transfer while
 the logic behind it is in reset or initializing. ``ingN_ready``,
 ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``hdr_valid`` and
-``dsc_valid`` are low during ``rst_n`` and until the first register copy has
-arrived, ``axi_bready`` and ``axi_rready`` are low during ``rst_n`` (no
+``dsc_valid`` are low during ``rst_n`` and until the first copy of a committed
+set has arrived, ``axi_bready`` and ``axi_rready`` are low during ``rst_n`` (no
 response can be due before the first request), and ``ring_out_valid`` is low
 during ``ring_rst_n``. A transfer offered in the first cycle after either
 reset ends is simply not accepted until the port opens.
@@ -624,8 +633,9 @@ addresses return 0.
      - ``STATUS``
      - 0x0000
      - read only: bit 0 handshake busy, bit 1 AXI write error, bit 2 AXI read
-       error, bit 3 configuration received by the ``clk`` side, bits 15:8
-       frames packed since ``rst_n`` (modulo 256)
+       error, bit 3 a copy received by the ``clk`` side since ``rst_n``, bit 4
+       committed configuration held by the ``clk`` side, bits 15:8 frames
+       packed since ``rst_n`` (modulo 256)
    * - 0x20
      - ``ID``
      - 0xF072
@@ -633,17 +643,27 @@ addresses return 0.
 
 Registers 0x00 to 0x19 are shadow registers. A ``COMMIT`` write copies them
 into the crossing's holding register and starts a request and acknowledge
-handshake to ``clk``, where the whole set replaces the committed
-configuration in one cycle. The ``clk`` side returns its status with the
-acknowledge, and ``STATUS`` bits 1, 2, 3 and 15:8 are the values of the last
-completed handshake. A ``COMMIT`` written while a handshake is busy is held
-and runs when the handshake ends. A ``COMMIT`` counts as taken at the
-``ring_clk`` edge that samples its data word from ``ring_in_data`` (a held one
-at the first edge after the busy handshake ends), so a ``ring_rst_n`` asserted
-after that edge lets its handshake complete with the set copied there, and one
-asserted before it drops the commit. After ``rst_n`` the ``clk`` side asks for a
-copy of the holding register, and the ring side runs a handshake for it
-without changing the holding register.
+handshake to ``clk``, where the whole set replaces the committed configuration
+in one cycle. The ``clk`` side returns its status with the acknowledge, and
+``STATUS`` bits 1 to 4 and 15:8 are the values of the last completed
+handshake. After ``ring_rst_n`` they read zero until the next handshake, which
+a ``COMMIT`` with bit 0 clear starts. A ``COMMIT`` written while a handshake
+is busy is held and runs when the handshake ends. A ``COMMIT`` counts as taken
+at the ``ring_clk`` edge that samples its data word from ``ring_in_data`` (a
+held one at the first edge after the busy handshake ends), so a ``ring_rst_n``
+asserted after that edge lets its handshake complete with the set copied
+there, and one asserted before it drops the commit. After ``rst_n`` the
+``clk`` side asks for a copy of the holding register, and the ring side runs a
+handshake for it without changing the holding register.
+
+The holding register carries a committed flag. A ``COMMIT`` with bit 0 set
+copies the registers in with the flag set, and the reset values that the
+holding register takes after ``ring_rst_n`` come with the flag clear. The flag
+goes with every copy. The ``clk`` side takes only a copy that has it and opens
+the ingest ports only while it holds such a copy, which ``STATUS`` bit 4
+shows. After ``rst_n`` the ports therefore open on the last committed set, or
+stay closed until the next ``COMMIT`` when ``ring_rst_n`` has cleared the flag
+since that set was committed.
 
 Each frame latches the committed configuration once, when its ingest starts
 (the ports open), and keeps that set through the search, the frame queue and
@@ -684,3 +704,9 @@ Order of meeting requests
      - the handshake completes with the holding register's contents
    * - ``rst_n`` during a handshake
      - the ``clk`` side finishes or repeats the copy after release
+   * - ``rst_n`` while shadow registers hold writes not yet committed
+     - the copy is the last committed set, and the writes reach ``clk`` only
+       with a ``COMMIT``
+   * - ``rst_n`` after ``ring_rst_n`` with no ``COMMIT`` between
+     - the copy has no committed flag, and the ports stay closed until a
+       ``COMMIT`` completes

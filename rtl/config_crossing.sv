@@ -15,7 +15,7 @@ module config_crossing
   output logic        commit_take,
   output logic        handshake_busy,
   output logic        status_load,
-  output logic [10:0] status_return,
+  output logic [11:0] status_return,
 
   // CLK SIDE
   output frame_cfg_t  cfg,
@@ -25,10 +25,18 @@ module config_crossing
   input  logic [7:0]  frames_packed
 );
 
+  // The committed flag is part of the holding register, so it is loaded and held with the set
+  // and crosses under the same request. It is cleared when the holding register takes the reset
+  // values after ring_rst_n, so a copy made after that keeps the ports closed until a commit.
+  typedef struct packed {
+    logic       committed;
+    frame_cfg_t set;
+  } holding_t;
+
   logic       req;
   logic       ack;
   logic       copy_request;
-  frame_cfg_t holding;
+  holding_t   holding;
   logic       holding_copy;                 // the clk side replaces cfg with holding
 
   // RING SIDE HANDSHAKE
@@ -104,8 +112,10 @@ module config_crossing
     .gated_clk   (holding_clk)
   );
 
-  always_ff @(posedge holding_clk)
-    holding <= shadow;
+  always_ff @(posedge holding_clk) begin
+    holding.committed <= take & commit_copy;
+    holding.set       <= shadow;
+  end
 
   clock_gate u_holding_copy_gate (
     .clk         (ring_clk),
@@ -125,6 +135,7 @@ module config_crossing
   logic req_seen;
   logic copied;
   logic copy_now;
+  logic cfg_load;
 
   synchronizer u_req_sync (
     .clk   (clk),
@@ -141,8 +152,10 @@ module config_crossing
   );
 
   assign copy_now = req_seen & ~copied & ~ack;
+  assign cfg_load = copy_now & holding_copy & holding.committed;
 
-  // After rst_n the copy request is already raised, so cfg_valid waits for a full copy.
+  // After rst_n the copy request is already raised. A copy without the committed flag ends the
+  // request but leaves cfg and cfg_valid as they are, so the ports wait for a commit.
   always_ff @(posedge clk_ctrl_clk or negedge rst_n)
     if (!rst_n) begin
       copied       <= 1'b0;
@@ -152,7 +165,7 @@ module config_crossing
     end else begin
       copied       <= copy_now;
       ack          <= ack ? req_seen : copied;
-      cfg_valid    <= cfg_valid | (copy_now & holding_copy);
+      cfg_valid    <= cfg_valid | cfg_load;
       copy_request <= copy_request & ~(copy_now & holding_copy);
     end
 
@@ -163,7 +176,7 @@ module config_crossing
 
   clock_gate u_cfg_gate (
     .clk         (clk),
-    .enable      (copy_now & holding_copy),
+    .enable      (cfg_load),
     .test_enable (scan_en),
     .gated_clk   (cfg_clk)
   );
@@ -172,7 +185,7 @@ module config_crossing
     if (!rst_n)
       cfg <= '0;
     else
-      cfg <= holding;
+      cfg <= holding.set;
 
   clock_gate u_status_gate (
     .clk         (clk),
@@ -182,6 +195,6 @@ module config_crossing
   );
 
   always_ff @(posedge status_clk)
-    status_return <= {frames_packed, cfg_valid | holding_copy, axi_rd_error, axi_wr_error};
+    status_return <= {frames_packed, cfg_valid | cfg_load, ~copy_request | holding_copy, axi_rd_error, axi_wr_error};
 
 endmodule

@@ -27,7 +27,7 @@ module ring_config
   logic        commit_take;
   logic        handshake_busy;
   logic        status_load;
-  logic [10:0] status_return;
+  logic [11:0] status_return;
 
   ring_node u_ring_node (
     .ring_clk       (ring_clk),

@@ -17,7 +17,7 @@ module ring_node
   input  logic        commit_take,
   input  logic        handshake_busy,
   input  logic        status_load,
-  input  logic [10:0] status_return       // frames packed, configuration received, read error, write error
+  input  logic [11:0] status_return       // frames packed, committed, copy received, read error, write error
 );
 
   // ADDRESS MAP
@@ -335,7 +335,7 @@ module ring_node
 
   // STATUS
   logic        status_clk;
-  logic [10:0] status_word;
+  logic [11:0] status_word;
 
   clock_gate u_status_gate (
     .clk         (ring_clk),
@@ -346,7 +346,7 @@ module ring_node
 
   always_ff @(posedge status_clk or negedge ring_rst_n)
     if (!ring_rst_n)
-      status_word <= 11'h000;
+      status_word <= 12'h000;
     else
       status_word <= status_return;
 
@@ -366,7 +366,7 @@ module ring_node
         ADDR_GRID_HIGH:  read_value = {8'h00, grid_high};
         ADDR_PLT_LOW:    read_value = plt_low;
         ADDR_PLT_HIGH:   read_value = plt_high;
-        ADDR_STATUS:     read_value = {status_word[10:3], 4'h0, status_word[2:0], commit_held | handshake_busy};
+        ADDR_STATUS:     read_value = {status_word[11:4], 3'h0, status_word[3:0], commit_held | handshake_busy};
         ADDR_ID:         read_value = ID_VALUE;
         default:         read_value = 16'h0000;
       endcase
