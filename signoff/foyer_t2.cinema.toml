@@ -1,3 +1,8 @@
+[files]
+synth = "build/flow/synth/foyer_t2.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
 # Cinema writes spill slots alone, whole 64-byte bursts with ID 0.
 [[allow]]
 what = "constant_output"

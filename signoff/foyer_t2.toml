@@ -5,11 +5,6 @@ design = "designs/foyer_t2_$revision.json"
 [vars]
 revision = "cinema"
 
-[files]
-synth = "build/flow/synth/foyer_t2.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
