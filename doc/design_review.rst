@@ -164,6 +164,19 @@ Second review
      - The state memory is read on port 1 and written on port 0 (write-back
        and set-up), with same-address forwarding.
      - ``workload``, ``orders`` (one-code-block precincts)
+   * - S6
+     - ``ring_rst_n`` leaves the reset values in the holding register once
+       its handshake ends. A later ``rst_n`` alone copies them to ``clk``, so
+       the ports open on a set that software never committed, and hull
+       points are spilled to the reset spill base.
+     - serious
+     - The holding register carries a committed flag, set by a ``COMMIT``
+       and clear in the reset values, that goes with every copy. The ``clk``
+       side takes only a copy with the flag and keeps the ports closed until
+       it has one. ``STATUS`` bit 4 shows it. Shadow writes not yet committed
+       stay out of the copy after ``rst_n``.
+     - ``s6_reset_order``, ``s6_half_written`` (one run, ``s6_resets``, in
+       the ``cinema`` list)
 
 Review of the final drop, floorplan and clock tree
 --------------------------------------------------

@@ -696,7 +696,7 @@ Order of meeting requests
    * - commit during a busy handshake
      - held, then run after it
    * - records of frame ``f+1`` on one port while another still sends frame
-     ``f``
+       ``f``
      - held by ``ready`` low until frame ``f`` has ended on all ports
    * - ``rst_n`` during a burst
      - the burst is cut; the DRAM controller's port is reset with ``rst_n``

@@ -21,6 +21,20 @@ placement and the pins were derived from the frozen ``archive`` area and are
 shared by both revisions. A later RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit.
 
+One such change has been made, for review finding S6 (doc/design_review.rst)
+in commit 087fcff. A ``ring_rst_n`` and then an ``rst_n`` with no commit
+between let the ingest ports open on the reset values of the holding
+register, a set that software never committed, so hull points were spilled
+to the reset spill base. The holding register now carries a committed flag
+with every copy, and the ``clk`` side opens the ports only on a copy that has
+it (doc/interface.rst, section Clocks and resets). The change adds three
+flip-flops to each revision. ``make synth`` at 087fcff gives 44,784 logic
+cells and 12,114 flip-flops for ``cinema`` (44,689 and 12,111 at 6a24d03)
+and 48,303 and 13,190 for ``archive`` (48,392 and 13,187). The logic counts
+move in opposite directions for the same change, so the difference lies in
+ABC's mapping rather than in added logic. The outline, the macro placement
+and the pins are unchanged, and the freeze otherwise stands.
+
 Data flow
 ---------
 
