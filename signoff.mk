@@ -1,12 +1,18 @@
 # SIGN-OFF
 # Every step runs even when one before it failed, and leaves its log and a one-line result in
 # OWN_DIR. The summary fails if any step failed.
-SIGNOFF_DIR ?= build/signoff/full
-OWN_DIR     ?= build/signoff/own
+SIGNOFF_DIR_cinema  := build/signoff/full
+OWN_DIR_cinema      := build/signoff/own
+SIGNOFF_DIR_archive := build/signoff/archive/full
+OWN_DIR_archive     := build/signoff/archive/own
+SIGNOFF_DIR ?= $(SIGNOFF_DIR_$(REVISION))
+OWN_DIR     ?= $(OWN_DIR_$(REVISION))
 FINAL_DB    := $(FLOW_DIR)/final.odb
 
-# The sign-off configuration names the files under build/flow.
-SIGNOFF_FLOW_DIR := build/flow
+# Each revision's sign-off configuration names the files under its own flow folder.
+SIGNOFF_FLOW_DIR_cinema  := build/flow
+SIGNOFF_FLOW_DIR_archive := build/archive/flow
+SIGNOFF_FLOW_DIR         := $(SIGNOFF_FLOW_DIR_$(REVISION))
 
 # STEP RESULT
 # $(call step,NAME,COMMAND,PASS PATTERN,DETAIL PATTERN,OPEN PATTERN) runs COMMAND into NAME.log.
@@ -61,6 +67,12 @@ XCHECK_COMMAND     = OUT_DIR=$(OWN_DIR)/xcheck scripts/xcheck/run.sh
 FLOORPLAN_COMMAND  = REVISION=$(REVISION) openroad -python -exit -no_splash scripts/check_floorplan.py $(FINAL_DB)
 CHAINS_COMMAND     = python3 scripts/check_scan_chains.py $(FLOW_DIR)/scan_chains.txt --netlist $(FLOW_DIR)/final.v
 
+# MACRO PLACEMENT AGAINST CINEMA
+# The archive revision is laid out in the cinema floorplan, so its macros must keep the cinema
+# final database's masters, locations and orientations.
+CINEMA_FINAL_DB := $(SIGNOFF_FLOW_DIR_cinema)/final.odb
+MACROS_COMMAND  = openroad -python -exit -no_splash scripts/check_macros.py $(CINEMA_FINAL_DB) $(FINAL_DB)
+
 # CLOCK REPORT
 # One session for each mode and corner, on the SPEF that the sign-off run extracted for that
 # corner. A SPEF older than the database belongs to another layout and is not read, and the
@@ -83,13 +95,24 @@ define own_steps
 	$(call step,clock_shift_fast,$(call clock_command,shift,fast),^CLOCK REPORT PASS,^(parasitics:|CLOCK REPORT))
 	$(call step,floorplan,$(FLOORPLAN_COMMAND),^check: PASS,^check: (core|PASS|FAIL))
 	$(call step,scan_chains,$(CHAINS_COMMAND),^SCAN CHAINS PASS,^(scan_chains: longest|SCAN CHAINS))
+	$(if $(filter archive,$(REVISION)),$(call step,macros,$(MACROS_COMMAND),^check: PASS macros,^check: ))
 endef
 
-OWN_STEPS := scan_shift xcheck clock_func_slow clock_func_fast clock_shift_slow clock_shift_fast floorplan scan_chains
+OWN_STEPS := scan_shift xcheck clock_func_slow clock_func_fast clock_shift_slow clock_shift_fast floorplan scan_chains \
+  $(if $(filter archive,$(REVISION)),macros)
 
 # TARGETS
-.PHONY: signoff signoff-run signoff-own
-signoff: $(FINAL_DB) $(FLOW_DIR)/final.gds
+# make signoff builds and signs off cinema and then archive, each in a make of its own, and
+# fails if either fails. The archive run reads the cinema final database.
+.PHONY: signoff signoff-revision signoff-run signoff-own
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=cinema FLOW_DIR=$(SIGNOFF_FLOW_DIR_cinema) || failed="$$failed cinema"; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=archive FLOW_DIR=$(SIGNOFF_FLOW_DIR_archive) || failed="$$failed archive"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: cinema and archive have no failed step"
+
+signoff-revision: $(FINAL_DB) $(FLOW_DIR)/final.gds
 	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/*.result
 	$(signoff_run_step)
 	$(own_steps)
