@@ -224,14 +224,39 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 .PHONY: route
 route: $(FLOW_DIR)/route.odb
 
+# ECO ON THE ROUTED DATABASE
+# Slack is measured on extracted wires, in each mode at both corners. A mode with a failing
+# endpoint gets a repair round with incremental global and detailed routing. A round without
+# failures writes the database unchanged.
+RCX_RULES := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+$(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/route.odb
+	$(call write_key,flow/eco.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/route.odb,SETUP_MARGIN HOLD_MARGIN DRT_END_ITER)
+
+$(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
+	$(call run_openroad,$(FLOW_DIR)/route.odb,flow/eco.tcl,SDC=$(SDC_FUNC) MODE=func $(POST_CTS_ENV) \
+	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER))
+	@grep "^eco:" $(@:.odb=.log)
+
+$(FLOW_DIR)/eco_shift.key: FORCE | $(FLOW_DIR)/eco_func.odb
+	$(call write_key,flow/eco.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN DRT_END_ITER)
+
+$(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/eco_shift.key
+	$(call run_openroad,$(FLOW_DIR)/eco_func.odb,flow/eco.tcl,SDC=$(SDC_SHIFT) MODE=shift $(POST_CTS_ENV) \
+	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER))
+	@grep "^eco:" $(@:.odb=.log)
+
+.PHONY: eco
+eco: $(FLOW_DIR)/eco_shift.odb
+
 # METAL FILL AND FINAL VIEWS
 FILL_RULES := $(FLOW_HOME)/platforms/sky130hd/fill.json
 
-$(FLOW_DIR)/final.key: FORCE | $(FLOW_DIR)/route.odb
-	$(call write_key,flow/final.tcl flow/common.tcl $(FLOW_DIR)/route.odb,FILL_RULES)
+$(FLOW_DIR)/final.key: FORCE | $(FLOW_DIR)/eco_shift.odb
+	$(call write_key,flow/final.tcl flow/common.tcl $(FLOW_DIR)/eco_shift.odb,FILL_RULES)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
-	$(call run_openroad,$(FLOW_DIR)/route.odb,flow/final.tcl,FILL_RULES=$(FILL_RULES) \
+	$(call run_openroad,$(FLOW_DIR)/eco_shift.odb,flow/final.tcl,FILL_RULES=$(FILL_RULES) \
 	  OUTPUT_DEF=$(FLOW_DIR)/final.def OUTPUT_NETLIST=$(FLOW_DIR)/final.v OUTPUT_PG_NETLIST=$(FLOW_DIR)/final_pg.v)
 
 # GDS

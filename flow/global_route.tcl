@@ -9,8 +9,8 @@ set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# Clocks may use met2 too, since they cross the rows through the gaps with the signals.
-set_routing_layers -signal met1-met4 -clock met2-met4
+# Clock nets stay on met3 and met4, as flow/common.tcl sets and the tree's estimates assume.
+# Every clock net lies on one side of a macro row, or crosses it in a gap.
 # GRT_ALLOW_CONGESTION = 1 lets a run with overflow go on to detailed routing, for a trial
 # whose overflow is written down. The default stops on overflow.
 set allow [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]

@@ -1,0 +1,102 @@
+source flow/common.tcl
+file mkdir $::env(REPORT_DIR)
+set block [ord::get_db_block]
+set mode $::env(MODE)
+
+# PARASITICS OF THE ROUTED WIRES
+# One extraction serves both corners, so the fast corner's wires are a little pessimistic for
+# hold.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
+set spef $::env(REPORT_DIR)/eco_$mode.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+proc report_slack {label} {
+  puts [format "eco: %s %s setup %.3f ns hold %.3f ns, %d setup and %d hold endpoints failing" \
+    $::mode $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+report_slack before
+report_tns
+
+# NOTHING TO MEND
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  puts "eco: $mode no change"
+  write_db $::env(OUTPUT_DB)
+  exit
+}
+
+# REPAIR
+# The fill cells come out, and every placed cell is locked, so that legalization moves only the
+# cells that the repair adds or resizes.
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# WIRES OF THE CHANGED NETS
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $mode $changed cells added or resized, [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_${mode}_grt.rpt
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ROUTE AND FILL AGAIN
+detailed_route -output_drc $::env(REPORT_DIR)/eco_${mode}_drt.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+check_antennas
+if {[ant::antenna_violation_count] > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+  detailed_route -output_drc $::env(REPORT_DIR)/eco_${mode}_drt_antenna.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+  check_antennas
+}
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# SLACK AFTER THE ROUND
+extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_slack after
+
+write_db $::env(OUTPUT_DB)
