@@ -1,17 +1,19 @@
-# SKEW BALANCING
-# Register groups that are small or close to their gate arrive early. Each early leaf, and each
-# memory pad chain, gets clock delay buffers ahead of its input until its latest register is
-# within the window below the latest leaf of its clock. The buffers ahead of a leaf leave the
-# slew at the registers as it was.
+# SKEW TRIM
+# The tree is balanced by its structure, and what is left is trimmed with clock delay cells
+# ahead of a tap or ahead of a clone. Nothing is added between a clone and its registers,
+# because a gate clocked earlier than its registers loses that time on its enable path.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
-set window 0.15
+set window 0.12
+# Delays at the slow corner with a clone or tap as load, taken near the top of their range so
+# that a trim never overshoots the latest branch, which would raise the target for the rest.
 set delay_cells {
-  1.00 sky130_fd_sc_hd__clkdlybuf4s50_1
-  0.55 sky130_fd_sc_hd__clkdlybuf4s25_1
-  0.30 sky130_fd_sc_hd__clkdlybuf4s15_1
+  1.05 sky130_fd_sc_hd__clkdlybuf4s50_1
+  0.75 sky130_fd_sc_hd__clkdlybuf4s25_1
+  0.55 sky130_fd_sc_hd__clkdlybuf4s15_1
+  0.28 sky130_fd_sc_hd__clkbuf_1
 }
 
 proc driver_of {pin} {
@@ -19,40 +21,53 @@ proc driver_of {pin} {
   return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
 }
 
-# The head of a register's branch is its leaf buffer, or the last pad of a memory pin. Leaves
-# of one driver differ in load and wire, so each is balanced on its own.
-proc branch_head {pin} {
-  set cell [driver_of $pin]
-  set name [get_full_name $cell]
-  if {[string match *_leaf_* $name] || [string match *_pad_2 $name]} {
-    return $cell
+proc clock_input {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm A]
   }
-  return {}
+  return $iterm
 }
 
+# The head of a branch is the clone that drives its registers, or the buffer of a memory pin.
 proc branch_arrivals {} {
   set latest [dict create]
   foreach pin [all_registers -clock_pins] {
-    set head [branch_head $pin]
-    if {$head eq {}} {
+    set head [driver_of $pin]
+    if {[llength $head] != 1} {
+      continue
+    }
+    set master [get_property $head ref_name]
+    if {![string match *sdlclkp* $master] && ![string match *_clock [get_full_name $head]]} {
       continue
     }
     set clock [get_full_name [lindex [get_property $pin clocks] 0]]
     set arrival [get_property $pin arrival_max_rise]
     set key [list $clock [get_full_name $head]]
     if {![dict exists $latest $key] || $arrival > [lindex [dict get $latest $key] 1]} {
-      dict set latest $key [list $head $arrival]
+      dict set latest $key [list [sta::sta_to_db_inst $head] $arrival]
     }
   }
   return $latest
 }
 
-proc add_delay {head cell_name} {
-  set inst [sta::sta_to_db_inst $head]
-  set iterm [$inst findITerm A]
+set delay_count 0
+proc add_delay {inst short} {
+  set cell {}
+  foreach {delay name} $::delay_cells {
+    if {$delay <= $short} {
+      set cell $name
+      break
+    }
+  }
+  if {$cell eq {}} {
+    return 0
+  }
+  set iterm [clock_input $inst]
   set feed [$iterm getNet]
-  set name "[$inst getName]_delay_[clock_delay_count]"
-  set master [[ord::get_db] findMaster $cell_name]
+  incr ::delay_count
+  set name "[$inst getName]_delay_$::delay_count"
+  set master [[ord::get_db] findMaster $cell]
   set buffer [odb::dbInst_create $::block $master $name]
   set net [odb::dbNet_create $::block "${name}_net"]
   $net setSigType CLOCK
@@ -63,16 +78,10 @@ proc add_delay {head cell_name} {
   set box [$inst getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  return 1
 }
 
-set delay_count 0
-proc clock_delay_count {} {
-  incr ::delay_count
-  return $::delay_count
-}
-
-for {set pass 1} {$pass <= 5} {incr pass} {
-  set branches [branch_arrivals]
+proc latest_by_clock {branches} {
   set targets [dict create]
   foreach {key entry} $branches {
     set clock [lindex $key 0]
@@ -81,8 +90,47 @@ for {set pass 1} {$pass <= 5} {incr pass} {
       dict set targets $clock $arrival
     }
   }
-  set added 0
+  return $targets
+}
+
+# TAPS
+# A tap whose every branch is early gets the common part of the trim at its input.
+set branches [branch_arrivals]
+set targets [latest_by_clock $branches]
+set tap_short [dict create]
+foreach {key entry} $branches {
+  lassign $entry head arrival
+  set tap {}
+  foreach iterm [[[clock_input $head] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap $iterm
+    }
+  }
+  if {$tap eq {}} {
+    continue
+  }
+  set short [expr {[dict get $targets [lindex $key 0]] - $arrival}]
+  set name [[$tap getInst] getName]
+  if {![dict exists $tap_short $name] || $short < [lindex [dict get $tap_short $name] 1]} {
+    dict set tap_short $name [list [$tap getInst] $short]
+  }
+}
+set added 0
+foreach {name entry} $tap_short {
+  lassign $entry tap short
+  if {[string match *_tap_* $name] && $short > $window} {
+    incr added [add_delay $tap $short]
+  }
+}
+puts "clock: trim at the taps, $added delay cells"
+estimate_parasitics -placement
+
+# CLONES AND MEMORY BUFFERS
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set branches [branch_arrivals]
+  set targets [latest_by_clock $branches]
   set spread [dict create]
+  set added 0
   foreach {key entry} $branches {
     lassign $entry head arrival
     set clock [lindex $key 0]
@@ -90,26 +138,15 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     if {![dict exists $spread $clock] || $short > [dict get $spread $clock]} {
       dict set spread $clock $short
     }
-    if {$short <= $window} {
-      continue
-    }
-    foreach {delay cell} $delay_cells {
-      if {$short >= $delay} {
-        add_delay $head $cell
-        incr added
-        break
-      }
-    }
-    if {$short < 0.30} {
-      add_delay $head sky130_fd_sc_hd__clkbuf_1
-      incr added
+    if {$short > $window} {
+      incr added [add_delay $head $short]
     }
   }
   foreach {clock value} $spread {
-    puts [format "clock: balance pass %d, %s latest branch %.3f ns, earliest %.3f ns below it" \
+    puts [format "clock: trim pass %d, %s latest branch %.3f ns, earliest %.3f ns below it" \
       $pass $clock [dict get $targets $clock] $value]
   }
-  puts "clock: balance pass $pass, $added delay buffers added"
+  puts "clock: trim pass $pass, $added delay cells"
   if {$added == 0} {
     break
   }

@@ -7,17 +7,23 @@ from openroad import Design, Tech
 # SETTINGS
 trunk_cell = "sky130_fd_sc_hd__clkbuf_16"
 tap_cell = "sky130_fd_sc_hd__clkbuf_16"
-driver_cell = "sky130_fd_sc_hd__clkbuf_16"
-leaf_cell = "sky130_fd_sc_hd__clkbuf_8"
-gate_cell = "sky130_fd_sc_hd__sdlclkp_4"
-sections = 6                           # section drivers along the band
-leaves_per_driver = 8
-gates_per_tap = 10
-tap_diameter = 400.0                   # um, half perimeter
-flops_per_leaf = 20
-leaf_diameter = 100.0                  # um, half perimeter
+memory_cell = "sky130_fd_sc_hd__clkbuf_4"
+scan_enable_cell = "sky130_fd_sc_hd__buf_8"
+gate_cells = [(0.008, "sky130_fd_sc_hd__sdlclkp_1"), (0.020, "sky130_fd_sc_hd__sdlclkp_2"),
+              (1.0, "sky130_fd_sc_hd__sdlclkp_4")]
+cluster_flops = 24
+cluster_diameter = 120.0               # um, half perimeter
+cluster_load = 0.036                   # pF, pins and wire
+tap_fanout = 12
+tap_diameter = 300.0
+tap_load = 0.110
+section_fanout = 10
+section_load = 0.200
+feeder_fanout = 8
+feeder_load = 0.360
 halo = float(os.environ["MACRO_HALO"])
 clearance = 4.0
+wire_cap = 2.14962e-4                  # pF per um, met3, as common.tcl estimates clocks
 
 # The database is read from Python, since read_db inside evalTclString crashes here. The rest
 # of the common set-up is the flow's own.
@@ -36,39 +42,58 @@ def um(value):
 
 
 # FLOORPLAN BY QUERY
-# The macros stand in a north row and a south row, with one memory in the centre band between
-# them. Their halos are the keep-outs of every clock buffer placed here.
+# A memory touching the lower or upper quarter of the core belongs to the south or north row,
+# any other stands in the centre band. Halos are the keep-outs of every clock cell placed here.
 core = block.getCoreArea()
 core_x0, core_y0, core_x1, core_y1 = um(core.xMin()), um(core.yMin()), um(core.xMax()), um(core.yMax())
-middle = (core_y0 + core_y1) / 2
-keep_outs = []
+quarter = (core_y1 - core_y0) / 4
+macros = []
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         box = inst.getBBox()
-        keep_outs.append((um(box.xMin()) - halo, um(box.yMin()) - halo, um(box.xMax()) + halo, um(box.yMax()) + halo))
-north_row_bottom = min(box[1] for box in keep_outs if box[1] > middle)
-south_row_top = max(box[3] for box in keep_outs if box[3] < middle)
-band_centre = (north_row_bottom + south_row_top) / 2
+        macros.append((um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())))
+keep_outs = [(x0 - halo, y0 - halo, x1 + halo, y1 + halo) for x0, y0, x1, y1 in macros]
+south_row = sorted((box for box in keep_outs if box[1] < core_y0 + quarter), key=lambda box: box[0])
+north_row = sorted((box for box in keep_outs if box[3] > core_y1 - quarter), key=lambda box: box[0])
+band_macros = [box for box in keep_outs if box not in south_row and box not in north_row]
+south_row_bottom = min(box[1] for box in south_row)
+south_row_top = max(box[3] for box in south_row)
+north_row_bottom = min(box[1] for box in north_row)
+north_row_top = max(box[3] for box in north_row)
+band_centre = (south_row_top + north_row_bottom) / 2
 regions = {
-    "south street": (core_y0, min(box[1] for box in keep_outs) + halo),
+    "south": (core_y0, south_row_bottom),
     "band": (south_row_top, north_row_bottom),
-    "north street": (max(box[3] for box in keep_outs) - halo, core_y1),
+    "north": (north_row_top, core_y1),
 }
 
 
+def row_gaps(row):
+    edges = [core_x0] + [value for box in row for value in (box[0], box[2])] + [core_x1]
+    return [(west + east) / 2 for west, east in zip(edges[::2], edges[1::2]) if east - west > 2 * clearance]
+
+
+gaps = {"south": row_gaps(south_row), "north": row_gaps(north_row)}
+print(f"clock: band {south_row_top:.1f} to {north_row_bottom:.1f} um with {len(band_macros)} memories, "
+      f"south gaps at {', '.join(f'{x:.0f}' for x in gaps['south'])} um, "
+      f"north gaps at {', '.join(f'{x:.0f}' for x in gaps['north'])} um")
+
+
 def region_of(y):
-    if y < south_row_top:
-        return "south street"
-    if y > north_row_bottom:
-        return "north street"
+    # A point level with a row stands in one of its gaps, which opens on both sides.
+    if y < (south_row_bottom + south_row_top) / 2:
+        return "south"
+    if y > (north_row_bottom + north_row_top) / 2:
+        return "north"
     return "band"
 
 
 def legal_point(x, y, region):
-    # Move a point out of any halo to the nearest side that stays in its region.
+    # Move a point out of any halo to the nearest side that stays in its region. Points in a
+    # gap between memories stay there.
     low, high = regions[region]
     x = min(max(x, core_x0 + clearance), core_x1 - clearance)
-    y = min(max(y, low + clearance), high - clearance)
+    y = min(max(y, core_y0 + clearance), core_y1 - clearance)
     for x0, y0, x1, y1 in keep_outs:
         if x0 < x < x1 and y0 < y < y1:
             moves = [(x - x0 + clearance, x0 - clearance, y), (x1 - x + clearance, x1 + clearance, y)]
@@ -80,6 +105,12 @@ def legal_point(x, y, region):
     return x, y
 
 
+def crosses_macro(points):
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return any(min(xs) < x1 and max(xs) > x0 and min(ys) < y1 and max(ys) > y0 for x0, y0, x1, y1 in macros)
+
+
 def pin_location(iterm):
     found, x, y = iterm.getAvgXY()
     if found:
@@ -88,212 +119,305 @@ def pin_location(iterm):
     return um(box.xMin() + box.xMax()) / 2, um(box.yMin() + box.yMax()) / 2
 
 
-def centroid(iterms):
-    points = [pin_location(iterm) for iterm in iterms]
+def centroid(points):
     return sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)
 
 
-def split(iterms, size, diameter):
-    # Recursive bisection along the longer side, into groups of at most size pins that span
-    # at most the given diameter.
-    points = [(pin_location(iterm), iterm) for iterm in iterms]
-    xs = [x for (x, _), _ in points]
-    ys = [y for (_, y), _ in points]
-    if len(iterms) <= size and max(xs) - min(xs) + max(ys) - min(ys) <= diameter:
-        return [iterms]
-    if len(iterms) == 1:
-        return [iterms]
-    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
-    points.sort(key=lambda point: point[0][axis])
-    groups = max(2, math.ceil(len(iterms) / size))
-    cut = max(1, len(points) * (groups // 2) // groups)
-    ordered = [iterm for _, iterm in points]
-    return split(ordered[:cut], size, diameter) + split(ordered[cut:], size, diameter)
+def half_perimeter(points):
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
 
 
-def split_points(items, size):
-    # The same bisection on (point, payload) pairs, by count alone.
-    if len(items) <= size:
+def wire_length(points):
+    # Rectilinear spanning tree, which runs about a tenth over the Steiner tree of the estimate.
+    if len(points) < 2:
+        return 0.0
+    distance = {index: math.inf for index in range(1, len(points))}
+    current = 0
+    total = 0.0
+    while distance:
+        x, y = points[current]
+        for index in distance:
+            distance[index] = min(distance[index], abs(points[index][0] - x) + abs(points[index][1] - y))
+        current = min(distance, key=distance.get)
+        total += distance.pop(current)
+    return 0.9 * total
+
+
+# PIN CAPACITANCE
+# Read from the slow Liberty, once for each master and pin.
+pin_caps = {}
+
+
+def pin_cap(iterm):
+    key = (iterm.getInst().getMaster().getName(), iterm.getMTerm().getName())
+    if key not in pin_caps:
+        value = tcl(f"get_property [lindex [get_lib_pins */{key[0]}/{key[1]}] 0] capacitance")
+        pin_caps[key] = float(value) if value else 0.002
+    return pin_caps[key]
+
+
+def load_of(items, source=None):
+    points = [point for _, point, _ in items] + ([source] if source else [])
+    return sum(cap for _, _, cap in items) + wire_length(points) * wire_cap
+
+
+# CLUSTERS
+# Items are (pin, point, capacitance). Recursive bisection along the longer side, until a group
+# is small, short, light and clear of every memory, so that its net never runs over one.
+def split(items, fanout, diameter, load, clear=True, source=None):
+    points = [point for _, point, _ in items]
+    if len(items) == 1 or (len(items) <= fanout and half_perimeter(points) <= diameter
+                           and not (clear and crosses_macro(points)) and load_of(items, source) <= load):
         return [items]
-    xs = [point[0] for point, _ in items]
-    ys = [point[1] for point, _ in items]
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
     axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
-    items = sorted(items, key=lambda item: item[0][axis])
-    groups = math.ceil(len(items) / size)
+    items = sorted(items, key=lambda item: item[1][axis])
+    groups = max(2, math.ceil(len(items) / fanout))
     cut = max(1, len(items) * (groups // 2) // groups)
-    return split_points(items[:cut], size) + split_points(items[cut:], size)
+    return (split(items[:cut], fanout, diameter, load, clear, source)
+            + split(items[cut:], fanout, diameter, load, clear, source))
+
+
+def by_region(items):
+    found = {}
+    for item in items:
+        found.setdefault(region_of(item[1][1]), []).append(item)
+    return found
 
 
 # BUFFER INSERTION
-# Each buffer takes the given loads of the net that feeds it onto a net of its own.
+# A buffer takes its loads onto a net of its own. Its input is left open for the level above.
 inserted = []
 
 
-def insert(feed, name, cell, x, y, loads=None):
+def buffer(name, cell, point, loads):
     master = db.findMaster(cell)
-    if loads is None:
-        loads = [iterm for iterm in feed.getITerms() if iterm.isInputSignal()]
     inst = odb.dbInst_create(block, master, name)
     net = odb.dbNet_create(block, f"{name}_net")
     net.setSigType("CLOCK")
     for iterm in loads:
         iterm.disconnect()
         iterm.connect(net)
-    inst.findITerm("A").connect(feed)
     inst.findITerm("X").connect(net)
+    x, y = point
     inst.setLocation(int(x * dbu - master.getWidth() / 2), int(y * dbu - master.getHeight() / 2))
     inst.setPlacementStatus("PLACED")
     inserted.append(inst)
-    return net
+    pin = inst.findITerm("A")
+    return (pin, point, pin_cap(pin))
 
 
 def sink_pins(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
 
 
-# CLOCK GATES
-# The RTL instantiates the smallest gate. Each one drives a register group through its leaf
-# buffers, so it is sized up before the leaves are built.
-gate_master = db.findMaster(gate_cell)
+# CLOCK GATE CLONES
+# Every gate is cloned once for each cluster of its registers, and the clone stands at the
+# cluster and drives it directly. A cluster is light enough that an sdlclkp_4 keeps the slew at
+# the registers near 110 ps at the typical corner. The original gate serves the first cluster.
 gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdlclkp")]
-for inst in gates:
-    inst.swapMaster(gate_master)
-
-# A leaf is sized to its estimated load, the registers' clock pins and a wire of the group's
-# half perimeter on met3, so that the slew at the registers stays under 150 ps at the typical
-# corner and a small group does not run far ahead of a full one.
-pin_cap = 1.8e-3                       # pF, a scan flip-flop clock pin
-wire_cap = 2.15e-4                     # pF per um, met3
-leaf_sizes = [(0.015, "sky130_fd_sc_hd__clkbuf_2"), (0.028, "sky130_fd_sc_hd__clkbuf_4"),
-              (0.055, "sky130_fd_sc_hd__clkbuf_8")]
-
-
-def leaf_size(group):
-    points = [pin_location(iterm) for iterm in group]
-    xs = [x for x, _ in points]
-    ys = [y for _, y in points]
-    load = len(group) * pin_cap + (max(xs) - min(xs) + max(ys) - min(ys)) * wire_cap
-    for limit, cell in leaf_sizes:
-        if load <= limit:
-            return cell
-    return "sky130_fd_sc_hd__clkbuf_16"
-
-
-# GATE DRIVERS AND LEAVES
-# Every gated net gets one level of drivers and one level of leaf buffers, each leaf for at most
-# 20 flip-flops within 150 um and each driver for at most eight leaves, the smallest groups too,
-# so every register sits at the same depth whatever the size of its group. The drivers stand
-# beside their gate, which then drives only a short net, and carry the long wires themselves.
-leaves = 0
-drivers = 0
+leaves = {}
+clones = []
 for gate in gates:
+    clock = gate.findITerm("CLK").getNet().getName()
     gated = gate.findITerm("GCLK").getNet()
-    if gated is None:
-        continue
-    flops = sink_pins(gated)
-    box = gate.getBBox()
-    gate_x, gate_y = um(box.xMin() + box.xMax()) / 2, um(box.yMin() + box.yMax()) / 2
-    groups = split(flops, flops_per_leaf, leaf_diameter)
-    centres = [centroid(group) for group in groups]
-    # Drivers take the leaves in clusters, found by the same bisection on the leaf centres.
-    order = {id(group): index for index, group in enumerate(groups)}
-    for driver_index, cluster in enumerate(split_points(list(zip(centres, groups)), leaves_per_driver)):
-        members = [iterm for _, group in cluster for iterm in group]
-        driven = insert(gated, f"{gated.getName()}_driver_{driver_index}", driver_cell,
-                        *legal_point(gate_x, gate_y, region_of(gate_y)), members)
-        drivers += 1
-        for (x, y), group in cluster:
-            insert(driven, f"{gated.getName()}_leaf_{order[id(group)]}", leaf_size(group),
-                   *legal_point(x, y, region_of(y)), group)
-            leaves += 1
-print(f"clock: {len(gates)} gates sized to {gate_cell}, {drivers} drivers and {leaves} leaf buffers")
+    sinks = [(iterm, pin_location(iterm), pin_cap(iterm)) for iterm in sink_pins(gated)]
+    clusters = []
+    for region, items in sorted(by_region(sinks).items()):
+        clusters += [(region, group) for group in split(items, cluster_flops, cluster_diameter, cluster_load)]
+    gate_net = gate.findITerm("GATE").getNet()
+    for index, (region, group) in enumerate(clusters):
+        load = load_of(group)
+        cell = next(cell for limit, cell in gate_cells if load <= limit)
+        point = legal_point(*centroid([point for _, point, _ in group]), region)
+        if index == 0:
+            inst = gate
+            inst.swapMaster(db.findMaster(cell))
+            net = gated
+        else:
+            name = f"{gate.getName()}_clone_{index}"
+            inst = odb.dbInst_create(block, db.findMaster(cell), name)
+            net = odb.dbNet_create(block, f"{gated.getName()}_clone_{index}")
+            net.setSigType("CLOCK")
+            inst.findITerm("GATE").connect(gate_net)
+            inst.findITerm("GCLK").connect(net)
+            clones.append(inst)
+        for iterm, _, _ in group:
+            if iterm.getNet() != net:
+                iterm.disconnect()
+                iterm.connect(net)
+        master = inst.getMaster()
+        inst.setLocation(int(point[0] * dbu - master.getWidth() / 2), int(point[1] * dbu - master.getHeight() / 2))
+        inst.setPlacementStatus("PLACED")
+        pin = inst.findITerm("CLK")
+        leaves.setdefault(clock, []).append((pin, point, pin_cap(pin)))
+print(f"clock: {len(gates)} gates and {len(clones)} clones, "
+      f"{len(gates) + len(clones)} register clusters")
 
 
 # MEMORY CLOCK PINS
-# A memory clock pin has no gate, driver or leaf above it, so three buffers stand in for them
-# and bring it to the registers' depth.
-def pad_memory_pins(clock):
-    padded = 0
-    for iterm in sink_pins(clock):
+# A memory clock pin is a cluster of one, so a buffer stands where its gate clone would be and
+# brings it to the registers' depth.
+memory_buffers = 0
+for clock in leaves:
+    for iterm in sink_pins(block.findNet(clock)):
         if not iterm.getInst().getMaster().isBlock():
             continue
         x, y = pin_location(iterm)
-        point = legal_point(x, y, region_of(y))
-        name = f"{iterm.getInst().getName().split('.')[0]}_{iterm.getMTerm().getName()}"
-        net = clock
-        for index, cell in enumerate(["sky130_fd_sc_hd__clkbuf_4", driver_cell, leaf_cell]):
-            net = insert(net, f"{name}_pad_{index}", cell, *point, [iterm])
-        padded += 1
-    return padded
+        name = f"{iterm.getInst().getName().split('.')[0]}_{iterm.getMTerm().getName()}_clock"
+        leaves[clock].append(buffer(name, memory_cell, legal_point(x, y, region_of(y)), [iterm]))
+        memory_buffers += 1
+print(f"clock: {memory_buffers} memory clock pins behind their own buffer")
+
+
+# TAPS
+# A tap drives at most twelve clones or memory buffers within 300 um in one region, light
+# enough for 150 ps of slew at their clock pins at the typical corner.
+def build_taps(clock):
+    taps = {}
+    for region, items in sorted(by_region(leaves[clock]).items()):
+        for index, group in enumerate(split(items, tap_fanout, tap_diameter, tap_load)):
+            point = legal_point(*centroid([point for _, point, _ in group]), region)
+            tap = buffer(f"{clock}_tap_{region}_{index}", tap_cell, point, [pin for pin, _, _ in group])
+            taps.setdefault(region, []).append((tap, group))
+    return taps
+
+
+# SCAN ENABLE OF THE CLONES
+# The functional constraints hold scan_en constant, so repair never buffers its nets. Each tap
+# group of clones gets its own buf_8 from the nearest scan enable net, and so keeps its slew
+# in shift mode.
+def scan_enable_nets():
+    drivers = []
+    for gate in gates:
+        net = gate.findITerm("SCE").getNet()
+        if net is None:
+            continue
+        source = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if source:
+            drivers.append((pin_location(source[0]), net))
+    return drivers
+
+
+scan_enable_sources = scan_enable_nets()
+scan_enable_buffers = 0
+
+
+def distribute_scan_enable(taps):
+    global scan_enable_buffers
+    for region, entries in taps.items():
+        for tap, group in entries:
+            pins = [pin.getInst().findITerm("SCE") for pin, _, _ in group]
+            pins = [pin for pin in pins if pin is not None and pin.getNet() is None]
+            if not pins:
+                continue
+            point = legal_point(*centroid([pin_location(pin) for pin in pins]), region)
+            _, source = min(scan_enable_sources,
+                            key=lambda entry: abs(entry[0][0] - point[0]) + abs(entry[0][1] - point[1]))
+            name = tap[0].getInst().getName().replace("_tap_", "_scan_enable_")
+            master = db.findMaster(scan_enable_cell)
+            inst = odb.dbInst_create(block, master, name)
+            net = odb.dbNet_create(block, f"{name}_net")
+            for pin in pins:
+                pin.connect(net)
+            inst.findITerm("X").connect(net)
+            inst.findITerm("A").connect(source)
+            inst.setLocation(int(point[0] * dbu - master.getWidth() / 2), int(point[1] * dbu - master.getHeight() / 2))
+            inst.setPlacementStatus("PLACED")
+            scan_enable_buffers += 1
 
 
 # TRUNK OF clk
-# The root buffer sits beside the clk pin in the southeast corner and drives, through the south
-# gap nearest the pin, three pair buffers at the band's mouth. Each pair buffer drives two of
-# the six section drivers on the band centre line, so that no trunk net is longer than about
-# 1.7 mm and every path shares the root. A section driver drives the taps of its sixth of the
-# band, those in the streets through the nearest gap, so every tap is at the same depth. A tap
-# drives at most ten gates or memory pads near each other.
-clk = block.findNet("clk")
-memory_pins = pad_memory_pins(clk)
-sinks = sink_pins(clk)
+# Root beside the pin in the south street, then two levels of clkbuf_16 to the taps, so every
+# register is five cells from the pin. The root net stays in the south street and reaches a
+# feeder level at the street mouth of each south gap. A band feeder's net passes its gap to
+# the band sections, which stand among their taps. A north section stands at the band mouth of
+# a north gap and its net passes that gap to taps along the north street. Every other clock
+# net stays on one side of a row.
+clk_taps = build_taps("clk")
+distribute_scan_enable(clk_taps)
 pin_x, pin_y = (um(value) for value in block.findBTerm("clk").getBBox().ll())
-south_boxes = sorted((box for box in keep_outs if box[3] < middle), key=lambda box: box[0])
-north_boxes = sorted((box for box in keep_outs if box[1] > north_row_bottom - 1.0), key=lambda box: box[0])
-gaps = {"south street": [(west[2] + east[0]) / 2 for west, east in zip(south_boxes, south_boxes[1:])],
-        "north street": [(west[2] + east[0]) / 2 for west, east in zip(north_boxes, north_boxes[1:])]}
-mouth_x = min(((west[2] + east[0]) / 2 for west, east in zip(south_boxes, south_boxes[1:])),
-              key=lambda x: abs(x - pin_x))
-root_net = insert(clk, "clk_root", trunk_cell, *legal_point(pin_x - 20.0, pin_y + 20.0, "south street"))
+sections = {}
+for region, entries in sorted(clk_taps.items()):
+    items = [tap for tap, _ in entries]
+    if region == "north":
+        # Taps by north gap, then sections from the band mouth of each.
+        by_gap = {}
+        for item in items:
+            by_gap.setdefault(min(gaps["north"], key=lambda gap: abs(gap - item[1][0])), []).append(item)
+        groups = []
+        for gap, members in sorted(by_gap.items()):
+            source = legal_point(gap, north_row_bottom - clearance, "band")
+            groups += [(source, group) for group in split(members, section_fanout, math.inf, section_load,
+                                                          False, source)]
+    else:
+        groups = [(None, group) for group in split(items, section_fanout, math.inf, section_load)]
+    for index, (source, group) in enumerate(groups):
+        point = source or legal_point(*centroid([point for _, point, _ in group]), region)
+        name = f"clk_section_{region}_{index}"
+        section = buffer(name, trunk_cell, point, [pin for pin, _, _ in group])
+        gap = min(gaps["south"], key=lambda gap: abs(gap - point[0]))
+        sections.setdefault((gap, "south" if region == "south" else "band"), []).append(section)
 
-width = (core_x1 - core_x0) / sections
-by_section = [[] for _ in range(sections)]
-for iterm in sinks:
-    x, _ = pin_location(iterm)
-    by_section[min(int((x - core_x0) / width), sections - 1)].append(iterm)
-taps = 0
-for pair in range(sections // 2):
-    pair_sinks = by_section[2 * pair] + by_section[2 * pair + 1]
-    pair_net = insert(root_net, f"clk_pair_{pair}", trunk_cell,
-                      *legal_point(mouth_x - 10.0 + 10.0 * pair, south_row_top + 12.0, "band"), pair_sinks)
-    for section in (2 * pair, 2 * pair + 1):
-        members = by_section[section]
-        if not members:
-            continue
-        section_x = core_x0 + (section + 0.5) * width
-        driver = insert(pair_net, f"clk_section_{section}", trunk_cell,
-                        *legal_point(section_x, band_centre, "band"), members)
-        for region in regions:
-            in_region = [iterm for iterm in members if region_of(pin_location(iterm)[1]) == region]
-            if not in_region:
-                continue
-            # Taps in a street hang from a feeder at the band end of the nearest gap, so that
-            # the section net stays in the band.
-            feed = driver
-            if region != "band":
-                x, _ = centroid(in_region)
-                gap_x = min(gaps[region], key=lambda gap: abs(gap - x))
-                feed_y = north_row_bottom - 12.0 if region == "north street" else south_row_top + 12.0
-                feed = insert(driver, f"clk_feed_{section}_{region.split()[0]}", tap_cell,
-                              *legal_point(gap_x, feed_y, "band"), in_region)
-            for index, group in enumerate(split(in_region, gates_per_tap, tap_diameter)):
-                x, y = centroid(group)
-                insert(feed, f"clk_tap_{section}_{region.split()[0]}_{index}", tap_cell,
-                       *legal_point(x, y, region), group)
-                taps += 1
-print(f"clock: clk has a root, {sections // 2} pair buffers, {sections} section drivers, {taps} taps and "
-      f"{memory_pins} padded memory pins")
+
+# Feeders take the sections in order of their bearing from the gap mouth, as many as the load
+# allows, so that each feeder serves one slice of the band or street.
+def sweep(items, source):
+    items = sorted(items, key=lambda item: math.atan2(item[1][1] - source[1], item[1][0] - source[0]))
+    groups = [[]]
+    for item in items:
+        if groups[-1] and (len(groups[-1]) >= feeder_fanout or load_of(groups[-1] + [item], source) > feeder_load):
+            groups.append([])
+        groups[-1].append(item)
+    return groups
+
+
+feeders = []
+for (gap, feed), items in sorted(sections.items()):
+    mouth = legal_point(gap, south_row_bottom - clearance, "south")
+    groups = sweep(items, mouth)
+    for group in groups:
+        index = len(feeders)
+        point = legal_point(mouth[0] + (len(feeders) % 6 - 2.5) * 6.0, mouth[1], "south")
+        feeders.append(buffer(f"clk_feeder_{feed}_{index}", trunk_cell, point, [pin for pin, _, _ in group]))
+
+root = buffer("clk_root", trunk_cell, legal_point(pin_x - 20.0, pin_y + 20.0, "south"),
+              [pin for pin, _, _ in feeders])
+root[0].connect(block.findNet("clk"))
+print(f"clock: clk has a root, {len(feeders)} feeders, {sum(len(items) for items in sections.values())} sections, "
+      f"{sum(len(entries) for entries in clk_taps.values())} taps")
 
 # TRUNK OF ring_clk
-# ring_clk enters in the northwest and has only the ring node's gates, so a root beside its pin
-# and taps serve.
-ring = block.findNet("ring_clk")
+# ring_clk enters in the northwest and has only the ring node's gates, so its root stands beside
+# the pin and feeds the taps through feeders at the street mouth of the nearest north gap.
+ring_taps = build_taps("ring_clk")
+distribute_scan_enable(ring_taps)
 ring_x, ring_y = (um(value) for value in block.findBTerm("ring_clk").getBBox().ll())
-ring_sinks = sink_pins(ring)
-ring_root = insert(ring, "ring_clk_root", trunk_cell, *legal_point(ring_x, ring_y - 20.0, "north street"))
-for index, group in enumerate(split(ring_sinks, gates_per_tap, tap_diameter)):
-    x, y = centroid(group)
-    insert(ring_root, f"ring_clk_tap_{index}", tap_cell, *legal_point(x, y, region_of(y)), group)
+ring_mouth = legal_point(min(gaps["north"], key=lambda gap: abs(gap - ring_x)), north_row_top + clearance, "north")
+ring_feeders = []
+for group in sweep([tap for entries in ring_taps.values() for tap, _ in entries], ring_mouth):
+    point = legal_point(ring_mouth[0] + (len(ring_feeders) - 1) * 6.0, ring_mouth[1], "north")
+    ring_feeders.append(buffer(f"ring_clk_feeder_{len(ring_feeders)}", trunk_cell, point,
+                               [pin for pin, _, _ in group]))
+ring_root = buffer("ring_clk_root", trunk_cell, legal_point(ring_x, ring_y - 20.0, "north"),
+                   [pin for pin, _, _ in ring_feeders])
+ring_root[0].connect(block.findNet("ring_clk"))
+print(f"clock: ring_clk has a root, {len(ring_feeders)} feeders and "
+      f"{sum(len(entries) for entries in ring_taps.values())} taps; "
+      f"{scan_enable_buffers} scan enable buffers for the clones")
+
+# TRUNK WIRES
+# Root, feeder and section nets carry the long wires, so they get double width and spacing on
+# met3 and met4.
+tcl("create_ndr -name clock_trunk -spacing {met3 *2 met4 *2} -width {met3 *2 met4 *2}")
+trunk_nets = [block.findNet("clk")] + [inst.findITerm("X").getNet() for inst in inserted
+                                        if "_root" in inst.getName() or "_feeder_" in inst.getName()
+                                        or "_section_" in inst.getName()]
+for net in trunk_nets:
+    tcl(f"assign_ndr -ndr clock_trunk -net {{{net.getName()}}}")
 
 # LEGALIZATION AND BALANCING
 # The tree is legalized to the nearest free sites before the branches are balanced, and again
@@ -306,10 +430,30 @@ tcl("source flow/clock_balance.tcl")
 tcl("global_connect")
 tcl("detailed_placement")
 tcl("check_placement -verbose")
-tree = inserted + gates + [inst for inst in block.getInsts() if "_delay_" in inst.getName()]
+tree = inserted + gates + clones + [inst for inst in block.getInsts() if "_delay_" in inst.getName()]
 for inst in tree:
     inst.setPlacementStatus("FIRM")
     inst.setDoNotTouch(True)
+
+# CLOCK NET EXTENT
+# Every clock net but the gap crossers should stay clear of the memories.
+worst = (0.0, "")
+crossing = []
+tree_nets = {name: block.findNet(name) for name in ("clk", "ring_clk")}
+for inst in tree:
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            tree_nets[iterm.getNet().getName()] = iterm.getNet()
+for _, net in sorted(tree_nets.items()):
+    points = [pin_location(iterm) for iterm in net.getITerms()]
+    points += [(um(bterm.getBBox().xMin()), um(bterm.getBBox().yMin())) for bterm in net.getBTerms()]
+    if len(points) < 2:
+        continue
+    worst = max(worst, (half_perimeter(points), net.getName()))
+    if crosses_macro(points):
+        crossing.append(net.getName())
+print(f"clock: longest clock net {worst[1]}, half perimeter {worst[0]:.0f} um")
+print(f"clock: {len(crossing)} clock nets whose box overlaps a memory: {' '.join(sorted(crossing))}")
 
 # REPORTS
 tcl("set_propagated_clock [all_clocks]")
