@@ -3,6 +3,8 @@
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.5}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.6}]
 set port_limit [expr {[info exists ::env(PORT_REGISTER_LIMIT)] ? $::env(PORT_REGISTER_LIMIT) : 0.25}]
+# Slew at the clock pins of registers, gates and memories, judged at the typical corner only.
+set pin_slew_limit 0.150
 
 # CORNER
 set corner $::env(CORNER)
@@ -10,7 +12,8 @@ set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 switch -- $corner {
   slow { set corner_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib }
   fast { set corner_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib }
-  default { error "CORNER must be slow or fast, not $corner" }
+  typical { set corner_lib $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib }
+  default { error "CORNER must be slow, fast or typical, not $corner" }
 }
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : [file rootname [file tail $::env(SDC)]]}]
 if {![info exists ::env(THREADS)]} {
@@ -112,6 +115,7 @@ foreach pin [all_registers -clock_pins] {
 # Every pin of the clock network, from the port through buffers and gates to the sinks.
 set tree_cells {}
 set worst_slew {}
+set worst_pin_slew {}
 set network_pins [get_pins -hierarchical *]
 foreach port [get_ports *] {
   lappend network_pins [sta::get_port_pin $port]
@@ -130,6 +134,13 @@ foreach pin $network_pins {
       set cell [get_cells -of_objects $pin]
       if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
         dict incr tree_cells $name
+      }
+    }
+    if {[get_property $pin direction] eq "input" && ![$pin is_top_level_port]} {
+      set cell [get_cells -of_objects $pin]
+      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]
+          && (![dict exists $worst_pin_slew $name] || $slew > [lindex [dict get $worst_pin_slew $name] 0])} {
+        dict set worst_pin_slew $name [list $slew [get_full_name $pin]]
       }
     }
   }
@@ -236,6 +247,16 @@ foreach name $clocks {
   } else {
     lassign [dict get $worst_slew $name] slew pin_name
     puts [format "clock_report: %-32s %8.3f ns  no clock-path limit in the SDC  %s" "$name clock slew" $slew $pin_name]
+  }
+
+  if {![dict exists $worst_pin_slew $name]} {
+    cannot_measure "$name clock-pin slew" "no register, gate or memory clock pin found"
+  } elseif {$corner eq "typical"} {
+    lassign [dict get $worst_pin_slew $name] slew pin_name
+    judge "$name clock-pin slew" $slew $pin_slew_limit ns $pin_name
+  } else {
+    lassign [dict get $worst_pin_slew $name] slew pin_name
+    puts [format "clock_report: %-32s %8.3f ns  judged at the typical corner  %s" "$name clock-pin slew" $slew $pin_name]
   }
 }
 

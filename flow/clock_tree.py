@@ -288,22 +288,45 @@ def build_taps(clock):
 
 # SCAN ENABLE OF THE CLONES
 # The functional constraints hold scan_en constant, so repair never buffers its nets. Each tap
-# group of clones gets its own buf_8 from the nearest scan enable net, and so keeps its slew
-# in shift mode.
+# group of gates and clones gets its own buf_8, fed from the scan enable net whose driver is
+# nearest, so that neither its own net nor the one it joins runs far. The original gates are
+# taken in too, since they have moved to their first cluster.
 def scan_enable_nets():
-    drivers = []
-    for gate in gates:
-        net = gate.findITerm("SCE").getNet()
-        if net is None:
+    drivers = {}
+    for inst in block.getInsts():
+        iterm = inst.findITerm("SCE")
+        net = iterm.getNet() if iterm else None
+        if net is None or net.getName() in drivers:
             continue
-        source = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        source = [pin for pin in net.getITerms() if pin.isOutputSignal()]
         if source:
-            drivers.append((pin_location(source[0]), net))
-    return drivers
+            drivers[net.getName()] = (pin_location(source[0]), net)
+    return list(drivers.values())
 
 
 scan_enable_sources = scan_enable_nets()
 scan_enable_buffers = 0
+signal_cap = 1.36233e-4                # pF per um, met2, as common.tcl estimates signals
+
+
+def scan_enable_source(point):
+    # Of the nets whose driver is near, the one that stays lightest for its driver's size once
+    # the new buffer joins it.
+    def distance(entry):
+        return abs(entry[0][0] - point[0]) + abs(entry[0][1] - point[1])
+
+    def burden(entry):
+        net = entry[1]
+        loads = [pin for pin in net.getITerms() if pin.isInputSignal()]
+        points = [pin_location(pin) for pin in loads] + [entry[0], point]
+        load = sum(pin_cap(pin) for pin in loads) + wire_length(points) * signal_cap
+        driver = [pin for pin in net.getITerms() if pin.isOutputSignal()][0].getInst().getMaster().getName()
+        strength = int(driver.rsplit("_", 1)[1]) if driver.rsplit("_", 1)[1].isdigit() else 1
+        return load / strength
+
+    nearest = sorted(scan_enable_sources, key=distance)
+    candidates = [entry for entry in nearest if distance(entry) <= 300.0] or nearest[:5]
+    return min(candidates, key=burden)[1]
 
 
 def distribute_scan_enable(taps):
@@ -311,17 +334,17 @@ def distribute_scan_enable(taps):
     for region, entries in taps.items():
         for tap, group in entries:
             pins = [pin.getInst().findITerm("SCE") for pin, _, _ in group]
-            pins = [pin for pin in pins if pin is not None and pin.getNet() is None]
+            pins = [pin for pin in pins if pin is not None]
             if not pins:
                 continue
             point = legal_point(*centroid([pin_location(pin) for pin in pins]), region)
-            _, source = min(scan_enable_sources,
-                            key=lambda entry: abs(entry[0][0] - point[0]) + abs(entry[0][1] - point[1]))
+            source = scan_enable_source(point)
             name = tap[0].getInst().getName().replace("_tap_", "_scan_enable_")
             master = db.findMaster(scan_enable_cell)
             inst = odb.dbInst_create(block, master, name)
             net = odb.dbNet_create(block, f"{name}_net")
             for pin in pins:
+                pin.disconnect()
                 pin.connect(net)
             inst.findITerm("X").connect(net)
             inst.findITerm("A").connect(source)
@@ -340,6 +363,7 @@ def distribute_scan_enable(taps):
 clk_taps = build_taps("clk")
 distribute_scan_enable(clk_taps)
 pin_x, pin_y = (um(value) for value in block.findBTerm("clk").getBBox().ll())
+
 sections = {}
 for region, entries in sorted(clk_taps.items()):
     items = [tap for tap, _ in entries]
@@ -369,7 +393,9 @@ def sweep(items, source):
     items = sorted(items, key=lambda item: math.atan2(item[1][1] - source[1], item[1][0] - source[0]))
     groups = [[]]
     for item in items:
-        if groups[-1] and (len(groups[-1]) >= feeder_fanout or load_of(groups[-1] + [item], source) > feeder_load):
+        group = groups[-1] + [item]
+        if groups[-1] and (len(group) > feeder_fanout
+                           or load_of(group, source) > feeder_load):
             groups.append([])
         groups[-1].append(item)
     return groups
@@ -430,9 +456,13 @@ tcl("source flow/clock_balance.tcl")
 tcl("global_connect")
 tcl("detailed_placement")
 tcl("check_placement -verbose")
-tree = inserted + gates + clones + [inst for inst in block.getInsts() if "_delay_" in inst.getName()]
+# The gates and clones are fixed in place but left open to repair, since their enable pins are
+# data loads that repair must be able to buffer, and it stops (RSZ-3006) at a dont_touch load.
+buffers = inserted + [inst for inst in block.getInsts() if "_delay_" in inst.getName()]
+tree = buffers + gates + clones
 for inst in tree:
     inst.setPlacementStatus("FIRM")
+for inst in buffers:
     inst.setDoNotTouch(True)
 
 # CLOCK NET EXTENT
