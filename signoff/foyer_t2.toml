@@ -35,10 +35,10 @@ what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
   "axi_araddr[5]", "axi_arburst", "axi_arid", "axi_arlen", "axi_arsize", "axi_awaddr[0]",
   "axi_awaddr[1]", "axi_awaddr[2]", "axi_awburst", "axi_awid[1]", "axi_awid[2]", "axi_awid[3]",
-  "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_awsize",
+  "axi_awsize",
   "axi_wstrb", "dsc_data[12]", "dsc_data[13]", "dsc_data[14]", "dsc_data[15]", "dsc_data[28]",
   "dsc_data[29]", "dsc_data[30]", "dsc_data[31]", "dsc_data[32]"]
-reason = "AXI4 fields that the master never varies: one ID for reads and IDs 0 and 1 only for writes, INCR bursts of 8-byte beats with every strobe set, reads of whole 64-byte slots (8 beats, address bits 5:0 zero) and writes aligned to beats (bits 2:0 zero, at most 8 beats). Descriptor byte counts and offsets stay under 4,096 (interface note, section Descriptor stream), so bits 15:12 and 32:28 are zero."
+reason = "AXI4 fields that the master never varies: one ID for reads and IDs 0 and 1 only for writes, INCR bursts of 8-byte beats with every strobe set, reads of whole 64-byte slots (8 beats, address bits 5:0 zero) and writes aligned to beats (bits 2:0 zero). Descriptor byte counts and offsets stay under 4,096 (interface note, section Descriptor stream), so bits 15:12 and 32:28 are zero."
 
 [[allow]]
 what = "unread_input"
