@@ -29,28 +29,41 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
 }
 
 # REPAIR
-# The fill cells come out, and every placed cell is locked, so that legalization moves only the
-# cells that the repair adds or resizes.
+# The fill cells come out, and every cell that the repair leaves alone is locked, so that
+# legalization moves only the cells that it adds or resizes.
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# The resizer estimates the nets that it changes from global routes, so every net is routed
+# globally first, and incremental routing then follows the changes. ECO_GRT_ARGS may add
+# -allow_congestion for a trial on a congested database.
+source flow/grt_layers.tcl
+set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
+global_route -congestion_iterations 50 {*}$grt_args
+estimate_parasitics -global_routing
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+
+global_route -end_incremental {*}$grt_args -congestion_report_file $::env(REPORT_DIR)/eco_${mode}_grt.rpt
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # WIRES OF THE CHANGED NETS
 set changed 0
@@ -75,10 +88,6 @@ dict for {name net} $nets {
   }
 }
 puts "eco: $mode $changed cells added or resized, [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_${mode}_grt.rpt
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
 # ROUTE AND FILL AGAIN
 detailed_route -output_drc $::env(REPORT_DIR)/eco_${mode}_drt.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1

@@ -199,7 +199,7 @@ GRT_REPAIR           ?= 1
 GRT_ANTENNA_ITERATIONS ?= 5
 
 $(FLOW_DIR)/grt.key: FORCE | $(FLOW_DIR)/shift_hold.odb
-	$(call write_key,flow/global_route.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN GRT_ALLOW_CONGESTION GRT_REPAIR GRT_ANTENNA_ITERATIONS)
+	$(call write_key,flow/global_route.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN GRT_ALLOW_CONGESTION GRT_REPAIR GRT_ANTENNA_ITERATIONS)
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 	$(call run_openroad,$(FLOW_DIR)/shift_hold.odb,flow/global_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
@@ -231,7 +231,7 @@ route: $(FLOW_DIR)/route.odb
 RCX_RULES := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
 $(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/route.odb
-	$(call write_key,flow/eco.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/route.odb,SETUP_MARGIN HOLD_MARGIN DRT_END_ITER)
+	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/route.odb,SETUP_MARGIN HOLD_MARGIN DRT_END_ITER)
 
 $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
 	$(call run_openroad,$(FLOW_DIR)/route.odb,flow/eco.tcl,SDC=$(SDC_FUNC) MODE=func $(POST_CTS_ENV) \
@@ -239,7 +239,7 @@ $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
 	@grep "^eco:" $(@:.odb=.log)
 
 $(FLOW_DIR)/eco_shift.key: FORCE | $(FLOW_DIR)/eco_func.odb
-	$(call write_key,flow/eco.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN DRT_END_ITER)
+	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN DRT_END_ITER)
 
 $(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/eco_shift.key
 	$(call run_openroad,$(FLOW_DIR)/eco_func.odb,flow/eco.tcl,SDC=$(SDC_SHIFT) MODE=shift $(POST_CTS_ENV) \

@@ -2,12 +2,7 @@ source flow/common.tcl
 file mkdir $::env(REPORT_DIR)
 
 # GLOBAL ROUTE
-# Layer adjustments below the closing notes' 0.45 and 0.35 on met1 and met2, since the memory
-# rows leave the gaps between them as the only way across and met2 carries most of that.
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+source flow/grt_layers.tcl
 
 # Clock nets stay on met3 and met4, as flow/common.tcl sets and the tree's estimates assume.
 # Every clock net lies on one side of a macro row, or crosses it in a gap.
