@@ -18,7 +18,7 @@ tap_fanout = 12
 tap_diameter = 300.0
 tap_load = 0.110
 section_fanout = 10
-section_load = 0.200
+section_load = 0.160
 feeder_fanout = 8
 feeder_load = 0.360
 halo = float(os.environ["MACRO_HALO"])
@@ -105,10 +105,11 @@ def legal_point(x, y, region):
     return x, y
 
 
-def crosses_macro(points):
+def crosses_macro(points, skip=()):
     xs = [x for x, _ in points]
     ys = [y for _, y in points]
-    return any(min(xs) < x1 and max(xs) > x0 and min(ys) < y1 and max(ys) > y0 for x0, y0, x1, y1 in macros)
+    return any(min(xs) < x1 and max(xs) > x0 and min(ys) < y1 and max(ys) > y0
+               for x0, y0, x1, y1 in macros if (x0, y0, x1, y1) not in skip)
 
 
 def pin_location(iterm):
@@ -480,7 +481,10 @@ for _, net in sorted(tree_nets.items()):
     if len(points) < 2:
         continue
     worst = max(worst, (half_perimeter(points), net.getName()))
-    if crosses_macro(points):
+    # A memory clock pin lies on its own memory's edge.
+    own = [iterm.getInst().getBBox() for iterm in net.getITerms() if iterm.getInst().getMaster().isBlock()]
+    own = [(um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())) for box in own]
+    if crosses_macro(points, own):
         crossing.append(net.getName())
 print(f"clock: longest clock net {worst[1]}, half perimeter {worst[0]:.0f} um")
 print(f"clock: {len(crossing)} clock nets whose box overlaps a memory: {' '.join(sorted(crossing))}")
