@@ -335,51 +335,148 @@ Clock tree
 ----------
 
 The tree is built by ``flow/clock_tree.py`` from the placed database, and the
-tool's clock tree synthesis is not used. Its own trees were balanced within
-each net but not across the 258 clock gates, whose register groups range
-from one register to 400 spread over a millimetre, and they left 1.8 ns of
-skew (runs/clock-tree.rst).
+tool's clock tree synthesis is not used (runs/clock-tree.rst). Every register
+is five cells from the ``clk`` pin: the root, a feeder, a section driver, a
+tap and a clock gate. The gates are cloned, one clone for each cluster of
+their registers, so no buffer stands between a gate and its registers and a
+gate is clocked no earlier than the registers it enables.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - cell
+     - count
      - placed
    * - root
      - ``clkbuf_16``
-     - beside the ``clk`` pin in the southeast corner
-   * - pair buffers (3)
+     - 1
+     - beside the ``clk`` pin in the south street
+   * - feeders
      - ``clkbuf_16``
-     - at the band's mouth above the south gap nearest the pin
-   * - section drivers (6)
+     - 11
+     - at the street mouth of each south gap
+   * - sections
      - ``clkbuf_16``
-     - on the band centre line, one in each sixth of the band
-   * - street feeders
-     - ``clkbuf_16``
-     - at the band end of the gap nearest a street's gates
+     - 66
+     - among their taps, or at the band mouth of a north gap for the north
+       street
    * - taps
      - ``clkbuf_16``
-     - at the centre of up to ten gates or memory pads within 400 um
-   * - clock gates
-     - ``sdlclkp_4`` (the RTL's ``sdlclkp_1``, sized up)
-     - where placement put them
-   * - gate drivers
-     - ``clkbuf_16``
-     - beside the gate, one for each eight leaves
-   * - leaves
-     - ``clkbuf_2`` to ``clkbuf_16`` by estimated load
-     - at the centre of up to 20 registers within 100 um
+     - 236
+     - at the centre of up to 12 clones within 300 um in one region
+   * - gates and clones
+     - ``sdlclkp_4``, or ``sdlclkp_2`` and ``sdlclkp_1`` for light clusters
+     - 258 and 2,172
+     - at the centre of their register cluster
+   * - memory clock buffers
+     - ``clkbuf_4``
+     - 16
+     - beside each memory clock pin, in place of a clone
 
-No trunk wire crosses a macro, since met1 to met4 are obstructed over the
-memories and the trunk runs in the band, the gaps and the streets. A memory
-clock pin has three buffers above it in place of the gate, driver and leaf.
-After legalization, ``flow/clock_balance.tcl`` puts clock delay buffers
-(``clkdlybuf4s15``, ``s25``, ``s50``) ahead of every leaf whose latest
-register arrives more than 0.15 ns before the latest leaf of its clock, in
-up to five passes. ``ring_clk`` has a root beside its pin on the north edge,
-taps, and the same gate, driver and leaf levels. The tree is then fixed, and
-the SDC is read again with the tree built before timing repair.
+The table below follows the latest branch without a trim cell at ss, with
+placement parasitics on the fpS placement. A level's delay runs from its
+input to the input of the next level, so it includes the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - load (pF)
+     - wire (um, about)
+     - delay (ns)
+   * - ``clk`` port (``buf_4`` driving cell)
+     - 0.014
+     - 40
+     - 0.060
+   * - root
+     - 0.41
+     - 1,490
+     - 0.645
+   * - feeder
+     - 0.39
+     - 1,630
+     - 0.926
+   * - section
+     - 0.16
+     - 370
+     - 0.680
+   * - tap
+     - 0.10
+     - 230
+     - 0.416
+   * - clone (``sdlclkp_4``, 5 registers)
+     - 0.025
+     - 90
+     - 0.431
+   * - insertion
+     -
+     -
+     - 3.159
+
+The root and the feeders carry the distance. The root net runs about 1.4 mm
+along the south street to the west gap, and a feeder net climbs its gap
+(about 440 um) and reaches sections up to 1 mm along the band. Their loads
+are mostly that wire, so a feeder takes sections in order of bearing from its
+gap mouth up to an estimated 0.36 pF, and a section takes taps up to
+0.16 pF. Lighter feeders only made the root heavier, and the insertion did
+not fall below about 3.16 ns at placement, against a target of 3.0 ns that
+would leave 0.5 ns of the limit for routing.
+
+Register clusters
+  The registers of each gate are split by region (band, north street, south
+  street) and then bisected along the longer side until a cluster has at most
+  24 registers within 120 um and an estimated load of at most 36 fF. At that
+  load an ``sdlclkp_4`` keeps the slew at the registers near 110 ps at the
+  typical corner, against sign-off's 150 ps. A cluster up to 20 fF gets an
+  ``sdlclkp_2`` and one up to 8 fF an ``sdlclkp_1``, which brings its delay
+  near that of a full cluster. The original gate serves the first cluster,
+  and the clones are named ``<gate>_clone_<n>``.
+
+Regions and gaps
+  A memory row is crossed only through its gaps, and no clock net runs over a
+  memory. Cluster and tap nets stay in one region and clear of the band
+  memory, as do band and south section nets. The nets that pass a gap have
+  their driver at its mouth: the band feeder nets (south gaps), the north
+  section nets and the ``ring_clk`` feeder nets (north gaps), and the south
+  feeder nets that reach registers placed inside a south gap. The root net
+  stays in the south street. The script prints the longest clock net and
+  every net whose box overlaps a memory other than its own.
+
+Trim
+  Skew left by the structure is trimmed by ``flow/clock_balance.tcl`` with
+  ``clkdlybuf4s15``, ``s25``, ``s50`` and ``clkbuf_1`` cells, first at the
+  input of a tap whose every branch is early, then at the clock pin of an
+  early clone or memory buffer, in up to four passes, until every branch is
+  within 0.12 ns of the latest. A cell is added only where its delay (taken
+  near the top of its range) fits the shortfall, so a trim passes the latest
+  branch by little if at all. Nothing is added
+  between a gate and its registers, since a gate clocked earlier than its
+  registers loses that time on its enable path. The same script runs on
+  global-route parasitics when ``clock_parasitics`` is ``-global_routing``,
+  and its place is right after the first global route. A trial route put the
+  insertion at 3.83 ns and the skew at 0.79 ns before that trim, over the
+  limits (runs/clock-tree.rst).
+
+Enables
+  A clone's ``GATE`` is on the original enable net, which repair buffers after
+  the tree like any data net. The gates and clones are therefore fixed in
+  place but not marked dont_touch, while every tree buffer is. The functional
+  constraints hold ``scan_en`` constant, so repair never buffers the scan
+  enable. Each tap group of gates and clones therefore has its own
+  ``buf_8`` on its ``SCE`` pins, fed from the lightest scan enable net whose
+  driver lies within 300 um.
+
+Trunk wires
+  The root, feeder and section nets of both clocks and the ``clk`` port net
+  get a non-default rule of double width and double spacing on met3 and met4
+  (``clock_trunk``).
+
+``ring_clk``
+  The ring clock has a root beside its pin on the north edge, two feeders at
+  the street mouth of the nearest north gap, taps and clones, with the same
+  trim. The tree is fixed after trimming, and the SDC is read again with the
+  tree built before timing repair.
 
 Floorplan
 ---------

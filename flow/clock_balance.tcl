@@ -2,8 +2,14 @@
 # The tree is balanced by its structure, and what is left is trimmed with clock delay cells
 # ahead of a tap or ahead of a clone. Nothing is added between a clone and its registers,
 # because a gate clocked earlier than its registers loses that time on its enable path.
+# The tree stage trims on placement parasitics. After global routing the same trim runs on
+# routed parasitics inside an incremental route, with clock_parasitics set to -global_routing,
+# since routes through the gaps make some branches later than the estimate.
+if {![info exists ::clock_parasitics]} {
+  set ::clock_parasitics -placement
+}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_parasitics $::clock_parasitics
 
 set block [ord::get_db_block]
 set window 0.12
@@ -123,7 +129,7 @@ foreach {name entry} $tap_short {
   }
 }
 puts "clock: trim at the taps, $added delay cells"
-estimate_parasitics -placement
+estimate_parasitics $::clock_parasitics
 
 # CLONES AND MEMORY BUFFERS
 for {set pass 1} {$pass <= 4} {incr pass} {
@@ -150,5 +156,5 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {$added == 0} {
     break
   }
-  estimate_parasitics -placement
+  estimate_parasitics $::clock_parasitics
 }
