@@ -573,7 +573,7 @@ registered close to the memory, in the band.
      - MX
      - port 1, the reads of the bank pipelines and the search
    * - band
-     - ``u_state_ram``, 120 um from the east core edge
+     - ``u_state_ram``, 400 um from the east core edge
      - MY
      - its address on the west edge, toward the precinct engine
    * - south
@@ -586,8 +586,8 @@ registered close to the memory, in the band.
 - Eight memories are 4,449 um wide in all, more than two rows of 2,178 um
   hold. The state memory is the smallest and serves only the precinct
   engine, so it stands at the east end of the band, with channels of about
-  40 um above and below it and a 120 um strip east of it for the header
-  output and the east pins.
+  41 um above and below it and a 400 um strip east of it for the packet
+  builder, the header output and the east pins.
 - The histogram memories of one bank pipeline sit side by side (a0 and b0,
   then a1 and b1), so each pipeline reaches both of its memories.
 - Each row is flush with the west and east core edges, where rows too short
@@ -604,6 +604,27 @@ The three-row arrangement of the plan was tried first and overflowed a trial
 global route by 87,818, and a wider south street or registers fixed at their
 memory pins made the two-row arrangement worse. The runs are recorded in
 ``runs/first-placement.rst`` and ``runs/two-row-floorplan.rst``.
+
+The south gaps are the row's only way across below met5. A gap of width w
+offers w / 0.46 met2 tracks and w / 0.92 met4 tracks, less the global route
+adjustments (0.20 and 0.10) and one 1.6 um met4 strap in every 54.4 um, so
+about 2.65 tracks per um, 170 for each 64.2 um gap and 340 for both. The
+nets with pins on both sides of the row were counted at 429 in a trial
+placement (the AXI4 master's requests and responses to the band, the spill
+read port, the readback write port, the staging write port and the clock),
+so the gaps are short by about a fifth and global routing takes the rest
+over the memories. Opening the row costs more than it gains:
+
+- Swapping the staging and state memories widens each gap to 165.8 um
+  (about 440 tracks), but the larger staging memory then narrows the band's
+  channels to 33 um over 683 um, and the band's east-west traffic overflows
+  there and over the memories below (6,175 against 1,468).
+- Taking the staging memory out of the row puts two memories in the band
+  and overflows by 47,379.
+
+So the arrangement above stays, frozen from the closure runs on for both
+revisions, with its outline, pin edges, order and layers and macro
+placement. The runs are recorded in ``runs/south-row.rst``.
 
 Pins
 ~~~~

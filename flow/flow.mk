@@ -307,7 +307,7 @@ report:
 image:
 	@test -f $(FLOW_DIR)/$(STAGE).odb || (echo "no $(FLOW_DIR)/$(STAGE).odb: make it first"; exit 1)
 	openroad -python -exit -no_splash flow/placement_image.py dump $(FLOW_DIR)/$(STAGE).odb $(FLOW_DIR)/$(STAGE).shapes.json > /dev/null 2>&1
-	python3 flow/placement_image.py draw $(FLOW_DIR)/$(STAGE).shapes.json $(FLOW_DIR)/$(STAGE).png
+	python3 flow/placement_image.py draw $(FLOW_DIR)/$(STAGE).shapes.json $(FLOW_DIR)/$(STAGE).png $(CONGESTION_REPORT)
 	@echo $(FLOW_DIR)/$(STAGE).png
 
 # CI CHECKS

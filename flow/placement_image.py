@@ -39,7 +39,14 @@ def dump(database, shapes_path):
     json.dump(shapes, open(shapes_path, "w"))
 
 
-def draw(shapes_path, image_path):
+def overflow_boxes(report_path):
+    # Each overflowing grid cell of a global route congestion report, widened so that it shows.
+    text = open(report_path).read()
+    pattern = r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)"
+    return [[float(x0) - 3, float(y0) - 3, float(x1) + 3, float(y1) + 3] for x0, y0, x1, y1 in re.findall(pattern, text)]
+
+
+def draw(shapes_path, image_path, report_path=None):
     import klayout.db as db
     import klayout.lay as lay
     shapes = json.load(open(shapes_path))
@@ -66,6 +73,10 @@ def draw(shapes_path, image_path):
     pins = layout.layer(3, 0)
     add(pins, [[x0 - 2, y0 - 2, x1 + 2, y1 + 2] for x0, y0, x1, y1 in shapes["pins"]])
     layers.append((pins, "#d62728", True))
+    if report_path:
+        congestion = layout.layer(4, 0)
+        add(congestion, overflow_boxes(report_path))
+        layers.append((congestion, "#e00000", True))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -91,4 +102,4 @@ if __name__ == "__main__":
     if sys.argv[1] == "dump":
         dump(sys.argv[2], sys.argv[3])
     else:
-        draw(sys.argv[2], sys.argv[3])
+        draw(sys.argv[2], sys.argv[3], sys.argv[4] if len(sys.argv) > 4 else None)
