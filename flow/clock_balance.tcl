@@ -3,11 +3,31 @@
 # ahead of a tap or ahead of a clone. Nothing is added between a clone and its registers,
 # because a gate clocked earlier than its registers loses that time on its enable path.
 # The tree stage trims on placement parasitics. After global routing the same trim runs on
-# routed parasitics inside an incremental route, with clock_parasitics set to -global_routing,
-# since routes through the gaps make some branches later than the estimate.
+# routed parasitics, with clock_parasitics set to -global_routing, since routes through the
+# gaps make some branches later than the estimate. Each batch of trim cells is then legalized
+# and routed incrementally (with clock_route_options, such as -allow_congestion) before the
+# parasitics are estimated again.
 if {![info exists ::clock_parasitics]} {
   set ::clock_parasitics -placement
 }
+if {![info exists ::clock_route_options]} {
+  set ::clock_route_options {}
+}
+
+proc open_edits {} {
+  if {$::clock_parasitics eq "-global_routing"} {
+    global_route -start_incremental
+  }
+}
+
+proc close_edits {} {
+  if {$::clock_parasitics eq "-global_routing"} {
+    detailed_placement
+    global_route -end_incremental {*}$::clock_route_options
+  }
+  estimate_parasitics $::clock_parasitics
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics $::clock_parasitics
 
@@ -71,8 +91,17 @@ proc add_delay {inst short} {
   }
   set iterm [clock_input $inst]
   set feed [$iterm getNet]
+  # After the tree stage the tree is dont_touch, so the head is opened for the edit and the
+  # trim cell is fixed like the rest.
+  set fixed [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  # A later trim run must not reuse the name of an earlier trim cell or its net.
   incr ::delay_count
   set name "[$inst getName]_delay_$::delay_count"
+  while {[$::block findInst $name] ne "NULL" || [$::block findNet "${name}_net"] ne "NULL"} {
+    incr ::delay_count
+    set name "[$inst getName]_delay_$::delay_count"
+  }
   set master [[ord::get_db] findMaster $cell]
   set buffer [odb::dbInst_create $::block $master $name]
   set net [odb::dbNet_create $::block "${name}_net"]
@@ -84,6 +113,8 @@ proc add_delay {inst short} {
   set box [$inst getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  $inst setDoNotTouch $fixed
+  $buffer setDoNotTouch $fixed
   return 1
 }
 
@@ -122,6 +153,7 @@ foreach {key entry} $branches {
   }
 }
 set added 0
+open_edits
 foreach {name entry} $tap_short {
   lassign $entry tap short
   if {[string match *_tap_* $name] && $short > $window} {
@@ -129,7 +161,7 @@ foreach {name entry} $tap_short {
   }
 }
 puts "clock: trim at the taps, $added delay cells"
-estimate_parasitics $::clock_parasitics
+close_edits
 
 # CLONES AND MEMORY BUFFERS
 for {set pass 1} {$pass <= 4} {incr pass} {
@@ -137,6 +169,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set targets [latest_by_clock $branches]
   set spread [dict create]
   set added 0
+  open_edits
   foreach {key entry} $branches {
     lassign $entry head arrival
     set clock [lindex $key 0]
@@ -153,8 +186,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       $pass $clock [dict get $targets $clock] $value]
   }
   puts "clock: trim pass $pass, $added delay cells"
+  close_edits
   if {$added == 0} {
     break
   }
-  estimate_parasitics $::clock_parasitics
 }
