@@ -573,7 +573,7 @@ registered close to the memory, in the band.
      - MX
      - port 1, the reads of the bank pipelines and the search
    * - band
-     - ``u_state_ram``, 400 um from the east core edge
+     - ``u_state_ram``, 120 um from the east core edge
      - MY
      - its address on the west edge, toward the precinct engine
    * - south
@@ -586,8 +586,12 @@ registered close to the memory, in the band.
 - Eight memories are 4,449 um wide in all, more than two rows of 2,178 um
   hold. The state memory is the smallest and serves only the precinct
   engine, so it stands at the east end of the band, with channels of about
-  41 um above and below it and a 400 um strip east of it for the packet
-  builder, the header output and the east pins.
+  41 um above and below it and a 120 um strip east of it for the header
+  output and the east pins. The east south gap then opens into the band
+  west of it. At 400 um from the edge, as the first full run had it, the
+  gap opened under the memory, and every net through it turned into the
+  41 um channel below the memory (trial overflow 428 against 79 at
+  120 um).
 - The histogram memories of one bank pipeline sit side by side (a0 and b0,
   then a1 and b1), so each pipeline reaches both of its memories.
 - Each row is flush with the west and east core edges, where rows too short

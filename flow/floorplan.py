@@ -25,7 +25,7 @@ top_grid, top_offset = 6.9, 0.8
 # the east strip the header output beside the east pins.
 north_street = 50.0
 south_street = float(os.environ.get("SOUTH_STREET", 60.0))
-east_strip = 400.0
+east_strip = 120.0
 
 # Macro arrangement, west to east. Two rows against the north and south edges leave one
 # centre band, across which all east-west traffic runs. Eight memories are 4,449 um wide in

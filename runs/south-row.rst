@@ -81,7 +81,31 @@ red over the routed placement):
   overflow lies in the two south gaps and on vertical wires straight over
   the staging memory from the east end of the band to the southeast street.
 
-We keep the present arrangement. The band's east-west traffic, not the south
+A look at the present arrangement from the plan's side showed that its east
+south gap (x 1,430 to 1,495 um) opened under the state memory (x 1,298 to
+1,778 um, 400 um from the east edge), so every net through that gap had to
+turn into the 41 um channel below the memory, together with the memory's
+own south-edge pins. The specification had put the state memory 120 um from
+the east edge, where the gap opens into the band west of it. The same
+trial route on the RTL of 087fcff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state memory from the east core edge
+     - trial overflow (``make congestion STAGE=dplace``)
+   * - 400 um (first full run, RTL 704e30f)
+     - 428
+   * - 120 um (fpW, RTL 087fcff, tree with cloned gates)
+     - 79
+
+A full global route of the present arrangement at 400 um with the new tree
+and every repair on (the closure's first attempt, flow 1d67cb1) had not
+removed its overflow after three rounds of 50 iterations (25 minutes) and
+was stopped.
+
+We keep the present arrangement with the state memory 120 um from the east
+edge. The band's east-west traffic, not the south
 gaps, is the tighter resource, and any memory moved into the band costs more
 than the gaps gain. The overflow left in the present arrangement is taken on
 at its cause in the closure runs: no clock net crosses a row (the tree with
