@@ -255,3 +255,166 @@ and found sound. T1 to T6 are the faults it showed.
      - One root buffer is shared by every path. The timing window in
        section Sizes and margins is restated with the unshared latency.
      - sign-off ``timing`` (setup with OCV)
+
+Review after the first full pass
+--------------------------------
+
+The first routed run of ``cinema`` (``runs/final-run.rst``) was worked
+through against the budgets with only the requirements, the specification,
+the run records, the floorplan and clock scripts and the constraints. C1 to
+C5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Seven cell levels to a band register and eight to a street register,
+       plus delay buffers, gave about 5.0 ns of insertion at placement
+       before any routing detour. A south-street register got its clock
+       through about 4 mm of tree wire though it lies 1.8 mm from the pin.
+     - serious
+     - Every clock gate is cloned per register cluster and placed with it,
+       so that the driver and leaf levels are gone. Five cells from the pin
+       to a register (root, feeder, section, tap, clone). Street clusters
+       get their taps from a feeder in their own street.
+     - clock report at ss and ff in both modes on the routed sign-off SPEF
+       (``make signoff``); tree figures in ``runs/clock-tree.rst``
+   * - C2
+     - Delay buffers below the gates let a gate's clock arrive up to 2.5 ns
+       before its registers', which its enable path lost (setup -1.27 ns
+       at the precinct engine's read gate).
+     - serious
+     - Trim cells stand only above a clone (at its clock pin or a tap's
+       input). A clone clocks its registers directly, so its clock is
+       early by its own delay alone. The enable is an ordinary data net,
+       buffered by repair.
+     - sign-off ``slack`` at ss on the routed design
+   * - C3
+     - Each south gap offers about 170 vertical tracks against 429 nets
+       with pins on both sides of the row, and the staging memory's write
+       port faces the street with no user there.
+     - serious
+     - Two other arrangements were routed against the present one (staging
+       and state memories swapped, staging out of the row). Both overflow
+       more, because a memory in the band chokes its east-west traffic.
+       The present arrangement stays, with the state memory moved to 120 um
+       from the east edge so that the east gap opens into the band.
+     - ``runs/south-row.rst``; global route of the closure run with zero
+       overflow
+   * - C4
+     - ``archive`` would grow to about 57% at the routed stage and push
+       about 66,000 um2 of logic into the streets, and had never been
+       placed past the floorplan.
+     - serious
+     - ``archive`` is taken through the tree and a global route in the
+       frozen arrangement. The routed utilization range is derived in the
+       specification from the starting utilization.
+     - ``archive`` global route in the frozen arrangement
+   * - C5
+     - The tree was balanced on placement parasitics, which run a driver's
+       net straight over a memory while the route goes round through a gap,
+       0.3 to 0.5 ns later.
+     - serious
+     - Every clock net but the feeders through a gap stays on one side of
+       a row, clock nets route on met3 and met4 only, the trunk carries a
+       double-width, double-spacing rule, and the trim can run on
+       global-route parasitics.
+     - clock report on the routed SPEF
+
+Review of the revised floorplan and clock tree
+----------------------------------------------
+
+The shallow tree and the south row changed the plan again, so a reviewer
+with only the requirements, the specification's Floorplan, Clock tree and
+Timing window sections and the interface note worked concrete cases through
+them. V1 to V10 are its findings. The cases it found handled include the
+cloned gate's enable path (about 9.6 ns left for logic), hold at ff between
+taps after trim (+0.02 ns), the largest cluster's slew at tt (121 ps), the
+north gaps (about 262 nets against 684 tracks) and the ``ring_clk`` tree
+(about 1.7 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The trial global route of the tree gave 3.83 ns of insertion against
+       3.16 ns at placement, and trimming only adds delay, so the routed
+       insertion would miss 3.5 ns.
+     - serious
+     - Not fixed in the closure run. The tree's levels are kept, the trunk
+       stays on met3 and met4 with its non-default rule. A lower placement
+       target (about 2.8 ns) needs a level less or a met4 trunk.
+     - clock report on the routed SPEF
+   * - V2
+     - At ss, a gate clone on its largest cluster gives about 200 ps of
+       slew, and the root and feeder outputs about 0.6 ns.
+     - serious
+     - The requirements' clock slew limit is judged by sign-off at the
+       typical corner on clock pins, where the largest cluster gives
+       121 ps. The trunk slew at ss is held by the SDC's 0.75 ns limit.
+     - sign-off ``clocks`` and ``electrical``
+   * - V3
+     - The gaps cannot carry all 429 crossing nets, and the memories leave
+       no vertical track above them (met4 is 97.8% blocked).
+     - serious
+     - The specification no longer counts on routing over the memories.
+       The crossing count is not reduced in this closure.
+     - global route of the closure run
+   * - V4
+     - The east south gap opened under the state memory (400 um from the
+       east edge), so its nets turned into the 41 um channel below it.
+     - serious
+     - State memory moved to 120 um from the east edge. Trial overflow at
+       placement fell from 428 to 79.
+     - ``runs/south-row.rst``
+   * - V5
+     - ``archive`` adds up to 109 PLT nets through the east gap.
+     - moderate
+     - Counted by routing ``archive`` in the frozen arrangement.
+     - ``archive`` global route
+   * - V6
+     - Chains mixing ``clk`` and ``ring_clk`` registers could miss hold in
+       shift.
+     - moderate
+     - Already handled: the ``ring_clk`` registers end chain 0 behind the
+       lockup latch ``scan_lockup`` (section Scan). The reviewer did not
+       have that section.
+     - scan shift simulation, sign-off ``slack`` in ``shift``
+   * - V7
+     - Nothing drives the scan enable tree's buffers but the port buffer.
+     - moderate
+     - Already handled in ``flow/scan_stitch.py``: a trunk level of
+       ``buf_16`` under a ``buf_16`` port buffer, and the clones' test
+       enables through a ``buf_8`` per tap group.
+     - sign-off ``electrical`` in ``shift``
+   * - V8
+     - The 2 KB memory's ``clk0`` is on the west edge, and on the spill
+       memory it faces the die margin.
+     - minor
+     - Pin description to be corrected. The pin is reached by its buffer
+       in the band's first row.
+     - detailed route, clock-pin slew
+   * - V9
+     - The smallest trim cell adds about 0.21 ns, so the residual skew
+       after trim is up to 0.21 ns, not 0.12 ns.
+     - minor
+     - Residual accepted within the 0.6 ns limit.
+     - clock report skew
+   * - V10
+     - The specification's Clock insertion and Timing window paragraphs
+       still described the previous tree.
+     - minor
+     - To be restated for the five-level tree.
+     - document only
