@@ -248,13 +248,21 @@ Sizes and margins
 Timing window
   At the slow corner the 12.0 ns period loses 0.36 ns to uncertainty, about
   0.2 ns to the scan multiplexer and up to 0.6 ns to skew. The paths share
-  only the clock root, so 5% OCV acts on about 4.5 ns of clock latency on
-  each side, about 0.45 ns, and 5% on the path itself about 0.5 ns more.
-  That leaves about 9.9 ns from clock-to-Q to setup, or about eight
-  full-adder or 4:1 multiplexer delays (1.2 ns each at ss). Ingest inputs
-  have 12.0 - 4.8 - 0.36 = 6.8 ns to their first register and the east
-  outputs 7.4 ns from their register, so every port is registered at the
+  only the clock root, so 5% OCV acts on the unshared latency, about 2.6 ns
+  of the five-level tree on each side, about 0.26 ns, and 5% on the path
+  itself about 0.5 ns more. That leaves about 10 ns from clock-to-Q to
+  setup, or about eight full-adder or 4:1 multiplexer delays (1.2 ns each
+  at ss). Ingest inputs have 12.0 - 4.8 - 0.36 = 6.8 ns to their first
+  register and the east outputs 7.4 ns from their register, counted from
+  the registers' mean clock arrival, so every port is registered at the
   boundary.
+
+Clock gate enables
+  A gate clone clocks its registers directly, so its own clock pin is
+  early by the clone's delay, 0.41 to 0.45 ns at ss, and an enable path
+  loses that much on top of the skew. The enable net is fanned out to the
+  clones by repair buffers, about 1.0 to 1.5 ns. That leaves about 9 ns of
+  logic before the enable, which every gate's condition meets.
 
 Tight loops
   The histogram read-modify-write (forwarding compare, 32-bit add, write
@@ -300,16 +308,13 @@ PLT buffers
 
 Clock insertion
   The ``clk`` pin is at the southeast corner and the farthest registers
-  (northwest) are about 3.6 mm of wire away. The tree has one root beside
-  the pin, three pair buffers at the band's mouth, six section drivers on
-  the band centre line, taps, the clock gates, a driver beside each gate and
-  a leaf above at most 20 registers, then delay buffers that bring every
-  leaf to the latest. At ss each level takes 0.35 to 0.9 ns, so insertion
-  comes to about 4.5 to 5.0 ns at placement, over the limit of 3.5 ns
-  (runs/clock-tree.rst), and the first routed tree measured 7.1 ns with
-  2.6 ns of skew (runs/final-run.rst).
-  The plan's 3.2 ns counted a trunk of repeaters alone, without the gate,
-  driver and leaf levels that the gated register groups need.
+  (northwest) are about 3.6 mm of wire away. The tree has five cells from
+  the pin to a register (root, feeder, section, tap, gate clone), which
+  sum to about 3.16 ns at placement at ss (section Clock tree gives each
+  level). Routing added about 0.67 ns in a trial, so the limit of 3.5 ns is
+  within reach only if the routed wires follow the estimate: the trunk on
+  met3 and met4 with a non-default rule, and no clock net across a row
+  except in a gap.
 
 Clocking, reset and test
 ------------------------
@@ -453,10 +458,10 @@ Trim
   branch by little if at all. Nothing is added
   between a gate and its registers, since a gate clocked earlier than its
   registers loses that time on its enable path. The same script runs on
-  global-route parasitics when ``clock_parasitics`` is ``-global_routing``,
-  and its place is right after the first global route. A trial route put the
-  insertion at 3.83 ns and the skew at 0.79 ns before that trim, over the
-  limits (runs/clock-tree.rst).
+  global-route parasitics when ``clock_parasitics`` is ``-global_routing``.
+  A trial route put the insertion at 3.83 ns and the skew at 0.79 ns, over
+  the limits, and a trim on that route did not converge while the route
+  still overflowed (runs/clock-tree.rst).
 
 Enables
   A clone's ``GATE`` is on the original enable net, which repair buffers after
