@@ -416,5 +416,5 @@ north gaps (about 262 nets against 684 tracks) and the ``ring_clk`` tree
      - The specification's Clock insertion and Timing window paragraphs
        still described the previous tree.
      - minor
-     - To be restated for the five-level tree.
+     - Restated for the five-level tree, with a line for the gate enables.
      - document only
