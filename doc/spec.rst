@@ -531,6 +531,17 @@ less the macros and their 10 um halos.
      - 43.5%
      - 47.0%
 
+The requirements fix the starting utilization (47% for ``archive``, near
+44% for ``cinema``). The tree, the repairs and the diodes add to it. With the
+shallow tree the ``cinema`` cells grew from 43.5% at the floorplan to
+46.3% after timing-driven placement and its repair buffers, and to 52.4%
+after the tree and hold repair (the closure's first attempt, flow 1d67cb1:
+2,134 gate clones 3.9 points, clock buffers and trim cells 1.1, hold
+buffers 0.7), and repair after global routing and antenna diodes add about
+one more. So the
+routed range is the starting value plus 11 points at most: up to 55% for
+``cinema`` and 58% for ``archive``.
+
 .. list-table::
    :header-rows: 1
 
@@ -695,7 +706,7 @@ then crossed the rows.
 ``scripts/check_floorplan.py`` holds a placed database and the flow settings
 to this section: utilization (40 to 50% for ``cinema``, 43 to 54% for
 ``archive``, which allows the start value and the repair buffers of global
-placement), the aspect ratio, macro orientations, streets, halos and top
+placement; 40 to 55% and 43 to 58% once the clock tree is built), the aspect ratio, macro orientations, streets, halos and top
 edges, the side and layer of every pin, the clock and reset at the southeast
 corner, taps in every row, scan on every flip-flop, and routing on met1 to
 met4.
