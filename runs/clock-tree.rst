@@ -192,9 +192,52 @@ and some section nets that reach into the gaps gain resistance on met2 (one
 section's delay rose from 0.68 to 1.00 ns at 0.11 pF). The latest branches
 are now the readback unit's, beside the south gaps. The difference is well
 over 0.2 ns, so ``flow/clock_balance.tcl`` also runs on global-route
-parasitics (``clock_parasitics`` set to ``-global_routing``). It belongs in
-``flow/global_route.tcl`` right after the first ``global_route``, inside
-``global_route -start_incremental`` and ``-end_incremental`` with a
-``detailed_placement`` before the end, so that repair after it sees the
-trimmed tree. A trim only adds delay, so it lowers skew and the port
-register offset but not the insertion.
+parasitics (``clock_parasitics`` set to ``-global_routing``). Each batch of
+trim cells is then legalized and routed with ``global_route
+-start_incremental`` and ``-end_incremental`` before the next estimate. Its
+place is in ``flow/global_route.tcl``, right after the first
+``global_route`` and ahead of repair, so that repair sees the trimmed tree.
+A trim only adds delay, so it can lower the skew and the port register
+offset but not the insertion.
+
+We tried it on the same trial route (``build/h_clk`` session, 50 congestion
+iterations, congestion allowed). It did not converge. Each incremental route
+moved the new trim nets and their neighbours through the congested gaps, and
+the latest branch rose with every pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - trim cells added
+     - latest clk branch (ns)
+     - earliest below it (ns)
+   * - taps
+     - 207
+     - 3.83 before
+     -
+   * - pass 1
+     - 2,079
+     - 4.034
+     - 0.843
+   * - pass 2
+     - 2,213
+     - 4.250
+     - 0.697
+   * - pass 3
+     - 1,149
+     - 4.323
+     - 0.478
+   * - pass 4
+     - 2,272
+     - 4.988
+     - 0.976
+
+After the last pass the clock report read 5.397 ns of insertion, 1.040 ns of
+skew and 0.418 ns at the port registers on that route's parasitics. So the
+trim on routed parasitics is not in the flow yet. It should go in once
+global routing ends without overflow, and the insertion on a routed tree
+(3.83 ns) needs a faster trunk first, since trimming cannot lower it. The
+root and feeder nets carry about a third more capacitance than estimated, so
+the next step is to size their loads for the routed wire and to get the
+trunk its non-default rule on met3 and met4 through a clean route.
