@@ -289,9 +289,9 @@ def build_taps(clock):
 
 # SCAN ENABLE OF THE CLONES
 # The functional constraints hold scan_en constant, so repair never buffers its nets. Each tap
-# group of gates and clones gets its own buf_8, fed from the scan enable net whose driver is
-# nearest, so that neither its own net nor the one it joins runs far. The original gates are
-# taken in too, since they have moved to their first cluster.
+# group of gates and clones gets its own buf_8, fed from the lightest scan enable net nearby,
+# since several leaf nets of the scan enable tree are already over the slew limit. The
+# original gates are taken in too, since they have moved to their first cluster.
 def scan_enable_nets():
     drivers = {}
     for inst in block.getInsts():
@@ -359,8 +359,8 @@ def distribute_scan_enable(taps):
 # register is five cells from the pin. The root net stays in the south street and reaches a
 # feeder level at the street mouth of each south gap. A band feeder's net passes its gap to
 # the band sections, which stand among their taps. A north section stands at the band mouth of
-# a north gap and its net passes that gap to taps along the north street. Every other clock
-# net stays on one side of a row.
+# a north gap and its net passes that gap to taps along the north street. The other clock
+# nets stay on one side of a row, apart from south feeders that reach registers in a gap.
 clk_taps = build_taps("clk")
 distribute_scan_enable(clk_taps)
 pin_x, pin_y = (um(value) for value in block.findBTerm("clk").getBBox().ll())
