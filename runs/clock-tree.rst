@@ -200,7 +200,7 @@ place is in ``flow/global_route.tcl``, right after the first
 A trim only adds delay, so it can lower the skew and the port register
 offset but not the insertion.
 
-We tried it on the same trial route (``build/h_clk`` session, 50 congestion
+We tried it on a second trial route of the same tree (50 congestion
 iterations, congestion allowed). It did not converge. Each incremental route
 moved the new trim nets and their neighbours through the congested gaps, and
 the latest branch rose with every pass:
