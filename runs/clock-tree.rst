@@ -155,7 +155,7 @@ Global route against the estimate
   met4, 50 congestion iterations, congestion allowed) on the tree database
   before repair, and read the clock report on the global-route parasitics
   (``estimate_parasitics -global_routing``). With the trunk's non-default rule
-  in place, the router ended each round of 50 iterations with overflow left,
+  in place (on an earlier build of the same tree, after repair), the router ended each round of 50 iterations with overflow left,
   dropped the rule from one net and started again
   (``[WARNING GRT-0273] Disabled NDR (to reduce congestion) for net:
   clk_feeder_band_8_net``, then ``clk_root_net``, about 8 minutes a round on
