@@ -437,14 +437,16 @@ print(f"clock: ring_clk has a root, {len(ring_feeders)} feeders and "
       f"{scan_enable_buffers} scan enable buffers for the clones")
 
 # TRUNK WIRES
-# Root, feeder and section nets carry the long wires, so they get double width and spacing on
-# met3 and met4.
-tcl("create_ndr -name clock_trunk -spacing {met3 *2 met4 *2} -width {met3 *2 met4 *2}")
-trunk_nets = [block.findNet("clk")] + [inst.findITerm("X").getNet() for inst in inserted
-                                        if "_root" in inst.getName() or "_feeder_" in inst.getName()
-                                        or "_section_" in inst.getName()]
-for net in trunk_nets:
-    tcl(f"assign_ndr -ndr clock_trunk -net {{{net.getName()}}}")
+# Root, feeder and section nets carry the long wires, so CLOCK_TRUNK_NDR = 1 gives them double
+# width and spacing on met3 and met4. While any overflow is left, global routing drops the rule
+# from one net at a time and starts its 50 iterations again, about 8 minutes a round here.
+if os.environ.get("CLOCK_TRUNK_NDR", "0") == "1":
+    tcl("create_ndr -name clock_trunk -spacing {met3 *2 met4 *2} -width {met3 *2 met4 *2}")
+    trunk_nets = [block.findNet("clk")] + [inst.findITerm("X").getNet() for inst in inserted
+                                            if "_root" in inst.getName() or "_feeder_" in inst.getName()
+                                            or "_section_" in inst.getName()]
+    for net in trunk_nets:
+        tcl(f"assign_ndr -ndr clock_trunk -net {{{net.getName()}}}")
 
 # LEGALIZATION AND BALANCING
 # The tree is legalized to the nearest free sites before the branches are balanced, and again

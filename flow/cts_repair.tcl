@@ -6,7 +6,11 @@ source flow/common.tcl
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
+# Scan enable and test mode are constant under the mode's case analysis, which would hide their
+# nets from repair, so they are repaired with the case lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect

@@ -163,11 +163,15 @@ place: $(FLOW_DIR)/dplace.odb
 # CLOCK TRUNK AND TREE
 # The trunk is placed by script from the floorplan, and clock tree synthesis builds the tree
 # below its taps and below every clock gate.
+# The trunk's non-default rule is off: with overflow left, global routing restarts for every
+# net that carries it.
+CLOCK_TRUNK_NDR ?= 0
+
 $(FLOW_DIR)/cts.key: FORCE | $(FLOW_DIR)/dplace.odb
-	$(call write_key,flow/clock_tree.py flow/clock_balance.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/dplace.odb,MACRO_HALO)
+	$(call write_key,flow/clock_tree.py flow/clock_balance.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/dplace.odb,MACRO_HALO CLOCK_TRUNK_NDR)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
-	$(call run_openroad,$(FLOW_DIR)/dplace.odb,-python flow/clock_tree.py,SDC=$(SDC_FUNC))
+	$(call run_openroad,$(FLOW_DIR)/dplace.odb,-python flow/clock_tree.py,SDC=$(SDC_FUNC) CLOCK_TRUNK_NDR=$(CLOCK_TRUNK_NDR))
 	@grep "^clock:" $(@:.odb=.log) | head -3
 
 .PHONY: cts
