@@ -594,7 +594,7 @@ registered close to the memory, in the band.
      - its address on the west edge, toward the precinct engine
    * - south
      - ``u_spill_ram``, ``u_readback_ram``, ``u_staging_ram``
-     - MX, R0, R0
+     - R180, R0, R0
      - the spill write, the readback read and the staging read port; the
        spill read and readback write face the AXI4 master in the south
        street
@@ -608,6 +608,12 @@ registered close to the memory, in the band.
   gap opened under the memory, and every net through it turned into the
   41 um channel below the memory (trial overflow 428 against 79 at
   120 um).
+- The spill memory is turned by 180 degrees rather than mirrored, which
+  keeps its ports on the same sides and puts the port 0 address, selects
+  and clock of its side edge into the west south gap. Mirrored, they faced
+  the 20 um between the memory and the die edge, under the ingest pins, and
+  the global route overflowed there (229 of 701 in the closure's first
+  route, flow 0c13fd4).
 - The histogram memories of one bank pipeline sit side by side (a0 and b0,
   then a1 and b1), so each pipeline reaches both of its memories.
 - Each row is flush with the west and east core edges, where rows too short

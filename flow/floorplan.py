@@ -34,7 +34,7 @@ east_strip = 120.0
 # spill memory faces its read port to the AXI master in the south street, the readback
 # memory its write port, and the staging memory its read port to the band.
 north_row = [("u_hist_a0", "MX"), ("u_hist_b0", "MX"), ("u_hist_a1", "MX"), ("u_hist_b1", "MX")]
-south_row = [("u_spill_ram", "MX"), ("u_readback_ram", "R0"), ("u_staging_ram", "R0")]
+south_row = [("u_spill_ram", "R180"), ("u_readback_ram", "R0"), ("u_staging_ram", "R0")]
 band_macro = ("u_state_ram", "MY")
 arrangement = [south_row, north_row, [band_macro]]
 

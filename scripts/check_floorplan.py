@@ -16,7 +16,7 @@ street_um = 40.0
 top_grid_um, top_offset_um, top_tolerance_um = 6.9, 0.8, 0.05
 orientation = {
     "u_hist_a0": "MX", "u_hist_b0": "MX", "u_hist_a1": "MX", "u_hist_b1": "MX",
-    "u_spill_ram": "MX", "u_readback_ram": "R0", "u_staging_ram": "R0",
+    "u_spill_ram": "R180", "u_readback_ram": "R0", "u_staging_ram": "R0",
     "u_state_ram": "MY",
 }
 pin_sides = [
