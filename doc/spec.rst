@@ -612,7 +612,7 @@ registered close to the memory, in the band.
   keeps its ports on the same sides and puts the port 0 address, selects
   and clock of its side edge into the west south gap. Mirrored, they faced
   the 20 um between the memory and the die edge, under the ingest pins, and
-  the global route overflowed there (229 of 701 in the closure's first
+  the global route overflowed there (141 of 701 in the closure's first
   route, flow 0c13fd4).
 - The histogram memories of one bank pipeline sit side by side (a0 and b0,
   then a1 and b1), so each pipeline reaches both of its memories.
