@@ -181,15 +181,20 @@ cts: $(FLOW_DIR)/cts.odb
 # The SDC is read again with the tree built. Setup is repaired at the slow corner and hold at
 # both, first against the functional constraints, then against the shift constraints.
 SETUP_MARGIN := 0.10
+# Placement parasitics read up to 2.2 ns better than global-route ones on the longest nets (the
+# header coder's queue enable: +0.37 against -1.80 ns, flow 0c13fd4), and repair on global
+# routes with overflow left took over 25 minutes without ending a pass. Repair after the tree
+# therefore works to a margin of 1.0 ns.
+TREE_SETUP_MARGIN := 1.00
 HOLD_MARGIN  := 0.05
 SDC_SHIFT    := constraints/shift.sdc
 POST_CTS_ENV := CORNERS="slow fast" CLOCK_TREE_BUILT=1 SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
 
 $(FLOW_DIR)/cts_repair.key: FORCE | $(FLOW_DIR)/cts.odb
-	$(call write_key,flow/cts_repair.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/cts.odb,SETUP_MARGIN HOLD_MARGIN)
+	$(call write_key,flow/cts_repair.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/cts.odb,TREE_SETUP_MARGIN HOLD_MARGIN)
 
 $(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_repair.key
-	$(call run_openroad,$(FLOW_DIR)/cts.odb,flow/cts_repair.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV))
+	$(call run_openroad,$(FLOW_DIR)/cts.odb,flow/cts_repair.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) SETUP_MARGIN=$(TREE_SETUP_MARGIN))
 
 $(FLOW_DIR)/shift_hold.key: FORCE | $(FLOW_DIR)/cts_repair.odb
 	$(call write_key,flow/shift_hold.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/cts_repair.odb,HOLD_MARGIN)
