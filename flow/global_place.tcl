@@ -10,11 +10,18 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# GLOBAL PLACEMENT
+# Timing-driven, against the functional constraints with ideal clocks.
+set_placement_padding -global -left 1 -right 1
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
 # PLT LOGIC IN THE SOUTH STREET
 # In archive the PLT coder and writer feed the AXI4 master, and placed in the band their write
 # address and data (about 110 nets) crossed the south row beside the AXI4 master's own nets.
-# A region in the south street, east of the spill memory, holds them beside the master, so that
-# only the packet lengths cross. Cinema has no such cells.
+# They are moved into the south street east of the spill memory, keeping their order along x,
+# so that only the packet lengths cross, and legalization settles them there. A placement
+# region did the same before global placement, but timing-driven placement then stopped on
+# RSZ-2008. Cinema has no such cells.
 set block [ord::get_db_block]
 set plt_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_packet_builder.g_plt.*]
 if {[llength $plt_cells] > 0} {
@@ -26,20 +33,24 @@ if {[llength $plt_cells] > 0} {
     list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]
   }]]
   set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
-  set street_top [expr {[lindex $south 0 2] - $halo}]
-  set region [odb::dbRegion_create $block plt_street]
-  odb::dbBox_create $region [lindex $south 0 1] [$core yMin] [$core xMax] $street_top
-  set group [odb::dbGroup_create $region plt_street]
-  foreach name $plt_cells {
-    $group addInst [$block findInst $name]
+  set x0 [expr {[lindex $south 0 1] + $halo}]
+  set x1 [expr {[$core xMax] - 10 * $dbu}]
+  set y0 [expr {[$core yMin] + 2 * $dbu}]
+  set y1 [expr {[lindex $south 0 2] - $halo - 4 * $dbu}]
+  set order [lsort -integer -index 1 [lmap name $plt_cells {
+    list $name [lindex [[$block findInst $name] getLocation] 0]
+  }]]
+  set count [llength $order]
+  set rows [expr {max(1, ($y1 - $y0) / (3 * $dbu))}]
+  set index 0
+  foreach entry $order {
+    set x [expr {$x0 + ($x1 - $x0) * $index / $count}]
+    set y [expr {$y0 + (($y1 - $y0) * ($index % $rows)) / $rows}]
+    [$block findInst [lindex $entry 0]] setLocation $x $y
+    incr index
   }
-  puts "place: [llength $plt_cells] PLT cells held in the south street east of the spill memory"
+  puts "place: $count PLT cells moved into the south street east of the spill memory"
 }
-
-# GLOBAL PLACEMENT
-# Timing-driven, against the functional constraints with ideal clocks.
-set_placement_padding -global -left 1 -right 1
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # REPORTS
 estimate_parasitics -placement
