@@ -22,7 +22,9 @@ report_slack before
 report_tns
 
 # NOTHING TO MEND
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+# ECO_ROUNDS = 0 measures only, for a trial whose global route still overflows: there the
+# resizer's incremental routing spent over 25 minutes in maze routing without ending a pass.
+if {$::env(ECO_ROUNDS) == 0 || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0)} {
   puts "eco: $mode no change"
   write_db $::env(OUTPUT_DB)
   exit

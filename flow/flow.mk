@@ -237,22 +237,23 @@ route: $(FLOW_DIR)/route.odb
 # Slack is measured on extracted wires, in each mode at both corners. A mode with a failing
 # endpoint gets a repair round with incremental global and detailed routing. A round without
 # failures writes the database unchanged.
-RCX_RULES := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+RCX_RULES  := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+ECO_ROUNDS ?= 1
 
 $(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/route.odb
-	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/route.odb,SETUP_MARGIN HOLD_MARGIN DRT_END_ITER)
+	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/route.odb,SETUP_MARGIN HOLD_MARGIN DRT_END_ITER ECO_ROUNDS)
 
 $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
 	$(call run_openroad,$(FLOW_DIR)/route.odb,flow/eco.tcl,SDC=$(SDC_FUNC) MODE=func $(POST_CTS_ENV) \
-	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER))
+	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
 	@grep "^eco:" $(@:.odb=.log)
 
 $(FLOW_DIR)/eco_shift.key: FORCE | $(FLOW_DIR)/eco_func.odb
-	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN DRT_END_ITER)
+	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN DRT_END_ITER ECO_ROUNDS)
 
 $(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/eco_shift.key
 	$(call run_openroad,$(FLOW_DIR)/eco_func.odb,flow/eco.tcl,SDC=$(SDC_SHIFT) MODE=shift $(POST_CTS_ENV) \
-	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER))
+	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
 	@grep "^eco:" $(@:.odb=.log)
 
 .PHONY: eco

@@ -19,9 +19,9 @@ report_worst_slack -min
 report_tns
 
 # REPAIR WITH ROUTED PARASITICS
-# GRT_REPAIR = 0 leaves the repair to after detailed routing: with incremental routing on
-# 59,000 nets, repair_design ran over 20 minutes without finishing a pass and repair_timing
-# over 10 minutes on its first move.
+# GRT_REPAIR = 0 skips this repair, for a trial whose route still overflows: there every move
+# sends the router's incremental update into maze routing, and repair_timing did not end its
+# first pass in 25 minutes (flow 0c13fd4 and b7433bd, 701 and 783 overflow).
 if {$::env(GRT_REPAIR)} {
   set_placement_padding -global -left 0 -right 0
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
