@@ -1,0 +1,70 @@
+Closure of cinema
+=================
+
+The closure runs take the RTL of 087fcff (the committed flag of review
+finding S6, 44,784 logic cells and 12,114 flip-flops) through the flow with
+the shallow clock tree (gate clones, five cells to a register) and the
+present south row. Each run is named by the flow commit it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - global route overflow
+     - what stopped it
+   * - flow 1d67cb1
+     - new tree with its trunk rule, state memory 400 um from the east edge
+     - not ended
+     - With overflow left, global routing dropped the trunk's non-default
+       rule from one net (``clk_feeder_band_8_net``, then others) and began
+       its 50 iterations again, about 8 minutes a round. Stopped after three
+       rounds. The rule is now behind ``CLOCK_TRUNK_NDR``, off.
+   * - flow 0c13fd4
+     - state memory 120 um from the east edge, trunk rule off
+     - 701
+     - The default settings stop on overflow (``GRT-0116``). 141 of the
+       overflow lay at the spill memory's northwest corner, where its
+       mirrored side pins faced the 20 um strip at the die edge under the
+       ingest pins. A trial copy with ``GRT_ALLOW_CONGESTION=1`` went on to
+       repair and was stopped after 25 minutes in ``repair_timing``'s first
+       pass, its incremental updates in maze routing.
+   * - flow 9bb8f6f
+     - spill memory turned by 180 degrees
+     - 818
+     - The spill corner fell to 65, the southeast street and the staging
+       memory's west half rose.
+   * - flow b7433bd
+     - repair after the tree to a 1.0 ns setup margin
+     - 783
+     - Setup at global-route parasitics -1.78 ns (518 endpoints) against
+       +1.00 ns at placement. Repair at global route stopped as before.
+   * - flow cf37f64
+     - trial settings ``GRT_ALLOW_CONGESTION=1 GRT_REPAIR=0
+       GRT_ANTENNA_ITERATIONS=0 ECO_ROUNDS=0``, detailed routing to 64
+       iterations with its antenna round
+     - 783
+     - see below
+
+What the congestion maps and paths showed:
+
+- The overflow that is left lies where the south row meets the AXI4
+  master: the south street under the readback and staging memories, the
+  east gap, and wires straight over the staging memory's west half. These
+  carry the staging memory's write port and the AXI4 master's nets to the
+  band. 254 nets have pins both in the south street and in the band (129
+  nearest the west gap, 125 the east one), against about 170 tracks a gap.
+- Placement parasitics read up to 2.2 ns better than global-route ones on
+  the longest nets. The worst path at global route runs from
+  ``u_bit_packer.word_last_reg`` to the header coder's queue (data path
+  12.8 ns), through a chain of four ``buf_4`` that placement repair built
+  for a fanout of about 80: +0.37 ns at placement, -1.80 ns at global
+  route.
+- With overflow left, every repair move at global route sends the router's
+  incremental update into maze routing (seen in a stack trace of the
+  stalled run: ``updateDirtyRoutes`` under ``RepairSetup``). Repair at
+  global route and the ECO repair round therefore need a route without
+  overflow.
+
+Not reached: a global route without overflow, repair and antenna repair at
+global route, and the ECO repair round.
