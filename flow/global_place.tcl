@@ -18,8 +18,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # PLT LOGIC IN THE SOUTH STREET
 # In archive the PLT coder and writer feed the AXI4 master, and placed in the band their write
 # address and data (about 110 nets) crossed the south row beside the AXI4 master's own nets.
-# They are moved into the south street east of the spill memory, keeping their order along x,
-# so that only the packet lengths cross, and legalization settles them there. A placement
+# They are moved into the south street, spread along it in their order along x, so that only
+# the packet lengths cross, and legalization settles them there. East of the spill memory
+# alone, the street with the AXI4 master was too full to legalize (175 cells failed). A placement
 # region did the same before global placement, but timing-driven placement then stopped on
 # RSZ-2008. Cinema has no such cells.
 set block [ord::get_db_block]
@@ -33,7 +34,7 @@ if {[llength $plt_cells] > 0} {
     list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]
   }]]
   set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
-  set x0 [expr {[lindex $south 0 1] + $halo}]
+  set x0 [expr {[$core xMin] + 10 * $dbu}]
   set x1 [expr {[$core xMax] - 10 * $dbu}]
   set y0 [expr {[$core yMin] + 2 * $dbu}]
   set y1 [expr {[lindex $south 0 2] - $halo - 4 * $dbu}]
@@ -49,7 +50,7 @@ if {[llength $plt_cells] > 0} {
     [$block findInst [lindex $entry 0]] setLocation $x $y
     incr index
   }
-  puts "place: $count PLT cells moved into the south street east of the spill memory"
+  puts "place: $count PLT cells moved into the south street"
 }
 
 # REPORTS
