@@ -49,6 +49,12 @@ source flow/common.tcl
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   set parasitics "SPEF $::env(SPEF)"
+} elseif {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
+  # A routed database before detailed routing is routed globally again here, as in the flow.
+  source flow/grt_layers.tcl
+  global_route -congestion_iterations 50 -allow_congestion
+  estimate_parasitics -global_routing
+  set parasitics "global-route estimate"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"

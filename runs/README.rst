@@ -96,6 +96,24 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 1,468 (global route, 50 iterations)
      - 1,831 (router), 1,371 (DRC deck)
      - 610,711 (sign-off cell area)
+   * - `south-row`_ (fpS, fpT, fpU, fpV, fpW)
+     - 704e30f, 087fcff (fpW)
+     - global route of other south rows
+     - 
+     - 
+     - 
+     - 6,175 (swap), 47,379 (open); trial 428 (present) against 79 (state memory at 120 um)
+     - 
+     - 
+   * - `closure`_ (flow 0c13fd4 to cf37f64)
+     - 087fcff
+     - global route (overflow stops the default run), detailed route with trial settings
+     - -1.78 (ss, global route)
+     - -278.6
+     - -0.12 (ss, global route)
+     - 701 to 818
+     - not ended
+     - 623,399 (after hold repair, taps included)
 
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
@@ -104,6 +122,8 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _two-row-floorplan: two-row-floorplan.rst
 .. _clock-tree: clock-tree.rst
 .. _final-run: final-run.rst
+.. _south-row: south-row.rst
+.. _closure: closure.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 
