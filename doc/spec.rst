@@ -720,18 +720,28 @@ met4.
 Routing
 ~~~~~~~
 
-Signals route on met1 to met4 and clocks on met2 to met4, since both cross
-the memory rows only through the gaps. Global routing derates met1 by 30%,
-met2 by 20% and met3 and met4 by 10%, and runs 50 congestion iterations.
-Antenna repair puts ``diode_2`` cells and jumpers on the global routes (five
-rounds, 30% margin on the ratio). Detailed routing is followed by filler
-cells, the kit's metal fill rules (``fill.json`` of the platform) and a GDS
-that KLayout merges from the routed DEF and the cell and memory layouts,
-with the platform's layer map and a run-time copy of its technology file
-whose LEF list is made absolute. Settings that cut these steps short for a
-trial (``GRT_ALLOW_CONGESTION``, ``GRT_REPAIR``, ``GRT_ANTENNA_ITERATIONS``,
-``DRT_END_ITER``, ``DRT_ANTENNA_ROUNDS``) default to the full flow, and a
-run that uses them says so in its record.
+Signals route on met1 to met4 and clocks on met3 and met4, since every
+clock net stays on one side of a memory row or crosses it in a gap. Global
+routing derates met1 by 30%, met2 by 20% and met3 and met4 by 10%
+(``flow/grt_layers.tcl``, read by global routing and the ECO), and runs 50
+congestion iterations. Antenna repair puts ``diode_2`` cells and jumpers on
+the global routes (five rounds, 30% margin on the ratio). Detailed routing
+is followed by an ECO stage in each mode (``flow/eco.tcl``): slack is taken
+on extracted wires at both corners, and a mode that fails gets one round of
+repair on global-route parasitics with incremental global routing, the
+changed nets' wires destroyed and routed again, and antenna repair. Then
+come filler cells, the kit's metal fill rules (``fill.json`` of the
+platform) and a GDS that KLayout merges from the routed DEF and the cell and
+memory layouts, with the DEF fill mapped to the kit's fill layers (36/28,
+41/28, 34/28, 51/28, 59/28) and a run-time copy of the platform's technology
+file whose LEF list is made absolute. Settings that cut these steps short
+for a trial (``GRT_ALLOW_CONGESTION``, ``GRT_REPAIR``,
+``GRT_ANTENNA_ITERATIONS``, ``DRT_END_ITER``, ``DRT_ANTENNA_ROUNDS``,
+``ECO_ROUNDS``) default to the full flow, and a run that uses them says so
+in its record. Repair at global route and the ECO round need a route
+without overflow: with overflow left, each repair move sent the router's
+incremental update into maze routing, and one pass did not end in
+25 minutes.
 
 Hand-off views
 --------------
