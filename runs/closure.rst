@@ -66,5 +66,44 @@ What the congestion maps and paths showed:
   global route and the ECO repair round therefore need a route without
   overflow.
 
+The clock tree of this run, measured by ``flow/clock_report.tcl`` on a global
+route of ``grt.odb`` (func, ss, global-route estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - placement (tree stage)
+     - global route
+     - first run, routed
+   * - ``clk`` insertion
+     - 3.5 ns
+     - 3.151 ns
+     - 3.838 ns
+     - 7.133 ns
+   * - ``clk`` skew
+     - 0.6 ns
+     - 0.285 ns
+     - 0.844 ns
+     - 2.626 ns
+   * - port registers from the mean
+     - 0.25 ns
+     - 
+     - 0.320 ns (``dsc_valid_reg``)
+     - 1.024 ns
+   * - ``ring_clk`` insertion, skew, port registers
+     - 3.5, 0.6, 0.25 ns
+     - 
+     - 2.000, 0.203, 0.132 ns
+     - 2.824, 0.291, 0.115 ns
+
+The latest registers are in the frame queue in the northwest of the band,
+and the earliest is the state memory's read logic. The routed wires add
+about 0.7 ns to the latest branch, so the tree misses insertion by 0.34 ns
+even before detailed routing (review finding V1). A tree that meets 3.5 ns
+needs about 2.8 ns at placement: one level less, or the trunk on met4 with
+its non-default rule once the route has no overflow.
+
 Not reached: a global route without overflow, repair and antenna repair at
 global route, and the ECO repair round.
