@@ -284,7 +284,8 @@ C5 are its findings.
        to a register (root, feeder, section, tap, clone). Street clusters
        get their taps from a feeder in their own street.
      - clock report at ss and ff in both modes on the routed sign-off SPEF
-       (``make signoff``); tree figures in ``runs/clock-tree.rst``
+       (``make signoff``), not yet run on the new tree; at global route
+       3.838 ns against 7.133 ns routed before (``runs/closure.rst``)
    * - C2
      - Delay buffers below the gates let a gate's clock arrive up to 2.5 ns
        before its registers', which its enable path lost (setup -1.27 ns
@@ -353,9 +354,10 @@ north gaps (about 262 nets against 684 tracks) and the ``ring_clk`` tree
        3.16 ns at placement, and trimming only adds delay, so the routed
        insertion would miss 3.5 ns.
      - serious
-     - Not fixed in the closure run. The tree's levels are kept, the trunk
-       stays on met3 and met4 with its non-default rule. A lower placement
-       target (about 2.8 ns) needs a level less or a met4 trunk.
+     - Not fixed. The closure run measured 3.151 ns at placement and
+       3.838 ns at global route (skew 0.844 ns). The trunk's non-default
+       rule is off while the route overflows. A lower placement target
+       (about 2.8 ns) needs a level less or a met4 trunk.
      - clock report on the routed SPEF
    * - V2
      - At ss, a gate clone on its largest cluster gives about 200 ps of
