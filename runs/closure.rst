@@ -44,7 +44,11 @@ present south row. Each run is named by the flow commit it ran.
        GRT_ANTENNA_ITERATIONS=0 ECO_ROUNDS=0``, detailed routing to 64
        iterations with its antenna round
      - 783
-     - see below
+     - Detailed routing went from 49,058 violations after its first
+       iteration to 466 after 10, 124 after 19, 9 after 30 and 3 from the
+       60th on. Its antenna round, fill, the ECO stage, GDS and sign-off
+       had not run when this record was written, so this run has no
+       sign-off figures.
 
 What the congestion maps and paths showed:
 
@@ -106,4 +110,24 @@ needs about 2.8 ns at placement: one level less, or the trunk on met4 with
 its non-default rule once the route has no overflow.
 
 Not reached: a global route without overflow, repair and antenna repair at
-global route, and the ECO repair round.
+global route, the ECO repair round, and a sign-off run of the closure.
+
+Archive
+-------
+
+The ``archive`` netlist (RTL 087fcff) went through the same stages in the
+same outline (with the spill memory still mirrored) and overflowed global
+routing by 3,896, mostly on vertical wires straight over the south memories:
+the PLT writer had been placed at the bottom of the band, and its write
+address and data to the AXI4 master (about 110 nets) crossed the row beside
+the master's own. Its utilization after hold repair was 56.7% (routed
+range 43 to 58%). Holding the PLT coder and writer in the south street was
+tried three ways: a placement region stopped timing-driven placement
+(``RSZ-2008``); moving the cells into the street east of the spill memory
+after global placement left 175 cells without a site at legalization, and
+9 when spread along the whole street; with a wider legalization reach
+detailed placement passed, but the repair after the tree then left cells
+without a site again (``DPL-0036``), and worst setup at placement fell to
+-1.50 ns. The street is too shallow for the AXI4 master and the PLT logic
+together. ``archive`` has not been through a global route in the frozen
+arrangement since.
