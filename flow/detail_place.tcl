@@ -5,11 +5,7 @@ source flow/common.tcl
 # on both sides.
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# The archive PLT cells are moved into the south street after global placement, where a few of
-# them find no free site within the default reach of 230 um (9 cells failed), so the reach is
-# widened. Cells that legalize near their place are not moved further.
-detailed_placement -max_displacement {500 300}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

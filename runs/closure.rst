@@ -129,5 +129,6 @@ after global placement left 175 cells without a site at legalization, and
 detailed placement passed, but the repair after the tree then left cells
 without a site again (``DPL-0036``), and worst setup at placement fell to
 -1.50 ns. The street is too shallow for the AXI4 master and the PLT logic
-together. ``archive`` has not been through a global route in the frozen
+together, so the step was taken out of the flow again, and ``archive``
+places as ``cinema`` does. ``archive`` has not been through a global route in the frozen
 arrangement since.
