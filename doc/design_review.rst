@@ -315,7 +315,9 @@ C5 are its findings.
      - serious
      - ``archive`` is taken through the tree and a global route in the
        frozen arrangement. The routed utilization range is derived in the
-       specification from the starting utilization.
+       specification from the starting utilization. Not met: the global
+       route overflowed by 3,896 (56.7% after hold repair), and holding the
+       PLT logic in the south street did not legalize.
      - ``archive`` global route in the frozen arrangement
    * - C5
      - The tree was balanced on placement parasitics, which run a driver's
@@ -384,7 +386,8 @@ north gaps (about 262 nets against 684 tracks) and the ``ring_clk`` tree
    * - V5
      - ``archive`` adds up to 109 PLT nets through the east gap.
      - moderate
-     - Counted by routing ``archive`` in the frozen arrangement.
+     - Seen in the ``archive`` global route: 3,896 overflow, mostly PLT
+       and AXI4 wires over the south memories. Not fixed.
      - ``archive`` global route
    * - V6
      - Chains mixing ``clk`` and ``ring_clk`` registers could miss hold in
