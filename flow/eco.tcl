@@ -95,7 +95,7 @@ puts "eco: $mode $changed cells added or resized, [dict size $nets] nets to rout
 detailed_route -output_drc $::env(REPORT_DIR)/eco_${mode}_drt.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 check_antennas
 if {[ant::antenna_violation_count] > 0} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   detailed_route -output_drc $::env(REPORT_DIR)/eco_${mode}_drt_antenna.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
   check_antennas
 }

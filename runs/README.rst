@@ -112,7 +112,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - -278.6
      - -0.12 (ss, global route)
      - 701 to 818
-     - 3 after 62 iterations (antenna round not run)
+     - 3 after 62 iterations, 610 antenna nets (antenna round not ended)
      - 623,399 (after hold repair, taps included)
 
 .. _hull-points: hull-points.rst

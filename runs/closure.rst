@@ -45,10 +45,15 @@ present south row. Each run is named by the flow commit it ran.
        iterations with its antenna round
      - 783
      - Detailed routing went from 49,058 violations after its first
-       iteration to 466 after 10, 124 after 19, 9 after 30 and 3 from the
-       60th on. Its antenna round, fill, the ECO stage, GDS and sign-off
-       had not run when this record was written, so this run has no
-       sign-off figures.
+       iteration to 466 after 10, 124 after 19, 9 after 30 and 3 (met2
+       shorts) from the 60th on, and ended after 62 iterations (2.84 m of
+       wire, 476,965 vias). ``check_antennas`` then found 610 nets (746
+       pins) over the ratio. Its antenna round (diodes, then detailed
+       routing again) began at 33,006 violations and had not ended when
+       this record was written, so fill, the ECO stage, GDS and sign-off
+       did not run and this run has no sign-off figures. The antenna
+       repair ran five iterations, where the tool takes one on detailed
+       routes (``GRT-0121``); it now runs one.
 
 What the congestion maps and paths showed:
 
