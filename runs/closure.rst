@@ -55,6 +55,12 @@ present south row. Each run is named by the flow commit it ran.
        repair ran five iterations, where the tool takes one on detailed
        routes (``GRT-0121``); it now runs one.
 
+``closure-grt.png`` is the global route of flow cf37f64, with its
+overflowing grid cells in red: the spill memory's northwest corner, the
+band's bottom edge over the staging memory, wires straight over the staging
+memory's west half, and the south street under the readback and staging
+memories.
+
 What the congestion maps and paths showed:
 
 - The overflow that is left lies where the south row meets the AXI4
