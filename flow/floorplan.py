@@ -32,9 +32,11 @@ east_strip = 120.0
 # all, more than two rows hold, so the state memory sits at the east end of the band beside
 # the precinct engine. The histogram memories face their read port (port 1) to the band. The
 # spill memory faces its read port to the AXI master in the south street, the readback
-# memory its write port, and the staging memory its read port to the band.
+# memory its write port, and the staging memory its read port to the band. The readback
+# memory stands at the east end, over the AXI4 read data pins that fill it, and the staging
+# memory, whose write port must be reached from the band, stands between the two gaps.
 north_row = [("u_hist_a0", "MX"), ("u_hist_b0", "MX"), ("u_hist_a1", "MX"), ("u_hist_b1", "MX")]
-south_row = [("u_spill_ram", "R180"), ("u_readback_ram", "R0"), ("u_staging_ram", "R0")]
+south_row = [("u_spill_ram", "R180"), ("u_staging_ram", "R0"), ("u_readback_ram", "R0")]
 band_macro = ("u_state_ram", "MY")
 arrangement = [south_row, north_row, [band_macro]]
 

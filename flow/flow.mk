@@ -177,6 +177,16 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 .PHONY: cts
 cts: $(FLOW_DIR)/cts.odb
 
+# CHANNEL BUFFERS
+# Every net that crosses a macro row gets a buffer in one of the row's gaps, once the tree has
+# added its gate enables and scan enable branches.
+$(FLOW_DIR)/gaps.key: FORCE | $(FLOW_DIR)/cts.odb
+	$(call write_key,flow/gap_buffers.py flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/cts.odb,MACRO_HALO)
+
+$(FLOW_DIR)/gaps.odb: $(FLOW_DIR)/gaps.key
+	$(call run_openroad,$(FLOW_DIR)/cts.odb,-python flow/gap_buffers.py,SDC=$(SDC_FUNC))
+	@grep "^gaps:" $(@:.odb=.log)
+
 # TIMING REPAIR AFTER THE TREE
 # The SDC is read again with the tree built. Setup is repaired at the slow corner and hold at
 # both, first against the functional constraints, then against the shift constraints.
@@ -190,11 +200,11 @@ HOLD_MARGIN  := 0.05
 SDC_SHIFT    := constraints/shift.sdc
 POST_CTS_ENV := CORNERS="slow fast" CLOCK_TREE_BUILT=1 SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
 
-$(FLOW_DIR)/cts_repair.key: FORCE | $(FLOW_DIR)/cts.odb
-	$(call write_key,flow/cts_repair.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/cts.odb,TREE_SETUP_MARGIN HOLD_MARGIN)
+$(FLOW_DIR)/cts_repair.key: FORCE | $(FLOW_DIR)/gaps.odb
+	$(call write_key,flow/cts_repair.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/gaps.odb,TREE_SETUP_MARGIN HOLD_MARGIN)
 
 $(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_repair.key
-	$(call run_openroad,$(FLOW_DIR)/cts.odb,flow/cts_repair.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) SETUP_MARGIN=$(TREE_SETUP_MARGIN))
+	$(call run_openroad,$(FLOW_DIR)/gaps.odb,flow/cts_repair.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) SETUP_MARGIN=$(TREE_SETUP_MARGIN))
 
 $(FLOW_DIR)/shift_hold.key: FORCE | $(FLOW_DIR)/cts_repair.odb
 	$(call write_key,flow/shift_hold.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/cts_repair.odb,HOLD_MARGIN)
