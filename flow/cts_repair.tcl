@@ -11,7 +11,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect
 detailed_placement

@@ -43,11 +43,11 @@ foreach inst [$block getInsts] {
 # -allow_congestion for a trial on a congested database.
 source flow/grt_layers.tcl
 set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
-global_route -congestion_iterations 50 {*}$grt_args
+global_route -congestion_iterations 100 {*}$grt_args
 estimate_parasitics -global_routing
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set locked {}

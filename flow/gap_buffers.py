@@ -43,7 +43,9 @@ rows = {
 # the pins on the far side. Placement and global routing then both see the net pass through a
 # gap. Left alone, the placer draws such a net straight over a memory, and global routing,
 # which searches near the net's box, left 374 of 783 overflow over the staging memory
-# (flow cf37f64) with the gap beside it unused.
+# (flow cf37f64) with the gap beside it unused. The buffers are not dont_touch, since
+# repair_design then stops on the nets that drive them (RSZ-3006), so setup repair runs
+# with -skip_buffer_removal instead.
 def side_of(x, y, row, gaps):
     y0 = min(box[1] for box in row)
     y1 = max(box[3] for box in row)
@@ -113,7 +115,6 @@ for row_name, row in rows.items():
         buffer = next(iterm.getInst() for iterm in far[0][0].getNet().getITerms() if iterm.isOutputSignal())
         if buffer.getMaster().getName() != buffer_cell or far[0][0].getNet() == net:
             raise SystemExit(f"gaps: no buffer inserted on {net.getName()}")
-        buffer.setDoNotTouch(True)
         inserted += 1
     print(f"gaps: {row_name} row, {len(crossing)} nets crossing, buffers per gap "
           + ", ".join(f"{(gap[0] + gap[1]) / 2:.0f} um {count}" for gap, count in slots.items()))

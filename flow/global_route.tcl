@@ -9,7 +9,7 @@ source flow/grt_layers.tcl
 # GRT_ALLOW_CONGESTION = 1 lets a run with overflow go on to detailed routing, for a trial
 # whose overflow is written down. The default stops on overflow.
 set allow [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
-global_route -congestion_iterations 50 -verbose {*}$allow \
+global_route -congestion_iterations 100 -verbose {*}$allow \
   -congestion_report_file $::env(REPORT_DIR)/grt_congestion.rpt
 
 # TIMING AT GLOBAL ROUTE
@@ -26,7 +26,7 @@ if {$::env(GRT_REPAIR)} {
   set_placement_padding -global -left 0 -right 0
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental {*}$allow -congestion_report_file $::env(REPORT_DIR)/grt_incremental.rpt

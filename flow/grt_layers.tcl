@@ -1,7 +1,7 @@
-# met1 is derated most, since it carries the cells' pin access. met2 and met4 are derated
-# little: the memory rows leave their gaps as the only way across, and a gap holds no logic
-# pins, so the router can use nearly every vertical track there.
-set_global_routing_layer_adjustment met1 0.30
+# met2 and met4 carry the traffic through the macro row gaps, where there are no logic pins,
+# so the router can use nearly every track there. met1 keeps a quarter for the cells' pin
+# access.
+set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.10
-set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.0
