@@ -45,6 +45,7 @@ source flow/grt_layers.tcl
 set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
 global_route -congestion_iterations 100 {*}$grt_args
 estimate_parasitics -global_routing
+grt::set_congestion_iterations 3
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal

@@ -19,9 +19,12 @@ report_worst_slack -min
 report_tns
 
 # REPAIR WITH ROUTED PARASITICS
-# GRT_REPAIR = 0 skips this repair, for a trial whose route still overflows: there every move
-# sends the router's incremental update into maze routing, and repair_timing did not end its
-# first pass in 25 minutes (flow 0c13fd4 and b7433bd, 701 and 783 overflow).
+# Every repair move and every antenna diode reroutes its nets incrementally, and with any
+# overflow left the router runs its whole congestion loop again each time (repair_timing
+# ended no pass in 25 minutes at 783 overflow, flow b7433bd, and none in 10 minutes at 57,
+# flow 0b5fd43). The later reroutes therefore get three congestion iterations.
+# GRT_REPAIR = 0 skips this repair.
+grt::set_congestion_iterations 3
 if {$::env(GRT_REPAIR)} {
   set_placement_padding -global -left 0 -right 0
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
