@@ -18,7 +18,7 @@ site_width = 0.46
 row_height = 2.72
 core_margin_x = 22 * site_width
 core_margin_y = 4 * row_height
-top_grid, top_offset = 6.9, 0.8
+top_grid, top_offset = 6.9, 0.3
 
 # Streets and margins, um. Every memory has pins on its north and south edge, so each row
 # keeps a street on its outer side. The south street holds the AXI master beside its pins, and
@@ -104,8 +104,10 @@ for layer, x_offset, x_pitch, y_offset, y_pitch in [
                          f"-y_offset {y_offset} -y_pitch {y_pitch}")
 
 # MACRO ROWS
-# Each top edge sits 0.8 um above a multiple of 6.9 um, where the router reaches the pins
-# above the macro without blocking tracks.
+# Each top edge sits 0.3 um above a multiple of 6.9 um, the global routing grid, so that the
+# grid row above the pins is hardly covered by the macro. At 0.8 um that row offered 0 or 1
+# vertical track along the readback memory's read data pins. Trial routes after the tree
+# left 1, 8 and 454 overflowing grid cells at 0.3, 0.8 and 1.6 um.
 def grid_top(top, upward):
     below = top - ((top - top_offset) % top_grid)
     return below + top_grid if upward and below < top - 1e-6 else below

@@ -13,7 +13,7 @@ routed_range = {"cinema": (0.40, 0.55), "archive": (0.43, 0.58)}  # once the clo
 aspect_range = (1.4, 1.6)
 halo_um = 10.0
 street_um = 40.0
-top_grid_um, top_offset_um, top_tolerance_um = 6.9, 0.8, 0.05
+top_grid_um, top_offset_um, top_tolerance_um = 6.9, 0.3, 0.05
 orientation = {
     "u_hist_a0": "MX", "u_hist_b0": "MX", "u_hist_a1": "MX", "u_hist_b1": "MX",
     "u_spill_ram": "R180", "u_readback_ram": "R0", "u_staging_ram": "R0",
@@ -85,7 +85,7 @@ def main():
         top = um(inst.getBBox().yMax())
         offset = (top - top_offset_um) % top_grid_um
         if min(offset, top_grid_um - offset) > top_tolerance_um:
-            misses.append(f"macro {inst.getName()} top edge {top:.3f} um is not 0.8 um above a multiple of 6.9 um")
+            misses.append(f"macro {inst.getName()} top edge {top:.3f} um is not {top_offset_um} um above a multiple of {top_grid_um} um")
         box = inst.getBBox()
         north_gap = um(core.yMax() - box.yMax())
         south_gap = um(box.yMin() - core.yMin())
