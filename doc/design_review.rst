@@ -423,3 +423,78 @@ north gaps (about 262 nets against 684 tracks) and the ``ring_clk`` tree
      - minor
      - Restated for the five-level tree, with a line for the gate enables.
      - document only
+
+Review of the swapped south row and channel buffers
+---------------------------------------------------
+
+The south row was rearranged (spill, staging, readback), channel buffers
+were added in the row gaps, the global-route derating was lowered and the
+macro top edges moved to 0.3 um above the routing grid. A reviewer with only
+the requirements and the specification worked concrete cases through the
+revised plan. V11 to V16 are its findings. It found the state memory's
+channels, the shift timing of scan nets through a channel buffer, hold, and
+the memory and PLT sizing consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - V11
+     - ``archive`` adds the PLT write interface (about 109 nets) between
+       the packet builder in the band and the AXI4 master in the south
+       street, which the crossing count of the plan left out: 355 to 370
+       nets against about 340 tracks in the two south gaps.
+     - high
+     - None yet. The ``archive`` placement of flow 0b5fd43 had 268 nets
+       crossing the south row (``cinema`` 261), but 150 logic cells in the
+       gaps against 20 for ``cinema``, and its trial global route overflowed
+       by 2,391, mostly in and over the gaps. Not met.
+     - ``archive`` trial route, flow 0b5fd43 (runs/closure.rst)
+   * - V12
+     - Repair at global route needs a route without overflow, but the best
+       trials of the new row left 8 and 1 overflowing cells, and the
+       default flow stops on overflow.
+     - high
+     - The full flow's route at 0b5fd43 overflowed by 57 and its repair
+       stalled, as predicted. The top edges now sit 0.3 um above the grid.
+     - full flow 0b5fd43 and 2eda8b1 (runs/closure.rst)
+   * - V13
+     - The channel-buffer rule as written would also put a ``buf_4`` on
+       the clock feeder and section nets that cross a row, at least
+       0.4 ns over the insertion limit.
+     - medium
+     - The stage leaves clock nets out, and the specification now says so.
+       None of the 403 channel buffers of flow 0b5fd43 drives or is driven
+       by a clock net.
+     - query of ``shift_hold.odb``, flow 0b5fd43
+   * - V14
+     - The specification stated two rules for choosing a gap and said both
+       that the buffer is dont_touch and that it cannot be. By either rule
+       most staging write data would leave the east gap.
+     - medium
+     - One rule stated (least added distance to the far pins' mean
+       position), dont_touch statement removed. In flow 0b5fd43, 29 of the
+       35 channel buffers of the staging write port stand in the west gap.
+     - query of ``shift_hold.odb``, flow 0b5fd43
+   * - V15
+     - The gate enable budget of about 9 ns left out the OCV terms: 8.33 ns
+       with them, and about 8.0 ns for an enable through a channel buffer.
+     - medium
+     - Budget restated. Ten channel buffers drive clone ``GATE`` pins in
+       flow 0b5fd43. Their slack on the routed block is not yet measured.
+     - open
+   * - V16
+     - With the rows flush with the core edges, their end halos lie outside
+       the core, so the starting utilization is 46.3% (``archive``) and
+       42.8% (``cinema``) when only the halo inside the core counts,
+       against the 47.0% and 43.5% stated.
+     - low
+     - The specification now defines utilization with the whole halos
+       subtracted and gives both figures. The outline is frozen, so it
+       stays.
+     - document only

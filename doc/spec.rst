@@ -261,8 +261,10 @@ Clock gate enables
   A gate clone clocks its registers directly, so its own clock pin is
   early by the clone's delay, 0.41 to 0.45 ns at ss, and an enable path
   loses that much on top of the skew. The enable net is fanned out to the
-  clones by repair buffers, about 1.0 to 1.5 ns. That leaves about 9 ns of
-  logic before the enable, which every gate's condition meets.
+  clones by repair buffers, about 1.0 to 1.5 ns. With the OCV terms above
+  that leaves about 8.3 ns of logic before the enable, and about 8.0 ns
+  for an enable that crosses a macro row through a channel buffer and
+  about 440 um of gap wire.
 
 Tight loops
   The histogram read-modify-write (forwarding compare, 32-bit add, write
@@ -507,7 +509,11 @@ Outline
 The outline is set from the measured ``archive`` area at the floorplan
 stage, at the ``archive`` utilization of 47%. Utilization is the placed
 standard-cell area (taps included, fill and decap excluded) over the core
-less the macros and their 10 um halos.
+less the macros and their whole 10 um halos. The rows are flush with the
+west and east core edges, so the end halos of the rows (17,081 um2) lie in
+the core margin and are subtracted although they are outside the core.
+Counting only the halo inside the core, the same cells give 46.3% for
+``archive`` and 42.8% for ``cinema``.
 
 .. list-table::
    :header-rows: 1
@@ -593,11 +599,12 @@ registered close to the memory, in the band.
      - MY
      - its address on the west edge, toward the precinct engine
    * - south
-     - ``u_spill_ram``, ``u_readback_ram``, ``u_staging_ram``
+     - ``u_spill_ram``, ``u_staging_ram``, ``u_readback_ram``
      - R180, R0, R0
-     - the spill write, the readback read and the staging read port; the
+     - the spill write, the staging read and the readback read port; the
        spill read and readback write face the AXI4 master in the south
-       street
+       street, and the staging write port faces the street between the
+       two gaps
 
 - Eight memories are 4,449 um wide in all, more than two rows of 2,178 um
   hold. The state memory is the smallest and serves only the precinct
@@ -611,7 +618,8 @@ registered close to the memory, in the band.
 - The spill memory is turned by 180 degrees rather than mirrored, which
   keeps its ports on the same sides and puts the port 0 address, selects
   and clock of its side edge into the west south gap. Mirrored, they faced
-  the 20 um between the memory and the die edge, under the ingest pins, and
+  the 10.12 um core margin between the memory and the die edge, under the
+  ingest pins, and
   the global route overflowed there (141 of 701 in the closure's first
   route, flow 0c13fd4).
 - The histogram memories of one bank pipeline sit side by side (a0 and b0,
@@ -619,10 +627,15 @@ registered close to the memory, in the band.
 - Each row is flush with the west and east core edges, where rows too short
   for a tap would otherwise be left, and its gaps share the rest of the
   width: 85.9 um in the north row and 64.2 um in the south row. Soft
-  blockages keep the placer out of the gaps, which are for wires.
+  blockages keep the placer out of the gaps, which are for wires and the
+  channel buffers.
 - The north street is 50 um and the south street 60 um, to the top and
-  bottom edges of the rows. Each macro top edge is then moved to 0.8 um above
-  a multiple of 6.9 um, where the router reaches the pins above the macro.
+  bottom edges of the rows. Each macro top edge is then moved to 0.3 um above
+  a multiple of 6.9 um, the global routing grid, so that the grid row along
+  the pins above the macro is hardly covered by it. At 0.8 um that row
+  offered 0 or 1 vertical track along the readback memory's read data pins.
+  Trial routes after the tree, each on its own placement, left 1, 8 and 454
+  overflowing grid cells at 0.3, 0.8 and 1.6 um (runs/closure.rst).
 - Each macro has a hard placement blockage over its 10 um halo, and no row
   runs under it.
 
@@ -631,15 +644,74 @@ global route by 87,818, and a wider south street or registers fixed at their
 memory pins made the two-row arrangement worse. The runs are recorded in
 ``runs/first-placement.rst`` and ``runs/two-row-floorplan.rst``.
 
-The south gaps are the row's only way across below met5. A gap of width w
-offers w / 0.46 met2 tracks and w / 0.92 met4 tracks, less the global route
-adjustments (0.20 and 0.10) and one 1.6 um met4 strap in every 54.4 um, so
-about 2.65 tracks per um, 170 for each 64.2 um gap and 340 for both. The
-nets with pins on both sides of the row were counted at 429 in a trial
-placement (the AXI4 master's requests and responses to the band, the spill
-read port, the readback write port, the staging write port and the clock),
-so the gaps are short by about a fifth and global routing takes the rest
-over the memories. Opening the row costs more than it gains:
+The south gaps are the row's only way across below met5. Global routing
+counts 12 met2 and 7 met4 tracks in a 6.9 um column of a gap, less the met4
+straps (two in each gap, whose columns lose their met4 entirely), so about
+150 tracks a gap at the derating of the first runs (met2 0.20, met4 0.10)
+and about 170 now (0.10 and 0), against about 200 tracks that the detailed
+router sees. After the tree 246 to 261 nets have pins on both sides of the
+south row (the spill writer's 64 beat bits to the AXI4 write queue, the
+AXI4 addresses, the staging write port, the readback tags, gate enables and
+scan), and 128 to 142 on both sides of the north row, whose three 86 um gaps
+carry them easily.
+
+- Placement draws a crossing net straight over a memory, and global routing,
+  which searches near each net's box, left most of its overflow there (509
+  of 783 in the closure route of flow cf37f64) with the gap beside it
+  unused. The channel buffer stage therefore gives every crossing net a
+  ``buf_4`` in one of the row's gaps, driving the pins on the far side.
+  Placement estimates and global routes then both pass the gap. Clock nets
+  are left out, since every tree net already keeps to one side of a row or
+  crosses it in a gap with its driver at the mouth.
+- The swapped row puts the readback memory at the east end, whose write
+  port is filled from the AXI4 read data pins below it, and the staging
+  memory between the gaps, whose write port is reached from the band
+  through the west gap. With the readback memory in the middle, the read
+  data ran about 800 um along the street from the pins to its write port,
+  and the staging write data turned east along the street out of the east
+  gap, and the street overflowed at the gap mouths.
+- A deeper south street (80 um) narrows the band and did worse.
+
+Trial global routes after the tree, without repair (runs/closure.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement and row
+     - channel buffers
+     - met2, met4 derating
+     - overflow
+   * - closure (flow cf37f64), readback in the middle
+     - no
+     - 0.20, 0.10
+     - 617
+   * - the same
+     - yes
+     - 0.20, 0.10
+     - 1,096
+   * - the same
+     - yes
+     - 0.10, 0
+     - 362
+   * - new placement, staging in the middle
+     - yes
+     - 0.10, 0
+     - 42
+   * - the same, met1 0.25 and met3 0.05, 100 iterations
+     - yes
+     - 0.10, 0
+     - 8
+   * - south street 80 um, readback in the middle
+     - yes
+     - 0.10, 0
+     - 616
+   * - south street 80 um, staging in the middle
+     - yes
+     - 0.10, 0
+     - 501
+
+Before the channel buffers, two other openings of the row were routed and
+rejected (runs/south-row.rst):
 
 - Swapping the staging and state memories widens each gap to 165.8 um
   (about 440 tracks), but the larger staging memory then narrows the band's
@@ -650,7 +722,7 @@ over the memories. Opening the row costs more than it gains:
 
 So the arrangement above stays, frozen from the closure runs on for both
 revisions, with its outline, pin edges, order and layers and macro
-placement. The runs are recorded in ``runs/south-row.rst``.
+placement.
 
 Pins
 ~~~~
@@ -680,8 +752,9 @@ Pins
      - met2
      - 4.14 um pitch, ending with ``clk`` 12 um from the southeast corner
 
-The south field spans about 1,150 um under the readback and staging memories.
-The AXI4 master sits in the south street above it.
+The south field spans about 1,150 um under the staging and readback memories,
+with the read data pins under the readback memory. The AXI4 master sits in
+the south street above it.
 
 Power grid
 ~~~~~~~~~~
@@ -707,7 +780,19 @@ location (groups of at most 32 pins under a ``buf_4``, at most 20 of those
 under a ``buf_8``). Global placement is timing-driven at a target density of
 0.70, after every port has its own ``buf_4``. At 0.60 the band alone could
 not hold the logic, and the placer spread it into the streets, whose nets
-then crossed the rows.
+then crossed the rows. After the clock tree, ``flow/gap_buffers.py`` gives
+each net other than a clock net with pins on both sides of a macro row a
+``buf_4`` in the gap that adds the least distance from its driver to the
+mean position of its far pins. A gap takes at most two buffers per um of
+its width (128 in a south gap, about three quarters of its global-route
+tracks), and the nets that lose least by it move to another gap. The
+buffers stand in 6 um columns and in rows spread over the whole height of
+the gap, so that neither mouth takes all their pins. In the first full run
+the west gap took 146 buffers stacked from its bottom, and its bottom mouth
+was the last overflowing cell of the global route. Setup repair runs with
+``-skip_buffer_removal`` from then on, so that no crossing net loses its
+buffer. The buffers cannot be dont_touch, since repair_design then stops on
+the nets that drive them (``RSZ-3006``).
 
 ``scripts/check_floorplan.py`` holds a placed database and the flow settings
 to this section: utilization (40 to 50% for ``cinema``, 43 to 54% for
@@ -722,9 +807,12 @@ Routing
 
 Signals route on met1 to met4 and clocks on met3 and met4, since every
 clock net stays on one side of a memory row or crosses it in a gap. Global
-routing derates met1 by 30%, met2 by 20% and met3 and met4 by 10%
-(``flow/grt_layers.tcl``, read by global routing and the ECO), and runs 50
-congestion iterations. Antenna repair puts ``diode_2`` cells and jumpers on
+routing derates met1 by 25%, met2 by 10%, met3 by 5% and met4 not at all
+(``flow/grt_layers.tcl``, read by global routing and the ECO), and runs 100
+congestion iterations. met1 carries the cells' pin access. met2 and met4
+carry the traffic through the row gaps, where there are no logic pins, and
+the lower derating matches the gaps to the tracks that the detailed router
+can use there. Antenna repair puts ``diode_2`` cells and jumpers on
 the global routes (five rounds, 30% margin on the ratio). Detailed routing
 is followed by an ECO stage in each mode (``flow/eco.tcl``): slack is taken
 on extracted wires at both corners, and a mode that fails gets one round of

@@ -123,6 +123,151 @@ its non-default rule once the route has no overflow.
 Not reached: a global route without overflow, repair and antenna repair at
 global route, the ECO repair round, and a sign-off run of the closure.
 
+Channel buffers and the swapped south row
+-----------------------------------------
+
+The congestion report of flow cf37f64 lists each overflowing grid cell with
+its capacity. 509 of its 783 overflow lay on cells of zero capacity over the
+memories, mostly over the staging memory, which met1 to met4 cannot cross,
+while the east gap beside it showed almost none::
+
+  violation type: Horizontal congestion
+        srcs: net:_20552_
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (1538.7000, 131.1000) - (1545.6000, 138.0000) on Layer -
+
+The nets were those with a register or buffer on each side of the row, such
+as ``input61`` at the AXI4 read data pin (y = 12 um) to
+``beat_data[56]_reg`` at the band's bottom edge (y = 507 um) straight above
+it, 470 um east of the gap. Placement had drawn them straight over the
+memory, and global routing, which searches near each net's box, left them
+there. ``flow/gap_buffers.py`` now gives each such net a ``buf_4`` in a gap.
+
+Trial global routes, 50 iterations, after the tree and without repair, on a
+copy of ``flow/global_route.tcl`` without its repair and antenna steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - channel buffers
+     - met2, met4 derating
+     - overflow
+     - over the south memories
+     - in the south gaps
+     - south street
+   * - flow cf37f64 (``cts.odb``)
+     - no
+     - 0.20, 0.10
+     - 617
+     - 477
+     - 18
+     - 96
+   * - the same
+     - 259 south, 131 north
+     - 0.20, 0.10
+     - 1,096
+     - 803
+     - 170
+     - 101
+   * - the same
+     - the same
+     - 0.10, 0
+     - 362
+     - 259
+     - 11
+     - 61
+   * - new, staging and readback swapped (b258d4e, 4 threads)
+     - 261 south, 142 north
+     - 0.10, 0
+     - 42
+     - 17
+     - 4
+     - 15
+   * - the same, met1 0.25 and met3 0.05 (0.30 and 0.10 above), 100 iterations
+     - the same
+     - 0.10, 0
+     - 8
+     - 8
+     - 0
+     - 0
+   * - new, present row, south street 80 um
+     - 254 south, 136 north
+     - 0.10, 0
+     - 616
+     -
+     -
+     -
+   * - new, swapped row, south street 80 um
+     - 246 south, 128 north
+     - 0.10, 0
+     - 501
+     -
+     -
+     -
+
+With the buffers in, the gaps filled (170 overflow in them) and the nets
+that did not fit went over the memories again: the gaps, not the router,
+were short. Global routing counted 12 met2 and 7 met4 tracks in a 6.9 um
+column of a gap, and none on met4 in the two columns with a strap, about
+150 a gap, where the detailed router of flow cf37f64 had routed the same
+nets through the gaps with 3 shorts left. Derating met2 by 0.10 and met4 not
+at all gives about 170 a gap. A region adjustment over the gaps alone
+(``set_global_routing_region_adjustment``) raised the overflow to 5,433
+without buffers and 5,690 with them, though it was set to 0, so it was not
+used.
+
+What was left then lay in the south street at the gap mouths and on cells
+over the staging memory's lower west corner, where nets from the east gap
+turned east toward the staging write port and the read data pins. Swapping
+the staging and readback memories removed both: the readback write port now
+sits over the read data pins that fill it, and the staging write port is
+reached through the west gap. The last 42 are single overflows: 17 at the
+read data pins on the top edges of the readback (16) and staging memories,
+where the grid cells along the edge offer 0 or 1 vertical track, 15 in the
+street at the mouths of the two gaps, 4 in the gaps and 6 at the state
+memory's lower edge. With 100 iterations instead of 50 the same settings
+left 41. Derating met1 by 0.25 and met3 by 0.05 and running 100 iterations
+left 8, all in the grid row above the readback and staging memories' top
+edges, where band nets along the band's bottom edge drop into cells that
+offer 0 or 1 vertical track. The deeper street narrowed the
+band and was worse with either row. ``-use_cugr`` on the third placement
+above gave 42,270 overflow and was not pursued.
+
+The first full run on the swapped row (flow 0b5fd43, 8 threads, RTL
+087fcff) then met the global-route stage::
+
+  [WARNING GRT-0230] Congestion iterations cannot increase overflow, reached the maximum number of times the total overflow can be increased.
+  Total          1087594        408855           37.59%             3 /  2 / 57
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+57 overflow over all layers (41 on met3) and 12 overflowing grid cells in
+the congestion report: six along the readback memory's read data pins, three
+at the staging memory's lower west corner, three elsewhere. Setup at
+global-route parasitics was -1.87 ns (619 endpoints) and hold -0.08 ns.
+With ``GRT_ALLOW_CONGESTION=1`` the repair at global route again spent over
+ten minutes in its first pass inside the router's incremental update, and
+again with the later reroutes cut to three congestion iterations (commit
+713ff9a); both were stopped.
+
+The grid row above the readback memory's top edge is the first cause. The
+top edges stood 0.8 um above a multiple of the 6.9 um routing grid, and the
+row along the read data pins offered 0 or 1 vertical track. Three trial
+placements with the top edges at 0.3, 0.8 and 1.6 um above the grid (3
+threads, routes after the tree, congestion report cells): 1, 8 and 454, and
+35 and 500 overflow over all layers for 0.3 and 1.6 um. The flow now uses
+0.3 um (2eda8b1).
+
+The worst setup path at global route is band-internal and shows the second
+cause: ``u_bit_packer.word_last_reg`` to ``u_header_coder.queue[0][193]_reg``
+(+1.36 ns at placement parasitics, -1.87 ns at global route). Its first net
+runs 407 um along the 38 um channel under the state memory (``place9480``
+at x = 1,600 um to ``_33747_`` at x = 2,007 um), 0.058 pF at placement and
+0.268 pF at global route, so the router took it about 1.5 mm round the
+memory. The readback memory's read data now enter the same channel from
+below. The path also ends in a chain of four buffers from placement repair
+(fanouts 13, 18, 25 and 19, 2.4 ns).
+
 Archive
 -------
 
