@@ -6,7 +6,8 @@ from openroad import Design, Tech
 # SETTINGS
 buffer_cell = "sky130_fd_sc_hd__buf_4"
 halo = float(os.environ["MACRO_HALO"])
-slot_pitch = (6.0, 5.44)               # um, x and y between buffers in a gap
+slot_width = 6.0                       # um, between buffer columns in a gap
+buffers_per_um = 2.0                   # of gap width, about 3/4 of its global-route tracks
 
 # The database is read from Python, as in the tree stage.
 tech = Tech()
@@ -95,17 +96,41 @@ for row_name, row in rows.items():
         if far:
             crossing.append((net, drivers[0], far))
 
-    for net, driver, far in crossing:
+    # A net takes the gap that adds the least distance from its driver to its far pins. A gap
+    # over its share gives up the nets that lose least by taking another gap.
+    def added(gap, driver, far):
+        middle = (gap[0] + gap[1]) / 2
         far_x = sum(term[1] for term in far) / len(far)
-        gap = min(gaps, key=lambda gap: abs((gap[0] + gap[1]) / 2 - driver[1]) + abs((gap[0] + gap[1]) / 2 - far_x))
+        return abs(middle - driver[1]) + abs(middle - far_x)
+
+    share = {gap: int(buffers_per_um * (gap[1] - gap[0])) for gap in gaps}
+    chosen = [min(gaps, key=lambda gap: added(gap, driver, far)) for net, driver, far in crossing]
+    for gap in gaps:
+        members = [index for index, taken in enumerate(chosen) if taken == gap]
+        if len(members) <= share[gap]:
+            continue
+        moves = []
+        for index in members:
+            net, driver, far = crossing[index]
+            for other in gaps:
+                if other != gap:
+                    moves.append((added(other, driver, far) - added(gap, driver, far), index, other))
+        for cost, index, other in sorted(moves):
+            if sum(taken == gap for taken in chosen) <= share[gap]:
+                break
+            if chosen[index] == gap and sum(taken == other for taken in chosen) < share[other]:
+                chosen[index] = other
+
+    # Buffers stand in columns across the gap and in rows spread over its whole height, so
+    # that no mouth of the gap takes all their pins.
+    for (net, driver, far), gap in zip(crossing, chosen):
         west, east = gap[0] + halo, gap[1] - halo
-        columns = max(int((east - west) // slot_pitch[0]), 1)
+        columns = max(int((east - west) // slot_width), 1)
+        rows_needed = -(-sum(taken == gap for taken in chosen) // columns)
         index = slots[gap]
         slots[gap] += 1
         x = west + (index % columns + 0.5) * (east - west) / columns
-        y = y0 + halo + (index // columns) * slot_pitch[1]
-        if y > y1 - halo:
-            raise SystemExit(f"gaps: {row_name} gap at {gap[0]:.0f} um has no room for {slots[gap]} buffers")
+        y = y0 + halo + ((index // columns) + 0.5) * (y1 - y0 - 2 * halo) / rows_needed
         pins = " ".join(pin_name(term[0]) for term in far if not isinstance(term[0], odb.dbBTerm))
         ports = " ".join(pin_name(term[0]) for term in far if isinstance(term[0], odb.dbBTerm))
         load_pins = f"[concat [get_pins -quiet {{{pins}}}] [get_ports -quiet {{{ports}}}]]"
@@ -117,7 +142,7 @@ for row_name, row in rows.items():
             raise SystemExit(f"gaps: no buffer inserted on {net.getName()}")
         inserted += 1
     print(f"gaps: {row_name} row, {len(crossing)} nets crossing, buffers per gap "
-          + ", ".join(f"{(gap[0] + gap[1]) / 2:.0f} um {count}" for gap, count in slots.items()))
+          + ", ".join(f"{(gap[0] + gap[1]) / 2:.0f} um {count} of {share[gap]}" for gap, count in slots.items()))
 
 # LEGALIZATION
 tcl("set_placement_padding -global -left 0 -right 0")
