@@ -285,7 +285,8 @@ C5 are its findings.
        get their taps from a feeder in their own street.
      - clock report at ss and ff in both modes on the routed sign-off SPEF
        (``make signoff``), not yet run on the new tree; at global route
-       3.838 ns against 7.133 ns routed before (``runs/closure.rst``)
+       3.453 ns in flow 2570757 (3.838 ns in flow cf37f64) against
+       7.133 ns routed before (``runs/closure.rst``)
    * - C2
      - Delay buffers below the gates let a gate's clock arrive up to 2.5 ns
        before its registers', which its enable path lost (setup -1.27 ns
@@ -304,10 +305,13 @@ C5 are its findings.
      - Two other arrangements were routed against the present one (staging
        and state memories swapped, staging out of the row). Both overflow
        more, because a memory in the band chokes its east-west traffic.
-       The present arrangement stays, with the state memory moved to 120 um
-       from the east edge so that the east gap opens into the band.
-     - ``runs/south-row.rst``; global route of the closure run with zero
-       overflow
+       The state memory moved to 120 um from the east edge so that the
+       east gap opens into the band. Then channel buffers put every crossing
+       net into a gap, the staging and readback memories were swapped, and
+       the gaps were derated less: the global route of flow 2570757 has no
+       overflow.
+     - ``runs/south-row.rst``; ``runs/closure.rst``, global route of flow
+       2570757 with zero overflow
    * - C4
      - ``archive`` would grow to about 57% at the routed stage and push
        about 66,000 um2 of logic into the streets, and had never been
@@ -317,7 +321,10 @@ C5 are its findings.
        frozen arrangement. The routed utilization range is derived in the
        specification from the starting utilization. Not met: the global
        route overflowed by 3,896 (56.7% after hold repair), and holding the
-       PLT logic in the south street did not legalize.
+       PLT logic in the south street did not legalize. With channel buffers
+       and the swapped row it overflowed by 2,391 (flow 0b5fd43, 150 logic
+       cells in the gaps) and 2,041 (flow 2570757, 121 logic cells in the
+       gaps, 267 channel buffers against a share of 255).
      - ``archive`` global route in the frozen arrangement
    * - C5
      - The tree was balanced on placement parasitics, which run a driver's
@@ -356,10 +363,11 @@ north gaps (about 262 nets against 684 tracks) and the ``ring_clk`` tree
        3.16 ns at placement, and trimming only adds delay, so the routed
        insertion would miss 3.5 ns.
      - serious
-     - Not fixed. The closure run measured 3.151 ns at placement and
-       3.838 ns at global route (skew 0.844 ns). The trunk's non-default
-       rule is off while the route overflows. A lower placement target
-       (about 2.8 ns) needs a level less or a met4 trunk.
+     - The closure run measured 3.151 ns at placement and 3.838 ns at
+       global route (skew 0.844 ns). With the swapped row and channel
+       buffers the same tree gave 3.453 ns and 0.585 ns at global route
+       (flow 2570757), within the limits, but detailed routing still adds
+       to it. The trunk's non-default rule stays off.
      - clock report on the routed SPEF
    * - V2
      - At ss, a gate clone on its largest cluster gives about 200 ps of
@@ -374,7 +382,9 @@ north gaps (about 262 nets against 684 tracks) and the ``ring_clk`` tree
        no vertical track above them (met4 is 97.8% blocked).
      - serious
      - The specification no longer counts on routing over the memories.
-       The crossing count is not reduced in this closure.
+       The crossing count is not reduced (259 after the tree), but channel
+       buffers hold every crossing net in a gap, and the global route of
+       flow 2570757 has no overflow.
      - global route of the closure run
    * - V4
      - The east south gap opened under the state memory (400 um from the
@@ -387,7 +397,8 @@ north gaps (about 262 nets against 684 tracks) and the ``ring_clk`` tree
      - ``archive`` adds up to 109 PLT nets through the east gap.
      - moderate
      - Seen in the ``archive`` global route: 3,896 overflow, mostly PLT
-       and AXI4 wires over the south memories. Not fixed.
+       and AXI4 wires over the south memories; 2,391 and 2,041 with channel
+       buffers (flows 0b5fd43 and 2570757). Not fixed.
      - ``archive`` global route
    * - V6
      - Chains mixing ``clk`` and ``ring_clk`` registers could miss hold in
@@ -453,16 +464,24 @@ the memory and PLT sizing consistent.
      - None yet. The ``archive`` placement of flow 0b5fd43 had 268 nets
        crossing the south row (``cinema`` 261), but 150 logic cells in the
        gaps against 20 for ``cinema``, and its trial global route overflowed
-       by 2,391, mostly in and over the gaps. Not met.
-     - ``archive`` trial route, flow 0b5fd43 (runs/closure.rst)
+       by 2,391, mostly in and over the gaps. With the shares and the new
+       top edges (flow 2570757) 267 nets crossed, 121 logic cells stood in
+       the gaps, and the default global route stopped at 2,041 overflow,
+       157 of it in the gaps and most of the rest on nets turned out of the
+       west gap over the spill and staging memories. Not met.
+     - ``archive`` global routes, flows 0b5fd43 and 2570757
+       (runs/closure.rst)
    * - V12
      - Repair at global route needs a route without overflow, but the best
        trials of the new row left 8 and 1 overflowing cells, and the
        default flow stops on overflow.
      - high
      - The full flow's route at 0b5fd43 overflowed by 57 and its repair
-       stalled, as predicted. The top edges now sit 0.3 um above the grid.
-     - full flow 0b5fd43 and 2eda8b1 (runs/closure.rst)
+       stalled, as predicted. With the top edges 0.3 um above the grid
+       (2eda8b1) it overflowed by 31, and with the gap shares (2570757) by
+       none, and repair at global route ran. Met for ``cinema``, not for
+       ``archive`` (V11).
+     - full flow 0b5fd43, 2eda8b1 and 2570757 (runs/closure.rst)
    * - V13
      - The channel-buffer rule as written would also put a ``buf_4`` on
        the clock feeder and section nets that cross a row, at least

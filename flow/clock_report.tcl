@@ -52,7 +52,7 @@ if {[info exists ::env(SPEF)]} {
 } elseif {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
   # A routed database before detailed routing is routed globally again here, as in the flow.
   source flow/grt_layers.tcl
-  global_route -congestion_iterations 50 -allow_congestion
+  global_route -congestion_iterations 100 -allow_congestion
   estimate_parasitics -global_routing
   set parasitics "global-route estimate"
 } else {

@@ -9,6 +9,8 @@ source flow/grt_layers.tcl
 # GRT_ALLOW_CONGESTION = 1 lets a run with overflow go on to detailed routing, for a trial
 # whose overflow is written down. The default stops on overflow.
 set allow [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+# The router writes no report when nothing overflows, so an old one is removed first.
+file delete -force $::env(REPORT_DIR)/grt_congestion.rpt $::env(REPORT_DIR)/grt_incremental.rpt
 global_route -congestion_iterations 100 -verbose {*}$allow \
   -congestion_report_file $::env(REPORT_DIR)/grt_congestion.rpt
 

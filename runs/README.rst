@@ -115,6 +115,16 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 3 after 62 iterations, 610 antenna nets (antenna round not ended)
      - 623,399 (after hold repair, taps included)
 
+   * - `closure`_ (flow 0b5fd43 to 2570757)
+     - 087fcff
+     - global route with repair and antenna repair (2570757); detailed route running
+     - -1.45 before repair, +0.07 after (ss, global route)
+     - 0.00 after repair
+     - +0.05 (ss, global route)
+     - 57 (0b5fd43), 31 (2eda8b1), 0 (2570757); ``archive`` 2,041
+     - 
+     - 639,801 (with 3,707 diodes, taps included), 53.6%
+
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
 .. _first-placement: first-placement.rst

@@ -268,6 +268,60 @@ memory. The readback memory's read data now enter the same channel from
 below. The path also ends in a chain of four buffers from placement repair
 (fanouts 13, 18, 25 and 19, 2.4 ns).
 
+The gap shares (2570757) moved four west-gap nets east and spread the buffer
+rows, and the full run (flow 2570757, 8 threads, RTL 087fcff, default
+settings) routed globally without overflow::
+
+  [INFO GRT-0096] Final congestion report:
+  met1            287107        133531           46.51%             0 /  0 /  0
+  met2            350133        137052           39.14%             0 /  0 /  0
+  met3            259980        101659           39.10%             0 /  0 /  0
+  met4            203322         26157           12.86%             0 /  0 /  0
+  Total          1100542        398399           36.20%             0 /  0 /  0
+  [INFO GRT-0303] Global routing runtime = 00:01:20
+
+With no overflow the repair at global route ran for the first time, and took
+seconds::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.450 |     -203.3 |     -172.6 |    423 | u_packet_builder.u_prec...
+    final |       0 |      30 |        3 |      0 |     1 |    +0.0% |    0.130 |     -188.6 |        0.0 |      0 | u_packet_builder.u_head...
+  [INFO RSZ-0032] Inserted 14 hold buffers.
+
+Antenna repair then put in 3,707 diodes over its five iterations (2,297,
+726, 353, 219, 112) and left 7 nets over the ratio for the repair after
+detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow cf37f64 (closure, present row)
+     - flow 2570757 (swapped row, channel buffers)
+   * - global route overflow
+     - 783 (50 iterations)
+     - 0 (100 iterations)
+   * - global route runtime
+     - 6 min 40 s
+     - 1 min 20 s
+   * - wire length after global route
+     - 3,892,697 um
+     - 3,855,306 um
+   * - setup at global route, before repair (ss, func)
+     - -1.78 ns, 518 endpoints
+     - -1.45 ns, 423 endpoints
+   * - after repair at global route
+     - not run (stalled)
+     - +0.13 ns; +0.07 ns after the antenna diodes
+   * - hold after repair at global route
+     - -0.12 ns
+     - +0.05 ns
+   * - antenna nets left at global route
+     - 630 (repair not run)
+     - 7
+   * - utilization (``scripts/check_floorplan.py`` on ``grt.odb``)
+     - 52.3% after hold repair
+     - 53.6% with the diodes (limit 55%)
+
 Archive
 -------
 
@@ -288,3 +342,13 @@ without a site again (``DPL-0036``), and worst setup at placement fell to
 together, so the step was taken out of the flow again, and ``archive``
 places as ``cinema`` does. ``archive`` has not been through a global route in the frozen
 arrangement since.
+
+With the swapped row, channel buffers, gap shares and the new top edges
+(flow 2570757, 6 threads, default settings), ``archive`` had 267 nets
+crossing the south row (139 and 128 channel buffers against shares of 127
+and 128) and 121 logic cells from the repairs after the tree in the gap rows
+(``cinema`` 20). Its global route stopped on 2,041 overflow (2,391 at
+0b5fd43 with ``GRT_ALLOW_CONGESTION=1``): 157 in the gaps and most of the
+rest on nets turned out of the full west gap over the spill and staging
+memories. ``archive`` needs fewer nets through the gaps, or no logic in
+them, before it can be routed in this outline.
