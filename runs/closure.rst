@@ -322,6 +322,36 @@ detailed routing.
      - 52.3% after hold repair
      - 53.6% with the diodes (limit 55%)
 
+The tree of this run measured 3.207 ns to its latest branch at placement
+and, on the run's global route (``flow/clock_report.tcl`` with
+``GLOBAL_ROUTE=1``, ``func``, ss)::
+
+  clock_report: clk insertion delay                 3.453 ns  limit 3.500 ns  PASS
+  clock_report: clk skew                            0.585 ns  limit 0.600 ns  PASS
+  clock_report: clk port registers                  0.276 ns  limit 0.250 ns  FAIL  690 registers, mean 3.110 ns, worst axi_awvalid_reg/CLK at 3.386 ns
+  clock_report: ring_clk insertion delay            2.003 ns  limit 3.500 ns  PASS
+
+The global-route wires now add 0.25 ns to the latest branch, against about
+0.7 ns in flow cf37f64, where clock nets detoured round the congested gap
+mouths. The clock-pin slew line of the report named an antenna diode on a
+clock net (``ANTENNA_1793/DIODE``, 0.505 ns at ss), so antenna repair puts
+diodes on clock nets too.
+
+Detailed routing of flow 2570757 (default settings, 64 iterations at most,
+8 threads) went from 56,175 violations after its first iteration to 5,568
+after the fifth, 1,097 after the ninth and 165 after the seventeenth, and 309
+after the eighteenth, when this record was written. The ECO stages, fill,
+GDS and a sign-off run of it have not been reached, so this layout has no
+sign-off figures yet.
+
+A trial of the trunk's non-default rule on the same placement
+(``CLOCK_TRUNK_NDR=1``, 6 threads) also routed globally without overflow
+(setup -1.48 ns before repair), but its antenna repair's incremental
+reroutes found congestion and dropped the rule from seven trunk nets
+(``GRT-0273 Disabled NDR (to reduce congestion) for net: clk_root_net``),
+and its third antenna iteration had not ended after 45 minutes, so it was
+stopped without a clock figure. The rule stays off.
+
 Archive
 -------
 
