@@ -475,9 +475,13 @@ Enables
   driver lies within 300 um.
 
 Trunk wires
-  The root, feeder and section nets of both clocks and the ``clk`` port net
-  get a non-default rule of double width and double spacing on met3 and met4
-  (``clock_trunk``).
+  With ``CLOCK_TRUNK_NDR=1`` the root, feeder and section nets of both
+  clocks and the ``clk`` port net get a non-default rule of double width and
+  double spacing on met3 and met4 (``clock_trunk``). The rule is off by
+  default. With overflow left, global routing began its iterations again
+  for each net that carried it, and on a route without overflow the
+  antenna repair's reroutes dropped it from seven trunk nets
+  (``GRT-0273``) and did not end in 45 minutes (runs/closure.rst).
 
 ``ring_clk``
   The ring clock has a root beside its pin on the north edge, two feeders at
