@@ -117,12 +117,12 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 
    * - `closure`_ (flow 0b5fd43 to 2570757)
      - 087fcff
-     - global route with repair and antenna repair (2570757); detailed route at its 18th iteration when stopped
+     - global route with repair and antenna repair (2570757); detailed route at its 32nd iteration when stopped
      - -1.45 before repair, +0.07 after (ss, global route)
      - 0.00 after repair
      - +0.05 (ss, global route)
      - 57 (0b5fd43), 31 (2eda8b1), 0 (2570757); ``archive`` 2,041
-     - 309 after 18 iterations (router)
+     - 4 after 31 iterations (router)
      - 639,801 (with 3,707 diodes, taps included), 53.6%
 
 .. _hull-points: hull-points.rst

@@ -339,10 +339,11 @@ diodes on clock nets too.
 
 Detailed routing of flow 2570757 (default settings, 64 iterations at most,
 8 threads) went from 56,175 violations after its first iteration to 5,568
-after the fifth, 1,097 after the ninth and 165 after the seventeenth, and 309
-after the eighteenth, when this record was written. The ECO stages, fill,
-GDS and a sign-off run of it have not been reached, so this layout has no
-sign-off figures yet.
+after the fifth, 1,097 after the ninth, 165 after the seventeenth, 33 after
+the twenty-first and 4 (met1 shorts) after the thirty-first, and was still
+iterating when this record was written (2.885 m of wire). Its antenna round,
+the ECO stages, fill, GDS and a sign-off run of it have not been reached, so
+this layout has no sign-off figures yet.
 
 A trial of the trunk's non-default rule on the same placement
 (``CLOCK_TRUNK_NDR=1``, 6 threads) also routed globally without overflow
