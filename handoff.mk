@@ -32,8 +32,19 @@ define check_models
 	  || (echo "handoff: the timing models do not differ between corners"; exit 1)
 endef
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
+# TARGETS
+# make handoff builds the views of cinema and then archive, each in a make of its own. The
+# abstracts and pin tables are compared only when both builds passed, because a failed build can
+# leave the views of an older run in place. handoff-revision builds one revision's views.
+.PHONY: handoff handoff-revision
+handoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory handoff-revision REVISION=cinema FLOW_DIR=$(SIGNOFF_FLOW_DIR_cinema) || failed="$$failed cinema"; \
+	$(MAKE) --no-print-directory handoff-revision REVISION=archive FLOW_DIR=$(SIGNOFF_FLOW_DIR_archive) || failed="$$failed archive"; \
+	if [ -n "$$failed" ]; then echo "handoff: FAIL in$$failed, abstracts not compared"; exit 1; fi
+	python3 scripts/compare_abstracts.py build/handoff/cinema build/handoff/archive
+
+handoff-revision: $(HANDOFF_VIEWS)
 	@$(check_models)
 	@ls -l $(HANDOFF_VIEWS) | awk '{printf "handoff: %10d %s\n", $$5, $$NF}'
 
