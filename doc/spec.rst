@@ -781,7 +781,10 @@ flip-flop is swapped for its scan twin after the floorplan, with its scan
 pins left open. After global placement the eight chains are stitched by
 location, and the scan enable reaches the flip-flops through a tree built by
 location (groups of at most 32 pins under a ``buf_4``, at most 20 of those
-under a ``buf_8``). Global placement is timing-driven at a target density of
+under a ``buf_8``). Its groups are formed separately in the south street, the
+band and the north street, so that only the port buffer's net crosses a
+macro row. Grouped by location alone, 19 of its nets crossed the south row in
+the ``archive`` revision, and the south gaps have no track to spare. Global placement is timing-driven at a target density of
 0.70, after every port has its own ``buf_4``. At 0.60 the band alone could
 not hold the logic, and the placer spread it into the streets, whose nets
 then crossed the rows. After the clock tree, ``flow/gap_buffers.py`` gives

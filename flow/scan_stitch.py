@@ -187,6 +187,22 @@ for index, chain in enumerate(chains):
 # The scan enable pins are clustered by location into groups of at most 32, each driven by a
 # buf_4 at its centre. The leaf buffers are grouped the same way under buf_8 branches, which
 # the port buffer drives. Repair then sizes the tree with the rest of the design.
+# Every group keeps to one side of each macro row, so that the tree crosses a row only on the
+# port buffer's net. Clustered by location alone, 19 of its nets crossed the south row
+# (archive revision, flow 2570757), where the gaps have no track to spare.
+core = block.getCoreArea()
+quarter = (core.yMax() - core.yMin()) / 4
+macro_boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+south_row = [box for box in macro_boxes if box.yMin() < core.yMin() + quarter]
+north_row = [box for box in macro_boxes if box.yMax() > core.yMax() - quarter]
+south_middle = (min(box.yMin() for box in south_row) + max(box.yMax() for box in south_row)) / 2
+north_middle = (min(box.yMin() for box in north_row) + max(box.yMax() for box in north_row)) / 2
+
+
+def region_of(point):
+    return 0 if point[1] < south_middle else 2 if point[1] > north_middle else 1
+
+
 def clusters(members, limit):
     if len(members) <= limit:
         return [members]
@@ -197,6 +213,15 @@ def clusters(members, limit):
     ordered = sorted(members, key=lambda member: member[1][axis])
     half = len(ordered) // 2
     return clusters(ordered[:half], limit) + clusters(ordered[half:], limit)
+
+
+def clusters_by_region(members, limit):
+    groups = []
+    for region in range(3):
+        inside = [member for member in members if region_of(member[1]) == region]
+        if inside:
+            groups += clusters(inside, limit)
+    return groups
 
 
 def drive(groups, master_name, prefix):
@@ -228,9 +253,9 @@ for iterm in gate_pins:
     iterm.disconnect()
 pins = [(inst.findITerm("SCE"), location(inst)) for inst in flops]
 pins += [(iterm, location(iterm.getInst())) for iterm in gate_pins]
-leaves = drive(clusters(pins, 32), "sky130_fd_sc_hd__buf_4", "scan_enable_leaf")
-branches = drive(clusters(leaves, 20), "sky130_fd_sc_hd__buf_8", "scan_enable_branch")
-trunks = drive(clusters(branches, 6), "sky130_fd_sc_hd__buf_16", "scan_enable_trunk")
+leaves = drive(clusters_by_region(pins, 32), "sky130_fd_sc_hd__buf_4", "scan_enable_leaf")
+branches = drive(clusters_by_region(leaves, 20), "sky130_fd_sc_hd__buf_8", "scan_enable_branch")
+trunks = drive(clusters_by_region(branches, 6), "sky130_fd_sc_hd__buf_16", "scan_enable_trunk")
 for iterm, _ in trunks:
     iterm.connect(root)
 port_buffers[0].swapMaster(db.findMaster("sky130_fd_sc_hd__buf_16"))
