@@ -362,10 +362,11 @@ middle of a table leaves it without its count beat.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of one revision from its final database
-into ``build/handoff/REVISION/``. ``cinema`` is the default, and
-``make handoff REVISION=archive FLOW_DIR=build/archive/flow`` gives
-``archive``. Each view is a make target of its own. The views are built from
+``make handoff`` writes the views of both revisions, each from its final
+database, into ``build/handoff/cinema/`` and ``build/handoff/archive/``, and
+then fails if their abstracts or pin tables differ. ``make handoff-revision
+REVISION=archive FLOW_DIR=build/archive/flow`` builds one revision's views
+alone. Each view is a make target of its own. The views are built from
 the checkout and the installed tools and are never committed.
 
 ==============  ===================================  ===============================================

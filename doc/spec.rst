@@ -842,7 +842,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed block that go to chip
-integration into ``build/handoff/REVISION/``. Every view is a make target of
+integration into ``build/handoff/REVISION/``, for ``cinema`` and then
+``archive``, and compares the two revisions' abstracts and pin tables
+(``make handoff-revision`` builds one revision). Every view is a make target of
 its own, so a failed stage is rerun alone. The GDS, DEF and netlists are
 copies of the final files that sign-off reads, and the other views are made
 from the same final database.
