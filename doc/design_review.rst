@@ -468,9 +468,15 @@ the memory and PLT sizing consistent.
        top edges (flow 2570757) 267 nets crossed, 121 logic cells stood in
        the gaps, and the default global route stopped at 2,041 overflow,
        157 of it in the gaps and most of the rest on nets turned out of the
-       west gap over the spill and staging memories. Not met.
-     - ``archive`` global routes, flows 0b5fd43 and 2570757
-       (runs/closure.rst)
+       west gap over the spill and staging memories. With the scan enable
+       tree kept to each side of the rows (2b12258) 257 nets cross and a
+       trial global route overflows by 1,417, in the west gap's lower half
+       and the street at its mouth. Holding the gaps free of cells, a
+       min-cut refinement across the row and a 70 um street did not help.
+       Not met, and the floorplan is not frozen.
+     - ``archive`` global routes, flows 0b5fd43 and 2570757, trials at
+       2b12258 (runs/closure.rst, section Archive after the scan enable
+       change)
    * - V12
      - Repair at global route needs a route without overflow, but the best
        trials of the new row left 8 and 1 overflowing cells, and the

@@ -142,9 +142,11 @@ foreach pin $network_pins {
         dict incr tree_cells $name
       }
     }
+    # Antenna diodes on clock nets have no clock pin, so they are left out.
     if {[get_property $pin direction] eq "input" && ![$pin is_top_level_port]} {
       set cell [get_cells -of_objects $pin]
       if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]
+          && ![string match *__diode_* [get_property $cell ref_name]]
           && (![dict exists $worst_pin_slew $name] || $slew > [lindex [dict get $worst_pin_slew $name] 0])} {
         dict set worst_pin_slew $name [list $slew [get_full_name $pin]]
       }

@@ -383,3 +383,74 @@ and 128) and 121 logic cells from the repairs after the tree in the gap rows
 rest on nets turned out of the full west gap over the spill and staging
 memories. ``archive`` needs fewer nets through the gaps, or no logic in
 them, before it can be routed in this outline.
+
+Archive after the scan enable change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These trials ran the ``archive`` netlist to the hold repair after the tree
+(``shift_hold.odb``, 5 or 6 threads) and then ``make congestion
+CONGESTION_ITERATIONS=100``, a global route with the flow's layer
+adjustments that goes on through overflow. The nets crossing the south row
+are counted by the channel buffer stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets crossing the south row
+     - buffers, west and east gap (shares 127, 128)
+     - overflow
+   * - flow 2570757 (above)
+     - 267
+     - 139, 128
+     - 2,041 (flow's global route, stopped)
+   * - gap rows held free of cells at the first legalization (not kept)
+     - 343
+     - 196, 147
+     - not routed
+   * - scan enable tree on each side of the rows (2b12258)
+     - 257
+     - 129, 128
+     - 1,417 (met2 692, met1 398, met3 176, met4 151)
+   * - the same with a 70 um south street (not kept)
+     - 301
+     - 172, 129
+     - 2,889
+   * - ``cinema`` at 2b12258, for comparison
+     - 249
+     - 127, 122
+     - none (flow's global route)
+
+- Holding the gaps free at the first legalization showed what the cells
+  that the legalizer had put there (60 in the south gaps, mostly repair
+  buffers and street registers) were doing: each split a crossing net, and
+  without them 343 nets needed a channel buffer. Counted by pins on both
+  sides of the row after the tree, ``archive`` then has 332 such nets,
+  against 259 in flow 2570757, where those cells split them. The trial was
+  not kept.
+- A min-cut refinement across the row, one cell at a time
+  (Fiduccia-Mattheyses over the cells within 200 um of the row, at global
+  placement), found no single move that removed a crossing and lowered 309
+  crossing nets to 305. Moving the spill writer's 247 registers into the
+  street first raised them to 736, because that unit talks mostly to the
+  band. The crossings belong to the units' interfaces: AXI4 write data (51
+  nets) and addresses (33), the readback tags and beats (59), the staging
+  write port (21), the spill writer (20) and scan (34 before the change),
+  so no placement step removes them.
+- The scan enable tree was grouped by location alone, and 19 of its nets
+  crossed the south row. Grouped within each side (2b12258), only the port
+  buffer's net crosses, and the crossings fell by 10 in each revision.
+  ``cinema`` still routes without overflow.
+- The remaining ``archive`` overflow lies in the lower half of the west gap
+  and in the street at its mouth (``runs/archive-grt.png``), where the west
+  gap's nets turn east along the 60 um street toward the AXI4 master under
+  the readback and staging memories, and on wires that the router then took
+  over the spill and readback memories, where no track exists (1,105 of the
+  1,341 overflow counted by grid cell). A deeper street took more logic
+  into it and doubled the overflow.
+
+The south row carries about 250 crossing nets with its present gaps and
+street, ``cinema`` 249 of them, and ``archive`` needs 257 after the change,
+with more street traffic at the west gap's mouth. ``archive`` therefore
+still has no global route without overflow in this floorplan, and the
+floorplan is not frozen (review finding V11).
