@@ -21,10 +21,39 @@ proc report_slack {label} {
 report_slack before
 report_tns
 
+# ROUTING VIOLATIONS LEFT
+# The newest detailed-route report of the stages before this one lists the violations left in
+# the database. Their nets are routed again in this round from fresh global routes.
+set reports {}
+foreach name {drt_violations drt_violations_antenna eco_func_drt eco_func_drt_antenna} {
+  set report $::env(REPORT_DIR)/$name.rpt
+  if {![string match eco_${mode}_* $name] && [file exists $report]} {
+    lappend reports [list [file mtime $report] $report]
+  }
+}
+set violation_nets [dict create]
+if {$reports ne {}} {
+  set report [lindex [lsort -integer -index 0 $reports] end 1]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of $report not found"
+    }
+    if {![$net isSpecial]} {
+      dict set violation_nets $name $net
+    }
+  }
+  puts "eco: $mode [regexp -all {violation type} $text] routing violations in [file tail $report], [dict size $violation_nets] nets"
+}
+
 # NOTHING TO MEND
 # ECO_ROUNDS = 0 measures only, for a trial whose global route still overflows: there the
 # resizer's incremental routing spent over 25 minutes in maze routing without ending a pass.
-if {$::env(ECO_ROUNDS) == 0 || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0)} {
+if {$::env(ECO_ROUNDS) == 0 || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+                                 && [dict size $violation_nets] == 0)} {
   puts "eco: $mode no change"
   write_db $::env(OUTPUT_DB)
   exit
@@ -84,6 +113,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set nets [dict merge $nets $violation_nets]
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
