@@ -435,9 +435,11 @@ Register clusters
   street) and then bisected along the longer side until a cluster has at most
   24 registers within 120 um and an estimated load of at most 36 fF. At that
   load an ``sdlclkp_4`` keeps the slew at the registers near 110 ps at the
-  typical corner, against sign-off's 150 ps. A cluster up to 20 fF gets an
-  ``sdlclkp_2`` and one up to 8 fF an ``sdlclkp_1``, which brings its delay
-  near that of a full cluster. The original gate serves the first cluster,
+  typical corner, against sign-off's 150 ps. A cluster up to 12 fF gets an
+  ``sdlclkp_2`` and one up to 5 fF an ``sdlclkp_1``, which brings its delay
+  near that of a full cluster. With the earlier limits of 20 and 8 fF, 12
+  registers behind ``sdlclkp_2`` clones of six registers had 153 to 159 ps
+  at tt on the global route of flow 2570757. The original gate serves the first cluster,
   and the clones are named ``<gate>_clone_<n>``.
 
 Regions and gaps
@@ -452,10 +454,15 @@ Regions and gaps
 
 Trim
   Skew left by the structure is trimmed by ``flow/clock_balance.tcl`` with
-  ``clkdlybuf4s15``, ``s25``, ``s50`` and ``clkbuf_1`` cells, first at the
+  ``clkdlybuf4s15_2``, ``s25_2``, ``s50_2`` and ``clkbuf_2`` cells, first at the
   input of a tap whose every branch is early, then at the clock pin of an
   early clone or memory buffer, in up to four passes, until every branch is
-  within 0.12 ns of the latest. A cell is added only where its delay (taken
+  within 0.12 ns of the latest, or as near as the shortest cell allows (no
+  cell has less than about 0.2 ns at ss, so a branch up to 0.28 ns early
+  stays). The drive-2 cells have the delay of the drive-1 cells and half
+  their output slew: ``clkbuf_1`` trims reached 0.21 ns at ss after
+  legalization, and one drove a clone's clock pin at 0.19 ns at tt.
+  A cell is added only where its delay (taken
   near the top of its range) fits the shortfall, so a trim passes the latest
   branch by little if at all. Nothing is added
   between a gate and its registers, since a gate clocked earlier than its

@@ -35,11 +35,13 @@ set block [ord::get_db_block]
 set window 0.12
 # Delays at the slow corner with a clone or tap as load, taken near the top of their range so
 # that a trim never overshoots the latest branch, which would raise the target for the rest.
+# The drive-2 cells have about the delay of the drive-1 cells and half their output slew: the
+# clkbuf_1 trims reached 0.21 ns at ss after legalization, 0.19 ns at a clone at tt.
 set delay_cells {
-  1.05 sky130_fd_sc_hd__clkdlybuf4s50_1
-  0.75 sky130_fd_sc_hd__clkdlybuf4s25_1
-  0.55 sky130_fd_sc_hd__clkdlybuf4s15_1
-  0.28 sky130_fd_sc_hd__clkbuf_1
+  1.05 sky130_fd_sc_hd__clkdlybuf4s50_2
+  0.75 sky130_fd_sc_hd__clkdlybuf4s25_2
+  0.55 sky130_fd_sc_hd__clkdlybuf4s15_2
+  0.28 sky130_fd_sc_hd__clkbuf_2
 }
 
 proc driver_of {pin} {

@@ -9,7 +9,7 @@ trunk_cell = "sky130_fd_sc_hd__clkbuf_16"
 tap_cell = "sky130_fd_sc_hd__clkbuf_16"
 memory_cell = "sky130_fd_sc_hd__clkbuf_4"
 scan_enable_cell = "sky130_fd_sc_hd__buf_8"
-gate_cells = [(0.008, "sky130_fd_sc_hd__sdlclkp_1"), (0.020, "sky130_fd_sc_hd__sdlclkp_2"),
+gate_cells = [(0.005, "sky130_fd_sc_hd__sdlclkp_1"), (0.012, "sky130_fd_sc_hd__sdlclkp_2"),
               (1.0, "sky130_fd_sc_hd__sdlclkp_4")]
 cluster_flops = 24
 cluster_diameter = 120.0               # um, half perimeter
@@ -219,6 +219,8 @@ def sink_pins(net):
 # Every gate is cloned once for each cluster of its registers, and the clone stands at the
 # cluster and drives it directly. A cluster is light enough that an sdlclkp_4 keeps the slew at
 # the registers near 110 ps at the typical corner. The original gate serves the first cluster.
+# An sdlclkp_2 with six registers (about 16 fF) reached 159 ps there on a global route, so the
+# smaller gates serve only lighter clusters.
 gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdlclkp")]
 leaves = {}
 clones = []
