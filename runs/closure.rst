@@ -449,8 +449,59 @@ are counted by the channel buffer stage.
   1,341 overflow counted by grid cell). A deeper street took more logic
   into it and doubled the overflow.
 
+Two more ways of widening the row's passage were tried on both revisions
+(trial worktrees on 6a966ab, 3 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - revision
+     - nets crossing
+     - buffers, west and east gap
+     - overflow
+   * - gaps without rows, channel buffers in the band at each gap's mouth
+     - ``cinema``
+     - 266
+     - 138, 128
+     - none
+   * - the same
+     - ``archive``
+     - 340
+     - 207, 133
+     - 2,183
+   * - met4 straps kept out of the gaps (power grid only)
+     - both
+     -
+     -
+     - not routed: the power grid falls apart
+
+- Without rows in the gaps no cell splits a crossing net, so every one needs
+  a channel buffer, and the west gap is asked for 207. The crossings rose by
+  17 (``cinema``) and 83 (``archive``), and the ``archive`` overflow rose
+  from 1,417 to 2,183.
+- The met4 straps in the south gaps are the only vertical supply path
+  between the south street and the band: met5 runs east-west, and the
+  memories' rings end at the row. Kept out of the gaps (a met4 obstruction
+  during ``pdngen``, or cut afterwards), they leave everything north of the
+  row unconnected (``PSM-0069``, band rails from y = 503 um up), which the
+  sign-off's grid check would fail. They stay. Global routing charges them
+  4 to 5 tracks in each of the two 6.9 um columns that they cross (16 to 18
+  tracks against 20 to 21 beside them), not the whole column.
+- Forcing units into the street before the passes of the min-cut
+  refinement made things worse: the spill writer's queue (132 registers)
+  with the AXI4 write and address skid registers gave 365 crossings after a
+  seeded global placement (309 without), and the PLT writer's 664 registers
+  383 even with the logic between them moved along.
+
 The south row carries about 250 crossing nets with its present gaps and
 street, ``cinema`` 249 of them, and ``archive`` needs 257 after the change,
-with more street traffic at the west gap's mouth. ``archive`` therefore
-still has no global route without overflow in this floorplan, and the
-floorplan is not frozen (review finding V11).
+with more street traffic at the west gap's mouth. Global routing counts
+about 150 tracks in each south gap, of which the channel buffers of its
+crossing nets and the side pins of its two memories (about 16 to 20 nets
+to the address and control pins of the ports facing the gap) take nearly
+all. ``archive`` therefore still has no global route without overflow in
+this floorplan, and the floorplan is not frozen (review finding V11). What
+is left is to cross the row with fewer nets (the PLT writer's requests to
+the AXI4 master and the spill path share the west gap) or to give the row
+more passage, which changes the floorplan of both revisions.
