@@ -505,3 +505,69 @@ this floorplan, and the floorplan is not frozen (review finding V11). What
 is left is to cross the row with fewer nets (the PLT writer's requests to
 the AXI4 master and the spill path share the west gap) or to give the row
 more passage, which changes the floorplan of both revisions.
+
+Flow 64c6ed7: scan enable and clock changes at global route
+-----------------------------------------------------------
+
+The flow of 64c6ed7 (RTL 087fcff, default settings, 6 threads to global
+route) adds three changes to that of flow 2570757: the scan enable tree kept
+to each side of the macro rows, drive-2 trim cells, and smaller loads for
+the drive-1 and drive-2 gate clones (doc/spec.rst, section Clock tree).
+249 nets cross the south row (127 and 122 channel buffers against 259), and
+the global route has no overflow.
+
+The clock, measured by ``flow/clock_report.tcl`` with ``GLOBAL_ROUTE=1`` on
+``grt.odb`` (``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - flow 2570757, ss
+     - flow 64c6ed7, ss
+     - flow 64c6ed7, tt
+   * - ``clk`` insertion
+     - 3.5
+     - 3.453
+     - 3.264
+     - 1.875
+   * - ``clk`` skew
+     - 0.6
+     - 0.585
+     - 0.483
+     - 0.248
+   * - ``clk`` port registers
+     - 0.25
+     - 0.276 (``axi_awvalid_reg``)
+     - 0.257 (``beat_data[5]_reg``)
+     - 0.104
+   * - ``clk`` clock-pin slew at tt
+     - 0.150
+     -
+     -
+     - 0.143 (0.194 at a clone behind a ``clkbuf_1`` trim in 2570757)
+
+The port registers still miss by 7 ps. They are the latest sinks (the
+AXI4 read beats in the south street and the west ingest registers), and
+the mean lies 0.28 ns below the latest sink, because no trim cell is shorter
+than about 0.2 ns at ss and a branch up to 0.28 ns early is left as it is.
+A smaller trim window changes nothing for the same reason (trial, identical
+trim log). Trimming again on global-route parasitics was tried with the
+stage's own script and diverged: each pass added over 700 cells and moved
+the latest branch from 3.45 to 3.75 ns (trial on ``grt.odb`` of flow
+2570757), so it is not in the flow.
+
+Setup before repair was -1.36 ns (TNS -83.9 ns). The stage's last report,
+after repair and 3,705 antenna diodes, reads -0.42 ns (TNS -29.9 ns) on the
+incremental routes, while a fresh global route of the same database reads
++0.004 ns and TNS 0 (worst path ``u_header_output.info_out[0]_reg`` to
+``u_header_coder.head[47]_reg``), and hold +0.06 ns. The antenna reroutes
+leave detours in the incremental routes that the detailed router need not
+follow. Utilization with the tree, repair and diodes is 53.7%
+(``scripts/check_floorplan.py``).
+
+Detailed routing of this database runs with 14 threads (``make route
+THREADS=14``), since the routes of flow 2570757 took 2 hours 11 minutes for
+31 iterations at 8 threads; that run was stopped at its 21st iteration (4
+met1 shorts, as in its first attempt) for this one.
