@@ -827,12 +827,17 @@ congestion iterations. met1 carries the cells' pin access. met2 and met4
 carry the traffic through the row gaps, where there are no logic pins, and
 the lower derating matches the gaps to the tracks that the detailed router
 can use there. Antenna repair puts ``diode_2`` cells and jumpers on
-the global routes (five rounds, 30% margin on the ratio). Detailed routing
-is followed by an ECO stage in each mode (``flow/eco.tcl``): slack is taken
+the global routes (five rounds, 30% margin on the ratio). The detailed
+route (64 iterations) is saved by a stage of its own, since it takes hours,
+and an antenna stage (``flow/antenna.tcl``) then routes globally again, puts
+diodes on the nets that still break the rule (10% margin), routes their nets
+in detail and places the filler cells. An ECO stage in each mode follows
+(``flow/eco.tcl``): slack is taken
 on extracted wires at both corners, and a mode that fails gets one round of
 repair on global-route parasitics with incremental global routing, the
-changed nets' wires destroyed and routed again, and antenna repair. Then
-come filler cells, the kit's metal fill rules (``fill.json`` of the
+changed nets' wires destroyed and routed again, and antenna repair. The
+nets of routing violations that the earlier stages left are routed again in
+the same round. Then come the kit's metal fill rules (``fill.json`` of the
 platform) and a GDS that KLayout merges from the routed DEF and the cell and
 memory layouts, with the DEF fill mapped to the kit's fill layers (36/28,
 41/28, 34/28, 51/28, 59/28) and a run-time copy of the platform's technology

@@ -228,20 +228,28 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 .PHONY: grt
 grt: $(FLOW_DIR)/grt.odb
 
-# DETAILED ROUTE AND FILL CELLS
+# DETAILED ROUTE
 DRT_END_ITER       ?= 64
-DRT_ANTENNA_ROUNDS ?= 1
 
 $(FLOW_DIR)/route.key: FORCE | $(FLOW_DIR)/grt.odb
-	$(call write_key,flow/detail_route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.guide,DRT_END_ITER DRT_ANTENNA_ROUNDS)
+	$(call write_key,flow/detail_route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.guide,DRT_END_ITER)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 	$(call run_openroad,$(FLOW_DIR)/grt.odb,flow/detail_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
-	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide \
-	  DRT_END_ITER=$(DRT_END_ITER) DRT_ANTENNA_ROUNDS=$(DRT_ANTENNA_ROUNDS))
+	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide DRT_END_ITER=$(DRT_END_ITER))
+
+# ANTENNA ROUND AND FILL CELLS
+DRT_ANTENNA_ROUNDS ?= 1
+
+$(FLOW_DIR)/antenna.key: FORCE | $(FLOW_DIR)/route.odb
+	$(call write_key,flow/antenna.tcl flow/grt_layers.tcl flow/common.tcl $(FLOW_DIR)/route.odb,DRT_END_ITER DRT_ANTENNA_ROUNDS)
+
+$(FLOW_DIR)/antenna.odb: $(FLOW_DIR)/antenna.key
+	$(call run_openroad,$(FLOW_DIR)/route.odb,flow/antenna.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
+	  REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER) DRT_ANTENNA_ROUNDS=$(DRT_ANTENNA_ROUNDS))
 
 .PHONY: route
-route: $(FLOW_DIR)/route.odb
+route: $(FLOW_DIR)/antenna.odb
 
 # ECO ON THE ROUTED DATABASE
 # Slack is measured on extracted wires, in each mode at both corners. A mode with a failing
@@ -250,11 +258,11 @@ route: $(FLOW_DIR)/route.odb
 RCX_RULES  := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 ECO_ROUNDS ?= 1
 
-$(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/route.odb
-	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/route.odb,SETUP_MARGIN HOLD_MARGIN DRT_END_ITER ECO_ROUNDS)
+$(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/antenna.odb
+	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN HOLD_MARGIN DRT_END_ITER ECO_ROUNDS)
 
 $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
-	$(call run_openroad,$(FLOW_DIR)/route.odb,flow/eco.tcl,SDC=$(SDC_FUNC) MODE=func $(POST_CTS_ENV) \
+	$(call run_openroad,$(FLOW_DIR)/antenna.odb,flow/eco.tcl,SDC=$(SDC_FUNC) MODE=func $(POST_CTS_ENV) \
 	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
 	@grep "^eco:" $(@:.odb=.log)
 
