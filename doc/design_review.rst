@@ -367,8 +367,11 @@ north gaps (about 262 nets against 684 tracks) and the ``ring_clk`` tree
        global route (skew 0.844 ns). With the swapped row and channel
        buffers the same tree gave 3.453 ns and 0.585 ns at global route
        (flow 2570757), within the limits, but detailed routing still adds
-       to it. The trunk's non-default rule stays off.
-     - clock report on the routed SPEF
+       to it. With drive-2 trim cells and lighter small clones (flow
+       64c6ed7) it gave 3.264 ns and 0.483 ns at global route. The trunk's
+       non-default rule stays off.
+     - clock report at global route, flows 2570757 and 64c6ed7; on the
+       routed SPEF not yet
    * - V2
      - At ss, a gate clone on its largest cluster gives about 200 ps of
        slew, and the root and feeder outputs about 0.6 ns.
@@ -376,7 +379,12 @@ north gaps (about 262 nets against 684 tracks) and the ``ring_clk`` tree
      - The requirements' clock slew limit is judged by sign-off at the
        typical corner on clock pins, where the largest cluster gives
        121 ps. The trunk slew at ss is held by the SDC's 0.75 ns limit.
-     - sign-off ``clocks`` and ``electrical``
+       On the global route of flow 2570757 at tt, 12 register pins behind
+       ``sdlclkp_2`` clones (up to 159 ps) and two clones behind
+       ``clkbuf_1`` trims (up to 194 ps) were over 150 ps. Smaller loads for
+       the small clones and drive-2 trims gave 143 ps (flow 64c6ed7).
+     - sign-off ``clocks`` and ``electrical``; clock report at tt at global
+       route, flows 2570757 and 64c6ed7
    * - V3
      - The gaps cannot carry all 429 crossing nets, and the memories leave
        no vertical track above them (met4 is 97.8% blocked).
