@@ -101,6 +101,8 @@ run         insertion  mean arrival   skew    port         ``ring_clk``
 limit       3.5                       0.6     0.25         3.5
 A, ss       3.207
 B, ss       3.453      3.110          0.585   0.276        2.003
+D, ss       3.264      2.982          0.483   0.257        2.018
+D, tt       1.875      1.747          0.248   0.104        1.160
 C, ss       7.133                     2.626   1.024        2.824
 C, ff       2.544                     0.921   0.362
 ==========  =========  =============  ======  ===========  ============
@@ -109,7 +111,9 @@ Figures are in ns, and every column but the last is for ``clk``. Row A is
 the closure tree at placement, as the tree stage gives its latest branch,
 and row B the same tree on its global route, both flow 2570757
 (runs/closure.rst). The port registers miss their limit there
-(``axi_awvalid_reg``). Row C is the first run's routed tree on its sign-off
+(``axi_awvalid_reg``). Row D is the tree of flow 64c6ed7, with drive-2
+trim cells, on its global route, where the port registers still miss by
+7 ps (``beat_data[5]_reg``) and the clock-pin slew at tt is 0.143 ns. Row C is the first run's routed tree on its sign-off
 SPEF (runs/final-run.rst), a tree that has since been replaced. Rows B and C
 are measured by ``flow/clock_report.tcl`` in ``func``, and an empty cell is
 a figure not on record. The closure tree has not yet been
