@@ -558,6 +558,18 @@ stage's own script and diverged: each pass added over 700 cells and moved
 the latest branch from 3.45 to 3.75 ns (trial on ``grt.odb`` of flow
 2570757), so it is not in the flow.
 
+A trial with the ``clkbuf_2`` trim entered at 0.20 ns instead of 0.28 ns
+(it measured 0.20 to 0.32 ns on the tree stage's database) trims branches
+from 0.20 ns early, at the risk of passing the latest by up to 0.12 ns. It
+added about 560 trim cells, and at placement raised the mean arrival from
+2.994 to 3.060 ns for a latest sink 22 ps later. On its own global route
+(trial of f8e954f, same placement as flow 64c6ed7) the port registers
+pass (0.227 ns at ss, 0.112 ns at tt), but insertion rose to 3.369 ns at ss
+(0.13 ns left before detailed routing), and at tt every arrival moved 0.35
+ns later with the slew at the first feeder's input at 0.847 ns against
+0.513 ns, which is not explained yet. The entry stays at 0.28 ns until
+that is understood.
+
 Setup before repair was -1.36 ns (TNS -83.9 ns). The stage's last report,
 after repair and 3,705 antenna diodes, reads -0.42 ns (TNS -29.9 ns) on the
 incremental routes, while a fresh global route of the same database reads
