@@ -567,8 +567,13 @@ added about 560 trim cells, and at placement raised the mean arrival from
 pass (0.227 ns at ss, 0.112 ns at tt), but insertion rose to 3.369 ns at ss
 (0.13 ns left before detailed routing), and at tt every arrival moved 0.35
 ns later with the slew at the first feeder's input at 0.847 ns against
-0.513 ns, which is not explained yet. The entry stays at 0.28 ns until
-that is understood.
+0.513 ns. With placement parasitics both databases give the same root path
+(0.432 ns at that pin at tt), so the difference lies in the root net's
+global route, which the clock report makes afresh: the root net is the
+longest clock net (1,502 um half perimeter along the south street), and
+its route changed with the trim cells around it. The entry stays at
+0.28 ns until the root and feeder nets have a route that does not move
+(a non-default rule, or routed ahead of the rest).
 
 Setup before repair was -1.36 ns (TNS -83.9 ns). The stage's last report,
 after repair and 3,705 antenna diodes, reads -0.42 ns (TNS -29.9 ns) on the
@@ -579,7 +584,31 @@ leave detours in the incremental routes that the detailed router need not
 follow. Utilization with the tree, repair and diodes is 53.7%
 (``scripts/check_floorplan.py``).
 
-Detailed routing of this database runs with 14 threads (``make route
-THREADS=14``), since the routes of flow 2570757 took 2 hours 11 minutes for
-31 iterations at 8 threads; that run was stopped at its 21st iteration (4
-met1 shorts, as in its first attempt) for this one.
+Detailed routing of this database ran with 14 threads (the route stage
+alone, as split at 76d8f8f), since the routes of flow 2570757 took 2 hours
+11 minutes for 31 iterations at 8 threads; that run was stopped at its 21st
+iteration (4 met1 shorts, as in its first attempt) for this one. The
+router's own counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iterations
+     - violations after the last
+     - elapsed
+   * - 0 to 3
+     - 55,054, 38,827, 36,724, 14,239
+     - 28 min
+   * - 4 to 10
+     - 6,145 down to 683
+     - 44 min
+   * - 11 to 19
+     - 533 down to 48 (met1 and met2 shorts and spacing)
+     - 33 min
+
+From about the 12th iteration each pass ran on one core (CPU time equal to
+elapsed time), so more threads no longer help, and a pass took 2 to 3
+minutes. The route had not ended when the session's runs had to stop, so
+this run has no routed database. The stage now writes its violations every
+eighth iteration (8898784), so that the last ones are known before the
+stage ends.
