@@ -126,12 +126,12 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 639,801 (with 3,707 diodes, taps included), 53.6%
    * - `closure`_ (flow 64c6ed7)
      - 087fcff
-     - global route with repair and antenna repair; detailed route (14 threads) at 48 violations after 20 iterations when stopped
+     - detailed route without violations (33rd iteration, 2 h 15 min at 14 threads); 110 antenna nets left for the antenna stage
      - -1.36 before repair, -0.42 after on the stage's incremental routes, +0.004 on a fresh global route (ss)
      - -29.89 on the stage's routes, 0.00 fresh
      - +0.06 (ss, global route)
      - 0
-     - 48 after 20 iterations (router)
+     - 0 after the 33rd iteration (router)
      - 640,876 (taps included), 53.7%
 
 .. _hull-points: hull-points.rst

@@ -587,8 +587,10 @@ follow. Utilization with the tree, repair and diodes is 53.7%
 Detailed routing of this database ran with 14 threads (the route stage
 alone, as split at 76d8f8f), since the routes of flow 2570757 took 2 hours
 11 minutes for 31 iterations at 8 threads; that run was stopped at its 21st
-iteration (4 met1 shorts, as in its first attempt) for this one. The
-router's own counts:
+iteration (4 met1 shorts, as in its first attempt) for this one. This route
+ended without a violation after the router's 33rd iteration, in 2 hours 15
+minutes (8 hours 48 minutes of CPU time), with 2,858,462 um of wire and
+482,663 vias. The router's own counts:
 
 .. list-table::
    :header-rows: 1
@@ -602,13 +604,14 @@ router's own counts:
    * - 4 to 10
      - 6,145 down to 683
      - 44 min
-   * - 11 to 19
-     - 533 down to 48 (met1 and met2 shorts and spacing)
+   * - 11 to 18
+     - 533 down to 47 (met1 and met2 shorts and spacing)
      - 33 min
+   * - 25 and 33, and the passes between
+     - 30, 15, 10, 6, 1, then none
+     - 30 min
 
 From about the 12th iteration each pass ran on one core (CPU time equal to
-elapsed time), so more threads no longer help, and a pass took 2 to 3
-minutes. The route had not ended when the session's runs had to stop, so
-this run has no routed database. The stage now writes its violations every
-eighth iteration (8898784), so that the last ones are known before the
-stage ends.
+elapsed time), so more threads no longer help there, and a pass took 2 to 3
+minutes. After routing, ``check_antennas`` finds 110 nets over the ratio
+(152 pins), which the antenna stage takes next.
