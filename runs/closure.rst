@@ -614,4 +614,10 @@ minutes (8 hours 48 minutes of CPU time), with 2,858,462 um of wire and
 From about the 12th iteration each pass ran on one core (CPU time equal to
 elapsed time), so more threads no longer help there, and a pass took 2 to 3
 minutes. After routing, ``check_antennas`` finds 110 nets over the ratio
-(152 pins), which the antenna stage takes next.
+(152 pins). The antenna stage (9c19900, 14 threads) routed globally again,
+put 370 diodes on 129 nets and destroyed those nets' wires, and the detailed
+router then stopped with ``DRT-1231``: the pin
+``u_dram_interface.u_axi_master.order[20]_reg/RESET_B`` has no access point.
+The same stop came on the first run's route (verification notes, section
+ECO stage). The routed database of this flow is kept; the antenna stage has
+to be mended before the ECO stages, the GDS and a sign-off run can follow.
