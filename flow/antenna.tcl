@@ -53,8 +53,34 @@ if {$::env(DRT_ANTENNA_ROUNDS) > 0 && [ant::antenna_violation_count] > 0} {
     }
   }
   puts "antenna: [dict size $nets] nets with new diodes routed again"
-  detailed_route -output_drc $::env(REPORT_DIR)/drt_violations_antenna.rpt \
-    -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+
+  # The router can stop at the start with DRT-1231 on a pin of a net that was not touched (a
+  # reset pin beside no new diode in both trials). That net's wires are destroyed and the route
+  # is run again, as for an ECO.
+  set blocked {}
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORT_DIR)/drt_violations_antenna.rpt \
+        -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin]
+        || [lsearch -exact $blocked $inst_name/$pin] >= 0 || [llength $blocked] >= 20} {
+      error $message
+    }
+    lappend blocked $inst_name/$pin
+    set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "antenna: DRT-1231 on $inst_name/$pin, net [$net getName] routed again"
+  }
+  puts "antenna: [llength $blocked] nets routed again after DRT-1231"
   check_antennas
 }
 
