@@ -54,33 +54,43 @@ if {$::env(DRT_ANTENNA_ROUNDS) > 0 && [ant::antenna_violation_count] > 0} {
   }
   puts "antenna: [dict size $nets] nets with new diodes routed again"
 
-  # The router can stop at the start with DRT-1231 on a pin of a net that was not touched (a
-  # reset pin beside no new diode in both trials). That net's wires are destroyed and the route
-  # is run again, as for an ECO.
+  # The router can stop in its first pass with DRT-1231 on a pin of a net that was not touched
+  # (a reset pin beside no new diode, twice), and a second route in the same session then
+  # keeps the stopped pass's violations. So the pin is written to a file and the stage ends;
+  # make runs it again, and that attempt removes the wires of every net in the file first.
+  set blocked_file $::env(REPORT_DIR)/antenna_blocked.txt
   set blocked {}
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::env(REPORT_DIR)/drt_violations_antenna.rpt \
-        -droute_end_iter $::env(DRT_END_ITER) -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin]
-        || [lsearch -exact $blocked $inst_name/$pin] >= 0 || [llength $blocked] >= 20} {
-      error $message
-    }
-    lappend blocked $inst_name/$pin
+  if {[file exists $blocked_file]} {
+    set stream [open $blocked_file]
+    set blocked [split [string trim [read $stream]] "\n"]
+    close $stream
+  }
+  foreach entry $blocked {
+    regexp {^(\S+)/(\S+)$} $entry -> inst_name pin
     set net [[[$block findInst $inst_name] findITerm $pin] getNet]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    puts "antenna: DRT-1231 on $inst_name/$pin, net [$net getName] routed again"
+    puts "antenna: net [$net getName] of $entry routed again"
   }
-  puts "antenna: [llength $blocked] nets routed again after DRT-1231"
+
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORT_DIR)/drt_violations_antenna.rpt \
+      -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> entry]
+        && [lsearch -exact $blocked $entry] < 0} {
+      set stream [open $blocked_file a]
+      puts $stream $entry
+      close $stream
+      puts "antenna: blocked $entry"
+    }
+    error $message
+  }
   check_antennas
 }
 

@@ -244,9 +244,20 @@ DRT_ANTENNA_ROUNDS ?= 1
 $(FLOW_DIR)/antenna.key: FORCE | $(FLOW_DIR)/route.odb
 	$(call write_key,flow/antenna.tcl flow/grt_layers.tcl flow/common.tcl $(FLOW_DIR)/route.odb,DRT_END_ITER DRT_ANTENNA_ROUNDS)
 
+# An attempt that stops on a blocked pin (DRT-1231) names it in antenna_blocked.txt, and the
+# next attempt routes that pin's net again, up to ANTENNA_ATTEMPTS in all.
+ANTENNA_ATTEMPTS ?= 6
+
 $(FLOW_DIR)/antenna.odb: $(FLOW_DIR)/antenna.key
-	$(call run_openroad,$(FLOW_DIR)/route.odb,flow/antenna.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
-	  REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER) DRT_ANTENNA_ROUNDS=$(DRT_ANTENNA_ROUNDS))
+	@mkdir -p $(FLOW_DIR)/reports; rm -f $(FLOW_DIR)/reports/antenna_blocked.txt
+	@for attempt in $$(seq $(ANTENNA_ATTEMPTS)); do \
+	  echo "antenna: attempt $$attempt"; \
+	  $(OPENROAD_ENV) INPUT_DB=$(FLOW_DIR)/route.odb OUTPUT_DB=$@ SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
+	    REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER) DRT_ANTENNA_ROUNDS=$(DRT_ANTENNA_ROUNDS) \
+	    openroad -exit -no_splash -no_init -threads $(THREADS) flow/antenna.tcl > $(@:.odb=.log) 2>&1 && exit 0; \
+	  cp $(@:.odb=.log) $(@:.odb=_$$attempt.log); \
+	  grep -q "^antenna: blocked" $(@:.odb=.log) || { tail -30 $(@:.odb=.log); exit 1; }; \
+	done; echo "antenna: still blocked after $(ANTENNA_ATTEMPTS) attempts"; exit 1
 
 .PHONY: route
 route: $(FLOW_DIR)/antenna.odb
