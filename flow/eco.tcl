@@ -114,6 +114,19 @@ foreach inst [$block getInsts] {
   }
 }
 set nets [dict merge $nets $violation_nets]
+
+# A net on a pin that a route of an earlier stage or attempt found without an access point
+# (DRT-1231) is routed again, since the router stops on its old wires.
+foreach file [glob -nocomplain $::env(REPORT_DIR)/*_blocked.txt] {
+  set stream [open $file]
+  foreach entry [split [string trim [read $stream]] "\n"] {
+    if {[regexp {^(\S+)/(\S+)$} $entry -> inst_name pin]} {
+      set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+      dict set nets [$net getName] $net
+    }
+  }
+  close $stream
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -123,11 +136,28 @@ dict for {name net} $nets {
 puts "eco: $mode $changed cells added or resized, [dict size $nets] nets to route again"
 
 # ROUTE AND FILL AGAIN
-detailed_route -output_drc $::env(REPORT_DIR)/eco_${mode}_drt.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+# A stop on a pin without an access point names the pin for the next attempt (see flow.mk).
+proc route {report} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORT_DIR)/$report -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> entry]} {
+      set stream [open $::env(REPORT_DIR)/eco_$::mode\_blocked.txt a]
+      puts $stream $entry
+      close $stream
+      puts "eco: blocked $entry"
+    }
+    error $message
+  }
+}
+route eco_${mode}_drt.rpt
 check_antennas
 if {[ant::antenna_violation_count] > 0} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  detailed_route -output_drc $::env(REPORT_DIR)/eco_${mode}_drt_antenna.rpt -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+  route eco_${mode}_drt_antenna.rpt
   check_antennas
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -101,6 +101,21 @@ define run_openroad
 	  || (tail -30 $(@:.odb=.log); exit 1)
 endef
 
+# A routing stage that stops on a pin without an access point (DRT-1231) names it in
+# reports/NAME_blocked.txt, and make runs the stage again, whose next attempt routes that
+# pin's net again, up to ROUTE_ATTEMPTS in all.
+ROUTE_ATTEMPTS ?= 6
+define run_openroad_attempts
+	@mkdir -p $(FLOW_DIR)/reports; rm -f $(FLOW_DIR)/reports/$(3)_blocked.txt
+	@for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
+	  echo "$(3): attempt $$attempt"; \
+	  $(OPENROAD_ENV) INPUT_DB=$(1) OUTPUT_DB=$@ $(4) \
+	    openroad -exit -no_splash -no_init -threads $(THREADS) $(2) > $(@:.odb=.log) 2>&1 && exit 0; \
+	  cp $(@:.odb=.log) $(@:.odb=_$$attempt.log); \
+	  grep -qE "^(antenna|eco): blocked" $(@:.odb=.log) || { tail -30 $(@:.odb=.log); exit 1; }; \
+	done; echo "$(3): still blocked after $(ROUTE_ATTEMPTS) attempts"; exit 1
+endef
+
 # SCAN REPLACEMENT
 $(FLOW_DIR)/scan.key: FORCE | $(FLOW_DIR)/floorplan.odb
 	$(call write_key,flow/scan_replace.py $(FLOW_DIR)/floorplan.odb,)
@@ -244,20 +259,9 @@ DRT_ANTENNA_ROUNDS ?= 1
 $(FLOW_DIR)/antenna.key: FORCE | $(FLOW_DIR)/route.odb
 	$(call write_key,flow/antenna.tcl flow/grt_layers.tcl flow/common.tcl $(FLOW_DIR)/route.odb,DRT_END_ITER DRT_ANTENNA_ROUNDS)
 
-# An attempt that stops on a blocked pin (DRT-1231) names it in antenna_blocked.txt, and the
-# next attempt routes that pin's net again, up to ANTENNA_ATTEMPTS in all.
-ANTENNA_ATTEMPTS ?= 6
-
 $(FLOW_DIR)/antenna.odb: $(FLOW_DIR)/antenna.key
-	@mkdir -p $(FLOW_DIR)/reports; rm -f $(FLOW_DIR)/reports/antenna_blocked.txt
-	@for attempt in $$(seq $(ANTENNA_ATTEMPTS)); do \
-	  echo "antenna: attempt $$attempt"; \
-	  $(OPENROAD_ENV) INPUT_DB=$(FLOW_DIR)/route.odb OUTPUT_DB=$@ SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
-	    REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER) DRT_ANTENNA_ROUNDS=$(DRT_ANTENNA_ROUNDS) \
-	    openroad -exit -no_splash -no_init -threads $(THREADS) flow/antenna.tcl > $(@:.odb=.log) 2>&1 && exit 0; \
-	  cp $(@:.odb=.log) $(@:.odb=_$$attempt.log); \
-	  grep -q "^antenna: blocked" $(@:.odb=.log) || { tail -30 $(@:.odb=.log); exit 1; }; \
-	done; echo "antenna: still blocked after $(ANTENNA_ATTEMPTS) attempts"; exit 1
+	$(call run_openroad_attempts,$(FLOW_DIR)/route.odb,flow/antenna.tcl,antenna,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
+	  REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER) DRT_ANTENNA_ROUNDS=$(DRT_ANTENNA_ROUNDS))
 
 .PHONY: route
 route: $(FLOW_DIR)/antenna.odb
@@ -273,7 +277,7 @@ $(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/antenna.odb
 	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN HOLD_MARGIN DRT_END_ITER ECO_ROUNDS)
 
 $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
-	$(call run_openroad,$(FLOW_DIR)/antenna.odb,flow/eco.tcl,SDC=$(SDC_FUNC) MODE=func $(POST_CTS_ENV) \
+	$(call run_openroad_attempts,$(FLOW_DIR)/antenna.odb,flow/eco.tcl,eco_func,SDC=$(SDC_FUNC) MODE=func $(POST_CTS_ENV) \
 	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
 	@grep "^eco:" $(@:.odb=.log)
 
@@ -281,7 +285,7 @@ $(FLOW_DIR)/eco_shift.key: FORCE | $(FLOW_DIR)/eco_func.odb
 	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN DRT_END_ITER ECO_ROUNDS)
 
 $(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/eco_shift.key
-	$(call run_openroad,$(FLOW_DIR)/eco_func.odb,flow/eco.tcl,SDC=$(SDC_SHIFT) MODE=shift $(POST_CTS_ENV) \
+	$(call run_openroad_attempts,$(FLOW_DIR)/eco_func.odb,flow/eco.tcl,eco_shift,SDC=$(SDC_SHIFT) MODE=shift $(POST_CTS_ENV) \
 	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
 	@grep "^eco:" $(@:.odb=.log)
 
