@@ -254,14 +254,19 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
 	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide DRT_END_ITER=$(DRT_END_ITER))
 
 # ANTENNA ROUND AND FILL CELLS
+# A route of the routed database ends at the 33rd iteration, where the first route of flow
+# 64c6ed7 ended clean and its antenna round was left with 3 violations. That round spent over
+# 30 minutes in one pass after its 41st iteration without a change, and the ECO stage routes
+# the nets of leftover violations again.
 DRT_ANTENNA_ROUNDS ?= 1
+ECO_DRT_END_ITER   ?= 33
 
 $(FLOW_DIR)/antenna.key: FORCE | $(FLOW_DIR)/route.odb
-	$(call write_key,flow/antenna.tcl flow/grt_layers.tcl flow/common.tcl $(FLOW_DIR)/route.odb,DRT_END_ITER DRT_ANTENNA_ROUNDS)
+	$(call write_key,flow/antenna.tcl flow/grt_layers.tcl flow/common.tcl $(FLOW_DIR)/route.odb,ECO_DRT_END_ITER DRT_ANTENNA_ROUNDS)
 
 $(FLOW_DIR)/antenna.odb: $(FLOW_DIR)/antenna.key
 	$(call run_openroad_attempts,$(FLOW_DIR)/route.odb,flow/antenna.tcl,antenna,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
-	  REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER) DRT_ANTENNA_ROUNDS=$(DRT_ANTENNA_ROUNDS))
+	  REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(ECO_DRT_END_ITER) DRT_ANTENNA_ROUNDS=$(DRT_ANTENNA_ROUNDS))
 
 .PHONY: route
 route: $(FLOW_DIR)/antenna.odb
@@ -274,19 +279,19 @@ RCX_RULES  := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 ECO_ROUNDS ?= 1
 
 $(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/antenna.odb
-	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN HOLD_MARGIN DRT_END_ITER ECO_ROUNDS)
+	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS)
 
 $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
 	$(call run_openroad_attempts,$(FLOW_DIR)/antenna.odb,flow/eco.tcl,eco_func,SDC=$(SDC_FUNC) MODE=func $(POST_CTS_ENV) \
-	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
+	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
 	@grep "^eco:" $(@:.odb=.log)
 
 $(FLOW_DIR)/eco_shift.key: FORCE | $(FLOW_DIR)/eco_func.odb
-	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN DRT_END_ITER ECO_ROUNDS)
+	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS)
 
 $(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/eco_shift.key
 	$(call run_openroad_attempts,$(FLOW_DIR)/eco_func.odb,flow/eco.tcl,eco_shift,SDC=$(SDC_SHIFT) MODE=shift $(POST_CTS_ENV) \
-	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
+	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
 	@grep "^eco:" $(@:.odb=.log)
 
 .PHONY: eco
