@@ -831,7 +831,16 @@ the global routes (five rounds, 30% margin on the ratio). The detailed
 route (64 iterations) is saved by a stage of its own, since it takes hours,
 and an antenna stage (``flow/antenna.tcl``) then routes globally again, puts
 diodes on the nets that still break the rule (10% margin), routes their nets
-in detail and places the filler cells. An ECO stage in each mode follows
+in detail and places the filler cells. Routes of the routed database (the
+antenna stage and the ECO rounds) end at the 33rd iteration
+(``ECO_DRT_END_ITER``), and their leftover violations go to the next ECO
+round. The router's pin access counts four pins without an access point
+(``stdCellPinNoAp``) in every route of this block. A first route connects
+them from fresh guides, but a later route that loads an old wire onto such a
+pin stops with ``DRT-1231``.
+The stage then writes the pin to ``reports/<stage>_blocked.txt`` and ends,
+and make runs it again (up to ``ROUTE_ATTEMPTS`` times), each attempt
+destroying the wires of every net in those files before routing. An ECO stage in each mode follows
 (``flow/eco.tcl``): slack is taken
 on extracted wires at both corners, and a mode that fails gets one round of
 repair on global-route parasitics with incremental global routing, the

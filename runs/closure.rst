@@ -621,3 +621,74 @@ router then stopped with ``DRT-1231``: the pin
 The same stop came on the first run's route (verification notes, section
 ECO stage). The routed database of this flow is kept; the antenna stage has
 to be mended before the ECO stages, the GDS and a sign-off run can follow.
+
+Archive: the south gaps' met2
+-----------------------------
+
+The overflow of the ``archive`` trial route at 2b12258 (1,417) lies mostly
+over the memories on both sides of the south gaps, where capacity is zero
+(1,105 of 1,341 overflowing grid cells, from about 50 nets), and in the
+lower halves of the gaps, which are short by one or two tracks in most grid
+cells. The gaps are full, and the router pushes the last nets over the
+memories. Each gap takes about 130 channel buffers in both revisions (127
+and 122 in ``cinema``, 129 and 128 in ``archive``), so the two netlists need
+nearly the same passage. The difference lies in the nets at the gaps' lower
+ends (the staging memory's write address in the west gap, the readback
+memory's in the east gap) and in the street beside them.
+
+Traced through buffers to their registers, the channel buffers of the west
+gap carry in ``cinema`` mainly the spill writer's input beat to its output
+queue (64 nets, the queue standing in the street beside the spill memory's
+read port) and the queue's AXI4 write beat and address toward the AXI4
+master (26). In ``archive`` the queue stands in the band, and the west gap
+carries its output (26 and more) and the PLT writer's requests to the AXI4
+master (about 20, and 8 more in the east gap). The input beat bypasses the
+spill memory when the memory holds nothing, which is what gives the spill
+path a beat per cycle, so it cannot be taken out without halving the spill
+rate (review finding T4).
+
+All trials below start from the ``archive`` netlist of RTL 087fcff and are
+judged by a 100-iteration global route after the hold repair (``make
+congestion``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets crossing the south row
+     - overflow
+   * - placement of 2b12258, met2 adjustment 0.10 (flow default)
+     - 257
+     - 1,417
+   * - the same placement, met2 adjustment 0
+     - 257
+     - 265
+   * - the same placement, met2 at 0 in the south gaps only (region
+       adjustments of 0.10 elsewhere)
+     - 257
+     - 4,360
+   * - soft blockages in the street under each south gap, 20 um wider than
+       the gap, met2 at 0 (flow 8fe293e)
+     - 259
+     - 2,316
+   * - staging and state memories swapped (south gaps 165.8 um), met2 at 0
+     - 311
+     - 3,270
+   * - 70 um street with a 35% density limit over the street
+     - not placed
+     - ``DPL-0036`` at legalization
+
+- met2 without adjustment gives each south gap about 14 more tracks, and
+  the overflow fell to 265, of which 38 lie in the west gap's lower half, 48 in the
+  street (39 of them beside the east gap) and 159 over the memories, where
+  12 nets still pass.
+- Region adjustments meant to keep 0.10 outside the gaps did not keep it:
+  the router's met2 capacity came out below that of the flat 0.10 (322,770
+  against 350,133), and a first attempt that let a region touch a memory
+  wrapped the capacity there (19,536,996). They are not used.
+- The blockages under the gap mouths pushed the street logic out to both
+  sides, and the street nets then ran longer under the memories.
+- With the state memory in the south row, the gaps take 331 channel buffers
+  each, but the staging memory in the east of the band leaves channels of
+  about 30 um above and below it, and the east band overflowed around it
+  (the same choke as the first swap trial, runs/south-row.rst).
