@@ -481,10 +481,19 @@ the memory and PLT sizing consistent.
        trial global route overflows by 1,417, in the west gap's lower half
        and the street at its mouth. Holding the gaps free of cells, a
        min-cut refinement across the row and a 70 um street did not help.
-       Not met, and the floorplan is not frozen.
+       Without the met2 derating the same placement overflows by 265, and
+       with neither met2 nor met3 derated the present flow's ``archive``
+       placement overflows by 62 (trial) and 98 (the flow's own global
+       route), a few nets at the gaps' ends. Blockages under the gap mouths (2,316) and
+       the staging and state memories swapped (3,270, the band chokes
+       around the staging memory) were worse. The fix proposed next is in the
+       RTL, not yet tried: PLT beats merged into the spill writer's input
+       ahead of its queue, so that ``archive`` crosses the row as
+       ``cinema`` does. Not met,
+       and the floorplan is not frozen.
      - ``archive`` global routes, flows 0b5fd43 and 2570757, trials at
-       2b12258 (runs/closure.rst, section Archive after the scan enable
-       change)
+       2b12258 and d2f2b73 (runs/closure.rst, sections Archive after the
+       scan enable change and Archive: the south gaps' met2)
    * - V12
      - Repair at global route needs a route without overflow, but the best
        trials of the new row left 8 and 1 overflowing cells, and the
