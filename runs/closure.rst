@@ -622,6 +622,56 @@ The same stop came on the first run's route (verification notes, section
 ECO stage). The routed database of this flow is kept; the antenna stage has
 to be mended before the ECO stages, the GDS and a sign-off run can follow.
 
+Antenna stage on the clean route
+--------------------------------
+
+The router's pin access reports four pins without an access point
+(``#stdCellPinNoAp = 4``) in the first route of flow 64c6ed7 and in every
+later route of its database. The first route connects them from fresh
+guides. The antenna stage loads the routed wires, and a wire that ends on
+such a pin stops the router with ``DRT-1231``::
+
+  [ERROR DRT-1231] Pin u_dram_interface.u_axi_master.order\[20\]_reg/RESET_B does not have access point
+
+The net (``net8350``, 14 pins) has no new diode, and no diode of this stage
+stands within 5 um of the flip-flop. As the sign-off tool's notes advise for
+an ECO, the net's wires are destroyed and the route runs again:
+
+- Again in the same session (dbfa721), the router kept the stopped pass's
+  violations: 1,846 at the start, 4,415 after the first iteration, and
+  2,040 from the 4th to the 8th iteration. That run was stopped.
+- In a fresh session (8fe293e and 46dfe99), the stopped attempt writes the
+  pin to ``reports/antenna_blocked.txt`` and make runs the stage again,
+  which destroys the wires of the listed nets before routing. The second
+  attempt routed through. The ECO stages do the same.
+- The stage's first run (8fe293e, iteration limit 64) reached 3
+  violations at the 33rd iteration of its second attempt and then sat over
+  30 minutes in one pass after the 41st without a change. It was stopped,
+  and routes of the routed database now end at the 33rd iteration
+  (``ECO_DRT_END_ITER``), leaving the rest to the ECO stage. The figures
+  below are from the rerun at 46dfe99.
+
+Flow 64c6ed7 database, stage of 46dfe99 (10 threads, attempt 1 8 minutes,
+attempt 2 70 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the stage
+     - after
+   * - nets over the antenna ratio (``check_antennas``)
+     - 110 (152 pins)
+     - 11 (17 pins)
+   * - diodes added
+     -
+     - 370 on 129 nets
+   * - router violations
+     - none
+     - 2,569 after the first pass, 194 at the 6th, 15 at the 18th, 3 at the
+       33rd (three met1 shorts near x = 1,160 to 1,184 um, y = 643 to
+       671 um)
+
 Archive: the south gaps' met2
 -----------------------------
 
