@@ -125,7 +125,9 @@ set nets [dict merge $nets $violation_nets]
 foreach file [glob -nocomplain $::env(REPORT_DIR)/*_blocked.txt] {
   set stream [open $file]
   foreach entry [split [string trim [read $stream]] "\n"] {
-    if {[regexp {^(\S+)/(\S+)$} $entry -> inst_name pin]} {
+    if {[regexp {^net (\S+)$} $entry -> name]} {
+      dict set nets $name [$block findNet $name]
+    } elseif {[regexp {^(\S+)/(\S+)$} $entry -> inst_name pin]} {
       set net [[[$block findInst $inst_name] findITerm $pin] getNet]
       dict set nets [$net getName] $net
     }
@@ -149,12 +151,18 @@ proc route {report} {
   } message]
   set output [utl::teeStringEnd]
   if {$failed} {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> entry]} {
-      set stream [open $::env(REPORT_DIR)/eco_$::mode\_blocked.txt a]
+    # The router also refuses some old wires that the antenna stage's route wrote (DRT-1010,
+    # a non-orthogonal wire, 88 nets of flow 64c6ed7). Those nets are routed again as well.
+    set entries [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    foreach {match name} [regexp -all -inline {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $output] {
+      lappend entries $match "net $name"
+    }
+    set stream [open $::env(REPORT_DIR)/eco_$::mode\_blocked.txt a]
+    foreach {match entry} $entries {
       puts $stream $entry
-      close $stream
       puts "eco: blocked $entry"
     }
+    close $stream
     error $message
   }
 }
