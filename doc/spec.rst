@@ -840,13 +840,18 @@ them from fresh guides, but a later route that loads an old wire onto such a
 pin stops with ``DRT-1231``.
 The stage then writes the pin to ``reports/<stage>_blocked.txt`` and ends,
 and make runs it again (up to ``ROUTE_ATTEMPTS`` times), each attempt
-destroying the wires of every net in those files before routing. An ECO stage in each mode follows
-(``flow/eco.tcl``): slack is taken
-on extracted wires at both corners, and a mode that fails gets one round of
-repair on global-route parasitics with incremental global routing, the
-changed nets' wires destroyed and routed again, and antenna repair. The
-nets of routing violations that the earlier stages left are routed again in
-the same round. Then come the kit's metal fill rules (``fill.json`` of the
+destroying the wires of every net in those files before routing. An ECO
+stage in each mode follows (``flow/eco.tcl``): slack is taken on extracted
+wires at both corners, and a mode that fails gets one round of repair with
+incremental global routing, the changed nets' wires destroyed and routed
+again, and antenna repair. The repair reads the extracted parasitics again
+after a fresh global route, since the global-route parasitics of flow
+64c6ed7 showed no setup failure where extraction showed 87. The nets of
+routing violations that the earlier stages left are routed again in the
+same round, and so are nets whose old wires the router refuses to read
+(``DRT-1010``, a non-orthogonal wire). The antenna stage's own route wrote
+such wires on 88 nets of flow 64c6ed7 (a 70 nm met3 jog before an extended
+point), which the database's own decoder reads as orthogonal segments. Then come the kit's metal fill rules (``fill.json`` of the
 platform) and a GDS that KLayout merges from the routed DEF and the cell and
 memory layouts, with the DEF fill mapped to the kit's fill layers (36/28,
 41/28, 34/28, 51/28, 59/28) and a run-time copy of the platform's technology
