@@ -848,10 +848,11 @@ again, and antenna repair. The repair reads the extracted parasitics again
 after a fresh global route, since the global-route parasitics of flow
 64c6ed7 showed no setup failure where extraction showed 87. The nets of
 routing violations that the earlier stages left are routed again in the
-same round, and so are nets whose old wires the router refuses to read
-(``DRT-1010``, a non-orthogonal wire). The antenna stage's own route wrote
-such wires on 88 nets of flow 64c6ed7 (a 70 nm met3 jog before an extended
-point), which the database's own decoder reads as orthogonal segments. Then come the kit's metal fill rules (``fill.json`` of the
+same round. Extraction runs in a session of its own (``flow/extract.tcl``)
+before the round, and in the round only after its database is written,
+because extraction rewrites the wires it reads in its own order, and the
+detailed router then refused 88 nets of flow 64c6ed7 (``DRT-1010``, a
+non-orthogonal wire). Then come the kit's metal fill rules (``fill.json`` of the
 platform) and a GDS that KLayout merges from the routed DEF and the cell and
 memory layouts, with the DEF fill mapped to the kit's fill layers (36/28,
 41/28, 34/28, 51/28, 59/28) and a run-time copy of the platform's technology

@@ -4,12 +4,12 @@ set block [ord::get_db_block]
 set mode $::env(MODE)
 
 # PARASITICS OF THE ROUTED WIRES
-# One extraction serves both corners, so the fast corner's wires are a little pessimistic for
-# hold.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
-set spef $::env(REPORT_DIR)/eco_$mode.spef
-write_spef $spef
+# Extraction rewrites the wires of the database in its own order, and the detailed router then
+# refuses some of them (DRT-1010, a non-orthogonal wire, on 88 nets of flow 64c6ed7). So the
+# wires are extracted by flow/extract.tcl in a session of its own, and this one extracts only
+# after its database is written. One extraction serves both corners, so the fast corner's
+# wires are a little pessimistic for hold.
+set spef $::env(SPEF)
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
@@ -125,9 +125,7 @@ set nets [dict merge $nets $violation_nets]
 foreach file [glob -nocomplain $::env(REPORT_DIR)/*_blocked.txt] {
   set stream [open $file]
   foreach entry [split [string trim [read $stream]] "\n"] {
-    if {[regexp {^net (\S+)$} $entry -> name]} {
-      dict set nets $name [$block findNet $name]
-    } elseif {[regexp {^(\S+)/(\S+)$} $entry -> inst_name pin]} {
+    if {[regexp {^(\S+)/(\S+)$} $entry -> inst_name pin]} {
       set net [[[$block findInst $inst_name] findITerm $pin] getNet]
       dict set nets [$net getName] $net
     }
@@ -151,12 +149,7 @@ proc route {report} {
   } message]
   set output [utl::teeStringEnd]
   if {$failed} {
-    # The router also refuses some old wires that the antenna stage's route wrote (DRT-1010,
-    # a non-orthogonal wire, 88 nets of flow 64c6ed7). Those nets are routed again as well.
     set entries [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    foreach {match name} [regexp -all -inline {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $output] {
-      lappend entries $match "net $name"
-    }
     set stream [open $::env(REPORT_DIR)/eco_$::mode\_blocked.txt a]
     foreach {match entry} $entries {
       puts $stream $entry
@@ -178,10 +171,11 @@ global_connect
 check_placement -verbose
 
 # SLACK AFTER THE ROUND
+write_db $::env(OUTPUT_DB)
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
+set spef [file rootname $spef]_after.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_slack after
-
-write_db $::env(OUTPUT_DB)

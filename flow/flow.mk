@@ -278,20 +278,30 @@ route: $(FLOW_DIR)/antenna.odb
 RCX_RULES  := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 ECO_ROUNDS ?= 1
 
+# Extraction runs in a session of its own, since it rewrites the wires it reads (see eco.tcl).
+define extract
+	@mkdir -p $(FLOW_DIR)/reports
+	$(OPENROAD_ENV) INPUT_DB=$(1) SPEF=$(2) RCX_RULES=$(RCX_RULES) \
+	openroad -exit -no_splash -no_init -threads $(THREADS) flow/extract.tcl > $(2:.spef=_extract.log) 2>&1 \
+	  || (tail -20 $(2:.spef=_extract.log); exit 1)
+endef
+
 $(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/antenna.odb
-	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS)
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS)
 
 $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
+	$(call extract,$(FLOW_DIR)/antenna.odb,$(FLOW_DIR)/reports/eco_func.spef)
 	$(call run_openroad_attempts,$(FLOW_DIR)/antenna.odb,flow/eco.tcl,eco_func,SDC=$(SDC_FUNC) MODE=func $(POST_CTS_ENV) \
-	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
+	  SPEF=$(FLOW_DIR)/reports/eco_func.spef RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
 	@grep "^eco:" $(@:.odb=.log)
 
 $(FLOW_DIR)/eco_shift.key: FORCE | $(FLOW_DIR)/eco_func.odb
-	$(call write_key,flow/eco.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS)
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS)
 
 $(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/eco_shift.key
+	$(call extract,$(FLOW_DIR)/eco_func.odb,$(FLOW_DIR)/reports/eco_shift.spef)
 	$(call run_openroad_attempts,$(FLOW_DIR)/eco_func.odb,flow/eco.tcl,eco_shift,SDC=$(SDC_SHIFT) MODE=shift $(POST_CTS_ENV) \
-	  RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
+	  SPEF=$(FLOW_DIR)/reports/eco_shift.spef RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
 	@grep "^eco:" $(@:.odb=.log)
 
 .PHONY: eco
