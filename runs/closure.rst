@@ -672,6 +672,40 @@ attempt 2 70 minutes):
        33rd (three met1 shorts near x = 1,160 to 1,184 um, y = 643 to
        671 um)
 
+ECO on the routed database
+--------------------------
+
+The ECO stage of ``func`` ran for the first time on a routed database of
+the closure, the antenna stage's output of flow 64c6ed7 (7 threads). On the
+extracted wires it reads::
+
+  eco: func before setup -0.517 ns hold 0.035 ns, 87 setup and 0 hold endpoints failing
+
+with TNS -15.05 ns, the worst at ``u_header_coder.queue_count[2]_reg/D``.
+Three rounds were needed to get the stage itself right:
+
+- 2e20ee9: the repair ran on global-route parasitics of a fresh global
+  route, as designed. There ``repair_timing`` found no setup failure at all,
+  and 39 hold failures that extraction does not show (it left -0.236 ns at
+  ``axi_awaddr[23]_reg/SCD``). The incremental route then ended with
+  overflow around the changes (``GRT-0116``), which stopped the stage.
+- 14c711b: the repair reads the extracted parasitics again after the fresh
+  global route, and the incremental end allows overflow. The resizer found
+  119 endpoints, cloned two drivers and swapped one pair of pins, and
+  estimated -0.517 to +0.103 ns. The detailed router then refused 88 nets
+  with ``DRT-1010`` (a non-orthogonal wire), on wires that the previous
+  stages had read without complaint. The cause is the extraction in the
+  same session: ``extract_parasitics`` rewrites each net's wire in its own
+  order (``sp_rd_addr[3]``, before and after, in a trial database), and the
+  router misreads some of the rewritten paths. Naming the refused nets for
+  the next attempt (0657190) did not converge: 88, then 42, then 24 more
+  nets. It was stopped and taken out.
+- 08d56b5: extraction runs in a session of its own ahead of the round
+  (``flow/extract.tcl``), and in the round only after the database is
+  written. The router read every wire, and the violations of the
+  rerouted nets fell from 119 to 8 in its first passes.
+
+
 Archive: the south gaps' met2
 -----------------------------
 
