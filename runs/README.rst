@@ -133,6 +133,24 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 0
      - 0 after the 33rd iteration (router)
      - 640,876 (taps included), 53.7%
+   * - `closure`_ (flow 64c6ed7), antenna stage and ECO
+     - 087fcff
+     - antenna stage through (46dfe99, 110 -> 11 antenna nets, 3 met1 shorts); ECO round of ``func`` (08d56b5) routed the shorts clean, put 72 diodes on the last 11 antenna nets and routed them clean (2 antenna nets left), then stopped at its placement check (``DPL-0033``, padding of one tie cell)
+     - -0.517 on extracted wires before the ECO (87 endpoints), +0.103 estimated after its repair
+     - -15.05 before the ECO
+     - +0.035 (extracted)
+     - 0
+     - 3 after the antenna stage, 0 after the ECO's first route
+     - 
+   * - `archive-trial`_ (flow d2f2b73, met2 and met3 not derated)
+     - 087fcff
+     - detailed route with ``GRT_ALLOW_CONGESTION=1 GRT_REPAIR=0 GRT_ANTENNA_ITERATIONS=0`` (trial settings), 8 threads, stopped with the session after the 17th iteration
+     - -2.42 before repair (ss, global route)
+     - -320.70
+     - -0.74
+     - 98
+     - 738 after the 16th iteration, 1,734 after the 17th (``cinema`` 47 after its 18th)
+     - 
 
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
@@ -143,6 +161,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _final-run: final-run.rst
 .. _south-row: south-row.rst
 .. _closure: closure.rst
+.. _archive-trial: closure.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 

@@ -702,8 +702,25 @@ Three rounds were needed to get the stage itself right:
   nets. It was stopped and taken out.
 - 08d56b5: extraction runs in a session of its own ahead of the round
   (``flow/extract.tcl``), and in the round only after the database is
-  written. The router read every wire, and the violations of the
-  rerouted nets fell from 119 to 8 in its first passes.
+  written. The router read every wire, and routed the 15 nets of the
+  repair and the antenna stage's shorts to no violation (119, 50, 32, 8,
+  2, then none, with stubborn-tile passes). ``check_antennas`` then found
+  the antenna stage's 11 nets, the round put 72 diodes on them, and the
+  second route went from 1,966 violations to none (about 35 minutes),
+  leaving 2 antenna nets. The stage then stopped at its placement check::
+
+    [WARNING DPL-0011] Padding check failed (1).
+     u_state_ram.u_macro_10263
+    [ERROR DPL-0033] detailed placement checks failed.
+
+  The round sets a one-site padding on ``conb_1`` for its legalization
+  (npc.2 beside some cells) and checks the placement with it still set.
+  The tie cell's neighbour inside the padding is most likely a diode of the
+  round's antenna repair, which is placed after the legalization. Not yet
+  fixed: the round must legalize its diodes with the padding (or check
+  without it and leave npc.2 to the DRC), and then run again from the
+  antenna stage's database (about 50 minutes). The ``shift`` round, the
+  fill, the GDS and the sign-off run were not reached.
 
 
 Archive: the south gaps' met2
@@ -776,3 +793,34 @@ congestion``):
   each, but the staging memory in the east of the band leaves channels of
   about 30 um above and below it, and the east band overflowed around it
   (the same choke as the first swap trial, runs/south-row.rst).
+
+On the flow of d2f2b73 with neither met2 nor met3 derated, the ``archive``
+netlist was taken through the flow's own global route (98 overflow: met1
+15, met2 22, met3 35, met4 26) with the trial settings
+``GRT_ALLOW_CONGESTION=1 GRT_REPAIR=0 GRT_ANTENNA_ITERATIONS=0``, since
+repair at global route stalls on any overflow (57 was enough in flow
+0b5fd43). Without that repair, setup reads -2.42 ns (TNS -320.7 ns) and
+hold -0.74 ns, against -1.36 ns for ``cinema`` before repair. The detailed
+route (8 threads) is a routability trial only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iterations
+     - ``archive`` trial, violations
+     - ``cinema`` flow 64c6ed7, violations
+   * - 0 to 3
+     - 64,729, 46,232, 42,578, 19,325
+     - 55,054, 38,827, 36,724, 14,239
+   * - 4 to 10
+     - 9,257 down to 2,142
+     - 6,145 down to 683
+   * - 11 and after
+     - 1,268 at the 11th, 738 at the 16th, 1,734 at the 17th (stopped with the session)
+     - 533 down to none at the 33rd
+
+The ``archive`` trial converged about ten times slower than the ``cinema``
+route from the 11th iteration on, which agrees with the global route: the
+last nets over the gaps' capacity are real, not an artefact of the
+derating. It does not show that ``archive`` can be routed in this
+floorplan.
