@@ -61,11 +61,22 @@ if {$::env(ECO_ROUNDS) == 0 || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_s
 
 # REPAIR
 # The fill cells come out, and every cell that the repair leaves alone is locked, so that
-# legalization moves only the cells that it adds or resizes.
+# legalization moves only the cells that it adds or resizes, and the tie cells (conb_1), which
+# need a site of padding on each side (npc.2). The antenna stage's legalization runs without
+# that padding, and in flow 64c6ed7 it put a diode beside a tie cell (DPL-0033 at this stage's
+# check_placement); such a tie cell moves here, and its nets are routed again as those of a
+# changed cell.
 remove_fillers
 set masters [dict create]
+set locations [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+proc unchanged {inst} {
+  set name [$inst getName]
+  expr {[dict exists $::masters $name] && [dict get $::masters $name] eq [$inst getMaster]
+        && [dict get $::locations $name] eq [$inst getLocation]}
 }
 # Every net is routed globally first, so that incremental routing can follow the changes, and
 # the extracted parasitics are read again for the repair. Global-route parasitics of flow
@@ -85,8 +96,8 @@ if {$mode eq "func"} {
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]
+      && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -106,8 +117,7 @@ foreach inst $locked {
 set changed 0
 set nets [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} {
+  if {[unchanged $inst]} {
     continue
   }
   incr changed
@@ -138,7 +148,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $mode $changed cells added or resized, [dict size $nets] nets to route again"
+puts "eco: $mode $changed cells added, resized or moved, [dict size $nets] nets to route again"
 
 # ROUTE AND FILL AGAIN
 # A stop on a pin without an access point names the pin for the next attempt (see flow.mk).
@@ -162,7 +172,36 @@ proc route {report} {
 route eco_${mode}_drt.rpt
 check_antennas
 if {[ant::antenna_violation_count] > 0} {
+  # As in the antenna stage, routed cells are locked while the diodes are legalized (moved cells
+  # lost the access to their pins there, DRT-1231), except the tie cells, whose padding is set;
+  # a tie cell that moves has its wires routed again.
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set before [$inst getName] [$inst getLocation]
+      if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {name location} $before {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne $location} {
+      puts "eco: $mode [$inst getName] moved by the antenna repair, its wires routed again"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
   route eco_${mode}_drt_antenna.rpt
   check_antennas
 }
