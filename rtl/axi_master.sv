@@ -1,4 +1,4 @@
-// AXI4 master: write arbitration between spill and PLT bursts, readback reads and response checks.
+// AXI4 master: write bursts, readback reads and response checks.
 module axi_master #(
   parameter int HULL_POINTS = 16
 ) (
@@ -10,12 +10,17 @@ module axi_master #(
   input  logic        spill_aw_valid,
   output logic        spill_aw_ready,
   input  logic [31:0] spill_aw_addr,
+`ifdef FOYER_T2_ARCHIVE
+  input  logic [7:0]  spill_aw_len,
+  input  logic        spill_aw_plt,
+`endif
   input  logic        spill_w_valid,
   output logic        spill_w_ready,
   input  logic [63:0] spill_w_data,
   input  logic        spill_w_last,
   output logic        spill_response,
 
+`ifndef FOYER_T2_ARCHIVE
   // PLT BURSTS
   input  logic        plt_aw_valid,
   output logic        plt_aw_ready,
@@ -25,6 +30,7 @@ module axi_master #(
   output logic        plt_w_ready,
   input  logic [63:0] plt_w_data,
   input  logic        plt_w_last,
+`endif
 
   // READBACK
   input  logic        read_valid,
@@ -93,6 +99,54 @@ module axi_master #(
   assign axi_arsize    = 3'd3;
   assign axi_arburst   = 2'b01;
 
+`ifdef FOYER_T2_ARCHIVE
+  // WRITE SOURCE
+  // PLT bursts reach the master through the spill writer, whose beats already follow its
+  // address order, so the write data is not held for its address.
+  logic w_skid_valid;
+  logic w_take;
+
+  assign spill_w_ready = !w_skid_valid;
+  assign w_take        = spill_w_valid && spill_w_ready;
+
+  // AW CHANNEL
+  // An address is taken only into an empty output register. With the spill writer's own
+  // address register, at most two spill bursts then stand ahead of a waiting PLT burst.
+  logic aw_take;
+  logic aw_out_plt;
+  logic aw_out_clk;
+
+  assign spill_aw_ready = !axi_awvalid;
+  assign aw_take        = spill_aw_valid && spill_aw_ready;
+
+  clock_gate u_aw_out_gate (
+    .clk         (clk),
+    .enable      (aw_take),
+    .test_enable (scan_en),
+    .gated_clk   (aw_out_clk)
+  );
+
+  always_ff @(posedge aw_out_clk)
+    axi_awaddr <= spill_aw_addr;
+
+  // Burst length and ID are reset so that no AW qualifier is unknown after reset
+  always_ff @(posedge aw_out_clk or negedge rst_n)
+    if (!rst_n) begin
+      axi_awlen  <= 8'd0;
+      aw_out_plt <= 1'b0;
+    end else begin
+      axi_awlen  <= spill_aw_len;
+      aw_out_plt <= spill_aw_plt;
+    end
+
+  assign axi_awid = {3'b000, aw_out_plt};
+
+  always_ff @(posedge unit_clk or negedge rst_n)
+    if (!rst_n)
+      axi_awvalid <= 1'b0;
+    else
+      axi_awvalid <= aw_take || (axi_awvalid && !axi_awready);
+`else
   // WRITE ARBITRATION
   // Whole bursts are granted on AW, alternating when both sources wait. The source of each
   // granted burst is queued so that the write data follows the address order.
@@ -208,6 +262,8 @@ module axi_master #(
       aw_skid_valid <= !aw_out_free && (aw_skid_valid || grant);
     end
 
+`endif
+
   // W CHANNEL
   logic [63:0] w_in_data;
   logic        w_in_last;
@@ -219,8 +275,13 @@ module axi_master #(
   logic        w_out_clk;
   logic        w_skid_clk;
 
+`ifdef FOYER_T2_ARCHIVE
+  assign w_in_data   = spill_w_data;
+  assign w_in_last   = spill_w_last;
+`else
   assign w_in_data   = order[0] ? plt_w_data : spill_w_data;
   assign w_in_last   = order[0] ? plt_w_last : spill_w_last;
+`endif
   assign w_out_free  = !axi_wvalid || axi_wready;
   assign w_out_load  = w_out_free && (w_skid_valid || w_take);
   assign w_skid_load = !w_out_free && w_take;

@@ -102,6 +102,10 @@ module dram_interface
   logic        spill_aw_valid;
   logic        spill_aw_ready;
   logic [31:0] spill_aw_addr;
+`ifdef FOYER_T2_ARCHIVE
+  logic [7:0]  spill_aw_len;
+  logic        spill_aw_plt;
+`endif
   logic        spill_w_valid;
   logic        spill_w_ready;
   logic [63:0] spill_w_data;
@@ -137,9 +141,23 @@ module dram_interface
     .sp_rd_en       (sp_rd_en),
     .sp_rd_addr     (sp_rd_addr),
     .sp_rd_data     (sp_rd_data),
+`ifdef FOYER_T2_ARCHIVE
+    .plt_aw_valid   (plt_aw_valid),
+    .plt_aw_ready   (plt_aw_ready),
+    .plt_aw_addr    (plt_aw_addr),
+    .plt_aw_len     (plt_aw_len),
+    .plt_w_valid    (plt_w_valid),
+    .plt_w_ready    (plt_w_ready),
+    .plt_w_data     (plt_w_data),
+    .plt_w_last     (plt_w_last),
+`endif
     .aw_valid       (spill_aw_valid),
     .aw_ready       (spill_aw_ready),
     .aw_addr        (spill_aw_addr),
+`ifdef FOYER_T2_ARCHIVE
+    .aw_len         (spill_aw_len),
+    .aw_plt         (spill_aw_plt),
+`endif
     .w_valid        (spill_w_valid),
     .w_ready        (spill_w_ready),
     .w_data         (spill_w_data),
@@ -157,11 +175,16 @@ module dram_interface
     .spill_aw_valid (spill_aw_valid),
     .spill_aw_ready (spill_aw_ready),
     .spill_aw_addr  (spill_aw_addr),
+`ifdef FOYER_T2_ARCHIVE
+    .spill_aw_len   (spill_aw_len),
+    .spill_aw_plt   (spill_aw_plt),
+`endif
     .spill_w_valid  (spill_w_valid),
     .spill_w_ready  (spill_w_ready),
     .spill_w_data   (spill_w_data),
     .spill_w_last   (spill_w_last),
     .spill_response (spill_response),
+`ifndef FOYER_T2_ARCHIVE
     .plt_aw_valid   (plt_aw_valid),
     .plt_aw_ready   (plt_aw_ready),
     .plt_aw_addr    (plt_aw_addr),
@@ -170,6 +193,7 @@ module dram_interface
     .plt_w_ready    (plt_w_ready),
     .plt_w_data     (plt_w_data),
     .plt_w_last     (plt_w_last),
+`endif
     .read_valid     (read_valid),
     .read_ready     (read_ready),
     .read_addr      (read_addr),

@@ -23,10 +23,26 @@ module spill_writer #(
   output logic [8:0]       sp_rd_addr,
   input  logic [31:0]      sp_rd_data,
 
+`ifdef FOYER_T2_ARCHIVE
+  // PLT BURSTS
+  input  logic             plt_aw_valid,
+  output logic             plt_aw_ready,
+  input  logic [31:0]      plt_aw_addr,
+  input  logic [7:0]       plt_aw_len,
+  input  logic             plt_w_valid,
+  output logic             plt_w_ready,
+  input  logic [63:0]      plt_w_data,
+  input  logic             plt_w_last,
+`endif
+
   // BURSTS TO THE AXI MASTER
   output logic             aw_valid,
   input  logic             aw_ready,
   output logic [31:0]      aw_addr,
+`ifdef FOYER_T2_ARCHIVE
+  output logic [7:0]       aw_len,
+  output logic             aw_plt,
+`endif
   output logic             w_valid,
   input  logic             w_ready,
   output logic [63:0]      w_data,
@@ -65,14 +81,38 @@ module spill_writer #(
   logic [1:0] pick;
   logic [1:0] probe;
 
+`ifdef FOYER_T2_ARCHIVE
+  // PLT bursts are a fifth source. A PLT slot takes the burst's address first and then its
+  // beats up to plt_w_last. A PLT burst and a builder that both wait alternate at slot ends.
+  logic plt_slot;            // open or last slot is a PLT burst
+  logic plt_address_taken;
+  logic plt_beat_taken;
+  logic plt_room;
+  logic address_free;
+  logic plt_wins;
+  logic spill_wins;
+
+  assign plt_address_taken = plt_aw_valid && plt_aw_ready;
+  assign plt_beat_taken    = plt_w_valid && plt_w_ready;
+`endif
+
   assign take       = spill_valid & spill_ready;
+`ifdef FOYER_T2_ARCHIVE
+  assign beat_taken = (|take) || plt_beat_taken;
+  assign last_taken = (|(take & spill_last)) || (plt_beat_taken && plt_w_last);
+`else
   assign beat_taken = |take;
   assign last_taken = |(take & spill_last);
+`endif
 
   always_comb begin
     candidates = 4'b0000;
     if (!slot_open)
       candidates = spill_valid;
+`ifdef FOYER_T2_ARCHIVE
+    else if (last_taken && plt_slot)
+      candidates = spill_valid;
+`endif
     else if (last_taken)
       candidates = spill_valid & ~(4'b0001 << owner);
 
@@ -92,9 +132,25 @@ module spill_writer #(
   logic [1:0] owner_next;
   logic       first_beat_next;
 
+`ifdef FOYER_T2_ARCHIVE
+  logic plt_slot_next;
+
+  // A slot is given only once the previous address has left, so that a PLT burst arriving
+  // behind a held address still wins the next slot. A spill slot's first beat waits for that
+  // anyway, so builders lose no cycle.
+  assign address_free    = !(aw_valid && !aw_ready);
+  assign plt_wins        = (!slot_open || last_taken) && address_free && plt_aw_valid && plt_room
+                           && (!pick_found || !plt_slot);
+  assign spill_wins      = pick_found && address_free && !plt_wins;
+  assign slot_open_next  = (slot_open && !last_taken) || spill_wins || plt_wins;
+  assign owner_next      = spill_wins ? pick : owner;
+  assign plt_slot_next   = (spill_wins || plt_wins) ? plt_wins : plt_slot;
+  assign first_beat_next = spill_wins || plt_wins || (first_beat && !beat_taken && !plt_address_taken);
+`else
   assign slot_open_next  = (slot_open && !last_taken) || pick_found;
   assign owner_next      = pick_found ? pick : owner;
   assign first_beat_next = pick_found || (first_beat && !beat_taken);
+`endif
 
   // WRITE ADDRESS REQUEST
   // Bases are 4 KB aligned, so only the page number takes part in the add.
@@ -105,10 +161,32 @@ module spill_writer #(
   logic        address_clk;
 
   assign aw_load       = beat_taken && first_beat;
+`ifdef FOYER_T2_ARCHIVE
+  // A PLT slot takes its beats only after its address, so aw_load stays a spill slot's own.
+  logic address_load;
+
+  assign address_load  = aw_load || plt_address_taken;
+  assign aw_valid_next = address_load || (aw_valid && !aw_ready);
+`else
   assign aw_valid_next = aw_load || (aw_valid && !aw_ready);
+`endif
   assign cb_selected   = spill_cb[owner];
   assign page          = spill_base[31:12] + 20'(cb_selected[14:PAGE_SHIFT]);
 
+`ifdef FOYER_T2_ARCHIVE
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    aw_addr <= plt_address_taken ? plt_aw_addr : {page, cb_selected[PAGE_SHIFT-1:0], SLOT_SHIFT'(0)};
+    aw_len  <= plt_address_taken ? plt_aw_len : 8'(BEATS - 1);
+    aw_plt  <= plt_address_taken;
+  end
+`else
   clock_gate u_address_gate (
     .clk         (clk),
     .enable      (aw_load),
@@ -118,6 +196,7 @@ module spill_writer #(
 
   always_ff @(posedge address_clk)
     aw_addr <= {page, cb_selected[PAGE_SHIFT-1:0], SLOT_SHIFT'(0)};
+`endif
 
   // INPUT BEAT
   logic [63:0] beat_data;
@@ -132,8 +211,13 @@ module spill_writer #(
     .gated_clk   (beat_clk)
   );
 
+`ifdef FOYER_T2_ARCHIVE
+  always_ff @(posedge beat_clk)
+    beat_data <= plt_slot ? plt_w_data : spill_data[owner];
+`else
   always_ff @(posedge beat_clk)
     beat_data <= spill_data[owner];
+`endif
 
   // FIFO AND OUTPUT QUEUE CONTROL
   // The output queue holds two beats, filled either straight from the input beat or from
@@ -152,6 +236,9 @@ module spill_writer #(
   logic                 head_pointer;
   logic                 stall_seen;
   logic [BEAT_BITS-1:0] out_beat;
+`ifdef FOYER_T2_ARCHIVE
+  logic                 head_plt;       // queue head belongs to a PLT burst
+`endif
 
   logic                 pop;
   logic                 queue_room;
@@ -206,7 +293,16 @@ module spill_writer #(
   // write, or will surely move to the queue in the next cycle.
   assign beat_free_next = !beat_valid_next || beat_phase_next
                           || (empty_next && !reading_next && (allocated_next != 2'd2));
+`ifdef FOYER_T2_ARCHIVE
+  logic plt_aw_ready_next;
+  logic plt_w_ready_next;
+
+  assign ready_next        = slot_open_next && !plt_slot_next && beat_free_next && !(first_beat_next && aw_valid_next);
+  assign plt_aw_ready_next = slot_open_next && plt_slot_next && first_beat_next && !aw_valid_next;
+  assign plt_w_ready_next  = slot_open_next && plt_slot_next && !first_beat_next && beat_free_next;
+`else
   assign ready_next     = slot_open_next && beat_free_next && !(first_beat_next && aw_valid_next);
+`endif
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
@@ -249,13 +345,30 @@ module spill_writer #(
       fill_pointer     <= fill_pointer ^ (direct || fill_high);
       head_pointer     <= head_pointer ^ pop;
       stall_seen       <= w_valid && !w_ready && (allocated == 2'd2);
+`ifdef FOYER_T2_ARCHIVE
+      out_beat         <= out_beat + BEAT_BITS'(pop && !head_plt);
+`else
       out_beat         <= out_beat + BEAT_BITS'(pop);
+`endif
       for (int entry = 0; entry < 2; entry++)
         queue_full[entry] <= (queue_full[entry] && !(pop && head_pointer == 1'(entry)))
                              || (direct && allocate_pointer == 1'(entry))
                              || (fill_high && fill_pointer == 1'(entry));
     end
 
+`ifdef FOYER_T2_ARCHIVE
+  always_ff @(posedge unit_clk or negedge rst_n)
+    if (!rst_n) begin
+      plt_slot     <= 1'b0;
+      plt_aw_ready <= 1'b0;
+      plt_w_ready  <= 1'b0;
+    end else begin
+      plt_slot     <= plt_slot_next;
+      plt_aw_ready <= plt_aw_ready_next;
+      plt_w_ready  <= plt_w_ready_next;
+    end
+
+`endif
   // OUTPUT QUEUE DATA
   // Each half of an entry has its own gate, loaded from the input beat or a memory word.
   logic [1:0][63:0] queue_data;
@@ -297,7 +410,61 @@ module spill_writer #(
   end
 
   assign w_data = queue_data[head_pointer];
+`ifdef FOYER_T2_ARCHIVE
+  // PLT BURST ENDS
+  // Memory words carry no marks, so a PLT burst is found at the output by its place in the
+  // beat stream. Each PLT address leaves the number of spill bursts since the previous PLT
+  // address and its own last beat, and the output counts finished spill bursts against that
+  // number. Fewer than 64 spill bursts fit between the address and the output queue, so the
+  // counts are kept modulo 64. A PLT burst has at most four beats (one 32-byte block).
+  localparam int PLT_BURSTS = 4;   // PLT bursts between address and output
+
+  logic [PLT_BURSTS-1:0][5:0] plt_run;
+  logic [PLT_BURSTS-1:0][1:0] plt_end;
+  logic [1:0]                 plt_tail;
+  logic [1:0]                 plt_head;
+  logic [2:0]                 plt_count;
+  logic [5:0]                 spill_run;    // spill addresses since the last PLT address
+  logic [5:0]                 spill_done;   // spill bursts sent since the last PLT burst
+  logic [1:0]                 plt_beat;
+
+  assign plt_room = (plt_count != 3'(PLT_BURSTS));
+  assign head_plt = (plt_count != 3'd0) && (spill_done == plt_run[plt_head]);
+  assign w_last   = head_plt ? (plt_beat == plt_end[plt_head]) : (out_beat == BEAT_BITS'(BEATS - 1));
+
+  always_ff @(posedge unit_clk)
+    if (plt_address_taken) begin
+      plt_run[plt_tail] <= spill_run;
+      plt_end[plt_tail] <= plt_aw_len[1:0];
+    end
+
+  always_ff @(posedge unit_clk or negedge rst_n)
+    if (!rst_n) begin
+      plt_tail   <= 2'd0;
+      plt_head   <= 2'd0;
+      plt_count  <= 3'd0;
+      spill_run  <= 6'd0;
+      spill_done <= 6'd0;
+      plt_beat   <= 2'd0;
+    end else begin
+      plt_count <= plt_count + 3'(plt_address_taken) - 3'(pop && head_plt && w_last);
+      if (plt_address_taken) begin
+        plt_tail  <= plt_tail + 2'd1;
+        spill_run <= 6'd0;
+      end else if (aw_load)
+        spill_run <= spill_run + 6'd1;
+      if (pop && head_plt) begin
+        plt_beat <= w_last ? 2'd0 : plt_beat + 2'd1;
+        if (w_last) begin
+          plt_head   <= plt_head + 2'd1;
+          spill_done <= 6'd0;
+        end
+      end else if (pop && w_last)
+        spill_done <= spill_done + 6'd1;
+    end
+`else
   assign w_last = (out_beat == BEAT_BITS'(BEATS - 1));
+`endif
 
   // BURSTS IN FLIGHT PER PARITY
   // A burst counts from its first beat taken to its write response. Responses come in
