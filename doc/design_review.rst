@@ -469,29 +469,30 @@ the memory and PLT sizing consistent.
        street, which the crossing count of the plan left out: 355 to 370
        nets against about 340 tracks in the two south gaps.
      - high
-     - None yet. The ``archive`` placement of flow 0b5fd43 had 268 nets
-       crossing the south row (``cinema`` 261), but 150 logic cells in the
-       gaps against 20 for ``cinema``, and its trial global route overflowed
-       by 2,391, mostly in and over the gaps. With the shares and the new
-       top edges (flow 2570757) 267 nets crossed, 121 logic cells stood in
-       the gaps, and the default global route stopped at 2,041 overflow,
-       157 of it in the gaps and most of the rest on nets turned out of the
-       west gap over the spill and staging memories. With the scan enable
-       tree kept to each side of the rows (2b12258) 257 nets cross and a
-       trial global route overflows by 1,417, in the west gap's lower half
-       and the street at its mouth. Holding the gaps free of cells, a
-       min-cut refinement across the row and a 70 um street did not help.
-       Without the met2 derating the same placement overflows by 265, and
-       with neither met2 nor met3 derated the present flow's ``archive``
-       placement overflows by 62 (trial) and 98 (the flow's own global
-       route), a few nets at the gaps' ends. Blockages under the gap mouths (2,316) and
-       the staging and state memories swapped (3,270, the band chokes
-       around the staging memory) were worse. The fix proposed next is in the
-       RTL, not yet tried: PLT beats merged into the spill writer's input
-       ahead of its queue, so that ``archive`` crosses the row as
-       ``cinema`` does. Not met,
-       and the floorplan is not frozen.
-     - ``archive`` global routes, flows 0b5fd43 and 2570757, trials at
+     - Changed in the RTL (d5e6b5d). PLT bursts enter the spill writer at
+       its input beat register and alternate with the builders' slots at
+       slot ends, so the AXI4 master has one write source and one beat path
+       crosses the row (specification, section AXI4 write path). The trial
+       global route after hold repair overflows by 35, against 1,417 at
+       2b12258 with the same derating. The row is crossed by 267 nets, with
+       139 channel buffers in the west gap and 128 in the east. The global route
+       of the flow stage has not yet been run, so the finding stays open
+       and the floorplan is not frozen. Earlier trials overflowed in and
+       over the south gaps: 2,391 at flow 0b5fd43 (268 nets crossing, 150
+       logic cells in the gaps, ``cinema`` 261 and 20), 2,041 at flow
+       2570757 (267 nets, 121 cells, the flow's route stopped with 157 in
+       the gaps) and 1,417 at 2b12258 (257 nets, scan enable tree kept to
+       each side of the rows). Gaps held free of cells, a min-cut refinement
+       across the row, a 70 um street, blockages under the gap mouths
+       (2,316) and the staging and state memories swapped (3,270) did not
+       help. Less derating lowered the overflow without removing it (met2
+       not derated, 265 at 2b12258, and neither met2 nor met3 derated, 62 in
+       a trial and 98 in the flow's own route, flow of d2f2b73).
+     - At d5e6b5d, ``make congestion STAGE=shift_hold
+       CONGESTION_ITERATIONS=100`` on the ``archive`` flow and the
+       ``archive`` bench (``plt_arbitration`` misses its coverage floor,
+       ``write_stalls`` ingest 39,160 cycles against 38,950). Earlier:
+       ``archive`` global routes, flows 0b5fd43 and 2570757, trials at
        2b12258 and d2f2b73 (runs/closure.rst, sections Archive after the
        scan enable change and Archive: the south gaps' met2)
    * - V12

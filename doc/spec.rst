@@ -21,19 +21,44 @@ placement and the pins were derived from the frozen ``archive`` area and are
 shared by both revisions. A later RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit.
 
-One such change has been made, for review finding S6 (doc/design_review.rst)
-in commit 087fcff. A ``ring_rst_n`` and then an ``rst_n`` with no commit
-between let the ingest ports open on the reset values of the holding
-register, a set that software never committed, so hull points were spilled
-to the reset spill base. The holding register now carries a committed flag
-with every copy, and the ``clk`` side opens the ports only on a copy that has
-it (doc/interface.rst, section Clocks and resets). The change adds three
-flip-flops to each revision. ``make synth`` at 087fcff gives 44,784 logic
-cells and 12,114 flip-flops for ``cinema`` (44,689 and 12,111 at 6a24d03)
-and 48,303 and 13,190 for ``archive`` (48,392 and 13,187). The logic counts
-move in opposite directions for the same change, so the difference lies in
-ABC's mapping rather than in added logic. The outline, the macro placement
-and the pins are unchanged, and the freeze otherwise stands.
+Two such changes have been made. The first, for review finding S6
+(doc/design_review.rst), is commit 087fcff. A ``ring_rst_n`` and then an
+``rst_n`` with no commit between let the ingest ports open on the reset
+values of the holding register, a set that software never committed, so hull
+points were spilled to the reset spill base. The holding register now carries
+a committed flag with every copy, and the ``clk`` side opens the ports only
+on a copy that has it (doc/interface.rst, section Clocks and resets). The
+change adds three flip-flops to each revision. ``make synth`` at 087fcff
+gives 44,784 logic cells and 12,114 flip-flops for ``cinema`` (44,689 and
+12,111 at 6a24d03) and 48,303 and 13,190 for ``archive`` (48,392 and 13,187).
+The logic counts move in opposite directions for the same change, so the
+difference lies in ABC's mapping rather than in added logic. The outline, the
+macro placement and the pins are unchanged.
+
+The second, for review finding V11, is commit d5e6b5d and changes
+``archive`` alone. The PLT writer's requests to the AXI4 master and the
+output of the spill writer's queue both crossed the south row, and the
+``archive`` global route overflowed in and beside the south gaps. PLT bursts
+now enter the spill writer at its input beat register (section AXI4 write
+path), so the AXI4 master has one write source and one beat path crosses the
+row.
+
+- ``cinema`` is unchanged. The flow's synthesis, run by hand on the trees
+  before and after the commit, gives netlists with equal sha256.
+- ``make synth REVISION=archive`` at d5e6b5d, the netlist of the trial
+  below, gives 47,878 logic cells and 13,180 flip-flops (48,303 and 13,190
+  at 087fcff).
+- A trial global route of ``archive`` after hold repair (``make congestion
+  STAGE=shift_hold CONGESTION_ITERATIONS=100`` on the flow of d5e6b5d)
+  overflows by 35 (met1 3, met3 30, met4 2), against 1,417 at 2b12258 with
+  the same layer derating. The south row is crossed by 267 nets (257 at
+  2b12258), and the channel buffer stage puts 139 buffers in its west gap
+  and 128 in the east (shares 127 and 128).
+- The global route of the flow's own stage has not yet been run on it, so
+  V11 stays open.
+
+The outline, the macro placement and the pins are unchanged, and the freeze
+otherwise stands.
 
 Data flow
 ---------
@@ -85,9 +110,11 @@ synchronizers and nothing else.
 Both revisions share the top module, its ports and every file but the two
 PLT units. ``foyer_t2_pkg`` sets ``PLT_MARKERS`` from the define
 ``FOYER_T2_ARCHIVE``, which only the ``archive`` design file gives, and
-``packet_builder`` builds the PLT units under a generate-if on it. In
-``cinema`` the PLT write source is driven with constants, so synthesis
-removes the write arbitration's PLT side as well.
+``packet_builder`` builds the PLT units under a generate-if on it. The same
+define selects the write path in ``dram_interface``, ``spill_writer`` and
+``axi_master``. In ``cinema`` the PLT write source reaches the AXI4 master
+driven with constants, so synthesis removes the master's PLT side as well.
+In ``archive`` it goes to the spill writer instead.
 
 Memories
 --------
@@ -227,9 +254,9 @@ Status to ``ring_config``
   ``plt_aw_len[7:0]``, ``plt_w_valid``, ``plt_w_ready``,
   ``plt_w_data[63:0]`` and ``plt_w_last``, constant zero in ``cinema``. In
   ``archive`` the PLT writer offers a burst's address only when all of its
-  beats are packed, so its data never waits on the channel. The AXI master
-  grants whole bursts, alternating between spill and PLT when both wait, and
-  sends the write data in grant order.
+  beats are packed, so a PLT slot never waits for its data. The spill writer
+  takes these signals as a fifth source beside the hull builders (section
+  AXI4 write path).
 
 Inside ``packet_builder`` (``archive``)
   The PLT coder measures every packet from the ``hdr`` and ``dsc``
@@ -241,6 +268,76 @@ Inside ``packet_builder`` (``archive``)
   frame's last header word until that frame's count beat has been sent. The
   table base is taken from ``fq_job.plt_base`` at the frame's first transfer
   and held by the coder until the count beat.
+
+AXI4 write path
+---------------
+
+The spill writer serves the four hull builders round robin, one whole slot
+at a time, and loads a slot's address with its first beat. Each beat passes
+the input beat register and then a two-beat output queue, directly while the
+spill memory is empty and through the memory once the write channel has
+refused a full queue.
+
+In ``cinema`` the AXI4 master keeps the arbitration of the frozen RTL with
+its PLT side tied off. It has an output register and a skid register on AW,
+and queues the source of each burst so that the write data follows the
+address order.
+
+In ``archive`` the PLT bursts join the spill stream inside the spill writer
+(commit d5e6b5d), so the AXI4 master has one write source.
+
+- A PLT burst is a fifth source of slots. Its slot takes the address first
+  and then the beats up to ``plt_w_last`` into the input beat register. Its
+  length and a PLT flag are loaded with the address into the spill writer's
+  address register and become ``axi_awlen`` and ``axi_awid[0]``.
+- A waiting PLT burst and a waiting builder alternate at slot ends. A PLT
+  slot follows a builder's slot and a builder's slot follows a PLT slot.
+  The builders stay round robin among themselves.
+- A slot is given only once the previous address leaves the address
+  register, so a PLT burst that arrives behind a held address still wins the
+  next slot. A spill slot loses no cycle by this, because its first beat
+  waits for the address register anyway.
+- The AXI4 master takes an address only into an empty output register, with
+  no skid register behind it. With the spill writer's address register, at
+  most two spill bursts then stand ahead of a waiting PLT burst, which is the
+  bound that the testbench checks at the pins. The master does not hold
+  write data back for its address, since the beats already leave the spill
+  writer in address order.
+
+The spill memory's words carry no marks, so the output queue finds a PLT
+burst by its place in the beat stream. Each PLT address is entered in a
+record of four entries, with the number of spill addresses since the
+previous PLT address and the burst's last beat. The output counts the spill
+bursts sent since the last PLT burst, and the head beat belongs to a PLT
+burst when that count equals the oldest entry. The spill memory holds 256
+beats, at most 32 slots, so fewer than 64 spill bursts lie between the
+address register and the output queue, and both counts are kept modulo 64.
+
+The path has these costs and limits:
+
+- During an ``axi_awready`` hold the spill writer stops taking slots after
+  two spill bursts, where the frozen arbitration, with its AW skid register,
+  took three.
+- The AXI4 master sends at most one address every two cycles.
+- The record keeps 2 bits of a PLT burst's length, so we rely on the PLT
+  writer never making a burst of more than 4 beats (one 32-byte block, see
+  PLT buffers). Nothing in the spill writer checks it.
+- While four PLT bursts wait to leave the spill writer, a fifth gets no slot
+  and spill slots go on until the oldest has left, so the alternation
+  lapses. This has not been seen in the runs.
+- The alternation in ``archive`` has no unit test of its own. The unit test
+  in ``tests/unit/archive`` builds ``axi_master`` without
+  ``FOYER_T2_ARCHIVE``, so it checks the two-source arbitration that
+  ``archive`` no longer uses. The testbench's two-burst bound is the only
+  check, and its run ``+test=plt_arbitration`` misses its coverage floor at
+  d5e6b5d. It judged 2 PLT bursts during an ``axi_awready`` hold against a
+  floor of 5, and the bound held for all 38 PLT bursts judged.
+
+On the ``archive`` RTL of d5e6b5d, ``+test=write_stalls`` (``axi_awready``
+and ``axi_wready`` held low for 500 cycles in every 5,000) takes 39,160
+cycles for frame 0's ingest against 38,950 before (0.5% more), and packing
+is unchanged at 29,070 cycles. The ``workload`` figures are unchanged
+(ingest 35,941 and packing 29,071 cycles).
 
 Sizes and margins
 -----------------
