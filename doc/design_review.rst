@@ -541,3 +541,89 @@ the memory and PLT sizing consistent.
        subtracted and gives both figures. The outline is frozen, so it
        stays.
      - document only
+
+Review of the archive write path
+--------------------------------
+
+Commit d5e6b5d moved the ``archive`` PLT bursts into the spill writer as a
+fifth slot source, so the AXI4 master has one write source (specification,
+section AXI4 write path). We worked concrete cases through that section, the
+interface note's sections AXI4 master and PLT table, and the ``archive`` RTL
+of ``spill_writer``, ``axi_master``, ``dram_interface`` and ``plt_writer``.
+W1 to W5 are the findings. These cases were found consistent: a PLT burst
+that meets an open builder slot while the spill memory holds beats, the two
+spill bursts ahead of a PLT burst during an ``axi_awready`` hold, PLT bursts
+of 1 and 4 beats and the count beat, back-to-back PLT bursts, more than 64 spill
+bursts between two PLT bursts (the modulo-64 counts only have to agree
+within the spill bursts in flight, at most about 35), a PLT beat held at the
+queue head by ``axi_wready``, PLT responses against the per-parity spill
+counts and readback, ``rst_n`` inside a PLT burst, the clock gates of the new
+registers and the AW qualifiers after reset. Every ``archive`` run checks
+each PLT table in memory and ``WLAST`` against ``AWLEN`` on every burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - W1
+     - ``axi_wready`` low for 600 cycles with ``axi_awready`` high, builders
+       waiting and a PLT burst ready every 100 cycles (packets of a few
+       code-block-layers). Four PLT bursts enter between spill slots and
+       fill the record. The fifth gets no slot, and spill slots go on until
+       the oldest recorded burst leaves the output queue, so up to about 28
+       spill bursts (the rest of the spill memory) pass it at the pins, and
+       an ``axi_awready`` hold that starts then breaks the two-burst bound
+       as well. The interface note promises alternation without exception
+       (sections AXI4 master and Order of meeting requests). The
+       specification lists the lapse as not seen in the runs. No bench case
+       reaches it, because ``workload`` has about 20 PLT bursts a frame over
+       about 29,000 packing cycles, against write holds of 600 cycles.
+     - medium
+     - open
+     - none yet
+   * - W2
+     - The alternation moved into ``spill_writer``, but
+       ``tests/unit/archive/run.sh`` compiles ``axi_master`` alone and
+       without ``FOYER_T2_ARCHIVE``. A copy of ``spill_writer`` in which a
+       waiting builder always wins over a PLT burst passes it unchanged.
+       doc/verification.rst (section Limits) still says that this unit test
+       checks the exact alternation. The only remaining check is the
+       bench's two-burst bound, whose run misses its coverage floor at
+       d5e6b5d (2 judged PLT bursts during an ``axi_awready`` hold against
+       5).
+     - medium
+     - open
+     - ``+test=plt_arbitration`` (coverage floor missed)
+   * - W3
+     - The four-state check (``scripts/xcheck/run.sh``) builds the RTL
+       without ``FOYER_T2_ARCHIVE``, so the ``archive`` AW qualifiers
+       (``axi_awid`` from ``spill_aw_plt``, ``axi_awlen`` from
+       ``spill_aw_len``) and the new ``w_last`` path are in no four-state
+       run. By reading they are known after reset.
+     - low
+     - open
+     - none yet
+   * - W4
+     - ``plt_run`` and ``plt_end`` (32 flip-flops) load only on a PLT
+       address but are clocked by the free ``unit_clk`` with a hold
+       multiplexer, against the rule that a register group loading on a
+       condition has a gate with that condition as enable (specification,
+       section Clocking, reset and test).
+     - low
+     - open
+     - none yet
+   * - W5
+     - No run places ``rst_n`` inside a PLT burst or while a PLT beat waits
+       in the spill writer. ``reset_clk`` cuts a write burst three beats in,
+       which is a spill burst of frame 0's ingest, and meets a PLT burst at
+       its mid-packet point in frame 1 only by chance. By reading the burst
+       is cut and the table is left without its count beat, as the
+       interface note says.
+     - minor
+     - open
+     - none yet
