@@ -138,7 +138,8 @@ module foyer_t2_tb;
   int     write_hold_every = 0;
   int     write_hold_cycles = 0;
   int     waiting_writes_min = 0;
-  int     aw_hold_every = 0;
+  int     aw_hold_gap_min = 0;
+  int     aw_hold_gap_max = 0;
   int     aw_hold_cycles = 0;
   int     plt_held_min = 0;
   int     stall_every = 0;
@@ -315,6 +316,7 @@ module foyer_t2_tb;
   logic aw_hold_drive = 1'b0;
   int   aw_hold_left = 0;
   int   aw_hold_countdown = 0;
+  int   aw_hold_gap = 0;
 
   // stall drivers
   logic hdr_ready_drive = 1'b0;
@@ -1223,13 +1225,25 @@ module foyer_t2_tb;
     end
   endfunction
 
+  // ADDRESS CHANNEL HOLDS
+  // The open time between axi_awready holds is drawn from the seed, so that the holds cannot
+  // lock to the PLT bursts, whose spacing follows the packing rate. No hold starts after the
+  // last frame is packed, so that its PLT count beat is written before the final checks.
+  function automatic void draw_aw_hold_gap();
+    aw_hold_gap = aw_hold_gap_min + int'($urandom % (aw_hold_gap_max - aw_hold_gap_min + 1));
+  endfunction
+
   function automatic void step_aw_hold();
     if (aw_hold_left > 0) begin
       aw_hold_left--;
-      if (aw_hold_left == 0) aw_hold_next = 1'b0;
-    end else if (aw_hold_every > 0 && driving) begin
+      if (aw_hold_left == 0) begin
+        aw_hold_next = 1'b0;
+        draw_aw_hold_gap();
+      end
+    end else if (aw_hold_gap_max > 0 && driving && !frame_packed[total_frames - 1]) begin
+      if (aw_hold_gap == 0) draw_aw_hold_gap();
       aw_hold_countdown++;
-      if (aw_hold_countdown >= aw_hold_every) begin
+      if (aw_hold_countdown >= aw_hold_gap) begin
         aw_hold_countdown = 0;
         aw_hold_next = 1'b1;
         aw_hold_left = aw_hold_cycles;
@@ -1810,6 +1824,7 @@ module foyer_t2_tb;
       if (error_entries[e][31:28] == 4'd1) expected[2] = 1'b1;
     end
     expected[15:8] = 8'(total_frames);
+    while (aw_hold_left > 0) @(posedge clk);
     repeat (200) @(posedge clk);
     // A write backlog is answered only 1,000 cycles after the last write address, which in
     // archive is the last frame's PLT count beat.
@@ -1947,7 +1962,8 @@ module foyer_t2_tb;
       end
       "plt_arbitration": begin
         case_name = "workload";
-        aw_hold_every = 1_500;
+        aw_hold_gap_min = 500;
+        aw_hold_gap_max = 1_100;
         aw_hold_cycles = 400;
         plt_held_min = 5;
         watchdog_cycles = 300_000;
