@@ -89,6 +89,7 @@ module spill_writer #(
   logic plt_beat_taken;
   logic plt_room;
   logic address_free;
+  logic plt_turn;
   logic plt_wins;
   logic spill_wins;
 
@@ -139,9 +140,12 @@ module spill_writer #(
   // behind a held address still wins the next slot. A spill slot's first beat waits for that
   // anyway, so builders lose no cycle.
   assign address_free    = !(aw_valid && !aw_ready);
-  assign plt_wins        = (!slot_open || last_taken) && address_free && plt_aw_valid && plt_room
-                           && (!pick_found || !plt_slot);
-  assign spill_wins      = pick_found && address_free && !plt_wins;
+  assign plt_turn        = plt_aw_valid && (!pick_found || !plt_slot);
+
+  // A PLT burst whose turn finds the record full gets no slot, and the builders get none
+  // either until the oldest recorded burst has left. Otherwise spill slots would pass it.
+  assign plt_wins        = (!slot_open || last_taken) && address_free && plt_turn && plt_room;
+  assign spill_wins      = pick_found && address_free && !plt_turn;
   assign slot_open_next  = (slot_open && !last_taken) || spill_wins || plt_wins;
   assign owner_next      = spill_wins ? pick : owner;
   assign plt_slot_next   = (spill_wins || plt_wins) ? plt_wins : plt_slot;
@@ -432,11 +436,26 @@ module spill_writer #(
   assign head_plt = (plt_count != 3'd0) && (spill_done == plt_run[plt_head]);
   assign w_last   = head_plt ? (plt_beat == plt_end[plt_head]) : (out_beat == BEAT_BITS'(BEATS - 1));
 
-  always_ff @(posedge unit_clk)
-    if (plt_address_taken) begin
-      plt_run[plt_tail] <= spill_run;
-      plt_end[plt_tail] <= plt_aw_len[1:0];
+  for (genvar entry = 0; entry < PLT_BURSTS; entry++) begin : g_plt_record
+    logic       record_clk;
+    logic [5:0] run;
+    logic [1:0] last_beat;
+
+    clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (plt_address_taken && plt_tail == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      run       <= spill_run;
+      last_beat <= plt_aw_len[1:0];
     end
+
+    assign plt_run[entry] = run;
+    assign plt_end[entry] = last_beat;
+  end
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
