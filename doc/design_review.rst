@@ -584,8 +584,20 @@ each PLT table in memory and ``WLAST`` against ``AWLEN`` on every burst.
        reaches it, because ``workload`` has about 20 PLT bursts a frame over
        about 29,000 packing cycles, against write holds of 600 cycles.
      - medium
-     - open
-     - none yet
+     - Fixed in 33fc71a. When a PLT burst's turn comes with the record
+       full, no slot is given, to the builders either, until the oldest
+       recorded burst has left the output queue. A record that never fills
+       would need about 65 entries, one for every PLT burst that fits in the
+       spill memory. The cost is that the builders stop filling the spill
+       memory while the record is full (specification, section AXI4 write
+       path).
+     - A directed simulation of ``spill_writer`` and ``axi_master`` alone,
+       not kept in the repository, runs this case and then a 300-cycle
+       ``axi_awready`` hold. At most 2 spill bursts stood ahead of a waiting
+       PLT burst at 33fc71a, against 4 at d5e6b5d, and 1 against 27 with a
+       PLT burst every 20 cycles. ``+test=plt_arbitration`` passes at
+       33fc71a but never fills the record, so no run in the repository
+       covers the case.
    * - W2
      - The alternation moved into ``spill_writer``, but
        ``tests/unit/archive/run.sh`` compiles ``axi_master`` alone and
@@ -615,8 +627,13 @@ each PLT table in memory and ``WLAST`` against ``AWLEN`` on every burst.
        condition has a gate with that condition as enable (specification,
        section Clocking, reset and test).
      - low
-     - open
-     - none yet
+     - Fixed in 33fc71a. Each of the four entries has its own clock gate,
+       enabled by a PLT address taken into that entry, and the hold
+       multiplexers are gone.
+     - The ``archive`` bench list at 33fc71a (16 of 16 pass), whose runs
+       check every PLT table and ``WLAST`` against ``AWLEN``, both of which
+       rest on the record. ``cinema``'s netlist from the flow's synthesis
+       is byte-identical to that of d5e6b5d.
    * - W5
      - No run places ``rst_n`` inside a PLT burst or while a PLT beat waits
        in the spill writer. ``reset_clk`` cuts a write burst three beats in,

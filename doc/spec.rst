@@ -312,6 +312,18 @@ bursts sent since the last PLT burst, and the head beat belongs to a PLT
 burst when that count equals the oldest entry. The spill memory holds 256
 beats, at most 32 slots, so fewer than 64 spill bursts lie between the
 address register and the output queue, and both counts are kept modulo 64.
+Each entry is loaded through its own clock gate, enabled by a PLT address
+taken into that entry.
+
+When a PLT burst's turn comes while all four entries are in use, no slot is
+given, to a builder either, until the oldest recorded burst has left the
+output queue (commit 33fc71a). A spill slot therefore never passes a waiting
+PLT burst. We chose this hold over a record that can never fill. The PLT
+writer's 8 beats bound only the bursts waiting outside the spill writer,
+while the spill memory's 256 beats and the output queue can hold 64 PLT
+bursts of 4 beats, and more of the short bursts at a table's ends. Such a
+record would need about 65 entries of 8 bits, where the hold adds a few
+gates.
 
 The path has these costs and limits:
 
@@ -322,22 +334,29 @@ The path has these costs and limits:
 - The record keeps 2 bits of a PLT burst's length, so we rely on the PLT
   writer never making a burst of more than 4 beats (one 32-byte block, see
   PLT buffers). Nothing in the spill writer checks it.
-- While four PLT bursts wait to leave the spill writer, a fifth gets no slot
-  and spill slots go on until the oldest has left, so the alternation
-  lapses. This has not been seen in the runs.
+- While the record is full and a PLT burst is due, the builders wait too,
+  so the spill memory takes no builder slots then. We measured this in a
+  directed simulation of ``spill_writer`` and ``axi_master`` alone, which is
+  not kept in the repository. With a PLT burst due every 20 cycles through
+  a 600-cycle ``axi_wready`` hold, the builders placed 38 beats during the
+  hold at 33fc71a against 243 at d5e6b5d, and the spill memory held at most
+  104 words. With one every 100 cycles they placed 213 beats against 243.
+- No testbench run fills the record, so the hold is checked only by that
+  directed simulation.
 - The alternation in ``archive`` has no unit test of its own. The unit test
   in ``tests/unit/archive`` builds ``axi_master`` without
   ``FOYER_T2_ARCHIVE``, so it checks the two-source arbitration that
   ``archive`` no longer uses. The testbench's two-burst bound is the only
-  check, and its run ``+test=plt_arbitration`` misses its coverage floor at
-  d5e6b5d. It judged 2 PLT bursts during an ``axi_awready`` hold against a
-  floor of 5, and the bound held for all 38 PLT bursts judged.
+  check in the repository. Its run ``+test=plt_arbitration`` passes at
+  33fc71a with the testbench of 8906a78, where 12 of the 39 judged PLT
+  bursts were ready during an ``axi_awready`` hold against a floor of 5.
 
 On the ``archive`` RTL of d5e6b5d, ``+test=write_stalls`` (``axi_awready``
 and ``axi_wready`` held low for 500 cycles in every 5,000) takes 39,160
 cycles for frame 0's ingest against 38,950 before (0.5% more), and packing
 is unchanged at 29,070 cycles. The ``workload`` figures are unchanged
-(ingest 35,941 and packing 29,071 cycles).
+(ingest 35,941 and packing 29,071 cycles). Both runs give the same figures
+at 33fc71a, since neither fills the PLT record.
 
 Sizes and margins
 -----------------
