@@ -63,7 +63,7 @@ endef
 # SCAN, FOUR-STATE AND CHAIN CHECKS
 SCAN_SHIFT_COMMAND = python3 scripts/scan_shift/scan_shift.py $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt \
   --work $(OWN_DIR)/scan_shift --jobs $(THREADS)
-XCHECK_COMMAND     = OUT_DIR=$(OWN_DIR)/xcheck scripts/xcheck/run.sh
+XCHECK_COMMAND     = REVISION=$(REVISION) OUT_DIR=$(OWN_DIR)/xcheck scripts/xcheck/run.sh
 FLOORPLAN_COMMAND  = REVISION=$(REVISION) openroad -python -exit -no_splash scripts/check_floorplan.py $(FINAL_DB)
 CHAINS_COMMAND     = python3 scripts/check_scan_chains.py $(FLOW_DIR)/scan_chains.txt --netlist $(FLOW_DIR)/final.v
 

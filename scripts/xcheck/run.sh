@@ -1,11 +1,20 @@
 #!/usr/bin/env bash
-# Usage: scripts/xcheck/run.sh   (RTL_DIR selects another copy of the RTL)
+# Usage: REVISION=cinema|archive scripts/xcheck/run.sh   (RTL_DIR selects another copy of the RTL)
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-out_dir=${OUT_DIR:-build/xcheck}
+revision=${REVISION:-cinema}
+out_dir=${OUT_DIR:-build/xcheck/$revision}
 rtl_dir=${RTL_DIR:-rtl}
 mkdir -p "$out_dir"
+
+# REVISION
+# archive is built with the define that its design file sets.
+case $revision in
+  cinema)  defines=() ;;
+  archive) defines=(-DFOYER_T2_ARCHIVE) ;;
+  *)       echo "XCHECK FAIL unknown revision $revision"; exit 1 ;;
+esac
 
 # MODELS
 # The kit's clock gate model is read where it lies. The SRAM models are copied because
@@ -38,7 +47,7 @@ sources+=(
 
 # SIMULATION
 status=0
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s xcheck_tb -o "$out_dir/xcheck.vvp" "${sources[@]}" \
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]}" -s xcheck_tb -o "$out_dir/xcheck.vvp" "${sources[@]}" \
   > "$out_dir/compile.log" 2>&1 || status=1
 if [[ $status -ne 0 ]]; then
   grep -v 'sorry: constant selects' "$out_dir/compile.log" | sort -u

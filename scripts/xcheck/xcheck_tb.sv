@@ -7,6 +7,12 @@ module xcheck_tb;
   localparam real CLK_HALF_PERIOD  = 6.0;
   localparam real RING_HALF_PERIOD = 20.0;
   localparam int  CHECK_CYCLES     = 1000;
+  localparam int  CONTROL_OUTPUTS  = 18;
+`ifdef FOYER_T2_ARCHIVE
+  localparam string REVISION = "archive";
+`else
+  localparam string REVISION = "cinema";
+`endif
 
   logic clk            = 1'b0;
   logic ring_clk       = 1'b0;
@@ -146,6 +152,8 @@ module xcheck_tb;
       check({7'b0, ing2_ready}, "ing2_ready");
       check({7'b0, ing3_ready}, "ing3_ready");
       check({7'b0, axi_awvalid}, "axi_awvalid");
+      check({4'b0, axi_awid}, "axi_awid");
+      check(axi_awlen, "axi_awlen");
       check({7'b0, axi_wvalid}, "axi_wvalid");
       check({7'b0, axi_wlast}, "axi_wlast");
       check({7'b0, axi_bready}, "axi_bready");
@@ -179,10 +187,10 @@ module xcheck_tb;
   initial begin
     repeat (4 + CHECK_CYCLES) @(posedge clk);
     if (failures == 0) begin
-      $display("XCHECK PASS %0d clk cycles, %0d control outputs", CHECK_CYCLES, 16);
+      $display("XCHECK PASS %s, %0d clk cycles, %0d control outputs", REVISION, CHECK_CYCLES, CONTROL_OUTPUTS);
       $finish;
     end
-    $display("XCHECK FAIL %0d unknown samples", failures);
+    $display("XCHECK FAIL %s, %0d unknown samples", REVISION, failures);
     $fatal(1);
   end
 
