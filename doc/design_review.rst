@@ -609,8 +609,21 @@ each PLT table in memory and ``WLAST`` against ``AWLEN`` on every burst.
        d5e6b5d (2 judged PLT bursts during an ``axi_awready`` hold against
        5).
      - medium
-     - open
-     - ``+test=plt_arbitration`` (coverage floor missed)
+     - Fixed in adc37bd by a unit test of the ``archive`` write path
+       (``tests/unit/archive/tb_archive_write.sv``): ``spill_writer``, the
+       spill memory and ``axi_master`` built with ``FOYER_T2_ARCHIVE``
+       against a slave model with address, data and response holds. It
+       checks the alternation at the spill writer's input, the two-burst
+       bound at the pins, and every address, beat and ``WLAST`` against the
+       slot order. ``run.sh`` runs it beside the ``axi_master`` test, which
+       stays because ``cinema`` keeps that arbitration. Neither CI nor the
+       sign-off configuration runs ``tests/unit``.
+     - ``tests/unit/archive/run.sh`` (runs ``alternation``, ``long_run``,
+       ``spill_memory`` and ``record_full``; doc/verification.rst, section
+       Unit test of the archive write path). All pass at 33fc71a. At
+       d5e6b5d ``record_full``, which is W1's case, fails with up to 5 spill
+       bursts ahead of a waiting PLT burst. Each of 14 one-change copies of
+       the RTL fails at least one run.
    * - W3
      - The four-state check (``scripts/xcheck/run.sh``) builds the RTL
        without ``FOYER_T2_ARCHIVE``, so the ``archive`` AW qualifiers
@@ -618,8 +631,15 @@ each PLT table in memory and ``WLAST`` against ``AWLEN`` on every burst.
        ``spill_aw_len``) and the new ``w_last`` path are in no four-state
        run. By reading they are known after reset.
      - low
-     - open
-     - none yet
+     - Fixed in 1a15f09. ``REVISION=archive scripts/xcheck/run.sh``
+       builds with ``FOYER_T2_ARCHIVE``, ``make signoff`` passes its
+       revision, and the testbench also checks ``axi_awid`` and
+       ``axi_awlen``. No write is issued, so the qualifiers are judged at
+       their reset values.
+     - ``scripts/xcheck/run.sh`` with ``REVISION=cinema`` and ``archive``
+       passes at 33fc71a and d5e6b5d. A copy without the reset of
+       ``axi_awlen`` or of the AW ID register in the ``archive`` part of
+       ``axi_master`` fails the ``archive`` run and passes ``cinema``.
    * - W4
      - ``plt_run`` and ``plt_end`` (32 flip-flops) load only on a PLT
        address but are clocked by the free ``unit_clk`` with a hold
