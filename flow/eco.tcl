@@ -7,11 +7,14 @@ set mode $::env(MODE)
 # Extraction rewrites the wires of the database in its own order, and the detailed router then
 # refuses some of them (DRT-1010, a non-orthogonal wire, on 88 nets of flow 64c6ed7). So the
 # wires are extracted by flow/extract.tcl in a session of its own, and this one extracts only
-# after its database is written. One extraction serves both corners, so the fast corner's
-# wires are a little pessimistic for hold.
-set spef $::env(SPEF)
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# after its database is written. Each corner has its own extraction (maximum RC rules at the
+# slow corner, minimum at the fast), as at sign-off: the nominal rules read -0.003 ns after the
+# round of 1affec4 where sign-off read -0.398 ns.
+proc read_parasitics {slow fast} {
+  read_spef -corner slow $slow
+  read_spef -corner fast $fast
+}
+read_parasitics $::env(SPEF_SLOW) $::env(SPEF_FAST)
 
 proc report_slack {label} {
   puts [format "eco: %s %s setup %.3f ns hold %.3f ns, %d setup and %d hold endpoints failing" \
@@ -52,7 +55,8 @@ if {$reports ne {}} {
 # NOTHING TO MEND
 # ECO_ROUNDS = 0 measures only, for a trial whose global route still overflows: there the
 # resizer's incremental routing spent over 25 minutes in maze routing without ending a pass.
-if {$::env(ECO_ROUNDS) == 0 || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+# The functional round always runs, since it also repairs slew, load and port buffers.
+if {$::env(ECO_ROUNDS) == 0 || ($mode ne "func" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
                                  && [dict size $violation_nets] == 0)} {
   puts "eco: $mode no change"
   write_db $::env(OUTPUT_DB)
@@ -86,11 +90,48 @@ proc unchanged {inst} {
 source flow/grt_layers.tcl
 set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
 global_route -congestion_iterations 100 {*}$grt_args
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_parasitics $::env(SPEF_SLOW) $::env(SPEF_FAST)
 grt::set_congestion_iterations 3
 global_route -start_incremental
 if {$mode eq "func"} {
+  # Slew and load on the routed wires. The antenna diodes of the global-route stage load long
+  # nets (3,910 slew failures at ss in the sign-off run of 1affec4, worst 3.97 ns at a memory
+  # address pin). The scan enable and test mode nets are repaired with their case lifted, as
+  # in the resize stage.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  # Every port gets a buffer beside its pin. The scan ports are joined to their chains after
+  # the port buffers of global placement, so some met a flip-flop directly (five in the
+  # sign-off run of 1affec4).
+  set buffer_master {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] eq "clk"} {
+      continue
+    }
+    set logic {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] ne "sky130_fd_sc_hd__diode_2" && ![regexp $buffer_master [$master getName]]} {
+        lappend logic $iterm
+      }
+    }
+    if {$logic eq {}} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 -location $location \
+        -buffer_name [$bterm getName]_eco_buffer
+    } else {
+      insert_buffer -net [$net getName] -load_pins [get_ports [$bterm getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location $location -buffer_name [$bterm getName]_eco_buffer
+    }
+    puts "eco: $mode port [$bterm getName] buffered"
+  }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -211,10 +252,12 @@ check_placement -verbose
 
 # SLACK AFTER THE ROUND
 write_db $::env(OUTPUT_DB)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
-set spef [file rootname $spef]_after.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+foreach corner {slow fast} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES_[string toupper $corner]) -lef_res
+  set after($corner) [file rootname $::env(SPEF_[string toupper $corner])]_after.spef
+  write_spef $after($corner)
+}
+read_parasitics $after(slow) $after(fast)
 report_slack after
+report_check_types -max_slew -max_capacitance

@@ -275,33 +275,44 @@ route: $(FLOW_DIR)/antenna.odb
 # Slack is measured on extracted wires, in each mode at both corners. A mode with a failing
 # endpoint gets a repair round with incremental global and detailed routing. A round without
 # failures writes the database unchanged.
-RCX_RULES  := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-ECO_ROUNDS ?= 1
+ECO_RCX_slow    := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+ECO_RCX_fast    := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+ECO_ROUNDS      ?= 1
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN  ?= 10
 
-# Extraction runs in a session of its own, since it rewrites the wires it reads (see eco.tcl).
+# Extraction runs in a session of its own for each corner, since it rewrites the wires it reads
+# (see eco.tcl). $(call extract,DB,BASE) writes BASE_slow.spef and BASE_fast.spef.
 define extract
 	@mkdir -p $(FLOW_DIR)/reports
-	$(OPENROAD_ENV) INPUT_DB=$(1) SPEF=$(2) RCX_RULES=$(RCX_RULES) \
-	openroad -exit -no_splash -no_init -threads $(THREADS) flow/extract.tcl > $(2:.spef=_extract.log) 2>&1 \
-	  || (tail -20 $(2:.spef=_extract.log); exit 1)
+	@for corner in slow fast; do \
+	  rules=$$(test $$corner = slow && echo $(ECO_RCX_slow) || echo $(ECO_RCX_fast)); \
+	  $(OPENROAD_ENV) INPUT_DB=$(1) SPEF=$(2)_$$corner.spef RCX_RULES=$$rules \
+	  openroad -exit -no_splash -no_init -threads $(THREADS) flow/extract.tcl > $(2)_$${corner}_extract.log 2>&1 \
+	    || { tail -20 $(2)_$${corner}_extract.log; exit 1; }; \
+	done
 endef
 
+ECO_ENV = SPEF_SLOW=$(1)_slow.spef SPEF_FAST=$(1)_fast.spef RCX_RULES_SLOW=$(ECO_RCX_slow) RCX_RULES_FAST=$(ECO_RCX_fast) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) REPORT_DIR=$(FLOW_DIR)/reports \
+  DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS)
+
 $(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/antenna.odb
-	$(call write_key,flow/eco.tcl flow/extract.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS)
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RCX_slow ECO_RCX_fast)
 
 $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
-	$(call extract,$(FLOW_DIR)/antenna.odb,$(FLOW_DIR)/reports/eco_func.spef)
+	$(call extract,$(FLOW_DIR)/antenna.odb,$(FLOW_DIR)/reports/eco_func)
 	$(call run_openroad_attempts,$(FLOW_DIR)/antenna.odb,flow/eco.tcl,eco_func,SDC=$(SDC_FUNC) MODE=func $(POST_CTS_ENV) \
-	  SPEF=$(FLOW_DIR)/reports/eco_func.spef RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
+	  $(call ECO_ENV,$(FLOW_DIR)/reports/eco_func))
 	@grep "^eco:" $(@:.odb=.log)
 
 $(FLOW_DIR)/eco_shift.key: FORCE | $(FLOW_DIR)/eco_func.odb
-	$(call write_key,flow/eco.tcl flow/extract.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS)
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_RCX_slow ECO_RCX_fast)
 
 $(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/eco_shift.key
-	$(call extract,$(FLOW_DIR)/eco_func.odb,$(FLOW_DIR)/reports/eco_shift.spef)
+	$(call extract,$(FLOW_DIR)/eco_func.odb,$(FLOW_DIR)/reports/eco_shift)
 	$(call run_openroad_attempts,$(FLOW_DIR)/eco_func.odb,flow/eco.tcl,eco_shift,SDC=$(SDC_SHIFT) MODE=shift $(POST_CTS_ENV) \
-	  SPEF=$(FLOW_DIR)/reports/eco_shift.spef RCX_RULES=$(RCX_RULES) REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS))
+	  $(call ECO_ENV,$(FLOW_DIR)/reports/eco_shift))
 	@grep "^eco:" $(@:.odb=.log)
 
 .PHONY: eco
