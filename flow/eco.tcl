@@ -252,9 +252,10 @@ check_placement -verbose
 
 # SLACK AFTER THE ROUND
 write_db $::env(OUTPUT_DB)
+source flow/cut_resistance.tcl
 foreach corner {slow fast} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES_[string toupper $corner]) -lef_res
+  extract_parasitics -ext_model_file $::env(RCX_RULES_[string toupper $corner])
   set after($corner) [file rootname $::env(SPEF_[string toupper $corner])]_after.spef
   write_spef $after($corner)
 }

@@ -1,4 +1,5 @@
 read_db $::env(INPUT_DB)
+source flow/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -lef_res
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(SPEF)

@@ -298,7 +298,7 @@ ECO_ENV = SPEF_SLOW=$(1)_slow.spef SPEF_FAST=$(1)_fast.spef RCX_RULES_SLOW=$(ECO
   DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS)
 
 $(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/antenna.odb
-	$(call write_key,flow/eco.tcl flow/extract.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RCX_slow ECO_RCX_fast)
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RCX_slow ECO_RCX_fast)
 
 $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
 	$(call extract,$(FLOW_DIR)/antenna.odb,$(FLOW_DIR)/reports/eco_func)
@@ -307,7 +307,7 @@ $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
 	@grep "^eco:" $(@:.odb=.log)
 
 $(FLOW_DIR)/eco_shift.key: FORCE | $(FLOW_DIR)/eco_func.odb
-	$(call write_key,flow/eco.tcl flow/extract.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_RCX_slow ECO_RCX_fast)
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_RCX_slow ECO_RCX_fast)
 
 $(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/eco_shift.key
 	$(call extract,$(FLOW_DIR)/eco_func.odb,$(FLOW_DIR)/reports/eco_shift)
