@@ -53,8 +53,9 @@ define summary
 endef
 
 # SIGN-OFF COMMAND
+# SIGNOFF_ARGS may add --record, which writes the run's figures to runs/signoff.csv.
 SIGNOFF_COMMAND = test "$(FLOW_DIR)" = $(SIGNOFF_FLOW_DIR) || { echo "signoff: the configuration reads $(SIGNOFF_FLOW_DIR), not $(FLOW_DIR)"; exit 1; }; \
-  signoff run signoff/foyer_t2.toml --out $(SIGNOFF_DIR) -j $(THREADS) -D revision=$(REVISION)
+  signoff run signoff/foyer_t2.toml --out $(SIGNOFF_DIR) -j $(THREADS) -D revision=$(REVISION) $(SIGNOFF_ARGS)
 
 define signoff_run_step
 	$(call step,signoff,$(SIGNOFF_COMMAND),^SIGNOFF PASS,^(SIGNOFF |signoff: the configuration),^SIGNOFF OPEN)
