@@ -104,8 +104,8 @@ if {$mode eq "func"} {
 
   # Every port gets a buffer beside its pin. The scan ports are joined to their chains after
   # the port buffers of global placement, so some met a flip-flop directly (five in the
-  # sign-off run of 1affec4).
-  set buffer_master {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$}
+  # sign-off run of 1affec4). A hold delay cell counts as a port buffer.
+  set buffer_master {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] eq "clk"} {
