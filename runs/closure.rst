@@ -824,3 +824,158 @@ route from the 11th iteration on, which agrees with the global route: the
 last nets over the gaps' capacity are real, not an artefact of the
 derating. It does not show that ``archive`` can be routed in this
 floorplan.
+
+ECO round, GDS and the first sign-off of the closure layout
+-----------------------------------------------------------
+
+The padding failure came from the antenna stage, not from the ECO round.
+Read back with the tie-cell padding set, the antenna stage's database
+fails the same check: its legalization runs without the padding, and it put
+``ANTENNA_3979`` in the site beside ``u_state_ram.u_macro_10263``. Since
+1affec4 the round leaves tie cells free at its padded legalization and
+counts a moved cell as changed, so that tie cell moved 14.3 um and its nets
+were routed again (4 cells changed, 16 nets). The round's antenna repair
+now runs with the routed cells locked, as in the antenna stage.
+
+The round then ran through (10 threads, 58 minutes): first route 452
+violations to none at the 21st iteration, 11 antenna nets and 72 diodes,
+second route to none, 4 antenna nets left, ``eco: func after setup -0.003
+ns hold 0.055 ns``. The ``shift`` round found nothing to mend (hold +0.002
+ns), and fill and GDS followed. The first ``signoff run`` of the closure
+layout (``make signoff-run``, 10 threads, 19 minutes)::
+
+  SIGNOFF FAIL foyer_t2-cinema (not signed off): 21 passed;  failed: rtl, routing, drc, lvs, clocks, record;  open: antenna, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - routing, drc, lvs
+     - pass: no router violation, short or open; 0 DRC markers from the
+       kit's deck (236 rules); LVS compared 168,752 instances and 56,027
+       nets. They fail only because their pending rows are no longer
+       needed, and the rows were removed (8c3de20).
+   * - clocks
+     - pass: port skew 0.123 ns at ss (limit 0.5), clock-pin slew 136 ps
+       at tt (limit 150), mean arrival 2.94 ns at ss; the row was removed
+   * - slack
+     - setup -0.398 ns at ss (59 of 26,989 endpoints, TNS -6.21 ns,
+       ``bit_packer.word_valid_reg`` to ``header_coder.queue_count[2]_reg``);
+       setup at tt +3.95 ns; hold +0.035 ns worst (ss +0.41, ff +0.063),
+       recovery and removal met at every corner
+   * - electrical
+     - 3,910 pins over the slew limit at ss (worst 3.97 ns at
+       ``u_readback_ram`` ``addr1[6]``), most of them antenna diodes on
+       long nets (11 diodes on one net, 2.99 ns); 66 over load at ss
+       (channel buffers, 534 fF for 353); memory outputs over load at tt
+       and ff (44 fF for 27.6); 5 scan ports without a port buffer
+       (``scan_in[5:7]``, ``scan_out[6:7]``)
+   * - antenna
+     - 4 nets (ratio 712.8 on met3, limit 400); the global router refuses
+       more diodes on a net that has some (``GRT-0243``)
+   * - rtl
+     - 2 outputs and 297 registers unmatched against the RTL (see below)
+   * - power, IR
+     - 90.68 mW on the workload at tt (clock 20.16 mW, memories 61.94 mW);
+       drop 0.058% (1.05 mV)
+
+Our own clock report on the routed tree with sign-off's extraction
+(``flow/clock_report.tcl``, func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - ss
+     - ff
+     - limit
+   * - insertion delay
+     - 3.260 ns
+     - 1.191 ns
+     - 3.5 ns
+   * - skew over registers and memory clock pins
+     - 0.359 ns
+     - 0.150 ns
+     - 0.6 ns
+   * - port registers from their mean
+     - 0.124 ns
+     - 0.054 ns
+     - 0.25 ns
+
+The closure tree meets every clock target of the specification on the
+routed layout (first run: 7.133 ns, 2.626 ns and 1.024 ns at ss).
+
+Causes and fixes, in the ECO stage (7363a02, 2152670, and the port-buffer
+fix after them):
+
+- The round measured and repaired on one extraction with the nominal rules
+  and LEF wire resistance. flow.mk's ``RCX_RULES`` was redefined by
+  handoff.mk's per-corner macro, which gave the nominal rules. The round now
+  extracts each corner as the kit's extraction does: maximum rules at ss,
+  minimum at ff, cut resistance from the kit's technology LEF (the platform
+  LEF leaves mcon and via4 at 0 ohm), no ``-lef_res``. On the antenna
+  stage's database this reads -1.044 ns (292 endpoints) where the nominal
+  extraction read -0.517 ns.
+- ``repair_design`` now runs on the routed wires (10% slew and load
+  margins), with the scan enable and test mode nets repaired with their case
+  lifted, as in the resize stage. The slew failures come from the
+  global-route stage's 3,705 antenna diodes, which load long nets.
+- Ports that meet logic without a buffer get one beside the pin. The scan
+  ports are joined to their chains after global placement's port buffers.
+- The sign-off ``rtl`` check failed twice on this database, deterministically
+  (a second ``--only rtl`` run gave the same points), while ``equiv``
+  proved the final netlist equal to the synthesized one on every point and
+  gate-level simulation passed every bench run from four start states. The
+  first routed run passed ``rtl`` with the same RTL of the units involved.
+  The cause is not yet known; the item is listed in signoff/pending.
+
+
+Archive: one write source
+-------------------------
+
+The crossing analysis above showed where ``archive`` differs: its PLT
+writer's requests go to the AXI4 master in the street on their own path,
+and the placer keeps the spill writer's output queue in the band, so the
+west gap carries the spill beat up to the queue and the queue's output down
+again. Commit d5e6b5d changes the ``archive`` RTL only: PLT bursts enter
+the spill writer as a fifth source at its input beat register, and the
+AXI4 master has one write source (doc/spec.rst, section AXI4 write path).
+``cinema``'s netlist is byte-identical before and after (the flow's
+synthesis run on both trees). Review findings W1 to W5 of the new path and
+their fixes are in doc/design_review.rst (33fc71a, adc37bd, 1a15f09).
+
+Traced through the channel buffers as before (flow of 1affec4, ``archive``
+RTL of d5e6b5d), the west gap now carries the spill beat down to the queue
+in the street (64 nets, as in ``cinema``) and no PLT request; the gaps take
+139 and 128 channel buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``archive`` run
+     - overflow
+     - where
+   * - trial route after hold repair, RTL 087fcff, flow 2b12258
+     - 1,417
+     - west gap's lower half and over the memories beside it
+   * - trial route after hold repair, RTL d5e6b5d, flow 1affec4
+       (``make congestion STAGE=shift_hold CONGESTION_ITERATIONS=100``)
+     - 35 (met1 3, met3 30, met4 2)
+     - five grid cells, one each
+   * - the flow's global-route stage, RTL d5e6b5d
+     - 31 (met3 29, met4 2), ``GRT-0116`` ends the stage
+     - two grid cells in the report: the channel under the state memory
+       (x = 1,884 um, y = 531 um) and the street's bottom row at the AXI4
+       pins (x = 1,421 um)
+   * - the same with a soft blockage over the channel under the state
+       memory (x = 1,578 to 2,078 um, y = 500 to 538 um)
+     - 92
+     - not kept: the cells it pushed out lengthened the wires around it
+
+Utilization at the hold repair is 57.4% (``cinema`` 53.7%). The figures
+show the PLT merge as the cause of most of the overflow, but ``archive``
+still does not route globally without overflow at the flow's defaults,
+so the floorplan is not yet frozen by this revision. The last overflow is
+on met3 in layer assignment, where the two-dimensional route is short by
+one track in two grid cells.
