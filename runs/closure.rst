@@ -928,7 +928,23 @@ fix after them):
   proved the final netlist equal to the synthesized one on every point and
   gate-level simulation passed every bench run from four start states. The
   first routed run passed ``rtl`` with the same RTL of the units involved.
-  The cause is not yet known; the item is listed in signoff/pending.
+  The cause lies in the check and the S6 change (087fcff), not in the
+  layout. The check pairs registers that synthesis renamed, merged or
+  recoded (the header coder's ``head``, an alias of ``queue[0]``, the
+  search's ``effective`` array, the precinct engine's recoded
+  ``fetch_state``, and ``axi_awlen[2:0]``, constant in ``cinema`` and merged
+  into one flip-flop) only when its random runs move them. Since S6 the
+  ingest ports open only after a ring ``COMMIT``, which random stimulus
+  never sends, so the datapath never moves. Runs with ``--only rtl`` (2 to
+  3 minutes each) showed it: the synthesized netlist alone and the
+  stitched database give the same points; the first run's final netlist
+  passes against the RTL before S6 (b221072) and fails against the RTL
+  after it; with the commit gate bypassed in scratch copies of the RTL and
+  the synthesized netlist, the check passes 6 of 6 items. A comparison of
+  the present synthesized netlist with the first run's, cut at flip-flops,
+  clock gates and memories, proved 14,965 of 14,985 points equal; the 20
+  others are the S6 logic. The item stands in signoff/pending as the tool's,
+  with ``equiv`` and the gate-level bench runs standing in.
 
 
 Archive: one write source
