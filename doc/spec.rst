@@ -849,7 +849,14 @@ rejected (runs/south-row.rst):
 
 So the arrangement above stays, frozen from the closure runs on for both
 revisions, with its outline, pin edges, order and layers and macro
-placement.
+placement. The freeze waited for ``archive``, which carries more nets across
+the south row. With its PLT bursts merged into the spill writer (d5e6b5d)
+its global route at the flow's defaults overflowed by 31 in two grid cells,
+and with the review fixes of 33fc71a it routed globally without overflow
+(flow of 2152670, runs/closure.rst, section Archive: one write source), so
+the floorplan is frozen from 33fc71a on. The margin is small: the 31
+came from one track short in each of the two cells (the channel under the
+state memory and the street's bottom row at the AXI4 pins).
 
 Pins
 ~~~~

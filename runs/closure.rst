@@ -988,10 +988,15 @@ in the street (64 nets, as in ``cinema``) and no PLT request; the gaps take
        memory (x = 1,578 to 2,078 um, y = 500 to 538 um)
      - 92
      - not kept: the cells it pushed out lengthened the wires around it
+   * - the flow's global-route stage, RTL 33fc71a (review fixes W1 and W4:
+       four more clock gates, a few gates), flow 2152670, 4 threads
+     - none
+     - the stage went on to repair and 898 diodes
 
-Utilization at the hold repair is 57.4% (``cinema`` 53.7%). The figures
-show the PLT merge as the cause of most of the overflow, but ``archive``
-still does not route globally without overflow at the flow's defaults,
-so the floorplan is not yet frozen by this revision. The last overflow is
+Utilization at the hold repair is 57.4% (``cinema`` 53.7%). The PLT merge
+removed nearly all of the overflow. On the d5e6b5d netlist the last 31 were
 on met3 in layer assignment, where the two-dimensional route is short by
-one track in two grid cells.
+one track in two grid cells; on the 33fc71a netlist, whose placement
+differs only through the review fixes, the flow's global route found none.
+The floorplan is frozen from there (doc/spec.rst, section Macro placement),
+with a small margin, which the detailed route of ``archive`` will test.
