@@ -476,8 +476,10 @@ the memory and PLT sizing consistent.
        global route after hold repair overflows by 35, against 1,417 at
        2b12258 with the same derating. The row is crossed by 267 nets, with
        139 channel buffers in the west gap and 128 in the east. The global route
-       of the flow stage has not yet been run, so the finding stays open
-       and the floorplan is not frozen. Earlier trials overflowed in and
+       of the flow stage overflowed by 31 on the d5e6b5d netlist (two grid
+       cells one track short) and found none on the 33fc71a netlist (review
+       fixes W1 and W4), so the floorplan is frozen from 33fc71a, with a
+       small margin. ``archive`` is not yet routed in detail. Earlier trials overflowed in and
        over the south gaps: 2,391 at flow 0b5fd43 (268 nets crossing, 150
        logic cells in the gaps, ``cinema`` 261 and 20), 2,041 at flow
        2570757 (267 nets, 121 cells, the flow's route stopped with 157 in
@@ -488,10 +490,12 @@ the memory and PLT sizing consistent.
        help. Less derating lowered the overflow without removing it (met2
        not derated, 265 at 2b12258, and neither met2 nor met3 derated, 62 in
        a trial and 98 in the flow's own route, flow of d2f2b73).
-     - At d5e6b5d, ``make congestion STAGE=shift_hold
-       CONGESTION_ITERATIONS=100`` on the ``archive`` flow and the
-       ``archive`` bench (``plt_arbitration`` misses its coverage floor,
-       ``write_stalls`` ingest 39,160 cycles against 38,950). Earlier:
+     - ``make grt`` on the ``archive`` flow at 33fc71a (flow 2152670, no
+       overflow) and at d5e6b5d (31); at d5e6b5d, ``make congestion
+       STAGE=shift_hold CONGESTION_ITERATIONS=100`` (35) and the
+       ``archive`` bench (16 of 16 items since the ``plt_arbitration``
+       stimulus of 8906a78; ``write_stalls`` ingest 39,160 cycles against
+       38,950). Earlier:
        ``archive`` global routes, flows 0b5fd43 and 2570757, trials at
        2b12258 and d2f2b73 (runs/closure.rst, sections Archive after the
        scan enable change and Archive: the south gaps' met2)
