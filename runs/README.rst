@@ -151,6 +151,24 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 98
      - 738 after the 16th iteration, 1,734 after the 17th (``cinema`` 47 after its 18th)
      - 
+   * - `closure-signoff`_ (flow 64c6ed7, ECO stages of 1affec4)
+     - 087fcff
+     - ECO round, fill, GDS, first ``signoff run`` of the closure layout (10 threads)
+     - -0.398 (sign-off, ss)
+     - -6.21
+     - +0.035
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 621,738
+   * - `archive-merge`_ (flow 2152670)
+     - 33fc71a (``archive``, PLT bursts through the spill writer)
+     - the flow's global route with repair, 4 threads
+     - 
+     - 
+     - 
+     - 0 (31 at d5e6b5d, 35 on a trial route; 1,417 before the merge)
+     - 
+     - 
 
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
@@ -162,6 +180,8 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _south-row: south-row.rst
 .. _closure: closure.rst
 .. _archive-trial: closure.rst
+.. _closure-signoff: closure.rst
+.. _archive-merge: closure.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 
