@@ -24,25 +24,46 @@ Status of the figures
 ---------------------
 
 The block is not signed off, and no signed-off run exists yet. Every figure
-below is the latest on record and names its run. The runs are:
+below is the latest on record and names its run. The closure layout of
+``cinema`` is the routed database of flow 64c6ed7 (RTL 087fcff) after the
+ECO stages of commit 1affec4, taken to GDS. Its routed clock figures, power,
+IR drop and hold in ``shift`` are given here. The pin and strap positions,
+the timing models, the scan shift simulation and the hand-off views are
+older and come from the first run, and the clock figures before detailed
+routing come from flows 64c6ed7 and 2570757. The runs are:
 
+- The first sign-off run of the closure layout, ``make signoff-run`` at
+  commit 1affec4 on flow 64c6ed7's database, and ``flow/clock_report.tcl``
+  on that run's extraction (runs/closure.rst, section ECO round, GDS and the
+  first sign-off of the closure layout).
+- The global routes of flow 64c6ed7 and of the closure run, flow 2570757
+  (runs/closure.rst), both on RTL 087fcff, for the clock tree before
+  detailed routing and for scan stitching.
 - Synthesis of RTL 087fcff, the frozen RTL (doc/spec.rst, section RTL
-  freeze), for cell counts.
-- The closure run of ``cinema``, flow 2570757 on RTL 087fcff
-  (runs/closure.rst), for the global route, scan stitching and the clock
-  tree at placement and global route. Its detailed routing had not ended
-  when these notes were written, so it has no routed or sign-off figure.
+  freeze), for cell counts, and of the ``archive`` RTL of d5e6b5d.
+- The global route of ``archive`` at RTL 33fc71a, flow 2152670
+  (runs/closure.rst, section Archive: one write source).
 - The first full run of ``cinema``, flow 13c6a8d on RTL 704e30f
-  (runs/final-run.rst), the only routed layout so far. Its ``signoff run``
-  gave the power, the IR drop and the routed clock figures, and a
-  ``make handoff`` on its final files gave the abstract and the timing
-  models. Its clock tree and south memory row have been replaced since, so
-  its clock and timing figures describe an older layout.
+  (runs/final-run.rst). A ``make handoff`` on its final files gave the
+  abstract, the pin table and the timing models, and its routed netlist
+  passed the scan shift simulation. Its clock tree and south memory row
+  have been replaced since, so these figures describe an older layout.
 
-``archive`` has no routed layout. Its global route in the frozen outline
-stops on 2,041 overflow (flow 2570757), and no ``archive`` view exists yet. Every
-layout figure here will change with the signed-off run, and the views must
-be taken again from that run.
+Routing, DRC (0 markers) and LVS pass on the closure layout, but its first
+sign-off run failed. Setup at ss misses by 0.398 ns, 3,910 pins are over the
+slew limit at ss (antenna diodes on long nets), 4 nets are over the antenna
+ratio, and 5 scan ports have no port buffer. The ECO stage has been changed
+since to repair the setup, slew and port buffer misses, and its run is
+pending. The 4 antenna nets were left by the round's own antenna repair.
+The ``rtl`` check of that run also fails, for a cause in the check rather
+than in the layout (signoff/pending).
+
+``archive`` routes globally without overflow in the ``cinema`` floorplan
+(RTL 33fc71a, flow 2152670), but it has not been routed in detail and no
+``archive`` view exists yet. The floorplan (outline, pins and macro
+placement) is frozen for both revisions from 33fc71a. Every layout figure
+here can change with the ECO run and the signed-off run, and the views must
+be taken again from the signed-off run.
 
 Pins
 ----
@@ -94,32 +115,45 @@ balance the clock of each neighbour to that mean arrival. The limits are
 3.5 ns insertion from the pin at the slow corner, 0.6 ns skew, and every
 port register within 0.25 ns of the mean arrival at every corner.
 
-==========  =========  =============  ======  ===========  ============
-run         insertion  mean arrival   skew    port         ``ring_clk``
-                                              registers    insertion
-==========  =========  =============  ======  ===========  ============
-limit       3.5                       0.6     0.25         3.5
-A, ss       3.207
-B, ss       3.453      3.110          0.585   0.276        2.003
-D, ss       3.264      2.982          0.483   0.257        2.018
-D, tt       1.875      1.747          0.248   0.104        1.160
-C, ss       7.133                     2.626   1.024        2.824
-C, ff       2.544                     0.921   0.362
-==========  =========  =============  ======  ===========  ============
+======  =========  ========  ======  =========  =========  ============
+run     insertion  mean      skew    port       ring_clk   ring_clk
+                   arrival           registers  insertion  mean arrival
+======  =========  ========  ======  =========  =========  ============
+limit   3.5                  0.6     0.25       3.5
+E, ss   3.260      2.94      0.359   0.124      2.019      1.83
+E, tt              1.64                                    1.02
+E, ff   1.191      1.07      0.150   0.054      0.745      0.67
+D, ss   3.264      2.982     0.483   0.257      2.018
+D, tt   1.875      1.747     0.248   0.104      1.160
+B, ss   3.453      3.110     0.585   0.276      2.003
+A, ss   3.207
+C, ss   7.133                2.626   1.024      2.824
+C, ff   2.544                0.921   0.362
+======  =========  ========  ======  =========  =========  ============
 
-Figures are in ns, and every column but the last is for ``clk``. Row A is
-the closure tree at placement, as the tree stage gives its latest branch,
-and row B the same tree on its global route, both flow 2570757
-(runs/closure.rst). The port registers miss their limit there
-(``axi_awvalid_reg``). Row D is the tree of flow 64c6ed7, with drive-2
-trim cells, on its global route, where the port registers still miss by
-7 ps (``beat_data[5]_reg``) and the clock-pin slew at tt is 0.143 ns. Row C is the first run's routed tree on its sign-off
-SPEF (runs/final-run.rst), a tree that has since been replaced. Rows B and C
-are measured by ``flow/clock_report.tcl`` in ``func``, and an empty cell is
-a figure not on record. The closure tree has not yet been
-measured after detailed routing, nor at the fast or typical corner. The
-clock report steps of ``make signoff`` will measure it on the routed
-sign-off SPEF at ss and ff in both modes.
+Figures are in ns, and the first four columns are for ``clk``. Row E is the
+routed tree of the closure layout, measured by ``flow/clock_report.tcl`` in
+``func`` on the extraction of its first sign-off run (``make signoff-run``
+at 1affec4). Its mean arrivals are that run's own ``clock_arrival`` figures,
+the mean port-register arrival from which the port budgets count, and they
+are the same in ``shift``. That run also gives a clock-pin slew of 136 ps
+at tt (limit 150 ps). The routed ``clk`` tree meets every clock limit at
+ss and ff, and ``ring_clk`` its insertion limit.
+No clock report of the routed tree at tt or in ``shift`` is on record yet.
+The clock report steps of ``make signoff`` measure it at ss and ff in
+both modes.
+
+The older rows are the tree before detailed routing and the first run's
+tree. Row D is the same tree on the global route of flow 64c6ed7, where the
+port registers missed by 7 ps (``beat_data[5]_reg``) and the clock-pin slew
+at tt was 0.143 ns. Rows A and B are the tree of flow 2570757, at placement
+as the tree stage gives its latest branch and on its global route, where
+the port registers missed their limit (``axi_awvalid_reg``). Row C is the
+first run's routed tree on its sign-off SPEF (runs/final-run.rst), a tree
+that has since been replaced. The mean arrival in rows B and D is the clock
+report's mean over every register. Rows B to D are measured by
+``flow/clock_report.tcl`` in ``func``, and an empty cell is a figure not on
+record.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -133,8 +167,9 @@ section Hand-off views), and we read the table below from those Liberty
 files. Setup and hold are the largest value over the interface's pins.
 Clock-to-output is the range over its pins at the 20 fF port load,
 interpolated in the load table. The figures carry that run's tree of about
-7 ns insertion and will change with the closure tree. ``make handoff`` on
-the signed-off database will give the real ones.
+7 ns insertion and will change with the closure tree, whose routed
+insertion at ss is 3.260 ns (row E above). ``make handoff`` on the
+signed-off database will give the real ones.
 
 ================================  ============  ============  ============
 interface, arc (ns)               ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
@@ -267,24 +302,25 @@ not been tried at chip level.
 Power and IR drop
 -----------------
 
-=====================================  ======================================
-figure                                 value
-=====================================  ======================================
-power on the workload, ``func``        80.5 mW
-of which in the memories               62.0 mW
-of which in the clock network          10.2 mW
-static drop, worst rail                0.78 mV (0.043%), limit 2% per rail
-=====================================  ======================================
+======================================  ==================
+figure                                  value
+======================================  ==================
+power on the workload, ``func``, tt     90.68 mW
+of which in the memories                61.94 mW
+of which in the clock network           20.16 mW
+of which leakage                        0.10 mW
+static drop on ``VSS``                  1.05 mV (0.058%)
+static drop on ``VDD``                  0.62 mV (0.034%)
+======================================  ==================
 
-All four come from the first run's ``signoff run`` (runs/final-run.rst), with
-each rail fed over its 53 met5 straps. The workload is the bench run
+All come from the first sign-off run of the closure layout (``make
+signoff-run`` at 1affec4, runs/closure.rst), with each rail fed over its 53
+met5 straps. The limit is 2% per rail. The workload is the bench run
 ``+test=workload`` (two frames of 1,800 code-blocks, eight layers) at the
 12 ns period. The memory figures rest on the typical-only SRAM Liberty view
 and are estimates. The drop is taken with the met5 straps as ideal feeds, so
 the chip grid's own drop to the straps adds to it, and the IR limit is
-shared out between the levels. The closure layout, with its cloned clock
-gates, has no power or drop figure yet. The ``power`` and ``ir`` checks of
-``make signoff`` will measure them.
+shared out between the levels.
 
 Scan
 ----
@@ -313,10 +349,13 @@ Every chain shifts in as many cycles as it has flip-flops, and
 ``scan_out[0]`` comes from a ``ring_clk`` flip-flop.
 
 The scan shift simulation passed on the first run's routed netlist (RTL
-704e30f, chains of 1,513 and 1,514, runs/final-run.rst). The closure netlist
-has not been routed, and the simulation has not been run on it. Hold in ``shift`` was not
-met on the first run (-1.636 ns at ss at scan inputs, from the skew of the
-old tree), and the closure tree has not yet been timed routed in ``shift``.
+704e30f, chains of 1,513 and 1,514, runs/final-run.rst), and it has not yet
+been run on the closure layout. Hold in ``shift`` is met on the closure
+layout at every corner, worst +0.035 ns at ff and +0.372 ns at ss (its first
+sign-off run at 1affec4), where the first run missed it by 1.636 ns at ss at
+the scan inputs. On that layout ``scan_in[5:7]`` and ``scan_out[6:7]`` meet
+logic without a port buffer. The ECO stage now places one beside each of
+them, and its run is pending.
 
 Differences between the revisions
 ---------------------------------
@@ -326,17 +365,34 @@ item                                ``cinema``                    ``archive``
 ==================================  ============================  ==================================
 RTL                                 without ``FOYER_T2_ARCHIVE``  with it, adding ``plt_coder`` and
                                                                   ``plt_writer``
-logic cells, flip-flops (087fcff)   44,784, 12,114                48,303, 13,190
+logic cells, flip-flops             44,784, 12,114 (087fcff)      47,878, 13,180 (d5e6b5d)
 ``PLT_BASE`` (0x18, 0x19)           written and held, unused      base of each frame's PLT table,
                                                                   latched when its ingest starts
 AXI4 write IDs                      0 only, spill slots           0 for spill slots, 1 for the table
-write arbitration                   spill bursts only             spill and PLT bursts alternate at
-                                                                  burst boundaries when both wait
+write arbitration                   spill bursts only             PLT bursts pass through the spill
+                                                                  writer and alternate with spill
+                                                                  slots
 extra constant outputs              ``axi_awaddr[5:3]``,          none
                                     ``axi_awid[0]``,
                                     ``axi_awlen[7:3]``
-layout (flow 2570757)               global route, no overflow     global route, 2,041 overflow
+layout                              routed, GDS and first         global route without overflow
+                                    sign-off run (flow 64c6ed7,   (RTL 33fc71a, flow 2152670), not
+                                    ECO stages of 1affec4)        routed in detail
 ==================================  ============================  ==================================
+
+The ``cinema`` netlist is unchanged by the ``archive`` write path commits,
+so its count at 087fcff stands. The ``archive`` count is that of
+``make synth REVISION=archive`` at d5e6b5d (48,303 and 13,190 at 087fcff),
+and 33fc71a adds four clock gates and a few gates to it, not counted.
+
+In ``archive`` the PLT bursts have gone through the spill writer since
+d5e6b5d, with the review fixes of 33fc71a, so the AXI4 master has one write
+source (doc/spec.rst, section AXI4 write path). At the pins the AXI4 rules
+of doc/interface.rst are unchanged. PLT bursts carry ``awid`` 1, and when
+spill and PLT bursts both wait they alternate at burst boundaries, with at
+most two spill bursts ahead of a waiting PLT burst. The master issues at
+most one write address every two cycles in ``archive``, and its write data
+can reach the pins before its address, which the interface note allows.
 
 In ``archive`` each frame is one tile-part, and its table holds the length
 of every packet of the frame in codestream order, from which the tile-part
@@ -400,4 +456,5 @@ the supplies are on met5. The models are written from a copy of
 once, and ``make handoff`` fails when the first clock-to-output arc is equal
 in any two corners. The only ``make handoff`` so far ran on copies of the
 first run's final files and wrote every view in under three minutes
-(runs/final-run.rst). Its views describe a block that is not signed off.
+(runs/final-run.rst). Its views describe a block that is not signed off,
+and no views have been taken from the closure layout yet.
