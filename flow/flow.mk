@@ -112,7 +112,7 @@ define run_openroad_attempts
 	  $(OPENROAD_ENV) INPUT_DB=$(1) OUTPUT_DB=$@ $(4) \
 	    openroad -exit -no_splash -no_init -threads $(THREADS) $(2) > $(@:.odb=.log) 2>&1 && exit 0; \
 	  cp $(@:.odb=.log) $(@:.odb=_$$attempt.log); \
-	  grep -qE "^(antenna|eco): blocked" $(@:.odb=.log) || { tail -30 $(@:.odb=.log); exit 1; }; \
+	  grep -qE "^(antenna|antenna_mend|eco): blocked" $(@:.odb=.log) || { tail -30 $(@:.odb=.log); exit 1; }; \
 	done; echo "$(3): still blocked after $(ROUTE_ATTEMPTS) attempts"; exit 1
 endef
 
@@ -316,16 +316,25 @@ $(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/eco_shift.key
 	@grep "^eco:" $(@:.odb=.log)
 
 .PHONY: eco
-eco: $(FLOW_DIR)/eco_shift.odb
+eco: $(FLOW_DIR)/antenna_mend.odb
+
+# ANTENNA NETS LEFT BY THE ECO ROUNDS
+$(FLOW_DIR)/antenna_mend.key: FORCE | $(FLOW_DIR)/eco_shift.odb
+	$(call write_key,flow/antenna_mend.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/eco_shift.odb,ECO_DRT_END_ITER)
+
+$(FLOW_DIR)/antenna_mend.odb: $(FLOW_DIR)/antenna_mend.key
+	$(call run_openroad_attempts,$(FLOW_DIR)/eco_shift.odb,flow/antenna_mend.tcl,antenna_mend,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
+	  REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(ECO_DRT_END_ITER))
+	@grep "^antenna_mend:" $(@:.odb=.log)
 
 # METAL FILL AND FINAL VIEWS
 FILL_RULES := $(FLOW_HOME)/platforms/sky130hd/fill.json
 
-$(FLOW_DIR)/final.key: FORCE | $(FLOW_DIR)/eco_shift.odb
-	$(call write_key,flow/final.tcl flow/common.tcl $(FLOW_DIR)/eco_shift.odb,FILL_RULES)
+$(FLOW_DIR)/final.key: FORCE | $(FLOW_DIR)/antenna_mend.odb
+	$(call write_key,flow/final.tcl flow/common.tcl $(FLOW_DIR)/antenna_mend.odb,FILL_RULES)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
-	$(call run_openroad,$(FLOW_DIR)/eco_shift.odb,flow/final.tcl,FILL_RULES=$(FILL_RULES) \
+	$(call run_openroad,$(FLOW_DIR)/antenna_mend.odb,flow/final.tcl,FILL_RULES=$(FILL_RULES) \
 	  OUTPUT_DEF=$(FLOW_DIR)/final.def OUTPUT_NETLIST=$(FLOW_DIR)/final.v OUTPUT_PG_NETLIST=$(FLOW_DIR)/final_pg.v)
 
 # GDS
