@@ -947,6 +947,20 @@ fix after them):
   with ``equiv`` and the gate-level bench runs standing in.
 
 
+Antenna nets left by the ECO rounds
+-----------------------------------
+
+The four nets over the antenna ratio after the ECO round of 1affec4 carry
+no diode of their own (the round's ``GRT-0243`` was about other nets).
+Stage ``antenna_mend`` (4b0f953) runs after the ECO rounds: it takes the
+diodes off any net still over the ratio, routes every net globally again,
+places diodes with the routed cells locked and the tie cells padded, and
+routes those nets again. On a copy of that round's database (4 threads):
+the global router found the 4 nets and inserted 4 diodes, the detailed
+route went from 10 violations to none, ``check_antennas`` found no net over
+the ratio, and the placement check passed.
+
+
 Archive: one write source
 -------------------------
 
