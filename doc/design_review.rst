@@ -479,7 +479,9 @@ the memory and PLT sizing consistent.
        of the flow stage overflowed by 31 on the d5e6b5d netlist (two grid
        cells one track short) and found none on the 33fc71a netlist (review
        fixes W1 and W4), so the floorplan is frozen from 33fc71a, with a
-       small margin. ``archive`` is not yet routed in detail. Earlier trials overflowed in and
+       small margin. The stage's antenna repair then stopped on congestion
+       (``GRT-0232``, about 3,700 diodes); with jumpers only there it passes
+       in a trial. ``archive`` is not yet routed in detail. Earlier trials overflowed in and
        over the south gaps: 2,391 at flow 0b5fd43 (268 nets crossing, 150
        logic cells in the gaps, ``cinema`` 261 and 20), 2,041 at flow
        2570757 (267 nets, 121 cells, the flow's route stopped with 157 in

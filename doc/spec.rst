@@ -856,7 +856,10 @@ and with the review fixes of 33fc71a it routed globally without overflow
 (flow of 2152670, runs/closure.rst, section Archive: one write source), so
 the floorplan is frozen from 33fc71a on. The margin is small: the 31
 came from one track short in each of the two cells (the channel under the
-state memory and the street's bottom row at the AXI4 pins).
+state memory and the street's bottom row at the AXI4 pins). The stage's
+antenna repair at global route then stopped on congestion (``GRT-0232``)
+after about 3,700 diodes; with jumpers only at that point the stage
+passes in a trial.
 
 Pins
 ~~~~

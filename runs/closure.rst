@@ -1004,8 +1004,17 @@ in the street (64 nets, as in ``cinema``) and no PLT request; the gaps take
      - not kept: the cells it pushed out lengthened the wires around it
    * - the flow's global-route stage, RTL 33fc71a (review fixes W1 and W4:
        four more clock gates, a few gates), flow 2152670, 4 threads
+     - none at the first global route
+     - the stage then stopped in its antenna repair: 1,069 nets over the
+       ratio, 361 jumpers and 2,826 diodes, then 41 jumpers and 898
+       diodes, and in the third round ``GRT-0232`` (routing congestion too
+       high) after 65 minutes of incremental rerouting
+   * - the same stage with the antenna repair limited to jumpers
+       (``repair_antennas ... -jumper_only``, a trial copy of the script)
      - none
-     - the stage went on to repair and 898 diodes
+     - 361 jumpers, 523 nets left over the ratio for the antenna stage after
+       detailed routing; setup -0.51 ns (TNS -0.79 ns) and hold +0.05 ns
+       after the stage's repair; 13 minutes
 
 Utilization at the hold repair is 57.4% (``cinema`` 53.7%). The PLT merge
 removed nearly all of the overflow. On the d5e6b5d netlist the last 31 were
@@ -1014,3 +1023,12 @@ one track in two grid cells; on the 33fc71a netlist, whose placement
 differs only through the review fixes, the flow's global route found none.
 The floorplan is frozen from there (doc/spec.rst, section Macro placement),
 with a small margin, which the detailed route of ``archive`` will test.
+
+The global-route stage itself does not pass for ``archive``: its antenna
+repair adds about 3,700 diodes, as it did for ``cinema`` (3,705), and the
+incremental reroutes after them end in ``GRT-0232``. The same diodes cause
+most of ``cinema``'s slew failures at sign-off. With jumpers only at global
+route the stage passes, and the nets left over the ratio go to the antenna
+stage after detailed routing, which places diodes on the routed wires. That
+change applies to both revisions and needs a new route of ``cinema``, so it
+is the first step of the next full run of both; it is not yet in the flow.
