@@ -59,7 +59,8 @@ The ``rtl`` check of that run also fails, for a cause in the check rather
 than in the layout (signoff/pending).
 
 ``archive`` routes globally without overflow in the ``cinema`` floorplan
-(RTL 33fc71a, flow 2152670), but it has not been routed in detail and no
+(RTL 33fc71a, flow 2152670), but the global-route stage then stopped in its
+antenna repair on congestion, it has not been routed in detail, and no
 ``archive`` view exists yet. The floorplan (outline, pins and macro
 placement) is frozen for both revisions from 33fc71a. Every layout figure
 here can change with the ECO run and the signed-off run, and the views must
