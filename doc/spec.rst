@@ -978,7 +978,20 @@ same round. Extraction runs in a session of its own (``flow/extract.tcl``)
 before the round, and in the round only after its database is written,
 because extraction rewrites the wires it reads in its own order, and the
 detailed router then refused 88 nets of flow 64c6ed7 (``DRT-1010``, a
-non-orthogonal wire). Then come the kit's metal fill rules (``fill.json`` of the
+non-orthogonal wire). Each corner has its own extraction, as at sign-off:
+maximum RC rules at ss and minimum at ff, wire resistance from the rules
+and cut resistance from the kit's technology LEF, since the platform's LEF
+leaves mcon and via4 at 0 ohm. The ``func`` round always runs, and before
+its timing repair it repairs slew and load on the routed wires (10% margins,
+``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN``, with the scan enable and test
+mode nets repaired with their case lifted) and puts a buffer beside every
+port that meets logic directly (a hold delay cell counts as one). Tie cells
+are left free at the round's padded legalization, so one that an earlier
+stage put beside a diode moves. Stage ``antenna_mend``
+(``flow/antenna_mend.tcl``) then takes the diodes off every net still over
+the antenna ratio, places diodes on it again with the routed cells locked,
+and routes it again, because the global router refuses a net that already
+carries diodes (``GRT-0243``). Then come the kit's metal fill rules (``fill.json`` of the
 platform) and a GDS that KLayout merges from the routed DEF and the cell and
 memory layouts, with the DEF fill mapped to the kit's fill layers (36/28,
 41/28, 34/28, 51/28, 59/28) and a run-time copy of the platform's technology
