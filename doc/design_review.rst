@@ -283,10 +283,12 @@ C5 are its findings.
        so that the driver and leaf levels are gone. Five cells from the pin
        to a register (root, feeder, section, tap, clone). Street clusters
        get their taps from a feeder in their own street.
-     - clock report at ss and ff in both modes on the routed sign-off SPEF
-       (``make signoff``), not yet run on the new tree; at global route
-       3.453 ns in flow 2570757 (3.838 ns in flow cf37f64) against
-       7.133 ns routed before (``runs/closure.rst``)
+     - clock report on the routed tree of the closure layout with the
+       sign-off run's extraction (1affec4, func): insertion 3.260 ns at ss
+       and 1.191 ns at ff, skew 0.359 and 0.150 ns, port registers 0.124
+       and 0.054 ns, against 7.133 ns routed before; the shift mode and
+       the tt corner were not reported (``runs/closure.rst``, section ECO
+       round, GDS and the first sign-off)
    * - C2
      - Delay buffers below the gates let a gate's clock arrive up to 2.5 ns
        before its registers', which its enable path lost (setup -1.27 ns
@@ -324,8 +326,11 @@ C5 are its findings.
        PLT logic in the south street did not legalize. With channel buffers
        and the swapped row it overflowed by 2,391 (flow 0b5fd43, 150 logic
        cells in the gaps) and 2,041 (flow 2570757, 121 logic cells in the
-       gaps, 267 channel buffers against a share of 255).
-     - ``archive`` global route in the frozen arrangement
+       gaps, 267 channel buffers against a share of 255). Since the PLT
+       merge (V11) the flow's first global route finds no overflow at
+       57.4% after hold repair (33fc71a), and the stage's antenna repair
+       then stops on congestion (``GRT-0232``); jumpers only pass in a trial.
+     - ``archive`` global route in the frozen arrangement (V11)
    * - C5
      - The tree was balanced on placement parasitics, which run a driver's
        net straight over a memory while the route goes round through a gap,
@@ -335,7 +340,8 @@ C5 are its findings.
        a row, clock nets route on met3 and met4 only, the trunk carries a
        double-width, double-spacing rule, and the trim can run on
        global-route parasitics.
-     - clock report on the routed SPEF
+     - clock report on the routed SPEF (1affec4): skew 0.359 ns at ss,
+       port registers 0.124 ns; sign-off port skew 0.123 ns
 
 Review of the revised floorplan and clock tree
 ----------------------------------------------
