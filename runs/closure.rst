@@ -1032,3 +1032,32 @@ route the stage passes, and the nets left over the ratio go to the antenna
 stage after detailed routing, which places diodes on the routed wires. That
 change applies to both revisions and needs a new route of ``cinema``, so it
 is the first step of the next full run of both; it is not yet in the flow.
+
+The same trial copy of the stage on ``cinema``'s database (flow 64c6ed7,
+``shift_hold.odb``, 4 threads, 10 minutes) against the flow's own stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cinema`` global-route stage
+     - flow (five antenna rounds, diodes and jumpers)
+     - jumpers only (trial)
+   * - overflow
+     - none
+     - none
+   * - antenna repair
+     - 3,705 diodes
+     - 336 jumpers, no diode; 445 nets left over the ratio for the antenna
+       stage
+   * - setup after the stage's repair, ss
+     - -0.42 ns on the stage's incremental routes, +0.004 ns on a fresh
+       global route
+     - +0.02 ns (TNS 0) on the stage's routes
+   * - hold after the repair
+     - +0.06 ns
+     - +0.05 ns
+
+A detailed route of ``archive``'s jumper-only database was started as a
+routability trial (5 threads): 60,224 violations after the first
+iteration, against 55,054 for ``cinema``'s route of flow 64c6ed7. Its
+further progress is in the closing record of this work.
