@@ -952,8 +952,10 @@ routing derates met1 by 25%, met2 by 10%, met3 by 5% and met4 not at all
 congestion iterations. met1 carries the cells' pin access. met2 and met4
 carry the traffic through the row gaps, where there are no logic pins, and
 the lower derating matches the gaps to the tracks that the detailed router
-can use there. Antenna repair puts ``diode_2`` cells and jumpers on
-the global routes (five rounds, 30% margin on the ratio). The detailed
+can use there. Antenna repair puts only jumpers on the global routes
+(five rounds, 30% margin on the ratio), since diodes there loaded long nets
+past the slew limit in ``cinema`` and made ``archive``'s reroutes end in
+``GRT-0232``; the antenna stage places the diodes on the routed wires. The detailed
 route (64 iterations) is saved by a stage of its own, since it takes hours,
 and an antenna stage (``flow/antenna.tcl``) then routes globally again, puts
 diodes on the nets that still break the rule (10% margin), routes their nets

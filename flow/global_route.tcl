@@ -39,10 +39,13 @@ if {$::env(GRT_REPAIR)} {
 
 # ANTENNAS
 # The memory LEF copies carry a gate area on every input, so nets into them are judged too.
-# GRT_ANTENNA_ITERATIONS = 0 leaves them to sign-off: with overflow left, every reroute after
-# the diodes runs the whole congestion loop again (6,030 nets, over 15 minutes a round).
+# Only jumpers are placed here. Diodes at this point (3,705 in cinema's flow 64c6ed7, about
+# 3,700 in archive) loaded long nets past the slew limit (3,910 pins at sign-off of 1affec4),
+# and in archive their incremental reroutes ended in GRT-0232. The nets still over the ratio
+# get their diodes on the routed wires in the antenna stage. GRT_ANTENNA_ITERATIONS = 0 leaves
+# them all to that stage.
 if {$::env(GRT_ANTENNA_ITERATIONS) > 0} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin 30 -jumper_only
 }
 check_placement -verbose
 global_connect

@@ -1030,8 +1030,9 @@ incremental reroutes after them end in ``GRT-0232``. The same diodes cause
 most of ``cinema``'s slew failures at sign-off. With jumpers only at global
 route the stage passes, and the nets left over the ratio go to the antenna
 stage after detailed routing, which places diodes on the routed wires. That
-change applies to both revisions and needs a new route of ``cinema``, so it
-is the first step of the next full run of both; it is not yet in the flow.
+change applies to both revisions and needs a new route of ``cinema``. It is
+in the flow since the commit after these trials, and has not yet been run
+through detailed routing in the flow; the closure layout above predates it.
 
 The same trial copy of the stage on ``cinema``'s database (flow 64c6ed7,
 ``shift_hold.odb``, 4 threads, 10 minutes) against the flow's own stage:
@@ -1059,5 +1060,4 @@ The same trial copy of the stage on ``cinema``'s database (flow 64c6ed7,
 
 A detailed route of ``archive``'s jumper-only database was started as a
 routability trial (5 threads): 60,224 violations after the first
-iteration, against 55,054 for ``cinema``'s route of flow 64c6ed7. Its
-further progress is in the closing record of this work.
+iteration, against 55,054 for ``cinema``'s route of flow 64c6ed7.
