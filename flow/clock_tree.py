@@ -294,12 +294,30 @@ def build_taps(clock):
 # group of gates and clones gets its own buf_8, fed from the lightest scan enable net nearby,
 # since several leaf nets of the scan enable tree are already over the slew limit. The
 # original gates are taken in too, since they have moved to their first cluster.
+# A source must reach the scan_en port through buffers only. The always-enabled gates of the
+# synchronizers have their test enable tied low, and their tie nets are on SCE pins too: taken
+# as sources, they left the gates of three tap groups closed in shift mode, which the scan
+# shift simulation of the closure layout found (chains 3, 4 and 7 never returned their pattern).
+def from_scan_en(net, depth=0):
+    if any(bterm.getName() == "scan_en" for bterm in net.getBTerms()):
+        return True
+    drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()]
+    if len(drivers) != 1 or depth > 30:
+        return False
+    inst = drivers[0].getInst()
+    family = inst.getMaster().getName().rsplit("_", 1)[0]
+    source = inst.findITerm("A")
+    if family not in ("sky130_fd_sc_hd__buf", "sky130_fd_sc_hd__clkbuf") or source is None:
+        return False
+    return source.getNet() is not None and from_scan_en(source.getNet(), depth + 1)
+
+
 def scan_enable_nets():
     drivers = {}
     for inst in block.getInsts():
         iterm = inst.findITerm("SCE")
         net = iterm.getNet() if iterm else None
-        if net is None or net.getName() in drivers:
+        if net is None or net.getName() in drivers or not from_scan_en(net):
             continue
         source = [pin for pin in net.getITerms() if pin.isOutputSignal()]
         if source:
@@ -437,6 +455,22 @@ ring_root[0].connect(block.findNet("ring_clk"))
 print(f"clock: ring_clk has a root, {len(ring_feeders)} feeders and "
       f"{sum(len(entries) for entries in ring_taps.values())} taps; "
       f"{scan_enable_buffers} scan enable buffers for the clones")
+
+# Every clock gate but the always-enabled ones of the synchronizers (enable tied high, test
+# enable tied low in the RTL) must take its test enable from scan_en.
+def tied_high(pin):
+    net = pin.getNet() if pin else None
+    drivers = [item for item in net.getITerms() if item.isOutputSignal()] if net else []
+    return bool(drivers) and drivers[0].getMTerm().getName() == "HI"
+
+
+gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sky130_fd_sc_hd__sdlclkp_")]
+closed = [inst.getName() for inst in gates
+          if not tied_high(inst.findITerm("GATE")) and not from_scan_en(inst.findITerm("SCE").getNet())]
+print(f"clock: {len(gates)} clock gates, {len(closed)} with an enable whose test enable is not scan_en")
+if closed:
+    print(f"clock: test enable not from scan_en at {closed[:10]}")
+    raise SystemExit(1)
 
 # TRUNK WIRES
 # Root, feeder and section nets carry the long wires, so CLOCK_TRUNK_NDR = 1 gives them double
