@@ -46,6 +46,7 @@ handoff:
 
 handoff-revision: $(HANDOFF_VIEWS)
 	@$(check_models)
+	python3 scripts/model_table.py $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/foyer_t2_%.lib) > $(HANDOFF_DIR)/model_table.rst
 	@ls -l $(HANDOFF_VIEWS) | awk '{printf "handoff: %10d %s\n", $$5, $$NF}'
 
 # COPIES OF THE FINAL FILES
