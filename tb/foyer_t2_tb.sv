@@ -1037,24 +1037,29 @@ module foyer_t2_tb;
     plt_last_aw = cycle;
   endfunction
 
-  // Every frame's table in memory: the byte count, the bytes and zero padding.
+  // A frame's table in memory: the byte count, the bytes and zero padding.
+  function automatic void check_plt_table(input int frame);
+    logic [31:0] base = plt_base(frame);
+    int line = plt_start[frame] + 1;
+    logic [63:0] count_beat = u_memory.words.exists(base[31:3]) ? u_memory.words[base[31:3]] : 64'hx;
+    if (count_beat !== 64'(plt_size(frame)))
+      fail($sformatf("frame %0d PLT table at 0x%08h: count beat 0x%016h, expected %0d bytes", frame, base, count_beat,
+                     plt_size(frame)));
+    for (int offset = 0; offset < plt_padded(frame); offset += 8) begin
+      logic [31:0] address = base + 32'(8 + offset);
+      logic [63:0] beat = u_memory.words.exists(address[31:3]) ? u_memory.words[address[31:3]] : 64'hx;
+      logic [63:0] expected = '0;
+      for (int b = 0; b < 8; b++)
+        if (offset + b < plt_size(frame)) expected[8*b +: 8] = plt_entries[line + offset + b][7:0];
+      if (beat !== expected)
+        fail($sformatf("frame %0d PLT table beat at 0x%08h is 0x%016h, expected 0x%016h", frame, address, beat, expected));
+    end
+  endfunction
+
   function automatic void check_plt_tables();
     int bytes = 0;
     for (int f = 0; f < case_frames; f++) begin
-      logic [31:0] base = plt_base(f);
-      int line = plt_start[f] + 1;
-      logic [63:0] count_beat = u_memory.words.exists(base[31:3]) ? u_memory.words[base[31:3]] : 64'hx;
-      if (count_beat !== 64'(plt_size(f)))
-        fail($sformatf("frame %0d PLT table at 0x%08h: count beat 0x%016h, expected %0d bytes", f, base, count_beat, plt_size(f)));
-      for (int offset = 0; offset < plt_padded(f); offset += 8) begin
-        logic [31:0] address = base + 32'(8 + offset);
-        logic [63:0] beat = u_memory.words.exists(address[31:3]) ? u_memory.words[address[31:3]] : 64'hx;
-        logic [63:0] expected = '0;
-        for (int b = 0; b < 8; b++)
-          if (offset + b < plt_size(f)) expected[8*b +: 8] = plt_entries[line + offset + b][7:0];
-        if (beat !== expected)
-          fail($sformatf("frame %0d PLT table beat at 0x%08h is 0x%016h, expected 0x%016h", f, address, beat, expected));
-      end
+      check_plt_table(f);
       bytes += plt_size(f);
     end
     $display("PLT tables of %0d frames checked in memory, %0d bytes; %0d PLT bursts, %0d judged against spill bursts, %0d of them ready during an awready hold",
@@ -1299,6 +1304,11 @@ module foyer_t2_tb;
       4: return 1'b1;
       3: return out_frame == target_frame && out_words_in_frame >= 3
                 && ((took_header && !hdr_last) || (took_descriptor && out_pending > 0));
+
+      // PLT bursts of frame 1's table, found once frame 0's count beat is in memory
+      5: return took_w && !axi_wlast && aw_ids.size() > 0 && aw_ids[0] == 4'd1 && plt_table_counted(0);
+      6: return axi_awvalid && axi_awready && axi_awid == 4'd1 && plt_table_counted(0) && aw_ids.size() > 0
+                && aw_ids[$] == 4'd1 && (aw_ids.size() > 1 || w_beats_in_burst == 0);
       default: return 1'b0;
     endcase
   endfunction
@@ -1315,6 +1325,11 @@ module foyer_t2_tb;
       $display("rst_n pulse %0d at cycle %0d: frame %0d, %0d records of frame 0 taken, %0d beats into a write burst, output frame %0d word %0d, ready %b%b%b%b",
                clk_reset_trigger, cycle, out_frame, body_accepted[0], w_beats_in_burst, out_frame, out_words_in_frame,
                ing0_ready, ing1_ready, ing2_ready, ing3_ready);
+      if (clk_reset_trigger == 5)
+        $display("rst_n pulse 5 after beat %0d of a PLT burst, wlast low", w_beats_in_burst);
+      if (clk_reset_trigger == 6)
+        $display("rst_n pulse 6 after the address of a PLT burst at 0x%08h awlen %0d, no beat taken, %0d write bursts ahead of it",
+                 axi_awaddr, axi_awlen, aw_ids.size() - 1);
       clk_reset_trigger = 0;
       clk_reset_left = 4;
       rst_n_pulse_next = 1'b0;
@@ -1679,11 +1694,46 @@ module foyer_t2_tb;
     join
   endtask
 
-  // rst_n alone, three times in mid-traffic, each followed by the case
-  // from frame 0 again.
+  // PLT TABLES AT A RESET POINT
+  localparam logic [63:0] PLT_UNWRITTEN = '1;  // no table beat takes this value
+
+  function automatic bit plt_table_counted(input int frame);
+    logic [31:0] base = plt_base(frame);
+    return u_memory.words.exists(base[31:3]) && u_memory.words[base[31:3]] !== PLT_UNWRITTEN;
+  endfunction
+
+  // Every table whose count beat is in memory is checked whole, then all
+  // tables are overwritten, so that each check judges only the writes of one
+  // epoch. The PLT points cut frame 1's table, so frame 0's alone is complete.
+  function automatic void cut_plt_tables(input int point);
+    int counted = 0;
+    for (int f = 0; f < case_frames; f++)
+      if (plt_table_counted(f)) begin
+        check_plt_table(f);
+        counted++;
+      end
+    $display("rst_n point %0d: %0d PLT tables with their count beat checked in memory", point, counted);
+    if (point >= 5 && counted != 1)
+      fail($sformatf("rst_n point %0d: %0d PLT tables have their count beat, expected frame 0's alone", point, counted));
+    for (int f = 0; f < case_frames; f++)
+      for (int offset = -8; offset < plt_padded(f); offset += 8) begin
+        logic [31:0] address = plt_base(f) + 32'(8 + offset);
+        u_memory.words[address[31:3]] = PLT_UNWRITTEN;
+      end
+  endfunction
+
+  // rst_n alone in mid-traffic, each followed by the case from frame 0
+  // again. Points 5 and 6 (archive) cut a PLT burst after a beat and after
+  // its address. Trigger 4 is the immediate pulse of the S6 runs.
   task automatic clk_reset_points();
     logic [15:0] value;
-    for (int point = 1; point <= 3; point++) begin
+    int points [$] = '{1, 2, 3};
+    if (ARCHIVE) begin
+      points.push_back(5);
+      points.push_back(6);
+    end
+    foreach (points[i]) begin
+      int point = points[i];
       int old_epoch = epoch;
       clk_reset_trigger = point;
       while (epoch == old_epoch) begin
@@ -1693,6 +1743,7 @@ module foyer_t2_tb;
           return;
         end
       end
+      if (ARCHIVE) cut_plt_tables(point);
       while (!rst_n) @(posedge clk);
       ring_read(ADDR_STATUS, 16'h0, 16'h0, value);
       configure_frame_zero(epoch);
