@@ -674,5 +674,14 @@ each PLT table in memory and ``WLAST`` against ``AWLEN`` on every burst.
        is cut and the table is left without its count beat, as the
        interface note says.
      - minor
-     - open
-     - none yet
+     - No RTL change. ``reset_clk`` in ``archive`` now asserts ``rst_n``
+       right after a W beat of a PLT burst that is not its last, and right
+       after a PLT burst's address is taken with none of its beats at the
+       pins. At both, beats of the cut burst wait in the spill writer. At
+       48b3f9d the cut table has no count beat, the epochs after both
+       pulses write complete and correct tables, and no AXI4 check fails.
+     - ``+test=reset_clk`` (``archive``), pulses 5 and 6 (doc/verification.rst,
+       section Runs). A copy of the RTL whose spill writer keeps its PLT
+       burst record through ``rst_n`` fails after pulse 5, and one whose PLT
+       writer keeps its beat queue fails after pulse 6. Both pass the three
+       earlier points alone.
