@@ -231,14 +231,22 @@ $(FLOW_DIR)/shift_hold.odb: $(FLOW_DIR)/shift_hold.key
 GRT_ALLOW_CONGESTION ?= 0
 GRT_REPAIR           ?= 1
 GRT_ANTENNA_ITERATIONS ?= 5
+# Slew and load are repaired at global route to 30% inside their limits. The ECO round of the
+# 8109e88 route, on extraction at ss and after the antenna diodes, found 1,028 slew and 52 load
+# violations at a 10% margin, and its 904 resized cells left a detailed route that converged
+# too slowly to finish. At 30% the global-route stage resized 2,832 cells and added 559 buffers
+# (utilization 52.9% to 54.5%).
+GRT_SLEW_MARGIN ?= 30
+GRT_CAP_MARGIN  ?= 30
 
 $(FLOW_DIR)/grt.key: FORCE | $(FLOW_DIR)/shift_hold.odb
-	$(call write_key,flow/global_route.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN GRT_ALLOW_CONGESTION GRT_REPAIR GRT_ANTENNA_ITERATIONS)
+	$(call write_key,flow/global_route.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN GRT_ALLOW_CONGESTION GRT_REPAIR GRT_ANTENNA_ITERATIONS GRT_SLEW_MARGIN GRT_CAP_MARGIN)
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 	$(call run_openroad,$(FLOW_DIR)/shift_hold.odb,flow/global_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
 	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION) \
-	  GRT_REPAIR=$(GRT_REPAIR) GRT_ANTENNA_ITERATIONS=$(GRT_ANTENNA_ITERATIONS))
+	  GRT_REPAIR=$(GRT_REPAIR) GRT_ANTENNA_ITERATIONS=$(GRT_ANTENNA_ITERATIONS) \
+	  GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN) GRT_CAP_MARGIN=$(GRT_CAP_MARGIN))
 
 .PHONY: grt
 grt: $(FLOW_DIR)/grt.odb

@@ -31,6 +31,9 @@ if {$::env(GRT_REPAIR)} {
   set_placement_padding -global -left 0 -right 0
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   global_route -start_incremental
+  # Slew and load with a margin, because extraction at ss and the antenna diodes placed after
+  # detailed routing add to both; repaired only after routing, they moved too many cells.
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
@@ -57,6 +60,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 check_antennas
+report_check_types -max_slew -max_capacitance
 
 write_guides $::env(GUIDE_FILE)
 write_db $::env(OUTPUT_DB)
