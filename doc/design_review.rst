@@ -685,3 +685,47 @@ each PLT table in memory and ``WLAST`` against ``AWLEN`` on every burst.
        burst record through ``rst_n`` fails after pulse 5, and one whose PLT
        writer keeps its beat queue fails after pulse 6. Both pass the three
        earlier points alone.
+
+Findings of the project's own checks
+------------------------------------
+
+Faults that a check of ours found in a layout, outside the reviews. Each is
+entered here with its cause, its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - In shift mode, 62 of the 2,402 clock gates and clones of the closure
+       layout stayed closed, so chains 3, 4 and 7 never returned their
+       pattern. The tree stage fed each tap group's test enable buffer from
+       the lightest nearby net on an ``SCE`` pin, and the synchronizers'
+       always-enabled gates have their test enable tied low, so three
+       groups took a tie net. Sign-off's equivalence holds ``scan_en`` at
+       0, where the tie is equal to it.
+     - serious
+     - Fixed in 8109e88. A source must reach the ``scan_en`` port through
+       buffers, and the tree stage fails when a gate with an enable has
+       another test enable (62 listed on the closure layout's database,
+       none on the new tree).
+     - Scan shift simulation (``make signoff``): 3 of 8 chains fail on the
+       closure layout's netlist, 8 of 8 pass on the 8109e88 tree's
+       global-route netlist (runs/closure.rst, section Scan shift on the
+       closure layout).
+   * - K2
+     - The scan shift simulation passed on the first run's netlist only
+       because of the order in which Verilator updates the kit's UDP
+       flip-flops. On the closure layout's netlist the same models let
+       chains 0, 5 and 6 shoot through by 1 to 12 cycles.
+     - serious
+     - Fixed in 8109e88. Every sequential cell gets a behavioural model with
+       non-blocking assignments, and a sequential cell without one stops
+       the run.
+     - as K1; chains 0, 5 and 6 pass on the closure layout's netlist with
+       the new models.

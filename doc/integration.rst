@@ -27,10 +27,10 @@ The block is not signed off, and no signed-off run exists yet. Every figure
 below is the latest on record and names its run. The closure layout of
 ``cinema`` is the routed database of flow 64c6ed7 (RTL 087fcff) after the
 ECO stages of commit 1affec4, taken to GDS. Its routed clock figures, power,
-IR drop and hold in ``shift`` are given here. The pin and strap positions,
-the timing models, the scan shift simulation and the hand-off views are
-older and come from the first run, and the clock figures before detailed
-routing come from flows 64c6ed7 and 2570757. The runs are:
+IR drop, hold in ``shift`` and the timing models are given here. The pin
+and strap positions are older and come from the first run, and the clock
+figures before detailed routing come from flows 64c6ed7 and 2570757. The
+runs are:
 
 - The first sign-off run of the closure layout, ``make signoff-run`` at
   commit 1affec4 on flow 64c6ed7's database, and ``flow/clock_report.tcl``
@@ -43,28 +43,37 @@ routing come from flows 64c6ed7 and 2570757. The runs are:
   freeze), for cell counts, and of the ``archive`` RTL of d5e6b5d.
 - The global route of ``archive`` at RTL 33fc71a, flow 2152670
   (runs/closure.rst, section Archive: one write source).
+- A ``make handoff-revision`` on copies of the closure layout's final
+  files at 918b904, for the timing models, and the scan shift simulation
+  of that layout's netlist and of the 8109e88 tree's global-route netlist
+  (runs/closure.rst, section Scan shift on the closure layout).
 - The first full run of ``cinema``, flow 13c6a8d on RTL 704e30f
   (runs/final-run.rst). A ``make handoff`` on its final files gave the
   abstract, the pin table and the timing models, and its routed netlist
-  passed the scan shift simulation. Its clock tree and south memory row
+  passed the scan shift simulation, a pass that rested on Verilator's
+  order of updating the kit's flip-flop models (doc/design_review.rst,
+  finding K2). Its clock tree and south memory row
   have been replaced since, so these figures describe an older layout.
 
 Routing, DRC (0 markers) and LVS pass on the closure layout, but its first
-sign-off run failed. Setup at ss misses by 0.398 ns, 3,910 pins are over the
-slew limit at ss (antenna diodes on long nets), 4 nets are over the antenna
-ratio, and 5 scan ports have no port buffer. The ECO stage has been changed
-since to repair the setup, slew and port buffer misses, and its run is
-pending. The 4 antenna nets were left by the round's own antenna repair.
-The ``rtl`` check of that run also fails, for a cause in the check rather
-than in the layout (signoff/pending).
+sign-off run failed on setup (-0.398 ns at ss), slew (3,910 pins at ss,
+antenna diodes on long nets), 4 antenna nets and 5 scan ports without a port
+buffer. Its netlist then failed the scan shift simulation: 62 clock gates
+took their test enable from a synchronizer's tie-low net, so they stay
+closed in shift mode (doc/design_review.rst, finding K1). The closure layout
+is therefore superseded. The flow since 8109e88 builds the tree with the
+test enables from ``scan_en`` (all eight chains pass the scan shift
+simulation on its global-route netlist), places only jumpers at global
+route, and since 41e4b78 repairs slew and load there with a 30% margin. The
+``rtl`` check of sign-off fails for a cause in the check rather than in the
+layout (signoff/pending).
 
-``archive`` routes globally without overflow in the ``cinema`` floorplan
-(RTL 33fc71a, flow 2152670), but the global-route stage then stopped in its
-antenna repair on congestion, it has not been routed in detail, and no
-``archive`` view exists yet. The floorplan (outline, pins and macro
+``archive`` routes globally without overflow in the ``cinema`` floorplan,
+in the flow's own stage at 8109e88, but has not been routed in detail, and
+no ``archive`` view exists yet. The floorplan (outline, pins and macro
 placement) is frozen for both revisions from 33fc71a. Every layout figure
-here can change with the ECO run and the signed-off run, and the views must
-be taken again from the signed-off run.
+here can change with the signed-off run, and the views must be taken again
+from it.
 
 Pins
 ----
@@ -161,31 +170,33 @@ Timing models
 
 The Liberty models are written by ``make handoff`` for the functional mode,
 with propagated clocks and the SDC's derates, so the block's clock insertion
-is inside every arc. That is why the ``clk`` inputs show negative setup and
-large hold. No model of the closure tree exists yet. The only models on
-record were made from the first run's final files (runs/final-run.rst,
-section Hand-off views), and we read the table below from those Liberty
-files. Setup and hold are the largest value over the interface's pins.
-Clock-to-output is the range over its pins at the 20 fF port load,
-interpolated in the load table. The figures carry that run's tree of about
-7 ns insertion and will change with the closure tree, whose routed
-insertion at ss is 3.260 ns (row E above). ``make handoff`` on the
-signed-off database will give the real ones.
+is inside every arc. That is why some inputs show negative setup and large
+hold. The table below comes from a ``make handoff-revision`` on copies of
+the closure layout's final files (flow 64c6ed7 with the ECO stages of
+1affec4, the database of its first sign-off run), run at 918b904 with one
+thread in 12 minutes, and is written by ``scripts/model_table.py``. Setup
+and hold are the largest value over the interface's pins. Clock-to-output
+is the range over its pins at the 20 fF port load, interpolated in the load
+table. That layout is superseded (runs/closure.rst, section Scan shift on
+the closure layout), but its tree is the one described here, and the views
+must be taken again from the signed-off database.
 
-================================  ============  ============  ============
-interface, arc (ns)               ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-================================  ============  ============  ============
-ingest inputs, setup and hold     -1.20, 3.25   -0.87, 1.87   -0.58, 1.23
-``ingN_ready``, clock to output   5.50 to 5.75  2.97 to 3.11  1.92 to 1.99
-AXI4 inputs, setup and hold       -0.80, 3.59   -0.59, 2.03   -0.41, 1.33
-AXI4 outputs, clock to output     5.37 to 6.48  2.97 to 3.52  1.93 to 2.26
-east inputs, setup and hold       -0.10, 3.50   -0.14, 1.94   -0.18, 1.29
-east outputs, clock to output     5.19 to 6.06  2.85 to 3.28  1.86 to 2.12
-ring inputs, setup and hold       3.04, 2.05    1.35, 1.13    0.76, 0.74
-ring outputs, clock to output     3.70 to 5.74  1.96 to 3.04  1.26 to 1.93
-``clk`` tree path, largest        6.70          3.82          2.51
-``ring_clk`` tree path, largest   2.61          1.42          0.92
-================================  ============  ============  ============
+.. Generated by scripts/model_table.py from foyer_t2_ss_100C_1v60.lib, foyer_t2_tt_025C_1v80.lib, foyer_t2_ff_n40C_1v95.lib
+
+===============================  ============  ============  ============
+interface, arc (ns)              ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+===============================  ============  ============  ============
+ingest inputs, setup and hold    0.50, 2.08    0.05, 1.21    -0.04, 0.79
+``ingN_ready``, clock to output  4.00 to 4.39  2.18 to 2.38  1.41 to 1.53
+AXI4 inputs, setup and hold      0.97, 2.08    0.42, 1.14    0.27, 0.75
+AXI4 outputs, clock to output    3.70 to 4.96  2.01 to 2.68  1.30 to 1.73
+east inputs, setup and hold      0.90, 2.11    0.24, 1.24    0.09, 0.82
+east outputs, clock to output    3.70 to 4.55  2.02 to 2.47  1.31 to 1.59
+ring inputs, setup and hold      4.10, 0.70    2.03, 0.42    1.24, 0.30
+ring outputs, clock to output    3.84 to 4.94  2.04 to 2.64  1.31 to 1.70
+``clk`` tree path, largest       3.01          1.69          1.10
+``ring_clk`` tree path, largest  1.85          1.04          0.68
+===============================  ============  ============  ============
 
 The ring arcs are against ``ring_clk`` and the others against ``clk``. The
 models cover ``func`` only. Note that their tree path leaves out the port's
@@ -349,9 +360,11 @@ removes the hold race between the two clocks and adds no shift cycle.
 Every chain shifts in as many cycles as it has flip-flops, and
 ``scan_out[0]`` comes from a ``ring_clk`` flip-flop.
 
-The scan shift simulation passed on the first run's routed netlist (RTL
-704e30f, chains of 1,513 and 1,514, runs/final-run.rst), and it has not yet
-been run on the closure layout. Hold in ``shift`` is met on the closure
+The scan shift simulation fails on the closure layout's netlist (3 of 8
+chains, clock gates closed in shift mode, doc/design_review.rst, finding
+K1) and passes, 8 of 8 chains of 1,514 and 1,515 cells, on the global-route
+netlist of the fixed tree at 8109e88. No routed netlist of the fixed tree
+exists yet. Hold in ``shift`` is met on the closure
 layout at every corner, worst +0.035 ns at ff and +0.372 ns at ss (its first
 sign-off run at 1affec4), where the first run missed it by 1.636 ns at ss at
 the scan inputs. On that layout ``scan_in[5:7]`` and ``scan_out[6:7]`` meet
@@ -455,7 +468,8 @@ same direction on the same layer, every signal pin is on met2 or met3, and
 the supplies are on met5. The models are written from a copy of
 ``func.sdc`` without its driving cell, which the chip's own timing counts
 once, and ``make handoff`` fails when the first clock-to-output arc is equal
-in any two corners. The only ``make handoff`` so far ran on copies of the
-first run's final files and wrote every view in under three minutes
-(runs/final-run.rst). Its views describe a block that is not signed off,
-and no views have been taken from the closure layout yet.
+in any two corners. A ``make handoff-revision`` ran on copies of the
+first run's final files (runs/final-run.rst) and on copies of the closure
+layout's (918b904, one thread, 12 minutes, 55,631 nets extracted at each
+corner, first clock-to-output 4.63, 2.48 and 1.58 ns at ss, tt and ff).
+Both layouts are superseded and neither is signed off.
