@@ -169,6 +169,33 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 0 (31 at d5e6b5d, 35 on a trial route; 1,417 before the merge)
      - 
      - 
+   * - `scan-enable-fix`_ (flow 8109e88, ``cinema``)
+     - 087fcff
+     - tree with test enables from ``scan_en``, global route with jumpers only, detailed route (33 iterations, 1 h 45 min, 14 threads), antenna stage; ECO round stopped in its detailed route (9,233 violations after five iterations)
+     - -0.355 (ECO extraction, ss; -0.04 at global route)
+     - -0.04 at global route
+     - +0.033
+     - 0
+     - 0 after the route and the antenna stage
+     - 631,572 at global route
+   * - `scan-enable-fix`_ (flow 8109e88, ``archive``)
+     - 33fc71a
+     - global route with repair, jumpers only, 2 threads
+     - +0.09
+     - 0
+     - +0.05
+     - 0
+     - 
+     - 686,377
+   * - `grt-slew-margin`_ (flow 41e4b78, ``cinema``)
+     - 087fcff
+     - global route with slew and load repaired 30% inside their limits
+     - -0.09
+     - -0.09
+     - +0.05
+     - 0
+     - 
+     - 650,091
 
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
@@ -182,6 +209,8 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _archive-trial: closure.rst
 .. _closure-signoff: closure.rst
 .. _archive-merge: closure.rst
+.. _scan-enable-fix: closure.rst
+.. _grt-slew-margin: closure.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 
