@@ -187,6 +187,15 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 0
      - 
      - 686,377
+   * - `grt-slew-margin`_ (flow 41e4b78, ``archive``)
+     - 33fc71a
+     - global route; stopped in the slew and load repair's reroutes (``GRT-0232``), 1 thread
+     - -2.07 before repair
+     - -532.99 before repair
+     - -0.17 before repair
+     - 0 at the first global route
+     - 
+     - 
    * - `grt-slew-margin`_ (flow 41e4b78, ``cinema``)
      - 087fcff
      - global route with slew and load repaired 30% inside their limits
