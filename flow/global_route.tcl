@@ -21,23 +21,25 @@ report_worst_slack -min
 report_tns
 
 # REPAIR WITH ROUTED PARASITICS
-# Every repair move and every antenna diode reroutes its nets incrementally, and with any
-# overflow left the router runs its whole congestion loop again each time (repair_timing
-# ended no pass in 25 minutes at 783 overflow, flow b7433bd, and none in 10 minutes at 57,
-# flow 0b5fd43). The later reroutes therefore get three congestion iterations.
+# Every repair move reroutes its nets incrementally. global_route sets the congestion
+# iterations (default 50) and the congestion allowance anew at each call, so both are given
+# on the calls. Flows up to f3cd08a set 3 iterations here with set_congestion_iterations;
+# the next call's default overrode it, so the reroutes always had 50 (without that line,
+# cinema's database of 41e4b78 came out bit for bit the same). A reroute that still
+# overflows stops the stage (GRT-0232).
 # GRT_REPAIR = 0 skips this repair.
-grt::set_congestion_iterations 3
 if {$::env(GRT_REPAIR)} {
   set_placement_padding -global -left 0 -right 0
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  global_route -start_incremental
+  global_route -start_incremental -congestion_iterations 50 {*}$allow
   # Slew and load with a margin, because extraction at ss and the antenna diodes placed after
   # detailed routing add to both; repaired only after routing, they moved too many cells.
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
-  global_route -end_incremental {*}$allow -congestion_report_file $::env(REPORT_DIR)/grt_incremental.rpt
+  global_route -end_incremental -congestion_iterations 50 {*}$allow \
+    -congestion_report_file $::env(REPORT_DIR)/grt_incremental.rpt
 }
 
 # ANTENNAS
