@@ -952,11 +952,17 @@ routing derates met1 by 25%, met2 by 10%, met3 by 5% and met4 not at all
 congestion iterations. met1 carries the cells' pin access. met2 and met4
 carry the traffic through the row gaps, where there are no logic pins, and
 the lower derating matches the gaps to the tracks that the detailed router
-can use there. The global-route stage repairs slew and load 30% inside
-their limits (``GRT_SLEW_MARGIN``, ``GRT_CAP_MARGIN``) before setup and
-hold, because extraction at ss and the diodes placed after detailed routing
-add to both, and a repair of them on the routed wires resized about 900
-cells, whose detailed route did not converge. Antenna repair puts only jumpers on the global routes
+can use there. The global-route stage repairs slew and load inside their
+limits (``GRT_SLEW_MARGIN``, ``GRT_CAP_MARGIN``: 30% for ``cinema``, 15% for
+``archive``) before setup and hold, because extraction at ss and the diodes
+placed after detailed routing add to both, and a repair of them on the
+routed wires resized about 900 cells, whose detailed route did not
+converge. ``archive`` starts that repair at 57.5% utilization against
+52.9%, and at 30% its repair stopped on overflow in the channel under the
+state memory. The repair's incremental reroutes get 50 congestion
+iterations. The closing reroute may leave overflow; if it does, all nets
+are routed globally again (100 iterations), and the stage fails on any
+overflow left after that. Antenna repair puts only jumpers on the global routes
 (five rounds, 30% margin on the ratio), since diodes there loaded long nets
 past the slew limit in ``cinema`` and made ``archive``'s reroutes end in
 ``GRT-0232``; the antenna stage places the diodes on the routed wires. The detailed

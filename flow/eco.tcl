@@ -28,7 +28,7 @@ report_tns
 # The newest detailed-route report of the stages before this one lists the violations left in
 # the database. Their nets are routed again in this round from fresh global routes.
 set reports {}
-foreach name {drt_violations drt_violations_antenna eco_func_drt eco_func_drt_antenna} {
+foreach name {drt_violations drt_violations_antenna eco_func_drt eco_func_drt_antenna eco_func_drt_tie} {
   set report $::env(REPORT_DIR)/$name.rpt
   if {![string match eco_${mode}_* $name] && [file exists $report]} {
     lappend reports [list [file mtime $report] $report]
@@ -91,7 +91,8 @@ source flow/grt_layers.tcl
 set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
 global_route -congestion_iterations 100 {*}$grt_args
 read_parasitics $::env(SPEF_SLOW) $::env(SPEF_FAST)
-grt::set_congestion_iterations 3
+# global_route sets its congestion iterations at each call (50 here); a set_congestion_iterations 3
+# that stood before this call up to aca09d9 never took effect.
 global_route -start_incremental
 if {$mode eq "func"} {
   # Slew and load on the routed wires. The antenna diodes of the global-route stage load long
@@ -132,6 +133,53 @@ if {$mode eq "func"} {
     }
     puts "eco: $mode port [$bterm getName] buffered"
   }
+
+  # NETS STILL OVER THE SLEW OR LOAD LIMIT
+  # repair_design has no estimate here for the wires that it would add (EST-0027). In cinema's
+  # round of aca09d9 it left the net of a channel buffer in the south row over both limits
+  # (gap_net_south_13110390: 0.567 pF, 2,909 um of wire for loads 330 um east and 230 um south
+  # of the buffer, 2.9 ns of slew at its loads at ss), and with it the worst setup path
+  # (-0.527 ns, 1.4 ns in that wire). Each signal net with two or more loads still over a limit
+  # gets a buffer at the centre of its loads; the round places it and routes the net again from
+  # a fresh global route.
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set split_nets [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]
+          && [llength [$net getBTerms]] == 0} {
+        dict set split_nets [$net getName] $net
+      }
+    }
+  }
+  set split_count 0
+  dict for {name net} $split_nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2000.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2000.0}]
+    insert_buffer -net $name \
+      -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] -buffer_name eco_${mode}_split_$split_count
+    incr split_count
+    puts "eco: $mode net $name over a limit after repair_design, buffered at its loads ($x $y)"
+  }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -147,7 +195,7 @@ set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
-# Three congestion iterations can leave overflow around the changed nets (GRT-0116 in flow
+# The incremental reroute can leave overflow around the changed nets (GRT-0116 in flow
 # 64c6ed7), which the detailed route below clears.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/eco_${mode}_grt.rpt
 foreach inst $locked {
@@ -245,6 +293,45 @@ if {[ant::antenna_violation_count] > 0} {
   }
   route eco_${mode}_drt_antenna.rpt
   check_antennas
+}
+
+# TIE CELLS
+# A tie cell needs a free site on each side (npc.2). In cinema's round of aca09d9 the closing
+# placement check failed on one (DPL-0033, padding, _66726__10168 in the south street) after
+# the round's moves and diodes. Tie cells are legalized once more with every other cell
+# locked; one that moves has its nets routed again.
+set tie_before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      dict set tie_before [$inst getName] [$inst getLocation]
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set tie_nets 0
+dict for {name location} $tie_before {
+  set inst [$block findInst $name]
+  if {[$inst getLocation] ne $location} {
+    puts "eco: $mode tie cell $name moved for its padding, its wires routed again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr tie_nets
+      }
+    }
+  }
+}
+if {$tie_nets > 0} {
+  route eco_${mode}_drt_tie.rpt
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

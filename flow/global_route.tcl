@@ -10,7 +10,8 @@ source flow/grt_layers.tcl
 # whose overflow is written down. The default stops on overflow.
 set allow [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 # The router writes no report when nothing overflows, so an old one is removed first.
-file delete -force $::env(REPORT_DIR)/grt_congestion.rpt $::env(REPORT_DIR)/grt_incremental.rpt
+file delete -force $::env(REPORT_DIR)/grt_congestion.rpt $::env(REPORT_DIR)/grt_incremental.rpt \
+  $::env(REPORT_DIR)/grt_first.rpt
 global_route -congestion_iterations 100 -verbose {*}$allow \
   -congestion_report_file $::env(REPORT_DIR)/grt_congestion.rpt
 
@@ -25,12 +26,18 @@ report_tns
 # iterations (default 50) and the congestion allowance anew at each call, so both are given
 # on the calls. Flows up to f3cd08a set 3 iterations here with set_congestion_iterations;
 # the next call's default overrode it, so the reroutes always had 50 (without that line,
-# cinema's database of 41e4b78 came out bit for bit the same). A reroute that still
-# overflows stops the stage (GRT-0232).
+# cinema's database of 41e4b78 came out bit for bit the same). A reroute inside the
+# repair that still overflows stops the stage (GRT-0232).
 # GRT_REPAIR = 0 skips this repair.
 if {$::env(GRT_REPAIR)} {
   set_placement_padding -global -left 0 -right 0
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  # The router writes every later report to the file named at its first call, and only when
+  # something overflows. A report of the first route (left only with GRT_ALLOW_CONGESTION) is
+  # kept as grt_first.rpt, so that a report after the repair tells of the repair's reroutes.
+  if {[file exists $::env(REPORT_DIR)/grt_congestion.rpt]} {
+    file rename -force $::env(REPORT_DIR)/grt_congestion.rpt $::env(REPORT_DIR)/grt_first.rpt
+  }
   global_route -start_incremental -congestion_iterations 50 {*}$allow
   # Slew and load with a margin, because extraction at ss and the antenna diodes placed after
   # detailed routing add to both; repaired only after routing, they moved too many cells.
@@ -38,8 +45,20 @@ if {$::env(GRT_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
-  global_route -end_incremental -congestion_iterations 50 {*}$allow \
-    -congestion_report_file $::env(REPORT_DIR)/grt_incremental.rpt
+  # The closing reroute allows overflow, and any overflow that it leaves goes to a global route
+  # of all nets, which fails on overflow like the first one. In archive at aca09d9 (margin 15)
+  # the closing reroute left 4 gcell edges over by one track at the west mouth of the channel
+  # under the state memory; without the allowance its maze router ran 50 minutes without
+  # ending. The report file is named again on the last call, since the router had lost the
+  # name by then (ODB-0269 with an unreadable file name).
+  global_route -end_incremental -congestion_iterations 50 -allow_congestion
+  if {[file exists $::env(REPORT_DIR)/grt_congestion.rpt]} {
+    file rename -force $::env(REPORT_DIR)/grt_congestion.rpt $::env(REPORT_DIR)/grt_incremental.rpt
+    puts "grt: overflow left after the repair's reroutes (reports/grt_incremental.rpt),\
+      global route of all nets again"
+    global_route -congestion_iterations 100 -verbose {*}$allow \
+      -congestion_report_file $::env(REPORT_DIR)/grt_congestion.rpt
+  }
 }
 
 # ANTENNAS
