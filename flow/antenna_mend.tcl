@@ -1,42 +1,73 @@
 source flow/common.tcl
 file mkdir $::env(REPORT_DIR)
 set block [ord::get_db_block]
+set nets_file $::env(REPORT_DIR)/antenna_mend_nets.txt
 
-# NETS OVER THE ANTENNA RATIO
-# The global router refuses to repair a net that already carries diodes (GRT-0243), and after
-# the ECO round of 1affec4 four such nets were left over the ratio, their diodes beside other
-# pins than the one that fails. Their diodes are taken out here, so that the repair places
-# them again for the whole net.
-check_antennas -report_file $::env(REPORT_DIR)/antenna_mend_before.rpt
-set count [ant::antenna_violation_count]
-puts "antenna_mend: $count nets over the ratio"
-if {$count == 0} {
+# The stage runs in two sessions (MEND_PHASE strip, then repair), so that the repair starts
+# from a database that no longer holds the diodes taken off.
+if {$::env(MEND_PHASE) eq "strip"} {
+  # NETS OVER THE ANTENNA RATIO
+  # The global router refuses to repair a net that already carries diodes (GRT-0243), and
+  # after the ECO round of 1affec4 four such nets were left over the ratio, their diodes beside
+  # other pins than the one that fails. Their diodes are taken out here, so that the repair
+  # places them again for the whole net.
+  check_antennas -report_file $::env(REPORT_DIR)/antenna_mend_before.rpt
+  set count [ant::antenna_violation_count]
+  puts "antenna_mend: $count nets over the ratio"
+  set stream [open $::env(REPORT_DIR)/antenna_mend_before.rpt]
+  set text [read $stream]
+  close $stream
+  # A net whose failing pin is a memory input keeps its diodes: repair_antennas crashed on two
+  # such nets (signal 11 in dbInst::getBBox under RepairAntennas::setDiodeLoc, cinema at
+  # 6eddf25, csb1 of the spill memory and addr0[0] of the state memory), in a fresh session too.
+  set names {}
+  set counted {}
+  set diodes 0
+  foreach {match name pin master} [regexp -all -inline -line {^Net: (\S+)\n\s+Pin:\s+(\S+) \((\S+)\)} $text] {
+    if {$name in $counted} {
+      continue
+    }
+    lappend counted $name
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "antenna_mend: net $name of the report not found"
+    }
+    if {[[[ord::get_db] findMaster $master] isBlock]} {
+      puts "antenna_mend: net $name over the ratio at memory pin $pin, left as it is"
+      continue
+    }
+    lappend names $name
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        odb::dbInst_destroy $inst
+        incr diodes
+      }
+    }
+  }
+  if {[llength $counted] != $count} {
+    error "antenna_mend: $count nets counted, [llength $counted] read from the report"
+  }
+  set stream [open $nets_file w]
+  puts -nonewline $stream [join $names "\n"]
+  close $stream
+  puts "antenna_mend: $diodes diodes taken off [llength $names] nets"
   write_db $::env(OUTPUT_DB)
   exit
 }
-set stream [open $::env(REPORT_DIR)/antenna_mend_before.rpt]
-set text [read $stream]
+
+set stream [open $nets_file]
+set names [split [string trim [read $stream]] "\n"]
 close $stream
-set nets [dict create]
-set diodes 0
-foreach {match name} [regexp -all -inline -line {^Net: (\S+)} $text] {
-  if {[dict exists $nets $name]} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "antenna_mend: net $name of the report not found"
-  }
-  dict set nets $name $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-      odb::dbInst_destroy $inst
-      incr diodes
-    }
-  }
+if {$names eq {}} {
+  puts "antenna_mend: no net to repair"
+  write_db $::env(OUTPUT_DB)
+  exit
 }
-puts "antenna_mend: $diodes diodes taken off [dict size $nets] nets"
+set nets [dict create]
+foreach name $names {
+  dict set nets $name [$block findNet $name]
+}
 
 # REPAIR
 # As in the antenna stage, the fill comes out, every net is routed globally again and the

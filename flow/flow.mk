@@ -336,8 +336,13 @@ $(FLOW_DIR)/antenna_mend.key: FORCE | $(FLOW_DIR)/eco_shift.odb
 	$(call write_key,flow/antenna_mend.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/eco_shift.odb,ECO_DRT_END_ITER)
 
 $(FLOW_DIR)/antenna_mend.odb: $(FLOW_DIR)/antenna_mend.key
-	$(call run_openroad_attempts,$(FLOW_DIR)/eco_shift.odb,flow/antenna_mend.tcl,antenna_mend,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
-	  REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(ECO_DRT_END_ITER))
+	$(OPENROAD_ENV) INPUT_DB=$(FLOW_DIR)/eco_shift.odb OUTPUT_DB=$(FLOW_DIR)/antenna_mend_strip.odb SDC=$(SDC_FUNC) \
+	  $(POST_CTS_ENV) REPORT_DIR=$(FLOW_DIR)/reports MEND_PHASE=strip \
+	  openroad -exit -no_splash -no_init -threads $(THREADS) flow/antenna_mend.tcl > $(FLOW_DIR)/antenna_mend_strip.log 2>&1 \
+	  || (tail -30 $(FLOW_DIR)/antenna_mend_strip.log; exit 1)
+	@grep "^antenna_mend:" $(FLOW_DIR)/antenna_mend_strip.log
+	$(call run_openroad_attempts,$(FLOW_DIR)/antenna_mend_strip.odb,flow/antenna_mend.tcl,antenna_mend,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
+	  REPORT_DIR=$(FLOW_DIR)/reports DRT_END_ITER=$(ECO_DRT_END_ITER) MEND_PHASE=repair)
 	@grep "^antenna_mend:" $(@:.odb=.log)
 
 # METAL FILL AND FINAL VIEWS
