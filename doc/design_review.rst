@@ -729,3 +729,29 @@ entered here with its cause, its fix and the run that covers it.
        the run.
      - as K1; chains 0, 5 and 6 pass on the closure layout's netlist with
        the new models.
+   * - K3
+     - The ECO round's ``repair_design`` on the routed wires left a channel
+       buffer's net at 0.567 pF and 2.93 ns of slew at ss (2,909 um of wire
+       to loads 300 um east and 230 um south of the buffer), and with it
+       the worst setup path of ``cinema`` (-0.527 ns). Without estimates
+       for the wires that it would add (``EST-0027``) it does not split a
+       routed net.
+     - serious
+     - Fixed in 6eddf25. A signal net with two or more loads still over the
+       slew or load limit after ``repair_design`` gets a buffer at the
+       centre of its loads and is routed again from a fresh global route
+       (six nets in ``cinema``'s round).
+     - ``eco_func`` of ``cinema`` (flow 087fa80): setup +0.089 ns after the
+       round on the kit's extraction, and sign-off's slack check passes
+       (runs/closure.rst, section Cinema from the 41e4b78 global route to
+       GDS). 44 enable pins went over the slew limit in the round's own
+       route and are listed open (signoff/pending).
+   * - K4
+     - The ECO named a port's buffer after the port with the bus brackets
+       unescaped (``scan_out[7]_eco_buffer12321``); written out, the name
+       reads as a bus bit, and sign-off's parasitics did not fit the
+       layout (power and IR stopped, two nets without parasitics).
+     - moderate
+     - Fixed in d41c04d: the final stage turns bare brackets in instance
+       names into underscores.
+     - Sign-off run of d41c04d on ``cinema`` (runs/signoff.csv).

@@ -23,19 +23,24 @@ doc/interface.rst, and the floorplan and clock tree in doc/spec.rst.
 Status of the figures
 ---------------------
 
-The block is not signed off, and no signed-off run exists yet. Every figure
-below is the latest on record and names its run. The closure layout of
-``cinema`` is the routed database of flow 64c6ed7 (RTL 087fcff) after the
-ECO stages of commit 1affec4, taken to GDS. Its routed clock figures, power,
-IR drop, hold in ``shift`` and the timing models are given here. The pin
-and strap positions are older and come from the first run, and the clock
-figures before detailed routing come from flows 64c6ed7 and 2570757. The
-runs are:
+The block is not signed off, and no signed-off run exists yet. The latest
+routed ``cinema`` layout is flow 087fa80 with the final stage of d41c04d
+(RTL 087fcff); its ``signoff run`` (d41c04d) ends ``SIGNOFF OPEN`` with 26
+checks passed and electrical, antenna and rtl open (signoff/pending; README,
+section Targets and results). Its setup (+0.084 ns at ss), hold (+0.047 ns
+at ff), power (90.97 mW on the workload at tt), IR drop (0.058%) and routed
+clock figures (insertion 3.407 ns at ss and 1.232 ns at ff, from
+``flow/clock_report.tcl`` on that run's extraction) are the ones to use.
+The hand-off views below (timing models, abstract, pin table) were not
+rebuilt from that layout; they come from earlier layouts and must be taken
+again from the signed-off database. The runs behind the older figures are:
 
-- The first sign-off run of the closure layout, ``make signoff-run`` at
-  commit 1affec4 on flow 64c6ed7's database, and ``flow/clock_report.tcl``
-  on that run's extraction (runs/closure.rst, section ECO round, GDS and the
-  first sign-off of the closure layout).
+- The first sign-off run of the superseded closure layout, ``make
+  signoff-run`` at commit 1affec4 on flow 64c6ed7's database, and
+  ``flow/clock_report.tcl`` on that run's extraction (runs/closure.rst,
+  section ECO round, GDS and the first sign-off of the closure layout). Its
+  netlist failed the scan shift simulation (62 clock gates closed in shift
+  mode, doc/design_review.rst, finding K1).
 - The global routes of flow 64c6ed7 and of the closure run, flow 2570757
   (runs/closure.rst), both on RTL 087fcff, for the clock tree before
   detailed routing and for scan stitching.
@@ -44,36 +49,18 @@ runs are:
 - The global route of ``archive`` at RTL 33fc71a, flow 2152670
   (runs/closure.rst, section Archive: one write source).
 - A ``make handoff-revision`` on copies of the closure layout's final
-  files at 918b904, for the timing models, and the scan shift simulation
-  of that layout's netlist and of the 8109e88 tree's global-route netlist
-  (runs/closure.rst, section Scan shift on the closure layout).
+  files at 918b904, for the timing models.
 - The first full run of ``cinema``, flow 13c6a8d on RTL 704e30f
   (runs/final-run.rst). A ``make handoff`` on its final files gave the
-  abstract, the pin table and the timing models, and its routed netlist
-  passed the scan shift simulation, a pass that rested on Verilator's
-  order of updating the kit's flip-flop models (doc/design_review.rst,
-  finding K2). Its clock tree and south memory row
-  have been replaced since, so these figures describe an older layout.
+  abstract and the pin table. Its clock tree and south memory row have been
+  replaced since, so these figures describe an older layout.
 
-Routing, DRC (0 markers) and LVS pass on the closure layout, but its first
-sign-off run failed on setup (-0.398 ns at ss), slew (3,910 pins at ss,
-antenna diodes on long nets), 4 antenna nets and 5 scan ports without a port
-buffer. Its netlist then failed the scan shift simulation: 62 clock gates
-took their test enable from a synchronizer's tie-low net, so they stay
-closed in shift mode (doc/design_review.rst, finding K1). The closure layout
-is therefore superseded. The flow since 8109e88 builds the tree with the
-test enables from ``scan_en`` (all eight chains pass the scan shift
-simulation on its global-route netlist), places only jumpers at global
-route, and since 41e4b78 repairs slew and load there with a 30% margin. The
-``rtl`` check of sign-off fails for a cause in the check rather than in the
-layout (signoff/pending).
-
-``archive`` routes globally without overflow in the ``cinema`` floorplan,
-in the flow's own stage at 8109e88, but has not been routed in detail, and
-no ``archive`` view exists yet. The floorplan (outline, pins and macro
-placement) is frozen for both revisions from 33fc71a. Every layout figure
-here can change with the signed-off run, and the views must be taken again
-from it.
+``archive`` is not routed: its global-route stage fails on overflow left
+after its repair at the channel under the state memory (runs/closure.rst,
+section Global-route repair of both revisions), and no ``archive`` view
+exists yet. The floorplan (outline, pins and macro placement) is frozen for
+both revisions from 33fc71a. Every layout figure here can change with the
+signed-off run, and the views must be taken again from it.
 
 Pins
 ----
@@ -130,6 +117,8 @@ run     insertion  mean      skew    port       ring_clk   ring_clk
                    arrival           registers  insertion  mean arrival
 ======  =========  ========  ======  =========  =========  ============
 limit   3.5                  0.6     0.25       3.5
+F, ss   3.407      3.086     0.532   0.171      2.061      1.970
+F, ff   1.232      1.123     0.195   0.056      0.758      0.719
 E, ss   3.260      2.94      0.359   0.124      2.019      1.83
 E, tt              1.64                                    1.02
 E, ff   1.191      1.07      0.150   0.054      0.745      0.67
@@ -141,8 +130,13 @@ C, ss   7.133                2.626   1.024      2.824
 C, ff   2.544                0.921   0.362
 ======  =========  ========  ======  =========  =========  ============
 
-Figures are in ns, and the first four columns are for ``clk``. Row E is the
-routed tree of the closure layout, measured by ``flow/clock_report.tcl`` in
+Figures are in ns, and the first four columns are for ``clk``. Row F is the
+routed tree of the latest ``cinema`` layout (flow 087fa80, final stage of
+d41c04d), measured by ``flow/clock_report.tcl`` in ``func`` on the
+extraction of its sign-off run (``make signoff-own`` at d41c04d); its mean
+arrivals are the port registers' mean arrival of that report, and that run
+gives a clock-pin slew of 132.7 ps at tt. Row E is the
+routed tree of the superseded closure layout, measured by ``flow/clock_report.tcl`` in
 ``func`` on the extraction of its first sign-off run (``make signoff-run``
 at 1affec4). Its mean arrivals are that run's own ``clock_arrival`` figures,
 the mean port-register arrival from which the port budgets count, and they
@@ -317,16 +311,16 @@ Power and IR drop
 ======================================  ==================
 figure                                  value
 ======================================  ==================
-power on the workload, ``func``, tt     90.68 mW
-of which in the memories                61.94 mW
-of which in the clock network           20.16 mW
+power on the workload, ``func``, tt     90.97 mW
+of which in the memories                61.92 mW
+of which in the clock network           20.14 mW
 of which leakage                        0.10 mW
-static drop on ``VSS``                  1.05 mV (0.058%)
-static drop on ``VDD``                  0.62 mV (0.034%)
+static drop on ``VSS``                  1.03 mV (0.058%)
+static drop on ``VDD``                  0.66 mV (0.037%)
 ======================================  ==================
 
-All come from the first sign-off run of the closure layout (``make
-signoff-run`` at 1affec4, runs/closure.rst), with each rail fed over its 53
+All come from the sign-off run of the latest ``cinema`` layout (``make
+signoff-run`` at d41c04d, runs/closure.rst), with each rail fed over its 53
 met5 straps. The limit is 2% per rail. The workload is the bench run
 ``+test=workload`` (two frames of 1,800 code-blocks, eight layers) at the
 12 ns period. The memory figures rest on the typical-only SRAM Liberty view

@@ -957,9 +957,9 @@ limits (``GRT_SLEW_MARGIN``, ``GRT_CAP_MARGIN``: 30% for ``cinema``, 15% for
 ``archive``) before setup and hold, because extraction at ss and the diodes
 placed after detailed routing add to both, and a repair of them on the
 routed wires resized about 900 cells, whose detailed route did not
-converge. ``archive`` starts that repair at 57.5% utilization against
-52.9%, and at 30% its repair stopped on overflow in the channel under the
-state memory. The repair's incremental reroutes get 50 congestion
+converge. ``archive`` stood at 57.5% utilization after the global-route
+stage without that repair (8109e88) against 52.9% for ``cinema``, and at 30%
+its repair stopped on overflow in the channel under the state memory. The repair's incremental reroutes get 50 congestion
 iterations. The closing reroute may leave overflow; if it does, all nets
 are routed globally again (100 iterations), and the stage fails on any
 overflow left after that. Antenna repair puts only jumpers on the global routes

@@ -235,10 +235,11 @@ GRT_ANTENNA_ITERATIONS ?= 5
 # 8109e88 route, on extraction at ss and after the antenna diodes, found 1,028 slew and 52 load
 # violations at a 10% margin, and its 904 resized cells left a detailed route that converged
 # too slowly to finish. At 30% the global-route stage resized 2,832 cells and added 559 buffers
-# (utilization 52.9% to 54.5%). archive, at 57.5% before the repair where cinema stands at
-# 52.9%, gets 15%: at 30% its repair_design added 3,400 repairs and stopped in GRT-0232 at a
-# reroute in the channel under the state memory (aca09d9). The ECO round repairs both
-# revisions to the limits on the routed wires.
+# (utilization 52.9% to 54.5%). archive, at 57.5% after the stage without this repair (8109e88)
+# where cinema stood at 52.9%, gets 15%: at 30% (and at 0%) its repair_design stopped in
+# GRT-0232 at a reroute in the channel under the state memory (41e4b78, aca09d9); at 15% the
+# repair passes, though archive's stage still fails after it (runs/closure.rst). The ECO
+# round repairs both revisions to the limits on the routed wires.
 GRT_MARGIN_cinema  := 30
 GRT_MARGIN_archive := 15
 GRT_SLEW_MARGIN ?= $(GRT_MARGIN_$(REVISION))

@@ -206,6 +206,25 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 
      - 650,091
 
+   * - `grt-repair-both`_ (flows aca09d9 to 6eddf25, ``archive``)
+     - 33fc71a
+     - global route: margin 30 and 0 stop inside ``repair_design`` (``GRT-0232``); margin 15 passes the repair (setup +0.118, hold +0.05) but its closing reroute leaves overflow that a second global route does not clear (``GRT-0230``); soft blockage under the state memory and routability-driven placement both overflow at the first route (22 and 167)
+     - -2.07 before repair
+     - -532.99 before repair
+     - -0.17 before repair
+     - see stage column
+     - 
+     - 
+   * - `cinema-gds-087fa80`_ (flow 087fa80, final stage of d41c04d, ``cinema``)
+     - 087fcff
+     - detailed route on the 41e4b78 global route (0 after 32 iterations, 2 h 12 min, 10 threads), antenna stage, ECO rounds, antenna_mend, final, GDS, ``signoff run``
+     - +0.089 (ECO extraction, ss); +0.084 at sign-off
+     - 0
+     - +0.048 (ECO extraction)
+     - 0
+     - 0 (sign-off: 0 violations, opens or shorts)
+     - 635,130 (sign-off)
+
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
 .. _first-placement: first-placement.rst
@@ -220,6 +239,8 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _archive-merge: closure.rst
 .. _scan-enable-fix: closure.rst
 .. _grt-slew-margin: closure.rst
+.. _grt-repair-both: closure.rst
+.. _cinema-gds-087fa80: closure.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 
