@@ -32,10 +32,13 @@ export LIB_SLOW LIB_FAST TECH_LEF SC_LEF
 
 # STAGE KEYS
 # A key holds the hash of a stage's inputs and settings. It is rewritten only when that
-# content changes, so a stage reruns on a changed input and not on a touched file.
+# content changes, so a stage reruns on a changed input and not on a touched file. Files in the
+# build folder are named from it, so that FLOW_DIR may be spelt as a relative or an absolute
+# path.
 define write_key
 	@mkdir -p $(@D)
-	@{ $(foreach name,$(2),echo '$(name)=$($(name))';) sha1sum $(1); } > $@.new
+	@{ $(foreach name,$(2),echo '$(name)=$($(name))';) sha1sum $(1) \
+	  | awk -v dir='$(FLOW_DIR)/' '{ if (index($$2, dir) == 1) $$2 = "FLOW_DIR/" substr($$2, length(dir) + 1); print $$1 "  " $$2 }'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
