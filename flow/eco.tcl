@@ -2,6 +2,7 @@ source flow/common.tcl
 file mkdir $::env(REPORT_DIR)
 set block [ord::get_db_block]
 set mode $::env(MODE)
+set stage $::env(ECO_STAGE)
 
 # PARASITICS OF THE ROUTED WIRES
 # Extraction rewrites the wires of the database in its own order, and the detailed router then
@@ -18,7 +19,7 @@ read_parasitics $::env(SPEF_SLOW) $::env(SPEF_FAST)
 
 proc report_slack {label} {
   puts [format "eco: %s %s setup %.3f ns hold %.3f ns, %d setup and %d hold endpoints failing" \
-    $::mode $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    $::stage $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 report_slack before
@@ -27,10 +28,13 @@ report_tns
 # ROUTING VIOLATIONS LEFT
 # The newest detailed-route report of the stages before this one lists the violations left in
 # the database. Their nets are routed again in this round from fresh global routes.
+# Only the reports of the stages before this one count, since a folder can hold those of a later
+# stage from an earlier run.
 set reports {}
-foreach name {drt_violations drt_violations_antenna eco_func_drt eco_func_drt_antenna eco_func_drt_tie} {
-  set report $::env(REPORT_DIR)/$name.rpt
-  if {![string match eco_${mode}_* $name] && [file exists $report]} {
+set earlier [lrange {route eco_func eco_late eco_shift} 0 [expr {[lsearch {route eco_func eco_late eco_shift} $stage] - 1}]]
+foreach prefix $earlier {
+  set pattern [expr {$prefix eq "route" ? "drt_violations*.rpt" : "${prefix}_drt*.rpt"}]
+  foreach report [glob -nocomplain $::env(REPORT_DIR)/$pattern] {
     lappend reports [list [file mtime $report] $report]
   }
 }
@@ -49,16 +53,47 @@ if {$reports ne {}} {
       dict set violation_nets $name $net
     }
   }
-  puts "eco: $mode [regexp -all {violation type} $text] routing violations in [file tail $report], [dict size $violation_nets] nets"
+  puts "eco: $stage [regexp -all {violation type} $text] routing violations in [file tail $report], [dict size $violation_nets] nets"
+}
+
+# LOAD GROUPS
+# A load is {x y pin}. Groups are halved across their longer side until each spans at most
+# the limit (width plus height, um).
+proc group_box {loads} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+proc load_groups {loads limit} {
+  lassign [group_box $loads] x1 y1 x2 y2
+  if {[llength $loads] < 2 || ($x2 - $x1) + ($y2 - $y1) <= $limit} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {($x2 - $x1) >= ($y2 - $y1) ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [load_groups [lrange $sorted $half end] $limit]
 }
 
 # NOTHING TO MEND
 # ECO_ROUNDS = 0 measures only, for a trial whose global route still overflows: there the
 # resizer's incremental routing spent over 25 minutes in maze routing without ending a pass.
-# The functional round always runs, since it also repairs slew, load and port buffers.
-if {$::env(ECO_ROUNDS) == 0 || ($mode ne "func" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
-                                 && [dict size $violation_nets] == 0)} {
-  puts "eco: $mode no change"
+# The first functional round always runs, since it also repairs slew, load and port buffers.
+# The late functional round, after the first one's own route, runs only on a failure.
+proc electrical_violators {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  return $pins
+}
+set electrical [concat [electrical_violators -max_slew] [electrical_violators -max_capacitance]]
+if {$::env(ECO_ROUNDS) == 0 || ($stage ne "eco_func" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+                                 && [dict size $violation_nets] == 0 && ($mode ne "func" || $electrical eq {}))} {
+  puts "eco: $stage no change"
   write_db $::env(OUTPUT_DB)
   exit
 }
@@ -95,6 +130,7 @@ read_parasitics $::env(SPEF_SLOW) $::env(SPEF_FAST)
 # that stood before this call up to aca09d9 never took effect.
 global_route -start_incremental
 if {$mode eq "func"} {
+  puts "eco: $stage [llength $electrical] pins over the slew or load limit"
   # Slew and load on the routed wires. The antenna diodes of the global-route stage load long
   # nets (3,910 slew failures at ss in the sign-off run of 1affec4, worst 3.97 ns at a memory
   # address pin). The scan enable and test mode nets are repaired with their case lifted, as
@@ -105,33 +141,107 @@ if {$mode eq "func"} {
 
   # Every port gets a buffer beside its pin. The scan ports are joined to their chains after
   # the port buffers of global placement, so some met a flip-flop directly (five in the
-  # sign-off run of 1affec4). A hold delay cell counts as a port buffer.
+  # sign-off run of 1affec4). A buffer or hold delay cell counts as a port buffer, unless it
+  # stands more than 600 um from the pin: in cinema's round of 375e3c6 scan_out[0] was driven
+  # by a repeater of the global-route repair 1,080 um away, over 2,334 um of wire, at 0.80 ns
+  # of slew at tt, and five other scan outputs stood 929 to 1,521 um from theirs (the other
+  # port buffers at most 420 um). An output port that far from its driver also gets a
+  # repeater every 600 um along the line between them.
   set buffer_master {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)}
+  set port_reach 600.0
+  set repeater_spacing 600.0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] eq "clk"} {
       continue
     }
+    set box [$bterm getBBox]
+    set pin_x [expr {[$box xCenter] / 1000.0}]
+    set pin_y [expr {[$box yCenter] / 1000.0}]
     set logic {}
+    set reach 0.0
+    set driver {}
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master getName] ne "sky130_fd_sc_hd__diode_2" && ![regexp $buffer_master [$master getName]]} {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getName] eq "sky130_fd_sc_hd__diode_2"} {
+        continue
+      }
+      if {![regexp $buffer_master [$master getName]]} {
         lappend logic $iterm
       }
+      set inst_box [$inst getBBox]
+      set inst_x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2000.0}]
+      set inst_y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2000.0}]
+      set reach [expr {max($reach, abs($inst_x - $pin_x) + abs($inst_y - $pin_y))}]
+      if {[$iterm isOutputSignal]} {
+        set driver [list $inst_x $inst_y]
+      }
     }
-    if {$logic eq {}} {
+    if {$logic eq {} && $reach <= $port_reach} {
       continue
     }
-    set box [$bterm getBBox]
-    set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
     if {[$bterm getIoType] eq "INPUT"} {
-      insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 -location $location \
+      insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $pin_x $pin_y] \
         -buffer_name [$bterm getName]_eco_buffer
-    } else {
-      insert_buffer -net [$net getName] -load_pins [get_ports [$bterm getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
-        -location $location -buffer_name [$bterm getName]_eco_buffer
+      puts "eco: $stage port [$bterm getName] buffered"
+      continue
     }
-    puts "eco: $mode port [$bterm getName] buffered"
+    set count 1
+    if {$driver ne {}} {
+      lassign $driver driver_x driver_y
+      set count [expr {max(1, int(ceil($reach / $repeater_spacing)))}]
+    }
+    set target {}
+    for {set step $count} {$step >= 1} {incr step -1} {
+      if {$step == $count} {
+        set location [list $pin_x $pin_y]
+        set base [$bterm getName]_eco_buffer
+      } else {
+        set fraction [expr {double($step) / $count}]
+        set location [list [expr {$driver_x + ($pin_x - $driver_x) * $fraction}] \
+          [expr {$driver_y + ($pin_y - $driver_y) * $fraction}]]
+        set base [$bterm getName]_eco_repeater
+      }
+      if {$target eq {}} {
+        set load [get_ports [$bterm getName]]
+        set load_net [$bterm getNet]
+      } else {
+        set load [sta::find_pin [[$target getInst] getName]/A]
+        set load_net [$target getNet]
+      }
+      insert_buffer -net [$load_net getName] -load_pins $load -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location $location -buffer_name $base
+      set load_net [expr {$target eq {} ? [$bterm getNet] : [$target getNet]}]
+      foreach iterm [$load_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set target [[$iterm getInst] findITerm A]
+        }
+      }
+    }
+    puts "eco: $stage port [$bterm getName] buffered, $count buffers, [format %.0f $reach] um from its driver"
+  }
+
+  # ANTENNA NETS AT MEMORY INPUTS
+  # repair_antennas crashes on a net that breaks the ratio at a memory pin (signal 11 in
+  # dbInst::getBBox under RepairAntennas::setDiodeLoc, cinema at 6eddf25 and 087fa80). Such a
+  # net gets a buffer beside that pin, so that its long wire ends at a cell input, where the
+  # round's antenna repair can place diodes.
+  check_antennas -report_file $::env(REPORT_DIR)/${stage}_antenna_before.rpt
+  set stream [open $::env(REPORT_DIR)/${stage}_antenna_before.rpt]
+  set text [read $stream]
+  close $stream
+  set memory_pins [dict create]
+  foreach {match name pin master} [regexp -all -inline -line {^Net: (\S+)\n\s+Pin:\s+(\S+) \((\S+)\)} $text] {
+    if {[[[ord::get_db] findMaster $master] isBlock]} {
+      dict set memory_pins $pin $name
+    }
+  }
+  dict for {pin name} $memory_pins {
+    set box [[$block findITerm $pin] getBBox]
+    insert_buffer -net $name -load_pins [sta::find_pin $pin] -buffer_cell sky130_fd_sc_hd__buf_4 \
+      -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]] -buffer_name ${stage}_antenna
+    puts "eco: $stage net $name over the antenna ratio at memory pin $pin, buffered beside it"
   }
 
   # NETS STILL OVER THE SLEW OR LOAD LIMIT
@@ -139,15 +249,16 @@ if {$mode eq "func"} {
   # round of aca09d9 it left the net of a channel buffer in the south row over both limits
   # (gap_net_south_13110390: 0.567 pF, 2,909 um of wire for loads 330 um east and 230 um south
   # of the buffer, 2.9 ns of slew at its loads at ss), and with it the worst setup path
-  # (-0.527 ns, 1.4 ns in that wire). Each signal net with two or more loads still over a limit
-  # gets a buffer at the centre of its loads; the round places it and routes the net again from
-  # a fresh global route.
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set split_nets [dict create]
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+  # (-0.527 ns, 1.4 ns in that wire). The loads of each signal net still over the slew limit
+  # are split in halves across their longer side until a group spans at most 400 um (width
+  # plus height), and each group gets a buffer at its centre, or halfway to the driver for a
+  # single load. One buffer at the centre of 22 clock-gate enables spread over 860 um left
+  # them at 1.19 ns in the round of 375e3c6. A net over the load limit at its driver gets a
+  # buffer beside the driver's pin (a staging memory output at 28.45 fF against 27.56).
+  set slew_nets [dict create]
+  set load_nets [dict create]
+  foreach {check nets} {-max_slew slew_nets -max_capacitance load_nets} {
+    foreach pin_name [electrical_violators $check] {
       set iterm [$block findITerm $pin_name]
       if {$iterm eq "NULL"} {
         continue
@@ -155,30 +266,59 @@ if {$mode eq "func"} {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]
           && [llength [$net getBTerms]] == 0} {
-        dict set split_nets [$net getName] $net
+        dict set $nets [$net getName] $net
       }
     }
   }
   set split_count 0
-  dict for {name net} $split_nets {
-    set xs {}
-    set ys {}
+  dict for {name net} $load_nets {
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$iterm isOutputSignal]} {
+        set box [$iterm getBBox]
+        set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+        insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__buf_4 -location $location \
+          -buffer_name ${stage}_split_$split_count
+        incr split_count
+        puts "eco: $stage net $name over the load limit, buffered beside its driver $location"
+        dict unset slew_nets $name
+        break
       }
     }
-    if {[llength $xs] < 2} {
+  }
+  dict for {name net} $slew_nets {
+    set loads {}
+    set driver {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+      if {[$iterm isInputSignal]
+          && [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+        lappend loads [list {*}$point [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $point
+      }
+    }
+    if {$loads eq {} || $driver eq {}} {
       continue
     }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2000.0}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2000.0}]
-    insert_buffer -net $name \
-      -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] -buffer_name eco_${mode}_split_$split_count
-    incr split_count
-    puts "eco: $mode net $name over a limit after repair_design, buffered at its loads ($x $y)"
+    set groups [load_groups $loads 400.0]
+    foreach group $groups {
+      lassign [group_box $group] x1 y1 x2 y2
+      set location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+      if {[llength $group] == 1} {
+        lassign $driver driver_x driver_y
+        set location [list [expr {($x1 + $driver_x) / 2}] [expr {($y1 + $driver_y) / 2}]]
+      }
+      set pins {}
+      foreach load $group {
+        lappend pins [sta::find_pin [lindex $load 2]]
+      }
+      insert_buffer -net $name -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_4 -location $location \
+        -buffer_name ${stage}_split_$split_count
+      incr split_count
+    }
+    puts "eco: $stage net $name over the slew limit after repair_design, [llength $loads] loads in\
+      [llength $groups] groups, each buffered"
   }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 }
@@ -197,7 +337,7 @@ detailed_placement
 
 # The incremental reroute can leave overflow around the changed nets (GRT-0116 in flow
 # 64c6ed7), which the detailed route below clears.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/eco_${mode}_grt.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/${stage}_grt.rpt
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -237,7 +377,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $mode $changed cells added, resized or moved, [dict size $nets] nets to route again"
+puts "eco: $stage $changed cells added, resized or moved, [dict size $nets] nets to route again"
 
 # ROUTE AND FILL AGAIN
 # A stop on a pin without an access point names the pin for the next attempt (see flow.mk).
@@ -249,7 +389,7 @@ proc route {report} {
   set output [utl::teeStringEnd]
   if {$failed} {
     set entries [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    set stream [open $::env(REPORT_DIR)/eco_$::mode\_blocked.txt a]
+    set stream [open $::env(REPORT_DIR)/$::stage\_blocked.txt a]
     foreach {match entry} $entries {
       puts $stream $entry
       puts "eco: blocked $entry"
@@ -258,7 +398,7 @@ proc route {report} {
     error $message
   }
 }
-route eco_${mode}_drt.rpt
+route ${stage}_drt.rpt
 check_antennas
 if {[ant::antenna_violation_count] > 0} {
   # As in the antenna stage, routed cells are locked while the diodes are legalized (moved cells
@@ -282,7 +422,7 @@ if {[ant::antenna_violation_count] > 0} {
   dict for {name location} $before {
     set inst [$block findInst $name]
     if {[$inst getLocation] ne $location} {
-      puts "eco: $mode [$inst getName] moved by the antenna repair, its wires routed again"
+      puts "eco: $stage [$inst getName] moved by the antenna repair, its wires routed again"
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -291,7 +431,7 @@ if {[ant::antenna_violation_count] > 0} {
       }
     }
   }
-  route eco_${mode}_drt_antenna.rpt
+  route ${stage}_drt_antenna.rpt
   check_antennas
 }
 
@@ -320,7 +460,7 @@ set tie_nets 0
 dict for {name location} $tie_before {
   set inst [$block findInst $name]
   if {[$inst getLocation] ne $location} {
-    puts "eco: $mode tie cell $name moved for its padding, its wires routed again"
+    puts "eco: $stage tie cell $name moved for its padding, its wires routed again"
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -331,7 +471,7 @@ dict for {name location} $tie_before {
   }
 }
 if {$tie_nets > 0} {
-  route eco_${mode}_drt_tie.rpt
+  route ${stage}_drt_tie.rpt
 }
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

@@ -141,11 +141,16 @@ pdn: $(FLOW_DIR)/pdn.odb
 PLACE_DENSITY ?= 0.70
 SDC_FUNC      := constraints/func.sdc
 
+# Placement screens of each revision (flow/global_place.tcl): cinema has none.
+PLACE_SCREENS_cinema  ?=
+PLACE_SCREENS_archive ?= 1577.92 500.2 2077.7 538.1 50
+PLACE_SCREENS         := $(PLACE_SCREENS_$(REVISION))
+
 $(FLOW_DIR)/gplace.key: FORCE | $(FLOW_DIR)/pdn.odb
-	$(call write_key,flow/global_place.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/pdn.odb,PLACE_DENSITY)
+	$(call write_key,flow/global_place.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/pdn.odb,PLACE_DENSITY PLACE_SCREENS)
 
 $(FLOW_DIR)/gplace.odb: $(FLOW_DIR)/gplace.key
-	$(call run_openroad,$(FLOW_DIR)/pdn.odb,flow/global_place.tcl,SDC=$(SDC_FUNC) PLACE_DENSITY=$(PLACE_DENSITY))
+	$(call run_openroad,$(FLOW_DIR)/pdn.odb,flow/global_place.tcl,SDC=$(SDC_FUNC) PLACE_DENSITY=$(PLACE_DENSITY) PLACE_SCREENS="$(PLACE_SCREENS)")
 
 .PHONY: gplace
 gplace: $(FLOW_DIR)/gplace.odb
@@ -319,17 +324,29 @@ $(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/antenna.odb
 
 $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
 	$(call extract,$(FLOW_DIR)/antenna.odb,$(FLOW_DIR)/reports/eco_func)
-	$(call run_openroad_attempts,$(FLOW_DIR)/antenna.odb,flow/eco.tcl,eco_func,SDC=$(SDC_FUNC) MODE=func $(POST_CTS_ENV) \
-	  $(call ECO_ENV,$(FLOW_DIR)/reports/eco_func))
+	$(call run_openroad_attempts,$(FLOW_DIR)/antenna.odb,flow/eco.tcl,eco_func,SDC=$(SDC_FUNC) MODE=func ECO_STAGE=eco_func \
+	  $(POST_CTS_ENV) $(call ECO_ENV,$(FLOW_DIR)/reports/eco_func))
 	@grep "^eco:" $(@:.odb=.log)
 
-$(FLOW_DIR)/eco_shift.key: FORCE | $(FLOW_DIR)/eco_func.odb
-	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_func.odb,HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_RCX_slow ECO_RCX_fast)
+# The functional round's own route can leave nets over a limit (in cinema's round of 375e3c6
+# the 22 clock-gate enables of one split net, at 1.19 ns), which a second round measures on
+# the new extraction and repairs. It writes the database unchanged when nothing fails.
+$(FLOW_DIR)/eco_late.key: FORCE | $(FLOW_DIR)/eco_func.odb
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/eco_func.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RCX_slow ECO_RCX_fast)
+
+$(FLOW_DIR)/eco_late.odb: $(FLOW_DIR)/eco_late.key
+	$(call extract,$(FLOW_DIR)/eco_func.odb,$(FLOW_DIR)/reports/eco_late)
+	$(call run_openroad_attempts,$(FLOW_DIR)/eco_func.odb,flow/eco.tcl,eco_late,SDC=$(SDC_FUNC) MODE=func ECO_STAGE=eco_late \
+	  $(POST_CTS_ENV) $(call ECO_ENV,$(FLOW_DIR)/reports/eco_late))
+	@grep "^eco:" $(@:.odb=.log)
+
+$(FLOW_DIR)/eco_shift.key: FORCE | $(FLOW_DIR)/eco_late.odb
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_late.odb,HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_RCX_slow ECO_RCX_fast)
 
 $(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/eco_shift.key
-	$(call extract,$(FLOW_DIR)/eco_func.odb,$(FLOW_DIR)/reports/eco_shift)
-	$(call run_openroad_attempts,$(FLOW_DIR)/eco_func.odb,flow/eco.tcl,eco_shift,SDC=$(SDC_SHIFT) MODE=shift $(POST_CTS_ENV) \
-	  $(call ECO_ENV,$(FLOW_DIR)/reports/eco_shift))
+	$(call extract,$(FLOW_DIR)/eco_late.odb,$(FLOW_DIR)/reports/eco_shift)
+	$(call run_openroad_attempts,$(FLOW_DIR)/eco_late.odb,flow/eco.tcl,eco_shift,SDC=$(SDC_SHIFT) MODE=shift ECO_STAGE=eco_shift \
+	  $(POST_CTS_ENV) $(call ECO_ENV,$(FLOW_DIR)/reports/eco_shift))
 	@grep "^eco:" $(@:.odb=.log)
 
 .PHONY: eco

@@ -10,10 +10,35 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# PLACEMENT SCREENS
+# A screen is a partial placement blockage that holds the placer's density in a region below
+# the placement density, during global placement only: it is taken out again before the
+# database is written, so that legalization and every later stage see none. PLACE_SCREENS
+# lists one "x1 y1 x2 y2 density" group per screen, in microns and percent; empty, it places
+# no screen. The floorplan's own blockages (the macro halos) stay.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set screens {}
+set screen_list [expr {[info exists ::env(PLACE_SCREENS)] ? $::env(PLACE_SCREENS) : ""}]
+if {[llength $screen_list] % 5 != 0} {
+  error "PLACE_SCREENS needs groups of x1 y1 x2 y2 density, got: $screen_list"
+}
+foreach {x1 y1 x2 y2 density} $screen_list {
+  set screen [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $screen setMaxDensity $density
+  lappend screens $screen
+  puts "screen: $x1 $y1 $x2 $y2 at most $density% during global placement"
+}
+
 # GLOBAL PLACEMENT
 # Timing-driven, against the functional constraints with ideal clocks.
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+foreach screen $screens {
+  odb::dbBlockage_destroy $screen
+}
 
 # REPORTS
 estimate_parasitics -placement
