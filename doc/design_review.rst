@@ -755,3 +755,80 @@ entered here with its cause, its fix and the run that covers it.
      - Fixed in d41c04d: the final stage turns bare brackets in instance
        names into underscores.
      - Sign-off run of d41c04d on ``cinema`` (runs/signoff.csv).
+   * - K5
+     - An ECO round read the newest detailed-route report in the report
+       folder, whatever stage had written it, so a round could take the
+       violations of a later stage's report left from an earlier run
+       (an ``eco_shift`` report read by ``eco_func``) and route nets
+       again that had no violation. Found by reading the stage.
+     - minor
+     - Fixed in 3ac07b9: a round reads only the reports of the stages
+       before it (route, ``eco_func``, ``eco_late``, ``eco_shift``, in that
+       order), and names its own reports and buffers after its stage.
+     - Read in flow/eco.tcl; the stages of 3ac07b9 name their reports
+       ``eco_func_drt.rpt`` and so on, and the ``eco_func`` log of both
+       revisions names the report that it read
+   * - K6
+     - Scan outputs were driven from far away: in ``cinema``'s sign-off run
+       of d41c04d, ``scan_out[0]`` had 0.796 ns of slew at tt, driven by a
+       repeater of the global-route repair 1,080 um from the pin over
+       2,334 um of wire, and five other scan outputs stood 929 to 1,521 um
+       from their drivers. The ECO took any buffer on a port net for the
+       port's buffer.
+     - moderate
+     - Fixed in 3ac07b9: a buffer counts as the port's buffer only within
+       600 um of the pin; a port driven from farther gets a buffer at the
+       pin and a repeater every 600 um along the line to its driver.
+     - ``eco_func`` of ``archive`` at 3ac07b9 (runs/closure.rst, section Both
+       revisions rebuilt from the committed flow, and archive's placement
+       screen): seven scan outputs 809 to
+       1,758 um from their drivers got a buffer at the pin and repeaters
+   * - K7
+     - Two nets stayed over the antenna ratio at memory inputs
+       (``csb1`` of the spill memory, ``addr0[0]`` of the state memory),
+       because ``repair_antennas`` crashes on such a net (signal 11 in
+       ``dbInst::getBBox``); a memory pin is no place for a diode of the
+       repair's own.
+     - moderate
+     - Fixed in 3ac07b9: the functional ECO round buffers each net that
+       breaks the ratio at a memory pin beside that pin, so the long wire
+       ends at a cell input where the round's antenna repair can place
+       diodes.
+     - ``eco_func`` of ``archive`` at 3ac07b9 (runs/closure.rst, section Both
+       revisions rebuilt from the committed flow, and archive's placement
+       screen): buffers beside memory pins on the
+       nets that broke the ratio there
+   * - K8
+     - The functional ECO round's own route left 44 clock-gate enable pins
+       over the slew limit (one buffer at the centre of 22 enables spread
+       over 860 um), and a staging memory output over its load limit
+       (28.45 fF against 27.56), both found only by sign-off, since no
+       round measured the first round's route.
+     - moderate
+     - Fixed in 3ac07b9: nets over the slew limit have their loads split
+       into groups of at most 400 um, each with its own buffer; a net over
+       the load limit gets a buffer beside its driver; a second functional
+       round (``eco_late``) measures the first round's route on a new
+       extraction and repairs what fails, and leaves the database
+       unchanged when nothing does.
+     - ``eco_func`` of ``archive`` at 3ac07b9 (runs/closure.rst, section Both
+       revisions rebuilt from the committed flow, and archive's placement
+       screen); whether the late round finds
+       anything is in that section
+   * - K9
+     - The global router does not hold clock nets to met3 and met4, which
+       flow/common.tcl sets and the specification (section Routing)
+       states: in ``cinema``'s global route of 3ac07b9, 138,340 um of clock
+       route guides lie on li1 to met2 against 100,226 um on met3 and met4.
+       In ``archive`` (50% screen) the clock root net went round through
+       the band and down the west edge of the die on met1 and met2, with
+       2.19 ns of slew at a feeder input at global route.
+     - serious
+     - Open. The street screen trial (runs/closure.rst, section Both
+       revisions rebuilt from the committed flow, and archive's placement
+       screen) shortened ``archive``'s root net from 186 to
+       86 guides, but clock nets still route on met1 and met2 in both
+       revisions.
+     - Open in signoff/pending (``clock_route_layers``). On
+       ``archive``'s routed database of 3ac07b9, 68% of the clock wire
+       (266,243 um over 3,498 nets) is on met1 and met2
