@@ -224,6 +224,24 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 0
      - 0 (sign-off: 0 violations, opens or shorts)
      - 635,130 (sign-off)
+   * - `routes-3ac07b9`_ (``archive``, channel screen at 50%)
+     - 33fc71a (``archive``)
+     - global route (repair at a 15% margin), detailed route (0 after 28 iterations, 2 h 28 min, 6 threads), antenna stage, ``eco_func`` up to its route
+     - +0.04 (global route); -0.680 before ``eco_func`` (extraction, ss)
+     - 
+     - +0.08 (global route)
+     - 0
+     - 0 (detailed route)
+     - 2,519,016 (design area at global route)
+   * - `routes-3ac07b9`_ (``cinema``)
+     - 087fcff
+     - global route as at 41e4b78; detailed route with 6 violations left at its 39th iteration when stopped
+     - -0.09 (global route)
+     - 
+     - +0.05 (global route)
+     - 0
+     - 6 (iteration 39, unfinished)
+     - 
 
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
@@ -241,6 +259,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _grt-slew-margin: closure.rst
 .. _grt-repair-both: closure.rst
 .. _cinema-gds-087fa80: closure.rst
+.. _routes-3ac07b9: closure.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 
