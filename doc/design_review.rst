@@ -830,5 +830,9 @@ entered here with its cause, its fix and the run that covers it.
        86 guides, but clock nets still route on met1 and met2 in both
        revisions.
      - Open in signoff/pending (``clock_route_layers``). On
-       ``archive``'s routed database of 3ac07b9, 68% of the clock wire
-       (266,243 um over 3,498 nets) is on met1 and met2
+       ``archive``'s routed database of 3ac07b9 the 2,597 clock nets that
+       reach a register's clock pin (leaf nets) have 87% of their
+       179,354 um of wire on met1 and met2, so the range is not applied
+       to them; the 901 nets above them (root, feeders, sections, taps,
+       gate inputs) have 70% of their 86,888 um on met3 and met4 and
+       25,416 um on met1 and met2

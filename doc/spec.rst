@@ -948,7 +948,8 @@ Routing
 Signals route on met1 to met4 and clocks on met3 and met4, since every
 clock net stays on one side of a memory row or crosses it in a gap. The
 global router does not hold the clock nets to that range: on ``archive``'s
-routed database of 3ac07b9, 68% of the clock wire is on met1 and met2
+routed database of 3ac07b9 the leaf nets (those that reach a register) have
+87% of their wire on met1 and met2, and the nets above them 30%
 (doc/design_review.rst, finding K9, open). Global
 routing derates met1 by 25%, met2 by 10%, met3 by 5% and met4 not at all
 (``flow/grt_layers.tcl``, read by global routing and the ECO), and runs 100
