@@ -266,7 +266,11 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 grt: $(FLOW_DIR)/grt.odb
 
 # DETAILED ROUTE
-DRT_END_ITER       ?= 64
+# The first route ends at the 36th iteration. cinema's route of 3ac07b9 had 7 violations after
+# its 35th iteration and 6 from the 36th to the 42nd, about 13 minutes an iteration on 15 cores,
+# where archive's converged after its 28th. The antenna stage and the ECO rounds route the nets
+# of leftover violations again (runs/closure.rst).
+DRT_END_ITER       ?= 36
 
 $(FLOW_DIR)/route.key: FORCE | $(FLOW_DIR)/grt.odb
 	$(call write_key,flow/detail_route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.guide,DRT_END_ITER)
