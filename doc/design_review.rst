@@ -835,4 +835,10 @@ entered here with its cause, its fix and the run that covers it.
        179,354 um of wire on met1 and met2, so the range is not applied
        to them; the 901 nets above them (root, feeders, sections, taps,
        gate inputs) have 70% of their 86,888 um on met3 and met4 and
-       25,416 um on met1 and met2
+       25,416 um on met1 and met2. The block holds the range (met3 and
+       met4) and the root net is of type CLOCK, yet the flow's router put
+       155 of the root net's 210 guides on li1 to met2 in a scratch global
+       route; ``-use_cugr`` held the range but left 38,725 nets with
+       overflow. Routed, ``archive``'s clock root drives 1.20 pF (limit
+       1.02) with 2.91 ns of slew at seven feeders (runs/closure.rst,
+       section The clock root of archive's global route)
