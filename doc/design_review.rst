@@ -842,3 +842,16 @@ entered here with its cause, its fix and the run that covers it.
        overflow. Routed, ``archive``'s clock root drives 1.20 pF (limit
        1.02) with 2.91 ns of slew at seven feeders (runs/closure.rst,
        section The clock root of archive's global route)
+   * - K10
+     - The ECO's port buffers and repeaters (K6) were named after their
+       port, brackets included (``scan_out[6]_eco_buffer14572``). Such a
+       net comes back from ``write_spef`` escaped, and ``read_spef`` then
+       finds no net: ``archive``'s ``eco_func`` round of 3ac07b9 measured
+       its result with 26 port nets unannotated (400 ``STA-1650``
+       warnings), that is without their wire.
+     - moderate
+     - Fixed in eco.tcl after 2adc151: the names drop the brackets
+       (``scan_out_6__eco_buffer``). ``archive``'s database of 3ac07b9
+       keeps the old names.
+     - ``eco_func`` log of ``archive`` at 3ac07b9; the fix takes effect in
+       the next ``eco_func`` round of each revision, which has not run

@@ -181,9 +181,12 @@ if {$mode eq "func"} {
     if {$logic eq {} && $reach <= $port_reach} {
       continue
     }
+    # The new cells and nets are named after the port without its brackets: a name with
+    # brackets inside it comes back from write_spef escaped, and read_spef then finds no net.
+    set port_base [string map {[ _ ] _} [$bterm getName]]
     if {[$bterm getIoType] eq "INPUT"} {
       insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $pin_x $pin_y] \
-        -buffer_name [$bterm getName]_eco_buffer
+        -buffer_name ${port_base}_eco_buffer
       puts "eco: $stage port [$bterm getName] buffered"
       continue
     }
@@ -196,12 +199,12 @@ if {$mode eq "func"} {
     for {set step $count} {$step >= 1} {incr step -1} {
       if {$step == $count} {
         set location [list $pin_x $pin_y]
-        set base [$bterm getName]_eco_buffer
+        set base ${port_base}_eco_buffer
       } else {
         set fraction [expr {double($step) / $count}]
         set location [list [expr {$driver_x + ($pin_x - $driver_x) * $fraction}] \
           [expr {$driver_y + ($pin_y - $driver_y) * $fraction}]]
-        set base [$bterm getName]_eco_repeater
+        set base ${port_base}_eco_repeater
       }
       if {$target eq {}} {
         set load [get_ports [$bterm getName]]
