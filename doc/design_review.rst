@@ -811,10 +811,14 @@ entered here with its cause, its fix and the run that covers it.
        round (``eco_late``) measures the first round's route on a new
        extraction and repairs what fails, and leaves the database
        unchanged when nothing does.
-     - ``eco_func`` of ``archive`` at 3ac07b9 (runs/closure.rst, section Both
-       revisions rebuilt from the committed flow, and archive's placement
-       screen); whether the late round finds
-       anything is in that section
+     - ``eco_func`` and ``eco_late`` of ``archive`` at 3ac07b9
+       (runs/closure.rst, sections Both revisions rebuilt from the
+       committed flow, and archive's placement screen, and Routes of
+       2adc151 to 0e07cba). The late round found 71 pins over a limit
+       after the first round's route and split the clock-gate enable net
+       again; after it 62 pins were still over the slew limit, 14 of them
+       the clock root and feeders (K9), which no round touches. Not yet
+       covered on a layout that sign-off has judged
    * - K9
      - The global router does not hold clock nets to met3 and met4, which
        flow/common.tcl sets and the specification (section Routing)

@@ -55,15 +55,17 @@ again from the signed-off database. The runs behind the older figures are:
   abstract and the pin table. Its clock tree and south memory row have been
   replaced since, so these figures describe an older layout.
 
-``archive`` is routed (3ac07b9, with a placement screen over the channel
-under the state memory; detailed route without violations) but its ECO
-rounds had not ended when the work stopped, so no ``archive`` layout is
-signed off and no ``archive`` view exists yet (runs/closure.rst, section
-Both revisions rebuilt from the committed flow, and archive's placement
-screen). Its clock root net was routed round through the band on met1 and
-met2, and clock nets of both revisions run largely on met1 and met2
-(doc/design_review.rst, finding K9): the clock figures of the next layouts
-can differ from those given here. The floorplan (outline, pins and macro placement) is frozen for
+``archive`` was routed at 3ac07b9 (with a placement screen over the channel
+under the state memory; detailed route without violations), but its clock
+root net went round through the band on met1 and met2 (1.20 pF, 2.86 to
+2.91 ns of slew at seven feeders), and after two ECO rounds setup was
+-0.64 ns at ss, so that layout is superseded (runs/closure.rst, section
+Routes of 2adc151 to 0e07cba). Since 0e07cba ``archive`` has a second
+screen over the south street, which keeps the root net to 0.42 pF at the
+global route; that layout has not been routed. No ``archive`` layout is
+signed off and no ``archive`` view exists yet. Clock nets of both revisions
+run largely on met1 and met2 (doc/design_review.rst, finding K9): the clock
+figures of the next layouts can differ from those given here. The floorplan (outline, pins and macro placement) is frozen for
 both revisions from 33fc71a. Every layout figure here can change with the
 signed-off run, and the views must be taken again from it.
 

@@ -270,9 +270,9 @@ grt: $(FLOW_DIR)/grt.odb
 
 # DETAILED ROUTE
 # The first route ends at the 36th iteration. cinema's route of 3ac07b9 had 7 violations after
-# its 35th iteration and 6 from the 36th to the 42nd, about 13 minutes an iteration on 15 cores,
-# where archive's converged after its 28th. The antenna stage and the ECO rounds route the nets
-# of leftover violations again (runs/closure.rst).
+# its 35th iteration and 2 to 6 from the 36th to about the 42nd, 13 minutes an iteration on 15
+# cores, where archive's converged after its 28th. The antenna stage and the ECO rounds route the
+# nets of leftover violations again (runs/closure.rst).
 DRT_END_ITER       ?= 36
 
 $(FLOW_DIR)/route.key: FORCE | $(FLOW_DIR)/grt.odb

@@ -242,6 +242,33 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 0
      - 6 (iteration 39, unfinished)
      - 
+   * - `routes-2adc151`_ (``archive``, channel screen at 50%)
+     - 33fc71a (``archive``)
+     - ``eco_func`` and ``eco_late`` on the route of 3ac07b9 (``eco_late`` wrote its database and stopped in its closing measurement, see the record); superseded by the street screen
+     - -0.64 after ``eco_late`` (extraction, ss)
+     - -3.78
+     - +0.05
+     - 0
+     - 0 (``eco_late`` route)
+     - 
+   * - `routes-2adc151`_ (``archive``, street screen at 35% as well, 0e07cba)
+     - 33fc71a (``archive``)
+     - global route (the trial's stages, same keys); detailed route started and stopped
+     - -0.44 after the stage's repair (-1.34 before)
+     - -4.54
+     - +0.05
+     - 0
+     - 
+     - 2,511,793 (design area at global route)
+   * - `routes-2adc151`_ (``cinema``)
+     - 087fcff
+     - detailed route bounded at 36 iterations, rerun from the global route; 483 violations after the 12th iteration, running
+     - -0.09 (global route)
+     - 
+     - +0.05 (global route)
+     - 0
+     - 483 (iteration 12, unfinished)
+     - 
 
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
@@ -260,6 +287,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _grt-repair-both: closure.rst
 .. _cinema-gds-087fa80: closure.rst
 .. _routes-3ac07b9: closure.rst
+.. _routes-2adc151: closure.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 
