@@ -970,8 +970,10 @@ overflow left after that. Antenna repair puts only jumpers on the global routes
 (five rounds, 30% margin on the ratio), since diodes there loaded long nets
 past the slew limit in ``cinema`` and made ``archive``'s reroutes end in
 ``GRT-0232``; the antenna stage places the diodes on the routed wires. The detailed
-route (64 iterations) is saved by a stage of its own, since it takes hours,
-and an antenna stage (``flow/antenna.tcl``) then routes globally again, puts
+route takes hours and is saved by two stages of its own: ``route_first``
+(the first 6 passes, ``DRT_FIRST_ITER``) and ``route``, which goes on from
+those wires for up to 30 passes (``DRT_END_ITER``), so that a session can
+end between them; an antenna stage (``flow/antenna.tcl``) then routes globally again, puts
 diodes on the nets that still break the rule (10% margin), routes their nets
 in detail and places the filler cells. Routes of the routed database (the
 antenna stage and the ECO rounds) end at the 33rd iteration
@@ -1013,7 +1015,7 @@ memory layouts, with the DEF fill mapped to the kit's fill layers (36/28,
 41/28, 34/28, 51/28, 59/28) and a run-time copy of the platform's technology
 file whose LEF list is made absolute. Settings that cut these steps short
 for a trial (``GRT_ALLOW_CONGESTION``, ``GRT_REPAIR``,
-``GRT_ANTENNA_ITERATIONS``, ``DRT_END_ITER``, ``DRT_ANTENNA_ROUNDS``,
+``GRT_ANTENNA_ITERATIONS``, ``DRT_FIRST_ITER``, ``DRT_END_ITER``, ``DRT_ANTENNA_ROUNDS``,
 ``ECO_ROUNDS``) default to the full flow, and a run that uses them says so
 in its record. Repair at global route and the ECO round need a route
 without overflow: with overflow left, each repair move sent the router's

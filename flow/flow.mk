@@ -269,18 +269,32 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 grt: $(FLOW_DIR)/grt.odb
 
 # DETAILED ROUTE
-# The first route ends at the 36th iteration. cinema's route of 3ac07b9 had 7 violations after
-# its 35th iteration and 2 to 6 from the 36th to about the 42nd, 13 minutes an iteration on 15
-# cores, where archive's converged after its 28th. The antenna stage and the ECO rounds route the
-# nets of leftover violations again (runs/closure.rst).
-DRT_END_ITER       ?= 36
+# The route runs as two stages, so that its first passes are kept when a session ends before
+# the rest: route_first takes the global route through DRT_FIRST_ITER passes, and route goes on
+# from its wires through DRT_END_ITER more (the router keeps the wires it finds and works on its
+# violations, as in the ECO rounds). cinema's single route of 3ac07b9 had 7 violations after its
+# 35th pass and 2 to 6 from the 36th to about the 42nd; its first 12 passes took 2 h 50 min on
+# 15 cores and the later ones 8 to 17 minutes each, mostly on one core. archive's converged after
+# its 28th. The antenna stage and the ECO rounds route the nets of leftover violations again
+# (runs/closure.rst).
+DRT_FIRST_ITER     ?= 6
+DRT_END_ITER       ?= 30
 
-$(FLOW_DIR)/route.key: FORCE | $(FLOW_DIR)/grt.odb
-	$(call write_key,flow/detail_route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.guide,DRT_END_ITER)
+$(FLOW_DIR)/route_first.key: FORCE | $(FLOW_DIR)/grt.odb
+	$(call write_key,flow/detail_route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.guide,DRT_FIRST_ITER)
+
+$(FLOW_DIR)/route_first.odb: $(FLOW_DIR)/route_first.key
+	$(call run_openroad,$(FLOW_DIR)/grt.odb,flow/detail_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
+	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide DRT_END_ITER=$(DRT_FIRST_ITER) \
+	  DRT_REPORT=route_first_drt.rpt)
+
+$(FLOW_DIR)/route.key: FORCE | $(FLOW_DIR)/route_first.odb
+	$(call write_key,flow/detail_route.tcl flow/common.tcl $(FLOW_DIR)/route_first.odb $(FLOW_DIR)/route.guide,DRT_END_ITER)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
-	$(call run_openroad,$(FLOW_DIR)/grt.odb,flow/detail_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
-	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide DRT_END_ITER=$(DRT_END_ITER))
+	$(call run_openroad,$(FLOW_DIR)/route_first.odb,flow/detail_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
+	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide DRT_END_ITER=$(DRT_END_ITER) \
+	  DRT_REPORT=drt_violations.rpt)
 
 # ANTENNA ROUND AND FILL CELLS
 # A route of the routed database ends at the 33rd iteration, where the first route of flow

@@ -262,12 +262,12 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 2,511,793 (design area at global route)
    * - `routes-2adc151`_ (``cinema``)
      - 087fcff
-     - detailed route bounded at 36 iterations, rerun from the global route; 483 violations after the 12th iteration, running
+     - detailed route bounded at 36 passes, rerun from the global route; 444 violations after the 13th pass, stopped; then ``route_first`` (6 passes)
      - -0.09 (global route)
      - 
      - +0.05 (global route)
      - 0
-     - 483 (iteration 12, unfinished)
+     - 444 (13th pass, unfinished)
      - 
 
 .. _hull-points: hull-points.rst
