@@ -262,7 +262,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 2,511,793 (design area at global route)
    * - `routes-2adc151`_ (``cinema``)
      - 087fcff
-     - detailed route bounded at 36 passes, rerun from the global route; 444 violations after the 13th pass, stopped; then ``route_first`` (6 passes)
+     - detailed route bounded at 36 passes, rerun from the global route; 444 violations after the 13th pass, stopped; then ``route_first`` (efee026, 6 passes, 3,124 violations left, database written)
      - -0.09 (global route)
      - 
      - +0.05 (global route)
