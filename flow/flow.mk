@@ -291,10 +291,59 @@ $(FLOW_DIR)/route_first.odb: $(FLOW_DIR)/route_first.key
 $(FLOW_DIR)/route.key: FORCE | $(FLOW_DIR)/route_first.odb
 	$(call write_key,flow/detail_route.tcl flow/common.tcl $(FLOW_DIR)/route_first.odb $(FLOW_DIR)/route.guide,DRT_END_ITER)
 
+# A route that goes on from routed wires can stop in its first pass on a pin without an access
+# point (DRT-1231): archive's route of 0e07cba stopped so on two reset pins (RESET_B) whose nets
+# route_first had routed. The next attempt starts from a copy of route_first.odb without the
+# wires of every net so named (it is routed again from its guides), up to ROUTE_ATTEMPTS in all.
+# The first attempt is the stage as before, and a stop for any other reason fails the stage.
+# The copy is written by the Tcl below, which the recipe writes to reports/route_unblock.tcl.
+define ROUTE_UNBLOCK_TCL
+read_db $$::env(INPUT_DB)
+set block [ord::get_db_block]
+set stream [open $$::env(BLOCKED_FILE)]
+set entries [lsort -unique [split [string trim [read $$stream]] "\n"]]
+close $$stream
+foreach entry $$entries {
+  if {![regexp {^(\S+)/(\S+)$$} $$entry -> inst_name pin]} {
+    error "route: cannot read the blocked pin '$$entry'"
+  }
+  set inst [$$block findInst $$inst_name]
+  if {$$inst eq "NULL"} {
+    error "route: no instance $$inst_name"
+  }
+  set net [[$$inst findITerm $$pin] getNet]
+  set wire [$$net getWire]
+  if {$$wire ne "NULL"} {
+    odb::dbWire_destroy $$wire
+  }
+  puts "route: wires of net [$$net getName] removed for $$entry"
+}
+write_db $$::env(OUTPUT_DB)
+endef
+
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
-	$(call run_openroad,$(FLOW_DIR)/route_first.odb,flow/detail_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
-	  REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide DRT_END_ITER=$(DRT_END_ITER) \
-	  DRT_REPORT=drt_violations.rpt)
+	@mkdir -p $(FLOW_DIR)/reports; rm -f $(FLOW_DIR)/reports/route_blocked.txt $(FLOW_DIR)/route_unblocked.odb
+	$(file >$(FLOW_DIR)/reports/route_unblock.tcl,$(ROUTE_UNBLOCK_TCL))
+	@input=$(FLOW_DIR)/route_first.odb; \
+	for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
+	  echo "route: attempt $$attempt from $$input"; \
+	  $(OPENROAD_ENV) INPUT_DB=$$input OUTPUT_DB=$@ SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
+	    REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide DRT_END_ITER=$(DRT_END_ITER) \
+	    DRT_REPORT=drt_violations.rpt \
+	    openroad -exit -no_splash -no_init -threads $(THREADS) flow/detail_route.tcl > $(@:.odb=.log) 2>&1 \
+	    && { rm -f $(FLOW_DIR)/route_unblocked.odb; exit 0; }; \
+	  cp $(@:.odb=.log) $(@:.odb=_$$attempt.log); \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(@:.odb=.log)); \
+	  if [ -z "$$pins" ]; then tail -30 $(@:.odb=.log); exit 1; fi; \
+	  echo "$$pins" | sed 's/^/route: blocked /'; \
+	  echo "$$pins" >> $(FLOW_DIR)/reports/route_blocked.txt; \
+	  INPUT_DB=$(FLOW_DIR)/route_first.odb OUTPUT_DB=$(FLOW_DIR)/route_unblocked.odb \
+	    BLOCKED_FILE=$(FLOW_DIR)/reports/route_blocked.txt \
+	    openroad -exit -no_splash -no_init $(FLOW_DIR)/reports/route_unblock.tcl > $(FLOW_DIR)/route_unblock.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/route_unblock.log; exit 1; }; \
+	  grep "^route:" $(FLOW_DIR)/route_unblock.log; \
+	  input=$(FLOW_DIR)/route_unblocked.odb; \
+	done; echo "route: still blocked after $(ROUTE_ATTEMPTS) attempts"; exit 1
 
 # ANTENNA ROUND AND FILL CELLS
 # A route of the routed database ends at the 33rd iteration, where the first route of flow
