@@ -984,7 +984,13 @@ them from fresh guides, but a later route that loads an old wire onto such a
 pin stops with ``DRT-1231``.
 The stage then writes the pin to ``reports/<stage>_blocked.txt`` and ends,
 and make runs it again (up to ``ROUTE_ATTEMPTS`` times), each attempt
-destroying the wires of every net in those files before routing. An ECO
+destroying the wires of every net in those files before routing. The
+``route`` stage, which goes on from ``route_first``'s wires, does the same
+from its make recipe (since 49158d1): each pin that stops it goes to
+``reports/route_blocked.txt``, and the next attempt starts from a copy of
+``route_first.odb`` (``route_unblocked.odb``) without the wires of the nets
+so named. ``archive``'s route of 0e07cba stopped so on three reset pins,
+one or two an attempt. An ECO
 stage in each mode follows (``flow/eco.tcl``): slack is taken on extracted
 wires at both corners, and a mode that fails gets one round of repair with
 incremental global routing, the changed nets' wires destroyed and routed
