@@ -859,3 +859,37 @@ entered here with its cause, its fix and the run that covers it.
        keeps the old names.
      - ``eco_func`` log of ``archive`` at 3ac07b9; the fix takes effect in
        the next ``eco_func`` round of each revision, which has not run
+   * - K11
+     - The detailed route does not end within a session. After its first
+       passes, most violations lie in a few dense spots that the global
+       route does not see (no overflow there): ``cinema``'s packet header
+       coder, whose 96-bit header word ORs five variable shifts (1,448 of
+       2,131 violations after ``route_first`` in 200 by 100 um, mostly
+       met1 shorts), and in ``archive`` also the mouth of the south row's
+       east gap (586 of 2,427). From about the 10th pass on, each pass is
+       one batch of workers over those spots on one core: ``cinema``'s
+       passes took 10 to 14 minutes, and its 24th pass ran over 80 minutes
+       in its last batch.
+     - serious
+     - Open. A 45% placement screen over ``cinema``'s spot made the south
+       row's west gap overflow at global route (139) and was dropped; a
+       higher met1 adjustment at global route, so that through traffic
+       leaves met1 to the cells' pins, was being judged at global route
+       when the work stopped (runs/closure.rst, section Routes of 442764f
+       to 49158d1).
+     - ``route_first`` and ``route`` of both revisions (runs/closure.rst,
+       section Routes of 442764f to 49158d1); not yet covered by a route
+       that ends
+   * - K12
+     - The ``route`` stage, which goes on from ``route_first``'s wires,
+       stopped in its first pass on reset pins without an access point
+       (``DRT-1231``) in ``archive``, as the antenna and ECO stages had
+       before; it had no way to go on.
+     - moderate
+     - Fixed in 49158d1: each such pin goes to
+       ``reports/route_blocked.txt``, and the next attempt starts from a
+       copy of ``route_first.odb`` without the wires of those nets, up to
+       ``ROUTE_ATTEMPTS``.
+     - ``archive``'s ``route`` at 49158d1: stopped on two pins, then on a
+       third, and its third attempt routed (runs/closure.rst, section
+       Routes of 442764f to 49158d1)

@@ -971,8 +971,9 @@ overflow left after that. Antenna repair puts only jumpers on the global routes
 past the slew limit in ``cinema`` and made ``archive``'s reroutes end in
 ``GRT-0232``; the antenna stage places the diodes on the routed wires. The detailed
 route takes hours and is saved by two stages of its own: ``route_first``
-(the first 6 passes, ``DRT_FIRST_ITER``) and ``route``, which goes on from
-those wires for up to 30 passes (``DRT_END_ITER``), so that a session can
+(iterations 0 to 6 of the router, ``DRT_FIRST_ITER``) and ``route``,
+which goes on from those wires through iterations 0 to 30 of its own
+(``DRT_END_ITER``), so that a session can
 end between them; an antenna stage (``flow/antenna.tcl``) then routes globally again, puts
 diodes on the nets that still break the rule (10% margin), routes their nets
 in detail and places the filler cells. Routes of the routed database (the

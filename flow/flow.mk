@@ -270,9 +270,9 @@ grt: $(FLOW_DIR)/grt.odb
 
 # DETAILED ROUTE
 # The route runs as two stages, so that its first passes are kept when a session ends before
-# the rest: route_first takes the global route through DRT_FIRST_ITER passes, and route goes on
-# from its wires through DRT_END_ITER more (the router keeps the wires it finds and works on its
-# violations, as in the ECO rounds). cinema's single route of 3ac07b9 had 7 violations after its
+# the rest: route_first takes the global route through the router's iterations 0 to
+# DRT_FIRST_ITER, and route goes on from its wires through iterations 0 to DRT_END_ITER of its
+# own (the router keeps the wires it finds and works on their violations, as in the ECO rounds). cinema's single route of 3ac07b9 had 7 violations after its
 # 35th pass and 2 to 6 from the 36th to about the 42nd; its first 12 passes took 2 h 50 min on
 # 15 cores and the later ones 8 to 17 minutes each, mostly on one core. archive's converged after
 # its 28th. The antenna stage and the ECO rounds route the nets of leftover violations again

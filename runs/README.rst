@@ -262,12 +262,39 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 2,511,793 (design area at global route)
    * - `routes-2adc151`_ (``cinema``)
      - 087fcff
-     - detailed route bounded at 36 passes, rerun from the global route; 444 violations after the 13th pass, stopped; then ``route_first`` (efee026, 6 passes, 3,124 violations left, database written)
+     - detailed route bounded at 36 passes, rerun from the global route; 444 violations after the 13th pass, stopped; then ``route_first`` (efee026, 7 passes, 2,131 violations left, database written)
      - -0.09 (global route)
      - 
      - +0.05 (global route)
      - 0
      - 444 (13th pass, unfinished)
+     - 
+   * - `routes-442764f`_ (``cinema``)
+     - 087fcff
+     - ``route`` (efee026) from ``route_first.odb``: 119 violations after 23 more passes, stopped in the 24th (over 80 minutes on one core)
+     - -0.09 (global route)
+     - 
+     - +0.05 (global route)
+     - 0
+     - 119 (pass 7 + 23, unfinished)
+     - 
+   * - `routes-442764f`_ (``archive``, street screen)
+     - 33fc71a (``archive``)
+     - ``route_first`` (2,427 violations after 7 passes, written); ``route`` (49158d1) after three attempts: 187 after 16 passes, stopped
+     - -0.44 (global route)
+     - -4.54
+     - +0.05 (global route)
+     - 0
+     - 187 (pass 7 + 16, unfinished)
+     - 
+   * - `routes-442764f`_ (``cinema``, trials)
+     - 087fcff
+     - a 45% screen over the header coder's spot (global route failed: 139 overflow in the west gap); global-route layer adjustment trials on ``shift_hold.odb``
+     - -1.38 to -2.57 (global route, before repair)
+     - 
+     - 
+     - 0 to 750
+     - 
      - 
 
 .. _hull-points: hull-points.rst
@@ -288,6 +315,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _cinema-gds-087fa80: closure.rst
 .. _routes-3ac07b9: closure.rst
 .. _routes-2adc151: closure.rst
+.. _routes-442764f: closure.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 
