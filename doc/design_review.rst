@@ -872,11 +872,14 @@ entered here with its cause, its fix and the run that covers it.
        in its last batch.
      - serious
      - Open. A 45% placement screen over ``cinema``'s spot made the south
-       row's west gap overflow at global route (139) and was dropped; a
-       higher met1 adjustment at global route, so that through traffic
-       leaves met1 to the cells' pins, was being judged at global route
-       when the work stopped (runs/closure.rst, section Routes of 442764f
-       to 49158d1).
+       row's west gap overflow at global route (139) and was dropped. A
+       higher met1 adjustment over the whole die overflowed its east end
+       (750), one over the band gave wrong capacities (``GRT-0113``), and
+       one over the spot alone moved a quarter of its met1 route up but
+       left 35 overflows at the south street's east end after the global
+       route stage's repair (runs/closure.rst, section Routes of 442764f
+       to 49158d1). Not yet tried: a site of padding for the cells of the
+       spot at legalization, and routes split into more stages.
      - ``route_first`` and ``route`` of both revisions (runs/closure.rst,
        section Routes of 442764f to 49158d1); not yet covered by a route
        that ends

@@ -62,7 +62,10 @@ root net went round through the band on met1 and met2 (1.20 pF, 2.86 to
 -0.64 ns at ss, so that layout is superseded (runs/closure.rst, section
 Routes of 2adc151 to 0e07cba). Since 0e07cba ``archive`` has a second
 screen over the south street, which keeps the root net to 0.42 pF at the
-global route; that layout has not been routed. No ``archive`` layout is
+global route; that layout has not been routed to the end (its detailed
+route had 187 violations left when it was stopped, runs/closure.rst,
+section Routes of 442764f to 49158d1), and neither has ``cinema``'s
+rebuild of 3ac07b9 (119 left). No ``archive`` layout is
 signed off and no ``archive`` view exists yet. Clock nets of both revisions
 run largely on met1 and met2 (doc/design_review.rst, finding K9): the clock
 figures of the next layouts can differ from those given here. The floorplan (outline, pins and macro placement) is frozen for

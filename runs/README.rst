@@ -289,11 +289,11 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 
    * - `routes-442764f`_ (``cinema``, trials)
      - 087fcff
-     - a 45% screen over the header coder's spot (global route failed: 139 overflow in the west gap); global-route layer adjustment trials on ``shift_hold.odb``
+     - a 45% screen over the header coder's spot (global route failed: 139 overflow in the west gap); global-route layer adjustment trials on ``shift_hold.odb``; the global-route stage with a region adjustment over the spot (failed after its repair: 35 overflow at the south street's east end)
      - -1.38 to -2.57 (global route, before repair)
      - 
      - 
-     - 0 to 750
+     - 0 to 750 (35 in the stage)
      - 
      - 
 
