@@ -878,8 +878,10 @@ entered here with its cause, its fix and the run that covers it.
        one over the spot alone moved a quarter of its met1 route up but
        left 35 overflows at the south street's east end after the global
        route stage's repair (runs/closure.rst, section Routes of 442764f
-       to 49158d1). Not yet tried: a site of padding for the cells of the
-       spot at legalization, and routes split into more stages.
+       to 49158d1). A site of padding for the spot's cells at legalization
+       left its area unchanged (53.9%; it reaches 61% by the route through
+       the later stages' cells). Not yet tried: routes split into more
+       stages, and holding the later stages' cells out of the spot.
      - ``route_first`` and ``route`` of both revisions (runs/closure.rst,
        section Routes of 442764f to 49158d1); not yet covered by a route
        that ends
