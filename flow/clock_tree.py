@@ -488,8 +488,7 @@ if os.environ.get("CLOCK_TRUNK_NDR", "0") == "1":
 # The tree is legalized to the nearest free sites before the branches are balanced, and again
 # for the delay buffers, then fixed, so that later repair and legalization leave it in place.
 tcl("global_connect")
-tcl("set_placement_padding -global -left 0 -right 0")
-tcl("set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1")
+tcl("set_legal_padding")
 tcl("detailed_placement")
 tcl("source flow/clock_balance.tcl")
 tcl("global_connect")

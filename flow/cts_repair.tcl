@@ -3,8 +3,7 @@ source flow/common.tcl
 # TIMING REPAIR AFTER THE TREE
 # The SDC was read again with the tree built, so port budgets count from the mean arrival and
 # clocks are propagated. Setup is repaired at the slow corner and hold at both.
-set_placement_padding -global -left 0 -right 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_legal_padding
 estimate_parasitics -placement
 # Scan enable and test mode are constant under the mode's case analysis, which would hide their
 # nets from repair, so they are repaired with the case lifted.

@@ -177,8 +177,17 @@ $(FLOW_DIR)/resize.odb: $(FLOW_DIR)/resize.key
 	$(call run_openroad,$(FLOW_DIR)/stitch.odb,flow/resize.tcl,SDC=$(SDC_FUNC))
 
 # DETAILED PLACEMENT
+# The header coder's bit string is a cone of about 2,100 small gates at about twice the block's
+# median pin density, where the detailed route spent most of its late passes (finding K11). Its
+# cells get PAD_CONE_DPL sites of padding on each side at every legalization up to the global
+# route (flow/common.tcl, set_legal_padding), which spreads them over more area and keeps the
+# later stages' buffers out of their gaps. Global placement has no padding of single cells.
+PAD_CONE_REGS ?= u_header_coder\.b2_bits
+PAD_CONE_DPL  ?= 1
+export PAD_CONE_REGS PAD_CONE_DPL
+
 $(FLOW_DIR)/dplace.key: FORCE | $(FLOW_DIR)/resize.odb
-	$(call write_key,flow/detail_place.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/resize.odb,)
+	$(call write_key,flow/detail_place.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/resize.odb,PAD_CONE_REGS PAD_CONE_DPL)
 
 $(FLOW_DIR)/dplace.odb: $(FLOW_DIR)/dplace.key
 	$(call run_openroad,$(FLOW_DIR)/resize.odb,flow/detail_place.tcl,SDC=$(SDC_FUNC))
@@ -194,7 +203,7 @@ place: $(FLOW_DIR)/dplace.odb
 CLOCK_TRUNK_NDR ?= 0
 
 $(FLOW_DIR)/cts.key: FORCE | $(FLOW_DIR)/dplace.odb
-	$(call write_key,flow/clock_tree.py flow/clock_balance.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/dplace.odb,MACRO_HALO CLOCK_TRUNK_NDR)
+	$(call write_key,flow/clock_tree.py flow/clock_balance.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/dplace.odb,MACRO_HALO CLOCK_TRUNK_NDR PAD_CONE_REGS PAD_CONE_DPL)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 	$(call run_openroad,$(FLOW_DIR)/dplace.odb,-python flow/clock_tree.py,SDC=$(SDC_FUNC) CLOCK_TRUNK_NDR=$(CLOCK_TRUNK_NDR))
@@ -207,7 +216,7 @@ cts: $(FLOW_DIR)/cts.odb
 # Every net that crosses a macro row gets a buffer in one of the row's gaps, once the tree has
 # added its gate enables and scan enable branches.
 $(FLOW_DIR)/gaps.key: FORCE | $(FLOW_DIR)/cts.odb
-	$(call write_key,flow/gap_buffers.py flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/cts.odb,MACRO_HALO)
+	$(call write_key,flow/gap_buffers.py flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/cts.odb,MACRO_HALO PAD_CONE_REGS PAD_CONE_DPL)
 
 $(FLOW_DIR)/gaps.odb: $(FLOW_DIR)/gaps.key
 	$(call run_openroad,$(FLOW_DIR)/cts.odb,-python flow/gap_buffers.py,SDC=$(SDC_FUNC))
@@ -227,13 +236,13 @@ SDC_SHIFT    := constraints/shift.sdc
 POST_CTS_ENV := CORNERS="slow fast" CLOCK_TREE_BUILT=1 SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
 
 $(FLOW_DIR)/cts_repair.key: FORCE | $(FLOW_DIR)/gaps.odb
-	$(call write_key,flow/cts_repair.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/gaps.odb,TREE_SETUP_MARGIN HOLD_MARGIN)
+	$(call write_key,flow/cts_repair.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/gaps.odb,TREE_SETUP_MARGIN HOLD_MARGIN PAD_CONE_REGS PAD_CONE_DPL)
 
 $(FLOW_DIR)/cts_repair.odb: $(FLOW_DIR)/cts_repair.key
 	$(call run_openroad,$(FLOW_DIR)/gaps.odb,flow/cts_repair.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) SETUP_MARGIN=$(TREE_SETUP_MARGIN))
 
 $(FLOW_DIR)/shift_hold.key: FORCE | $(FLOW_DIR)/cts_repair.odb
-	$(call write_key,flow/shift_hold.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/cts_repair.odb,HOLD_MARGIN)
+	$(call write_key,flow/shift_hold.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/cts_repair.odb,HOLD_MARGIN PAD_CONE_REGS PAD_CONE_DPL)
 
 $(FLOW_DIR)/shift_hold.odb: $(FLOW_DIR)/shift_hold.key
 	$(call run_openroad,$(FLOW_DIR)/cts_repair.odb,flow/shift_hold.tcl,SDC=$(SDC_SHIFT) $(POST_CTS_ENV))
@@ -257,7 +266,7 @@ GRT_SLEW_MARGIN ?= $(GRT_MARGIN_$(REVISION))
 GRT_CAP_MARGIN  ?= $(GRT_MARGIN_$(REVISION))
 
 $(FLOW_DIR)/grt.key: FORCE | $(FLOW_DIR)/shift_hold.odb
-	$(call write_key,flow/global_route.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN GRT_ALLOW_CONGESTION GRT_REPAIR GRT_ANTENNA_ITERATIONS GRT_SLEW_MARGIN GRT_CAP_MARGIN)
+	$(call write_key,flow/global_route.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN PAD_CONE_REGS PAD_CONE_DPL GRT_ALLOW_CONGESTION GRT_REPAIR GRT_ANTENNA_ITERATIONS GRT_SLEW_MARGIN GRT_CAP_MARGIN)
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 	$(call run_openroad,$(FLOW_DIR)/shift_hold.odb,flow/global_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
@@ -269,16 +278,20 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 grt: $(FLOW_DIR)/grt.odb
 
 # DETAILED ROUTE
-# The route runs as two stages, so that its first passes are kept when a session ends before
-# the rest: route_first takes the global route through the router's iterations 0 to
-# DRT_FIRST_ITER, and route goes on from its wires through iterations 0 to DRT_END_ITER of its
-# own (the router keeps the wires it finds and works on their violations, as in the ECO rounds). cinema's single route of 3ac07b9 had 7 violations after its
-# 35th pass and 2 to 6 from the 36th to about the 42nd; its first 12 passes took 2 h 50 min on
-# 15 cores and the later ones 8 to 17 minutes each, mostly on one core. archive's converged after
-# its 28th. The antenna stage and the ECO rounds route the nets of leftover violations again
-# (runs/closure.rst).
-DRT_FIRST_ITER     ?= 6
-DRT_END_ITER       ?= 30
+# The route runs in parts that each write a database, so that a session that ends mid-route
+# keeps what was done. route_first takes the global route through the router's iterations 0 to
+# DRT_FIRST_ITER. route goes on from its wires in chunks, each through iterations 0 to
+# DRT_CHUNK_END of the router's schedule (the router keeps the wires it finds and works on their
+# violations, as in the ECO rounds), up to DRT_CHUNKS, and ends at the first chunk that leaves no
+# violation or after the last. cinema's single route of 3ac07b9 had 7 violations after its 35th
+# pass and 2 to 6 from the 36th to about the 42nd; its first 12 passes took 2 h 50 min on 15
+# cores and the later ones 8 to 17 minutes each, mostly on one core. cinema's route of efee026
+# (one part of 31 passes after route_first) spent 77 minutes of its 24th pass on one worker over
+# the header coder's bit string, which the padding above now spreads (finding K11). The antenna
+# stage and the ECO rounds route the nets of leftover violations again (runs/closure.rst).
+DRT_FIRST_ITER ?= 6
+DRT_CHUNK_END  ?= 13
+DRT_CHUNKS     ?= 3
 
 $(FLOW_DIR)/route_first.key: FORCE | $(FLOW_DIR)/grt.odb
 	$(call write_key,flow/detail_route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb $(FLOW_DIR)/route.guide,DRT_FIRST_ITER)
@@ -289,14 +302,14 @@ $(FLOW_DIR)/route_first.odb: $(FLOW_DIR)/route_first.key
 	  DRT_REPORT=route_first_drt.rpt)
 
 $(FLOW_DIR)/route.key: FORCE | $(FLOW_DIR)/route_first.odb
-	$(call write_key,flow/detail_route.tcl flow/common.tcl $(FLOW_DIR)/route_first.odb $(FLOW_DIR)/route.guide,DRT_END_ITER)
+	$(call write_key,flow/detail_route.tcl flow/common.tcl $(FLOW_DIR)/route_first.odb $(FLOW_DIR)/route.guide,DRT_CHUNK_END DRT_CHUNKS)
 
 # A route that goes on from routed wires can stop in its first pass on a pin without an access
 # point (DRT-1231): archive's route of 0e07cba stopped so on two reset pins (RESET_B) whose nets
-# route_first had routed. The next attempt starts from a copy of route_first.odb without the
-# wires of every net so named (it is routed again from its guides), up to ROUTE_ATTEMPTS in all.
-# The first attempt is the stage as before, and a stop for any other reason fails the stage.
-# The copy is written by the Tcl below, which the recipe writes to reports/route_unblock.tcl.
+# route_first had routed. The chunk's next attempt starts from a copy of the chunk's input
+# without the wires of every net so named (it is routed again from its guides), up to
+# ROUTE_ATTEMPTS in all. A stop for any other reason fails the stage. The copy is written by the
+# Tcl below, which the recipe writes to reports/route_unblock.tcl.
 define ROUTE_UNBLOCK_TCL
 read_db $$::env(INPUT_DB)
 set block [ord::get_db_block]
@@ -321,29 +334,58 @@ foreach entry $$entries {
 write_db $$::env(OUTPUT_DB)
 endef
 
+# Each chunk writes route_cN.odb, its log, its violation report (reports/route_cN_drt.rpt) and a
+# copy of the stage key (route_cN.key). A chunk whose key copy equals route.key is kept, so a
+# stage stopped between chunks goes on from the last chunk written with the same inputs. route.odb
+# is the last chunk's database, and reports/drt_violations.rpt its report.
+define ROUTE_CHUNKS_SH
+input=$(FLOW_DIR)/route_first.odb; first=1; left=; \
+for chunk in $$(seq $(DRT_CHUNKS)); do \
+  if [ -f $(FLOW_DIR)/route_c$$chunk.odb ] && cmp -s $(FLOW_DIR)/route_c$$chunk.key $(FLOW_DIR)/route.key; then \
+    input=$(FLOW_DIR)/route_c$$chunk.odb; first=$$((chunk + 1)); left=$$(cat $(FLOW_DIR)/route_c$$chunk.left); \
+    echo "route: chunk $$chunk kept ($$left violations)"; \
+  else break; fi; \
+done; \
+for chunk in $$(seq $$first $(DRT_CHUNKS)); do \
+  [ "$$left" = 0 ] && break; \
+  out=$(FLOW_DIR)/route_c$$chunk.odb; log=$(FLOW_DIR)/route_c$$chunk.log; \
+  rm -f $(FLOW_DIR)/route_c$$chunk.key $(FLOW_DIR)/reports/route_c$${chunk}_blocked.txt; \
+  source=$$input; attempt=1; \
+  while true; do \
+    echo "route: chunk $$chunk attempt $$attempt from $$source"; \
+    $(OPENROAD_ENV) INPUT_DB=$$source OUTPUT_DB=$$out SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
+      REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide DRT_END_ITER=$(DRT_CHUNK_END) \
+      DRT_REPORT=route_c$${chunk}_drt.rpt \
+      openroad -exit -no_splash -no_init -threads $(THREADS) flow/detail_route.tcl > $$log 2>&1 && break; \
+    cp $$log $(FLOW_DIR)/route_c$${chunk}_$$attempt.log; \
+    pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
+    if [ -z "$$pins" ]; then tail -30 $$log; exit 1; fi; \
+    if [ $$attempt -ge $(ROUTE_ATTEMPTS) ]; then echo "route: chunk $$chunk still blocked after $(ROUTE_ATTEMPTS) attempts"; exit 1; fi; \
+    echo "$$pins" | sed 's/^/route: blocked /'; \
+    echo "$$pins" >> $(FLOW_DIR)/reports/route_c$${chunk}_blocked.txt; \
+    INPUT_DB=$$input OUTPUT_DB=$(FLOW_DIR)/route_unblocked.odb \
+      BLOCKED_FILE=$(FLOW_DIR)/reports/route_c$${chunk}_blocked.txt \
+      openroad -exit -no_splash -no_init $(FLOW_DIR)/reports/route_unblock.tcl > $(FLOW_DIR)/route_unblock.log 2>&1 \
+      || { tail -20 $(FLOW_DIR)/route_unblock.log; exit 1; }; \
+    grep "^route:" $(FLOW_DIR)/route_unblock.log; \
+    source=$(FLOW_DIR)/route_unblocked.odb; attempt=$$((attempt + 1)); \
+  done; \
+  left=$$(sed -n 's/^\[INFO DRT-0199\] *Number of violations = \([0-9]*\)\.$$/\1/p' $$log | tail -1); \
+  if [ -z "$$left" ]; then echo "route: chunk $$chunk wrote no violation count"; exit 1; fi; \
+  echo $$left > $(FLOW_DIR)/route_c$$chunk.left; cp $(FLOW_DIR)/route.key $(FLOW_DIR)/route_c$$chunk.key; \
+  echo "route: chunk $$chunk left $$left violations"; \
+  input=$$out; \
+done; \
+rm -f $(FLOW_DIR)/route_unblocked.odb; \
+chunk=$$(basename $$input .odb); \
+cp $(FLOW_DIR)/reports/$${chunk}_drt.rpt $(FLOW_DIR)/reports/drt_violations.rpt; \
+cp $$input $@
+endef
+
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key
-	@mkdir -p $(FLOW_DIR)/reports; rm -f $(FLOW_DIR)/reports/route_blocked.txt $(FLOW_DIR)/route_unblocked.odb
+	@mkdir -p $(FLOW_DIR)/reports
 	$(file >$(FLOW_DIR)/reports/route_unblock.tcl,$(ROUTE_UNBLOCK_TCL))
-	@input=$(FLOW_DIR)/route_first.odb; \
-	for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
-	  echo "route: attempt $$attempt from $$input"; \
-	  $(OPENROAD_ENV) INPUT_DB=$$input OUTPUT_DB=$@ SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
-	    REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide DRT_END_ITER=$(DRT_END_ITER) \
-	    DRT_REPORT=drt_violations.rpt \
-	    openroad -exit -no_splash -no_init -threads $(THREADS) flow/detail_route.tcl > $(@:.odb=.log) 2>&1 \
-	    && { rm -f $(FLOW_DIR)/route_unblocked.odb; exit 0; }; \
-	  cp $(@:.odb=.log) $(@:.odb=_$$attempt.log); \
-	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(@:.odb=.log)); \
-	  if [ -z "$$pins" ]; then tail -30 $(@:.odb=.log); exit 1; fi; \
-	  echo "$$pins" | sed 's/^/route: blocked /'; \
-	  echo "$$pins" >> $(FLOW_DIR)/reports/route_blocked.txt; \
-	  INPUT_DB=$(FLOW_DIR)/route_first.odb OUTPUT_DB=$(FLOW_DIR)/route_unblocked.odb \
-	    BLOCKED_FILE=$(FLOW_DIR)/reports/route_blocked.txt \
-	    openroad -exit -no_splash -no_init $(FLOW_DIR)/reports/route_unblock.tcl > $(FLOW_DIR)/route_unblock.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/route_unblock.log; exit 1; }; \
-	  grep "^route:" $(FLOW_DIR)/route_unblock.log; \
-	  input=$(FLOW_DIR)/route_unblocked.odb; \
-	done; echo "route: still blocked after $(ROUTE_ATTEMPTS) attempts"; exit 1
+	@$(ROUTE_CHUNKS_SH)
 
 # ANTENNA ROUND AND FILL CELLS
 # A route of the routed database ends at the 33rd iteration, where the first route of flow

@@ -145,8 +145,7 @@ for row_name, row in rows.items():
           + ", ".join(f"{(gap[0] + gap[1]) / 2:.0f} um {count} of {share[gap]}" for gap, count in slots.items()))
 
 # LEGALIZATION
-tcl("set_placement_padding -global -left 0 -right 0")
-tcl("set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1")
+tcl("set_legal_padding")
 tcl("detailed_placement")
 tcl("check_placement -verbose")
 

@@ -32,8 +32,10 @@ foreach {x1 y1 x2 y2 density} $screen_list {
 }
 
 # GLOBAL PLACEMENT
-# Timing-driven, against the functional constraints with ideal clocks.
-set_placement_padding -global -left 1 -right 1
+# Timing-driven, against the functional constraints with ideal clocks. The placer takes no
+# padding from set_placement_padding: flows up to this one set a site on each side here, and
+# its movable area (GPL-0036, 502,994 um2 in cinema at efee026) was the cells' own. Padding is
+# set at legalization (flow/common.tcl, set_legal_padding).
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 foreach screen $screens {

@@ -30,8 +30,7 @@ report_tns
 # repair that still overflows stops the stage (GRT-0232).
 # GRT_REPAIR = 0 skips this repair.
 if {$::env(GRT_REPAIR)} {
-  set_placement_padding -global -left 0 -right 0
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_legal_padding
   # The router writes every later report to the file named at its first call, and only when
   # something overflows. A report of the first route (left only with GRT_ALLOW_CONGESTION) is
   # kept as grt_first.rpt, so that a report after the repair tells of the repair's reroutes.

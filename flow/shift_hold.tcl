@@ -3,8 +3,7 @@ source flow/common.tcl
 # SHIFT HOLD REPAIR
 # The functional SDC holds scan_en at 0, so the shift paths from each Q to the next SI get
 # their hold repair here, against the shift constraints at both corners.
-set_placement_padding -global -left 0 -right 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_legal_padding
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_connect
