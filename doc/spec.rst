@@ -920,7 +920,16 @@ macro row. Grouped by location alone, 19 of its nets crossed the south row in
 the ``archive`` revision, and the south gaps have no track to spare. Global placement is timing-driven at a target density of
 0.70, after every port has its own ``buf_4``. At 0.60 the band alone could
 not hold the logic, and the placer spread it into the streets, whose nets
-then crossed the rows. After the clock tree, ``flow/gap_buffers.py`` gives
+then crossed the rows. The placer takes no padding from
+``set_placement_padding`` (its movable area is the cells' own), so padding
+is set at legalization only (``set_legal_padding`` in flow/common.tcl): a
+site on each side of a tie cell (npc.2). The flow can also pad the fan-in
+cone of named registers at every legalization up to the global route
+(``PAD_CONE_REGS``, ``PAD_CONE_DPL``), but neither revision does: a site a
+side for the header coder's bit string, the spot where the detailed route
+spends its late passes (finding K11), raised ``cinema``'s violations there
+after ``route_first`` from 1,448 to 3,552, since the cone's own nets fill
+the spot's tracks and a wider cone only lengthens them. After the clock tree, ``flow/gap_buffers.py`` gives
 each net other than a clock net with pins on both sides of a macro row a
 ``buf_4`` in the gap that adds the least distance from its driver to the
 mean position of its far pins. A gap takes at most two buffers per um of
@@ -970,11 +979,16 @@ overflow left after that. Antenna repair puts only jumpers on the global routes
 (five rounds, 30% margin on the ratio), since diodes there loaded long nets
 past the slew limit in ``cinema`` and made ``archive``'s reroutes end in
 ``GRT-0232``; the antenna stage places the diodes on the routed wires. The detailed
-route takes hours and is saved by two stages of its own: ``route_first``
-(iterations 0 to 6 of the router, ``DRT_FIRST_ITER``) and ``route``,
-which goes on from those wires through iterations 0 to 30 of its own
-(``DRT_END_ITER``), so that a session can
-end between them; an antenna stage (``flow/antenna.tcl``) then routes globally again, puts
+route takes hours and is saved in parts that each write a database:
+``route_first`` (iterations 0 to 6 of the router, ``DRT_FIRST_ITER``) and
+``route``, which goes on from those wires in chunks (since f86d82e), each
+through iterations 0 to 13 of the router's schedule (``DRT_CHUNK_END``),
+up to three (``DRT_CHUNKS``), and ends at the first chunk without
+violations. Each chunk writes ``route_cN.odb`` with a copy of the stage
+key, and a chunk whose copy equals the key is kept, so that a session can
+end between any two parts. The route of efee026, one part of 31 passes
+after ``route_first``, spent 77 minutes of its 24th pass on one worker
+over the header coder's bit string (finding K11); an antenna stage (``flow/antenna.tcl``) then routes globally again, puts
 diodes on the nets that still break the rule (10% margin), routes their nets
 in detail and places the filler cells. Routes of the routed database (the
 antenna stage and the ECO rounds) end at the 33rd iteration
@@ -987,9 +1001,9 @@ The stage then writes the pin to ``reports/<stage>_blocked.txt`` and ends,
 and make runs it again (up to ``ROUTE_ATTEMPTS`` times), each attempt
 destroying the wires of every net in those files before routing. The
 ``route`` stage, which goes on from ``route_first``'s wires, does the same
-from its make recipe (since 49158d1): each pin that stops it goes to
-``reports/route_blocked.txt``, and the next attempt starts from a copy of
-``route_first.odb`` (``route_unblocked.odb``) without the wires of the nets
+from its make recipe (since 49158d1): each pin that stops a chunk goes to
+``reports/route_cN_blocked.txt``, and the chunk's next attempt starts from a
+copy of its input (``route_unblocked.odb``) without the wires of the nets
 so named. ``archive``'s route of 0e07cba stopped so on three reset pins,
 one or two an attempt. An ECO
 stage in each mode follows (``flow/eco.tcl``): slack is taken on extracted
@@ -1022,7 +1036,7 @@ memory layouts, with the DEF fill mapped to the kit's fill layers (36/28,
 41/28, 34/28, 51/28, 59/28) and a run-time copy of the platform's technology
 file whose LEF list is made absolute. Settings that cut these steps short
 for a trial (``GRT_ALLOW_CONGESTION``, ``GRT_REPAIR``,
-``GRT_ANTENNA_ITERATIONS``, ``DRT_FIRST_ITER``, ``DRT_END_ITER``, ``DRT_ANTENNA_ROUNDS``,
+``GRT_ANTENNA_ITERATIONS``, ``DRT_FIRST_ITER``, ``DRT_CHUNK_END``, ``DRT_CHUNKS``, ``DRT_ANTENNA_ROUNDS``,
 ``ECO_ROUNDS``) default to the full flow, and a run that uses them says so
 in its record. Repair at global route and the ECO round need a route
 without overflow: with overflow left, each repair move sent the router's

@@ -177,12 +177,14 @@ $(FLOW_DIR)/resize.odb: $(FLOW_DIR)/resize.key
 	$(call run_openroad,$(FLOW_DIR)/stitch.odb,flow/resize.tcl,SDC=$(SDC_FUNC))
 
 # DETAILED PLACEMENT
-# The header coder's bit string is a cone of about 2,100 small gates at about twice the block's
-# median pin density, where the detailed route spent most of its late passes (finding K11). Its
-# cells get PAD_CONE_DPL sites of padding on each side at every legalization up to the global
-# route (flow/common.tcl, set_legal_padding), which spreads them over more area and keeps the
-# later stages' buffers out of their gaps. Global placement has no padding of single cells.
-PAD_CONE_REGS ?= u_header_coder\.b2_bits
+# PAD_CONE_REGS names registers (a regular expression) whose combinational fan-in cone gets
+# PAD_CONE_DPL sites of padding on each side at every legalization up to the global route
+# (flow/common.tcl, set_legal_padding). Neither revision uses it: a site a side for the header
+# coder's bit-string cone (u_header_coder\.b2_bits, flow f86d82e) raised cinema's route_first
+# violations in that spot from 1,448 to 3,552 (4,530 in all against 2,131), since the cone's own
+# nets fill the spot's tracks and a wider cone only lengthens them (runs/closure.rst, section
+# Routes of f86d82e). Global placement has no padding of single cells.
+PAD_CONE_REGS ?=
 PAD_CONE_DPL  ?= 1
 export PAD_CONE_REGS PAD_CONE_DPL
 
