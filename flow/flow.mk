@@ -266,9 +266,18 @@ GRT_MARGIN_cinema  := 30
 GRT_MARGIN_archive := 15
 GRT_SLEW_MARGIN ?= $(GRT_MARGIN_$(REVISION))
 GRT_CAP_MARGIN  ?= $(GRT_MARGIN_$(REVISION))
+# Region adjustments of the global route (flow/grt_layers.tcl, read by every stage that routes
+# globally). cinema offers 30% fewer of met3's tracks over the header coder's bit string, so that
+# nets that only pass over it go round and leave met3 to the cone's own nets (finding K11): its
+# route_first then left 1,114 violations, 394 of them in the spot, against 2,131 and 1,448, in
+# 50 minutes against 96 (runs/closure.rst, section Routes of f86d82e). archive has none yet.
+GRT_REGIONS_cinema  ?= 1100 600 1300 730 met3 0.3
+GRT_REGIONS_archive ?=
+GRT_REGIONS         := $(GRT_REGIONS_$(REVISION))
+export GRT_REGIONS
 
 $(FLOW_DIR)/grt.key: FORCE | $(FLOW_DIR)/shift_hold.odb
-	$(call write_key,flow/global_route.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN PAD_CONE_REGS PAD_CONE_DPL GRT_ALLOW_CONGESTION GRT_REPAIR GRT_ANTENNA_ITERATIONS GRT_SLEW_MARGIN GRT_CAP_MARGIN)
+	$(call write_key,flow/global_route.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/shift_hold.odb,SETUP_MARGIN HOLD_MARGIN PAD_CONE_REGS PAD_CONE_DPL GRT_ALLOW_CONGESTION GRT_REPAIR GRT_ANTENNA_ITERATIONS GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_REGIONS)
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
 	$(call run_openroad,$(FLOW_DIR)/shift_hold.odb,flow/global_route.tcl,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
@@ -398,7 +407,7 @@ DRT_ANTENNA_ROUNDS ?= 1
 ECO_DRT_END_ITER   ?= 33
 
 $(FLOW_DIR)/antenna.key: FORCE | $(FLOW_DIR)/route.odb
-	$(call write_key,flow/antenna.tcl flow/grt_layers.tcl flow/common.tcl $(FLOW_DIR)/route.odb,ECO_DRT_END_ITER DRT_ANTENNA_ROUNDS)
+	$(call write_key,flow/antenna.tcl flow/grt_layers.tcl flow/common.tcl $(FLOW_DIR)/route.odb,ECO_DRT_END_ITER DRT_ANTENNA_ROUNDS GRT_REGIONS)
 
 $(FLOW_DIR)/antenna.odb: $(FLOW_DIR)/antenna.key
 	$(call run_openroad_attempts,$(FLOW_DIR)/route.odb,flow/antenna.tcl,antenna,SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
@@ -434,7 +443,7 @@ ECO_ENV = SPEF_SLOW=$(1)_slow.spef SPEF_FAST=$(1)_fast.spef RCX_RULES_SLOW=$(ECO
   DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS)
 
 $(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/antenna.odb
-	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RCX_slow ECO_RCX_fast)
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RCX_slow ECO_RCX_fast GRT_REGIONS)
 
 $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
 	$(call extract,$(FLOW_DIR)/antenna.odb,$(FLOW_DIR)/reports/eco_func)
@@ -446,7 +455,7 @@ $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
 # the 22 clock-gate enables of one split net, at 1.19 ns), which a second round measures on
 # the new extraction and repairs. It writes the database unchanged when nothing fails.
 $(FLOW_DIR)/eco_late.key: FORCE | $(FLOW_DIR)/eco_func.odb
-	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/eco_func.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RCX_slow ECO_RCX_fast)
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/eco_func.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RCX_slow ECO_RCX_fast GRT_REGIONS)
 
 $(FLOW_DIR)/eco_late.odb: $(FLOW_DIR)/eco_late.key
 	$(call extract,$(FLOW_DIR)/eco_func.odb,$(FLOW_DIR)/reports/eco_late)
@@ -455,7 +464,7 @@ $(FLOW_DIR)/eco_late.odb: $(FLOW_DIR)/eco_late.key
 	@grep "^eco:" $(@:.odb=.log)
 
 $(FLOW_DIR)/eco_shift.key: FORCE | $(FLOW_DIR)/eco_late.odb
-	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_late.odb,HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_RCX_slow ECO_RCX_fast)
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_SHIFT) $(FLOW_DIR)/eco_late.odb,HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_RCX_slow ECO_RCX_fast GRT_REGIONS)
 
 $(FLOW_DIR)/eco_shift.odb: $(FLOW_DIR)/eco_shift.key
 	$(call extract,$(FLOW_DIR)/eco_late.odb,$(FLOW_DIR)/reports/eco_shift)
@@ -468,7 +477,7 @@ eco: $(FLOW_DIR)/antenna_mend.odb
 
 # ANTENNA NETS LEFT BY THE ECO ROUNDS
 $(FLOW_DIR)/antenna_mend.key: FORCE | $(FLOW_DIR)/eco_shift.odb
-	$(call write_key,flow/antenna_mend.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/eco_shift.odb,ECO_DRT_END_ITER)
+	$(call write_key,flow/antenna_mend.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/eco_shift.odb,ECO_DRT_END_ITER GRT_REGIONS)
 
 $(FLOW_DIR)/antenna_mend.odb: $(FLOW_DIR)/antenna_mend.key
 	$(OPENROAD_ENV) INPUT_DB=$(FLOW_DIR)/eco_shift.odb OUTPUT_DB=$(FLOW_DIR)/antenna_mend_strip.odb SDC=$(SDC_FUNC) \
