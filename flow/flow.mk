@@ -270,9 +270,11 @@ GRT_CAP_MARGIN  ?= $(GRT_MARGIN_$(REVISION))
 # globally). cinema offers 30% fewer of met3's tracks over the header coder's bit string, so that
 # nets that only pass over it go round and leave met3 to the cone's own nets (finding K11): its
 # route_first then left 1,114 violations, 394 of them in the spot, against 2,131 and 1,448, in
-# 50 minutes against 96 (runs/closure.rst, section Routes of f86d82e). archive has none yet.
+# 50 minutes against 96 (runs/closure.rst, section Routes of f86d82e). archive gets the same over
+# its own bit string, which lies further west (cells at x 1,021 to 1,214 um, y 597 to 703 um, 5th
+# to 95th percentile): 75 of the 228 violations that its route left after 7 + 14 passes lay there.
 GRT_REGIONS_cinema  ?= 1100 600 1300 730 met3 0.3
-GRT_REGIONS_archive ?=
+GRT_REGIONS_archive ?= 1000 590 1230 720 met3 0.3
 GRT_REGIONS         := $(GRT_REGIONS_$(REVISION))
 export GRT_REGIONS
 
