@@ -321,29 +321,58 @@ $(FLOW_DIR)/route.key: FORCE | $(FLOW_DIR)/route_first.odb
 # point (DRT-1231): archive's route of 0e07cba stopped so on two reset pins (RESET_B) whose nets
 # route_first had routed. The chunk's next attempt starts from a copy of the chunk's input
 # without the wires of every net so named (it is routed again from its guides), up to
-# ROUTE_ATTEMPTS in all. A stop for any other reason fails the stage. The copy is written by the
-# Tcl below, which the recipe writes to reports/route_unblock.tcl.
+# ROUTE_ATTEMPTS in all. A stop for any other reason fails the stage. From the second chunk on,
+# the copy also leaves out the wires of every net in the violations that the chunk before left:
+# a chunk restarts the router's schedule at its mildest costs, and archive's second chunk without
+# this brought its 228 violations only to 206 in 9 passes (runs/closure.rst). The copy is written
+# by the Tcl below, which the recipe writes to reports/route_unblock.tcl.
 define ROUTE_UNBLOCK_TCL
 read_db $$::env(INPUT_DB)
 set block [ord::get_db_block]
-set stream [open $$::env(BLOCKED_FILE)]
-set entries [lsort -unique [split [string trim [read $$stream]] "\n"]]
-close $$stream
-foreach entry $$entries {
-  if {![regexp {^(\S+)/(\S+)$$} $$entry -> inst_name pin]} {
-    error "route: cannot read the blocked pin '$$entry'"
+set nets [dict create]
+if {$$::env(BLOCKED_FILE) ne "" && [file exists $$::env(BLOCKED_FILE)]} {
+  set stream [open $$::env(BLOCKED_FILE)]
+  set entries [lsort -unique [split [string trim [read $$stream]] "\n"]]
+  close $$stream
+  foreach entry $$entries {
+    if {![regexp {^(\S+)/(\S+)$$} $$entry -> inst_name pin]} {
+      error "route: cannot read the blocked pin '$$entry'"
+    }
+    set inst [$$block findInst $$inst_name]
+    if {$$inst eq "NULL"} {
+      error "route: no instance $$inst_name"
+    }
+    set net [[$$inst findITerm $$pin] getNet]
+    dict set nets [$$net getName] $$net
+    puts "route: blocked pin $$entry, net [$$net getName]"
   }
-  set inst [$$block findInst $$inst_name]
-  if {$$inst eq "NULL"} {
-    error "route: no instance $$inst_name"
+}
+if {$$::env(RIPUP_REPORT) ne ""} {
+  set stream [open $$::env(RIPUP_REPORT)]
+  set text [read $$stream]
+  close $$stream
+  set count 0
+  foreach {match name} [regexp -all -inline {net:(\S+)} $$text] {
+    set net [$$block findNet $$name]
+    if {$$net eq "NULL"} {
+      error "route: net $$name of $$::env(RIPUP_REPORT) not found"
+    }
+    if {![$$net isSpecial]} {
+      dict set nets $$name $$net
+      incr count
+    }
   }
-  set net [[$$inst findITerm $$pin] getNet]
+  puts "route: [regexp -all {violation type} $$text] violations in [file tail $$::env(RIPUP_REPORT)]"
+}
+set removed 0
+dict for {name net} $$nets {
   set wire [$$net getWire]
   if {$$wire ne "NULL"} {
     odb::dbWire_destroy $$wire
+    incr removed
   }
-  puts "route: wires of net [$$net getName] removed for $$entry"
 }
+puts "route: wires of $$removed nets removed"
 write_db $$::env(OUTPUT_DB)
 endef
 
@@ -363,8 +392,17 @@ for chunk in $$(seq $$first $(DRT_CHUNKS)); do \
   [ "$$left" = 0 ] && break; \
   out=$(FLOW_DIR)/route_c$$chunk.odb; log=$(FLOW_DIR)/route_c$$chunk.log; \
   rm -f $(FLOW_DIR)/route_c$$chunk.key $(FLOW_DIR)/reports/route_c$${chunk}_blocked.txt; \
-  source=$$input; attempt=1; \
+  ripup=; [ $$chunk -gt 1 ] && ripup=$(FLOW_DIR)/reports/route_c$$((chunk - 1))_drt.rpt; \
+  blocked=; attempt=1; \
   while true; do \
+    source=$$input; \
+    if [ -n "$$ripup$$blocked" ]; then \
+      INPUT_DB=$$input OUTPUT_DB=$(FLOW_DIR)/route_unblocked.odb BLOCKED_FILE=$$blocked RIPUP_REPORT=$$ripup \
+        openroad -exit -no_splash -no_init $(FLOW_DIR)/reports/route_unblock.tcl > $(FLOW_DIR)/route_unblock.log 2>&1 \
+        || { tail -20 $(FLOW_DIR)/route_unblock.log; exit 1; }; \
+      grep "^route:" $(FLOW_DIR)/route_unblock.log; \
+      source=$(FLOW_DIR)/route_unblocked.odb; \
+    fi; \
     echo "route: chunk $$chunk attempt $$attempt from $$source"; \
     $(OPENROAD_ENV) INPUT_DB=$$source OUTPUT_DB=$$out SDC=$(SDC_FUNC) $(POST_CTS_ENV) \
       REPORT_DIR=$(FLOW_DIR)/reports GUIDE_FILE=$(FLOW_DIR)/route.guide DRT_END_ITER=$(DRT_CHUNK_END) \
@@ -376,12 +414,7 @@ for chunk in $$(seq $$first $(DRT_CHUNKS)); do \
     if [ $$attempt -ge $(ROUTE_ATTEMPTS) ]; then echo "route: chunk $$chunk still blocked after $(ROUTE_ATTEMPTS) attempts"; exit 1; fi; \
     echo "$$pins" | sed 's/^/route: blocked /'; \
     echo "$$pins" >> $(FLOW_DIR)/reports/route_c$${chunk}_blocked.txt; \
-    INPUT_DB=$$input OUTPUT_DB=$(FLOW_DIR)/route_unblocked.odb \
-      BLOCKED_FILE=$(FLOW_DIR)/reports/route_c$${chunk}_blocked.txt \
-      openroad -exit -no_splash -no_init $(FLOW_DIR)/reports/route_unblock.tcl > $(FLOW_DIR)/route_unblock.log 2>&1 \
-      || { tail -20 $(FLOW_DIR)/route_unblock.log; exit 1; }; \
-    grep "^route:" $(FLOW_DIR)/route_unblock.log; \
-    source=$(FLOW_DIR)/route_unblocked.odb; attempt=$$((attempt + 1)); \
+    blocked=$(FLOW_DIR)/reports/route_c$${chunk}_blocked.txt; attempt=$$((attempt + 1)); \
   done; \
   left=$$(sed -n 's/^\[INFO DRT-0199\] *Number of violations = \([0-9]*\)\.$$/\1/p' $$log | tail -1); \
   if [ -z "$$left" ]; then echo "route: chunk $$chunk wrote no violation count"; exit 1; fi; \
