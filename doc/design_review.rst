@@ -878,13 +878,26 @@ entered here with its cause, its fix and the run that covers it.
        one over the spot alone moved a quarter of its met1 route up but
        left 35 overflows at the south street's east end after the global
        route stage's repair (runs/closure.rst, section Routes of 442764f
-       to 49158d1). A site of padding for the spot's cells at legalization
-       left its area unchanged (53.9%; it reaches 61% by the route through
-       the later stages' cells). Not yet tried: routes split into more
-       stages, and holding the later stages' cells out of the spot.
+       to 49158d1). The routed wires show why (section Routes of
+       f86d82e): in the spot's core the cone's own nets fill 45% of met1's
+       tracks and 55% of met3's, and nets passing over another 4% and
+       26%. Spreading the cone by a site of padding a side at every
+       legalization (f86d82e) raised the spot's violations after
+       ``route_first`` from 1,448 to 3,552, so it was taken out again
+       (ec3b58d); global placement never padded (its movable area is the
+       cells' own), so the earlier reading of an unchanged spot was
+       wrong. A placement region to make the cone taller than wide failed
+       in the placer (``GPL-0304``). A met3 adjustment of 0.3 over the
+       spot alone sends the nets that pass over it round: ``cinema``'s
+       global route has no overflow (setup -0.48 ns after the stage's
+       repair, against -0.09 ns), and its ``route_first`` left 1,114
+       violations, 394 in the spot, in 50 minutes, against 2,131, 1,448
+       and 96 minutes. That is ``cinema``'s setting since bf6f10a
+       (``GRT_REGIONS``); ``archive`` has none yet. The route is now saved
+       in chunks of 14 passes (f86d82e), so a session that ends keeps it.
      - ``route_first`` and ``route`` of both revisions (runs/closure.rst,
-       section Routes of 442764f to 49158d1); not yet covered by a route
-       that ends
+       sections Routes of 442764f to 49158d1 and Routes of f86d82e); not
+       yet covered by a route that ends
    * - K12
      - The ``route`` stage, which goes on from ``route_first``'s wires,
        stopped in its first pass on reset pins without an access point

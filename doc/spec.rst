@@ -962,7 +962,12 @@ routed database of 3ac07b9 the leaf nets (those that reach a register) have
 (doc/design_review.rst, finding K9, open). Global
 routing derates met1 by 25%, met2 by 10%, met3 by 5% and met4 not at all
 (``flow/grt_layers.tcl``, read by global routing and the ECO), and runs 100
-congestion iterations. met1 carries the cells' pin access. met2 and met4
+congestion iterations. Since bf6f10a ``cinema``'s global route also offers
+30% fewer met3 tracks over the header coder's bit string (x 1,100 to
+1,300 um, y 600 to 730 um, ``GRT_REGIONS``), where the cone's own nets fill
+55% of met3's tracks and nets that only passed over took another 26%:
+those now go round, and ``route_first`` leaves half the violations in half
+the time (finding K11). met1 carries the cells' pin access. met2 and met4
 carry the traffic through the row gaps, where there are no logic pins, and
 the lower derating matches the gaps to the tracks that the detailed router
 can use there. The global-route stage repairs slew and load inside their
@@ -984,7 +989,10 @@ route takes hours and is saved in parts that each write a database:
 ``route``, which goes on from those wires in chunks (since f86d82e), each
 through iterations 0 to 13 of the router's schedule (``DRT_CHUNK_END``),
 up to three (``DRT_CHUNKS``), and ends at the first chunk without
-violations. Each chunk writes ``route_cN.odb`` with a copy of the stage
+violations. A chunk restarts the router's schedule at its mildest costs,
+so from the second chunk on the wires of the nets in the violations that
+the chunk before left are removed first (918bb16), and those nets are
+routed again from their guides. Each chunk writes ``route_cN.odb`` with a copy of the stage
 key, and a chunk whose copy equals the key is kept, so that a session can
 end between any two parts. The route of efee026, one part of 31 passes
 after ``route_first``, spent 77 minutes of its 24th pass on one worker

@@ -296,6 +296,51 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 0 to 750 (35 in the stage)
      - 
      - 
+   * - `routes-f86d82e`_ (``cinema``, cone padding)
+     - 087fcff
+     - power grid to ``route_first`` with a site of padding a side on the header coder's bit-string cone (f86d82e): 4,530 violations after 7 passes (3,552 in the spot), stopped; padding taken out (ec3b58d)
+     - -0.46 (global route)
+     - -3.37
+     - +0.04 (global route)
+     - 0
+     - 4,530 (pass 7)
+     - 
+   * - `routes-f86d82e`_ (``cinema``, trials)
+     - 087fcff
+     - legalization with 2 and 3 sites of cone padding; 2 sites to global route (548 overflow); a placement region for the cone (``GPL-0304``); region adjustments of 0.3 on met1 and met3 (setup -6.14 ns) and on met3 alone (-1.45 ns) over the padded placement
+     - -0.46 to -6.14 (global route)
+     - 
+     - 
+     - 0 to 548
+     - 
+     - 
+   * - `routes-f86d82e`_ (``cinema``, met3 region, bf6f10a)
+     - 087fcff
+     - global route with 30% fewer met3 tracks over the spot, ``route_first`` (1,114 violations after 7 passes, 394 in the spot, 50 min at 8 threads), ``route`` chunk 1 (3 after 14 passes) and chunk 2 (918bb16, the three nets' wires removed first: 0 after 6 passes); then the antenna stage
+     - -0.48 (global route)
+     - -36.53
+     - +0.04 (global route)
+     - 0
+     - 0 (pass 7 + 14 + 6)
+     - 
+   * - `routes-f86d82e`_ (``archive``, street screen)
+     - 33fc71a (``archive``)
+     - global route again (bit for bit that of 0e07cba), ``route_first`` of 0e07cba kept (2,427), ``route`` chunk 1 (after two DRT-1231 attempts): 228 violations after 14 passes; chunk 2 (no removal yet) 206 after 9, stopped
+     - -0.44 (global route)
+     - -4.54
+     - +0.05 (global route)
+     - 0
+     - 206 (pass 7 + 14 + 9)
+     - 
+   * - `routes-f86d82e`_ (``archive``, met3 region, 5d80cc5)
+     - 33fc71a (``archive``)
+     - global route with 30% fewer met3 tracks over its bit string (no overflow, 4,169,497 um), then ``route_first``
+     - -0.82 (global route)
+     - -0.90
+     - +0.07 (global route)
+     - 0
+     - 
+     - 
 
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
@@ -316,6 +361,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _routes-3ac07b9: closure.rst
 .. _routes-2adc151: closure.rst
 .. _routes-442764f: closure.rst
+.. _routes-f86d82e: closure.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 
