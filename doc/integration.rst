@@ -64,8 +64,11 @@ Routes of 2adc151 to 0e07cba). Since 0e07cba ``archive`` has a second
 screen over the south street, which keeps the root net to 0.42 pF at the
 global route; that layout has not been routed to the end (its detailed
 route had 187 violations left when it was stopped, runs/closure.rst,
-section Routes of 442764f to 49158d1), and neither has ``cinema``'s
-rebuild of 3ac07b9 (119 left). No ``archive`` layout is
+section Routes of 442764f to 49158d1). Since bf6f10a and 5d80cc5 both
+revisions' global routes offer fewer met3 tracks over the packet header
+coder's logic; ``cinema``'s detailed route then ended clean, its antenna
+stage was still running when the session ended, and ``archive``'s route
+was in its first part (runs/closure.rst, section Routes of f86d82e). No ``archive`` layout is
 signed off and no ``archive`` view exists yet. Clock nets of both revisions
 run largely on met1 and met2 (doc/design_review.rst, finding K9): the clock
 figures of the next layouts can differ from those given here. The floorplan (outline, pins and macro placement) is frozen for

@@ -316,7 +316,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 
    * - `routes-f86d82e`_ (``cinema``, met3 region, bf6f10a)
      - 087fcff
-     - global route with 30% fewer met3 tracks over the spot, ``route_first`` (1,114 violations after 7 passes, 394 in the spot, 50 min at 8 threads), ``route`` chunk 1 (3 after 14 passes) and chunk 2 (918bb16, the three nets' wires removed first: 0 after 6 passes); then the antenna stage
+     - global route with 30% fewer met3 tracks over the spot, ``route_first`` (1,114 violations after 7 passes, 394 in the spot, 50 min at 8 threads), ``route`` chunk 1 (3 after 14 passes) and chunk 2 (918bb16, the three nets' wires removed first: 0 after 6 passes); then the antenna stage (485 nets with new diodes, 5 violations after 22 passes, ended with the session)
      - -0.48 (global route)
      - -36.53
      - +0.04 (global route)
@@ -334,12 +334,12 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 
    * - `routes-f86d82e`_ (``archive``, met3 region, 5d80cc5)
      - 33fc71a (``archive``)
-     - global route with 30% fewer met3 tracks over its bit string (no overflow, 4,169,497 um), then ``route_first``
+     - global route with 30% fewer met3 tracks over its bit string (no overflow, 4,169,497 um), then ``route_first``: 5,708 violations after its fifth pass (6,905 without the adjustment), ended with the session
      - -0.82 (global route)
      - -0.90
      - +0.07 (global route)
      - 0
-     - 
+     - 5,708 (pass 5, unfinished)
      - 
 
 .. _hull-points: hull-points.rst
