@@ -66,8 +66,8 @@ global route; that layout has not been routed to the end (its detailed
 route had 187 violations left when it was stopped, runs/closure.rst,
 section Routes of 442764f to 49158d1). Since bf6f10a and 5d80cc5 both
 revisions' global routes offer fewer met3 tracks over the packet header
-coder's logic; ``cinema``'s detailed route then ended clean, its antenna
-stage was still running when the session ended, and ``archive``'s route
+coder's logic; ``cinema``'s detailed route and its antenna stage then
+ended clean, its ECO rounds had begun when the session ended, and ``archive``'s route
 was in its first part (runs/closure.rst, section Routes of f86d82e). No ``archive`` layout is
 signed off and no ``archive`` view exists yet. Clock nets of both revisions
 run largely on met1 and met2 (doc/design_review.rst, finding K9): the clock

@@ -316,7 +316,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 
    * - `routes-f86d82e`_ (``cinema``, met3 region, bf6f10a)
      - 087fcff
-     - global route with 30% fewer met3 tracks over the spot, ``route_first`` (1,114 violations after 7 passes, 394 in the spot, 50 min at 8 threads), ``route`` chunk 1 (3 after 14 passes) and chunk 2 (918bb16, the three nets' wires removed first: 0 after 6 passes); then the antenna stage (485 nets with new diodes, 5 violations after 22 passes, ended with the session)
+     - global route with 30% fewer met3 tracks over the spot, ``route_first`` (1,114 violations after 7 passes, 394 in the spot, 50 min at 8 threads), ``route`` chunk 1 (3 after 14 passes) and chunk 2 (918bb16, the three nets' wires removed first: 0 after 6 passes); then the antenna stage (485 nets with new diodes, 0 violations after 30 passes, 32 nets left over the antenna ratio); ``eco_func`` ended with the session
      - -0.48 (global route)
      - -36.53
      - +0.04 (global route)
