@@ -1034,11 +1034,16 @@ its timing repair it repairs slew and load on the routed wires (10% margins,
 mode nets repaired with their case lifted) and puts a buffer beside every
 port that meets logic directly (a hold delay cell counts as one). Tie cells
 are left free at the round's padded legalization, so one that an earlier
-stage put beside a diode moves. Stage ``antenna_mend``
-(``flow/antenna_mend.tcl``) then takes the diodes off every net still over
-the antenna ratio, places diodes on it again with the routed cells locked,
-and routes it again, because the global router refuses a net that already
-carries diodes (``GRT-0243``). Then come the kit's metal fill rules (``fill.json`` of the
+stage put beside a diode moves. Stage
+``antenna_mend`` (``flow/antenna_mend.tcl``) then puts a diode beside each
+pin still over the antenna ratio (``check_antennas`` marks the ratios that
+a pin breaks), legalized with every other cell locked inside an incremental
+global route, and routes those nets again. Earlier versions of the stage took the
+diodes off such nets and ran ``repair_antennas`` again, since the global
+router refuses a net that already carries diodes (``GRT-0243``), but
+``repair_antennas`` crashed (signal 11 under ``setDiodeLoc``) on the nets
+at memory pins and, in cinema's stage of bf6f10a, on a scan enable net.
+Then come the kit's metal fill rules (``fill.json`` of the
 platform) and a GDS that KLayout merges from the routed DEF and the cell and
 memory layouts, with the DEF fill mapped to the kit's fill layers (36/28,
 41/28, 34/28, 51/28, 59/28) and a run-time copy of the platform's technology

@@ -3,45 +3,36 @@ file mkdir $::env(REPORT_DIR)
 set block [ord::get_db_block]
 set nets_file $::env(REPORT_DIR)/antenna_mend_nets.txt
 
-# The stage runs in two sessions (MEND_PHASE strip, then repair), so that the repair starts
-# from a database that no longer holds the diodes taken off.
+# The stage runs in two sessions (MEND_PHASE strip, then repair): the first lists the pins over
+# the antenna ratio (it took the diodes off those nets as well while the stage used repair_antennas,
+# which refuses a net that has diodes, GRT-0243), and the second places a diode beside each.
 if {$::env(MEND_PHASE) eq "strip"} {
-  # NETS OVER THE ANTENNA RATIO
-  # The global router refuses to repair a net that already carries diodes (GRT-0243), and
-  # after the ECO round of 1affec4 four such nets were left over the ratio, their diodes beside
-  # other pins than the one that fails. Their diodes are taken out here, so that the repair
-  # places them again for the whole net.
+  # PINS OVER THE ANTENNA RATIO
+  # check_antennas lists every pin of a net over the ratio, and marks the layer ratios that a
+  # pin breaks with (VIOLATED). Each such pin is written with its net.
   check_antennas -report_file $::env(REPORT_DIR)/antenna_mend_before.rpt
   set count [ant::antenna_violation_count]
   puts "antenna_mend: $count nets over the ratio"
   set stream [open $::env(REPORT_DIR)/antenna_mend_before.rpt]
-  set text [read $stream]
+  set lines [split [read $stream] "\n"]
   close $stream
-  # A net whose failing pin is a memory input keeps its diodes: repair_antennas crashed on two
-  # such nets (signal 11 in dbInst::getBBox under RepairAntennas::setDiodeLoc, cinema at
-  # 6eddf25, csb1 of the spill memory and addr0[0] of the state memory), in a fresh session too.
-  set names {}
+  set net_name {}
+  set pin_name {}
+  set pairs {}
   set counted {}
-  set diodes 0
-  foreach {match name pin master} [regexp -all -inline -line {^Net: (\S+)\n\s+Pin:\s+(\S+) \((\S+)\)} $text] {
-    if {$name in $counted} {
-      continue
-    }
-    lappend counted $name
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "antenna_mend: net $name of the report not found"
-    }
-    if {[[[ord::get_db] findMaster $master] isBlock]} {
-      puts "antenna_mend: net $name over the ratio at memory pin $pin, left as it is"
-      continue
-    }
-    lappend names $name
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-        odb::dbInst_destroy $inst
-        incr diodes
+  foreach line $lines {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set pin_name {}
+    } elseif {[regexp {^\s+Pin:\s+(\S+) \(\S+\)} $line -> pin_name]} {
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$net_name eq {} || $pin_name eq {}} {
+        error "antenna_mend: a violation outside a net and pin in the report: $line"
+      }
+      if {"$net_name $pin_name" ni $pairs} {
+        lappend pairs "$net_name $pin_name"
+      }
+      if {$net_name ni $counted} {
+        lappend counted $net_name
       }
     }
   }
@@ -49,39 +40,60 @@ if {$::env(MEND_PHASE) eq "strip"} {
     error "antenna_mend: $count nets counted, [llength $counted] read from the report"
   }
   set stream [open $nets_file w]
-  puts -nonewline $stream [join $names "\n"]
+  puts -nonewline $stream [join $pairs "\n"]
   close $stream
-  puts "antenna_mend: $diodes diodes taken off [llength $names] nets"
+  puts "antenna_mend: [llength $pairs] pins over the ratio on [llength $counted] nets"
   write_db $::env(OUTPUT_DB)
   exit
 }
 
 set stream [open $nets_file]
-set names [split [string trim [read $stream]] "\n"]
+set pairs [split [string trim [read $stream]] "\n"]
 close $stream
-if {$names eq {}} {
+if {$pairs eq {}} {
   puts "antenna_mend: no net to repair"
   write_db $::env(OUTPUT_DB)
   exit
 }
-set nets [dict create]
-foreach name $names {
-  dict set nets $name [$block findNet $name]
-}
 
 # REPAIR
-# As in the antenna stage, the fill comes out, every net is routed globally again and the
-# routed cells are locked while the diodes are legalized, except the tie cells, which keep
-# their padding (npc.2).
+# repair_antennas crashed (signal 11 in dbInst::getBBox under RepairAntennas::setDiodeLoc) on
+# nets that fail at a memory pin (cinema at 6eddf25, in a fresh session too) and, in cinema's
+# stage of bf6f10a, on a scan enable net whose two failing buffer inputs lie in the band. So
+# this stage places the diodes itself: one sky130_fd_sc_hd__diode_2 beside each failing pin,
+# legalized with every other cell locked (the tie cells keep their padding, npc.2), inside an
+# incremental global route, so that the new diode pins get guides. The nets are then routed
+# again. A diode on the failing pin's own wire raised a pin's side-area limit on met2 from 400
+# to 2,773.88 in the report of that stage, where the pins failed at up to 493.13.
 remove_fillers
 source flow/grt_layers.tcl
 global_route -congestion_iterations 100
+global_route -start_incremental
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set nets [dict create]
+set diodes 0
+foreach pair $pairs {
+  lassign $pair net_name pin_name
+  set net [$block findNet $net_name]
+  set iterm [$block findITerm $pin_name]
+  if {$net eq "NULL" || $iterm eq "NULL" || [$iterm getNet] ne $net} {
+    error "antenna_mend: pin $pin_name of net $net_name not found"
+  }
+  set box [$iterm getBBox]
+  set diode [odb::dbInst_create $block $diode_master antenna_mend_diode_$diodes]
+  $diode setLocation [$box xCenter] [$box yCenter]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm DIODE] connect $net
+  dict set nets $net_name $net
+  incr diodes
+}
+global_connect
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set before [dict create]
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna_mend_diode_* [$inst getName]]} {
     dict set before [$inst getName] [$inst getLocation]
     if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
       $inst setPlacementStatus LOCKED
@@ -89,10 +101,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/antenna_mend_grt.rpt
+puts "antenna_mend: $diodes diodes placed beside the failing pins of [dict size $nets] nets"
 dict for {name location} $before {
   set inst [$block findInst $name]
   if {[$inst getLocation] ne $location} {
