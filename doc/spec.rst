@@ -1034,7 +1034,18 @@ its timing repair it repairs slew and load on the routed wires (10% margins,
 mode nets repaired with their case lifted) and puts a buffer beside every
 port that meets logic directly (a hold delay cell counts as one). Tie cells
 are left free at the round's padded legalization, so one that an earlier
-stage put beside a diode moves. Stage
+stage put beside a diode moves. A clock root net (driven by a buffer whose
+input is a clock port) with a pin over the slew limit and a load more than
+600 um from its driver gets repeaters: its loads are clustered (within
+200 um of each other), and every cluster gets the same number of
+``clkbuf_16``, one for each 600 um of the farthest cluster's distance, the
+last at the cluster's centre and the others on the straight line from the
+driver, so that every branch keeps the same number of levels (cinema's
+root net was routed round through the band, 2,610 um of wire, and its
+eleven feeders saw 1.8 ns of slew at ss). The tree's lower nets get none,
+since a buffer there adds a level to one branch only. A net over the slew
+limit whose single load is a memory pin gets its buffer beside that pin
+rather than halfway to the driver, which can lie across the memory. Stage
 ``antenna_mend`` (``flow/antenna_mend.tcl``) then puts a diode beside each
 pin still over the antenna ratio (``check_antennas`` marks the ratios that
 a pin breaks), legalized with every other cell locked inside an incremental

@@ -74,6 +74,33 @@ proc load_groups {loads limit} {
   concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [load_groups [lrange $sorted $half end] $limit]
 }
 
+# Single-linkage clusters: a load within the distance (x plus y, um) of a cluster's member joins
+# it, and clusters that it joins are merged.
+proc load_clusters {loads distance} {
+  set clusters {}
+  foreach load $loads {
+    lassign $load x y
+    set joined [list $load]
+    set rest {}
+    foreach cluster $clusters {
+      set near 0
+      foreach member $cluster {
+        if {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y) <= $distance} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        set joined [concat $joined $cluster]
+      } else {
+        lappend rest $cluster
+      }
+    }
+    set clusters [concat $rest [list $joined]]
+  }
+  return $clusters
+}
+
 # NOTHING TO MEND
 # ECO_ROUNDS = 0 measures only, for a trial whose global route still overflows: there the
 # resizer's incremental routing spent over 25 minutes in maze routing without ending a pass.
@@ -225,6 +252,107 @@ if {$mode eq "func"} {
     puts "eco: $stage port [$bterm getName] buffered, $count buffers, [format %.0f $reach] um from its driver"
   }
 
+  # LONG CLOCK ROOT NETS
+  # repair_design leaves the tree's nets alone. In cinema's routed database of bf6f10a the clock
+  # root net (the root beside the pin in the southeast corner, eleven clkbuf_16 feeders at the
+  # street mouths of both south gaps, 1,502 um half perimeter) was routed round through the
+  # band, up the east edge, above the readback memory and down the east gap (2,610 um of wire,
+  # 0.60 pF), and after the first ECO round every feeder saw 1.8 ns of slew at ss against the
+  # limit of 0.75 ns. A root net (driven by a buffer whose input is a clock port, so that it
+  # carries every branch of its clock) with a pin over the slew limit and a load farther than
+  # clock_reach from its driver has its loads clustered (loads within 200 um of each other
+  # share a cluster), and every cluster gets the same number of clkbuf_16 buffers, one for each
+  # clock_reach of the farthest cluster's distance: the last at the cluster's centre and the
+  # others evenly along the straight line from the driver (for the root of clk, along the south
+  # street), so that every branch of the clock keeps the same number of levels. The tree's
+  # cells are dont_touch, which insert_buffer refuses, so their flag is lifted for the insertion,
+  # and the new buffers get it too. The tree's lower nets are left alone, since a buffer there
+  # would add a level to one branch only.
+  set clock_reach 600.0
+  set clock_nets [dict create]
+  foreach pin_name [electrical_violators -max_slew] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      dict set clock_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  set clock_count 0
+  dict for {name net} $clock_nets {
+    set loads {}
+    set driver {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+      if {[$iterm isOutputSignal]} {
+        set driver [list {*}$point [$iterm getInst]]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list {*}$point [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getInst]]
+      }
+    }
+    if {$driver eq {} || $loads eq {}} {
+      continue
+    }
+    lassign $driver driver_x driver_y driver_inst
+    set root 0
+    set input [$driver_inst findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0} {
+      set root 1
+    }
+    if {!$root} {
+      continue
+    }
+    set groups [load_clusters $loads 200.0]
+    set far 0.0
+    foreach group $groups {
+      lassign [group_box $group] x1 y1 x2 y2
+      set far [expr {max($far, abs(($x1 + $x2) / 2 - $driver_x) + abs(($y1 + $y2) / 2 - $driver_y))}]
+    }
+    if {$far <= $clock_reach} {
+      continue
+    }
+    set levels [expr {int(ceil($far / $clock_reach))}]
+    set touched [list $driver_inst]
+    foreach load $loads {
+      lappend touched [lindex $load 3]
+    }
+    set held {}
+    foreach inst $touched {
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch false
+        lappend held $inst
+      }
+    }
+    set group_index 0
+    foreach group $groups {
+      lassign [group_box $group] x1 y1 x2 y2
+      set centre_x [expr {($x1 + $x2) / 2}]
+      set centre_y [expr {($y1 + $y2) / 2}]
+      set load_pins [lmap load $group {sta::find_pin [lindex $load 2]}]
+      for {set step $levels} {$step >= 1} {incr step -1} {
+        set fraction [expr {double($step) / $levels}]
+        set location [list [expr {$driver_x + ($centre_x - $driver_x) * $fraction}] \
+          [expr {$driver_y + ($centre_y - $driver_y) * $fraction}]]
+        set buffer_name ${stage}_clock_${clock_count}_${group_index}_$step
+        # insert_buffer appends a number to the name that it is given.
+        set inserted [insert_buffer -net $name -load_pins $load_pins \
+          -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $location -buffer_name $buffer_name]
+        set buffer [$block findInst [get_full_name $inserted]]
+        if {$buffer eq "NULL"} {
+          error "eco: $stage clock buffer $buffer_name was not inserted on $name"
+        }
+        lappend held $buffer
+        set load_pins [list [sta::find_pin [$buffer getName]/A]]
+      }
+      incr group_index
+    }
+    foreach inst $held {
+      $inst setDoNotTouch true
+    }
+    puts [format "eco: %s clock net %s, %d loads up to %.0f um from its driver, %d groups of %d clkbuf_16 each" \
+      $stage $name [llength $loads] $far [llength $groups] $levels]
+    incr clock_count
+  }
+
   # ANTENNA NETS AT MEMORY INPUTS
   # repair_antennas crashes on a net that breaks the ratio at a memory pin (signal 11 in
   # dbInst::getBBox under RepairAntennas::setDiodeLoc, cinema at 6eddf25 and 087fa80). Such a
@@ -311,6 +439,15 @@ if {$mode eq "func"} {
       if {[llength $group] == 1} {
         lassign $driver driver_x driver_y
         set location [list [expr {($x1 + $driver_x) / 2}] [expr {($y1 + $driver_y) / 2}]]
+        # A memory pin lies on the memory's edge, and the point halfway to its driver can lie on
+        # the far side of the memory: cinema's eco_late of bf6f10a put a buffer 410 um above the
+        # state memory for a data input on its south edge (1.25 ns of slew at ss with its
+        # route round the memory). Such a buffer stands beside the pin.
+        set load_iterm [$block findITerm [lindex $group 0 2]]
+        if {$load_iterm ne "NULL" && [[[$load_iterm getInst] getMaster] isBlock]} {
+          set box [$load_iterm getBBox]
+          set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+        }
       }
       set pins {}
       foreach load $group {
