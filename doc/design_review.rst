@@ -893,11 +893,18 @@ entered here with its cause, its fix and the run that covers it.
        repair, against -0.09 ns), and its ``route_first`` left 1,114
        violations, 394 in the spot, in 50 minutes, against 2,131, 1,448
        and 96 minutes. That is ``cinema``'s setting since bf6f10a
-       (``GRT_REGIONS``); ``archive`` has none yet. The route is now saved
-       in chunks of 14 passes (f86d82e), so a session that ends keeps it.
+       (``GRT_REGIONS``), and ``archive``'s over its own bit string since
+       5d80cc5. The route is now saved in chunks of 14 passes (f86d82e), so
+       a session that ends keeps it.
      - ``route_first`` and ``route`` of both revisions (runs/closure.rst,
-       sections Routes of 442764f to 49158d1 and Routes of f86d82e); not
-       yet covered by a route that ends
+       sections Routes of 442764f to 49158d1 and Routes of f86d82e):
+       ``cinema``'s route of bf6f10a ended clean after 7 + 14 + 6 passes.
+       ``archive``'s of 5d80cc5 left 115 violations after its chunks, 75
+       of them in a pin-dense window of the precinct engine (55.8 signal
+       pins per 100 um2, against 18.7 over the band) that removing the
+       violating nets' wires did not free; its antenna stage, whose later
+       passes run at the router's higher costs, then ended clean (section
+       The bf6f10a layout to GDS and sign-off)
    * - K12
      - The ``route`` stage, which goes on from ``route_first``'s wires,
        stopped in its first pass on reset pins without an access point
@@ -911,3 +918,56 @@ entered here with its cause, its fix and the run that covers it.
      - ``archive``'s ``route`` at 49158d1: stopped on two pins, then on a
        third, and its third attempt routed (runs/closure.rst, section
        Routes of 442764f to 49158d1)
+   * - K13
+     - ``cinema``'s clock root net (root beside the pin in the southeast
+       corner, eleven ``clkbuf_16`` feeders at the street mouths of both
+       south gaps) was routed round through the band: up the east edge,
+       above the readback memory and down the east gap, 2,610 um of wire
+       and 0.60 pF, though the street beside the readback memory used 48%
+       of met3's tracks. Every feeder saw 1.87 ns of slew at ss (limit
+       0.75), insertion was 4.275 ns at ss (limit 3.5), and no ECO round
+       touched the tree's nets. The global route had already taken that
+       path (146 guides, none in the street there); see also K9.
+     - serious
+     - 30ee12b: the first ECO round gives a clock root net over the slew
+       limit repeaters, the same number of ``clkbuf_16`` for each cluster
+       of its loads (one per 600 um of the farthest cluster), on the
+       straight line from the driver, so that every branch keeps the same
+       number of levels. Open: the equal levels do not keep the branches
+       balanced (the east cluster's three buffers span 690 um, the west
+       one's 1,440 um), so the root's repeaters belong in the tree stage,
+       ahead of its balancing.
+     - ``cinema``'s layout of 30ee12b (two clusters of three buffers):
+       feeder input slew 0.10 to 0.14 ns at ss, mean arrival 3.488 ns
+       against 3.785, insertion 4.053 ns against 4.275, but skew 0.774 ns
+       against 0.505 and port registers 0.300 ns against 0.144 (own clock
+       report at ss; runs/closure.rst, section The bf6f10a layout to GDS
+       and sign-off)
+   * - K14
+     - The ECO round's ``repair_design`` has no route for the nets that it
+       makes (``EST-0027``), and chose ``clkbuf_1`` buffers whose routed
+       nets then broke the limits: in ``cinema``'s ``eco_late`` of
+       04852be one beside a street register drove a channel buffer 680 um
+       away in the east gap (0.15 pF, 2.45 ns at ss), and one above the
+       readback memory drove a pin on its south edge round the memory
+       (0.14 pF, 3.54 ns); the 30ee12b round repeated the first (2.79 ns).
+       A slew split with a single memory-pin load was put halfway to its
+       driver, across the state memory from the pin (1.30 ns).
+     - moderate
+     - 30ee12b puts a single-load split beside a memory pin. The round's
+       repairs now leave out ``buf_1``, ``buf_2``, ``clkbuf_1`` and
+       ``clkbuf_2``: the same repair on the ``eco_func`` database of
+       30ee12b gave a ``buf_6`` in place of the ``clkbuf_1``.
+     - scratch ``repair_design`` on ``cinema``'s ``eco_func`` database of
+       30ee12b; the rounds with this change have not run
+   * - K15
+     - ``antenna_mend`` stopped with signal 11 in ``repair_antennas``
+       (``dbInst::getBBox`` under ``RepairAntennas::setDiodeLoc``) on a
+       scan enable net of ``cinema``'s bf6f10a layout, as it had on the
+       memory-pin nets of 087fa80, which stayed over the antenna ratio.
+     - moderate
+     - 04852be: the stage places its own diodes, one ``diode_2`` beside
+       each pin that ``check_antennas`` marks, legalized with every other
+       cell locked inside an incremental global route.
+     - sign-off run of the flow of 04852be: antenna check 0 nets
+       (runs/closure.rst, section The bf6f10a layout to GDS and sign-off)

@@ -334,13 +334,40 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 
    * - `routes-f86d82e`_ (``archive``, met3 region, 5d80cc5)
      - 33fc71a (``archive``)
-     - global route with 30% fewer met3 tracks over its bit string (no overflow, 4,169,497 um), then ``route_first``: 5,708 violations after its fifth pass (6,905 without the adjustment), ended with the session
+     - global route with 30% fewer met3 tracks over its bit string (no overflow, 4,169,497 um), then ``route_first``: 5,708 violations after its fifth pass (6,905 without the adjustment); it ended after the session's record (see `gds-04852be`_)
      - -0.82 (global route)
      - -0.90
      - +0.07 (global route)
      - 0
      - 5,708 (pass 5, unfinished)
      - 
+   * - `gds-04852be`_ (``cinema``)
+     - 087fcff
+     - the bf6f10a layout's ECO rounds (363014c flow: setup -1.190 to +0.150 ns, 180 then 61 pins over the slew or load limit), ``eco_shift`` (hold -0.648 to +0.050 ns in ``shift``), ``antenna_mend`` with its own diodes (04852be; ``repair_antennas`` crashed), GDS; ``signoff run``: FAIL (slack: hold -0.019 ns in ``shift`` at tt; antenna: an outdated pending row), electrical and rtl open, DRC, LVS and routing clean; own clock report: insertion 4.275 ns at ss
+     - +0.140 (sign-off, ss)
+     - 0
+     - -0.019 (sign-off, ``shift``, tt)
+     - 0
+     - 0
+     - 637,897
+   * - `gds-04852be`_ (``archive``)
+     - 33fc71a (``archive``)
+     - ``route_first`` (1,542 violations after 7 passes), three ``route`` chunks (71, 89 and 115 left, most in a pin-dense window of the precinct engine), antenna stage (563 nets with new diodes, 7,963 to 0 violations in 17 passes, 40 nets over the antenna ratio left)
+     - -0.82 (global route)
+     - -0.90
+     - +0.07 (global route)
+     - 0
+     - 0 (antenna stage)
+     - 
+   * - `gds-04852be`_ (``cinema``, root repeaters, 30ee12b)
+     - 087fcff
+     - the same ``antenna.odb`` through the ECO rounds of 30ee12b (clock root repeaters: feeder slew 1.87 to 0.10 to 0.14 ns), ``antenna_mend``, GDS; ``signoff run``: FAIL (grid and ir: the repeaters' supply pins on no net), electrical (12 pins) and rtl open, slack, antenna, DRC, LVS and routing pass; own clock report at ss: insertion 4.053 ns, skew 0.774 ns, port registers 0.300 ns
+     - +0.080 (sign-off, ss)
+     - 0
+     - +0.051 (sign-off, ff)
+     - 0
+     - 0
+     - 637,544
 
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
@@ -362,6 +389,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _routes-2adc151: closure.rst
 .. _routes-442764f: closure.rst
 .. _routes-f86d82e: closure.rst
+.. _gds-04852be: closure.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 
