@@ -162,6 +162,13 @@ if {$mode eq "func"} {
   # nets (3,910 slew failures at ss in the sign-off run of 1affec4, worst 3.97 ns at a memory
   # address pin). The scan enable and test mode nets are repaired with their case lifted, as
   # in the resize stage.
+  # The repair has no route for the nets that it makes (EST-0027), and a small buffer meets its
+  # estimate and misses on its route: in cinema's eco_late rounds of 04852be and 30ee12b it put
+  # a clkbuf_1 beside a street register to drive a channel buffer 680 um away in the east gap
+  # (0.15 pF, 2.79 ns of slew at ss), and another above the readback memory for a pin on its
+  # south edge (0.14 pF, 3.54 ns). The round's repairs use buffers from buf_4 up (the same
+  # repair gave a buf_6 there in a scratch session on the eco_func database of 30ee12b).
+  set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -345,6 +352,10 @@ if {$mode eq "func"} {
       }
       incr group_index
     }
+    # global_connect leaves dont_touch cells out, so the new buffers' supply pins are joined
+    # before they get the flag (in cinema's round of 30ee12b they were not, and sign-off's grid
+    # check found their 24 supply pins on no net).
+    global_connect
     foreach inst $held {
       $inst setDoNotTouch true
     }
