@@ -1032,7 +1032,12 @@ leaves mcon and via4 at 0 ohm. The ``func`` round always runs, and before
 its timing repair it repairs slew and load on the routed wires (10% margins,
 ``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN``, with the scan enable and test
 mode nets repaired with their case lifted) and puts a buffer beside every
-port that meets logic directly (a hold delay cell counts as one). Tie cells
+port that meets logic directly (a hold delay cell counts as one). The
+round's repairs leave out ``buf_1``, ``buf_2``, ``clkbuf_1`` and
+``clkbuf_2``: ``repair_design`` has no route for the nets that it makes
+(``EST-0027``), and its ``clkbuf_1`` buffers met their estimate and then
+drove 0.14 to 0.15 pF of routed wire at 2.5 to 3.5 ns of slew (finding
+K14). Tie cells
 are left free at the round's padded legalization, so one that an earlier
 stage put beside a diode moves. A clock root net (driven by a buffer whose
 input is a clock port) with a pin over the slew limit and a load more than
@@ -1042,7 +1047,10 @@ input is a clock port) with a pin over the slew limit and a load more than
 last at the cluster's centre and the others on the straight line from the
 driver, so that every branch keeps the same number of levels (cinema's
 root net was routed round through the band, 2,610 um of wire, and its
-eleven feeders saw 1.8 ns of slew at ss). The tree's lower nets get none,
+eleven feeders saw 1.8 ns of slew at ss). Their supply pins are joined
+before they are marked ``dont_touch``, which ``global_connect`` leaves out.
+The equal levels did not keep the branches balanced (finding K13), so
+these repeaters are a stopgap for the tree stage. The tree's lower nets get none,
 since a buffer there adds a level to one branch only. A net over the slew
 limit whose single load is a memory pin gets its buffer beside that pin
 rather than halfway to the driver, which can lie across the memory. Stage
