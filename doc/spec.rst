@@ -459,8 +459,9 @@ Clock tree
 
 The tree is built by ``flow/clock_tree.py`` from the placed database, and the
 tool's clock tree synthesis is not used (runs/clock-tree.rst). Every register
-is five cells from the ``clk`` pin: the root, a feeder, a section driver, a
-tap and a clock gate. The gates are cloned, one clone for each cluster of
+is five cells from the ``clk`` pin (the root, a feeder, a section driver, a
+tap and a clock gate) plus the repeaters of the root trunk (four for
+``cinema`` since the commit that adds them; see Regions and gaps below). The gates are cloned, one clone for each cluster of
 their registers, so no buffer stands between a gate and its registers and a
 gate is clocked no earlier than the registers it enables.
 
@@ -475,6 +476,10 @@ gate is clocked no earlier than the registers it enables.
      - ``clkbuf_16``
      - 1
      - beside the ``clk`` pin in the south street
+   * - root trunk and stubs
+     - ``clkbuf_16``
+     - 6 (``cinema``)
+     - along the south street, at most 600 um apart, and at the gap mouths
    * - feeders
      - ``clkbuf_16``
      - 11
@@ -498,7 +503,11 @@ gate is clocked no earlier than the registers it enables.
      - beside each memory clock pin, in place of a clone
 
 The table below follows the latest branch without a trim cell at ss, with
-placement parasitics on the fpS placement. A level's delay runs from its
+placement parasitics on the fpS placement, before the root trunk: its root
+row is the direct root net. With the trunk, ``cinema``'s latest branch at
+the tree stage is 3.994 ns at placement parasitics, against 3.153 ns with
+the direct root net, whose placement estimate is a straight line that the
+route did not follow. A level's delay runs from its
 input to the input of the next level, so it includes the wire.
 
 .. list-table::
@@ -564,8 +573,18 @@ Regions and gaps
   memory, as do band and south section nets. The nets that pass a gap have
   their driver at its mouth: the band feeder nets (south gaps), the north
   section nets and the ``ring_clk`` feeder nets (north gaps), and the south
-  feeder nets that reach registers placed inside a south gap. The root net
-  stays in the south street. The script prints the longest clock net and
+  feeder nets that reach registers placed inside a south gap. The root
+  drives a trunk of ``clkbuf_16`` repeaters along the south street that
+  reaches each gap mouth in turn, nearest first, no segment longer than
+  600 um; a nearer mouth's feeders hang from a stub of repeaters at that
+  mouth, so that both mouths are the same number of levels from the root
+  (for ``cinema`` four trunk and two stub repeaters, four levels), and the
+  trim balances what the wires leave. A root that drove the feeders of
+  both mouths directly carried a net of 1,502 um half perimeter, which the
+  global route sent round through the band (2,610 um routed, 1.87 ns of
+  slew at the feeders and 4.275 ns of insertion at ss, finding K13); with
+  the trunk every trunk net's global route stays in the street. The script
+  prints the longest clock net and
   every net whose box overlaps a memory other than its own.
 
 Trim

@@ -423,6 +423,7 @@ def sweep(items, source):
 
 
 feeders = []
+mouth_feeders = {}
 for (gap, feed), items in sorted(sections.items()):
     mouth = legal_point(gap, south_row_bottom - clearance, "south")
     groups = sweep(items, mouth)
@@ -430,11 +431,52 @@ for (gap, feed), items in sorted(sections.items()):
         index = len(feeders)
         point = legal_point(mouth[0] + (len(feeders) % 6 - 2.5) * 6.0, mouth[1], "south")
         feeders.append(buffer(f"clk_feeder_{feed}_{index}", trunk_cell, point, [pin for pin, _, _ in group]))
+        mouth_feeders.setdefault(mouth, []).append(feeders[-1])
 
-root = buffer("clk_root", trunk_cell, legal_point(pin_x - 20.0, pin_y + 20.0, "south"),
-              [pin for pin, _, _ in feeders])
+# Root trunk. A root that drove the feeders at both mouths directly carried a net of 1,502 um
+# half perimeter, which the global route sent round through the band (2,610 um of wire in
+# cinema's routed database of bf6f10a, 1.87 ns of slew at its feeders at ss and 4.275 ns of
+# insertion, finding K13). The root now drives a trunk of repeaters along the south street
+# that reaches each gap mouth in turn, nearest first, with no segment longer than root_reach.
+# A nearer mouth's feeders hang from a stub of repeaters at that mouth, so that every mouth is
+# the same number of levels from the root, and the trim below balances what the wires leave.
+root_reach = 600.0
+root_point = legal_point(pin_x - 20.0, pin_y + 20.0, "south")
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+order = sorted(mouth_feeders, key=lambda mouth: distance(root_point, mouth))
+stops = []                             # (point, mouth or None), from the root outwards
+last = root_point
+for mouth in order:
+    steps = max(1, math.ceil(distance(last, mouth) / root_reach))
+    for step in range(1, steps):
+        stops.append(((last[0] + (mouth[0] - last[0]) * step / steps,
+                       last[1] + (mouth[1] - last[1]) * step / steps), None))
+    stops.append((mouth, mouth))
+    last = mouth
+levels = len(stops)
+downstream = None                      # input of the trunk repeater beyond the current stop
+trunk_count = 0
+stub_count = 0
+for index in range(len(stops) - 1, -1, -1):
+    point, mouth = stops[index]
+    loads = [downstream[0]] if downstream else []
+    if mouth is not None:
+        branch = [pin for pin, _, _ in mouth_feeders[mouth]]
+        for stub in range(levels - (index + 1)):
+            branch = [buffer(f"clk_root_stub_{stub_count}", trunk_cell, legal_point(*mouth, "south"), branch)[0]]
+            stub_count += 1
+        loads += branch
+    downstream = buffer(f"clk_root_trunk_{trunk_count}", trunk_cell, legal_point(*point, "south"), loads)
+    trunk_count += 1
+root = buffer("clk_root", trunk_cell, root_point, [downstream[0]])
 root[0].connect(block.findNet("clk"))
-print(f"clock: clk has a root, {len(feeders)} feeders, {sum(len(items) for items in sections.values())} sections, "
+print(f"clock: clk has a root, {trunk_count} trunk and {stub_count} stub repeaters ({levels} levels to every "
+      f"mouth), {len(feeders)} feeders, {sum(len(items) for items in sections.values())} sections, "
       f"{sum(len(entries) for entries in clk_taps.values())} taps")
 
 # TRUNK OF ring_clk
