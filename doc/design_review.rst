@@ -933,16 +933,21 @@ entered here with its cause, its fix and the run that covers it.
        limit repeaters, the same number of ``clkbuf_16`` for each cluster
        of its loads (one per 600 um of the farthest cluster), on the
        straight line from the driver, so that every branch keeps the same
-       number of levels. Open: the equal levels do not keep the branches
+       number of levels. The equal levels did not keep the branches
        balanced (the east cluster's three buffers span 690 um, the west
-       one's 1,440 um), so the root's repeaters belong in the tree stage,
-       ahead of its balancing.
+       one's 1,440 um). 2dc55b3 moves the repeaters into the tree stage,
+       ahead of its trim: the root drives a trunk along the south street
+       to each gap mouth in turn (segments up to 600 um), with a stub at
+       the nearer mouth for equal levels. Open until that tree is routed.
      - ``cinema``'s layout of 30ee12b (two clusters of three buffers):
        feeder input slew 0.10 to 0.14 ns at ss, mean arrival 3.488 ns
        against 3.785, insertion 4.053 ns against 4.275, but skew 0.774 ns
        against 0.505 and port registers 0.300 ns against 0.144 (own clock
        report at ss; runs/closure.rst, section The bf6f10a layout to GDS
-       and sign-off)
+       and sign-off). The tree of 2dc55b3 at ``cinema``'s global route:
+       every trunk net's guides stay in the street (y below 76 um), no
+       overflow, setup -0.19 ns after the stage's repair against
+       -0.48 ns (section The root trunk at global route)
    * - K14
      - The ECO round's ``repair_design`` has no route for the nets that it
        makes (``EST-0027``), and chose ``clkbuf_1`` buffers whose routed

@@ -460,8 +460,8 @@ Clock tree
 The tree is built by ``flow/clock_tree.py`` from the placed database, and the
 tool's clock tree synthesis is not used (runs/clock-tree.rst). Every register
 is five cells from the ``clk`` pin (the root, a feeder, a section driver, a
-tap and a clock gate) plus the repeaters of the root trunk (four for
-``cinema`` since the commit that adds them; see Regions and gaps below). The gates are cloned, one clone for each cluster of
+tap and a clock gate) plus the repeaters of the root trunk (four levels for ``cinema`` since
+2dc55b3; see Regions and gaps below). The gates are cloned, one clone for each cluster of
 their registers, so no buffer stands between a gate and its registers and a
 gate is clocked no earlier than the registers it enables.
 
