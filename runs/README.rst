@@ -368,6 +368,15 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 0
      - 0
      - 637,544
+   * - `root-trunk-2dc55b3`_ (``cinema``)
+     - 087fcff
+     - the placement of bf6f10a through the tree of 2dc55b3 (four trunk and two stub repeaters on the root, 543 trim cells) and the global-route stage: every trunk net's guides in the south street; ``route_first`` running at the time of the record
+     - -0.19 (global route)
+     - 
+     - +0.05 (global route)
+     - 0
+     - 
+     - 
 
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
@@ -390,6 +399,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _routes-442764f: closure.rst
 .. _routes-f86d82e: closure.rst
 .. _gds-04852be: closure.rst
+.. _root-trunk-2dc55b3: closure.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 
