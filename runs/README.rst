@@ -368,6 +368,15 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 0
      - 0
      - 637,544
+   * - `gds-04852be`_ (``cinema``, ECO fix, 084db57)
+     - 087fcff
+     - the same ``antenna.odb`` through the ECO rounds of 084db57 (root repeaters with their supplies joined, no buffer under ``buf_4`` in the repairs), ``antenna_mend`` (no net left), GDS; ``signoff run``: OPEN, 27 passed, electrical (10 pins at ss, 0.80 to 0.83 ns) and rtl open
+     - +0.082 (sign-off, ss)
+     - 0
+     - +0.051 (sign-off, ff)
+     - 0
+     - 0
+     - 637,555
    * - `root-trunk-2dc55b3`_ (``cinema``)
      - 087fcff
      - the placement of bf6f10a through the tree of 2dc55b3 (four trunk and two stub repeaters on the root, 543 trim cells) and the global-route stage: every trunk net's guides in the south street; ``route_first`` running at the time of the record
