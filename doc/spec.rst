@@ -151,7 +151,7 @@ use the port.
      - spill writer
    * - ``u_readback_ram``
      - ``sram_512x32``
-     - layer ends, two halves of 48 code-blocks by 5 words
+     - layer ends, a ring of 96 records of 5 words
      - readback
      - precinct engine
    * - ``u_staging_ram``
@@ -161,19 +161,22 @@ use the port.
      - header output
    * - ``u_state_ram``
      - ``sram_256x32``
-     - code-block coding state, two halves of 48 words
+     - code-block coding state, a ring of 96 words
      - readback (set-up), precinct engine (write-back)
      - precinct engine
 
 Bin ``b`` of a histogram lives in memory ``b[0]`` (0 even, 1 odd) at address
 ``b[8:1]``. Histogram A collects even frames and histogram B odd frames.
 
-A readback record is 160 bits at address ``240*half + 5*index``, word ``w``
+Records and state words take positions 0 to 95 of a ring, one position for
+each code-block in fetch order, wrapping from 95 to 0 within a precinct and
+across precincts and frames. A readback record is 160 bits at address
+``5*position``, word ``w``
 holding record bits ``32w+31:32w``. Layer ``l``'s end occupies record bits
 ``18l+17:18l``, passes in the upper 6 bits and length in the lower 12. Bits
 159:144 are zero.
 
-A state word, at address ``48*half + index``, holds the first inclusion layer
+A state word, at address ``position``, holds the first inclusion layer
 ``v`` in bits 30:27, the zero bit-plane count in 26:22, Lblock in 21:18, and
 the passes and length at the end of the last coded layer in 17:12 and 11:0.
 The set-up write gives ``v``, the zero bit-planes, Lblock 3 and zeros.
@@ -236,18 +239,29 @@ Status to ``ring_config``
 
 ``packet_builder`` to ``dram_interface``: precinct fetch
   ``fetch_valid``, ``fetch_ready``, ``fetch_cb_first[14:0]``,
-  ``fetch_count[5:0]`` (1 to 48) and ``fetch_half``. The readback unit reads
-  the slots of code-blocks ``fetch_cb_first`` onwards, in order, from the
-  head frame's spill area, writes their records into the half, sends one
-  set-up word for each, and then pulses ``fetch_done`` with
-  ``fetch_done_half``. It issues no read of the head frame before its spill
-  area is idle (every burst of that parity answered).
+  ``fetch_count[5:0]`` (1 to 48) and ``fetch_context[1:0]``. The readback
+  unit reads the slots of code-blocks ``fetch_cb_first`` onwards, in order,
+  from the head frame's spill area, writes each record at the next ring
+  position, sends one set-up word for each, and then pulses ``fetch_done``.
+  It issues no read of the head frame before its spill area is idle (every
+  burst of that parity answered), and no slot read while no ring position is
+  free. Up to three precincts (contexts 0 to 2, taken in turn) are fetched
+  or coded at once, so the reads run ahead of coding across precinct changes as
+  far as the 96 positions allow.
+
+``packet_builder`` to ``dram_interface``: ring release
+  ``ring_release`` pulses with ``ring_release_count[5:0]`` once the header
+  coder has written back the state of a precinct's last code-block-layer.
+  Its positions are then free for the readback. A write-back carries the
+  position of its code-block, so the count runs from the last released
+  position to that of the write-back.
 
 ``dram_interface`` to ``packet_builder``: set-up words
-  ``setup_valid``, ``setup_ready``, ``setup_half``, ``setup_index[5:0]``,
-  ``setup_incl[3:0]`` (``v``) and ``setup_zbp[4:0]``. The precinct engine
-  writes the state word and keeps the minimum of the leaves for the inner
-  tag-tree nodes of that half.
+  ``setup_valid``, ``setup_ready``, ``setup_context[1:0]``,
+  ``setup_position[6:0]``, ``setup_index[5:0]``, ``setup_incl[3:0]`` (``v``)
+  and ``setup_zbp[4:0]``. The precinct engine writes the state word at the
+  position and keeps the minimum of the leaves for the inner tag-tree nodes
+  of that context.
 
 ``packet_builder`` to ``dram_interface``: PLT write source
   ``plt_aw_valid``, ``plt_aw_ready``, ``plt_aw_addr[31:0]``,
@@ -396,9 +410,9 @@ Memory sizing
   The histogram holds 512 bins of 32 bits, split by bin parity into two
   256-word memories per histogram, so each bank pipeline takes one update
   per cycle. The spill memory holds 256 beats, 32 slots of 8 beats, while the
-  write channel stalls. The readback memory holds two precincts of 48
-  code-blocks at five words each, 480 of 512 words. The state memory holds
-  two halves of 48 words. A packet of 48 contributing code-blocks has at
+  write channel stalls. The readback memory holds 96 records of five words,
+  480 of 512 words, two precincts of 48 code-blocks or more of smaller ones.
+  The state memory holds the same 96 positions. A packet of 48 contributing code-blocks has at
   most about 560 header bytes (140 words) and 48 descriptor words, so the
   staging memory holds two such packets in 512 words.
 
@@ -411,7 +425,9 @@ Throughput
   next precinct's 48 slots, 384 beats. So the read channel is about half
   busy at eight layers, and the write channel carries about 207,000 spill
   beats a frame. Packet starts, flushes and precinct changes overlap the
-  neighbouring code-block-layers and cost no cycles.
+  neighbouring code-block-layers and cost no cycles. A precinct of 48
+  code-blocks after one of 16 is read while the two before it are coded, so
+  precinct sizes that change with the resolution cost no cycles either.
 
 PLT buffers
   The coder keeps a queue of 8 packet lengths of 18 bits, which is more than

@@ -78,6 +78,9 @@ module axi_master #(
 );
 
   localparam logic [7:0] SLOT_LEN    = (HULL_POINTS > 16) ? 8'd15 : 8'd7;
+  // A 128-byte slot is read only as far as its last possible point, since at eight layers
+  // all 16 beats would take the read channel for every cycle of coding.
+  localparam logic [7:0] READ_LEN    = (HULL_POINTS > 16) ? 8'((HULL_POINTS + 1) / 2 - 1) : 8'd7;
   localparam int         ORDER_DEPTH = 32;   // write bursts granted ahead of their data
   localparam int         ORDER_BITS  = $clog2(ORDER_DEPTH) + 1;
 
@@ -95,7 +98,7 @@ module axi_master #(
   assign axi_awburst   = 2'b01;
   assign axi_wstrb     = 8'hff;
   assign axi_arid      = 4'd0;
-  assign axi_arlen     = SLOT_LEN;
+  assign axi_arlen     = READ_LEN;
   assign axi_arsize    = 3'd3;
   assign axi_arburst   = 2'b01;
 

@@ -130,13 +130,15 @@ module foyer_t2
   logic             fetch_ready;
   logic [14:0]      fetch_cb_first;
   logic [5:0]       fetch_count;
-  logic             fetch_half;
+  logic [1:0]       fetch_context;
   logic             fetch_done;
-  logic             fetch_done_half;
+  logic             ring_release;
+  logic [5:0]       ring_release_count;
 
   logic             setup_valid;
   logic             setup_ready;
-  logic             setup_half;
+  logic [1:0]       setup_context;
+  logic [6:0]       setup_position;
   logic [5:0]       setup_index;
   logic [3:0]       setup_incl;
   logic [4:0]       setup_zbp;
@@ -241,12 +243,14 @@ module foyer_t2
     .fetch_ready     (fetch_ready),
     .fetch_cb_first  (fetch_cb_first),
     .fetch_count     (fetch_count),
-    .fetch_half      (fetch_half),
+    .fetch_context   (fetch_context),
     .fetch_done      (fetch_done),
-    .fetch_done_half (fetch_done_half),
+    .ring_release    (ring_release),
+    .ring_release_count (ring_release_count),
     .setup_valid     (setup_valid),
     .setup_ready     (setup_ready),
-    .setup_half      (setup_half),
+    .setup_context   (setup_context),
+    .setup_position  (setup_position),
     .setup_index     (setup_index),
     .setup_incl      (setup_incl),
     .setup_zbp       (setup_zbp),
@@ -311,12 +315,14 @@ module foyer_t2
     .fetch_ready     (fetch_ready),
     .fetch_cb_first  (fetch_cb_first),
     .fetch_count     (fetch_count),
-    .fetch_half      (fetch_half),
+    .fetch_context   (fetch_context),
     .fetch_done      (fetch_done),
-    .fetch_done_half (fetch_done_half),
+    .ring_release    (ring_release),
+    .ring_release_count (ring_release_count),
     .setup_valid     (setup_valid),
     .setup_ready     (setup_ready),
-    .setup_half      (setup_half),
+    .setup_context   (setup_context),
+    .setup_position  (setup_position),
     .setup_index     (setup_index),
     .setup_incl      (setup_incl),
     .setup_zbp       (setup_zbp),

@@ -14,12 +14,13 @@ module precinct_engine import foyer_t2_pkg::*; (
   input  logic        fetch_ready,
   output logic [14:0] fetch_cb_first,
   output logic [5:0]  fetch_count,
-  output logic        fetch_half,
+  output logic [1:0]  fetch_context,
 
   // SET-UP WORDS
   input  logic        setup_valid,
   output logic        setup_ready,
-  input  logic        setup_half,
+  input  logic [1:0]  setup_context,
+  input  logic [6:0]  setup_position,
   input  logic [5:0]  setup_index,
   input  logic [3:0]  setup_incl,
   input  logic [4:0]  setup_zbp,
@@ -32,6 +33,10 @@ module precinct_engine import foyer_t2_pkg::*; (
   output logic        st_wr_en,
   output logic [7:0]  st_wr_addr,
   output logic [31:0] st_wr_data,
+
+  // RING RELEASE
+  output logic        ring_release,
+  output logic [5:0]  ring_release_count,
 
   // CODE-BLOCK-LAYER ISSUE
   output logic        cbl_valid,
@@ -62,7 +67,8 @@ module precinct_engine import foyer_t2_pkg::*; (
   input  logic        credit_return
 );
 
-  localparam logic [2:0] CREDITS = 3'd4;    // header coder queue depth
+  localparam logic [2:0] CREDITS  = 3'd4;   // header coder queue depth
+  localparam int         CONTEXTS = 3;      // precincts fetched or coded at once
 
   typedef enum logic [1:0] {
     FRAME_IDLE,
@@ -72,10 +78,10 @@ module precinct_engine import foyer_t2_pkg::*; (
   } frame_state_t;
 
   typedef enum logic [1:0] {
-    HALF_FREE,
-    HALF_FETCH,
-    HALF_CODE
-  } half_state_t;
+    CONTEXT_FREE,
+    CONTEXT_FETCH,
+    CONTEXT_CODE
+  } context_state_t;
 
   typedef enum logic [1:0] {
     FETCH_CALC,
@@ -115,6 +121,15 @@ module precinct_engine import foyer_t2_pkg::*; (
     if (res == 3'd0)
       return {1'b0, area};
     return {area, 1'b0} + {1'b0, area};
+  endfunction
+
+  function automatic logic [1:0] next_context(input logic [1:0] context_id);
+    return (context_id == 2'(CONTEXTS - 1)) ? 2'd0 : context_id + 2'd1;
+  endfunction
+
+  // Record positions run round the readback memory's 96 records
+  function automatic logic [6:0] next_position(input logic [6:0] position);
+    return (position == 7'd95) ? 7'd0 : position + 7'd1;
   endfunction
 
   function automatic logic [1:0] depth_of(input logic [1:0] width_m1, input logic [1:0] height_m1);
@@ -322,37 +337,39 @@ module precinct_engine import foyer_t2_pkg::*; (
   end
 
   // FETCH REQUESTS
-  fetch_state_t fetch_state;
-  half_state_t  half_state    [2];
-  logic         half_free_now [2];
-  logic [2:0]   fetch_res;
-  logic         fetch_last;
-  logic         fetch_calc_clk;
+  // A precinct is fetched into the next context as soon as that context is free. The
+  // readback holds each slot read until its record position is free, so the fetch can run
+  // ahead of coding by as many records as the readback memory holds.
+  fetch_state_t   fetch_state;
+  context_state_t context_state    [CONTEXTS];
+  logic           context_free_now [CONTEXTS];
+  logic [2:0]     fetch_res;
+  logic           fetch_last;
+  logic           fetch_calc_clk;
 
   assign fetch_handshake = fetch_valid && fetch_ready;
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
-      fetch_state <= FETCH_END;
-      fetch_valid <= 1'b0;
-      fetch_half  <= 1'b0;
+      fetch_state   <= FETCH_END;
+      fetch_valid   <= 1'b0;
+      fetch_context <= 2'd0;
     end else if (run_start) begin
       fetch_state <= FETCH_CALC;
       fetch_valid <= 1'b0;
-      fetch_half  <= 1'b0;
     end else begin
       case (fetch_state)
         FETCH_CALC:
           fetch_state <= FETCH_WAIT;
         FETCH_WAIT:
-          if (half_free_now[fetch_half]) begin
+          if (context_free_now[fetch_context]) begin
             fetch_valid <= 1'b1;
             fetch_state <= FETCH_OFFER;
           end
         FETCH_OFFER:
           if (fetch_ready) begin
-            fetch_valid <= 1'b0;
-            fetch_half  <= !fetch_half;
+            fetch_valid   <= 1'b0;
+            fetch_context <= next_context(fetch_context);
             if (fetch_last)
               fetch_state <= FETCH_END;
             else
@@ -376,12 +393,12 @@ module precinct_engine import foyer_t2_pkg::*; (
     fetch_last     <= gen_final;
   end
 
-  // HALF RECORDS
-  logic [2:0]  rec_res      [2];
-  logic        rec_last     [2];
-  logic [14:0] rec_cb_first [2];
+  // CONTEXT RECORDS
+  logic [2:0]  rec_res      [CONTEXTS];
+  logic        rec_last     [CONTEXTS];
+  logic [14:0] rec_cb_first [CONTEXTS];
 
-  for (genvar h = 0; h < 2; h++) begin : g_record
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_record
     logic        record_clk;
     logic [2:0]  res;
     logic        last;
@@ -389,7 +406,7 @@ module precinct_engine import foyer_t2_pkg::*; (
 
     clock_gate u_record_gate (
       .clk         (clk),
-      .enable      (fetch_handshake && (fetch_half == 1'(h))),
+      .enable      (fetch_handshake && (fetch_context == 2'(c))),
       .test_enable (scan_en),
       .gated_clk   (record_clk)
     );
@@ -400,63 +417,74 @@ module precinct_engine import foyer_t2_pkg::*; (
       cb_first <= fetch_cb_first;
     end
 
-    assign rec_res[h]      = res;
-    assign rec_last[h]     = last;
-    assign rec_cb_first[h] = cb_first;
+    assign rec_res[c]      = res;
+    assign rec_last[c]     = last;
+    assign rec_cb_first[c] = cb_first;
   end
 
-  // HALF STATES
-  // A half is offered to the next fetch once its last code-block-layer is
-  // issued. Its last readback words are read in that cycle and the next,
-  // and the readback needs an AXI read round trip before it writes a record.
-  // The state words are written back for five more cycles, so set-up writes
-  // into the half wait for wb_precinct_end (write_back_busy). The half that
-  // ends is read from the write-back address, because every frame starts
-  // coding in half 0 whatever half the last one ended in.
-  logic       code_half;           // half coded now or next
-  logic       release_half;        // half of the last write-back
+  // CONTEXT STATES
+  // Contexts are fetched and coded in turn. A context is offered to the next fetch once
+  // its last code-block-layer is issued. Its set-up words and tag-tree nodes cannot be
+  // overwritten before the header coder has taken that code-block-layer, because the
+  // readback needs an AXI read round trip before it sends a set-up word.
+  logic [1:0] code_context;        // context coded now or next
   logic       cur_active;
   logic       issue_last;
-  logic       write_back_busy [2];
-  logic       node_clear_due  [2];
-  logic [5:0] setup_folded    [2];  // set-up words folded since the fetch
+  logic       node_clear_due [CONTEXTS];
+  logic [5:0] setup_folded   [CONTEXTS];  // set-up words folded since the fetch
   logic       setup_pop;
-  logic       fold_half;
-
-  assign release_half = wb_addr >= 8'd48;
+  logic [1:0] fold_context;
 
   always_comb
-    for (int h = 0; h < 2; h++)
-      half_free_now[h] = (half_state[h] == HALF_FREE) || (issue_last && (code_half == 1'(h)));
+    for (int c = 0; c < CONTEXTS; c++)
+      context_free_now[c] = (context_state[c] == CONTEXT_FREE) || (issue_last && (code_context == 2'(c)));
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
-      for (int h = 0; h < 2; h++) begin
-        half_state[h]      <= HALF_FREE;
-        write_back_busy[h] <= 1'b0;
-        node_clear_due[h]  <= 1'b0;
-        setup_folded[h]    <= 6'd0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        context_state[c]  <= CONTEXT_FREE;
+        node_clear_due[c] <= 1'b0;
+        setup_folded[c]   <= 6'd0;
       end
     end else begin
-      for (int h = 0; h < 2; h++) begin
-        if (fetch_handshake && (fetch_half == 1'(h))) begin
-          half_state[h]     <= HALF_FETCH;
-          node_clear_due[h] <= 1'b1;
-          setup_folded[h]   <= 6'd0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (fetch_handshake && (fetch_context == 2'(c))) begin
+          context_state[c]  <= CONTEXT_FETCH;
+          node_clear_due[c] <= 1'b1;
+          setup_folded[c]   <= 6'd0;
         end else begin
-          if (issue && !cur_active && (code_half == 1'(h)))
-            half_state[h] <= HALF_CODE;
-          if (issue_last && (code_half == 1'(h)))
-            half_state[h] <= HALF_FREE;
-          if (setup_pop && (fold_half == 1'(h))) begin
-            node_clear_due[h] <= 1'b0;
-            setup_folded[h]   <= setup_folded[h] + 6'd1;
+          if (issue && !cur_active && (code_context == 2'(c)))
+            context_state[c] <= CONTEXT_CODE;
+          if (issue_last && (code_context == 2'(c)))
+            context_state[c] <= CONTEXT_FREE;
+          if (setup_pop && (fold_context == 2'(c))) begin
+            node_clear_due[c] <= 1'b0;
+            setup_folded[c]   <= setup_folded[c] + 6'd1;
           end
         end
-        if (issue_last && (code_half == 1'(h)))
-          write_back_busy[h] <= 1'b1;
-        else if (wb_precinct_end && (release_half == 1'(h)))
-          write_back_busy[h] <= 1'b0;
+      end
+    end
+
+  // RING RELEASE
+  // A precinct's record positions go back to the readback with its last write-back, which
+  // carries the position of its last code-block. From then on no read of its records or
+  // state words is left, so set-up writes of later precincts cannot meet its write-backs.
+  logic [6:0] release_base;        // first position not yet released
+  logic [6:0] release_end;
+
+  assign release_end = next_position(wb_addr[6:0]);
+
+  always_ff @(posedge unit_clk or negedge rst_n)
+    if (!rst_n) begin
+      release_base       <= 7'd0;
+      ring_release       <= 1'b0;
+      ring_release_count <= 6'd0;
+    end else begin
+      ring_release <= wb_precinct_end;
+      if (wb_precinct_end) begin
+        release_base       <= release_end;
+        ring_release_count <= (release_end > release_base) ? 6'(release_end - release_base)
+                                                           : 6'(release_end + 7'd96 - release_base);
       end
     end
 
@@ -465,7 +493,7 @@ module precinct_engine import foyer_t2_pkg::*; (
   // middle node of each leaf are worked out on entry, so the write and the
   // tag-tree fold need no arithmetic.
   typedef struct packed {
-    logic       half;
+    logic [1:0] context_id;
     logic [7:0] addr;
     logic [1:0] band;
     logic [1:0] mid;
@@ -492,11 +520,11 @@ module precinct_engine import foyer_t2_pkg::*; (
   logic         load_tail;
 
   assign setup_push = setup_valid && setup_ready;
-  assign setup_pop  = (setup_count != 2'd0) && !wb_valid && !write_back_busy[setup_head.half];
-  assign fold_half  = setup_head.half;
+  assign setup_pop    = (setup_count != 2'd0) && !wb_valid;
+  assign fold_context = setup_head.context_id;
 
-  assign setup_wm1  = width_m1_of(fq_job.grid, rec_res[setup_half]);
-  assign setup_hm1  = height_m1_of(fq_job.grid, rec_res[setup_half]);
+  assign setup_wm1  = width_m1_of(fq_job.grid, rec_res[setup_context]);
+  assign setup_hm1  = height_m1_of(fq_job.grid, rec_res[setup_context]);
   assign setup_area = area_of(setup_wm1, setup_hm1);
 
   always_comb begin
@@ -518,12 +546,12 @@ module precinct_engine import foyer_t2_pkg::*; (
     setup_y_high = setup_rem >= ({3'b000, setup_wm1, 1'b0} + 6'd2);
   end
 
-  assign setup_new.half = setup_half;
-  assign setup_new.addr = (setup_half ? 8'd48 : 8'd0) + {2'b00, setup_index};
-  assign setup_new.band = setup_band;
-  assign setup_new.mid  = {setup_y_high, setup_x_high};
-  assign setup_new.incl = setup_incl;
-  assign setup_new.zbp  = setup_zbp;
+  assign setup_new.context_id = setup_context;
+  assign setup_new.addr    = {1'b0, setup_position};
+  assign setup_new.band    = setup_band;
+  assign setup_new.mid     = {setup_y_high, setup_x_high};
+  assign setup_new.incl    = setup_incl;
+  assign setup_new.zbp     = setup_zbp;
 
   assign setup_count_next = setup_count + {1'b0, setup_push} - {1'b0, setup_pop};
   assign load_head = (setup_count == 2'd0 && setup_push) || (setup_pop && (setup_count == 2'd2 || setup_push));
@@ -566,25 +594,25 @@ module precinct_engine import foyer_t2_pkg::*; (
 
   // INNER TAG-TREE NODES
   // Minimum first inclusion layer and zero bit-planes over the leaves below
-  // each root (one per band) and middle node (2x2 per band), per half.
-  logic [3:0] root_incl [2][3];
-  logic [4:0] root_zbp  [2][3];
-  logic [3:0] mid_incl  [2][3][4];
-  logic [4:0] mid_zbp   [2][3][4];
+  // each root (one per band) and middle node (2x2 per band), per context.
+  logic [3:0] root_incl [CONTEXTS][3];
+  logic [4:0] root_zbp  [CONTEXTS][3];
+  logic [3:0] mid_incl  [CONTEXTS][3][4];
+  logic [4:0] mid_zbp   [CONTEXTS][3][4];
 
-  for (genvar h = 0; h < 2; h++) begin : g_nodes
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_nodes
     logic       node_clk;
     logic       node_clear;
     logic       node_fold;
-    logic [3:0] half_root_incl [3];
-    logic [4:0] half_root_zbp  [3];
-    logic [3:0] half_mid_incl  [3][4];
-    logic [4:0] half_mid_zbp   [3][4];
+    logic [3:0] context_root_incl [3];
+    logic [4:0] context_root_zbp  [3];
+    logic [3:0] context_mid_incl  [3][4];
+    logic [4:0] context_mid_zbp   [3][4];
 
     // The clear waits for the first set-up word of the new fetch, so the
     // last code-block-layers of the previous precinct still see its nodes.
-    assign node_fold  = setup_pop && (setup_head.half == 1'(h));
-    assign node_clear = node_clear_due[h];
+    assign node_fold  = setup_pop && (setup_head.context_id == 2'(c));
+    assign node_clear = node_clear_due[c];
 
     clock_gate u_node_gate (
       .clk         (clk),
@@ -596,33 +624,33 @@ module precinct_engine import foyer_t2_pkg::*; (
     always_ff @(posedge node_clk)
       for (int b = 0; b < 3; b++) begin
         if (setup_head.band == 2'(b)) begin
-          if (node_clear || (setup_head.incl < half_root_incl[b]))
-            half_root_incl[b] <= setup_head.incl;
-          if (node_clear || (setup_head.zbp < half_root_zbp[b]))
-            half_root_zbp[b] <= setup_head.zbp;
+          if (node_clear || (setup_head.incl < context_root_incl[b]))
+            context_root_incl[b] <= setup_head.incl;
+          if (node_clear || (setup_head.zbp < context_root_zbp[b]))
+            context_root_zbp[b] <= setup_head.zbp;
         end else if (node_clear) begin
-          half_root_incl[b] <= 4'hF;
-          half_root_zbp[b]  <= 5'h1F;
+          context_root_incl[b] <= 4'hF;
+          context_root_zbp[b]  <= 5'h1F;
         end
         for (int m = 0; m < 4; m++) begin
           if ((setup_head.band == 2'(b)) && (setup_head.mid == 2'(m))) begin
-            if (node_clear || (setup_head.incl < half_mid_incl[b][m]))
-              half_mid_incl[b][m] <= setup_head.incl;
-            if (node_clear || (setup_head.zbp < half_mid_zbp[b][m]))
-              half_mid_zbp[b][m] <= setup_head.zbp;
+            if (node_clear || (setup_head.incl < context_mid_incl[b][m]))
+              context_mid_incl[b][m] <= setup_head.incl;
+            if (node_clear || (setup_head.zbp < context_mid_zbp[b][m]))
+              context_mid_zbp[b][m] <= setup_head.zbp;
           end else if (node_clear) begin
-            half_mid_incl[b][m] <= 4'hF;
-            half_mid_zbp[b][m]  <= 5'h1F;
+            context_mid_incl[b][m] <= 4'hF;
+            context_mid_zbp[b][m]  <= 5'h1F;
           end
         end
       end
 
     for (genvar b = 0; b < 3; b++) begin : g_band
-      assign root_incl[h][b] = half_root_incl[b];
-      assign root_zbp[h][b]  = half_root_zbp[b];
+      assign root_incl[c][b] = context_root_incl[b];
+      assign root_zbp[c][b]  = context_root_zbp[b];
       for (genvar m = 0; m < 4; m++) begin : g_mid
-        assign mid_incl[h][b][m] = half_mid_incl[b][m];
-        assign mid_zbp[h][b][m]  = half_mid_zbp[b][m];
+        assign mid_incl[c][b][m] = context_mid_incl[b][m];
+        assign mid_zbp[c][b][m]  = context_mid_zbp[b][m];
       end
     end
   end
@@ -634,7 +662,11 @@ module precinct_engine import foyer_t2_pkg::*; (
   logic [1:0] cur_x;
   logic [5:0] cur_index;
   logic [8:0] cur_rb;
-  logic [7:0] cur_st;
+  logic [6:0] cur_st;
+  logic [8:0] next_rb;
+  logic [6:0] next_st;
+  logic [8:0] code_rb_base;        // record of the precinct's first code-block
+  logic [6:0] code_st_base;
   logic [2:0] credits;
   logic       issue_phase;
   logic [1:0] code_wm1;
@@ -650,15 +682,15 @@ module precinct_engine import foyer_t2_pkg::*; (
   logic       layer_last;
   logic       precinct_last;
   logic       forward;
-  logic       cbl_half;
+  logic [1:0] cbl_context;
 
-  assign code_wm1      = width_m1_of(fq_job.grid, rec_res[code_half]);
-  assign code_hm1      = height_m1_of(fq_job.grid, rec_res[code_half]);
+  assign code_wm1      = width_m1_of(fq_job.grid, rec_res[code_context]);
+  assign code_hm1      = height_m1_of(fq_job.grid, rec_res[code_context]);
   assign code_area     = area_of(code_wm1, code_hm1);
-  assign code_cbs      = cbs_of(fq_job.grid, rec_res[code_half]);
+  assign code_cbs      = cbs_of(fq_job.grid, rec_res[code_context]);
   assign x_last        = cur_x == code_wm1;
   assign y_last        = cur_y == code_hm1;
-  assign band_last     = cur_band == ((rec_res[code_half] == 3'd0) ? 2'd0 : 2'd2);
+  assign band_last     = cur_band == ((rec_res[code_context] == 3'd0) ? 2'd0 : 2'd2);
   assign cb_last       = x_last && y_last && band_last;
   assign layer_last    = cur_layer == layer_max;
   assign precinct_last = cb_last && layer_last;
@@ -675,56 +707,62 @@ module precinct_engine import foyer_t2_pkg::*; (
       default: band_end = code_cbs;
     endcase
 
-  assign band_ready = (cur_layer != 3'd0) || (setup_folded[code_half] >= band_end);
+  assign band_ready = (cur_layer != 3'd0) || (setup_folded[code_context] >= band_end);
   assign issue = (frame_state == FRAME_RUN) && !issue_phase && (credits != 3'd0) && band_ready &&
-                 (cur_active || (half_state[code_half] == HALF_FETCH));
+                 (cur_active || (context_state[code_context] == CONTEXT_FETCH));
   assign issue_last      = issue && precinct_last;
-  assign issue_frame_end = precinct_last && rec_last[code_half];
+  assign issue_frame_end = precinct_last && rec_last[code_context];
+
+  // Each record is five words, so its first word steps by five round the ring
+  assign next_st = next_position(cur_st);
+  assign next_rb = (cur_st == 7'd95) ? 9'd0 : cur_rb + 9'd5;
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
       credits     <= CREDITS;
       issue_phase <= 1'b0;
       cbl_valid   <= 1'b0;
-      cur_active  <= 1'b0;
-      code_half   <= 1'b0;
-      cur_layer   <= 3'd0;
-      cur_band    <= 2'd0;
-      cur_y       <= 2'd0;
-      cur_x       <= 2'd0;
-      cur_index   <= 6'd0;
-      cur_rb      <= 9'd0;
-      cur_st      <= 8'd0;
+      cur_active   <= 1'b0;
+      code_context <= 2'd0;
+      cur_layer    <= 3'd0;
+      cur_band     <= 2'd0;
+      cur_y        <= 2'd0;
+      cur_x        <= 2'd0;
+      cur_index    <= 6'd0;
+      cur_rb       <= 9'd0;
+      cur_st       <= 7'd0;
+      code_rb_base <= 9'd0;
+      code_st_base <= 7'd0;
     end else begin
       credits     <= credits - {2'b00, issue} + {2'b00, credit_return};
       issue_phase <= issue;
       cbl_valid   <= issue;
+      // Contexts and positions carry over from frame to frame, as the readback's do
       if (run_start) begin
         cur_active <= 1'b0;
-        code_half  <= 1'b0;
         cur_layer  <= 3'd0;
         cur_band   <= 2'd0;
         cur_y      <= 2'd0;
         cur_x      <= 2'd0;
         cur_index  <= 6'd0;
-        cur_rb     <= 9'd0;
-        cur_st     <= 8'd0;
       end else if (issue) begin
         if (precinct_last) begin
-          cur_active <= 1'b0;
-          code_half  <= !code_half;
-          cur_layer  <= 3'd0;
-          cur_rb     <= code_half ? 9'd0 : 9'd240;
-          cur_st     <= code_half ? 8'd0 : 8'd48;
+          cur_active   <= 1'b0;
+          code_context <= next_context(code_context);
+          cur_layer    <= 3'd0;
+          cur_rb       <= next_rb;
+          cur_st       <= next_st;
+          code_rb_base <= next_rb;
+          code_st_base <= next_st;
         end else begin
           cur_active <= 1'b1;
           if (cb_last) begin
             cur_layer <= cur_layer + 3'd1;
-            cur_rb    <= code_half ? 9'd240 : 9'd0;
-            cur_st    <= code_half ? 8'd48 : 8'd0;
+            cur_rb    <= code_rb_base;
+            cur_st    <= code_st_base;
           end else begin
-            cur_rb <= cur_rb + 9'd5;
-            cur_st <= cur_st + 8'd1;
+            cur_rb <= next_rb;
+            cur_st <= next_st;
           end
         end
         if (cb_last) begin
@@ -760,10 +798,10 @@ module precinct_engine import foyer_t2_pkg::*; (
   );
 
   always_ff @(posedge issue_clk) begin
-    cbl_half           <= code_half;
+    cbl_context        <= code_context;
     cbl_layer          <= cur_layer;
     cbl_index          <= cur_index;
-    cbl_state_addr     <= cur_st;
+    cbl_state_addr     <= {1'b0, cur_st};
     cbl_depth          <= depth_of(code_wm1, code_hm1);
     cbl_band           <= cur_band;
     cbl_mid            <= {cur_y[1], cur_x[1]};
@@ -774,15 +812,15 @@ module precinct_engine import foyer_t2_pkg::*; (
     cbl_frame_end      <= issue_frame_end;
     cbl_forward        <= forward;
     cbl_forward_second <= code_cbs == 6'd2;
-    cbl_cb_first       <= rec_cb_first[code_half];
+    cbl_cb_first       <= rec_cb_first[code_context];
   end
 
-  // The node values stay fixed while a half is coded, so they are selected
+  // The node values stay fixed while a context is coded, so they are selected
   // from the issue tags and taken by the header coder one cycle later.
-  assign cbl_root_incl = root_incl[cbl_half][cbl_band];
-  assign cbl_root_zbp  = root_zbp[cbl_half][cbl_band];
-  assign cbl_mid_incl  = mid_incl[cbl_half][cbl_band][cbl_mid];
-  assign cbl_mid_zbp   = mid_zbp[cbl_half][cbl_band][cbl_mid];
+  assign cbl_root_incl = root_incl[cbl_context][cbl_band];
+  assign cbl_root_zbp  = root_zbp[cbl_context][cbl_band];
+  assign cbl_mid_incl  = mid_incl[cbl_context][cbl_band][cbl_mid];
+  assign cbl_mid_zbp   = mid_zbp[cbl_context][cbl_band][cbl_mid];
 
   // MEMORY READS
   // Word floor(18l/32) = l/2 of the record first, the next word one cycle
@@ -809,7 +847,7 @@ module precinct_engine import foyer_t2_pkg::*; (
   always_ff @(posedge read_clk)
     if (issue) begin
       rb_rd_addr <= cur_rb + {7'd0, cur_layer[2:1]};
-      st_rd_addr <= cur_st;
+      st_rd_addr <= {1'b0, cur_st};
     end else begin
       rb_rd_addr <= rb_rd_addr + 9'd1;
     end

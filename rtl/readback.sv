@@ -19,14 +19,18 @@ module readback
   output logic            fetch_ready,
   input  logic [14:0]     fetch_cb_first,
   input  logic [5:0]      fetch_count,
-  input  logic            fetch_half,
+  input  logic [1:0]      fetch_context,
   output logic            fetch_done,
-  output logic            fetch_done_half,
+
+  // RING RELEASE
+  input  logic            ring_release,
+  input  logic [5:0]      ring_release_count,
 
   // SET-UP WORDS
   output logic            setup_valid,
   input  logic            setup_ready,
-  output logic            setup_half,
+  output logic [1:0]      setup_context,
+  output logic [6:0]      setup_position,
   output logic [5:0]      setup_index,
   output logic [3:0]      setup_incl,
   output logic [4:0]      setup_zbp,
@@ -62,11 +66,11 @@ module readback
 
   // FETCH COMMAND
   // A command is taken as soon as the previous one has issued its last read, so the reads
-  // of two halves can be in flight together.
+  // of several precincts can be in flight together.
   logic                command_active;
   logic [14:0]         command_cb;
   logic [5:0]          command_left;
-  logic                command_half;
+  logic [1:0]          command_context;
   logic [5:0]          command_index;
   logic [TAG_BITS:0]   used;
   logic                accept;
@@ -75,9 +79,16 @@ module readback
   logic                command_active_next;
   logic                command_clk;
 
+  // RECORD POSITIONS
+  // Slots take the readback memory's 96 record positions in turn. A read is issued only
+  // when its position is free, and the precinct engine gives positions back once their
+  // precinct is coded.
+  logic [6:0]          position;
+  logic [6:0]          space;
+
   assign accept              = fetch_valid && fetch_ready;
   assign issue               = command_active && (!read_valid || read_ready) && (used != (TAG_BITS+1)'(SLOTS))
-                               && fq_valid && area_idle[fq_parity];
+                               && (space != 7'd0) && fq_valid && area_idle[fq_parity];
   assign issue_last          = issue && (command_left == 6'd1);
   assign command_active_next = accept || (command_active && !issue_last);
 
@@ -92,7 +103,7 @@ module readback
     if (accept) begin
       command_cb    <= fetch_cb_first;
       command_left  <= fetch_count;
-      command_half  <= fetch_half;
+      command_context <= fetch_context;
       command_index <= 6'd0;
     end else begin
       command_cb    <= command_cb + 15'd1;
@@ -121,7 +132,8 @@ module readback
   // One entry per slot in flight: written at read issue, completed after the record is
   // written and released when its set-up word is taken. R beats cannot be stalled, so a
   // read is issued only when its entry is free.
-  logic [SLOTS-1:0]      tag_half;
+  logic [SLOTS-1:0][1:0] tag_context;
+  logic [SLOTS-1:0][6:0] tag_position;
   logic [SLOTS-1:0][5:0] tag_index;
   logic [SLOTS-1:0]      tag_last;
   logic [SLOTS-1:0][3:0] tag_incl;
@@ -138,7 +150,8 @@ module readback
   for (genvar entry = 0; entry < SLOTS; entry++) begin : g_tag
     logic       issue_clk;
     logic       fill_clk;
-    logic       half;
+    logic [1:0] context_id;
+    logic [6:0] record_position;
     logic [5:0] index;
     logic       last;
     logic [3:0] incl;
@@ -159,9 +172,10 @@ module readback
     );
 
     always_ff @(posedge issue_clk) begin
-      half  <= command_half;
-      index <= command_index;
-      last  <= (command_left == 6'd1);
+      context_id         <= command_context;
+      record_position <= position;
+      index           <= command_index;
+      last            <= (command_left == 6'd1);
     end
 
     always_ff @(posedge fill_clk) begin
@@ -169,7 +183,8 @@ module readback
       zero_planes <= write_zbp;
     end
 
-    assign tag_half[entry]  = half;
+    assign tag_context[entry]  = context_id;
+    assign tag_position[entry] = record_position;
     assign tag_index[entry] = index;
     assign tag_last[entry]  = last;
     assign tag_incl[entry]  = incl;
@@ -252,7 +267,7 @@ module readback
   end
 
   // RECORD WRITE
-  // Five words at 240 * half + 5 * index, low word first. The next slot's last beat is at
+  // Five words at five times the record position, low word first. The next slot's last beat is at
   // least eight cycles later, so one shift register is enough.
   logic [143:0] write_shift;
   logic [8:0]   write_address;
@@ -262,9 +277,7 @@ module readback
   logic         result_clk;
   logic [8:0]   record_address;
 
-  assign record_address = (tag_half[fill_pointer] ? 9'd240 : 9'd0)
-                          + {1'b0, tag_index[fill_pointer], 2'b00}
-                          + {3'b000, tag_index[fill_pointer]};
+  assign record_address = {tag_position[fill_pointer], 2'b00} + {2'b00, tag_position[fill_pointer]};
 
   clock_gate u_write_gate (
     .clk         (clk),
@@ -301,7 +314,8 @@ module readback
 
   // SET-UP WORDS
   assign setup_valid  = tag_filled[release_pointer];
-  assign setup_half   = tag_half[release_pointer];
+  assign setup_context  = tag_context[release_pointer];
+  assign setup_position = tag_position[release_pointer];
   assign setup_index  = tag_index[release_pointer];
   assign setup_incl   = tag_incl[release_pointer];
   assign setup_zbp    = tag_zbp[release_pointer];
@@ -323,7 +337,8 @@ module readback
       writing          <= 1'b0;
       word_count       <= 3'd0;
       fetch_done       <= 1'b0;
-      fetch_done_half  <= 1'b0;
+      position         <= 7'd0;
+      space            <= 7'd96;
     end else begin
       command_active   <= command_active_next;
       fetch_ready      <= !command_active_next;
@@ -341,8 +356,9 @@ module readback
       writing          <= record_load || (writing && word_count != 3'd4);
       word_count       <= writing ? word_count + 3'd1 : 3'd0;
       fetch_done       <= release_slot && tag_last[release_pointer];
-      if (release_slot)
-        fetch_done_half <= tag_half[release_pointer];
+      if (issue)
+        position <= (position == 7'd95) ? 7'd0 : position + 7'd1;
+      space <= space - 7'(issue) + (ring_release ? {1'b0, ring_release_count} : 7'd0);
     end
 
 endmodule
