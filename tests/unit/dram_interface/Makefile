@@ -5,7 +5,7 @@ SRAM_MODEL  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sr
 THREADS     := 4
 SEED        ?= 1
 HULL_POINTS := 12 16 20
-TESTS       := spill_direct spill_stall frames readback_rate reset
+TESTS       := spill_direct spill_stall frames readback_rate reset ring_hold
 
 UNITS := $(addprefix $(REPO)/rtl/,foyer_t2_pkg.sv clock_gate.sv spill_writer.sv axi_master.sv readback.sv dram_interface.sv)
 BENCH := $(REPO)/rtl/sram_512x32.sv $(BUILD)/sky130_sram_2kbyte_1rw1r_32x512_8.v \

@@ -1,6 +1,7 @@
 // AXI4 slave with a sparse memory, random stalls and latencies, and protocol checks.
 module axi_slave_model #(
-  parameter int BEATS = 8
+  parameter int BEATS      = 8,
+  parameter int READ_BEATS = BEATS
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -201,7 +202,7 @@ module axi_slave_model #(
         check_burst("AR", araddr, arlen, arsize, arburst);
         if (arid != 4'd0)
           report($sformatf("AR id %0d", arid));
-        if (arlen != 8'(BEATS - 1))
+        if (arlen != 8'(READ_BEATS - 1))
           report($sformatf("read burst length %0d", arlen + 1));
         ar_queue.push_back('{araddr, int'(arlen), cycle + longint'(random_between(read_latency_min, read_latency_max))});
         read_bursts++;

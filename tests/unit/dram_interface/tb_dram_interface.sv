@@ -6,6 +6,8 @@ module tb_dram_interface;
   parameter int HULL_POINTS = 16;
 
   localparam int BEATS      = (HULL_POINTS > 16) ? 16 : 8;
+  // A 16-beat slot is read only up to the beat of its last possible point
+  localparam int READ_BEATS = (HULL_POINTS > 16) ? (HULL_POINTS + 1) / 2 : 8;
   localparam int SLOT_BYTES = BEATS * 8;
   localparam int AREA_BYTES = 32768 * SLOT_BYTES;
   localparam logic [31:0] PLT_AREA = 32'h3000_0000;
@@ -31,12 +33,14 @@ module tb_dram_interface;
   logic             fetch_ready;
   logic [14:0]      fetch_cb_first;
   logic [5:0]       fetch_count;
-  logic             fetch_half;
+  logic [1:0]       fetch_context;
   logic             fetch_done;
-  logic             fetch_done_half;
+  logic             ring_release = 1'b0;
+  logic [5:0]       ring_release_count = '0;
   logic             setup_valid;
   logic             setup_ready = 1'b0;
-  logic             setup_half;
+  logic [1:0]       setup_context;
+  logic [6:0]       setup_position;
   logic [5:0]       setup_index;
   logic [3:0]       setup_incl;
   logic [4:0]       setup_zbp;
@@ -109,12 +113,14 @@ module tb_dram_interface;
     .fetch_ready     (fetch_ready),
     .fetch_cb_first  (fetch_cb_first),
     .fetch_count     (fetch_count),
-    .fetch_half      (fetch_half),
+    .fetch_context   (fetch_context),
     .fetch_done      (fetch_done),
-    .fetch_done_half (fetch_done_half),
+    .ring_release    (ring_release),
+    .ring_release_count (ring_release_count),
     .setup_valid     (setup_valid),
     .setup_ready     (setup_ready),
-    .setup_half      (setup_half),
+    .setup_context   (setup_context),
+    .setup_position  (setup_position),
     .setup_index     (setup_index),
     .setup_incl      (setup_incl),
     .setup_zbp       (setup_zbp),
@@ -181,7 +187,8 @@ module tb_dram_interface;
   );
 
   axi_slave_model #(
-    .BEATS (BEATS)
+    .BEATS      (BEATS),
+    .READ_BEATS (READ_BEATS)
   ) u_slave (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -541,39 +548,69 @@ module tb_dram_interface;
     end
 
   // PRECINCT ENGINE
-  // Fetch commands alternate between the halves, a half is reused only after its
-  // fetch_done and a random consume time, and every set-up word is checked against the
-  // reference together with the five record words already written.
+  // Fetch commands take contexts 0 to 2 in turn. The oldest precinct gives its ring
+  // positions back with one ring_release pulse, a random consume time after its fetch_done,
+  // and only then is its context used again. Every set-up word is checked against the
+  // reference together with the five record words at its ring position.
+  localparam int RING      = 96;
+  localparam int CONTEXTS  = 3;
+  localparam int UNLIMITED = 1 << 30;
+
   typedef struct {
     int first;
     int count;
   } command_t;
 
+  typedef struct {
+    int     context_id;
+    int     first;
+    int     count;
+    int     position;              // ring position of the first code-block
+    int     setups;
+    bit     done;
+    longint free_cycle;
+  } precinct_t;
+
   command_t    command_queue [$];
+  precinct_t   precincts [$];       // fetched and not yet released, oldest first
   int          readback_frame;
   int          layers;
-  bit          half_busy [2];
-  longint      half_free_cycle [2];
-  int          half_first [2];
-  int          half_count [2];
-  int          half_setups [2];
-  int          next_half;
+  int          command_min = 1;
+  int          next_context;
+  int          next_position;
+  int          record_position;
+  int          record_word;
   int          commands_done;
   int          setups_checked;
+  int          releases;
+  int          releases_allowed = UNLIMITED;
+  bit          position_live [RING]; // record handed to the engine and not yet released
   logic [31:0] rb_memory [512];
   bit          rb_written [512];
   longint      first_read_beat_cycle;
   longint      last_read_beat_cycle;
   longint      read_beats;
 
+  function automatic bit context_in_use(int context_id);
+    foreach (precincts[i])
+      if (precincts[i].context_id == context_id)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(posedge clk)
     if (!rst_n && !offer_during_reset) begin
-      fetch_valid <= 1'b0;
-      setup_ready <= 1'b0;
+      fetch_valid  <= 1'b0;
+      setup_ready  <= 1'b0;
+      ring_release <= 1'b0;
       command_queue.delete();
-      half_busy[0] = 1'b0;
-      half_busy[1] = 1'b0;
-      next_half    = 0;
+      precincts.delete();
+      next_context    = 0;
+      next_position   = 0;
+      record_position = 0;
+      record_word     = 0;
+      for (int position = 0; position < RING; position++)
+        position_live[position] = 1'b0;
     end else begin
       if (axi_rvalid && axi_rready) begin
         if (read_beats == 0)
@@ -582,84 +619,134 @@ module tb_dram_interface;
         last_read_beat_cycle = cycle;
       end
 
-      // Record words
+      // Record words, five at each ring position in fetch order
       if (rb_wr_en) begin
-        int half;
-        int index;
-        half  = (rb_wr_addr >= 9'd240) ? 1 : 0;
-        index = (int'(rb_wr_addr) - 240 * half) / 5;
-        if (!half_busy[half] || index >= half_count[half])
-          fail($sformatf("record word at %0d outside a fetched half", rb_wr_addr));
+        if (int'(rb_wr_addr) != 5 * record_position + record_word)
+          fail($sformatf("record word at %0d, expected %0d (ring position %0d word %0d)",
+                         rb_wr_addr, 5 * record_position + record_word, record_position, record_word));
+        else if (position_live[record_position])
+          fail($sformatf("record at ring position %0d written before its release", record_position));
         rb_memory[rb_wr_addr]  = rb_wr_data;
         rb_written[rb_wr_addr] = 1'b1;
+        record_word++;
+        if (record_word == 5) begin
+          record_word     = 0;
+          record_position = (record_position + 1) % RING;
+        end
       end
 
       // Set-up words
       if (setup_valid && setup_ready) begin
-        int half;
-        half = int'(setup_half);
-        if (!half_busy[half])
-          fail("set-up word for an idle half");
-        else if (int'(setup_index) != half_setups[half])
-          fail($sformatf("set-up index %0d, expected %0d", setup_index, half_setups[half]));
+        int entry;
+        entry = -1;
+        foreach (precincts[i])
+          if (entry < 0 && precincts[i].setups < precincts[i].count)
+            entry = i;
+        if (entry < 0)
+          fail("set-up word without a fetched code-block");
         else begin
-          logic [159:0] record;
-          logic [3:0]   first;
-          logic [4:0]   zero_planes;
-          int           cb;
-          int           base;
-          cb   = half_first[half] + half_setups[half];
-          base = 240 * half + 5 * half_setups[half];
-          reference(slot_key(readback_frame, cb), layers, fq_job.thresholds, record, first, zero_planes);
-          if (setup_incl != first || setup_zbp != zero_planes)
-            fail($sformatf("code-block %0d: set-up v %0d zbp %0d, expected %0d %0d",
-                           cb, setup_incl, setup_zbp, first, zero_planes));
-          for (int word = 0; word < 5; word++)
-            if (!rb_written[base + word] || rb_memory[base + word] !== record[32 * word +: 32])
-              fail($sformatf("code-block %0d: record word %0d is %08x, expected %08x",
-                             cb, word, rb_memory[base + word], record[32 * word +: 32]));
-          setups_checked++;
+          int position;
+          int cb;
+          position = (precincts[entry].position + precincts[entry].setups) % RING;
+          cb       = precincts[entry].first + precincts[entry].setups;
+          if (int'(setup_context) != precincts[entry].context_id || int'(setup_index) != precincts[entry].setups
+              || int'(setup_position) != position)
+            fail($sformatf("set-up word context %0d index %0d position %0d, expected %0d %0d %0d",
+                           setup_context, setup_index, setup_position, precincts[entry].context_id,
+                           precincts[entry].setups, position));
+          else begin
+            logic [159:0] record;
+            logic [3:0]   first;
+            logic [4:0]   zero_planes;
+            reference(slot_key(readback_frame, cb), layers, fq_job.thresholds, record, first, zero_planes);
+            if (setup_incl != first || setup_zbp != zero_planes)
+              fail($sformatf("code-block %0d: set-up v %0d zbp %0d, expected %0d %0d",
+                             cb, setup_incl, setup_zbp, first, zero_planes));
+            for (int word = 0; word < 5; word++) begin
+              if (!rb_written[5 * position + word] || rb_memory[5 * position + word] !== record[32 * word +: 32])
+                fail($sformatf("code-block %0d: record word %0d is %08x, expected %08x",
+                               cb, word, rb_memory[5 * position + word], record[32 * word +: 32]));
+              rb_written[5 * position + word] = 1'b0;
+            end
+            position_live[position] = 1'b1;
+            setups_checked++;
+          end
+          precincts[entry].setups++;
         end
-        half_setups[half]++;
       end
 
       // Fetch done
       if (fetch_done) begin
-        int half;
-        half = int'(fetch_done_half);
-        if (!half_busy[half] || half_setups[half] != half_count[half])
-          fail($sformatf("fetch_done for half %0d after %0d of %0d set-up words",
-                         half, half_setups[half], half_count[half]));
-        half_busy[half]       = 1'b0;
-        half_free_cycle[half] = cycle + longint'(random_between(0, consume_max));
+        int entry;
+        entry = -1;
+        foreach (precincts[i])
+          if (entry < 0 && !precincts[i].done)
+            entry = i;
+        if (entry < 0)
+          fail("fetch_done without a fetch");
+        else begin
+          if (precincts[entry].setups != precincts[entry].count)
+            fail($sformatf("fetch_done for context %0d after %0d of %0d set-up words",
+                           precincts[entry].context_id, precincts[entry].setups, precincts[entry].count));
+          precincts[entry].done       = 1'b1;
+          precincts[entry].free_cycle = cycle + longint'(random_between(0, consume_max));
+        end
         commands_done++;
+      end
+
+      // Ring release
+      ring_release <= 1'b0;
+      if (precincts.size() > 0 && precincts[0].done && precincts[0].free_cycle <= cycle
+          && releases < releases_allowed) begin
+        ring_release       <= 1'b1;
+        ring_release_count <= 6'(precincts[0].count);
+        for (int i = 0; i < precincts[0].count; i++)
+          position_live[(precincts[0].position + i) % RING] = 1'b0;
+        void'(precincts.pop_front());
+        releases++;
       end
 
       // Commands
       if (fetch_valid && fetch_ready) begin
-        int half;
-        half = int'(fetch_half);
-        half_busy[half]   = 1'b1;
-        half_first[half]  = int'(fetch_cb_first);
-        half_count[half]  = int'(fetch_count);
-        half_setups[half] = 0;
-        for (int word = 0; word < 240; word++)
-          rb_written[240 * half + word] = 1'b0;
-        next_half = 1 - half;
+        precincts.push_back('{int'(fetch_context), int'(fetch_cb_first), int'(fetch_count), next_position, 0, 1'b0, 0});
+        next_position = (next_position + int'(fetch_count)) % RING;
+        next_context  = (next_context + 1) % CONTEXTS;
       end
       if (!fetch_valid || fetch_ready) begin
-        if (command_queue.size() > 0 && !half_busy[next_half] && half_free_cycle[next_half] <= cycle
-            && $urandom_range(99) < fetch_percent) begin
+        if (command_queue.size() > 0 && !context_in_use(next_context) && $urandom_range(99) < fetch_percent) begin
           command_t command;
           command = command_queue.pop_front();
           fetch_valid    <= 1'b1;
           fetch_cb_first <= 15'(command.first);
           fetch_count    <= 6'(command.count);
-          fetch_half     <= 1'(next_half);
+          fetch_context  <= 2'(next_context);
         end else
           fetch_valid <= 1'b0;
       end
       setup_ready <= ($urandom_range(99) < setup_percent);
+    end
+
+  // RING MONITOR
+  // Every slot read is an AR burst and takes a ring position, so the bursts since rst_n
+  // never run more than 96 ahead of the positions released before them.
+  longint slot_reads;
+  longint positions_released;
+  int     ring_peak;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      slot_reads         = 0;
+      positions_released = 0;
+    end else begin
+      if (axi_arvalid && axi_arready) begin
+        slot_reads++;
+        if (slot_reads - positions_released > RING)
+          fail($sformatf("slot read %0d with only %0d ring positions released", slot_reads, positions_released));
+        if (int'(slot_reads - positions_released) > ring_peak)
+          ring_peak = int'(slot_reads - positions_released);
+      end
+      if (ring_release)
+        positions_released += ring_release_count;
     end
 
   // QUIET DURING RESET
@@ -755,7 +842,7 @@ module tb_dram_interface;
     commands_done = 0;
     while (left > 0) begin
       int count;
-      count = random_between(1, largest_command);
+      count = random_between(command_min, largest_command);
       if (count > left)
         count = left;
       command_queue.push_back('{first, count});
@@ -879,8 +966,8 @@ module tb_dram_interface;
     run_frames(4, 300, 48);
     wait_for_responses();
     check_plt_memory();
-    $display("frames: %0d set-up words checked, %0d spill memory writes, peak %0d words, %0d grants with both sources waiting",
-             setups_checked, spill_ram_writes, spill_ram_peak, both_waiting_grants);
+    $display("frames: %0d set-up words checked, %0d spill memory writes, peak %0d words, %0d grants with both sources waiting, peak %0d ring positions taken",
+             setups_checked, spill_ram_writes, spill_ram_peak, both_waiting_grants, ring_peak);
     if (setups_checked != 4 * 300)
       fail("not every code-block was read back");
     if (read_bursts_of_area[0] == 0 || read_bursts_of_area[1] == 0)
@@ -901,8 +988,59 @@ module tb_dram_interface;
     read_back_frame(0, 48);
     per_cb = real'(last_read_beat_cycle - first_read_beat_cycle + 1) / 480.0;
     $display("readback_rate: read latency 24 cycles, %.2f cycles per code-block", per_cb);
-    if (per_cb > real'(BEATS) + 2.0)
-      fail("readback slower than one code-block every slot length plus two cycles");
+    if (per_cb > real'(READ_BEATS) + 2.0)
+      fail("readback slower than one code-block every slot read plus two cycles");
+  endtask
+
+  task automatic wait_for_slot_reads(int reads, int limit);
+    for (int waited = 0; slot_reads < reads && waited < limit; waited++)
+      next_cycle();
+    if (slot_reads != reads)
+      fail($sformatf("%0d slot reads, expected %0d", slot_reads, reads));
+  endtask
+
+  // No slot read may be offered while the ring holds no free position, however long the
+  // engine withholds its release.
+  task automatic hold_without_release(int cycles, int reads);
+    for (int waited = 0; waited < cycles; waited++) begin
+      if (axi_arvalid)
+        fail($sformatf("slot read offered with %0d positions taken and none released", reads));
+      next_cycle();
+    end
+    if (slot_reads != reads)
+      fail($sformatf("%0d slot reads while the ring was full, expected %0d", slot_reads, reads));
+  endtask
+
+  task automatic test_ring_hold();
+    int commands;
+    u_slave.read_latency_max = 20;
+    setup_percent = 70;
+    spill_frame(0, 200, 1'b0);
+    wait_for_responses();
+
+    // Precincts of 40 code-blocks: the third one fills the ring after 16 reads
+    releases_allowed = 0;
+    command_min      = 40;
+    next_cycle();
+    start_read_back(0, 40, commands);
+    wait_for_slot_reads(96, 5000);
+    repeat (50) next_cycle();
+    hold_without_release(2000, 96);
+    if (setups_checked != 96)
+      fail($sformatf("%0d set-up words while the ring was full, expected 96", setups_checked));
+
+    // Releasing the first precinct lets exactly its 40 positions be read again
+    releases_allowed = 1;
+    wait_for_slot_reads(136, 5000);
+    repeat (50) next_cycle();
+    hold_without_release(2000, 136);
+
+    releases_allowed = UNLIMITED;
+    finish_read_back(0, commands);
+    $display("ring_hold: reads held at 96 and 136 positions taken, %0d set-up words checked, %0d releases",
+             setups_checked, releases);
+    if (setups_checked != 200)
+      fail("not every code-block was read back after the release");
   endtask
 
   task automatic test_reset();
@@ -962,9 +1100,15 @@ module tb_dram_interface;
       "frames":       test_frames();
       "readback_rate": test_readback_rate();
       "reset":        test_reset();
+      "ring_hold":    test_ring_hold();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     wait_for_responses();
+    for (int waited = 0; precincts.size() != 0 && waited < 10000; waited++)
+      next_cycle();
+    repeat (2) next_cycle();
+    if (slot_reads != positions_released)
+      fail($sformatf("%0d slot reads and %0d ring positions released at the end", slot_reads, positions_released));
     if (u_slave.errors != 0)
       fail($sformatf("%0d protocol errors found by the slave model", u_slave.errors));
     if (errors == 0)

@@ -35,12 +35,14 @@ module tb_packet_builder;
   logic        fetch_ready;
   logic [14:0] fetch_cb_first;
   logic [5:0]  fetch_count;
-  logic        fetch_half;
+  logic [1:0]  fetch_context;
   logic        fetch_done;
-  logic        fetch_done_half;
+  logic        ring_release;
+  logic [5:0]  ring_release_count;
   logic        setup_valid;
   logic        setup_ready;
-  logic        setup_half;
+  logic [1:0]  setup_context;
+  logic [6:0]  setup_position;
   logic [5:0]  setup_index;
   logic [3:0]  setup_incl;
   logic [4:0]  setup_zbp;
@@ -85,12 +87,14 @@ module tb_packet_builder;
     .fetch_ready     (fetch_ready),
     .fetch_cb_first  (fetch_cb_first),
     .fetch_count     (fetch_count),
-    .fetch_half      (fetch_half),
+    .fetch_context   (fetch_context),
     .fetch_done      (fetch_done),
-    .fetch_done_half (fetch_done_half),
+    .ring_release    (ring_release),
+    .ring_release_count (ring_release_count),
     .setup_valid     (setup_valid),
     .setup_ready     (setup_ready),
-    .setup_half      (setup_half),
+    .setup_context   (setup_context),
+    .setup_position  (setup_position),
     .setup_index     (setup_index),
     .setup_incl      (setup_incl),
     .setup_zbp       (setup_zbp),
@@ -143,6 +147,10 @@ module tb_packet_builder;
 
   // Same-cycle read and write of one address is never allowed.
   always @(posedge clk) begin
+    if (rb_wr_en && rb_rd_en && (rb_wr_addr == rb_rd_addr)) begin
+      $display("ERROR readback memory read and write of %0d in one cycle", rb_wr_addr);
+      errors++;
+    end
     if (st_wr_en && st_rd_en && (st_wr_addr == st_rd_addr)) begin
       $display("ERROR state memory read and write of %0d in one cycle", st_wr_addr);
       errors++;
@@ -177,24 +185,56 @@ module tb_packet_builder;
 
   // READBACK MODEL
   // One fetch at a time: a latency, then per code-block its five record
-  // words and its set-up word, at cycles_per_cb cycles per code-block.
+  // words at the next ring position and its set-up word, at cycles_per_cb
+  // cycles per code-block. A code-block waits while no position is free.
+  localparam int RING     = 96;
+  localparam int CONTEXTS = 3;
+
   typedef struct {
     int cb_first;
     int count;
-    bit half;
+    int context_id;
     int frame;
   } fetch_t;
 
   fetch_t fetch_queue [$];
+  int     context_expected;
+  int     ring_free;
+  int     ring_next;
+  int     ring_waits;
+  int     release_counts [$];   // code-blocks of each fetched precinct, in fetch order
+  int     releases;
 
   // The testbench drives and samples on the falling edge: every register of
   // the DUT sits behind a clock gate, and inputs changed on the rising edge
   // would race the gated clocks.
   always @(negedge clk) begin
     fetch_ready = rst_n && (fetch_queue.size() < 2);
-    if (fetch_valid && fetch_ready)
-      fetch_queue.push_back('{int'(fetch_cb_first), int'(fetch_count), fetch_half, frame_index});
+    if (fetch_valid && fetch_ready) begin
+      if (int'(fetch_context) != context_expected) begin
+        $display("ERROR fetch of %0d in context %0d, expected %0d", fetch_cb_first, fetch_context, context_expected);
+        errors++;
+      end
+      fetch_queue.push_back('{int'(fetch_cb_first), int'(fetch_count), int'(fetch_context), frame_index});
+      release_counts.push_back(int'(fetch_count));
+      context_expected = (context_expected + 1) % CONTEXTS;
+    end
   end
+
+  always @(negedge clk)
+    if (rst_n && ring_release) begin
+      if (release_counts.size() == 0) begin
+        $display("ERROR ring_release of %0d positions without a fetched precinct", ring_release_count);
+        errors++;
+      end else if (int'(ring_release_count) != release_counts[0]) begin
+        $display("ERROR ring_release of %0d positions, expected %0d", ring_release_count, release_counts[0]);
+        errors++;
+      end
+      if (release_counts.size() != 0)
+        void'(release_counts.pop_front());
+      ring_free += int'(ring_release_count);
+      releases++;
+    end
 
   initial begin
     fetch_t request;
@@ -212,17 +252,23 @@ module tb_packet_builder;
         repeat (fetch_latency) @(negedge clk);
         for (int i = 0; i < request.count; i++) begin
           spent = 0;
+          while (ring_free == 0) begin
+            ring_waits++;
+            @(negedge clk);
+          end
+          ring_free--;
           for (int w = 0; w < 5; w++) begin
             rb_wr_en   <= 1'b1;
-            rb_wr_addr <= 9'(240 * request.half + 5 * i + w);
+            rb_wr_addr <= 9'(5 * ring_next + w);
             rb_wr_data <= cbs_mem[(base + i) * 6 + w];
             @(negedge clk);
             spent++;
           end
           rb_wr_en    <= 1'b0;
-          setup_valid <= 1'b1;
-          setup_half  <= request.half;
-          setup_index <= 6'(i);
+          setup_valid    <= 1'b1;
+          setup_context  <= 2'(request.context_id);
+          setup_position <= 7'(ring_next);
+          setup_index    <= 6'(i);
           setup_incl  <= cbs_mem[(base + i) * 6 + 5][8:5];
           setup_zbp   <= cbs_mem[(base + i) * 6 + 5][4:0];
           #0;
@@ -233,13 +279,13 @@ module tb_packet_builder;
           @(negedge clk);
           spent++;
           setup_valid <= 1'b0;
+          ring_next = (ring_next + 1) % RING;
           while (spent < cycles_per_cb) begin
             @(negedge clk);
             spent++;
           end
         end
-        fetch_done      <= 1'b1;
-        fetch_done_half <= request.half;
+        fetch_done <= 1'b1;
       end
     end
   end
@@ -326,6 +372,11 @@ module tb_packet_builder;
     frame_out     = 0;
     frame_started = 1'b0;
     cycle         = 0;
+    context_expected = 0;
+    ring_free     = RING;
+    ring_next     = 0;
+    ring_waits    = 0;
+    releases      = 0;
     #1 rst_n = 1'b0;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
@@ -346,8 +397,13 @@ module tb_packet_builder;
       $display("ERROR frames_packed %0d", frames_packed);
       errors++;
     end
+    if (ring_free != RING || release_counts.size() != 0) begin
+      $display("ERROR %0d ring positions free and %0d precincts unreleased at the end", ring_free, release_counts.size());
+      errors++;
+    end
     if (errors == 0)
-      $display("PASS %s: %0d frames, %0d header words, %0d descriptors", case_dir, frame_count, hdr_total, dsc_total);
+      $display("PASS %s: %0d frames, %0d header words, %0d descriptors, %0d ring releases, %0d cycles waiting for a free position",
+               case_dir, frame_count, hdr_total, dsc_total, releases, ring_waits);
     else
       $display("FAIL %s: %0d errors", case_dir, errors);
     $finish;

@@ -16,10 +16,11 @@ module tb_precinct_engine;
   logic        fetch_ready;
   logic [14:0] fetch_cb_first;
   logic [5:0]  fetch_count;
-  logic        fetch_half;
+  logic [1:0]  fetch_context;
   logic        setup_valid;
   logic        setup_ready;
-  logic        setup_half;
+  logic [1:0]  setup_context;
+  logic [6:0]  setup_position;
   logic [5:0]  setup_index;
   logic [3:0]  setup_incl;
   logic [4:0]  setup_zbp;
@@ -30,6 +31,8 @@ module tb_precinct_engine;
   logic        st_wr_en;
   logic [7:0]  st_wr_addr;
   logic [31:0] st_wr_data;
+  logic        ring_release;
+  logic [5:0]  ring_release_count;
   logic        cbl_valid;
   logic [2:0]  cbl_layer;
   logic [5:0]  cbl_index;
@@ -66,10 +69,11 @@ module tb_precinct_engine;
     .fetch_ready        (fetch_ready),
     .fetch_cb_first     (fetch_cb_first),
     .fetch_count        (fetch_count),
-    .fetch_half         (fetch_half),
+    .fetch_context      (fetch_context),
     .setup_valid        (setup_valid),
     .setup_ready        (setup_ready),
-    .setup_half         (setup_half),
+    .setup_context      (setup_context),
+    .setup_position     (setup_position),
     .setup_index        (setup_index),
     .setup_incl         (setup_incl),
     .setup_zbp          (setup_zbp),
@@ -80,6 +84,8 @@ module tb_precinct_engine;
     .st_wr_en           (st_wr_en),
     .st_wr_addr         (st_wr_addr),
     .st_wr_data         (st_wr_data),
+    .ring_release       (ring_release),
+    .ring_release_count (ring_release_count),
     .cbl_valid          (cbl_valid),
     .cbl_layer          (cbl_layer),
     .cbl_index          (cbl_index),
@@ -212,6 +218,9 @@ module tb_precinct_engine;
   endfunction
 
   // CHECK STATE
+  localparam int RING     = 96;
+  localparam int CONTEXTS = 3;
+
   int          errors;
   int          frame_number;
   precinct_t   expected_fetch [$];
@@ -220,17 +229,32 @@ module tb_precinct_engine;
   int          cbls;
   int          cbls_checked;
   int          credits_out;
-  bit          fetch_half_expected;
+  int          context_expected;   // carried from frame to frame, as in the engine
 
   typedef struct {
     int cb_first;
     int count;
-    bit half;
+    int context_id;
   } fetch_t;
 
   fetch_t fetch_queue [$];
 
   // READBACK STAND-IN
+  // Set-up words take ring positions in fetch order and wait while none is free, as the
+  // readback's slot reads do. The engine's ring_release gives positions back.
+  typedef struct {
+    int position;
+    int incl;
+    int zbp;
+  } setup_write_t;
+
+  int           ring_free;
+  int           ring_next;
+  int           ring_waits;
+  int           release_counts [$];  // code-blocks of each fetched precinct, in fetch order
+  int           releases;
+  setup_write_t setup_writes [$];
+
   always @(negedge clk) begin
     fetch_ready = rst_n && (fetch_queue.size() < 2) && ($urandom_range(99) < 70);
     if (fetch_valid && fetch_ready) begin
@@ -238,14 +262,15 @@ module tb_precinct_engine;
         $display("ERROR extra fetch of %0d", fetch_cb_first);
         errors++;
       end else if ((int'(fetch_cb_first) != expected_fetch[fetches].cb_first) ||
-                   (int'(fetch_count) != expected_fetch[fetches].count) || (fetch_half != fetch_half_expected)) begin
-        $display("ERROR fetch %0d: first %0d count %0d half %0d, expected %0d %0d %0d", fetches, fetch_cb_first,
-                 fetch_count, fetch_half, expected_fetch[fetches].cb_first, expected_fetch[fetches].count,
-                 fetch_half_expected);
+                   (int'(fetch_count) != expected_fetch[fetches].count) || (int'(fetch_context) != context_expected)) begin
+        $display("ERROR fetch %0d: first %0d count %0d context %0d, expected %0d %0d %0d", fetches, fetch_cb_first,
+                 fetch_count, fetch_context, expected_fetch[fetches].cb_first, expected_fetch[fetches].count,
+                 context_expected);
         errors++;
       end
-      fetch_queue.push_back('{int'(fetch_cb_first), int'(fetch_count), fetch_half});
-      fetch_half_expected = !fetch_half_expected;
+      fetch_queue.push_back('{int'(fetch_cb_first), int'(fetch_count), int'(fetch_context)});
+      release_counts.push_back(int'(fetch_count));
+      context_expected = (context_expected + 1) % CONTEXTS;
       fetches++;
     end
   end
@@ -259,16 +284,24 @@ module tb_precinct_engine;
         request = fetch_queue.pop_front();
         repeat ($urandom_range(8, 3)) @(negedge clk);
         for (int i = 0; i < request.count; i++) begin
-          setup_valid = 1'b1;
-          setup_half  = request.half;
-          setup_index = 6'(i);
-          setup_incl  = 4'(incl_of(request.cb_first + i));
-          setup_zbp   = 5'(zbp_of(request.cb_first + i));
+          while (ring_free == 0) begin
+            ring_waits++;
+            @(negedge clk);
+          end
+          setup_valid    = 1'b1;
+          setup_context  = 2'(request.context_id);
+          setup_position = 7'(ring_next);
+          setup_index    = 6'(i);
+          setup_incl     = 4'(incl_of(request.cb_first + i));
+          setup_zbp      = 5'(zbp_of(request.cb_first + i));
           #1;
           while (!setup_ready) begin
             @(negedge clk);
             #1;
           end
+          setup_writes.push_back('{ring_next, incl_of(request.cb_first + i), zbp_of(request.cb_first + i)});
+          ring_next = (ring_next + 1) % RING;
+          ring_free--;
           @(negedge clk);
           setup_valid = 1'b0;
           repeat ($urandom_range(3)) @(negedge clk);
@@ -277,16 +310,28 @@ module tb_precinct_engine;
     end
   end
 
-  // set-up writes to the state memory
+  // Each release answers one write-back of a precinct's last code-block-layer and frees
+  // exactly that precinct's positions.
+  int wb_ends_unanswered;
+
   always @(negedge clk)
-    if (st_wr_en && !wb_valid) begin
-      int half;
-      int index;
-      int cb;
-      half  = (st_wr_addr >= 8'd48) ? 1 : 0;
-      index = int'(st_wr_addr) - 48 * half;
-      if (st_wr_data[17:0] != 18'd0 || st_wr_data[21:18] != 4'd3 || st_wr_data[31] != 1'b0) begin
-        $display("ERROR set-up word %h", st_wr_data);
+    if (ring_release) begin
+      if (wb_ends_unanswered == 0 || release_counts.size() == 0) begin
+        $display("ERROR ring_release of %0d positions without a precinct's last write-back", ring_release_count);
+        errors++;
+      end else begin
+        int count;
+        count = release_counts.pop_front();
+        if (int'(ring_release_count) != count) begin
+          $display("ERROR ring_release of %0d positions, expected %0d", ring_release_count, count);
+          errors++;
+        end
+        wb_ends_unanswered--;
+      end
+      ring_free += int'(ring_release_count);
+      releases++;
+      if (ring_free > RING) begin
+        $display("ERROR %0d ring positions free", ring_free);
         errors++;
       end
     end
@@ -310,6 +355,8 @@ module tb_precinct_engine;
       wb_addr         = 8'(wb_address.pop_front());
       wb_data         = 32'hDEAD_0000;
       wb_precinct_end = wb_end.pop_front();
+      if (wb_precinct_end)
+        wb_ends_unanswered++;
     end
     credit_return = 1'b0;
     if (credit_due.size() != 0 && credit_due[0] <= now) begin
@@ -318,9 +365,37 @@ module tb_precinct_engine;
     end
   end
 
+  // STATE WRITE PORT CHECK
+  // Sampled a little after the falling edge, once the coder stand-in has set wb_valid for
+  // the coming rising edge and the write port has settled.
+  always @(negedge clk) begin
+    #1;
+    if (st_wr_en && !wb_valid) begin
+      setup_write_t expected;
+      if (setup_writes.size() == 0) begin
+        $display("ERROR set-up write to %0d without a set-up word", st_wr_addr);
+        errors++;
+      end else begin
+        expected = setup_writes.pop_front();
+        if (int'(st_wr_addr) != expected.position || st_wr_data !== {1'b0, 4'(expected.incl), 5'(expected.zbp), 4'd3, 18'd0}) begin
+          $display("ERROR set-up write %h at %0d, expected %h at %0d", st_wr_data, st_wr_addr,
+                   {1'b0, 4'(expected.incl), 5'(expected.zbp), 4'd3, 18'd0}, expected.position);
+          errors++;
+        end
+      end
+    end
+    if (st_wr_en && st_rd_en && (st_wr_addr == st_rd_addr)) begin
+      $display("ERROR state memory read and write of %0d in one cycle", st_wr_addr);
+      errors++;
+    end
+  end
+
   // CODE-BLOCK-LAYER CHECK
+  // Precincts take ring positions one after another from rst_n on, across frames.
   precinct_t current;
-  int        current_half;
+  int        current_position;     // ring position of the precinct's first code-block
+  int        code_position;
+  int        wraps_inside;
   int        coded_count;
   int        layer;
   int        index;
@@ -348,13 +423,18 @@ module tb_precinct_engine;
       int mid_incl;
       int mid_zbp;
       int larger;
+      int position;
       frame_t f;
       f = frames[frame_number];
       if (index == 0 && layer == 0) begin
-        current      = coded[coded_count];
-        current_half = coded_count % 2;
+        current          = coded[coded_count];
+        current_position = code_position;
+        code_position    = (code_position + current.count) % RING;
+        if (current_position + current.count > RING)
+          wraps_inside++;
         coded_count++;
       end
+      position = (current_position + index) % RING;
       area = f.width[current.res] * f.height[current.res];
       band = index / area;
       y    = (index % area) / f.width[current.res];
@@ -377,7 +457,7 @@ module tb_precinct_engine;
       end
       larger = (f.width[current.res] > f.height[current.res]) ? f.width[current.res] : f.height[current.res];
       if ((int'(cbl_layer) != layer) || (int'(cbl_index) != index) ||
-          (int'(cbl_state_addr) != 48 * current_half + index) ||
+          (int'(cbl_state_addr) != position) ||
           (int'(cbl_band) != band) || (cbl_mid != {y >= 2, x >= 2}) ||
           (int'(cbl_depth) != ((larger == 1) ? 1 : (larger == 2) ? 2 : 3)) ||
           (int'(cbl_cb_first) != current.cb_first) ||
@@ -398,9 +478,10 @@ module tb_precinct_engine;
                  root_incl, root_zbp, mid_incl, mid_zbp);
         errors++;
       end
-      if (!rb_rd_en || (int'(rb_rd_addr) != 240 * current_half + 5 * index + layer / 2) ||
-          (st_rd_en == cbl_forward) || (!cbl_forward && (int'(st_rd_addr) != 48 * current_half + index))) begin
-        $display("ERROR memory reads of code-block-layer %0d", cbls);
+      if (!rb_rd_en || (int'(rb_rd_addr) != 5 * position + layer / 2) ||
+          (st_rd_en == cbl_forward) || (!cbl_forward && (int'(st_rd_addr) != position))) begin
+        $display("ERROR memory reads of code-block-layer %0d at ring position %0d: readback %0d, state %0d",
+                 cbls, position, rb_rd_addr, st_rd_addr);
         errors++;
       end
       pending_odd  = layer[0];
@@ -444,7 +525,14 @@ module tb_precinct_engine;
     layer               = 0;
     index               = 0;
     coded_count         = 0;
-    fetch_half_expected = 1'b0;
+    context_expected    = 0;
+    ring_free           = RING;
+    ring_next           = 0;
+    ring_waits          = 0;
+    releases            = 0;
+    wb_ends_unanswered  = 0;
+    code_position       = 0;
+    wraps_inside        = 0;
     pop_countdown       = 0;
     credit_return       = 1'b0;
     wb_valid            = 1'b0;
@@ -455,7 +543,9 @@ module tb_precinct_engine;
     frames.push_back(frame(1, 0, 1, 5, '{1}, '{1}));
     frames.push_back(frame(8, 1, 1, 3, '{1, 2}, '{1, 1}));
     frames.push_back(frame(4, 2, 3, 1, '{2, 4, 1, 3, 2, 1}, '{2, 4, 1, 1, 3, 4}));
-    // odd precinct counts, so a frame starts on the half that the last one released
+    // precincts of 48 code-blocks, so set-up words wait for ring positions
+    frames.push_back(frame(2, 0, 1, 4, '{1, 4}, '{1, 4}));
+    // precinct counts that are not multiples of three, so frames start on every context
     frames.push_back(frame(3, 0, 1, 1, '{2}, '{1}));
     frames.push_back(frame(2, 1, 3, 1, '{1}, '{1}));
     frames.push_back(frame(1, 0, 1, 1, '{1}, '{1}));
@@ -468,7 +558,6 @@ module tb_precinct_engine;
       coded       = expected_fetch;
       fetches     = 0;
       coded_count = 0;
-      fetch_half_expected = 1'b0;
       total = 0;
       foreach (coded[i])
         total += coded[i].count * frames[frame_number].layers;
@@ -491,10 +580,22 @@ module tb_precinct_engine;
                  fetches, expected_fetch.size());
         errors++;
       end
+      if (ring_free != RING || release_counts.size() != 0 || wb_ends_unanswered != 0) begin
+        $display("ERROR frame %0d ends with %0d ring positions free and %0d precincts unreleased", frame_number,
+                 ring_free, release_counts.size());
+        errors++;
+      end
       @(negedge clk);
     end
+
+    // ring coverage
+    if (ring_waits == 0 || wraps_inside == 0) begin
+      $display("ERROR ring never full (%0d waits) or never wrapped inside a precinct (%0d)", ring_waits, wraps_inside);
+      errors++;
+    end
     if (errors == 0)
-      $display("PASS precinct_engine: %0d frames, %0d code-block-layers checked", frames.size(), cbls_checked);
+      $display("PASS precinct_engine: %0d frames, %0d code-block-layers checked, %0d releases, %0d wraps inside a precinct, %0d cycles waiting for a free position",
+               frames.size(), cbls_checked, releases, wraps_inside, ring_waits);
     else
       $display("FAIL precinct_engine: %0d errors", errors);
     $finish;

@@ -14,7 +14,9 @@ module tb_reset;
   logic        fetch_valid;
   logic [14:0] fetch_cb_first;
   logic [5:0]  fetch_count;
-  logic        fetch_half;
+  logic [1:0]  fetch_context;
+  logic        ring_release;
+  logic [5:0]  ring_release_count;
   logic        setup_ready;
   logic        rb_rd_en;
   logic [8:0]  rb_rd_addr;
@@ -50,12 +52,14 @@ module tb_reset;
     .fetch_ready     (1'b1),
     .fetch_cb_first  (fetch_cb_first),
     .fetch_count     (fetch_count),
-    .fetch_half      (fetch_half),
+    .fetch_context   (fetch_context),
     .fetch_done      (1'b0),
-    .fetch_done_half (1'b0),
+    .ring_release    (ring_release),
+    .ring_release_count (ring_release_count),
     .setup_valid     (1'b0),
     .setup_ready     (setup_ready),
-    .setup_half      (1'bx),
+    .setup_context   (2'bx),
+    .setup_position  (7'bx),
     .setup_index     (6'bx),
     .setup_incl      (4'bx),
     .setup_zbp       (5'bx),
@@ -104,6 +108,9 @@ module tb_reset;
       cycle++;
       check({15'd0, fq_pop}, "fq_pop");
       check({15'd0, fetch_valid}, "fetch_valid");
+      check({14'd0, fetch_context}, "fetch_context");
+      check({15'd0, ring_release}, "ring_release");
+      check({10'd0, ring_release_count}, "ring_release_count");
       check({15'd0, setup_ready}, "setup_ready");
       check({15'd0, rb_rd_en}, "rb_rd_en");
       check({15'd0, st_wr_en}, "st_wr_en");
@@ -126,7 +133,7 @@ module tb_reset;
     #1 rst_n = 1'b1;
     repeat (CHECK_CYCLES) @(posedge clk);
     if (failures == 0)
-      $display("PASS reset: 16 control outputs known for %0d cycles after rst_n", CHECK_CYCLES);
+      $display("PASS reset: 19 control outputs known for %0d cycles after rst_n", CHECK_CYCLES);
     else
       $display("FAIL reset: %0d unknown samples", failures);
     $finish;
