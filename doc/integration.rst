@@ -24,26 +24,47 @@ Status of the figures
 ---------------------
 
 The block is not signed off, and no signed-off run exists yet. The latest
-routed ``cinema`` layout is flow 087fa80 with the final stage of d41c04d
-(RTL 087fcff); its ``signoff run`` (d41c04d) ends ``SIGNOFF OPEN`` with 26
-checks passed and electrical, antenna and rtl open (signoff/pending; README,
-section Targets and results). Its setup (+0.084 ns at ss), hold (+0.047 ns
-at ff), power (90.97 mW on the workload at tt), IR drop (0.058%) and routed
-clock figures (insertion 3.407 ns at ss and 1.232 ns at ff, from
-``flow/clock_report.tcl`` on that run's extraction) are the ones to use.
+routed ``cinema`` layout is the global route of bf6f10a with the ECO rounds
+of 084db57, taken to GDS. Its ``signoff run`` ends ``SIGNOFF OPEN`` with 27
+checks passed, and electrical and rtl open (signoff/pending, and the README,
+section Targets and results). Our own clock report on it misses the
+insertion, skew and port register limits at ss (see Clocks). New layouts of
+both revisions, with the clock root trunk of 2dc55b3, are being made. The
+figures below come from the sign-off run of the 084db57 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 084db57 layout
+     - limit
+   * - setup, ``func``, ss
+     - +0.082 ns
+     - no negative slack
+   * - hold, worst corner (ff)
+     - +0.051 ns
+     - no negative slack
+   * - power on the workload, tt
+     - 91.15 mW
+     -
+   * - static IR drop
+     - 0.064% (``VSS``), 0.037% (``VDD``)
+     - 2% per rail
+   * - clock-pin slew, tt
+     - 131.5 ps
+     - 150 ps
+
 The hand-off views below (timing models, abstract, pin table) were not
 rebuilt from that layout; they come from earlier layouts and must be taken
 again from the signed-off database. The runs behind the older figures are:
 
 - The first sign-off run of the superseded closure layout, ``make
-  signoff-run`` at commit 1affec4 on flow 64c6ed7's database, and
-  ``flow/clock_report.tcl`` on that run's extraction (runs/closure.rst,
+  signoff-run`` at commit 1affec4 on flow 64c6ed7's database (runs/closure.rst,
   section ECO round, GDS and the first sign-off of the closure layout). Its
   netlist failed the scan shift simulation (62 clock gates closed in shift
   mode, doc/design_review.rst, finding K1).
 - The global routes of flow 64c6ed7 and of the closure run, flow 2570757
-  (runs/closure.rst), both on RTL 087fcff, for the clock tree before
-  detailed routing and for scan stitching.
+  (runs/closure.rst), both on RTL 087fcff, for scan stitching.
 - Synthesis of RTL 087fcff, the frozen RTL (doc/spec.rst, section RTL
   freeze), for cell counts, and of the ``archive`` RTL of d5e6b5d.
 - The global route of ``archive`` at RTL 33fc71a, flow 2152670
@@ -66,9 +87,11 @@ global route; that layout has not been routed to the end (its detailed
 route had 187 violations left when it was stopped, runs/closure.rst,
 section Routes of 442764f to 49158d1). Since bf6f10a and 5d80cc5 both
 revisions' global routes offer fewer met3 tracks over the packet header
-coder's logic; ``cinema``'s detailed route and its antenna stage then
-ended clean, its ECO rounds had begun when the session ended, and ``archive``'s route
-was in its first part (runs/closure.rst, section Routes of f86d82e). No ``archive`` layout is
+coder's logic, and ``cinema``'s latest layout is built on that route.
+``archive``'s detailed route and antenna stage on it ended without
+violations, and its ECO rounds were stopped when the clock tree changed
+(2dc55b3), so it has no GDS (Closure of cinema, section The bf6f10a layout
+to GDS and sign-off). No ``archive`` layout is
 signed off and no ``archive`` view exists yet. Clock nets of both revisions
 run largely on met1 and met2 (doc/design_review.rst, finding K9): the clock
 figures of the next layouts can differ from those given here. The floorplan (outline, pins and macro placement) is frozen for
@@ -117,60 +140,35 @@ PHY sit beside its pin. The pin positions are those of the first run's pin
 table. They depend only on the outline and the pin order, both frozen.
 
 The block has its own tree from each clock pin. Every ``clk`` register is
-five cells from the pin (root, feeder, section, tap and a clock gate clone).
-The root runs west along the south street and the feeders climb the gaps of
-the south memory row. No clock wire crosses a memory. The port budgets count
-from the mean clock arrival at the block's registers, and the chip must
-balance the clock of each neighbour to that mean arrival. The limits are
-3.5 ns insertion from the pin at the slow corner, 0.6 ns skew, and every
-port register within 0.25 ns of the mean arrival at every corner.
+five cells from the pin (root, feeder, section, tap and a clock gate clone),
+and on the 084db57 layout the ECO has put three repeaters between the root
+and each of the two groups of feeders. The root runs west along the south
+street and the feeders climb the gaps of the south memory row. No clock wire
+crosses a memory. The port budgets count from the mean clock arrival at the
+block's registers, and the chip must balance the clock of each neighbour to
+that mean arrival. The limits are 3.5 ns insertion from the pin at the slow
+corner, 0.6 ns skew, and every port register within 0.25 ns of the mean
+arrival at every corner.
 
-======  =========  ========  ======  =========  =========  ============
-run     insertion  mean      skew    port       ring_clk   ring_clk
-                   arrival           registers  insertion  mean arrival
-======  =========  ========  ======  =========  =========  ============
-limit   3.5                  0.6     0.25       3.5
-F, ss   3.407      3.086     0.532   0.171      2.061      1.970
-F, ff   1.232      1.123     0.195   0.056      0.758      0.719
-E, ss   3.260      2.94      0.359   0.124      2.019      1.83
-E, tt              1.64                                    1.02
-E, ff   1.191      1.07      0.150   0.054      0.745      0.67
-D, ss   3.264      2.982     0.483   0.257      2.018
-D, tt   1.875      1.747     0.248   0.104      1.160
-B, ss   3.453      3.110     0.585   0.276      2.003
-A, ss   3.207
-C, ss   7.133                2.626   1.024      2.824
-C, ff   2.544                0.921   0.362
-======  =========  ========  ======  =========  =========  ============
+=======  ======  =========  ======  =========
+run      corner  insertion  skew    port
+                                    registers
+=======  ======  =========  ======  =========
+limit            3.5        0.6     0.25
+084db57  ss      4.048      0.760   0.290
+084db57  ff      1.493      0.282   0.112
+=======  ======  =========  ======  =========
 
-Figures are in ns, and the first four columns are for ``clk``. Row F is the
-routed tree of the latest ``cinema`` layout (flow 087fa80, final stage of
-d41c04d), measured by ``flow/clock_report.tcl`` in ``func`` on the
-extraction of its sign-off run (``make signoff-own`` at d41c04d); its mean
-arrivals are the port registers' mean arrival of that report, and that run
-gives a clock-pin slew of 132.7 ps at tt. Row E is the
-routed tree of the superseded closure layout, measured by ``flow/clock_report.tcl`` in
-``func`` on the extraction of its first sign-off run (``make signoff-run``
-at 1affec4). Its mean arrivals are that run's own ``clock_arrival`` figures,
-the mean port-register arrival from which the port budgets count, and they
-are the same in ``shift``. That run also gives a clock-pin slew of 136 ps
-at tt (limit 150 ps). The routed ``clk`` tree meets every clock limit at
-ss and ff, and ``ring_clk`` its insertion limit.
-No clock report of the routed tree at tt or in ``shift`` is on record yet.
-The clock report steps of ``make signoff`` measure it at ss and ff in
-both modes.
-
-The older rows are the tree before detailed routing and the first run's
-tree. Row D is the same tree on the global route of flow 64c6ed7, where the
-port registers missed by 7 ps (``beat_data[5]_reg``) and the clock-pin slew
-at tt was 0.143 ns. Rows A and B are the tree of flow 2570757, at placement
-as the tree stage gives its latest branch and on its global route, where
-the port registers missed their limit (``axi_awvalid_reg``). Row C is the
-first run's routed tree on its sign-off SPEF (runs/final-run.rst), a tree
-that has since been replaced. The mean arrival in rows B and D is the clock
-report's mean over every register. Rows B to D are measured by
-``flow/clock_report.tcl`` in ``func``, and an empty cell is a figure not on
-record.
+Figures are in ns, for ``clk``. They are the routed tree of the 084db57
+layout, measured by ``flow/clock_report.tcl`` on the extraction of its
+sign-off run (``make signoff-own``). At ss the tree misses its insertion,
+skew and port register limits in both modes, and at ff it meets them. The
+misses come from the root repeaters, because the east group of feeders
+(three repeaters over 690 um) is reached earlier than the west (three over
+1,440 um). The sign-off run's own port skew check passes (0.304 ns against
+its 0.5 ns). The mean arrival and the ``ring_clk`` figures of this layout
+are not on record. The clock report steps of ``make signoff`` measure the
+tree at ss and ff in both modes.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -185,8 +183,8 @@ thread in 12 minutes, and is written by ``scripts/model_table.py``. Setup
 and hold are the largest value over the interface's pins. Clock-to-output
 is the range over its pins at the 20 fF port load, interpolated in the load
 table. That layout is superseded (runs/closure.rst, section Scan shift on
-the closure layout), but its tree is the one described here, and the views
-must be taken again from the signed-off database.
+the closure layout), and its tree has no root repeaters. The views must be
+taken again from the signed-off database.
 
 .. Generated by scripts/model_table.py from foyer_t2_ss_100C_1v60.lib, foyer_t2_tt_025C_1v80.lib, foyer_t2_ff_n40C_1v95.lib
 
@@ -220,8 +218,8 @@ cycles of the running clock of the domain.
   Clears every ``clk`` register, the frame in progress and the frame queue.
   After release the four histogram memories are written to zero (256
   cycles) and the ``clk`` side asks the ring side for a copy of the last
-  committed configuration. The ingest ports open about 300 cycles after
-  release, and the next frame is frame 0.
+  committed configuration. The ingest ports open at the 260th ``clk`` cycle
+  after release, and the next frame is frame 0.
 
 ``ring_rst_n``, at least 4 ``ring_clk`` cycles
   Sets the shadow registers to their reset values and stops the ring node.
@@ -247,8 +245,8 @@ both resets therefore needs that commit before the first frame.
 
 Further rules for the chip:
 
-- ``ring_clk`` must run for the ingest ports to open after ``rst_n``,
-  because the copy is a handshake on both clocks.
+- ``ring_clk`` may stop while frames run. It must run for a ``COMMIT`` and
+  for the copy after ``rst_n``.
 - A ring master sends its first word no earlier than the third rising
   ``ring_clk`` edge after ``ring_rst_n`` is released. Earlier words are lost.
 - No port accepts a transfer while the logic behind it is in reset or
@@ -332,11 +330,12 @@ static drop on ``VSS``                  1.03 mV (0.058%)
 static drop on ``VDD``                  0.66 mV (0.037%)
 ======================================  ==================
 
-All come from the sign-off run of the latest ``cinema`` layout (``make
-signoff-run`` at d41c04d, runs/closure.rst), with each rail fed over its 53
-met5 straps. The limit is 2% per rail. The workload is the bench run
-``+test=workload`` (two frames of 1,800 code-blocks, eight layers) at the
-12 ns period. The memory figures rest on the typical-only SRAM Liberty view
+All come from the sign-off run of the 087fa80 layout (``make signoff-run``
+at d41c04d, runs/closure.rst), the latest with this breakdown on record, with
+each rail fed over its 53 met5 straps. The totals of the 084db57 layout are
+under Status of the figures. The limit is 2% per rail. The workload is the
+bench run ``+test=workload`` (two frames of 1,800 code-blocks, eight layers)
+at the 12 ns period. The memory figures rest on the typical-only SRAM Liberty view
 and are estimates. The drop is taken with the met5 straps as ideal feeds, so
 the chip grid's own drop to the straps adds to it, and the IR limit is
 shared out between the levels.

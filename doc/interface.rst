@@ -79,6 +79,9 @@ Clocks and resets
      - 40 ns (25 MHz), asynchronous to ``clk``
      - ring node and shadow registers
 
+``ring_clk`` may stop while frames run. It must run for a ``COMMIT`` and for
+the copy after ``rst_n``.
+
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain. Both
 are active low, asserted asynchronously and released through a two-flop
 synchronizer in their own domain. In scan test (``test_mode`` high) the
@@ -99,8 +102,10 @@ synchronizers are bypassed.
        written to zero (256 cycles) and the ``clk`` side asks the ring side
        for a copy of the holding register, which holds the last committed
        set. Shadow writes not yet committed stay out of the copy. The ingest
-       ports stay closed until both are done, about 300 cycles after
-       release. The next frame is frame 0 of a new sequence.
+       ports stay closed until both are done, and open at the 260th ``clk``
+       cycle after release. The clearing sets that figure, because with
+       ``ring_clk`` at its rated 25 MHz the copy is done within 60 cycles.
+       The next frame is frame 0 of a new sequence.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Sets the shadow registers to their reset values and stops the ring
@@ -116,6 +121,9 @@ synchronizers are bypassed.
        starts no frame. A ``COMMIT`` with bit 0 set then runs a handshake
        that carries the flag, and the ports open as after any copy, once the
        histogram memories are clear. ``STATUS`` bit 4 is clear until then.
+       This also holds when both resets are low together while a
+       ``COMMIT``'s handshake runs. That handshake is dropped, and the ports
+       stay closed until the next ``COMMIT``.
 
 The minimum lengths cover the two-flop synchronizer of each domain and the
 asynchronous assertion of every register. No port accepts a transfer while
@@ -165,7 +173,8 @@ Rules for the sender:
 - Every code-block of the frame is sent exactly once, on one port. A
   code-block with coding passes is sent as its pass records in pass order,
   the last one of kind 1. A code-block without passes is sent as one record
-  of kind 2. The records of one code-block are not interleaved with those of
+  of kind 2, which carries its code-block index (its other fields are
+  ignored). The records of one code-block are not interleaved with those of
   another on the same port.
 - Cumulative length and distortion do not decrease from pass to pass. All
   records of a code-block carry the same zero bit-plane count.
@@ -177,9 +186,17 @@ Rules for the sender:
 
 A port's ``ready`` falls after its frame-end record and rises again only when
 all four ports have delivered their frame-end records, every histogram update
-of the frame has been written, and the packing of the frame before last has
-finished. So each frame's histogram holds only its own points, and ingest runs
-at most one frame ahead of packing.
+of the frame has been written, and the frame before last has been packed. A
+frame is packed when its last header word or descriptor has been taken, and
+its frame queue entry is then free. So each frame's histogram holds only its
+own points, and ingest runs at most one frame ahead of packing.
+
+A port's sustained rate is set by its hull builder, which takes a pass record
+every 7 cycles and needs 6 more for every point that the record pops (steps 3
+and 4 of Hull and slope). A dropped record takes 6 cycles. The last record of
+a code-block adds 17 cycles to write the slot (33 when ``HULL_POINTS`` is
+above 16), and a record of kind 2 takes 18 (34). The port is slower while the
+spill writer or the histogram banks hold its hull builder back.
 
 Hull and slope
 --------------
@@ -264,13 +281,16 @@ Frames count from 0 after ``rst_n``.
 
    * - ``HULL_POINTS``
      - slot
-     - burst
+     - write burst
+     - read burst
    * - 12 to 16
      - 64 bytes at base + 64 * code-block
+     - 8 beats
      - 8 beats
    * - 17 to 20
      - 128 bytes at base + 128 * code-block
      - 16 beats
+     - ``(HULL_POINTS + 1) / 2`` beats (9 or 10), which hold every point
 
 Each point is one 32-bit word: slope in bits 31:23, passes in 22:17, zero
 bit-planes in 16:12 and cumulative length in 11:0. Beat ``k`` carries point
@@ -278,7 +298,8 @@ bit-planes in 16:12 and cumulative length in 11:0. Beat ``k`` carries point
 always written, with zero words after the last point, so an empty code-block
 writes a slot of zeros. On readback a word with zero passes is not a point.
 Bases are aligned to 4 KB and slots to their size, so no burst crosses a
-4 KB boundary.
+4 KB boundary. Each spill area runs from its base for the slot size times the
+frame's code-blocks. The two spill areas and the PLT tables must not overlap.
 
 Budgets and thresholds
 ----------------------
@@ -463,7 +484,9 @@ AXI4 master
        32-byte block (see PLT table)
    * - readback
      - ``arid = 0``
-     - one INCR burst per code-block slot, ``arsize = 3``, ``arlen`` 7 or 15
+     - one INCR burst per code-block slot, each slot once per frame, in
+       progression order, ``arsize = 3``, ``arlen`` 7 (8 or 9 for 128-byte
+       slots, see Spill slots)
 
 - Write data follows the address order of the bursts, and may reach the
   pins before its address. ``axi_bready`` and ``axi_rready`` are high
@@ -476,8 +499,14 @@ AXI4 master
   ``f`` has its response. Spill writes of frame ``f+1`` and readback of frame
   ``f`` use different areas and run together.
 - In ``archive``, when spill and PLT bursts both wait they alternate at
-  burst boundaries. The write data of a burst is never split by another
-  burst's beats.
+  burst boundaries, so at most two spill bursts have their address accepted
+  at the pins while a PLT burst waits. A PLT data burst waits from the fifth
+  cycle after the ``hdr`` or ``dsc`` transfer that ends the packet holding
+  its last Iplt byte (the sixth for the table's last data burst), when every
+  earlier burst of the table completed its write data at the pins at least
+  8 cycles before that transfer. The count beat waits from the cycle in which
+  the address of the table's last data burst is first offered at the pins.
+  The write data of a burst is never split by another burst's beats.
 
 PLT table
 ~~~~~~~~~
@@ -519,10 +548,11 @@ its beat, as AXI4 places bytes on a little-endian bus. The writes are:
 - Data bursts of 1 to 4 beats that end at the next 32-byte boundary or at
   the table's last beat, so no burst crosses 4 KB. A burst is issued once
   all of its bytes are known, and the bursts go in address order.
-- Then the count beat, a burst of one beat at ``B``. It is issued after the
-  frame's last descriptor (or last header word, when the last packet has no
-  descriptor) has been taken, after every data burst of the table, and
-  before any burst of the next frame's table.
+- Then the count beat, a burst of one beat at ``B``. Its address and its
+  data both reach the pins only after the frame's last descriptor (or last
+  header word, when the last packet has no descriptor) has been taken. It
+  follows every data burst of the table and comes before any burst of the
+  next frame's table.
 
 Write responses of one ID return in order, so the response to the count
 beat means that the whole table is in memory. A reader can set the count
@@ -561,10 +591,12 @@ command word.
      - register address
 
 For a pair addressed to this node without the response bit, a write updates
-the register and a read replaces the data word with the register's value. The
-pair leaves with the response bit set. Every other pair passes unchanged.
+the register and its data word leaves unchanged, and a read replaces the data
+word with the register's value. The pair leaves with the response bit set.
+Every other pair passes unchanged.
 Writes to read-only or unmapped addresses are ignored, and reads of unmapped
-addresses return 0.
+addresses return 0. Bits that a register does not define read as zero.
+``PLT_BASE`` bits 2:0 read as written.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +616,7 @@ addresses return 0.
    * - 0x10
      - ``SPILL_BASE0`` low
      - 0x0000
-     - base bits 15:12 in bits 15:12; bits 11:0 read as zero
+     - base bits 15:12 in bits 15:12
    * - 0x11
      - ``SPILL_BASE0`` high
      - 0x0000
@@ -632,10 +664,12 @@ addresses return 0.
    * - 0x1F
      - ``STATUS``
      - 0x0000
-     - read only: bit 0 handshake busy, bit 1 AXI write error, bit 2 AXI read
-       error, bit 3 a copy received by the ``clk`` side since ``rst_n``, bit 4
-       committed configuration held by the ``clk`` side, bits 15:8 frames
-       packed since ``rst_n`` (modulo 256)
+     - Read only. Bit 0 is set while a handshake is busy or a ``COMMIT`` is
+       held. Bits 1 and 2 are the AXI write and read errors. Bit 3 shows a
+       copy received by the ``clk`` side since ``rst_n``, with or without the
+       committed flag, and bit 4 a committed configuration held by the
+       ``clk`` side. Bits 15:8 count the frames packed since ``rst_n``
+       (modulo 256).
    * - 0x20
      - ``ID``
      - 0xF072
@@ -648,7 +682,10 @@ in one cycle. The ``clk`` side returns its status with the acknowledge, and
 ``STATUS`` bits 1 to 4 and 15:8 are the values of the last completed
 handshake. After ``ring_rst_n`` they read zero until the next handshake, which
 a ``COMMIT`` with bit 0 clear starts. A ``COMMIT`` written while a handshake
-is busy is held and runs when the handshake ends. A ``COMMIT`` counts as taken
+is busy is held and runs when the handshake ends. A ``COMMIT`` written while
+one is held merges with it. The held handshake copies the shadow registers
+as they are when it runs, with the committed flag, if either had bit 0 set,
+and otherwise refreshes ``STATUS`` only. A ``COMMIT`` counts as taken
 at the ``ring_clk`` edge that samples its data word from ``ring_in_data`` (a
 held one at the first edge after the busy handshake ends), so a ``ring_rst_n``
 asserted after that edge lets its handshake complete with the set copied
@@ -702,8 +739,9 @@ Order of meeting requests
      - the burst is cut; the DRAM controller's port is reset with ``rst_n``
    * - ``ring_rst_n`` during a handshake
      - the handshake completes with the holding register's contents
-   * - ``rst_n`` during a handshake
-     - the ``clk`` side finishes or repeats the copy after release
+   * - ``rst_n`` alone during a handshake
+     - the ``clk`` side finishes or repeats the copy after release, with the
+       holding register's contents and flag
    * - ``rst_n`` while shadow registers hold writes not yet committed
      - the copy is the last committed set, and the writes reach ``clk`` only
        with a ``COMMIT``
