@@ -76,14 +76,14 @@ MACROS_COMMAND  = openroad -python -exit -no_splash scripts/check_macros.py $(CI
 
 # CLOCK REPORT
 # One session for each mode and corner, on the SPEF that the sign-off run extracted for that
-# corner. A SPEF older than the database belongs to another layout and is not read, and the
-# report then gives placement estimates, which the result line says.
+# corner. A SPEF that is missing or older than the database belongs to no run of this layout,
+# so the step fails without a report.
 SPEF_slow := $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
 SPEF_fast := $(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef
 
 clock_command = spef=$(SPEF_$(2)); \
   if [ -f $$spef ] && [ $$spef -nt $(FINAL_DB) ]; then export SPEF=$$spef; echo "parasitics: $$spef"; \
-  else unset SPEF; echo "parasitics: placement estimate, no SPEF of this layout"; fi; \
+  else echo "parasitics: no SPEF of this layout ($$spef missing or older than $(FINAL_DB))"; exit 1; fi; \
   INPUT_DB=$(FINAL_DB) SDC=constraints/$(1).sdc CORNER=$(2) LIB_MACROS="$(LIB_MACROS)" THREADS=$(THREADS) \
   openroad -exit -no_splash -no_init flow/clock_report.tcl
 

@@ -269,8 +269,14 @@ foreach name $clocks {
 }
 
 # VERDICT
+# Limits are judged only on extracted parasitics. An estimate is printed for the flow's own
+# use and never passes.
 if {$failures > 0} {
   puts "CLOCK REPORT FAIL $failures"
+  exit 1
+}
+if {![info exists ::env(SPEF)]} {
+  puts "CLOCK REPORT ESTIMATE, not judged: $parasitics"
   exit 1
 }
 puts "CLOCK REPORT PASS"
