@@ -28,6 +28,7 @@ SEEDS = {
     "full_hulls": 0x5706,
     "ring_midframe": 0x5707,
 }
+RATE_FRAMES_SEED = 0x5708
 
 
 # CODE-BLOCK DATA
@@ -41,6 +42,7 @@ class Style:
     decay: tuple = (0.25, 0.55)
     start: tuple = None
     empty_share: float = 0.08
+    max_length: int = MAX_LENGTH
 
 
 @dataclass
@@ -96,7 +98,7 @@ def pass_data(rng, count, style):
             rate *= 2.0 ** rng.uniform(0.3, 2.0)
         else:
             rate *= 2.0 ** -rng.uniform(0.1, 0.9)
-        length = min(MAX_LENGTH, length + step)
+        length = min(style.max_length, length + step)
         distortion = min(MAX_DISTORTION, distortion + added)
         passes.append((length, distortion))
     return passes
@@ -291,6 +293,18 @@ def orders(rng):
         codeblocks = make_codeblocks(rng, model.Geometry(config).codeblocks, Style())
         plan = ("exact",) if number == 1 else ("spread", rng.uniform(0.3, 0.7))
         frames.append(Frame(config, codeblocks, plan))
+
+    # PACKING RATE FRAMES
+    # Their code-blocks come from a generator of their own, so that frames 0 to 2 do not
+    # depend on them.
+    rate_rng = random.Random(RATE_FRAMES_SEED)
+    style = Style(max_planes=11, min_passes=1, max_passes=30, max_length=1500,
+                  empty_share=0.05)
+    for order in (model.ORDER_PCRL, model.ORDER_CPRL):
+        config = geometry_config(8, order, 1, 4, 11, (4, 4, 4, 4), (4, 4, 4, 4),
+                                 spill_base0=0x00A00000, spill_base1=0x00B00000)
+        codeblocks = make_codeblocks(rate_rng, model.Geometry(config).codeblocks, style)
+        frames.append(Frame(config, codeblocks, ("spread", 0.6)))
     return frames, True
 
 

@@ -5,7 +5,9 @@ module axi_memory (
   input  logic        rst_n,
   input  logic        checking,              // judge the master only after the first reset
   input  int          ready_percent,         // AW, W and AR acceptance per cycle
-  input  int          latency_max,           // B and R latency, 0 to this many cycles
+  input  int          read_latency_min,      // R latency, min to max cycles
+  input  int          read_latency_max,
+  input  int          write_latency_max,     // B latency, 0 to this many cycles
   input  int          write_backlog,         // bursts kept waiting for their response, 0 for none
   input  logic        w_hold,                // axi_wready held low
   input  logic        aw_hold,               // axi_awready held low
@@ -128,8 +130,8 @@ module axi_memory (
     return percent >= 100 || int'($urandom % 100) < percent;
   endfunction
 
-  function automatic int latency();
-    return latency_max > 0 ? int'($urandom % (latency_max + 1)) : 0;
+  function automatic int latency(input int low, input int high);
+    return high > low ? low + int'($urandom % (high - low + 1)) : low;
   endfunction
 
   function automatic bit crosses_4k(input logic [31:0] addr, input logic [7:0] len, input logic [2:0] size);
@@ -198,7 +200,7 @@ module axi_memory (
       if (final_beat) begin
         b_id.push_back(aw_id[0]);
         b_resp.push_back(aw_resp[0]);
-        b_due.push_back(cycle + longint'(latency()));
+        b_due.push_back(cycle + longint'(latency(0, write_latency_max)));
         void'(aw_addr.pop_front());
         void'(aw_len.pop_front());
         void'(aw_size.pop_front());
@@ -234,7 +236,7 @@ module axi_memory (
     ar_size.push_back(axi_arsize);
     ar_id.push_back(axi_arid);
     ar_error_beat.push_back(error_beat);
-    ar_due.push_back(cycle + longint'(latency()));
+    ar_due.push_back(cycle + longint'(latency(read_latency_min, read_latency_max)));
   endfunction
 
   // READ DATA FOR THE HEAD BURST

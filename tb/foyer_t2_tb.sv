@@ -23,6 +23,10 @@ module foyer_t2_tb;
   localparam int PLT_SPILL_AHEAD = 2;          // spill bursts granted before a waiting PLT burst
   localparam int PLT_QUIET = 64;               // cycles after the previous PLT burst before one is judged
   localparam bit ARCHIVE = foyer_t2_pkg::PLT_MARKERS;
+  localparam int RATE_GOAL_THOUSANDTHS = 2025; // cycles per code-block-layer
+  localparam int RATE_READ_LATENCY_MIN = 1;    // first R beat 2 to 6 cycles after its AR
+  localparam int RATE_READ_LATENCY_MAX = 5;
+  localparam int RATE_WRITE_LATENCY_MAX = 2;   // B 1 to 3 cycles after the last W beat
   localparam realtime DRIVE_SKEW = 1.0;
 
   // RING REGISTERS
@@ -118,9 +122,16 @@ module foyer_t2_tb;
 
   foyer_t2 dut (.*);
 
+  // Only tests/packing_rate/run.sh sets this define, to build the bench at another
+  // HULL_POINTS. The sign-off bench check builds without it, at the design's default.
+`ifdef FOYER_T2_TB_HULL_POINTS
+  defparam dut.HULL_POINTS = `FOYER_T2_TB_HULL_POINTS;
+`endif
+
   // TEST SETTINGS
   string  test_name = "";
   string  case_name = "";
+  string  cases_folder = "tests/cases";
   int     seed = 1;
   int     passes = 1;
   int     ingest_gap_percent = 0;
@@ -129,6 +140,9 @@ module foyer_t2_tb;
   int     descriptor_stall_percent = 0;
   int     axi_ready_percent = 100;
   int     axi_latency_max = 1;
+  int     read_latency_min = 0;
+  int     read_latency_max = 1;
+  int     write_latency_max = 1;
   int     ring_gap_percent = 0;
   bit     ring_jitter = 1'b0;
   bit     own_bases = 1'b0;
@@ -144,6 +158,7 @@ module foyer_t2_tb;
   int     plt_held_min = 0;
   int     stall_every = 0;
   int     stall_cycles = 0;
+  int     rate_first_frame = -1;               // frames judged on their packing rate, -1 for none
   longint watchdog_cycles = 0;
 
   // CLOCK GENERATION
@@ -189,6 +204,7 @@ module foyer_t2_tb;
   int plt_total = 0;
   int plt_start [MAX_CASE_FRAMES];             // plt.hex line of each frame's byte count
   int slot_bytes = 64;
+  int read_beats = 8;                           // a 128-byte slot is read up to its last point
   int port_start [PORTS][MAX_CASE_FRAMES];
   int body_records [MAX_CASE_FRAMES];
   int codeblocks [MAX_CASE_FRAMES];
@@ -270,6 +286,9 @@ module foyer_t2_tb;
   longint pack_first_cycle = -1;
   longint pack_last_cycle = -1;
   int     out_words_in_frame = 0;
+  longint frame_pack_first [MAX_FRAMES];
+  longint frame_pack_last [MAX_FRAMES];
+  int     rate_frames_judged = 0;
 
   // output streams, previous edge
   logic        hdr_hold = 1'b0;
@@ -365,47 +384,49 @@ module foyer_t2_tb;
   logic        ring_idle;
 
   axi_memory u_memory (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .checking      (checking),
-    .ready_percent (axi_ready_percent),
-    .latency_max   (axi_latency_max),
-    .write_backlog (write_backlog),
-    .w_hold        (w_hold_drive),
-    .aw_hold       (aw_hold_drive),
-    .error_address (memory_error_address),
-    .error_kind    (memory_error_kind),
-    .axi_awid      (axi_awid),
-    .axi_awaddr    (axi_awaddr),
-    .axi_awlen     (axi_awlen),
-    .axi_awsize    (axi_awsize),
-    .axi_awburst   (axi_awburst),
-    .axi_awvalid   (axi_awvalid),
-    .axi_awready   (mem_awready),
-    .axi_wdata     (axi_wdata),
-    .axi_wstrb     (axi_wstrb),
-    .axi_wlast     (axi_wlast),
-    .axi_wvalid    (axi_wvalid),
-    .axi_wready    (mem_wready),
-    .axi_bid       (mem_bid),
-    .axi_bresp     (mem_bresp),
-    .axi_bvalid    (mem_bvalid),
-    .axi_bready    (axi_bready),
-    .axi_arid      (axi_arid),
-    .axi_araddr    (axi_araddr),
-    .axi_arlen     (axi_arlen),
-    .axi_arsize    (axi_arsize),
-    .axi_arburst   (axi_arburst),
-    .axi_arvalid   (axi_arvalid),
-    .axi_arready   (mem_arready),
-    .axi_rid       (mem_rid),
-    .axi_rdata     (mem_rdata),
-    .axi_rresp     (mem_rresp),
-    .axi_rlast     (mem_rlast),
-    .axi_rvalid    (mem_rvalid),
-    .axi_rready    (axi_rready),
-    .failures      (memory_failures),
-    .idle          (memory_idle)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .checking          (checking),
+    .ready_percent     (axi_ready_percent),
+    .read_latency_min  (read_latency_min),
+    .read_latency_max  (read_latency_max),
+    .write_latency_max (write_latency_max),
+    .write_backlog     (write_backlog),
+    .w_hold            (w_hold_drive),
+    .aw_hold           (aw_hold_drive),
+    .error_address     (memory_error_address),
+    .error_kind        (memory_error_kind),
+    .axi_awid          (axi_awid),
+    .axi_awaddr        (axi_awaddr),
+    .axi_awlen         (axi_awlen),
+    .axi_awsize        (axi_awsize),
+    .axi_awburst       (axi_awburst),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (mem_awready),
+    .axi_wdata         (axi_wdata),
+    .axi_wstrb         (axi_wstrb),
+    .axi_wlast         (axi_wlast),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (mem_wready),
+    .axi_bid           (mem_bid),
+    .axi_bresp         (mem_bresp),
+    .axi_bvalid        (mem_bvalid),
+    .axi_bready        (axi_bready),
+    .axi_arid          (axi_arid),
+    .axi_araddr        (axi_araddr),
+    .axi_arlen         (axi_arlen),
+    .axi_arsize        (axi_arsize),
+    .axi_arburst       (axi_arburst),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (mem_arready),
+    .axi_rid           (mem_rid),
+    .axi_rdata         (mem_rdata),
+    .axi_rresp         (mem_rresp),
+    .axi_rlast         (mem_rlast),
+    .axi_rvalid        (mem_rvalid),
+    .axi_rready        (axi_rready),
+    .failures          (memory_failures),
+    .idle              (memory_idle)
   );
 
   ring_master u_ring (
@@ -482,7 +503,7 @@ module foyer_t2_tb;
 
   // CASE LOADING
   function automatic string case_path(input string file);
-    return {"tests/cases/", case_name, "/", file};
+    return {cases_folder, "/", case_name, "/", file};
   endfunction
 
   function automatic void set_reset_values();
@@ -508,6 +529,14 @@ module foyer_t2_tb;
     hull_points = int'(counts[9]);
     plt_total = int'(counts[10]);
     slot_bytes = hull_points <= 16 ? 64 : 128;
+    read_beats = hull_points <= 16 ? 8 : (hull_points + 1) / 2;
+`ifdef FOYER_T2_TB_HULL_POINTS
+    if (hull_points != `FOYER_T2_TB_HULL_POINTS) begin
+      fail($sformatf("case %s was made for HULL_POINTS %0d, the bench is built for %0d", case_name, hull_points,
+                     `FOYER_T2_TB_HULL_POINTS));
+      finish_run();
+    end
+`endif
 
     if (case_frames < 1 || case_frames > MAX_CASE_FRAMES || header_total < 1 || header_total > MAX_HEADER_WORDS
         || descriptor_total > MAX_DESCRIPTORS || config_total > MAX_CONFIG || error_total > ERROR_SLOTS
@@ -755,6 +784,10 @@ module foyer_t2_tb;
     for (int l = 0; l < 8; l++) layer_bytes[l] = 0;
     pack_first_cycle = -1;
     pack_last_cycle = -1;
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_pack_first[f] = -1;
+      frame_pack_last[f] = -1;
+    end
     w_beats_in_burst = 0;
     aw_ids.delete();
     w_bursts_ahead = 0;
@@ -782,6 +815,11 @@ module foyer_t2_tb;
     int frame = port_frame[n];
     records_taken++;
     if (!frame_started[frame]) frame_started[frame] = 1'b1;
+    if (rate_first_frame >= 0 && frame >= rate_first_frame) begin
+      read_latency_min = RATE_READ_LATENCY_MIN;
+      read_latency_max = RATE_READ_LATENCY_MAX;
+      write_latency_max = RATE_WRITE_LATENCY_MAX;
+    end
     if (frame == 0) begin
       if (first_record_cycle < 0) first_record_cycle = cycle;
       last_record_cycle = cycle;
@@ -822,6 +860,25 @@ module foyer_t2_tb;
     return body_accepted[frame] >= body_records[frame % case_frames];
   endfunction
 
+  // PACKING RATE
+  // Cycles from the frame's first header word taken to its last output taken, both
+  // included, over its code-blocks (records of kind 1 and 2) times its layers.
+  function automatic void judge_packing_rate(input int frame);
+    string order_names [4] = '{"RPCL", "PCRL", "CPRL", "order 3"};
+    logic [15:0] frame_register = desired(frame, int'(ADDR_FRAME));
+    string order = order_names[frame_register[5:4]];
+    longint cycles = frame_pack_last[frame] - frame_pack_first[frame] + 1;
+    longint cbls = longint'(codeblocks[frame % case_frames] * frame_layers(frame));
+    longint per_cbl = cycles * 10_000 / cbls;
+    rate_frames_judged++;
+    $display("packing rate frame %0d %s: %0d cycles for %0d code-block-layers, %0d.%04d cycles per code-block-layer, goal %0d.%03d",
+             frame, order, cycles, cbls, per_cbl / 10_000, per_cbl % 10_000, RATE_GOAL_THOUSANDTHS / 1000,
+             RATE_GOAL_THOUSANDTHS % 1000);
+    if (cycles * 1000 > longint'(RATE_GOAL_THOUSANDTHS) * cbls)
+      fail($sformatf("frame %0d (%s) packed at %0d.%04d cycles per code-block-layer, over the goal of %0d.%03d", frame, order,
+                     per_cbl / 10_000, per_cbl % 10_000, RATE_GOAL_THOUSANDTHS / 1000, RATE_GOAL_THOUSANDTHS % 1000));
+  endfunction
+
   // OUTPUT CHECKS
   function automatic string header_text(input logic [75:0] word);
     return $sformatf("eof %0d last %0d count %0d bytes %0d data 0x%016h", word[75], word[74], word[73:68], word[67:64], word[63:0]);
@@ -858,6 +915,7 @@ module foyer_t2_tb;
       $display("frame 0: ingest %0d cycles (cycles %0d to %0d), packing %0d cycles (cycles %0d to %0d) for %0d code-block-layers",
                last_record_cycle - first_record_cycle + 1, first_record_cycle, last_record_cycle,
                pack_last_cycle - pack_first_cycle + 1, pack_first_cycle, pack_last_cycle, codeblocks[0] * frame_layers(0));
+    if (rate_first_frame >= 0 && out_frame >= rate_first_frame) judge_packing_rate(out_frame);
     frame_packed[out_frame] = 1'b1;
     out_frame++;
     out_packet = 0;
@@ -920,6 +978,8 @@ module foyer_t2_tb;
       if (pack_first_cycle < 0) pack_first_cycle = cycle;
       pack_last_cycle = cycle;
     end
+    if (frame_pack_first[out_frame] < 0) frame_pack_first[out_frame] = cycle;
+    frame_pack_last[out_frame] = cycle;
     layer = out_packet % frame_layers(out_frame);
     layer_bytes[layer] += longint'(word[67:64]);
     plt_packet_bytes += longint'(word[67:64]);
@@ -949,6 +1009,7 @@ module foyer_t2_tb;
                      expected_descriptors[out_descriptor], word));
     end
     if (out_frame == 0) pack_last_cycle = cycle;
+    frame_pack_last[out_frame] = cycle;
     layer = (out_packet - 1) % frame_layers(out_frame);
     layer_bytes[layer] += longint'(word[15:0]);
     plt_packet_bytes += longint'(word[15:0]);
@@ -1085,7 +1146,7 @@ module foyer_t2_tb;
   endfunction
 
   function automatic void observe_read_address();
-    if (axi_arid != 4'd0 || axi_arsize != 3'd3 || axi_arburst != 2'b01 || int'(axi_arlen) != slot_bytes / 8 - 1)
+    if (axi_arid != 4'd0 || axi_arsize != 3'd3 || axi_arburst != 2'b01 || int'(axi_arlen) != read_beats - 1)
       fail($sformatf("read burst at 0x%08h has arid %0d, arsize %0d, arburst %0d, arlen %0d", axi_araddr, axi_arid,
                      axi_arsize, axi_arburst, axi_arlen));
     if (spill_frame(axi_araddr, 1'b1) < 0)
@@ -1910,6 +1971,9 @@ module foyer_t2_tb;
                        plt_judged_held, plt_held_min));
     end
     if (stall_every > 0) write_stall_figures();
+    if (rate_first_frame >= 0 && rate_frames_judged != total_frames - rate_first_frame)
+      fail($sformatf("%0d frames judged on their packing rate, expected frames %0d to %0d", rate_frames_judged, rate_first_frame,
+                     total_frames - 1));
     if (test_name == "full_hulls" && codeblocks[0] > 0) begin
       longint hundredths = (last_record_cycle - first_record_cycle + 1) * 100 / longint'(codeblocks[0]);
       $display("FIGURE ingest_cycles_per_cb %0d.%02d", hundredths / 100, hundredths % 100);
@@ -1948,7 +2012,8 @@ module foyer_t2_tb;
       "orders": begin
         case_name = "orders";
         axi_latency_max = 4;
-        watchdog_cycles = 200_000;
+        rate_first_frame = 3;
+        watchdog_cycles = 300_000;
       end
       "backpressure": begin
         case_name = "small";
@@ -2070,6 +2135,7 @@ module foyer_t2_tb;
     for (int l = 0; l < 8; l++) layer_bytes[l] = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("cases=%s", cases_folder));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!select_test()) begin
       fail($sformatf("unknown test %s", test_name));
@@ -2078,6 +2144,8 @@ module foyer_t2_tb;
     void'($value$plusargs("axi_ready_percent=%d", axi_ready_percent));
     void'($value$plusargs("axi_latency=%d", axi_latency_max));
     void'($value$plusargs("write_backlog=%d", write_backlog));
+    read_latency_max = axi_latency_max;
+    write_latency_max = axi_latency_max;
     $display("run %s, case %s, seed %0d", test_name, case_name, seed);
 
     load_case();
