@@ -13,52 +13,52 @@ sizes and margins.
 RTL freeze
 ----------
 
-The RTL of both revisions is frozen as of commit 704e30f (the RTL itself last
-changed in 33e7b2a). ``cinema`` is the RTL without ``FOYER_T2_ARCHIVE``, and
-``archive`` the same files plus the PLT coder and writer with that define,
-as ``designs/foyer_t2_archive.json`` gives them. The outline, the macro
-placement and the pins were derived from the frozen ``archive`` area and are
-shared by both revisions. A later RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit.
+The RTL of both revisions was frozen at commit 704e30f. ``cinema`` is the
+RTL without ``FOYER_T2_ARCHIVE``, and ``archive`` the same files plus the PLT
+coder and writer with that define, as ``designs/foyer_t2_archive.json`` gives
+them. The outline, the macro placement and the pins were derived from the
+frozen ``archive`` area and are shared by both revisions. A later RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit. These changes have been made since the freeze, and each
+revision's netlist contains those marked for it:
 
-Two such changes have been made. The first, for review finding S6
-(doc/design_review.rst), is commit 087fcff. A ``ring_rst_n`` and then an
-``rst_n`` with no commit between let the ingest ports open on the reset
-values of the holding register, a set that software never committed, so hull
-points were spilled to the reset spill base. The holding register now carries
-a committed flag with every copy, and the ``clk`` side opens the ports only
-on a copy that has it (doc/interface.rst, section Clocks and resets). The
-change adds three flip-flops to each revision. ``make synth`` at 087fcff
-gives 44,784 logic cells and 12,114 flip-flops for ``cinema`` (44,689 and
-12,111 at 6a24d03) and 48,303 and 13,190 for ``archive`` (48,392 and 13,187).
-The logic counts move in opposite directions for the same change, so the
-difference lies in ABC's mapping rather than in added logic. The outline, the
-macro placement and the pins are unchanged.
+.. list-table::
+   :header-rows: 1
 
-The second, for review finding V11, is commit d5e6b5d and changes
-``archive`` alone. The PLT writer's requests to the AXI4 master and the
-output of the spill writer's queue both crossed the south row, and the
-``archive`` global route overflowed in and beside the south gaps. PLT bursts
-now enter the spill writer at its input beat register (section AXI4 write
-path), so the AXI4 master has one write source and one beat path crosses the
-row.
+   * - commit
+     - revisions
+     - reason
+     - change
+   * - 087fcff
+     - both
+     - review finding S6
+     - The configuration holding register carries a committed flag with every
+       copy, and the ``clk`` side opens the ingest ports only on a copy that
+       has it (doc/interface.rst, section Clocks and resets). Three
+       flip-flops.
+   * - d5e6b5d
+     - ``archive``
+     - review finding V11
+     - PLT bursts enter the spill writer at its input beat register (section
+       AXI4 write path), so the AXI4 master has one write source and one
+       beat path crosses the south row.
+   * - 33fc71a
+     - ``archive``
+     - review findings W1 and W4
+     - A PLT burst that finds the spill writer's four-entry record full holds
+       the builders until the oldest recorded burst has left the output
+       queue, and the record entries load through their own clock gates.
+   * - 7db05d9
+     - both
+     - packing rate under 2.025 at precinct-size changes, review finding R5
+     - Readback records and state words lie on a ring of 96 positions with
+       three precinct contexts, so the readback runs ahead of coding across
+       precinct changes (section Internal interfaces). Slots of 128 bytes are
+       read only up to their last possible point.
 
-- ``cinema`` is unchanged. The flow's synthesis, run by hand on the trees
-  before and after the commit, gives netlists with equal sha256.
-- ``make synth REVISION=archive`` at d5e6b5d, the netlist of the trial
-  below, gives 47,878 logic cells and 13,180 flip-flops (48,303 and 13,190
-  at 087fcff).
-- A trial global route of ``archive`` after hold repair (``make congestion
-  STAGE=shift_hold CONGESTION_ITERATIONS=100`` on the flow of d5e6b5d)
-  overflows by 35 (met1 3, met3 30, met4 2), against 1,417 at 2b12258 with
-  the same layer derating. The south row is crossed by 267 nets (257 at
-  2b12258), and the channel buffer stage puts 139 buffers in its west gap
-  and 128 in the east (shares 127 and 128).
-- The global route of the flow's own stage has not yet been run on it, so
-  V11 stays open.
-
-The outline, the macro placement and the pins are unchanged, and the freeze
-otherwise stands.
+The ``cinema`` netlist is the same with and without d5e6b5d and 33fc71a (flow
+synthesis, equal sha256). The outline, the macro placement and the pins are
+unchanged by every change.
 
 Data flow
 ---------
@@ -412,8 +412,8 @@ Memory sizing
   per cycle. The spill memory holds 256 beats, 32 slots of 8 beats, while the
   write channel stalls. The readback memory holds 96 records of five words,
   480 of 512 words, two precincts of 48 code-blocks or more of smaller ones.
-  The state memory holds the same 96 positions. A packet of 48 contributing code-blocks has at
-  most about 560 header bytes (140 words) and 48 descriptor words, so the
+  The state memory holds the same 96 positions. A packet of 48 contributing
+  code-blocks has at most about 560 header bytes (140 words) and 48 descriptor words, so the
   staging memory holds two such packets in 512 words.
 
 Throughput
@@ -428,6 +428,8 @@ Throughput
   neighbouring code-block-layers and cost no cycles. A precinct of 48
   code-blocks after one of 16 is read while the two before it are coded, so
   precinct sizes that change with the resolution cost no cycles either.
+  With ``HULL_POINTS`` 17 to 20 a slot is read in 9 or 10 beats, so the
+  read channel is at most 63% busy at eight layers.
 
 PLT buffers
   The coder keeps a queue of 8 packet lengths of 18 bits, which is more than
