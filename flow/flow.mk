@@ -144,11 +144,14 @@ SDC_FUNC      := constraints/func.sdc
 # Placement screens of each revision (flow/global_place.tcl). Both have one at 45% over the
 # south street at the east gap's mouth, under the west end of the readback memory, where the
 # readback's logic left met3 one track short at the first global route of 7db05d9 (cells at 64%
-# of the area there). archive also has one at 50% over the channel under the state memory,
-# where its global route overflowed, and one at 35% over the south street under the staging
-# memory, where the spill writer's PLT logic crowded the street and sent the clock root net
-# round through the band (runs/closure.rst).
-PLACE_SCREENS_cinema  ?= 1472 0 1750 63.66 45
+# of the area there), and one at 35% over the south street under the staging memory, which
+# keeps the street's long nets in it. archive took that one first, where the spill writer's
+# PLT logic crowded the street and sent the clock root net round through the band. In cinema
+# the east screen alone pushed the readback's logic west into that street (43% of its area
+# against 35%), and its trunk, feeder and address nets went over the staging memory (1,975
+# gcell edges over). archive also has one at 50% over the channel under the state memory,
+# where its global route overflowed (runs/closure.rst).
+PLACE_SCREENS_cinema  ?= 757.16 0 1440.26 63.66 35 1472 0 1750 63.66 45
 PLACE_SCREENS_archive ?= 1577.92 500.2 2077.7 538.1 50 757.16 0 1440.26 63.66 35 1472 0 1750 63.66 45
 PLACE_SCREENS         := $(PLACE_SCREENS_$(REVISION))
 
