@@ -387,6 +387,61 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 
      - 
 
+   * - `readback-ring`_ (``cinema``, feeder load trial)
+     - 087fcff
+     - the placement of 6c3f84b through the tree with a feeder load limit of 0.30 pF (16 feeders, worst section input 0.510 ns at placement against 0.598) and the global-route stage
+     - +0.08 (global route)
+     - 0
+     - +0.05 (global route)
+     - 0
+     -
+     -
+   * - `readback-ring`_ (``cinema``)
+     - 7db05d9
+     - global route, stopped on overflow (south street under the readback memory)
+     -
+     -
+     -
+     - 56
+     -
+     - 434,228 (synthesis)
+   * - `readback-ring`_ (``archive``)
+     - 7db05d9
+     - global route, stopped on overflow at the same place
+     -
+     -
+     -
+     - 96
+     -
+     - 467,953 (synthesis)
+   * - `readback-ring`_ (``archive``, street screen, a59dfcf)
+     - 7db05d9
+     - global-route stage passed; ``route_first`` running at the time of the record
+     - +0.07 (global route, -1.05 before repair)
+     - 0
+     - +0.06 (global route)
+     - 0
+     -
+     -
+   * - `readback-ring`_ (``cinema``, street screen, a59dfcf)
+     - 7db05d9
+     - global route, stopped on overflow over the staging memory (the readback's logic pushed into the street under it)
+     -
+     -
+     -
+     - 1,975
+     -
+     -
+   * - `readback-ring`_ (``cinema``, both street screens)
+     - 7db05d9
+     - global-route stage passed; ``route_first`` running at the time of the record
+     - -0.05 (global route, -1.63 before repair)
+     - -0.05
+     - +0.05 (global route)
+     - 0
+     -
+     -
+
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
 .. _first-placement: first-placement.rst
@@ -409,6 +464,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _routes-f86d82e: closure.rst
 .. _gds-04852be: closure.rst
 .. _root-trunk-2dc55b3: closure.rst
+.. _readback-ring: readback-ring.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 
