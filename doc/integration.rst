@@ -28,9 +28,11 @@ routed ``cinema`` layout is the global route of bf6f10a with the ECO rounds
 of 084db57, taken to GDS. Its ``signoff run`` ends ``SIGNOFF OPEN`` with 27
 checks passed, and electrical and rtl open (signoff/pending, and the README,
 section Targets and results). Our own clock report on it misses the
-insertion, skew and port register limits at ss (see Clocks). New layouts of
-both revisions, with the clock root trunk of 2dc55b3, are being made. The
-figures below come from the sign-off run of the 084db57 layout.
+insertion, skew and port register limits at ss (see Clocks). That layout
+holds the RTL before 7db05d9, which changed the readback of both revisions
+and leaves the pins, the outline and the macros as they are. New layouts of
+both revisions on 7db05d9, with the clock root trunk of 2dc55b3, are being
+made. The figures below come from the sign-off run of the 084db57 layout.
 
 .. list-table::
    :header-rows: 1
