@@ -365,12 +365,12 @@ The path has these costs and limits:
   33fc71a with the testbench of 8906a78, where 12 of the 39 judged PLT
   bursts were ready during an ``axi_awready`` hold against a floor of 5.
 
-On the ``archive`` RTL of d5e6b5d, ``+test=write_stalls`` (``axi_awready``
+On the ``archive`` RTL of 7db05d9, ``+test=write_stalls`` (``axi_awready``
 and ``axi_wready`` held low for 500 cycles in every 5,000) takes 39,160
-cycles for frame 0's ingest against 38,950 before (0.5% more), and packing
-is unchanged at 29,070 cycles. The ``workload`` figures are unchanged
-(ingest 35,941 and packing 29,071 cycles). Both runs give the same figures
-at 33fc71a, since neither fills the PLT record.
+cycles for frame 0's ingest against 38,950 in ``cinema`` (0.5% more), and
+packing takes 29,006 cycles in both. The ``workload`` figures are the same in
+both revisions (ingest 35,941 and packing 29,006 cycles), since neither run
+fills the PLT record.
 
 Sizes and margins
 -----------------
