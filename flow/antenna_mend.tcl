@@ -73,7 +73,11 @@ set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set nets [dict create]
 set diodes 0
 foreach pair $pairs {
-  lassign $pair net_name pin_name
+  # Names are taken as the report writes them: read as a Tcl list, the backslashes of an escaped
+  # name (g_budget\[12\]) would be lost and the name no longer found.
+  if {![regexp {^(\S+) (\S+)$} $pair -> net_name pin_name]} {
+    error "antenna_mend: cannot read the line '$pair' of $nets_file"
+  }
   set net [$block findNet $net_name]
   set iterm [$block findITerm $pin_name]
   if {$net eq "NULL" || $iterm eq "NULL" || [$iterm getNet] ne $net} {
