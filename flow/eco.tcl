@@ -157,6 +157,17 @@ read_parasitics $::env(SPEF_SLOW) $::env(SPEF_FAST)
 # that stood before this call up to aca09d9 never took effect.
 global_route -start_incremental
 if {$mode eq "func"} {
+  # SETUP BY SIZING, ON THE EXTRACTED WIRES
+  # The repairs below give the nets that they make or split no parasitics (EST-0027), so a
+  # repair_timing after them times those nets without wire. In cinema's eco_late round of
+  # 7db05d9 it began at -0.047 ns where extraction had read -0.316 ns at the same endpoint
+  # (u_header_coder.record_new[23]_reg/D), and the round's route ended at -0.349 ns. Sizing and
+  # pin swaps keep every net and its extracted wire, so they run first, while the whole view is
+  # extracted: on that round's database, buf_4 to buf_6 and nor2_2 to nor2_4 on the path and one
+  # pin swap took its repair view from -0.349 to +0.118 ns (scratch session).
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+    -sequence "sizeup,swap"
+  report_slack "after sizing"
   puts "eco: $stage [llength $electrical] pins over the slew or load limit"
   # Slew and load on the routed wires. The antenna diodes of the global-route stage load long
   # nets (3,910 slew failures at ss in the sign-off run of 1affec4, worst 3.97 ns at a memory
