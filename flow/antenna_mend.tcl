@@ -60,7 +60,7 @@ if {$pairs eq {}} {
 # repair_antennas crashed (signal 11 in dbInst::getBBox under RepairAntennas::setDiodeLoc) on
 # nets that fail at a memory pin (cinema at 6eddf25, in a fresh session too) and, in cinema's
 # stage of bf6f10a, on a scan enable net whose two failing buffer inputs lie in the band. So
-# this stage places the diodes itself: one sky130_fd_sc_hd__diode_2 beside each failing pin,
+# this stage places the diodes itself: one sky130_fd_sc_hd__diode_2 beside each input of a failing net,
 # legalized with every other cell locked (the tie cells keep their padding, npc.2), inside an
 # incremental global route, so that the new diode pins get guides. The nets are then routed
 # again. A diode on the failing pin's own wire raised a pin's side-area limit on met2 from 400
@@ -83,13 +83,27 @@ foreach pair $pairs {
   if {$net eq "NULL" || $iterm eq "NULL" || [$iterm getNet] ne $net} {
     error "antenna_mend: pin $pin_name of net $net_name not found"
   }
-  set box [$iterm getBBox]
-  set diode [odb::dbInst_create $block $diode_master antenna_mend_diode_$diodes]
-  $diode setLocation [$box xCenter] [$box yCenter]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm DIODE] connect $net
   dict set nets $net_name $net
-  incr diodes
+}
+# Each standard-cell input of a failing net gets its diode, not only the failing pins: the new
+# route of a net changes which pin its long wire reaches. In cinema's stage of 7db05d9 the
+# diode beside u_ring_config.u_ring_node.g_budget[12].u_gate.u_cell/GATE cleared that pin,
+# and the net's new route left the other clock-gate clone (u_cell_clone_1/GATE) at 468.03
+# against 400 on met3, which sign-off's antenna check failed.
+dict for {net_name net} $nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock]
+        || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master antenna_mend_diode_$diodes]
+    $diode setLocation [$box xCenter] [$box yCenter]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    incr diodes
+  }
 }
 global_connect
 set_placement_padding -global -left 0 -right 0
@@ -110,7 +124,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/antenna_mend_grt.rpt
-puts "antenna_mend: $diodes diodes placed beside the failing pins of [dict size $nets] nets"
+puts "antenna_mend: $diodes diodes placed beside the inputs of [dict size $nets] nets"
 dict for {name location} $before {
   set inst [$block findInst $name]
   if {[$inst getLocation] ne $location} {

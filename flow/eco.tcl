@@ -31,7 +31,7 @@ report_tns
 # Only the reports of the stages before this one count, since a folder can hold those of a later
 # stage from an earlier run.
 set reports {}
-set earlier [lrange {route eco_func eco_late eco_shift} 0 [expr {[lsearch {route eco_func eco_late eco_shift} $stage] - 1}]]
+set earlier [lrange {route eco_size eco_func eco_late eco_shift} 0 [expr {[lsearch {route eco_size eco_func eco_late eco_shift} $stage] - 1}]]
 foreach prefix $earlier {
   set pattern [expr {$prefix eq "route" ? "drt_violations*.rpt" : "${prefix}_drt*.rpt"}]
   foreach report [glob -nocomplain $::env(REPORT_DIR)/$pattern] {
@@ -118,8 +118,12 @@ proc electrical_violators {check} {
   return $pins
 }
 set electrical [concat [electrical_violators -max_slew] [electrical_violators -max_capacitance]]
-if {$::env(ECO_ROUNDS) == 0 || ($stage ne "eco_func" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
-                                 && [dict size $violation_nets] == 0 && ($mode ne "func" || $electrical eq {}))} {
+# The sizing round (eco_size) runs only on a setup failure, and leaves slew, load, hold and
+# routing violations to the rounds after it.
+set size_only [expr {$stage eq "eco_size"}]
+if {$::env(ECO_ROUNDS) == 0 || ($size_only && [sta::worst_slack_cmd max] >= 0)
+    || (!$size_only && $stage ne "eco_func" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+        && [dict size $violation_nets] == 0 && ($mode ne "func" || $electrical eq {}))} {
   puts "eco: $stage no change"
   write_db $::env(OUTPUT_DB)
   exit
@@ -156,18 +160,22 @@ read_parasitics $::env(SPEF_SLOW) $::env(SPEF_FAST)
 # global_route sets its congestion iterations at each call (50 here); a set_congestion_iterations 3
 # that stood before this call up to aca09d9 never took effect.
 global_route -start_incremental
-if {$mode eq "func"} {
-  # SETUP BY SIZING, ON THE EXTRACTED WIRES
-  # The repairs below give the nets that they make or split no parasitics (EST-0027), so a
-  # repair_timing after them times those nets without wire. In cinema's eco_late round of
-  # 7db05d9 it began at -0.047 ns where extraction had read -0.316 ns at the same endpoint
-  # (u_header_coder.record_new[23]_reg/D), and the round's route ended at -0.349 ns. Sizing and
-  # pin swaps keep every net and its extracted wire, so they run first, while the whole view is
-  # extracted: on that round's database, buf_4 to buf_6 and nor2_2 to nor2_4 on the path and one
-  # pin swap took its repair view from -0.349 to +0.118 ns (scratch session).
+if {$size_only} {
+  # SETUP BY SIZING, ON THE EXTRACTED WIRES (stage eco_size)
+  # The repairs of eco_func give the nets that they make or split no parasitics (EST-0027), so
+  # its repair_timing, which runs after them, times those nets without wire. In cinema's
+  # eco_late round of 7db05d9 it began at -0.047 ns where extraction had read -0.316 ns at the
+  # same endpoint (u_header_coder.record_new[23]_reg/D), and the round's route ended at
+  # -0.349 ns. Sizing and pin swaps keep every net and its extracted wire, so a round of their
+  # own comes first, while the whole view is extracted: on that round's database, buf_4 to
+  # buf_6 and nor2_2 to nor2_4 on the path and one pin swap took the worst slack of its repair
+  # view from -0.349 to +0.118 ns (scratch session). In the same session as eco_func's repairs
+  # it left repair_design to build buffer trees from global routes that the resized cells' nets
+  # had lost (RSZ-0074 in cinema and archive on 7db05d9).
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
     -sequence "sizeup,swap"
   report_slack "after sizing"
+} elseif {$mode eq "func"} {
   puts "eco: $stage [llength $electrical] pins over the slew or load limit"
   # Slew and load on the routed wires. The antenna diodes of the global-route stage load long
   # nets (3,910 slew failures at ss in the sign-off run of 1affec4, worst 3.97 ns at a memory
@@ -484,7 +492,9 @@ if {$mode eq "func"} {
   }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {!$size_only} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]

@@ -483,12 +483,23 @@ ECO_ENV = SPEF_SLOW=$(1)_slow.spef SPEF_FAST=$(1)_fast.spef RCX_RULES_SLOW=$(ECO
   ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) REPORT_DIR=$(FLOW_DIR)/reports \
   DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_ROUNDS=$(ECO_ROUNDS)
 
-$(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/antenna.odb
-	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RCX_slow ECO_RCX_fast GRT_REGIONS)
+# A round of sizing and pin swaps alone comes first, on a setup failure, while every net has
+# its extracted wire (see eco.tcl, stage eco_size). It writes the database unchanged otherwise.
+$(FLOW_DIR)/eco_size.key: FORCE | $(FLOW_DIR)/antenna.odb
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/antenna.odb,SETUP_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_RCX_slow ECO_RCX_fast GRT_REGIONS)
+
+$(FLOW_DIR)/eco_size.odb: $(FLOW_DIR)/eco_size.key
+	$(call extract,$(FLOW_DIR)/antenna.odb,$(FLOW_DIR)/reports/eco_size)
+	$(call run_openroad_attempts,$(FLOW_DIR)/antenna.odb,flow/eco.tcl,eco_size,SDC=$(SDC_FUNC) MODE=func ECO_STAGE=eco_size \
+	  $(POST_CTS_ENV) $(call ECO_ENV,$(FLOW_DIR)/reports/eco_size))
+	@grep "^eco:" $(@:.odb=.log)
+
+$(FLOW_DIR)/eco_func.key: FORCE | $(FLOW_DIR)/eco_size.odb
+	$(call write_key,flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/grt_layers.tcl flow/common.tcl $(SDC_FUNC) $(FLOW_DIR)/eco_size.odb,SETUP_MARGIN HOLD_MARGIN ECO_DRT_END_ITER ECO_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RCX_slow ECO_RCX_fast GRT_REGIONS)
 
 $(FLOW_DIR)/eco_func.odb: $(FLOW_DIR)/eco_func.key
-	$(call extract,$(FLOW_DIR)/antenna.odb,$(FLOW_DIR)/reports/eco_func)
-	$(call run_openroad_attempts,$(FLOW_DIR)/antenna.odb,flow/eco.tcl,eco_func,SDC=$(SDC_FUNC) MODE=func ECO_STAGE=eco_func \
+	$(call extract,$(FLOW_DIR)/eco_size.odb,$(FLOW_DIR)/reports/eco_func)
+	$(call run_openroad_attempts,$(FLOW_DIR)/eco_size.odb,flow/eco.tcl,eco_func,SDC=$(SDC_FUNC) MODE=func ECO_STAGE=eco_func \
 	  $(POST_CTS_ENV) $(call ECO_ENV,$(FLOW_DIR)/reports/eco_func))
 	@grep "^eco:" $(@:.odb=.log)
 
