@@ -30,9 +30,14 @@ checks passed, and electrical and rtl open (signoff/pending, and the README,
 section Targets and results). Our own clock report on it misses the
 insertion, skew and port register limits at ss (see Clocks). That layout
 holds the RTL before 7db05d9, which changed the readback of both revisions
-and leaves the pins, the outline and the macros as they are. New layouts of
-both revisions on 7db05d9, with the clock root trunk of 2dc55b3, are being
-made. The figures below come from the sign-off run of the 084db57 layout.
+and leaves the pins, the outline and the macros as they are. The first
+``cinema`` layout on 7db05d9, with the clock root trunk of 2dc55b3, reached
+GDS; its ``signoff run`` ends ``SIGNOFF FAIL`` (setup -0.349 ns at ss, one
+net over the antenna ratio), and our own clock report on it measures
+4.080 ns of insertion at ss and 1.500 ns at ff, 0.522 ns of skew and a
+port-register spread of 0.275 ns (README, section Targets and results).
+The next layouts of both revisions are being made. The figures below come
+from the sign-off run of the 084db57 layout.
 
 .. list-table::
    :header-rows: 1

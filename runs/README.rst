@@ -434,10 +434,28 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      -
    * - `readback-ring`_ (``cinema``, both street screens)
      - 7db05d9
-     - global-route stage passed; ``route_first`` running at the time of the record
-     - -0.05 (global route, -1.63 before repair)
-     - -0.05
-     - +0.05 (global route)
+     - global-route stage passed, then the route (1 violation left after three chunks, 0 after the antenna stage), ECO rounds of b541a4d (-0.250, -0.316, -0.349 ns on their extractions), ``antenna_mend`` of 5eba1c8, GDS; ``signoff run``: FAIL (slack, antenna: 1 net), electrical and rtl open, 24 passed; own: insertion 4.080 ns, skew 0.522 ns, port registers 0.275 ns at ss, utilization 56.8%
+     - -0.349 (sign-off, ss)
+     - -0.39
+     - +0.060 (sign-off, ff)
+     - 0
+     - 0
+     - 656,825 (sign-off)
+   * - `readback-ring`_ (``cinema``, ``eco_size``, 844d56c)
+     - 7db05d9
+     - the same antenna-stage database through the sizing round (-0.250 to -0.166 ns on its extraction, its own view +0.054 ns); ``eco_func`` running at the time of the record
+     - -0.166 (extraction, ss)
+     -
+     - +0.059
+     - 0
+     -
+     -
+   * - `readback-ring`_ (``archive``, street screen, a59dfcf)
+     - 7db05d9
+     - the route from that global route: 169 violations left after three chunks, 7 in the antenna stage; ``eco_size`` of 844d56c (-0.102 ns on the antenna stage's extraction, its view +0.091 ns) running at the time of the record
+     - -0.102 (extraction, ss)
+     -
+     - +0.023
      - 0
      -
      -
