@@ -452,10 +452,10 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      -
    * - `readback-ring`_ (``archive``, street screen, a59dfcf)
      - 7db05d9
-     - the route from that global route: 169 violations left after three chunks, 7 in the antenna stage; ``eco_size`` of 844d56c (-0.102 ns on the antenna stage's extraction, its view +0.091 ns) running at the time of the record
-     - -0.102 (extraction, ss)
+     - the route from that global route: 169 violations left after three chunks, 7 in the antenna stage; ``eco_size`` of 844d56c: -0.102 ns on the antenna stage's extraction, +0.031 ns on its own after its route (its view +0.091 ns); ``eco_func`` running at the time of the record
+     - +0.031 (extraction, ss)
      -
-     - +0.023
+     - +0.018
      - 0
      -
      -

@@ -235,8 +235,15 @@ session on the same input, reading the two SPEF files in again after each
 then +0.109 ns after a second pass), so the view of the nets at a resized
 cell is not restored that way. The round still took the layout's worst
 setup from -0.250 to -0.166 ns, where ``eco_func`` alone had taken it to
--0.316 ns. ``eco_func``, ``eco_late`` and the rest of that flow were
-running when the work stopped.
+-0.316 ns. In ``archive`` (844d56c, on its antenna stage's database with
+7 route violations left) the round measured::
+
+   eco: eco_size before setup -0.102 ns hold 0.023 ns, 32 setup and 0 hold endpoints failing
+   eco: eco_size after sizing setup 0.091 ns hold 0.023 ns, 0 setup and 0 hold endpoints failing
+   eco: eco_size after setup 0.031 ns hold 0.018 ns, 0 setup and 0 hold endpoints failing
+
+``eco_func`` and the rest of both flows were running when the work
+stopped.
 
 ``antenna_mend`` stopped on its first run of this layout::
 
