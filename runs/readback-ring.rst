@@ -293,8 +293,15 @@ SIGNOFF_ARGS=--record`` on the layout above (``eco_late`` at -0.349 ns,
        workload (22.0 mW of it clock), DRC, LVS and routing clean, equiv
        and gatesim pass
 
-The electrical pins are small cells' nets that the last functional round's
-own route left long, which no later round measures.
+The electrical pins are two-pin nets of small drivers into large inputs,
+in 150 by 150 um of the band at x 690 to 850 um, y 855 to 1,000 um (read
+from the final database): ``_42843_`` and ``_42851_`` (``a22oi_1``) each
+drive one ``a31oi_4`` input about 100 um away (1.425 and 1.311 ns), as does
+``_65636_``; ``_42965_`` (``a31oi_4``) drives an ``o41ai_4`` input 150 um
+away. The functional rounds measure slew before their own route and no
+round after ``eco_late`` measures it again; ``eco_late`` started with 20
+pins over the slew or load limit on its extraction, and sign-off's found 28
+over the slew limit at ss after its route.
 
 ``make signoff-own REVISION=cinema FLOW_DIR=build/flow`` on the same layout,
 with that run's extraction::
