@@ -242,8 +242,13 @@ setup from -0.250 to -0.166 ns, where ``eco_func`` alone had taken it to
    eco: eco_size after sizing setup 0.091 ns hold 0.023 ns, 0 setup and 0 hold endpoints failing
    eco: eco_size after setup 0.031 ns hold 0.018 ns, 0 setup and 0 hold endpoints failing
 
-``eco_func`` and the rest of both flows were running when the work
-stopped.
+In ``cinema`` the next round measured::
+
+   eco: eco_func before setup -0.166 ns hold 0.059 ns, 1 setup and 0 hold endpoints failing
+   eco: eco_func after setup 0.130 ns hold 0.060 ns, 0 setup and 0 hold endpoints failing
+
+with 22 pins over the slew or load limit left for ``eco_late``. The rest
+of both flows was running when the work stopped.
 
 ``antenna_mend`` stopped on its first run of this layout::
 
