@@ -443,10 +443,10 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 656,825 (sign-off)
    * - `readback-ring`_ (``cinema``, ``eco_size``, 844d56c)
      - 7db05d9
-     - the same antenna-stage database through the sizing round (-0.250 to -0.166 ns on its extraction, its own view +0.054 ns); ``eco_func`` running at the time of the record
-     - -0.166 (extraction, ss)
-     -
-     - +0.059
+     - the same antenna-stage database through the sizing round (-0.250 to -0.166 ns on its extraction, its own view +0.054 ns), ``eco_func`` (+0.130 ns), ``eco_late`` (-0.420 ns), ``antenna_mend`` (5 diodes on 1 net, none left), GDS; ``signoff run --only slack,antenna,electrical``: antenna passes, slack fails, electrical open (41 pins at ss, 2 at tt)
+     - -0.420 (sign-off, ss)
+     - -0.53
+     - +0.060 (sign-off, ff)
      - 0
      -
      -

@@ -247,8 +247,35 @@ In ``cinema`` the next round measured::
    eco: eco_func before setup -0.166 ns hold 0.059 ns, 1 setup and 0 hold endpoints failing
    eco: eco_func after setup 0.130 ns hold 0.060 ns, 0 setup and 0 hold endpoints failing
 
-with 22 pins over the slew or load limit left for ``eco_late``. The rest
-of both flows was running when the work stopped.
+with 22 pins over the slew or load limit left for ``eco_late``, which ran
+for them and made setup worse again::
+
+   eco: eco_late before setup 0.130 ns hold 0.060 ns, 0 setup and 0 hold endpoints failing
+   eco: eco_late after setup -0.420 ns hold 0.060 ns, 2 setup and 0 hold endpoints failing
+
+On the same path, the round had upsized ``_49596_`` (``nor2_2`` to
+``nor2_4``) and left its driver ``_49595_`` a ``nor2_1``, which now takes
+0.996 ns into 0.037 pF (1.098 ns of slew) against 0.529 ns before. The
+round's ``repair_timing`` again ran after its other repairs, on a view
+without the changed nets' wires. ``antenna_mend`` placed 5 diodes beside
+the inputs of its 1 net and left no net over the ratio.
+
+The layout went to GDS, and a ``signoff run --only
+slack,antenna,electrical`` (its own ``--out``, the layout's files copied
+into build/flow) gave::
+
+   PASS  antenna      1 of 1 items passed, 58 s
+   OPEN  electrical   15 of 19 items passed, 74 s
+           fail slew/func/ss_100C_1v60: 41 pins over; worst _42961_/A1 1.488 ns (at most 0.75), _42958_/Y 1.488 ns (at most 0.75)
+           fail slew/func/tt_025C_1v80: 2 pins over; worst _42961_/A1 0.8923 ns (at most 0.75), _42958_/Y 0.8923 ns (at most 0.75)
+   FAIL  slack        44 of 45 items passed, 74 s
+           fail setup/func/ss_100C_1v60: -0.42015 ns (at least 0), u_packet_builder.u_header_coder.tag1[15]_reg/Q to u_packet_builder.u_header_coder.record_new[23]_reg/D; 2 of 27603 endpoints miss, by 0.5318 ns in all
+
+Hold is +0.0599 ns. The electrical items stay open under the rows of the
+first layout, though 41 pins fail at ss against the 28 that the row names:
+this is the weakness of a row keyed by item that the section above states.
+The rest of ``archive``'s flow (in ``eco_late``) was running when the work
+stopped.
 
 ``antenna_mend`` stopped on its first run of this layout::
 
