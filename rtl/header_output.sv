@@ -44,7 +44,7 @@ module header_output (
 
   // Staging holds two rings of 256 words: header bytes in the lower half,
   // descriptor words in the upper half.
-  localparam int INFO_DEPTH  = 4;
+  localparam int INFO_DEPTH  = 8;
   localparam int QUEUE_DEPTH = 4;
 
   typedef struct packed {
@@ -65,10 +65,10 @@ module header_output (
   logic [7:0]  hdr_wr_ptr;
   logic [7:0]  dsc_wr_ptr;
   logic [9:0]  packet_bytes;
-  logic [2:0]  info_alloc;
-  logic [2:0]  info_commit;
-  logic [2:0]  info_out;
-  logic [2:0]  info_rd;
+  logic [3:0]  info_alloc;
+  logic [3:0]  info_commit;
+  logic [3:0]  info_out;
+  logic [3:0]  info_rd;
   logic        prefer_desc;
   logic        word_ok;
   logic        desc_ok;
@@ -78,7 +78,7 @@ module header_output (
   logic        hdr_read;
   logic        dsc_read;
 
-  assign info_space = (info_alloc - info_out) != 3'(INFO_DEPTH);
+  assign info_space = (info_alloc - info_out) != 4'(INFO_DEPTH);
   assign word_ok    = word_valid && !hdr_used[8] && (!word_last || info_space);
   assign desc_ok    = desc_valid && !dsc_used[8];
   assign word_grant = word_ok && (!desc_ok || !prefer_desc);
@@ -92,8 +92,8 @@ module header_output (
       hdr_wr_ptr   <= 8'd0;
       dsc_wr_ptr   <= 8'd0;
       packet_bytes <= 10'd0;
-      info_alloc   <= 3'd0;
-      info_commit  <= 3'd0;
+      info_alloc   <= 4'd0;
+      info_commit  <= 4'd0;
       prefer_desc  <= 1'b0;
       sg_wr_en     <= 1'b0;
       wr_desc      <= 1'b0;
@@ -114,10 +114,10 @@ module header_output (
       if (desc_grant)
         dsc_wr_ptr <= dsc_wr_ptr + 8'd1;
       if (word_grant && word_last)
-        info_alloc <= info_alloc + 3'd1;
+        info_alloc <= info_alloc + 4'd1;
       // a packet becomes readable one cycle after its last word was written
       if (wr_last)
-        info_commit <= info_commit + 3'd1;
+        info_commit <= info_commit + 4'd1;
     end
 
   logic write_clk;
@@ -147,7 +147,7 @@ module header_output (
 
   // word_info has the field order of packet_info_t below the byte count
   always_ff @(posedge info_clk)
-    info[info_alloc[1:0]] <= {packet_bytes + {7'd0, word_bytes}, word_info};
+    info[info_alloc[2:0]] <= {packet_bytes + {7'd0, word_bytes}, word_info};
 
   // STAGING READS
   // Reads follow the stream order: a packet's header words, then its
@@ -173,7 +173,7 @@ module header_output (
   assign rd_issue  = hdr_read || dsc_read;
   assign rd_final  = (hdr_read && (rd_words == 8'd1) && (rd_descs == 6'd0)) || (dsc_read && (rd_descs == 6'd1));
   assign rd_next   = (!rd_loaded || rd_final) && (info_rd != info_commit);
-  assign rd_info   = info[info_rd[1:0]];
+  assign rd_info   = info[info_rd[2:0]];
 
   assign sg_rd_en   = rd_issue;
   assign sg_rd_addr = hdr_read ? {1'b0, hdr_rd_ptr} : {1'b1, dsc_rd_ptr};
@@ -185,7 +185,7 @@ module header_output (
       rd_loaded  <= 1'b0;
       rd_words   <= 8'd0;
       rd_descs   <= 6'd0;
-      info_rd    <= 3'd0;
+      info_rd    <= 4'd0;
       rd_pipe1   <= 1'b0;
       rd_pipe2   <= 1'b0;
     end else begin
@@ -203,7 +203,7 @@ module header_output (
         rd_loaded <= 1'b1;
         rd_words  <= 8'((rd_info.bytes + 10'd3) >> 2);
         rd_descs  <= rd_info.count;
-        info_rd   <= info_rd + 3'd1;
+        info_rd   <= info_rd + 4'd1;
       end else if (rd_final) begin
         rd_loaded <= 1'b0;
       end
@@ -263,7 +263,7 @@ module header_output (
   logic [52:0]  dsc_item;
   logic [14:0]  dsc_cb;
 
-  assign out_info      = info[info_out[1:0]];
+  assign out_info      = info[info_out[2:0]];
   assign out_have      = info_out != info_commit;
   assign out_remaining = out_info.bytes - out_bytes_done;
   assign in_hdr        = out_have && !out_hdr_done;
@@ -290,13 +290,13 @@ module header_output (
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
-      info_out       <= 3'd0;
+      info_out       <= 4'd0;
       out_bytes_done <= 10'd0;
       out_descs_done <= 6'd0;
       out_hdr_done   <= 1'b0;
       upper_valid    <= 1'b0;
     end else if (packet_finish) begin
-      info_out       <= info_out + 3'd1;
+      info_out       <= info_out + 4'd1;
       out_bytes_done <= 10'd0;
       out_descs_done <= 6'd0;
       out_hdr_done   <= 1'b0;

@@ -30,7 +30,7 @@ module plt_coder (
   output logic        code_last          // last packet of the frame
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 12;      // header_output's 8 packets, its 2 output registers, our 2 stages
   localparam int LENGTH_BITS = 18;       // 48 code-blocks of 4,095 bytes and a header under 1 KB
 
   logic unit_clk;
@@ -118,8 +118,8 @@ module plt_coder (
 
   // LENGTH QUEUE
   logic [LENGTH_BITS:0] queue [QUEUE_DEPTH];
-  logic [2:0]           write_pointer;
-  logic [2:0]           read_pointer;
+  logic [3:0]           write_pointer;
+  logic [3:0]           read_pointer;
   logic [3:0]           queue_count;
   logic [3:0]           pending;         // granted at the intake, not yet coded
   logic                 push;
@@ -133,7 +133,7 @@ module plt_coder (
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && (write_pointer == 3'(entry))),
+      .enable      (push && (write_pointer == 4'(entry))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -148,15 +148,15 @@ module plt_coder (
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
+      write_pointer <= 4'd0;
+      read_pointer  <= 4'd0;
       queue_count   <= 4'd0;
       pending       <= 4'd0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= (write_pointer == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
       if (load)
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= (read_pointer == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
       queue_count <= queue_count + 4'(push) - 4'(load);
       pending     <= pending + 4'(packet_granted) - 4'(load);
     end

@@ -68,7 +68,7 @@ module precinct_engine import foyer_t2_pkg::*; (
 );
 
   localparam logic [2:0] CREDITS  = 3'd4;   // header coder queue depth
-  localparam int         CONTEXTS = 3;      // precincts fetched or coded at once
+  localparam int         CONTEXTS = 4;      // precincts fetched or coded at once
 
   typedef enum logic [1:0] {
     FRAME_IDLE,
