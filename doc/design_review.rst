@@ -52,13 +52,15 @@ First review
      - One extra slot per packet costs about 5,700 cycles a frame.
      - minor
      - Packet start, flush and precinct set-up overlap coding.
-     - ``workload`` (``cycles_per_cbl`` at most 2.025, RPCL). ``orders``
-       (PCRL and CPRL frames of whole precincts, at most 2.025 cycles per
-       code-block-layer) and ``make packing-rate`` (the same frames at
-       ``HULL_POINTS`` 20). Both frames missed the goal before the
-       readback ring (6c3f84b, 2.0588, and 2.3592 and 2.3593 at
-       ``HULL_POINTS`` 20) and pass on 7db05d9 (2.0029, and 2.0100 and
-       2.0098)
+     - ``workload`` (``cycles_per_cbl`` at most 2.025, RPCL, 2.0099).
+       ``orders`` (PCRL and CPRL frames of whole precincts, 2.0029 and
+       2.0029). Under ``make packing-rate``, in both revisions: ``orders``
+       at ``HULL_POINTS`` 20 (2.0100 and 2.0098, ``cinema`` only),
+       ``rpcl_latency`` (RPCL precincts of one code-block behind a read
+       latency of 16 to 24 cycles, 2.0002 to 2.0009) and
+       ``single_packets`` (one code-block per packet in every order, 1.9999
+       at ``HULL_POINTS`` 12 and 2.0023 to 2.0040 at 20), each at
+       ``HULL_POINTS`` 12 and 20. Every frame is held to 2.025
    * - R6
      - Ingest two frames ahead overwrites thresholds and spill areas still in
        use, and a short frame swaps onto a bank still being cleared.

@@ -27,6 +27,8 @@ SEEDS = {
     "short_frames": 0x5705,
     "full_hulls": 0x5706,
     "ring_midframe": 0x5707,
+    "rpcl_latency": 0x5709,
+    "single_packets": 0x570A,
 }
 RATE_FRAMES_SEED = 0x5708
 
@@ -43,6 +45,10 @@ class Style:
     start: tuple = None
     empty_share: float = 0.08
     max_length: int = MAX_LENGTH
+
+
+# code-blocks of the frames judged on their packing rate
+RATE_STYLE = Style(max_planes=11, min_passes=1, max_passes=30, max_length=1500, empty_share=0.05)
 
 
 @dataclass
@@ -298,14 +304,37 @@ def orders(rng):
     # Their code-blocks come from a generator of their own, so that frames 0 to 2 do not
     # depend on them.
     rate_rng = random.Random(RATE_FRAMES_SEED)
-    style = Style(max_planes=11, min_passes=1, max_passes=30, max_length=1500,
-                  empty_share=0.05)
     for order in (model.ORDER_PCRL, model.ORDER_CPRL):
         config = geometry_config(8, order, 1, 4, 11, (4, 4, 4, 4), (4, 4, 4, 4),
                                  spill_base0=0x00A00000, spill_base1=0x00B00000)
-        codeblocks = make_codeblocks(rate_rng, model.Geometry(config).codeblocks, style)
+        codeblocks = make_codeblocks(rate_rng, model.Geometry(config).codeblocks, RATE_STYLE)
         frames.append(Frame(config, codeblocks, ("spread", 0.6)))
     return frames, True
+
+
+def rpcl_latency(rng):
+    # One-code-block precincts at resolution 0 follow one another in RPCL, 450 of them.
+    frames = []
+    for _ in range(2):
+        config = geometry_config(8, model.ORDER_RPCL, 3, 2, 150, (1, 1), (1, 1),
+                                 spill_base0=0x00C00000, spill_base1=0x00D00000)
+        codeblocks = make_codeblocks(rng, model.Geometry(config).codeblocks, RATE_STYLE)
+        frames.append(Frame(config, codeblocks, ("spread", 0.6)))
+    return frames, False
+
+
+def single_packets(rng):
+    # Precincts of one code-block at one resolution, so every packet holds one code-block.
+    # The code-blocks have nearly the same slopes, so most of them add to most layers and
+    # packets with a descriptor come in long runs.
+    style = replace(RATE_STYLE, min_passes=20, convex=True, start=(10, 10.2), decay=(0.4, 0.45))
+    frames = []
+    for order in (model.ORDER_RPCL, model.ORDER_PCRL, model.ORDER_CPRL):
+        config = geometry_config(8, order, 3, 1, 600, (1,), (1,),
+                                 spill_base0=0x00C00000, spill_base1=0x00D00000)
+        codeblocks = make_codeblocks(rng, model.Geometry(config).codeblocks, style)
+        frames.append(Frame(config, codeblocks, ("spread", 0.9)))
+    return frames, False
 
 
 def small_frames(rng):
@@ -425,6 +454,8 @@ CASES = {
     "short_frames": short_frames,
     "full_hulls": full_hulls,
     "ring_midframe": ring_midframe,
+    "rpcl_latency": rpcl_latency,
+    "single_packets": single_packets,
 }
 
 

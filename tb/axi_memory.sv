@@ -7,7 +7,8 @@ module axi_memory (
   input  int          ready_percent,         // AW, W and AR acceptance per cycle
   input  int          read_latency_min,      // R latency, min to max cycles
   input  int          read_latency_max,
-  input  int          write_latency_max,     // B latency, 0 to this many cycles
+  input  int          write_latency_min,     // B latency, min to max cycles
+  input  int          write_latency_max,
   input  int          write_backlog,         // bursts kept waiting for their response, 0 for none
   input  logic        w_hold,                // axi_wready held low
   input  logic        aw_hold,               // axi_awready held low
@@ -200,7 +201,7 @@ module axi_memory (
       if (final_beat) begin
         b_id.push_back(aw_id[0]);
         b_resp.push_back(aw_resp[0]);
-        b_due.push_back(cycle + longint'(latency(0, write_latency_max)));
+        b_due.push_back(cycle + longint'(latency(write_latency_min, write_latency_max)));
         void'(aw_addr.pop_front());
         void'(aw_len.pop_front());
         void'(aw_size.pop_front());

@@ -26,7 +26,12 @@ module foyer_t2_tb;
   localparam int RATE_GOAL_THOUSANDTHS = 2025; // cycles per code-block-layer
   localparam int RATE_READ_LATENCY_MIN = 1;    // first R beat 2 to 6 cycles after its AR
   localparam int RATE_READ_LATENCY_MAX = 5;
-  localparam int RATE_WRITE_LATENCY_MAX = 2;   // B 1 to 3 cycles after the last W beat
+  localparam int RATE_WRITE_LATENCY_MIN = 0;   // B 1 to 3 cycles after the last W beat
+  localparam int RATE_WRITE_LATENCY_MAX = 2;
+  localparam int SLOW_READ_LATENCY_MIN = 15;   // first R beat 16 to 24 cycles after its AR
+  localparam int SLOW_READ_LATENCY_MAX = 23;
+  localparam int SLOW_WRITE_LATENCY_MIN = 7;   // B 8 to 16 cycles after the last W beat
+  localparam int SLOW_WRITE_LATENCY_MAX = 15;
   localparam realtime DRIVE_SKEW = 1.0;
 
   // RING REGISTERS
@@ -142,6 +147,7 @@ module foyer_t2_tb;
   int     axi_latency_max = 1;
   int     read_latency_min = 0;
   int     read_latency_max = 1;
+  int     write_latency_min = 0;
   int     write_latency_max = 1;
   int     ring_gap_percent = 0;
   bit     ring_jitter = 1'b0;
@@ -159,6 +165,10 @@ module foyer_t2_tb;
   int     stall_every = 0;
   int     stall_cycles = 0;
   int     rate_first_frame = -1;               // frames judged on their packing rate, -1 for none
+  int     rate_read_latency_min = RATE_READ_LATENCY_MIN;
+  int     rate_read_latency_max = RATE_READ_LATENCY_MAX;
+  int     rate_write_latency_min = RATE_WRITE_LATENCY_MIN;
+  int     rate_write_latency_max = RATE_WRITE_LATENCY_MAX;
   longint watchdog_cycles = 0;
 
   // CLOCK GENERATION
@@ -390,6 +400,7 @@ module foyer_t2_tb;
     .ready_percent     (axi_ready_percent),
     .read_latency_min  (read_latency_min),
     .read_latency_max  (read_latency_max),
+    .write_latency_min (write_latency_min),
     .write_latency_max (write_latency_max),
     .write_backlog     (write_backlog),
     .w_hold            (w_hold_drive),
@@ -816,9 +827,10 @@ module foyer_t2_tb;
     records_taken++;
     if (!frame_started[frame]) frame_started[frame] = 1'b1;
     if (rate_first_frame >= 0 && frame >= rate_first_frame) begin
-      read_latency_min = RATE_READ_LATENCY_MIN;
-      read_latency_max = RATE_READ_LATENCY_MAX;
-      write_latency_max = RATE_WRITE_LATENCY_MAX;
+      read_latency_min = rate_read_latency_min;
+      read_latency_max = rate_read_latency_max;
+      write_latency_min = rate_write_latency_min;
+      write_latency_max = rate_write_latency_max;
     end
     if (frame == 0) begin
       if (first_record_cycle < 0) first_record_cycle = cycle;
@@ -2014,6 +2026,20 @@ module foyer_t2_tb;
         axi_latency_max = 4;
         rate_first_frame = 3;
         watchdog_cycles = 300_000;
+      end
+      "rpcl_latency": begin
+        case_name = "rpcl_latency";
+        rate_first_frame = 0;
+        rate_read_latency_min = SLOW_READ_LATENCY_MIN;
+        rate_read_latency_max = SLOW_READ_LATENCY_MAX;
+        rate_write_latency_min = SLOW_WRITE_LATENCY_MIN;
+        rate_write_latency_max = SLOW_WRITE_LATENCY_MAX;
+        watchdog_cycles = 300_000;
+      end
+      "single_packets": begin
+        case_name = "single_packets";
+        rate_first_frame = 0;
+        watchdog_cycles = 400_000;
       end
       "backpressure": begin
         case_name = "small";

@@ -576,4 +576,5 @@ def test_committed_case_matches_model(folder):
 
 def test_all_cases_present():
     assert {folder.name for folder in CASES} == {
-        "workload", "orders", "small", "errors", "short_frames", "full_hulls", "ring_midframe"}
+        "workload", "orders", "small", "errors", "short_frames", "full_hulls", "ring_midframe",
+        "rpcl_latency", "single_packets"}
