@@ -55,6 +55,16 @@ revision's netlist contains those marked for it:
        three precinct contexts, so the readback runs ahead of coding across
        precinct changes (section Internal interfaces). Slots of 128 bytes are
        read only up to their last possible point.
+   * - f10619f
+     - both
+     - packing rate under 2.025 with precincts of one code-block, review
+       finding R5
+     - Four precinct contexts instead of three, so reads of one-code-block
+       precincts in RPCL stay ahead of a read latency of 16 to 24 cycles.
+       ``header_output``'s packet queue holds 8 packets instead of 4, so a
+       packet of one code-block no longer waits for an entry. In ``archive``
+       the PLT coder's length queue grows from 8 to 12 entries to match
+       (section PLT buffers).
 
 The ``cinema`` netlist is the same with and without d5e6b5d and 33fc71a (flow
 synthesis, equal sha256). The outline, the macro placement and the pins are
@@ -245,9 +255,12 @@ Status to ``ring_config``
   position, sends one set-up word for each, and then pulses ``fetch_done``.
   It issues no read of the head frame before its spill area is idle (every
   burst of that parity answered), and no slot read while no ring position is
-  free. Up to three precincts (contexts 0 to 2, taken in turn) are fetched
+  free. Up to four precincts (contexts 0 to 3, taken in turn) are fetched
   or coded at once, so the reads run ahead of coding across precinct changes as
-  far as the 96 positions allow.
+  far as the 96 positions allow. A context is free again once the last
+  code-block-layer of its precinct is issued, so a run of one-code-block
+  precincts at eight layers leaves three precincts, 48 cycles, for each read
+  round trip.
 
 ``packet_builder`` to ``dram_interface``: ring release
   ``ring_release`` pulses with ``ring_release_count[5:0]`` once the header
@@ -432,8 +445,8 @@ Throughput
   read channel is at most 63% busy at eight layers.
 
 PLT buffers
-  The coder keeps a queue of 8 packet lengths of 18 bits, which is more than
-  the packets that can sit between the staging intake and the pins (4 in
+  The coder keeps a queue of 12 packet lengths of 18 bits, as many as the
+  packets that can sit between the staging intake and the pins (8 in
   ``header_output``'s packet queue, up to 2 in its output registers and 2 in
   the coder's own stages), so the intake hold does not act while the pins
   run. The writer keeps 8 beats: a packet adds at most 3 bytes, so one beat,

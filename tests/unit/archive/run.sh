@@ -10,7 +10,7 @@ mkdir -p "$out_dir"
 
 tests=("$@")
 if [[ ${#tests[@]} -eq 0 ]]; then
-  tests=(arbitration alternation long_run spill_memory record_full)
+  tests=(arbitration alternation long_run spill_memory record_full plt_queue)
 fi
 
 # MODELS
@@ -50,10 +50,21 @@ if [[ " ${tests[*]} " == *" arbitration "* ]]; then
 fi
 
 # ARCHIVE WRITE PATH
-if [[ " ${tests[*]} " != " arbitration " ]]; then
+write_tests=0
+for test in "${tests[@]}"; do
+  [[ $test != arbitration && $test != plt_queue ]] && write_tests=1
+done
+if [[ $write_tests -eq 1 ]]; then
   build archive -DFOYER_T2_ARCHIVE --top-module tb_archive_write "$out_dir/sdlclkp_standin.v" \
     "$out_dir/sky130_sram_2kbyte_1rw1r_32x512_8.v" "$rtl_dir/clock_gate.sv" "$rtl_dir/sram_512x32.sv" \
     "$rtl_dir/spill_writer.sv" "$rtl_dir/axi_master.sv" tests/unit/archive/tb_archive_write.sv && archive_built=1
+fi
+
+# PLT LENGTH QUEUE
+queue_built=0
+if [[ " ${tests[*]} " == *" plt_queue "* ]]; then
+  build plt_queue --top-module tb_plt_queue "$out_dir/sdlclkp_standin.v" "$rtl_dir/clock_gate.sv" \
+    "$rtl_dir/plt_coder.sv" tests/unit/archive/tb_plt_queue.sv && queue_built=1
 fi
 
 # RUNS
@@ -65,10 +76,12 @@ for test in "${tests[@]}"; do
   rm -f "$log"
   if [[ $test == arbitration ]]; then
     [[ $cinema_built -eq 1 ]] && "$out_dir/cinema/Vtb_plt_arbitration" > "$log" 2>&1
+  elif [[ $test == plt_queue ]]; then
+    [[ $queue_built -eq 1 ]] && "$out_dir/plt_queue/Vtb_plt_queue" +seed="$seed" > "$log" 2>&1
   else
     [[ $archive_built -eq 1 ]] && "$out_dir/archive/Vtb_archive_write" +test="$test" +seed="$seed" > "$log" 2>&1
   fi
-  grep -E '^(FAIL|plt_arbitration|archive_write|failed check)' "$log" 2>/dev/null | tail -n 14
+  grep -E '^(FAIL|ERROR|plt_arbitration|plt_queue|archive_write|failed check)' "$log" 2>/dev/null | tail -n 14
   if [[ -f $log ]] && [[ $(grep -E '^(PASS|FAIL)$' "$log" | tail -n 1) == PASS ]] \
     && ! grep -q 'WARNING: Writing and reading' "$log"; then
     echo "PASS $test"

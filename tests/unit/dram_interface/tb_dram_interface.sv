@@ -548,12 +548,12 @@ module tb_dram_interface;
     end
 
   // PRECINCT ENGINE
-  // Fetch commands take contexts 0 to 2 in turn. The oldest precinct gives its ring
+  // Fetch commands take contexts 0 to 3 in turn. The oldest precinct gives its ring
   // positions back with one ring_release pulse, a random consume time after its fetch_done,
   // and only then is its context used again. Every set-up word is checked against the
   // reference together with the five record words at its ring position.
   localparam int RING      = 96;
-  localparam int CONTEXTS  = 3;
+  localparam int CONTEXTS  = 4;
   localparam int UNLIMITED = 1 << 30;
 
   typedef struct {

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit tests of the packet builder: run.sh [bit_packer|header_coder|precinct_engine|packet_builder|reset ...]
+# Unit tests of the packet builder: run.sh [bit_packer|header_coder|precinct_engine|header_output|packet_builder|reset ...]
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -49,7 +49,7 @@ check() {
   fi
 }
 
-tests=${*:-bit_packer header_coder precinct_engine packet_builder reset}
+tests=${*:-bit_packer header_coder precinct_engine header_output packet_builder reset}
 for test in $tests; do
   case $test in
     bit_packer)
@@ -69,6 +69,11 @@ for test in $tests; do
       build tb_precinct_engine $rtl $engine "$here/tb_precinct_engine.sv"
       "$work/obj_tb_precinct_engine/tb_precinct_engine" > "$work/precinct_engine.log" 2>&1 || true
       check "$work/precinct_engine.log"
+      ;;
+    header_output)
+      build tb_header_output $rtl $output $srams "$here/tb_header_output.sv"
+      "$work/obj_tb_header_output/tb_header_output" > "$work/header_output.log" 2>&1 || true
+      check "$work/header_output.log"
       ;;
     packet_builder)
       build tb_packet_builder $rtl $engine $coder $packer $output "$root/rtl/packet_builder.sv" $srams \

@@ -188,7 +188,7 @@ module tb_packet_builder;
   // words at the next ring position and its set-up word, at cycles_per_cb
   // cycles per code-block. A code-block waits while no position is free.
   localparam int RING     = 96;
-  localparam int CONTEXTS = 3;
+  localparam int CONTEXTS = 4;
 
   typedef struct {
     int cb_first;
@@ -204,13 +204,32 @@ module tb_packet_builder;
   int     ring_waits;
   int     release_counts [$];   // code-blocks of each fetched precinct, in fetch order
   int     releases;
+  int     fetches_taken;
+  int     precincts_ended;
+  int     offers_ahead;     // offers with every other context fetched or coded
+  bit     offer_open;
 
   // The testbench drives and samples on the falling edge: every register of
   // the DUT sits behind a clock gate, and inputs changed on the rising edge
   // would race the gated clocks.
   always @(negedge clk) begin
+    // CONTEXT OCCUPANCY
+    if (u_dut.u_precinct_engine.cbl_valid && u_dut.u_precinct_engine.cbl_precinct_end)
+      precincts_ended++;
+    if (fetch_valid && !offer_open) begin
+      if (fetches_taken - precincts_ended >= CONTEXTS) begin
+        $display("ERROR fetch offered while %0d precincts are fetched or coded", fetches_taken - precincts_ended);
+        errors++;
+      end
+      if (fetches_taken - precincts_ended == CONTEXTS - 1)
+        offers_ahead++;
+    end
+    offer_open = fetch_valid;
+
     fetch_ready = rst_n && (fetch_queue.size() < 2);
     if (fetch_valid && fetch_ready) begin
+      offer_open = 1'b0;
+      fetches_taken++;
       if (int'(fetch_context) != context_expected) begin
         $display("ERROR fetch of %0d in context %0d, expected %0d", fetch_cb_first, fetch_context, context_expected);
         errors++;
@@ -373,6 +392,10 @@ module tb_packet_builder;
     frame_started = 1'b0;
     cycle         = 0;
     context_expected = 0;
+    fetches_taken    = 0;
+    precincts_ended  = 0;
+    offers_ahead     = 0;
+    offer_open       = 1'b0;
     ring_free     = RING;
     ring_next     = 0;
     ring_waits    = 0;
@@ -401,9 +424,13 @@ module tb_packet_builder;
       $display("ERROR %0d ring positions free and %0d precincts unreleased at the end", ring_free, release_counts.size());
       errors++;
     end
+    if (offers_ahead == 0) begin
+      $display("ERROR no fetch offered while %0d precincts were fetched or coded", CONTEXTS - 1);
+      errors++;
+    end
     if (errors == 0)
-      $display("PASS %s: %0d frames, %0d header words, %0d descriptors, %0d ring releases, %0d cycles waiting for a free position",
-               case_dir, frame_count, hdr_total, dsc_total, releases, ring_waits);
+      $display("PASS %s: %0d frames, %0d header words, %0d descriptors, %0d ring releases, %0d cycles waiting for a free position, %0d fetches offered with %0d precincts fetched or coded",
+               case_dir, frame_count, hdr_total, dsc_total, releases, ring_waits, offers_ahead, CONTEXTS - 1);
     else
       $display("FAIL %s: %0d errors", case_dir, errors);
     $finish;

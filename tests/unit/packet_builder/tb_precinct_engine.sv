@@ -219,7 +219,7 @@ module tb_precinct_engine;
 
   // CHECK STATE
   localparam int RING     = 96;
-  localparam int CONTEXTS = 3;
+  localparam int CONTEXTS = 4;
 
   int          errors;
   int          frame_number;
@@ -230,6 +230,10 @@ module tb_precinct_engine;
   int          cbls_checked;
   int          credits_out;
   int          context_expected;   // carried from frame to frame, as in the engine
+  int          fetches_taken;      // since rst_n
+  int          precincts_ended;    // last code-block-layer issued
+  int          offers_ahead;       // offers with every other context fetched or coded
+  bit          offer_open;
 
   typedef struct {
     int cb_first;
@@ -256,8 +260,26 @@ module tb_precinct_engine;
   setup_write_t setup_writes [$];
 
   always @(negedge clk) begin
+    // CONTEXT OCCUPANCY
+    // A context is busy from its fetch until its last code-block-layer is issued. An offer
+    // needs a free context, and one offered with all others busy shows the full depth.
+    if (cbl_valid && cbl_precinct_end)
+      precincts_ended++;
+    if (fetch_valid && !offer_open) begin
+      if (fetches_taken - precincts_ended >= CONTEXTS) begin
+        $display("ERROR fetch %0d offered while %0d precincts are fetched or coded", fetches_taken,
+                 fetches_taken - precincts_ended);
+        errors++;
+      end
+      if (fetches_taken - precincts_ended == CONTEXTS - 1)
+        offers_ahead++;
+    end
+    offer_open = fetch_valid;
+
     fetch_ready = rst_n && (fetch_queue.size() < 2) && ($urandom_range(99) < 70);
     if (fetch_valid && fetch_ready) begin
+      offer_open = 1'b0;
+      fetches_taken++;
       if (fetches >= expected_fetch.size()) begin
         $display("ERROR extra fetch of %0d", fetch_cb_first);
         errors++;
@@ -526,6 +548,10 @@ module tb_precinct_engine;
     index               = 0;
     coded_count         = 0;
     context_expected    = 0;
+    fetches_taken       = 0;
+    precincts_ended     = 0;
+    offers_ahead        = 0;
+    offer_open          = 1'b0;
     ring_free           = RING;
     ring_next           = 0;
     ring_waits          = 0;
@@ -545,10 +571,12 @@ module tb_precinct_engine;
     frames.push_back(frame(4, 2, 3, 1, '{2, 4, 1, 3, 2, 1}, '{2, 4, 1, 1, 3, 4}));
     // precincts of 48 code-blocks, so set-up words wait for ring positions
     frames.push_back(frame(2, 0, 1, 4, '{1, 4}, '{1, 4}));
-    // precinct counts that are not multiples of three, so frames start on every context
+    // precinct counts that are not multiples of four, so frames start on every context
     frames.push_back(frame(3, 0, 1, 1, '{2}, '{1}));
     frames.push_back(frame(2, 1, 3, 1, '{1}, '{1}));
     frames.push_back(frame(1, 0, 1, 1, '{1}, '{1}));
+    // one-code-block precincts of eight layers, so fetches run three precincts ahead of coding
+    frames.push_back(frame(8, 0, 1, 12, '{1}, '{1}));
     #1 rst_n = 1'b0;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
@@ -588,14 +616,19 @@ module tb_precinct_engine;
       @(negedge clk);
     end
 
+    if (offers_ahead == 0) begin
+      $display("ERROR no fetch offered while %0d precincts were fetched or coded", CONTEXTS - 1);
+      errors++;
+    end
+
     // ring coverage
     if (ring_waits == 0 || wraps_inside == 0) begin
       $display("ERROR ring never full (%0d waits) or never wrapped inside a precinct (%0d)", ring_waits, wraps_inside);
       errors++;
     end
     if (errors == 0)
-      $display("PASS precinct_engine: %0d frames, %0d code-block-layers checked, %0d releases, %0d wraps inside a precinct, %0d cycles waiting for a free position",
-               frames.size(), cbls_checked, releases, wraps_inside, ring_waits);
+      $display("PASS precinct_engine: %0d frames, %0d code-block-layers checked, %0d releases, %0d wraps inside a precinct, %0d cycles waiting for a free position, %0d fetches offered with %0d precincts fetched or coded",
+               frames.size(), cbls_checked, releases, wraps_inside, ring_waits, offers_ahead, CONTEXTS - 1);
     else
       $display("FAIL precinct_engine: %0d errors", errors);
     $finish;
