@@ -150,9 +150,12 @@ SDC_FUNC      := constraints/func.sdc
 # the east screen alone pushed the readback's logic west into that street (43% of its area
 # against 35%), and its trunk, feeder and address nets went over the staging memory (1,975
 # gcell edges over). archive also has one at 50% over the channel under the state memory,
-# where its global route overflowed (runs/closure.rst).
+# where its global route overflowed (runs/closure.rst), and from f10619f one at 50% over the
+# channel above it: archive's first global route of f10619f overflowed on 266 gcell edges, most of
+# them in the two channels at the state memory's west end (x 1,630 to 1,760 um), and the screen
+# above took the two-dimensional overflow to one gcell (runs/precinct-contexts.rst).
 PLACE_SCREENS_cinema  ?= 757.16 0 1440.26 63.66 35 1472 0 1750 63.66 45
-PLACE_SCREENS_archive ?= 1577.92 500.2 2077.7 538.1 50 757.16 0 1440.26 63.66 35 1472 0 1750 63.66 45
+PLACE_SCREENS_archive ?= 1577.92 955.6 2077.7 1000.4 50 1577.92 500.2 2077.7 538.1 50 757.16 0 1440.26 63.66 35 1472 0 1750 63.66 45
 PLACE_SCREENS         := $(PLACE_SCREENS_$(REVISION))
 
 $(FLOW_DIR)/gplace.key: FORCE | $(FLOW_DIR)/pdn.odb
@@ -280,7 +283,10 @@ GRT_CAP_MARGIN  ?= $(GRT_MARGIN_$(REVISION))
 # its own bit string, which lies further west (cells at x 1,021 to 1,214 um, y 597 to 703 um, 5th
 # to 95th percentile): 75 of the 228 violations that its route left after 7 + 14 passes lay there.
 GRT_REGIONS_cinema  ?= 1100 600 1300 730 met3 0.3
-GRT_REGIONS_archive ?= 1000 590 1230 720 met3 0.3
+# From f10619f archive's adjustment is 15%: with the new screen, 30% left 117 edges over on met3
+# and met4 after layer assignment, 15% none (and no adjustment 166, so the router's result
+# moves with small changes here; runs/precinct-contexts.rst).
+GRT_REGIONS_archive ?= 1000 590 1230 720 met3 0.15
 GRT_REGIONS         := $(GRT_REGIONS_$(REVISION))
 export GRT_REGIONS
 
