@@ -459,7 +459,42 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 0
      -
      -
-
+   * - `precinct-contexts`_ (``cinema``)
+     - f10619f
+     - global route (no overflow) and ``route_first`` (2,076 violations after 7 passes, 1,437 on 7db05d9); ``route`` chunks running at the time of the record
+     - +0.08 (global route)
+     -
+     - +0.05
+     - 0
+     - 2,076 after ``route_first``
+     - 448,151 (synthesis)
+   * - `precinct-contexts`_ (``archive``, first)
+     - f10619f
+     - global route, stopped by overflow (GRT-0116)
+     - -1.25 (before repair)
+     -
+     - -0.80
+     - 266
+     - not routed
+     - 485,507 (synthesis)
+   * - `precinct-contexts`_ (``archive``, screen above the state memory, met3 15%, 79dc14c)
+     - f10619f
+     - global route; runs with 30% (117 over) and without the adjustment (166) stopped by overflow; ``route_first`` running at the time of the record
+     - -5.61 (one net routed round a memory; +0.109 in the repair's view)
+     - -132.54
+     - 0.00
+     - 0
+     -
+     -
+   * - `precinct-contexts`_ (``cinema``, ECO timing view, scratch)
+     - 7db05d9
+     - ``eco_late`` of the second 7db05d9 layout again, from its ``eco_func`` database: with a placement estimate for changed nets -0.409 ns after its route, with that estimate calibrated to extraction -0.403 ns (both +0.130 ns in the repair's view)
+     - -0.403 (extraction, ss)
+     -
+     - +0.060
+     - 0
+     - 0
+     -
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
 .. _first-placement: first-placement.rst
@@ -483,6 +518,7 @@ configuration purple, unnamed logic grey, memories dark, pins red).
 .. _gds-04852be: closure.rst
 .. _root-trunk-2dc55b3: closure.rst
 .. _readback-ring: readback-ring.rst
+.. _precinct-contexts: precinct-contexts.rst
 
 The function runs (bench, mutants, coverage) are recorded in `bench`_.
 

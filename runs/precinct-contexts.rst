@@ -1,0 +1,219 @@
+Four precinct contexts, an 8-packet queue, and the layouts of f10619f
+=====================================================================
+
+Two cases still missed 2.025 cycles per code-block-layer after the readback
+ring, both with precincts of one code-block:
+
+- In RPCL the 450 one-code-block precincts of resolution 0 come one after
+  another. A context was offered to the next fetch only at the last
+  code-block-layer of the precinct coded from it, so with three contexts
+  precinct n+3 was read while n+1 and n+2 were coded, 32 cycles at eight
+  layers. Behind a read latency of 16 to 24 cycles that is less than the
+  round trip, and such a frame packed at 2.087 to 2.109.
+- With one code-block in every precinct each code-block-layer is a packet.
+  ``header_output`` granted a packet's last header word only while fewer
+  than 4 packets lay between staging and the pins, and a packet coded in 2
+  cycles stays over 8 cycles there. The bit packer then held back the
+  header coder.
+
+Since f10619f there are four contexts (48 cycles for each read round trip
+in the RPCL case) and the packet queue holds 8 packets. The PLT coder's
+length queue must hold every packet between the staging intake and the pins
+(8 in the queue, 2 output registers, 2 coder stages), so in ``archive`` it
+grows from 8 to 12 entries. The pins, the memories, the outline and the
+macro placement are unchanged.
+
+Packing rate
+------------
+
+``make packing-rate`` (doc/verification.rst, section Packing rate), each
+frame 14,400 code-block-layers, cycles per code-block-layer for each frame
+in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``HULL_POINTS``
+     - bde82f2 ``cinema``
+     - bde82f2 ``archive``
+     - f10619f ``cinema``
+     - f10619f ``archive``
+   * - ``rpcl_latency``
+     - 12
+     - 2.0906, 2.0874
+     - 2.0878, 2.0888
+     - 2.0003, 2.0002
+     - 2.0002, 2.0002
+   * - ``rpcl_latency``
+     - 20
+     - 2.1077, 2.1054
+     - 2.1070, 2.1089
+     - 2.0009, 2.0006
+     - 2.0004, 2.0009
+   * - ``single_packets``
+     - 12
+     - 2.0297, 2.0260, 2.0261
+     - the same
+     - 1.9999 (each)
+     - 1.9999 (each)
+   * - ``single_packets``
+     - 20
+     - 2.0284, 2.0250, 2.0279
+     - the same
+     - 2.0040, 2.0023, 2.0029
+     - the same
+
+``single_packets`` misses narrowly on bde82f2 (its PCRL frame at
+``HULL_POINTS`` 20 lands on 2.025 exactly), since the old queue cost cycles
+only when most packets carry a descriptor. The case has a descriptor in 69%
+of its packets. With the content of ``orders`` (one in 5) bde82f2 gave
+2.0003. On f10619f ``workload`` gives 2.0099 (2.0143 before) and ``orders``
+2.0029 as before.
+
+Synthesis
+---------
+
+Flow synthesis at ``HULL_POINTS`` 12 (``build/flow/synth/cells.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - commit
+     - logic cells
+     - flip-flops
+     - clock gates
+     - standard-cell area (um2)
+   * - ``cinema``
+     - 7db05d9
+     - 46,281
+     - 12,383
+     - 260
+     - 434,228
+   * - ``cinema``
+     - f10619f
+     - 47,926
+     - 12,690
+     - 262
+     - 448,151
+   * - ``archive``
+     - f10619f
+     - 51,426
+     - 13,834
+     - 295
+     - 485,507
+
+At the power grid stage (scan flip-flops and taps placed) the floorplan
+check gives 46.0% for ``cinema`` and 49.7% for ``archive`` in the same
+outline, against 43.5% and 47.0% at 704e30f.
+
+Global routes
+-------------
+
+``cinema`` (flow of f10619f, placement screens and region adjustment as
+before) routes globally with no overflow: setup -1.68 ns before the stage's
+repair and +0.08 ns after, hold +0.05 ns.
+
+``archive``'s first global route overflowed on 266 edges (met1 69, met2 24,
+met3 157, met4 16). Of the 152 gcells in the congestion report, about 60 lay
+in the channel between the state memory and the north row at the state
+memory's west end (x 1,690 to 1,760 um, y 930 to 1,040 um) and about 40 in
+the channel under it (x 1,630 to 1,750 um, y 483 to 552 um), where archive
+already had a screen at 50%. The rest lay at the south street's gap mouths.
+Each run below started from the same power grid database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - screens over the state memory's channels
+     - met3 adjustment over the bit string
+     - overflow (2D report gcells)
+   * - first
+     - under it, 50%
+     - 30%
+     - 266 (152)
+   * - a
+     - above and under, 50%
+     - 30%
+     - 117 (1): met3 94, met4 22
+   * - b
+     - above and under, 40%
+     - 30%
+     - 155
+   * - c
+     - as a
+     - none
+     - 166
+   * - d
+     - as a
+     - 15%
+     - 0
+
+Run a took the two-dimensional overflow away and left layer assignment over
+on met3 and met4. That c without the adjustment did worse than a shows that
+the router's result moves with small changes here, so d is taken as found,
+not as a trend. The flow now has the screen above the state memory and the
+15% adjustment for ``archive``.
+
+Run d's stage then repaired setup from -1.25 ns to +0.109 ns in the
+resizer's view (45 cells resized, hold -0.797 ns to +0.050 ns with 38 hold
+buffers). After the closing reroute and the jumpers its report read -5.61
+ns (TNS -132.54 ns) and hold 0.00 ns:
+
+.. code-block:: text
+
+   _63971_/B                               0.75    4.96   -4.21 (VIOLATED)
+   hold15134/X                             0.10    0.34   -0.24 (VIOLATED)
+
+The hold buffer ``hold15134`` drives ``net15125``, whose two loads lie 214
+um apart near the band's top edge at its west end (x 40 and 254 um, y 990
+um). Its route guide spans x 0 to 497 um and y 904 to 1,421 um, round the
+north-west histogram memory. We did not find why the router went round. The
+run went on to detailed routing with it, since the ECO rounds repair slew
+on the routed wires and buffer such a net by its loads. This is against our
+rule of starting the detailed route only with timing nearly met, and it is
+listed here for that reason.
+
+ECO timing view
+---------------
+
+Every functional ECO round of 7db05d9 lost setup after its own route
+(``cinema``: eco_late +0.130 to -0.420 ns). Its repairs read the extracted
+wires, but a net that a repair changes loses them, and the resizer then
+timed it as a wire load model without wire (EST-0027). A scratch run of that
+round with ``estimate_parasitics -placement`` before the extraction is read
+(so that changed nets get a Steiner estimate) ended at -0.409 ns, the same
+path (``tag1[15]_reg`` to ``record_new[23]_reg``, a ``nor2_1`` driving a
+``nor2_4`` that the slew repair had upsized). On that path the placement
+estimate gives +1.75 ns where extraction gives -0.41 ns.
+
+We compared the wire capacitance of 489 signal nets of 2 to 12 pins of
+that database under the placement estimate and under the slow extraction
+(maximum RC rules):
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimated wire (pF)
+     - nets
+     - extracted over estimated
+   * - under 0.005
+     - 389
+     - 1.51
+   * - 0.005 to 0.01
+     - 44
+     - 1.58
+   * - 0.01 to 0.02
+     - 21
+     - 1.62
+   * - over 0.02
+     - 35
+     - 1.59
+   * - all
+     - 489
+     - 1.57
+
+The ratio does not depend on the net's size, so in the ECO rounds the
+slow corner's signal wire capacitance is that of met2 times 1.57.
