@@ -36,7 +36,10 @@ GDS; its ``signoff run`` ends ``SIGNOFF FAIL`` (setup -0.349 ns at ss, one
 net over the antenna ratio), and our own clock report on it measures
 4.080 ns of insertion at ss and 1.500 ns at ff, 0.522 ns of skew and a
 port-register spread of 0.275 ns (README, section Targets and results).
-The next layouts of both revisions are being made. The figures below come
+f10619f changed the RTL of both revisions again (four precinct contexts, an
+8-packet output queue, and in ``archive`` a 12-entry PLT length queue), with
+the same pins, outline and macros. The layouts of f10619f are being made,
+so no layout holds the present RTL yet. The figures below come
 from the sign-off run of the 084db57 layout.
 
 .. list-table::
