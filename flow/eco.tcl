@@ -156,6 +156,16 @@ proc unchanged {inst} {
 source flow/grt_layers.tcl
 set grt_args [expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
 global_route -congestion_iterations 100 {*}$grt_args
+# A net that a repair changes loses its extracted wire, and the resizer then times it from its
+# parasitics source. Without one (EST-0027) that is a wire load model without wire, which
+# timed cinema's eco_late round of 7db05d9 at +0.130 ns where its route gave -0.420 ns. The
+# source is the placement estimate, with the slow corner's signal capacitance raised to the
+# extraction's: on that round's database the slow extraction (maximum RC rules) read 1.57 times
+# the estimated wire capacitance of met2 over 489 nets of 2 to 12 pins, at every net size
+# (runs/precinct-contexts.rst). The extracted wires are read over the estimate. The global
+# routing source stopped repair_design with RSZ-0074 on this database (routes that miss pins).
+set_wire_rc -signal -corner slow -resistance 8.929e-04 -capacitance [expr {1.36233e-04 * 1.57}]
+estimate_parasitics -placement
 read_parasitics $::env(SPEF_SLOW) $::env(SPEF_FAST)
 # global_route sets its congestion iterations at each call (50 here); a set_congestion_iterations 3
 # that stood before this call up to aca09d9 never took effect.
@@ -495,24 +505,75 @@ if {$size_only} {
 if {!$size_only} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]
-      && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+
+# LEGALIZATION AND TIMING AGAIN
+# Legalization moves only the changed cells, and in a full spot it takes an upsized cell far
+# from where the repair timed it: in cinema's eco_late of 7db05d9 a nor2_2 upsized to nor2_4
+# went from (1555, 609) to (1517, 631) um, its input net's wire grew from 0.011 to 0.028 pF,
+# and setup went from +0.130 ns in the repair's view to -0.403 ns after the route. After each
+# legalization the nets of every changed cell are estimated again where the cells now stand,
+# and setup (by sizing and pin swaps) and hold are repaired again, up to three times.
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+proc legalize {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]
+        && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+proc estimate_changed_nets {} {
+  set nets [dict create]
+  foreach inst [$::block getInsts] {
+    if {[unchanged $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET SCAN TIEOFF}} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    set sta_net [get_nets -quiet $name]
+    if {$sta_net eq ""} {
+      error "eco: $::stage net $name of a changed cell not found for its estimate"
+    }
+    est::estimate_parasitic_net $sta_net
+  }
+  # The estimate does not tell the timer, which would keep the delays of the repair's view.
+  sta::delays_invalid
+  return [dict size $nets]
+}
+for {set pass 1} {1} {incr pass} {
+  legalize
+  set estimated [estimate_changed_nets]
+  report_slack "legalized, $estimated nets estimated,"
+  set setup_short [expr {[sta::worst_slack_cmd max] < [sta::time_ui_sta $::env(SETUP_MARGIN)]}]
+  set hold_short [expr {!$size_only && [sta::worst_slack_cmd min] < 0}]
+  if {$pass > 3 || (!$setup_short && !$hold_short)} {
+    break
+  }
+  if {$setup_short} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+      -sequence "sizeup,swap"
+  }
+  if {$hold_short} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
+}
 
 # The incremental reroute can leave overflow around the changed nets (GRT-0116 in flow
 # 64c6ed7), which the detailed route below clears.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/${stage}_grt.rpt
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
 # WIRES OF THE CHANGED NETS
 set changed 0
