@@ -495,6 +495,15 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 0
      - 0
      -
+   * - `precinct-contexts`_ (``cinema``, ECO loop, scratch)
+     - 7db05d9 (flow 452df95's ``eco.tcl``)
+     - the same round with the calibrated estimate, estimated and repaired again after each legalization: -0.215 ns after the first legalization, +0.130 ns after the second repair
+     - +0.032 (extraction, ss)
+     -
+     - +0.060
+     - 0
+     - 0
+     -
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
 .. _first-placement: first-placement.rst

@@ -217,3 +217,40 @@ that database under the placement estimate and under the slow extraction
 
 The ratio does not depend on the net's size, so in the ECO rounds the
 slow corner's signal wire capacitance is that of met2 times 1.57.
+
+With that capacitance the same scratch round ended at -0.403 ns, so the
+estimate alone was not the cause. The round's own legalization was: with
+every unchanged cell locked, the cells that the repair had upsized found no
+room where they stood and were moved far (``_49596_``, ``nor2_2`` to
+``nor2_4``, from (1555, 609) to (1517, 631) um; ``_42961_``, ``a31oi_2`` to
+``a31oi_4``, from (811, 808) to (910, 794) um), which lengthened their input
+nets after the repair had timed them. Since 452df95 ``flow/eco.tcl``
+estimates the nets of every changed cell again after each legalization and
+repairs setup (sizing and pin swaps) and hold again, up to three rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scratch round on the same database (eco_late of cinema, 7db05d9)
+     - repair's view (ns)
+     - after the round's route (ns)
+   * - as committed before (extraction, wire load model on changed nets)
+     - +0.130
+     - -0.420
+   * - placement estimate on changed nets
+     -
+     - -0.409
+   * - estimate at the extraction's capacitance
+     -
+     - -0.403
+   * - same, estimated and repaired again after each legalization (452df95)
+     - -0.215 after the first legalization, +0.130 after the second repair
+     - +0.032, hold +0.060, no failing endpoint
+
+A fourth variant, the same loop with nothing locked (279 cells moved, 638
+nets rerouted), had not finished its route when the session that ran it
+ended, and its result is not known. The scratch logs were kept on that
+session's machine only, which was replaced; the figures above are as read
+from them at the time. The loop does not run the slew repair again, so a
+pin that its moves leave over the slew limit is found only by the later
+rounds' reports and by sign-off.
