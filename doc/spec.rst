@@ -200,7 +200,8 @@ use valid and ready where both are listed.
 ``ring_config`` to the others
   ``cfg`` (``frame_cfg_t`` of ``foyer_t2_pkg``) is the committed
   configuration, changed in one cycle by a handshake. ``cfg_valid`` rises
-  after the first handshake since ``rst_n`` and stays high.
+  at the first handshake since ``rst_n`` whose copy carries the committed
+  flag, and stays high.
 
 Status to ``ring_config``
   ``axi_wr_error`` and ``axi_rd_error`` (sticky, from ``dram_interface``) and

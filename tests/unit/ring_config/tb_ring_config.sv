@@ -255,6 +255,26 @@ module tb_ring_config;
     end
   endtask
 
+  // Copy without the committed flag
+  // STATUS is polled for its final value, since after rst_n alone it still shows the last
+  // handshake until the new copy has returned.
+  task automatic expect_closed(input string what);
+    logic [15:0] status;
+    int          polls;
+    polls = 0;
+    read_status(status);
+    while (status !== 16'h0008 && polls < 20) begin
+      read_status(status);
+      polls++;
+    end
+    if (status !== 16'h0008)
+      fail($sformatf("STATUS %h %s, expected 0008", status, what));
+    if (cfg_valid !== 1'b0)
+      fail($sformatf("cfg_valid high %s with no commit since ring_rst_n", what));
+    if (cfg !== '0)
+      fail($sformatf("cfg took a copy without the committed flag %s", what));
+  endtask
+
   // RESETS
   task automatic ring_reset_pulse();
     ring_rst_n_pin = 1'b0;
@@ -316,13 +336,11 @@ module tb_ring_config;
   frame_cfg_t a_set;
   frame_cfg_t b_set;
 
-  // Both resets at their minimum length, then the first copy.
+  // Both resets at their minimum length, then the first copy, which has no committed flag.
   task automatic full_reset();
     both_reset_pulse();
     ring_open_wait();
-    wait_cfg_valid();
-    wait_idle();
-    check_cfg(reset_set, "reset");
+    expect_closed("after both resets");
   endtask
 
   // Commit set A, write set B into the shadows and start its commit.
@@ -344,8 +362,8 @@ module tb_ring_config;
     ring_read_check(8'h7F);
     ring_read_check(8'hFF);
     read_status(status);
-    if (status !== 16'h0008)
-      fail($sformatf("STATUS after reset %h, expected 0008", status));
+    if (status !== 16'h0018)
+      fail($sformatf("STATUS after reset and the first commit %h, expected 0018", status));
     check_cfg(reset_set, "reset");
     test_end("reset values");
   endtask
@@ -421,8 +439,8 @@ module tb_ring_config;
     ring_write(8'h1E, 16'h0000);
     wait_idle();
     read_status(status);
-    if (status !== 16'h5A0A)
-      fail($sformatf("STATUS %h after refresh, expected 5A0A", status));
+    if (status !== 16'h5A1A)
+      fail($sformatf("STATUS %h after refresh, expected 5A1A", status));
     check_cfg(a_set, "A");
     axi_wr_error  = 1'b0;
     axi_rd_error  = 1'b1;
@@ -430,8 +448,8 @@ module tb_ring_config;
     ring_write(8'h1E, 16'h0000);
     wait_idle();
     read_status(status);
-    if (status !== 16'hC30C)
-      fail($sformatf("STATUS %h after refresh, expected C30C", status));
+    if (status !== 16'hC31C)
+      fail($sformatf("STATUS %h after refresh, expected C31C", status));
     check_cfg(a_set, "A");
     axi_rd_error  = 1'b0;
     frames_packed = 8'h00;
@@ -512,10 +530,13 @@ module tb_ring_config;
     read_status(status);
     if (status[3] !== 1'b1)
       fail("STATUS does not show the configuration received");
+    if (status[4] !== 1'b1)
+      fail("STATUS does not show a committed configuration held");
     test_end("commit in the first cycle after rst_n");
   endtask
 
-  // Overlapping resets reset the request side too, so the configuration returns to its reset values.
+  // Both resets low together drop the commit's handshake, so the ports stay closed until the next
+  // commit, which then carries the shadow registers' reset values.
   task automatic test_ring_reset_while_clk_in_reset();
     test_begin("ring_rst_n while rst_n holds the clk side");
     legal[0] = reset_set;
@@ -531,8 +552,10 @@ module tb_ring_config;
     ring_reset_pulse();
     repeat (8) @(posedge ring_clk);
     rst_n_pin = 1'b1;
-    wait_cfg_valid();
     ring_open_wait();
+    expect_closed("after overlapping resets");
+    ring_write(8'h1E, 16'h0001);
+    wait_cfg_valid();
     wait_idle();
     check_cfg(reset_set, "reset (overlapping resets act as both together)");
     test_end("ring_rst_n while rst_n holds the clk side");
@@ -590,12 +613,9 @@ module tb_ring_config;
     for (int index = 0; index < 8; index++)
       ring_read_check(set_address[index]);
 
-    // The holding register takes the reset values once the handshake is over.
-    legal[1] = reset_set;
+    // The holding register takes the reset values, with the flag clear, once the handshake is over.
     clk_reset_pulse();
-    wait_cfg_valid();
-    wait_idle();
-    check_cfg(reset_set, $sformatf("reset (%s, holding register after ring_rst_n)", where));
+    expect_closed($sformatf("after rst_n (%s, holding register after ring_rst_n)", where));
   endtask
 
   task automatic test_commit_at_ring_reset();
@@ -626,17 +646,14 @@ module tb_ring_config;
     drive_idle(1);
     if (dut.u_ring_node.commit_held !== 1'b1)
       fail("second COMMIT not held behind the status refresh");
-    if (dut.u_config_crossing.holding !== a_set)
+    if (dut.u_config_crossing.holding.set !== a_set || dut.u_config_crossing.holding.committed !== 1'b1)
       fail("holding register changed while a commit was held");
     ring_reset_pulse();
     ring_open_wait();
     wait_idle();
     check_cfg(a_set, "A (held commit dropped by ring_rst_n)");
-    legal[1] = reset_set;
     clk_reset_pulse();
-    wait_cfg_valid();
-    wait_idle();
-    check_cfg(reset_set, "reset (holding register after ring_rst_n)");
+    expect_closed("after rst_n (holding register after ring_rst_n)");
     test_end("ring_rst_n while a commit is held");
   endtask
 
@@ -719,10 +736,12 @@ module tb_ring_config;
         end
       join
       ring_open_wait();
-      wait_cfg_valid();
-      wait_idle();
-      if (cfg_valid !== 1'b1)
-        fail($sformatf("offset %0d: cfg_valid low", offset));
+      if (kind != 2) begin
+        wait_cfg_valid();
+        wait_idle();
+        if (cfg_valid !== 1'b1)
+          fail($sformatf("offset %0d: cfg_valid low", offset));
+      end
       case (kind)
         0: begin
           // The commit was taken on the edge that sampled its data word, so it always completes.
@@ -739,11 +758,8 @@ module tb_ring_config;
           ring_write(8'h1E, 16'h0000);
           wait_idle();
           check_cfg(legal[0], "kept (status refresh after ring_rst_n)");
-          legal[1] = reset_set;
           clk_reset_pulse();
-          wait_cfg_valid();
-          wait_idle();
-          check_cfg(reset_set, "reset (holding register after ring_rst_n)");
+          expect_closed($sformatf("offset %0d: after rst_n (holding register after ring_rst_n)", offset));
         end
         1: begin
           if (cfg !== b_set)
@@ -752,7 +768,7 @@ module tb_ring_config;
             ring_read_check(set_address[index]);
         end
         default: begin
-          check_cfg(reset_set, "reset");
+          expect_closed($sformatf("offset %0d: after both resets", offset));
         end
       endcase
       ring_write(8'h00, 16'h00FF);
@@ -760,6 +776,8 @@ module tb_ring_config;
       legal[1] = cfg_of_model();
       ring_write(8'h1E, 16'h0001);
       wait_idle();
+      if (cfg_valid !== 1'b1)
+        fail($sformatf("offset %0d: cfg_valid low after the follow-up commit", offset));
       check_cfg(cfg_of_model(), "follow-up commit");
     end
     if (kind == 0)
@@ -789,6 +807,12 @@ module tb_ring_config;
     #(RING_RESET_NS - CLK_RESET_NS);
     ring_rst_n_pin = 1'b1;
     ring_open_wait();
+    expect_closed("after power-up");
+    for (int cycle = 0; cycle < 400 && cfg_valid === 1'b0; cycle++)
+      @(posedge clk);
+    if (cfg_valid !== 1'b0)
+      fail("cfg_valid rose with no commit after power-up");
+    ring_write(8'h1E, 16'h0001);
     wait_cfg_valid();
     wait_idle();
     check_cfg(reset_set, "reset");
