@@ -504,6 +504,33 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 0
      - 0
      -
+   * - `precinct-contexts`_ (``archive``, flow 452df95)
+     - f10619f
+     - the same global route again, ``route_first`` 6,202 violations after 7 passes, ``route`` chunk 1 stopped at 4,105 (not converging, 3,700 of them under the west end of the north row)
+     - -5.61 (global route)
+     - -132.54
+     - 0.00
+     - 0
+     - 4,105, stopped
+     -
+   * - `precinct-contexts`_ (``archive``, trial e85, screen 85 under the west half of the north row)
+     - f10619f
+     - global route, stopped by overflow (GRT-0116)
+     - +2.04 (placement)
+     -
+     -
+     - 281
+     - not routed
+     -
+   * - `precinct-contexts`_ (``archive``, trial f, two screens 85 under the west end of the north row)
+     - f10619f
+     - global route with no overflow, then its repair stopped (GRT-0232)
+     - -1.92 (before repair)
+     -
+     - -0.54
+     - 0
+     - not routed
+     -
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
 .. _first-placement: first-placement.rst

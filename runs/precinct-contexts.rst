@@ -254,3 +254,96 @@ session's machine only, which was replaced; the figures above are as read
 from them at the time. The loop does not run the slew repair again, so a
 pin that its moves leave over the slew limit is found only by the later
 rounds' reports and by sign-off.
+
+Routes of f10619f
+-----------------
+
+Both revisions were built again from synthesis with the flow of 452df95
+(7 threads each, side by side), on a new machine. Every stage up to the
+global route gave the figures above to the last digit (``cinema`` setup
++0.08 ns, ``archive`` -5.61 ns with ``net15125``'s detour). Violations
+after each pass of the router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``cinema``
+     - ``archive``
+   * - ``route_first``
+     - 60,607 to 2,076 in 7 passes (1 h 2 min)
+     - 80,118 to 6,202 in 7 passes (1 h 57 min)
+   * - ``route`` chunk 1
+     - 2,077 down to 98 (58 min)
+     - 6,222 down to 4,105 after 8 passes, then stopped
+   * - chunk 2
+     - 570 down to 28 (23 min)
+     -
+   * - chunk 3
+     - 235 down to 1 (26 min)
+     -
+
+``archive``'s route was stopped because it was not converging. Of the 6,202
+violations left by ``route_first``, 4,121 were on met1 and 1,832 on met2,
+and 3,700 lay under the west end of the north row: 1,952 in x 100 to 200
+um, y 900 to 1,000 um, 1,284 in x 600 to 700 um at the same height, and
+the rest beside them. ``net15125``'s two loads stand in the first of these
+spots, so its detour at global route was a sign of the same crowding. Cell
+area over 50 by 40 um bins of that strip (y 800 to 1,000 um), without taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - x 0 to 300 um
+     - x 600 to 850 um
+   * - ``archive`` global placement
+     - 60 to 80%
+     - 56 to 86%
+   * - ``archive`` global route
+     - 78 to 101%
+     - 82 to 105%
+   * - ``cinema`` global route
+     - 54 to 94%
+     - 65 to 103%
+
+The strip holds port 0's hull builders and the ring configuration's
+registers. ``archive`` carries about 10% more cell area there than
+``cinema`` (rate allocator 22,019 um2 against 18,710 um2 in x 0 to 300 um,
+hold buffers 2,213 against 1,121 um2), and the repairs after placement added
+about 20 points to it. ``archive``'s global route also began with hold at
+-0.80 ns on 2,343 endpoints, against -0.04 ns on 120 in ``cinema``.
+
+Screens over that strip were tried from the power grid database. The
+screen's number scales the placement density (0.70), so 60 gave about 42%
+there and 85 about 60%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - screen
+     - setup after placement (ns)
+     - global route
+   * - e60
+     - x 10 to 1,056 um, y 800 to 1,000 um, 60
+     - +0.76
+     - stopped after placement, too much area moved
+   * - e85
+     - the same at 85
+     - +2.04
+     - 281 gcell edges over (met3 147, met4 87), 37 at the east gap's
+       mouth in the south street (x 1,400 to 1,500 um) and 14 at the
+       north row's east gap
+   * - f
+     - x 10 to 300 um and x 576 to 800 um, y 800 to 1,000 um, 85
+     - +1.92
+     - no overflow, setup -1.92 ns and hold -0.54 ns before the repair,
+       whose incremental reroutes then stopped in ``repair_design`` with
+       ``GRT-0232`` (congestion too high)
+
+Neither trial is in the flow. Trial f shows that the strip can be relieved
+without moving the overflow to the south street, but the stage's repair
+does not yet pass on it, and that is where ``archive`` stands: its layout
+of f10619f has no routed database, and the next run starts from trial f's
+placement with the repair's reroutes looked at first.
