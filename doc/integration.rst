@@ -38,9 +38,13 @@ net over the antenna ratio), and our own clock report on it measures
 port-register spread of 0.275 ns (README, section Targets and results).
 f10619f changed the RTL of both revisions again (four precinct contexts, an
 8-packet output queue, and in ``archive`` a 12-entry PLT length queue), with
-the same pins, outline and macros. The layouts of f10619f are being made,
-so no layout holds the present RTL yet. The figures below come
-from the sign-off run of the 084db57 layout.
+the same pins, outline and macros. The ``cinema`` layout of f10619f
+reached GDS and its sign-off run failed only ``electrical`` (the output
+port ``axi_araddr[26]`` at 3.278 ns of slew at ss) and ``rtl``; our clock
+report on it gives 4.341 ns of insertion at ss, 0.629 ns of skew and a
+port-register spread of 0.350 ns (README, section Targets and results).
+``archive`` has no layout of f10619f. The figures below come from the
+sign-off run of the 084db57 layout.
 
 .. list-table::
    :header-rows: 1

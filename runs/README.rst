@@ -531,6 +531,15 @@ configuration purple, unnamed logic grey, memories dark, pins red).
      - 0
      - not routed
      -
+   * - `precinct-contexts`_ (``cinema``, flow 452df95, sign-off at a3463c7)
+     - f10619f
+     - GDS; ``signoff run`` FAIL (27 passed; ``electrical``: ``axi_araddr[26]`` 3.278 ns of slew at ss; ``rtl``); own checks miss insertion 4.341 ns, skew 0.629 ns, port spread 0.350 ns and utilization 58.3%
+     - +0.125 (sign-off, ss)
+     - 0.00
+     - +0.053 (sign-off, ff)
+     - 0
+     - 0
+     - 675,583 (sign-off)
 .. _hull-points: hull-points.rst
 .. _placement-repair: placement-repair.rst
 .. _first-placement: first-placement.rst

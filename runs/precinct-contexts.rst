@@ -347,3 +347,34 @@ without moving the overflow to the south street, but the stage's repair
 does not yet pass on it, and that is where ``archive`` stands: its layout
 of f10619f has no routed database, and the next run starts from trial f's
 placement with the repair's reroutes looked at first.
+
+Sign-off of the f10619f cinema layout
+-------------------------------------
+
+``cinema`` went on from its route through the ECO rounds of 452df95 to GDS.
+The rounds measured on their own extraction at ss (``eco:`` lines)::
+
+   eco: eco_size before setup -0.315 ns hold 0.011 ns, 3 setup and 0 hold endpoints failing
+   eco: eco_size after setup -0.010 ns hold 0.006 ns, 1 setup and 0 hold endpoints failing
+   eco: eco_func after setup 0.125 ns hold 0.053 ns, 0 setup and 0 hold endpoints failing
+   eco: eco_late after setup 0.125 ns hold 0.053 ns, 0 setup and 0 hold endpoints failing
+
+``eco_shift`` and ``antenna_mend`` had nothing to do. ``make signoff-run``
+and ``make signoff-own`` at a3463c7 (8 threads) gave::
+
+   SIGNOFF FAIL foyer_t2-cinema (not signed off): 27 passed;  failed: rtl, electrical
+   setup/func/ss_100C_1v60  0.12536 ns, code_context[0]_reg/Q to frame_state[1]_reg/D
+   slew/func/ss_100C_1v60   31 pins over; worst axi_araddr[26] 3.278 ns (at most 0.75)
+   slew/func/ff_n40C_1v95   1 pins over; worst axi_araddr[26] 1.609 ns (at most 0.75)
+   resets                   1 of 12656 registers' resets and sets differ from the RTL: u_packet_builder.u_precinct_engine.fetch_state[1]
+   clock_report: clk insertion delay   4.341 ns  limit 3.500 ns  FAIL
+   clock_report: clk skew              0.629 ns  limit 0.600 ns  FAIL
+   clock_report: clk port registers    0.350 ns  limit 0.250 ns  FAIL
+   check: MISS utilization 58.3% outside 40 to 55% for cinema with the tree
+
+The functional round reported ``axi_araddr[26]`` among its 104 pins over
+the slew or load limit but buffered neither it nor its net, and no later
+round measures it. Synthesis extracted ``fetch_state`` as a state machine and
+recoded it, which the ``rtl`` check's ``resets`` item reports by name. Both
+are listed in signoff/pending with the clock and utilization misses. They
+were not worked on in this run.
