@@ -153,9 +153,12 @@ SDC_FUNC      := constraints/func.sdc
 # where its global route overflowed (runs/closure.rst), and from f10619f one at 50% over the
 # channel above it: archive's first global route of f10619f overflowed on 266 gcell edges, most of
 # them in the two channels at the state memory's west end (x 1,630 to 1,760 um), and the screen
-# above took the two-dimensional overflow to one gcell (runs/precinct-contexts.rst).
+# above took the two-dimensional overflow to one gcell (runs/precinct-contexts.rst). archive has
+# two more at 85% under the west end of the north row (x 10 to 300 um and 576 to 800 um, y 800 um
+# to the top edge), where the repairs after placement packed the cells to 80 to 105% of the area
+# and detailed routing of f10619f stopped at 3,700 violations there (runs/precinct-contexts.rst).
 PLACE_SCREENS_cinema  ?= 757.16 0 1440.26 63.66 35 1472 0 1750 63.66 45
-PLACE_SCREENS_archive ?= 1577.92 955.6 2077.7 1000.4 50 1577.92 500.2 2077.7 538.1 50 757.16 0 1440.26 63.66 35 1472 0 1750 63.66 45
+PLACE_SCREENS_archive ?= 10.12 800 300 1000.4 85 575.92 800 800 1000.4 85 1577.92 955.6 2077.7 1000.4 50 1577.92 500.2 2077.7 538.1 50 757.16 0 1440.26 63.66 35 1472 0 1750 63.66 45
 PLACE_SCREENS         := $(PLACE_SCREENS_$(REVISION))
 
 $(FLOW_DIR)/gplace.key: FORCE | $(FLOW_DIR)/pdn.odb

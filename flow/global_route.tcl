@@ -26,8 +26,10 @@ report_tns
 # iterations (default 50) and the congestion allowance anew at each call, so both are given
 # on the calls. Flows up to f3cd08a set 3 iterations here with set_congestion_iterations;
 # the next call's default overrode it, so the reroutes always had 50 (without that line,
-# cinema's database of 41e4b78 came out bit for bit the same). A reroute inside the
-# repair that still overflows stops the stage (GRT-0232).
+# cinema's database of 41e4b78 came out bit for bit the same). The reroutes inside the repair
+# allow overflow: without it, one reroute that still overflowed stopped the stage (GRT-0232,
+# archive's placement-screen trial f of f10619f). Overflow that the closing reroute leaves
+# goes to a global route of all nets, which fails on overflow like the first one.
 # GRT_REPAIR = 0 skips this repair.
 if {$::env(GRT_REPAIR)} {
   set_legal_padding
@@ -37,7 +39,7 @@ if {$::env(GRT_REPAIR)} {
   if {[file exists $::env(REPORT_DIR)/grt_congestion.rpt]} {
     file rename -force $::env(REPORT_DIR)/grt_congestion.rpt $::env(REPORT_DIR)/grt_first.rpt
   }
-  global_route -start_incremental -congestion_iterations 50 {*}$allow
+  global_route -start_incremental -congestion_iterations 50 -allow_congestion
   # Slew and load with a margin, because extraction at ss and the antenna diodes placed after
   # detailed routing add to both; repaired only after routing, they moved too many cells.
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)

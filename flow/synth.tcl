@@ -38,7 +38,10 @@ hierarchy -check -top $top
 # GENERIC SYNTHESIS
 # Adders become Kogge-Stone carry trees here and are left out of ABC's own adder mapping,
 # because the ripple chains that ABC otherwise builds miss the clock at the slow corner.
-synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
+# No state machine is extracted (-nofsm), so that every state register keeps the RTL's encoding
+# and name, and the netlist's resets pair with the RTL's (FSM extraction recoded
+# u_precinct_engine.fetch_state in the f10619f netlists).
+synth -top $top -flatten -nofsm -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # LATCH CHECK
