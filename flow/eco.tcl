@@ -210,6 +210,27 @@ if {$size_only} {
   # of slew at tt, and five other scan outputs stood 929 to 1,521 um from theirs (the other
   # port buffers at most 420 um). An output port that far from its driver also gets a
   # repeater every 600 um along the line between them.
+  # A port whose net is still over the slew or load limit after repair_design is buffered
+  # whatever drives it: in cinema's functional round of f10619f the output port axi_araddr[26]
+  # was driven by a buffer within 600 um and left at 3.278 ns of slew at ss (sign-off run of
+  # a3463c7), since repair_design did not mend it and the split of nets over the limit below
+  # leaves port nets alone. Such an output gets a buffer beside its pin and at least one
+  # repeater on the line from its driver.
+  set over_ports [dict create]
+  foreach pin_name [concat [electrical_violators -max_slew] [electrical_violators -max_capacitance]] {
+    set port [get_ports -quiet $pin_name]
+    if {$port ne ""} {
+      dict set over_ports [get_full_name $port] 1
+      continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      foreach port_bterm [[$iterm getNet] getBTerms] {
+        dict set over_ports [$port_bterm getName] 1
+      }
+    }
+  }
+  puts "eco: $stage [dict size $over_ports] ports on nets over the slew or load limit after repair_design"
   set buffer_master {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)}
   set port_reach 600.0
   set repeater_spacing 600.0
@@ -241,7 +262,8 @@ if {$size_only} {
         set driver [list $inst_x $inst_y]
       }
     }
-    if {$logic eq {} && $reach <= $port_reach} {
+    set over [dict exists $over_ports [$bterm getName]]
+    if {$logic eq {} && $reach <= $port_reach && !$over} {
       continue
     }
     # The new cells and nets are named after the port without its brackets: a name with
@@ -256,7 +278,7 @@ if {$size_only} {
     set count 1
     if {$driver ne {}} {
       lassign $driver driver_x driver_y
-      set count [expr {max(1, int(ceil($reach / $repeater_spacing)))}]
+      set count [expr {max($over ? 2 : 1, int(ceil($reach / $repeater_spacing)))}]
     }
     set target {}
     for {set step $count} {$step >= 1} {incr step -1} {
@@ -391,6 +413,32 @@ if {$size_only} {
     puts [format "eco: %s clock net %s, %d loads up to %.0f um from its driver, %d groups of %d clkbuf_16 each" \
       $stage $name [llength $loads] $far [llength $groups] $levels]
     incr clock_count
+  }
+
+  # CLOCK NETS BELOW THE ROOT
+  # A clock net below the root with a pin over the slew limit gets the strongest clock buffer
+  # as its driver, which keeps the branch's number of levels. Such nets were left over the
+  # limit at the clock-section inputs in cinema's sign-off run of a3463c7 (0.76 to 0.90 ns at
+  # ss).
+  foreach pin_name [electrical_violators -max_slew] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach net_iterm [[$iterm getNet] getITerms] {
+      if {![$net_iterm isOutputSignal]} {
+        continue
+      }
+      set driver_inst [$net_iterm getInst]
+      if {[regexp {^sky130_fd_sc_hd__clkbuf_(1|2|4|8)$} [[$driver_inst getMaster] getName]]} {
+        set held [$driver_inst isDoNotTouch]
+        $driver_inst setDoNotTouch false
+        replace_cell [$driver_inst getName] sky130_fd_sc_hd__clkbuf_16
+        $driver_inst setDoNotTouch $held
+        puts "eco: $stage clock net [[$iterm getNet] getName] over the slew limit, driver\
+          [$driver_inst getName] sized to clkbuf_16"
+      }
+    }
   }
 
   # ANTENNA NETS AT MEMORY INPUTS
@@ -722,3 +770,19 @@ foreach corner {slow fast} {
 read_parasitics $after(slow) $after(fast)
 report_slack after
 report_check_types -max_slew -max_capacitance
+# PINS LEFT OVER A LIMIT
+# The late functional round is the last to repair slew and load, so a pin that it leaves over
+# a limit on its own extraction stops the stage, with the pins listed in
+# reports/eco_late_electrical.rpt. Its database is then kept as eco_late_failed.odb, so that
+# make does not take it for a finished stage.
+if {$mode eq "func"} {
+  set left [concat [electrical_violators -max_slew] [electrical_violators -max_capacitance]]
+  set stream [open $::env(REPORT_DIR)/${stage}_electrical.rpt w]
+  puts $stream [join $left "\n"]
+  close $stream
+  puts "eco: $stage [llength $left] pins over the slew or load limit after the round"
+  if {$stage eq "eco_late" && $left ne {}} {
+    file rename -force $::env(OUTPUT_DB) [file rootname $::env(OUTPUT_DB)]_failed.odb
+    error "eco: $stage left [llength $left] pins over the slew or load limit: [lrange $left 0 9]"
+  }
+}
