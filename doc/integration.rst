@@ -23,94 +23,53 @@ doc/interface.rst, and the floorplan and clock tree in doc/spec.rst.
 Status of the figures
 ---------------------
 
-The block is not signed off, and no signed-off run exists yet. The latest
-routed ``cinema`` layout is the global route of bf6f10a with the ECO rounds
-of 084db57, taken to GDS. Its ``signoff run`` ends ``SIGNOFF OPEN`` with 27
-checks passed, and electrical and rtl open (signoff/pending, and the README,
-section Targets and results). Our own clock report on it misses the
-insertion, skew and port register limits at ss (see Clocks). That layout
-holds the RTL before 7db05d9, which changed the readback of both revisions
-and leaves the pins, the outline and the macros as they are. The first
-``cinema`` layout on 7db05d9, with the clock root trunk of 2dc55b3, reached
-GDS; its ``signoff run`` ends ``SIGNOFF FAIL`` (setup -0.349 ns at ss, one
-net over the antenna ratio), and our own clock report on it measures
-4.080 ns of insertion at ss and 1.500 ns at ff, 0.522 ns of skew and a
-port-register spread of 0.275 ns (README, section Targets and results).
-f10619f changed the RTL of both revisions again (four precinct contexts, an
-8-packet output queue, and in ``archive`` a 12-entry PLT length queue), with
-the same pins, outline and macros. The ``cinema`` layout of f10619f
-reached GDS and its sign-off run failed only ``electrical`` (the output
-port ``axi_araddr[26]`` at 3.278 ns of slew at ss) and ``rtl``; our clock
-report on it gives 4.341 ns of insertion at ss, 0.629 ns of skew and a
-port-register spread of 0.350 ns (README, section Targets and results).
-``archive`` has no layout of f10619f. The figures below come from the
-sign-off run of the 084db57 layout.
+The block is not signed off. The latest finished layout of ``cinema`` holds
+the RTL of f10619f, was built by the flow of 452df95 and taken to GDS. Its
+``signoff run`` (``make signoff-run`` at a3463c7) ends ``SIGNOFF FAIL`` with
+27 checks passed. It fails ``electrical``, since the output port
+``axi_araddr[26]`` has 3.278 ns of slew at ss and 30 other pins are over the
+0.75 ns limit at ss, and ``rtl``, whose ``resets`` item reports the recoded
+state register ``u_precinct_engine.fetch_state[1]``. Our own clock report on
+it misses insertion, skew and the port registers' spread at ss (see Clocks).
+``archive`` has no finished layout. Its latest route, on f10619f, was stopped
+in detailed routing with 4,105 violations left. Both revisions have the same
+pins, outline and macros as every earlier layout.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - 084db57 layout
+     - ``cinema``, f10619f layout
      - limit
    * - setup, ``func``, ss
-     - +0.082 ns
+     - +0.125 ns
      - no negative slack
    * - hold, worst corner (ff)
-     - +0.051 ns
+     - +0.053 ns
      - no negative slack
    * - power on the workload, tt
-     - 91.15 mW
+     - 93.51 mW
      -
    * - static IR drop
-     - 0.064% (``VSS``), 0.037% (``VDD``)
+     - 0.052% (``VSS``), 0.048% (``VDD``)
      - 2% per rail
    * - clock-pin slew, tt
-     - 131.5 ps
+     - 137.6 ps
      - 150 ps
 
 The hand-off views below (timing models, abstract, pin table) were not
-rebuilt from that layout; they come from earlier layouts and must be taken
-again from the signed-off database. The runs behind the older figures are:
+rebuilt from that layout. They come from earlier layouts and must be taken
+again from the signed-off database:
 
-- The first sign-off run of the superseded closure layout, ``make
-  signoff-run`` at commit 1affec4 on flow 64c6ed7's database (runs/closure.rst,
-  section ECO round, GDS and the first sign-off of the closure layout). Its
-  netlist failed the scan shift simulation (62 clock gates closed in shift
-  mode, doc/design_review.rst, finding K1).
-- The global routes of flow 64c6ed7 and of the closure run, flow 2570757
-  (runs/closure.rst), both on RTL 087fcff, for scan stitching.
-- Synthesis of RTL 087fcff, the frozen RTL (doc/spec.rst, section RTL
-  freeze), for cell counts, and of the ``archive`` RTL of d5e6b5d.
-- The global route of ``archive`` at RTL 33fc71a, flow 2152670
-  (runs/closure.rst, section Archive: one write source).
-- A ``make handoff-revision`` on copies of the closure layout's final
-  files at 918b904, for the timing models.
-- The first full run of ``cinema``, flow 13c6a8d on RTL 704e30f
-  (runs/final-run.rst). A ``make handoff`` on its final files gave the
-  abstract and the pin table. Its clock tree and south memory row have been
-  replaced since, so these figures describe an older layout.
+- the timing models from a ``make handoff-revision`` on copies of the
+  closure layout's final files at 918b904 (RTL 087fcff);
+- the abstract and the pin table from a ``make handoff`` on the final files
+  of the first full run of ``cinema`` (flow 13c6a8d, RTL 704e30f). The pins
+  and outline have not changed since.
 
-``archive`` was routed at 3ac07b9 (with a placement screen over the channel
-under the state memory; detailed route without violations), but its clock
-root net went round through the band on met1 and met2 (1.20 pF, 2.86 to
-2.91 ns of slew at seven feeders), and after two ECO rounds setup was
--0.64 ns at ss, so that layout is superseded (runs/closure.rst, section
-Routes of 2adc151 to 0e07cba). Since 0e07cba ``archive`` has a second
-screen over the south street, which keeps the root net to 0.42 pF at the
-global route; that layout has not been routed to the end (its detailed
-route had 187 violations left when it was stopped, runs/closure.rst,
-section Routes of 442764f to 49158d1). Since bf6f10a and 5d80cc5 both
-revisions' global routes offer fewer met3 tracks over the packet header
-coder's logic, and ``cinema``'s latest layout is built on that route.
-``archive``'s detailed route and antenna stage on it ended without
-violations, and its ECO rounds were stopped when the clock tree changed
-(2dc55b3), so it has no GDS (Closure of cinema, section The bf6f10a layout
-to GDS and sign-off). No ``archive`` layout is
-signed off and no ``archive`` view exists yet. Clock nets of both revisions
-run largely on met1 and met2 (doc/design_review.rst, finding K9): the clock
-figures of the next layouts can differ from those given here. The floorplan (outline, pins and macro placement) is frozen for
-both revisions from 33fc71a. Every layout figure here can change with the
-signed-off run, and the views must be taken again from it.
+Clock nets of both revisions run largely on met1 and met2
+(doc/design_review.rst, finding K9). The floorplan (outline, pins and macro
+placement) is frozen for both revisions from 33fc71a.
 
 Pins
 ----
@@ -346,8 +305,8 @@ static drop on ``VDD``                  0.66 mV (0.037%)
 
 All come from the sign-off run of the 087fa80 layout (``make signoff-run``
 at d41c04d, runs/closure.rst), the latest with this breakdown on record, with
-each rail fed over its 53 met5 straps. The totals of the 084db57 layout are
-under Status of the figures. The limit is 2% per rail. The workload is the
+each rail fed over its 53 met5 straps. The totals of the latest ``cinema``
+layout are under Status of the figures. The limit is 2% per rail. The workload is the
 bench run ``+test=workload`` (two frames of 1,800 code-blocks, eight layers)
 at the 12 ns period. The memory figures rest on the typical-only SRAM Liberty view
 and are estimates. The drop is taken with the met5 straps as ideal feeds, so
