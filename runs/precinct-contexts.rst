@@ -378,3 +378,36 @@ round measures it. Synthesis extracted ``fetch_state`` as a state machine and
 recoded it, which the ``rtl`` check's ``resets`` item reports by name. Both
 are listed in signoff/pending with the clock and utilization misses. They
 were not worked on in this run.
+
+Write holds and ``archive`` coverage on f10619f
+-----------------------------------------------
+
+``+test=write_stalls`` was run by hand in both revisions at commit 82bc5b8
+(RTL of f10619f, bench of 3f354a3), on the Verilator build of
+``tests/packing_rate/run.sh`` at ``HULL_POINTS`` 12, with ``+test=write_stalls
++cases=tests/cases +period_ns=12``. Both runs pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (frame 0)
+     - ``cinema``
+     - ``archive``
+   * - ingest, cycles
+     - 38,950
+     - 39,160
+   * - packing, cycles
+     - 28,943
+     - 28,942
+   * - cycles per code-block-layer (14,400)
+     - 2.0099
+     - 2.0098
+   * - holds overlapping ingest, packing (in the run)
+     - 7, 6 (21)
+     - 7, 6 (21)
+
+On 7db05d9 packing took 29,006 cycles (2.0143), with the same ingest and
+hold counts. ``signoff run signoff/foyer_t2.toml -D revision=archive --only
+lock,design,coverage -v`` at the same commit passes coverage with 99.669% of
+lines (1,808 of 1,814) and 99.477% of branches (761 of 765). Only the one
+seed of ``run.sh`` was run.
