@@ -356,7 +356,12 @@ if {$size_only} {
     if {$input ne "NULL" && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0} {
       set root 1
     }
-    if {!$root} {
+    # A net below the root whose driver is already a clkbuf_16 (a feeder along the band) is
+    # split the same way. Every load of the net gets the same number of new levels, so its
+    # branches stay balanced with each other and arrive later than the other feeders' by
+    # about a buffer less the wire delay saved. Weaker drivers are sized up below instead.
+    set strongest [expr {[[$driver_inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16"}]
+    if {!$root && !$strongest} {
       continue
     }
     set groups [load_clusters $loads 200.0]
@@ -365,10 +370,10 @@ if {$size_only} {
       lassign [group_box $group] x1 y1 x2 y2
       set far [expr {max($far, abs(($x1 + $x2) / 2 - $driver_x) + abs(($y1 + $y2) / 2 - $driver_y))}]
     }
-    if {$far <= $clock_reach} {
+    if {$root && $far <= $clock_reach} {
       continue
     }
-    set levels [expr {int(ceil($far / $clock_reach))}]
+    set levels [expr {max(1, int(ceil($far / $clock_reach)))}]
     set touched [list $driver_inst]
     foreach load $loads {
       lappend touched [lindex $load 3]
