@@ -715,9 +715,10 @@ module foyer_t2_tb;
     return groups;
   endfunction
 
-  // Readback of shadow registers: the low base words keep bits 15:12 only,
-  // and FRAME, PRECINCTS and GRID_HIGH only their defined fields.
-  function automatic logic [15:0] read_mask(input int register);
+  // Defined bits of the shadow registers: the low base words keep bits 15:12
+  // only, and FRAME, PRECINCTS and GRID_HIGH only their fields. Every other
+  // bit must read as zero.
+  function automatic logic [15:0] defined_bits(input int register);
     if (register == int'(ADDR_SPILL_BASE0_LOW) || register == int'(ADDR_SPILL_BASE1_LOW)) return 16'hF000;
     if (register == int'(ADDR_FRAME)) return 16'h733F;
     if (register == int'(ADDR_PRECINCTS)) return 16'h0FFF;
@@ -1536,6 +1537,12 @@ module foyer_t2_tb;
     if (lost) fail($sformatf("ring read of 0x%02h was lost", address));
   endtask
 
+  // A shadow register reads back its defined bits and zero elsewhere.
+  task automatic read_register(input logic [7:0] address, input logic [15:0] written);
+    logic [15:0] value;
+    ring_read(address, written & defined_bits(int'(address)), 16'hFFFF, value);
+  endtask
+
   task automatic ring_commit();
     ring_write(ADDR_COMMIT, 16'h0001);
     for (int r = 0; r < REGISTERS; r++) holding[r] = shadow[r];
@@ -1701,7 +1708,7 @@ module foyer_t2_tb;
     ring_read(8'h21, 16'h0000, 16'hFFFF, value);
     ring_read(8'h3C, 16'h0000, 16'hFFFF, value);
     ring_read(ADDR_COMMIT, 16'h0000, 16'hFFFF, value);
-    for (int r = 0; r < REGISTERS; r++) ring_read(8'(r), reset_value[r], read_mask(r), value);
+    for (int r = 0; r < REGISTERS; r++) read_register(8'(r), reset_value[r]);
     u_ring.pass_through(6'h12, lost);
     if (lost) fail("a pair for node 0x12 did not come back");
     u_ring.pass_through(6'h00, lost);
@@ -1709,8 +1716,7 @@ module foyer_t2_tb;
   endtask
 
   task automatic read_back_registers(input int frame);
-    logic [15:0] value;
-    for (int r = 0; r < REGISTERS; r++) ring_read(8'(r), desired(frame, r), read_mask(r), value);
+    for (int r = 0; r < REGISTERS; r++) read_register(8'(r), desired(frame, r));
   endtask
 
   // RESET SEQUENCES
@@ -1932,9 +1938,9 @@ module foyer_t2_tb;
     #(DRIVE_SKEW);
     ring_reset_pulse(1'b1);
     ring_read(ADDR_ID, ID_VALUE, 16'hFFFF, value);
-    ring_read(ADDR_FRAME, reset_value[ADDR_FRAME], read_mask(int'(ADDR_FRAME)), value);
+    read_register(ADDR_FRAME, reset_value[ADDR_FRAME]);
     ring_write(ADDR_PRECINCTS, 16'h0123);
-    ring_read(ADDR_PRECINCTS, 16'h0123, read_mask(int'(ADDR_PRECINCTS)), value);
+    read_register(ADDR_PRECINCTS, 16'h0123);
     if (!u_ring.idle) fail("ring words still in flight after the scan test resets");
     $display("scan test resets: test_mode high, both resets pulsed, ring answered from the first cycle");
   endtask
