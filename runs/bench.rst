@@ -49,3 +49,51 @@ verification notes. With ``HULL_POINTS`` set to 12 and the cases regenerated
 
 Not run yet: gate-level simulation, equivalence and crossings, which need the
 final netlist.
+
+Undefined bits of the shadow registers
+--------------------------------------
+
+A copy of ``rtl/ring_node.sv`` in which ``SPILL_BASE1`` low reads
+``{base1_low, 12'h001}`` passed every bench run of d8850d7. The bench compared
+the low base words in bits 15:12 only, and ``FRAME``, ``PRECINCTS`` and
+``GRID_HIGH`` in their fields only, while the interface note (section
+Register ring) has every bit that a register does not define read as zero.
+From c65e956 every shadow register read is compared in all 16 bits, with the
+undefined bits expected as zero. The faulty copy was run in a separate
+worktree, and the RTL of main is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench of d8850d7
+     - bench of c65e956
+   * - faulty copy, ``cinema``, ``--only design,bench``
+     - 16 of 16 items pass
+     - 5 of 16 pass, 11 of 12 runs fail
+   * - faulty copy, ``archive``, ``--only design,bench``
+     - not run
+     - 5 of 16 pass, 11 of 12 runs fail
+   * - RTL of main, ``cinema``, ``--only lock,design,bench,mutants,coverage``
+     - 
+     - every check passes (bench 16 of 16)
+   * - RTL of main, ``archive``, ``--only lock,design,bench``
+     - 
+     - every check passes (bench 16 of 16)
+
+Each failing run stops at pair 25, the reset-value read of register 0x12
+(``ring_clk`` cycle 115 in nine runs, 122 and 132 in the other two)::
+
+   BENCH FAIL ring_master ring cycle 115: pair 25    data word: expected 0x0000 (mask 0xffff), got 0x0001
+
+``reset_both`` still passes on the faulty copy, since it starts from random
+inputs and reads no shadow register back. The other figures of the c65e956
+runs are those of d8850d7: 27 of 30 mutants caught, 19 of 20 in control
+logic, ``cinema`` coverage 99.34% of lines and 98.55% of branches, ``archive``
+99.67% and 99.48% (``-D revision=archive --only lock,design,coverage``),
+and 28,943 packing cycles for 14,400 code-block-layers.
+
+No case writes a one into an undefined bit (every write to 0x10, 0x12, 0x14,
+0x15 and 0x17 has them at zero), so the check shows a defined field leaking
+into an undefined one only where that field is not zero at the time of the
+read.
