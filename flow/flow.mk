@@ -262,7 +262,15 @@ $(FLOW_DIR)/shift_hold.odb: $(FLOW_DIR)/shift_hold.key
 	$(call run_openroad,$(FLOW_DIR)/cts_repair.odb,flow/shift_hold.tcl,SDC=$(SDC_SHIFT) $(POST_CTS_ENV))
 
 # GLOBAL ROUTE
-GRT_ALLOW_CONGESTION ?= 0
+# archive's first global route of f10619f with the flow of d8850d7 (synthesis without state-machine
+# recoding and the two 85% screens under the north row) left 144 gcell edges over by one track
+# each in 40 gcells: in the south street at the bottom mouths of both south gaps (x 635 to 690
+# and 1,394 to 1,456 um) and at the top mouth of the west gap, which holds 140 channel buffers
+# against its share of 127 (268 nets cross the south row, 255 fit the two gaps' shares). It goes
+# on to detailed routing with that overflow, and the run record says so (runs/final-rtl-layouts.rst).
+GRT_ALLOW_CONGESTION_cinema  := 0
+GRT_ALLOW_CONGESTION_archive := 1
+GRT_ALLOW_CONGESTION ?= $(GRT_ALLOW_CONGESTION_$(REVISION))
 GRT_REPAIR           ?= 1
 GRT_ANTENNA_ITERATIONS ?= 5
 # Slew and load are repaired at global route to 30% inside their limits. The ECO round of the

@@ -53,12 +53,20 @@ if {$::env(GRT_REPAIR)} {
   # ending. The report file is named again on the last call, since the router had lost the
   # name by then (ODB-0269 with an unreadable file name).
   global_route -end_incremental -congestion_iterations 50 -allow_congestion
+  # With GRT_ALLOW_CONGESTION the overflow of the closing reroute stands, and no global route of
+  # all nets follows. In archive's stage of f10619f (flow d8850d7) that route left 51 gcells over
+  # where the closing reroute had left 31, and the estimate of the reports below then stopped
+  # with EST-0005 (no global route), after its antenna jumpers.
   if {[file exists $::env(REPORT_DIR)/grt_congestion.rpt]} {
     file rename -force $::env(REPORT_DIR)/grt_congestion.rpt $::env(REPORT_DIR)/grt_incremental.rpt
-    puts "grt: overflow left after the repair's reroutes (reports/grt_incremental.rpt),\
-      global route of all nets again"
-    global_route -congestion_iterations 100 -verbose {*}$allow \
-      -congestion_report_file $::env(REPORT_DIR)/grt_congestion.rpt
+    if {$::env(GRT_ALLOW_CONGESTION)} {
+      puts "grt: overflow left after the repair's reroutes (reports/grt_incremental.rpt), allowed"
+    } else {
+      puts "grt: overflow left after the repair's reroutes (reports/grt_incremental.rpt),\
+        global route of all nets again"
+      global_route -congestion_iterations 100 -verbose {*}$allow \
+        -congestion_report_file $::env(REPORT_DIR)/grt_congestion.rpt
+    }
   }
 }
 
