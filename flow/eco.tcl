@@ -187,6 +187,152 @@ if {$size_only} {
   report_slack "after sizing"
 } elseif {$mode eq "func"} {
   puts "eco: $stage [llength $electrical] pins over the slew or load limit"
+  # LATE CLOCK FEEDERS
+  # The skew target (0.6 ns at ss over the register and memory clock pins of clk) is judged on
+  # the routed wires, and the tree is balanced on placement estimates. At cinema's global route
+  # of f10619f (flow d8850d7) the clock spread over 3.609 to 4.233 ns, and 168 of the 175 clock
+  # gates and clones whose registers arrived after 3.98 ns hung below one feeder,
+  # clk_feeder_band_5, whose two section buffers 900 um away loaded it with 0.39 pF of wire
+  # (0.62 ns of slew at its output, 0.69 ns at a section input, against 0.42 and 0.45 ns on
+  # feeder 3 beside it). A feeder (a clkbuf_16 driven from the trunk, clk_feeder_*) whose latest
+  # sink arrives more than clock_skew_target after the earliest sink of its clock, and that has
+  # two or more loads, gets a clone beside it for each load but the first, on the same input
+  # net, so that every branch keeps its number of levels and each driver carries one load's
+  # wire. The split nets are routed again.
+  set clock_skew_target 0.50
+  # split_by_clones gives each group of a clock driver's load pins but the first a clone of the
+  # driver beside it, on the driver's input net, with a net of its own; the clones are
+  # dont_touch like the tree. It returns the number of clones.
+  set ::clone_count 0
+  proc split_by_clones {driver groups} {
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set input $iterm
+      }
+    }
+    if {$input eq "NULL" || [llength $groups] < 2} {
+      return 0
+    }
+    set output [$driver findITerm X]
+    set location [$driver getLocation]
+    set clones {}
+    foreach group [lrange $groups 1 end] {
+      set name [$driver getName]_${::stage}_clone_$::clone_count
+      set clone [odb::dbInst_create $::block [$driver getMaster] $name]
+      if {$clone eq "NULL"} {
+        error "eco: $::stage clone $name of [$driver getName] not created"
+      }
+      $clone setLocation [lindex $location 0] [lindex $location 1]
+      $clone setPlacementStatus PLACED
+      set clone_net [odb::dbNet_create $::block ${name}_net]
+      $clone_net setSigType CLOCK
+      [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      [$clone findITerm [[$output getMTerm] getName]] connect $clone_net
+      foreach iterm $group {
+        # The tree's cells are dont_touch, which stops a disconnect (ODB-0370).
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch false
+        $iterm disconnect
+        $iterm connect $clone_net
+        $inst setDoNotTouch $held
+      }
+      lappend clones $clone
+      incr ::clone_count
+    }
+    global_connect
+    foreach clone $clones {
+      $clone setDoNotTouch true
+    }
+    return [llength $clones]
+  }
+  proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        return [$net_iterm getInst]
+      }
+    }
+    return NULL
+  }
+  proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        return $iterm
+      }
+    }
+    return NULL
+  }
+  set feeder_of [dict create]
+  set feeder_late [dict create]
+  set earliest [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set clock [lindex $clocks 0]
+    set clock_name [get_full_name $clock]
+    # As in flow/clock_report.tcl, a pin behind an odd number of inverters sees the rising
+    # edge as a fall.
+    set rise_edge [sta::time_sta_ui [$clock time rise]]
+    set fall_edge [sta::time_sta_ui [$clock time fall]]
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    set arrival [expr {abs(($fall - $fall_edge) - ($rise - $rise_edge)) <= abs(($rise - $fall_edge) - ($fall - $rise_edge))
+      ? $rise - $rise_edge : $fall - $rise_edge}]
+    if {![dict exists $earliest $clock_name] || $arrival < [dict get $earliest $clock_name]} {
+      dict set earliest $clock_name $arrival
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set feeder NULL
+    for {set level 0} {$level < 12 && $iterm ne "NULL"} {incr level} {
+      set driver [clock_driver $iterm]
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[string match clk_feeder_* [$driver getName]]} {
+        set feeder $driver
+        break
+      }
+      set iterm [clock_input $driver]
+    }
+    if {$feeder ne "NULL"} {
+      set name [$feeder getName]
+      dict set feeder_of $name $feeder
+      if {![dict exists $feeder_late $name] || $arrival > [lindex [dict get $feeder_late $name] 0]} {
+        dict set feeder_late $name [list $arrival $clock_name]
+      }
+    }
+  }
+  dict for {name late} $feeder_late {
+    lassign $late arrival clock_name
+    set spread [expr {$arrival - [dict get $earliest $clock_name]}]
+    if {$spread <= $clock_skew_target} {
+      continue
+    }
+    set feeder [dict get $feeder_of $name]
+    set net [[$feeder findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+        lappend loads $iterm
+      }
+    }
+    set clones [split_by_clones $feeder [lmap iterm $loads {list $iterm}]]
+    if {$clones > 0} {
+      # The feeder's own net keeps its wire to the loads that moved, so it is routed again too.
+      dict set violation_nets [$net getName] $net
+    }
+    puts [format "eco: %s feeder %s, latest sink %.3f ns after the earliest, %d loads, %d clones" \
+      $stage $name $spread [llength $loads] $clones]
+  }
+
   # Slew and load on the routed wires. The antenna diodes of the global-route stage load long
   # nets (3,910 slew failures at ss in the sign-off run of 1affec4, worst 3.97 ns at a memory
   # address pin). The scan enable and test mode nets are repaired with their case lifted, as
@@ -344,7 +490,7 @@ if {$size_only} {
       if {[$iterm isOutputSignal]} {
         set driver [list {*}$point [$iterm getInst]]
       } elseif {[$iterm isInputSignal]} {
-        lappend loads [list {*}$point [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getInst]]
+        lappend loads [list {*}$point [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getInst] $iterm]
       }
     }
     if {$driver eq {} || $loads eq {}} {
@@ -356,15 +502,38 @@ if {$size_only} {
     if {$input ne "NULL" && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0} {
       set root 1
     }
-    # A net below the root whose driver is already a clkbuf_16 (a feeder along the band) is
-    # split the same way. Every load of the net gets the same number of new levels, so its
-    # branches stay balanced with each other and arrive later than the other feeders' by
-    # about a buffer less the wire delay saved. Weaker drivers are sized up below instead.
+    # A net below the root whose driver is already a clkbuf_16 (a feeder along the band) and
+    # whose loads lie in one cluster is split the same way, every load with the same number of
+    # new levels; with two or more clusters it gets clones of its driver (below). Weaker drivers
+    # are sized up below instead.
     set strongest [expr {[[$driver_inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16"}]
     if {!$root && !$strongest} {
       continue
     }
     set groups [load_clusters $loads 200.0]
+    # Below the root, a net whose loads lie in two or more clusters gets a clone of its driver
+    # for each cluster but the first, which keeps the branch's number of levels: a buffer level
+    # added below a feeder (as d8850d7 did) makes its branches later than the rest of the tree
+    # and raises the skew.
+    if {!$root && [llength $groups] > 1} {
+      set pin_groups {}
+      foreach group $groups {
+        set iterms {}
+        foreach load $group {
+          if {[[[lindex $load 3] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+            lappend iterms [lindex $load 4]
+          }
+        }
+        if {$iterms ne {}} {
+          lappend pin_groups $iterms
+        }
+      }
+      set clones [split_by_clones $driver_inst $pin_groups]
+      dict set violation_nets $name $net
+      puts [format "eco: %s clock net %s over the slew limit, %d loads in %d clusters, %d clones of its driver" \
+        $stage $name [llength $loads] [llength $groups] $clones]
+      continue
+    }
     set far 0.0
     foreach group $groups {
       lassign [group_box $group] x1 y1 x2 y2
